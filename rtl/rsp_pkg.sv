@@ -1,0 +1,50 @@
+// Valaam-RSP shared definitions
+package rsp_pkg;
+
+  // sizing
+  localparam int WINDOW_DEPTH = 8;
+  localparam int LANES = 4;
+  localparam int STREAMS = 4;
+  localparam int SLOTS = 64;
+
+  // field widths
+  localparam int DATA_WIDTH = 256;
+  localparam int STROBE_WIDTH = DATA_WIDTH / 8;
+  localparam int QPN_WIDTH = 24;
+  localparam int OFFSET_WIDTH = 32;
+  localparam int LENGTH_WIDTH = 13;
+  localparam int SLOT_WIDTH = 6;
+  localparam int LANE_WIDTH = 2;
+  localparam int ADDRESS_WIDTH = 64;
+  localparam int SEGMENT_LENGTH_WIDTH = 32;
+  localparam int ENTRY_INDEX_WIDTH = 3;
+  localparam int WINDOW_NUMBER_WIDTH = 11;
+  localparam int BURST_LENGTH_WIDTH = 4;
+
+  // AXI
+  localparam int AXI_ID_WIDTH = 4;
+  localparam int AXI_LEN_WIDTH = 8;
+  localparam logic [2:0] AXI_SIZE_32_BYTES = 3'd5;
+  localparam logic [1:0] AXI_BURST_INCR = 2'b01;
+  localparam logic [1:0] AXI_RESP_OKAY = 2'b00;
+
+  // scatter list
+  localparam int ENTRY_BYTES = 16;
+  localparam int WINDOW_BYTES = WINDOW_DEPTH * ENTRY_BYTES;
+  localparam int WINDOW_BEATS = WINDOW_BYTES / STROBE_WIDTH;
+
+  // lane boundary credits
+  localparam int INBOUND_CREDITS = 8;
+  localparam int WRITE_ADDRESS_CREDITS = 4;
+  localparam int WRITE_DATA_CREDITS = 8;
+
+  // APB
+  localparam int APB_ADDRESS_WIDTH = 12;
+  localparam int APB_DATA_WIDTH = 32;
+
+  // scan
+  localparam int LANE_SCAN_CHAINS = 4;
+  localparam int TOP_CLK_SCAN_CHAINS = 4;
+  localparam int TOP_SCAN_CHAINS = TOP_CLK_SCAN_CHAINS + 1 + LANES * LANE_SCAN_CHAINS;
+
+endpackage
