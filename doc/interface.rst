@@ -313,20 +313,20 @@ credit back for each entry that the receiver frees.
 Inbound fragments (top to lane)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=============== === ===== ======================================================================
-Port            Dir Width Meaning
-=============== === ===== ======================================================================
-``in_valid``    in  1     one beat, needs an inbound credit (``INBOUND_CREDITS`` = 8)
-``in_first``    in  1     first beat; header fields valid
-``in_new``      in  1     first fragment since the slot was installed: drop the slot's window
-``in_slot``     in  6
-``in_qpn``      in  24
-``in_offset``   in  32
-``in_length``   in  13
-``in_last_frag`` in 1
-``in_data``     in  256
-``in_credit``   out 1     one inbound buffer entry freed
-=============== === ===== ======================================================================
+================= === ===== ======================================================================
+Port              Dir Width Meaning
+================= === ===== ======================================================================
+``in_valid``      in  1     one beat, needs an inbound credit (``INBOUND_CREDITS`` = 8)
+``in_first``      in  1     first beat; header fields valid
+``in_new``        in  1     first fragment since the slot was installed: drop the slot's window
+``in_slot``       in  6
+``in_qpn``        in  24
+``in_offset``     in  32
+``in_length``     in  13
+``in_last_frag``  in  1
+``in_data``       in  256
+``in_credit``     out 1     one inbound buffer entry freed
+================= === ===== ======================================================================
 
 Beats of one fragment arrive in order, and fragments are never interleaved on one lane.
 
