@@ -1,0 +1,219 @@
+Valaam-RSP design review
+========================
+
+The plan in `Valaam-RSP plan`_ was checked before design work by working concrete cases through it, step
+by step. The cases covered ordinary traffic, limits, errors and mode changes, and the area, pin, timing,
+power and IR budgets. Only faults that a failing case shows are listed. The plan was changed wherever a fix
+is given, and no limit of the specification was eased.
+
+Each row names the test or run that covers the case, and its result is recorded in the run records
+(``runs/``). Bench runs are named by their ``+test`` argument, and the Murphi models by their file.
+
+Findings of the first reading
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 20 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why there is none
+     - Test or run
+     - Status
+   * - DR-01
+     - Queue pairs 0x000003 and 0x000203 share entry 1 of bank 1, and their fragments A1, B1, A2 on stream
+       0 stopped the stream for good, because B1 could not evict A's slot while it held residue that only
+       A2 would empty.
+     - serious
+     - A partial line is written at once unless the next fragment of its queue pair is already in the
+       lane. Residue then holds unwritten bytes only while that fragment follows, and eviction never
+       waits for later traffic.
+     - ``model/ownership.m`` (two queue pairs, one entry, one slot, one stream, deadlock), ``+test=evict``
+       (A1, B1, A2 with queue pairs that differ only in ``qpn[9]``)
+     - open: test not yet run
+   * - DR-02
+     - Queue pairs 2, 4, 6 and 8 on the four streams all fall in bank 0, so each lane received a fragment
+       every fourth cycle, half the required rate.
+     - serious
+     - A last-lookup register per stream skips the SRAM for a repeated queue pair and is cleared by any
+       write to its entry. The full load is bank-balanced, and the plan states the sustained rate for
+       distinct queue pairs.
+     - ``+test=workload`` (each lane's fragment rate, fails below 100%), ``+test=rates`` (queue pairs in
+       one bank, against the stated rate)
+     - open: test not yet run
+   * - DR-03
+     - A fragment of queue pair a waiting in the crossbar behind a 4,096-byte fragment found its slot
+       evicted and refilled for queue pair b, and was placed through b's scatter list.
+     - serious
+     - A slot is busy from its registered directory hit until the lane reports the fragment done, and
+       only a slot that is not busy is evicted.
+     - ``model/ownership.m`` (a fragment waiting in the crossbar), ``+test=evict`` (more than 256 active
+       queue pairs)
+     - open: test not yet run
+   * - DR-04
+     - With the ingress region's root gate shut at idle, the first gated edge came at cycle 3, so either
+       the first beats were lost or the first write left at cycle 21 or 22.
+     - serious
+     - The ingress registers, skid buffers, ``ing_ready`` and the directory read use leaf gates enabled
+       by ``ing_valid`` and the stage-1 valid. The crossbar gate opens from a balanced sample of
+       ``ing_valid``, and lane requests into gated regions are held until acknowledged.
+     - ``+test=latency`` on the RTL and the final netlist (signoff gatesim check), the bench assertion
+       that every accepted beat reaches the model, ``+test=idle`` with the idle power script
+     - open: test not yet run
+   * - DR-05
+     - A core reset cut an AXI burst after 6 of 16 W beats with B and R responses owed, and a fragment in
+       the first cycle after the reset hit a stale directory entry whose valid bit lived in SRAM.
+     - serious
+     - ``rst_n`` is also the AXI ports' interface reset, shared with the host fabric. The directory valid
+       bits are flip-flops, and after a core reset each stream drops beats until the next first beat.
+     - ``+test=core_reset``, four-state reset simulation with the SRAM models starting at X
+     - open: test not yet run
+   * - DR-06
+     - With ``apb_psel`` low through ``presetn`` the APB bank's gate never opened, so the bank was not
+       reset and the next access after a reset in mid-access returned stale data.
+     - serious
+     - Every gate is open during its domain's reset and for a stretch after it. The APB bank's gate also
+       opens while a request is outstanding, the synchronizers run on ungated clocks and the crossing is
+       four-phase.
+     - four-state simulation with ``apb_psel`` at 0 through ``presetn``, ``+test=apb_reset``
+     - open: test not yet run
+   * - DR-07
+     - With window lengths [96, 0, 512], a 64-byte fragment at offset 64 sent bytes to the zero-length
+       entry, and a 128-byte fragment over 40-byte segments needed four entries where two were read.
+     - serious
+     - Each piece makes its own pass through the compare and address stages at its own offset, and an
+       entry of length 0 is never selected.
+     - ``+test=refill`` (lengths [96, 0, 512], 40-byte segments, a 4,096-byte fragment over 16-byte
+       segments, each against the model's memory image)
+     - open: test not yet run
+   * - DR-08
+     - Fragments X (queue pair q), Z (r) and Y (q) at the two-cycle cadence lost X's last bytes, because Y
+       read the residue before X's merge result existed and the write buffer held Z.
+     - serious
+     - The residue is read at stage 13 with residue-valid flip-flops, and forwarded from the last merge
+       result and from the write buffer on a slot match.
+     - ``model/lane_pipeline.m`` (two slots), ``+test=residue`` (q, r, q on one lane, destination 4 bytes
+       past a line)
+     - open: test not yet run
+   * - DR-09
+     - A lone 20-byte fragment that was not the last of its message stayed in residue with no bound on
+       when it would be written.
+     - serious
+     - The fix of DR-01.
+     - ``+test=residue`` and ``+test=latency`` (a lone short fragment, latency and memory image)
+     - open: test not yet run
+   * - DR-10
+     - Registered ready at both ends of the lane boundary allowed one burst every three cycles on the write
+       side and lost beats on the inbound side.
+     - minor
+     - The lane interfaces use valid and credit, with buffers sized to the round trip.
+     - ``+test=rates`` (fragment rate, two lanes streaming long fragments into one write port, no beat
+       lost)
+     - open: test not yet run
+   * - DR-11
+     - Refill entries written one at a time landed on header read cycles of the odd address SRAM.
+     - minor
+     - The refill unit writes an even and an odd entry into both address SRAMs in one free slot.
+     - ``+test=refill`` (one slot refilled while other slots run single-beat fragments)
+     - open: test not yet run
+   * - DR-12
+     - A full load of 1 to 32-byte fragments crosses a line in half the cases and needs 1.5 W beats a
+       fragment, more than two write ports carry.
+     - minor
+     - Full load is 1-byte fragments at misaligned addresses, one AW and one W beat each.
+     - ``+test=workload`` (each lane's fragment rate)
+     - open: test not yet run
+   * - DR-13
+     - About 7,500 flip-flops and 4,000 hold buffers a lane put a 160 x 106 um outline near 60%
+       utilization, and the top is likely 20,000 to 24,000 cells.
+     - minor
+     - The lane is planned at about 170 x 113 um and the die at about 720 um wide. Both outlines are fixed
+       at RTL freeze from measured area.
+     - cell count at first synthesis (signoff size check), the floorplan check (``scripts/``) on the
+       placed lane
+     - open: test not yet run
+   * - DR-14
+     - Each rail's bumps reach the die once per 5,000 um2 through thin M9, so the top drops several percent
+       on a plain mesh while a strapped lane drops about 0.2%, and a split of 0.8% lane and 1.6% top
+       starved the top.
+     - minor
+     - The split is 0.4% lane and 2.0% top at full load. The M8 and M9 straps are sized from an IR run on
+       the first placed top, with each bump entered as its pad footprint.
+     - signoff ir check at both levels
+     - open: test not yet run
+   * - DR-15
+     - The write side lacked a register where a lane net ends in the top, so a count of 19 cycles was
+       really 20, with none in reserve.
+     - minor
+     - The top drives the lanes straight from the crossbar multiplexer, and the write arbitration feeds the
+       AXI output registers directly, for 17 cycles.
+     - ``+test=latency``
+     - open: test not yet run
+   * - DR-16
+     - A registered ``scan_en`` inside a lane becomes a scan flip-flop and breaks the lane's chains.
+     - minor
+     - The clock, ``scan_en``, ``test_mode`` and the scan ports are not registered at the lane boundary.
+     - scan shift simulation through every lane chain
+     - open: test not yet run
+
+Findings of the second reading
+------------------------------
+
+A second reading of the plan, after the fixes above, found five further cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 20 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why there is none
+     - Test or run
+     - Status
+   * - DR-17
+     - A segment starts 8 bytes into a line and fragment F1 writes bytes 8 to 11 of it, and the next
+       fragment's first line went out whole from the residue copy, rewriting bytes 0 to 7 of another host
+       buffer and bytes 8 to 11 a second time.
+     - serious
+     - The residue holds only held bytes. Byte enables are set for a fragment's own bytes and for held
+       bytes, and a byte that has been written once is never enabled again.
+     - ``+test=residue``
+     - open: test not yet run
+   * - DR-18
+     - A message of queue pair q ended in window 3, and the first fragment of the next message was placed
+       through window 3 at message offset 0 instead of through window 0.
+     - serious
+     - A fragment marked last of its message drops the slot's window, and window 0 is read for the next
+       message. The host may rewrite the list once it has the write responses of the previous message.
+     - ``+test=refill``
+     - open: test not yet run
+   * - DR-19
+     - Queue pairs A and B share a directory entry, and B's miss on stream 1 waited without bound while
+       back-to-back fragments of A on stream 0 kept A's slot busy, stalling the bank's other lookups as
+       well.
+     - serious
+     - The miss and every later lookup of that entry, A's included, wait until the busy slot is done.
+       Lookups of other entries go on.
+     - ``model/ownership.m``, ``+test=evict``
+     - open: test not yet run
+   * - DR-20
+     - A fragment inside one segment that crosses a 4 KiB page is found to cross only at stage 12, after
+       the next piece's two-cycle compare pass has begun, so the second page piece had no pass of its own.
+     - serious
+     - Stage 12 makes the second page piece and stalls the earlier header stages and the data while it
+       does so.
+     - ``+test=refill``, ``+test=random``
+     - open: test not yet run
+   * - DR-21
+     - Back-to-back one-byte fragments of one queue pair kept a line held from each fragment to the next,
+       so the first byte waited for 32 fragments, about 64 cycles, far past the latency limit.
+     - serious
+     - A line is held for one following fragment only. A line that already holds bytes of an earlier
+       fragment is written at once instead of being held again.
+     - ``+test=latency``
+     - open: test not yet run
+
+.. _Valaam-RSP plan: plan.rst
