@@ -1,0 +1,185 @@
+Valaam-RSP integration notes
+============================
+
+This is the first version of these notes. It is written from the plan, before the RTL and the layout
+exist, so every size and position below is planned and not yet measured.
+
+Valaam-RSP is the receive scatter-placement engine of one NIC port. You instantiate ``rsp_top`` once per
+port. It takes payload fragments from the transport engine on four ingress streams, reads scatter lists
+and writes payload into host memory over AXI4, and is managed over APB. The block is about 720 x 190 um
+in ASAP7, with the four lanes in a row across its north side. It routes signals on M1 to M7 and leaves M8
+and M9 to its power mesh. The ports and registers are specified in `Valaam-RSP interfaces`_, and the
+design in `Valaam-RSP plan`_.
+
+Clocks
+------
+
+========== ============== ============== =============================================================
+Clock      Mode ``func``  Mode ``shift`` Notes
+========== ============== ============== =============================================================
+``clk``    909 ps         10 ns          core, lanes and all AXI ports, enters at the middle of the
+                                         south edge
+``pclk``   10 ns          10 ns          APB, asynchronous to ``clk``
+========== ============== ============== =============================================================
+
+The two clocks need no phase relation, and every crossing between them is synchronized inside the block.
+The clock gates are inside the block, so you supply free-running clocks.
+
+Resets
+------
+
+============ ===================================================================================
+Reset        Notes
+============ ===================================================================================
+``rst_n``    active low, may be asserted asynchronously and is synchronized into ``clk``. It is
+             also the interface reset of the AXI read port and both AXI write ports, so the host
+             fabric must reset its side of those ports with the same signal. Hold it low for at
+             least 16 ``clk`` cycles with the clock running.
+``presetn``  active low, synchronized into ``pclk``. Hold it low for at least 4 ``pclk`` cycles
+             with the clock running.
+============ ===================================================================================
+
+You can apply each reset alone. A core reset loses the fragments in flight and empties the directory,
+and the streams then drop beats until their next first beat. An APB reset leaves traffic running. The
+full outcome of each is given in `Valaam-RSP interfaces`_, section Resets. No port accepts a transfer
+while the logic behind it is in reset.
+
+Scan and modes
+--------------
+
+======= ============ ============== ===============================================
+Mode    ``scan_en``  ``test_mode``  Clocks
+======= ============ ============== ===============================================
+func    0            0              ``clk`` at 909 ps, ``pclk`` at 10 ns
+shift   1            1              both at 10 ns (100 MHz)
+======= ============ ============== ===============================================
+
+Scan is full, muxed-D, with synchronous resets. The block has 21 chains on ``scan_in`` and ``scan_out``.
+Chains 0 to 3 hold the top's ``clk`` logic, chain 4 its ``pclk`` logic, and chain 5 + 4 l + c is chain
+c of lane l. No chain mixes the two clocks. ``test_mode`` opens every clock gate, and ``scan_en`` forces
+every SRAM enable low. The chain lengths will be given with the netlist.
+
+Port timing
+-----------
+
+The block is closed against the following external delays at the slow corner, with 27 ps of setup and
+8 ps of hold uncertainty. Your side of each interface must meet the same figures.
+
+============================== ===================== ============================================
+Ports                          External delay        Neighbour
+============================== ===================== ============================================
+``ing_``                       364 ps in and out     transport engine, adjacent
+``axr_``, ``axw0_``, ``axw1_`` 455 ps in and out     host fabric, far
+``apb_``                       4.5 ns in and out     management complex
+============================== ===================== ============================================
+
+AXI signals not provided
+------------------------
+
+The AXI4 ports carry only the signals listed in `Valaam-RSP interfaces`_. The following are not provided,
+so you must tie them at the fabric.
+
+==================================== ==========================================================
+Signals                              Tie
+==================================== ==========================================================
+``awcache``, ``arcache``             the memory type that your system uses for payload and lists
+``awprot``, ``arprot``               the protection that your system uses for payload and lists
+``awlock``, ``arlock``               0 (normal access), because the engine makes no exclusive access
+``awqos``, ``arqos``                 the fabric's default priority
+==================================== ==========================================================
+
+The region and user signals are not provided either. AXI IDs are 4 bits. On a write port the lane number
+is in bits 1:0 of ``awid``, and ``bready`` is high at all times out of reset.
+
+Power
+-----
+
+Supply
+~~~~~~
+
+Supply comes from the package's area array of bumps at a 50 um pitch, alternating VDD and VSS. Each rail
+then has one bump per 5,000 um2, about 27 bumps per rail over the planned die. The block's grid is an M8
+and M9 mesh under the bumps, and its straps are sized from an IR analysis with each bump entered as its
+pad footprint. You therefore need to give the bump positions over the die before the top's grid is fixed.
+The static drop allowed in the block is 2.4% at full load (3% at 1.25 times full load), of which the
+lanes take 0.4% and the top 2.0%.
+
+Power states
+~~~~~~~~~~~~
+
+================ ================================================================== ===========================
+State            Definition                                                         Limit
+================ ================================================================== ===========================
+full load        four lanes receive 1-byte fragments at misaligned destinations,    reference
+                 a new fragment every second cycle into each lane
+one lane busy    the same traffic on one lane, three lanes idle                     total power at most 45%
+                                                                                    of full load
+idle             no traffic and a quiet APB bus                                     standard-cell power at most
+                                                                                    15% of full load, no SRAM
+                                                                                    enabled
+================ ================================================================== ===========================
+
+To reach idle, stop the ingress streams (``ing_valid`` low), let the writes and refills in flight
+complete, and keep ``apb_psel`` low. The clock gates then close by themselves. An APB access opens the
+register bank's gate for its duration, so a polling loop on ``STATUS`` keeps the block out of idle. Read
+``STATUS.IDLE`` once, then leave the bus quiet. The power figures for the three states will be handed off
+with the views.
+
+Pins
+----
+
+All signal pins of the top are planned on its south edge, because the lanes fill the north side.
+
+============================= ============================================================================
+Interface                     Position on the south edge
+============================= ============================================================================
+ingress streams (``ing_``)    middle, about 54 um for 1,316 pins
+``clk``                       middle, beside the clock control
+AXI write port 0 (``axw0_``)  under lanes 0 and 1 (west half)
+AXI write port 1 (``axw1_``)  under lanes 2 and 3 (east half)
+AXI read port (``axr_``)      beside the staging SRAM, placed with the top floorplan
+APB, ``pclk``, ``presetn``    west end
+``rst_n``, scan ports         placed with the top floorplan
+============================= ============================================================================
+
+The exact positions and layers will be in the LEF view.
+
+Hand-off views
+--------------
+
+The Makefile will build the hand-off views of both levels into the folder ``build/handoff/``. They are
+generated and never committed, and none of them exists yet. The lane's views have the same names with
+``rsp_lane`` in place of ``rsp_top``.
+
+================================ ======================================================
+View                             Planned path
+================================ ======================================================
+layout                           ``build/handoff/rsp_top.gds``
+abstract                         ``build/handoff/rsp_top.lef``
+timing, slow corner              ``build/handoff/rsp_top_ss.lib``
+timing, fast corner              ``build/handoff/rsp_top_ff.lib``
+netlist                          ``build/handoff/rsp_top.v``
+parasitics, maximum RC           ``build/handoff/rsp_top_max.spef``
+parasitics, minimum RC           ``build/handoff/rsp_top_min.spef``
+constraints, functional mode     ``build/handoff/rsp_top_func.sdc``
+constraints, scan shift          ``build/handoff/rsp_top_shift.sdc``
+power figures, top only         ``build/handoff/rsp_top_power.rst``
+================================ ======================================================
+
+The SRAMs' Liberty from the platform has a single typical view, so timing and power figures that rest on
+it are estimates.
+
+Not yet verified
+----------------
+
+Nothing in these notes has been verified yet. In particular, the following are open.
+
+* The function, the latency of 20 cycles and the throughput, which the testbench will measure.
+* Timing at both corners, the port budgets and the lane port budgets, which are still being derived.
+* The static IR drop, the power ratios of the three states and the SLVT share.
+* DRC, LVS and the scan chains.
+* The outlines (about 720 x 190 um for the top and 170 x 113 um for a lane), which are fixed at RTL freeze
+  from measured area, and the pin positions.
+
+.. _Valaam-RSP interfaces: interface.rst
+.. _Valaam-RSP plan: plan.rst
