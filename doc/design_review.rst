@@ -131,8 +131,8 @@ Findings of the first reading
      - minor
      - The lane is planned at about 170 x 113 um and the die at about 720 um wide. Both outlines are fixed
        at RTL freeze from measured area.
-     - cell count at first synthesis (signoff size check), the floorplan check (``scripts/``) on the
-       placed lane
+     - cell count at first synthesis (signoff size check), the floorplan check on the placed lane
+       (``scripts/check_floorplan.py``, run by ``make check-lane``)
      - open: test not yet run
    * - DR-14
      - Each rail's bumps reach the die once per 5,000 um2 through thin M9, so the top drops several percent

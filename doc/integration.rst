@@ -156,14 +156,15 @@ View                             Planned path
 ================================ ======================================================
 layout                           ``build/handoff/rsp_top.gds``
 abstract                         ``build/handoff/rsp_top.lef``
-timing, slow corner              ``build/handoff/rsp_top_ss.lib``
-timing, fast corner              ``build/handoff/rsp_top_ff.lib``
+timing, slow corner              ``build/handoff/rsp_top_slow.lib``
+timing, fast corner              ``build/handoff/rsp_top_fast.lib``
+timing, typical corner           ``build/handoff/rsp_top_typical.lib``
 netlist                          ``build/handoff/rsp_top.v``
 parasitics, maximum RC           ``build/handoff/rsp_top_max.spef``
 parasitics, minimum RC           ``build/handoff/rsp_top_min.spef``
 constraints, functional mode     ``build/handoff/rsp_top_func.sdc``
 constraints, scan shift          ``build/handoff/rsp_top_shift.sdc``
-power figures, top only         ``build/handoff/rsp_top_power.rst``
+power figures, top only          ``build/handoff/rsp_top_power.rst``
 ================================ ======================================================
 
 The SRAMs' Liberty from the platform has a single typical view, so timing and power figures that rest on
