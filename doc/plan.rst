@@ -103,9 +103,9 @@ window          11   window number held by the slot
 
 The bank is ``qpn[0]`` and the row is ``qpn[8:1]``.
 
-The lane boundary carries six kinds of message. Each is registered on both sides of the boundary, and
-each buffer covers the round trip of a message and its returning credit, so the two-cycle cadence holds
-across the boundary. The port names are in `Valaam-RSP interfaces`_, section Lane partition ports.
+The lane boundary carries six kinds of message. The lane registers every message at its pins, inputs and
+outputs alike, and each buffer covers the round trip of a message and its returning credit, so the
+two-cycle cadence holds across the boundary. The port names are in `Valaam-RSP interfaces`_, section Lane partition ports.
 
 ================ =========== ===================================================== ==== ====================
 Message          Direction   Fields                                                Bits Flow control
@@ -150,7 +150,8 @@ Cycle Level Stage
 ===== ===== ==============================================================================================
 
 Beats after the first follow the header through a delay line, one beat a cycle. Each single-port SRAM
-gives the header path one read slot in every pair of cycles, and refill writes use the other slot. The
+gives the header path one read slot in every pair of cycles, and writes (refill entries, held lines) use
+the other slot. The
 refill unit collects an even and an odd entry and writes both address SRAMs in one free slot, so refills
 never collide with lookups.
 
@@ -268,7 +269,7 @@ crossbar            root  from a balanced register that samples ``ing_valid``, t
 refill              root  on a lane's refill request or a read in flight
 write arbiter 0, 1  root  on a lane's write request or a burst in flight
 APB register bank   root  on ``apb_psel``, during the APB reset and while a request is outstanding
-ingress stream 0-3  leaf  on ``ing_valid`` at the pins
+ingress streams     leaf  on ``ing_valid`` at the pins
 directory read      leaf  on the stage-1 valid, which also gates the directory SRAMs' clocks
 =================== ===== ========================================================================
 
@@ -345,11 +346,11 @@ The cell area is an estimate from the platform's cell sizes.
 ====================== ========================================================== ==========
 Cells                  Basis                                                      Area (um2)
 ====================== ========================================================== ==========
-scan flip-flops        about 7,500 at 0.36 um2 (``SDFHx1``, 1.35 x 0.27 um)         2,700
-hold buffers           5 on each of the 818 SRAM inputs, 4,090 at 0.058 um2         240
-taps                   one each 25 um of row, about 3,700 at 0.029 um2              110
-logic                  about 14,400 cells at about 0.17 um2                        2,450
-Total                                                                              5,500
+scan flip-flops        about 7,500 at 0.36 um2 (``SDFHx1``, 1.35 x 0.27 um)       2,700
+hold buffers           5 on each of the 818 SRAM inputs, 4,090 at 0.058 um2       240
+taps                   one each 25 um of row, about 3,700 at 0.029 um2            110
+logic                  about 14,400 cells at about 0.17 um2                       2,450
+Total                                                                             5,500
 ====================== ========================================================== ==========
 
 The 818 SRAM inputs are the address, enable and data inputs of the five macros (264 on each 64x256 SRAM,
@@ -449,8 +450,8 @@ SRAM setup                 50 ps, 55 ps with the derate
 ========================== ========================================
 
 Every SRAM output is registered in the cycle after its read (stages 7, 11 and 14), so an SRAM read path
-keeps about 640 ps for wire and the capturing flip-flop's setup. The cursor loop is one cycle: a
-forwarding multiplexer ahead of the 32-bit adder, and no logic after it.
+keeps about 640 ps for wire and the capturing flip-flop's setup. The cursor loop takes one cycle, with a
+forwarding multiplexer ahead of the 32-bit adder and no logic after it.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~
@@ -563,7 +564,8 @@ Two small Murphi models are checked before the RTL that they describe, at the sm
 requests collide. ``model/ownership.m`` covers the queue-pair ownership protocol (directory, slot
 allocation, refill and eviction with fragments in flight). ``model/lane_pipeline.m`` follows the lane's
 cursor and residue stages cycle by cycle, with only the stalls and forwarding that this plan states. Both
-check ownership, data, order and deadlock, and each counterexample becomes a bench case.
+check ownership, data, order and deadlock, and each counterexample becomes a bench case. ``make model``
+runs them outside CI, and each model states what it leaves out.
 
 Mutants are run from the first landing whose testbench passes, and coverage from RTL freeze. Further
 scripts of the project cover a scan shift simulation through every chain, a four-state reset simulation
