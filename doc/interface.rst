@@ -5,7 +5,8 @@ Valaam-RSP takes payload fragments of RDMA writes and sends from four ingress st
 at the host address that the queue pair's scatter list gives for it, over two AXI4 write ports. This
 document gives what you can see at the ports and registers of the top level ``rsp_top`` and of the lane
 partition ``rsp_lane``, fully enough to build a testbench from. Sizes come from the package ``rsp_pkg``
-(``WINDOW_DEPTH`` = 8 scatter entries per window).
+(``WINDOW_DEPTH`` = 8 scatter entries per window). The design behind these ports is described in
+`Valaam-RSP plan`_.
 
 Every port is sampled and driven on the rising edge of its clock. All resets are synchronous inside the
 design. A valid/ready pair transfers on an edge at which both are high.
@@ -395,3 +396,5 @@ Port          Dir Width Meaning
 ``scan_in``   in  4
 ``scan_out``  out 4
 ============= === ===== ======================================================
+
+.. _Valaam-RSP plan: plan.rst
