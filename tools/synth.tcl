@@ -1,0 +1,39 @@
+# Synthesis of one level
+# Environment: SYNTH_TOP, SYNTH_FILES, SYNTH_SDC, SYNTH_LIBS, SYNTH_MACRO_LIBS,
+# SYNTH_DONT_USE, SYNTH_BLACKBOXES, SYNTH_OUT, SYNTH_STAGES, SYNTH_THREADS
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+set_thread_count $::env(SYNTH_THREADS)
+
+# read the slow-corner cells, macros last
+read_liberty -dont_use $::env(SYNTH_DONT_USE) {*}$::env(SYNTH_LIBS)
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+  read_liberty $lib
+}
+
+# keep every register by its source name
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# tie cells, one for each constant output
+set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H} -per_port
+
+# read the design
+set blackboxes {}
+foreach module $::env(SYNTH_BLACKBOXES) {
+  lappend blackboxes -blackbox $module
+}
+read_rtl -top $top {*}$blackboxes {*}$::env(SYNTH_FILES)
+
+# read constraints in the flow's mode
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# build, with the inner stages for the equivalence check
+file mkdir $::env(SYNTH_STAGES)
+synthesize -effort medium -seed 0 -stages $::env(SYNTH_STAGES)
+report_results
+report_cell_usage
+write_netlist $out
+puts "synthesis: wrote $out"
