@@ -1,0 +1,183 @@
+# Valaam-RSP build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top \
+	check-lane check-top check-lane-bad equiv-lane early-lane early-top ci-flow images model signoff FORCE
+
+BUILD := build
+LANE := $(BUILD)/lane
+TOP := $(BUILD)/top
+
+# sources
+WRAPPERS := rtl/rsp_sram_sp.sv rtl/rsp_rf_1r1w.sv rtl/rsp_clock_gate.sv rtl/rsp_sync.sv
+LANE_RTL = rtl/rsp_pkg.sv $(WRAPPERS) $(sort $(wildcard rtl/rsp_lane*.sv))
+TOP_RTL = rtl/rsp_pkg.sv $(filter-out rtl/rsp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LANE_MACRO_LIBS := $(addprefix $(LIB_DIR)/,fakeram7_64x256.lib fakeram_256x64.lib fakeregfile_64x64.lib)
+TOP_MACRO_LIBS := $(addprefix $(LIB_DIR)/,fakeram7_256x34.lib fakeram7_64x256.lib)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+
+# lane core as "width height" in um; empty sizes it from the netlist
+LANE_CORE ?=
+export LANE_CORE
+
+all: place-lane
+
+# content stamp: FILE is rewritten only when the content of its inputs changes, so make reruns a stage
+# only when what it reads has changed, whatever the files' dates
+define stamp
+	@mkdir -p $(dir $(1)); { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new; \
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
+endef
+
+# one layout stage of a level: $(1) level, $(2) script, $(3) output database, $(4) input database
+define stage
+	$(call run_layout,$(1),$(2),$(3),$(4),$(5))
+	@grep -h "^slack\|^scan\|^floorplan:" $(basename $(3)).log || true
+endef
+
+# lane synthesis
+$(LANE)/synth.hash: FORCE
+	$(call stamp,$@,$(LANE_RTL) constraints/rsp_lane.sdc tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(SYNTH_DONT_USE))
+$(LANE)/synth.v: $(LANE)/synth.hash
+	$(call run_synthesis,$@,rsp_lane,$(LANE_RTL),constraints/rsp_lane.sdc,$(LANE_MACRO_LIBS),)
+	@grep -h "FLOW-040" $(LANE)/synth.log
+synth-lane: $(LANE)/synth.v
+
+# lane floorplan and grid
+$(LANE)/2_floorplan.hash: $(LANE)/synth.v FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_lane.tcl constraints/rsp_lane.sdc,$(LANE_CORE))
+$(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.hash
+	$(call stage,lane,flow/floorplan.tcl,$@,,$(LANE)/synth.v)
+$(LANE)/3_pdn.hash: $(LANE)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/pdn.tcl flow/pdn_lane.tcl)
+$(LANE)/3_pdn.odb: $(LANE)/3_pdn.hash
+	$(call stage,lane,flow/pdn.tcl,$@,$(LANE)/2_floorplan.odb)
+floorplan-lane: $(LANE)/3_pdn.odb
+
+# lane scan swap, placement, stitch and repair
+$(LANE)/4_scan.hash: $(LANE)/3_pdn.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/scan_swap.tcl)
+$(LANE)/4_scan.odb: $(LANE)/4_scan.hash
+	$(call stage,lane,flow/scan_swap.tcl,$@,$(LANE)/3_pdn.odb)
+$(LANE)/5_gpl.hash: $(LANE)/4_scan.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/global_place.tcl)
+$(LANE)/5_gpl.odb: $(LANE)/5_gpl.hash
+	$(call stage,lane,flow/global_place.tcl,$@,$(LANE)/4_scan.odb)
+$(LANE)/6_stitch.hash: $(LANE)/5_gpl.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/scan_stitch.tcl flow/scan_stitch_lane.tcl)
+$(LANE)/6_stitch.odb: $(LANE)/6_stitch.hash
+	$(call stage,lane,flow/scan_stitch.tcl,$@,$(LANE)/5_gpl.odb)
+$(LANE)/7_place.hash: $(LANE)/6_stitch.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/resize.tcl)
+$(LANE)/7_place.odb: $(LANE)/7_place.hash
+	$(call stage,lane,flow/resize.tcl,$@,$(LANE)/6_stitch.odb)
+$(LANE)/8_export.hash: $(LANE)/7_place.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/export.tcl)
+$(LANE)/8_export.odb: $(LANE)/8_export.hash
+	$(call stage,lane,flow/export.tcl,$@,$(LANE)/7_place.odb)
+place-lane: $(LANE)/8_export.odb
+
+# lane timing views, one corner a session
+$(LANE)/views/rsp_lane_%.lib: $(LANE)/8_export.odb flow/timing_model.tcl constraints/rsp_lane.sdc
+	$(call run_layout,lane,flow/timing_model.tcl,$@,$<,,$(if $(filter slow,$*),SS,$(if $(filter fast,$*),FF,TT)))
+views-lane: $(LANE)/views/rsp_lane_slow.lib $(LANE)/views/rsp_lane_fast.lib $(LANE)/views/rsp_lane_typical.lib
+
+# lane checks: flow rules, then floorplan and scan targets
+$(LANE)/checks.log: $(LANE)/8_export.odb flow/checks.tcl scripts/check_floorplan.py
+	$(call run_layout,lane,flow/checks.tcl,$(LANE)/checks.odb,$<)
+	python3 scripts/check_floorplan.py --level lane --def $(LANE)/placed.def | tee $@
+check-lane: $(LANE)/checks.log
+
+# the floorplan check must fail on a perturbed input
+check-lane-bad: $(LANE)/8_export.odb
+	! python3 scripts/check_floorplan.py --level lane --def $(LANE)/placed.def --perturb pin_side
+	! python3 scripts/check_floorplan.py --level lane --def $(LANE)/placed.def --perturb macro_orientation
+	@echo "check-lane-bad: the floorplan check failed on both perturbed inputs, as it must"
+
+# lane equivalence of the placed netlist
+equiv-lane: $(LANE)/8_export.odb
+	$(call run_eqcheck,$(realpath $(BUILD))/lane/eqcheck,rsp_lane,$(LANE_RTL),$(LANE)/placed.v,$(LANE)/stages,,$(LANE_MACRO_LIBS),clk,)
+
+# early sign-off runs
+early-lane: $(LANE)/8_export.odb
+	signoff run signoff/rsp_lane.toml --early $(LANE)/placed.def --out $(BUILD)/signoff-early-lane
+early-top: $(TOP)/synth.v
+	signoff run signoff/rsp_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff-early-top
+
+# top synthesis, the lane kept as a block
+$(TOP)/synth.hash: FORCE
+	$(call stamp,$@,$(TOP_RTL) constraints/rsp_top.sdc tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(SYNTH_DONT_USE))
+$(TOP)/synth.v: $(TOP)/synth.hash
+	$(call run_synthesis,$@,rsp_top,$(TOP_RTL),constraints/rsp_top.sdc,$(TOP_MACRO_LIBS),rsp_lane)
+	@grep -h "FLOW-040" $(TOP)/synth.log
+synth-top: $(TOP)/synth.v
+
+# top floorplan and grid, on the lane's abstract and slow view
+$(TOP)/2_floorplan.hash: $(TOP)/synth.v $(LANE)/views/rsp_lane_slow.lib FORCE
+	$(call stamp,$@,$^ $(LANE)/views/rsp_lane.lef $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_top.tcl constraints/rsp_top.sdc)
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
+	$(call stage,top,flow/floorplan.tcl,$@,,$(TOP)/synth.v)
+$(TOP)/3_pdn.hash: $(TOP)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/pdn.tcl flow/pdn_top.tcl)
+$(TOP)/3_pdn.odb: $(TOP)/3_pdn.hash
+	$(call stage,top,flow/pdn.tcl,$@,$(TOP)/2_floorplan.odb)
+floorplan-top: $(TOP)/3_pdn.odb
+
+# top scan swap, placement, stitch and repair
+$(TOP)/4_scan.hash: $(TOP)/3_pdn.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/scan_swap.tcl)
+$(TOP)/4_scan.odb: $(TOP)/4_scan.hash
+	$(call stage,top,flow/scan_swap.tcl,$@,$(TOP)/3_pdn.odb)
+$(TOP)/5_gpl.hash: $(TOP)/4_scan.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/global_place.tcl)
+$(TOP)/5_gpl.odb: $(TOP)/5_gpl.hash
+	$(call stage,top,flow/global_place.tcl,$@,$(TOP)/4_scan.odb)
+$(TOP)/6_stitch.hash: $(TOP)/5_gpl.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/scan_stitch.tcl flow/scan_stitch_top.tcl)
+$(TOP)/6_stitch.odb: $(TOP)/6_stitch.hash
+	$(call stage,top,flow/scan_stitch.tcl,$@,$(TOP)/5_gpl.odb)
+$(TOP)/7_place.hash: $(TOP)/6_stitch.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/resize.tcl)
+$(TOP)/7_place.odb: $(TOP)/7_place.hash
+	$(call stage,top,flow/resize.tcl,$@,$(TOP)/6_stitch.odb)
+$(TOP)/8_export.hash: $(TOP)/7_place.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/export.tcl)
+$(TOP)/8_export.odb: $(TOP)/8_export.hash
+	$(call stage,top,flow/export.tcl,$@,$(TOP)/7_place.odb)
+place-top: $(TOP)/8_export.odb
+
+check-top: $(TOP)/8_export.odb flow/checks.tcl scripts/check_floorplan.py
+	$(call run_layout,top,flow/checks.tcl,$(TOP)/checks.odb,$<)
+	python3 scripts/check_floorplan.py --level top --def $(TOP)/placed.def
+
+# pictures of the placed levels
+images: $(LANE)/8_export.odb
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=lane FLOW_IN=$(LANE)/placed.def FLOW_OUT=doc/images/rsp_lane_placed.png \
+	  openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(LANE)/image.log 2>&1
+	if [ -f $(TOP)/placed.def ]; then QT_QPA_PLATFORM=offscreen FLOW_LEVEL=top FLOW_IN=$(TOP)/placed.def \
+	  FLOW_OUT=doc/images/rsp_top_placed.png openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(TOP)/image.log 2>&1; fi
+
+# continuous integration: the lane through placement, its checks, equivalence and early sign-off of both levels
+ci-flow:
+	$(MAKE) place-lane
+	$(MAKE) check-lane
+	$(MAKE) check-lane-bad
+	$(MAKE) equiv-lane
+	$(MAKE) early-lane
+	$(MAKE) synth-top
+	$(MAKE) early-top
+
+# protocol models
+model:
+	if [ -f model/Makefile ]; then $(MAKE) -C model; else echo "model: no model/Makefile"; exit 1; fi
+
+# full sign-off of every level
+signoff:
+	@echo "signoff: the routed flow is not written yet"; exit 1
+
+FORCE:

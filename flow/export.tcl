@@ -1,0 +1,18 @@
+# Export of the placed design for sign-off and the top
+
+source flow/common.tcl
+read_kit
+open_stage
+set out [file dirname $::env(FLOW_OUT)]
+
+# placed layout and netlist
+write_def $out/placed.def
+write_verilog $out/placed.v
+
+# abstract for the level above
+if {$level eq "lane"} {
+  file mkdir $out/views
+  write_abstract_lef -bloat_occupied_layers $out/views/rsp_lane.lef
+}
+
+save_stage

@@ -1,0 +1,19 @@
+# Picture of a placed level
+
+source flow/settings.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(FLOW_IN)
+
+# show cells, macros, pins and the grid
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Pins/*" visible true
+save_image -resolution 0.1 $::env(FLOW_OUT)
+puts "image: wrote $::env(FLOW_OUT)"
