@@ -94,7 +94,8 @@ From the clock edge that transfers a fragment's first ingress beat to the edge a
 ``awvalid`` and ``wvalid`` are high at a write port takes at most 20 cycles, when the queue pair is installed
 and its window holds the fragment's first byte, no other traffic competes, and the AXI write port is ready.
 This holds from any idle state, including with every clock gate closed. A fragment whose last line is held
-for the next one reaches memory with that fragment.
+for the next one reaches memory with that fragment. The first fragment of each message, and a fragment that
+steps into a window not yet read, wait for that window's read from host memory and are not covered.
 
 Throughput
 ~~~~~~~~~~
@@ -283,7 +284,9 @@ slot. A slot is busy from the hit until its lane reports the fragment done. On a
 4. With no free slot anywhere, an idle installed slot is evicted, chosen round-robin over all lanes and
    slots. With every slot busy, the miss waits until one is done.
 
-A miss never waits for a later fragment. Each install sets ``MISSES``, each eviction ``EVICTIONS``.
+A miss never waits for a later fragment. Each install counts in ``MISSES``, each eviction in
+``EVICTIONS``. The directory row's remaining 11 bits are written as zero. A slot's window number is kept
+in its lane, because the lane is where windows advance, so a window step costs the directory nothing.
 
 Resets
 ------
@@ -340,7 +343,7 @@ Port                 Dir Width Meaning
 ``refill_valid``     out 1     request a window; held until ``refill_ack``
 ``refill_qpn``       out 24
 ``refill_slot``      out 6
-``refill_window``    out 11    window number
+``refill_window``    out 11    window number (``WINDOW_NUMBER_WIDTH``)
 ``refill_ack``       in  1     request taken
 ``entry_valid``      in  1     one scatter entry; the lane always accepts it
 ``entry_slot``       in  6

@@ -18,7 +18,7 @@ package rsp_pkg;
   localparam int ADDRESS_WIDTH = 64;
   localparam int SEGMENT_LENGTH_WIDTH = 32;
   localparam int ENTRY_INDEX_WIDTH = 3;
-  localparam int WINDOW_NUMBER_WIDTH = 11;
+  localparam int WINDOW_NUMBER_WIDTH = 14 - $clog2(WINDOW_DEPTH);
   localparam int BURST_LENGTH_WIDTH = 4;
 
   // AXI
