@@ -36,26 +36,28 @@ endef
 
 # equivalence check of a placed netlist against the RTL, scan held off
 # The checker refuses paths through links, so it runs in the real build folder with its inputs one level down.
-define run_eqcheck
+define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in && \
-	gatesyn ref --top $(2) --lib $(firstword $(SLOW_LIBS)) $(addprefix --blackbox ,$(6)) --remove-port scan_out \
+	gatesyn ref --top $(2) --lib $(firstword $(SLOW_LIBS)) $(addprefix --lib ,$(7)) $(addprefix --blackbox ,$(6)) --remove-port scan_out \
 	  -o $(1)/in/reference.v --findings $(1)/in/findings.txt $(3) > $(1)/reference.log 2>&1 && \
 	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' $(4) > $(1)/in/netlist.v && \
 	cp -r $(5) $(1)/in/stages && \
 	printf '%s\n' \
-	  "input_paths: [[in/reference.v, in/reference.v.boxes], [in/netlist.v, in/reference.v.boxes]]" \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
 	  "verilog_design1_top: $(2)" \
 	  "verilog_design2_top: $(2)" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(7)))]" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(7),'$(lib)'))]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: [$(subst $(space),$(comma) ,$(strip $(8)))]" \
+	  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(8),'$(clock)'))]" \
 	  "constants: {scan_en: 0}" \
-	  "hints: [in/stages]" \
+	  "hints: ['in/stages']" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 900" \
-	  "report_json: report.json" \
+	  "report_json: 'report.json'" \
 	  $(9) > $(1)/job.yaml && \
 	cd $(1) && $(PIN) eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 $(1)/eqcheck.log; \
 	echo "equivalence: exit $$status"; exit $$status
