@@ -100,7 +100,7 @@ check-lane-bad: $(LANE)/8_export.odb
 
 # lane equivalence of the placed netlist
 equiv-lane: $(LANE)/8_export.odb
-	$(call run_eqcheck,$(realpath $(BUILD))/lane/eqcheck,rsp_lane,$(LANE_RTL),$(LANE)/placed.v,$(LANE)/stages,,$(LANE_MACRO_LIBS),clk,)
+	$(call run_equivalence,$(realpath $(BUILD))/lane/equivalence,rsp_lane,$(LANE_RTL),$(LANE)/placed.v,$(LANE)/stages,,$(LANE_MACRO_LIBS),clk,)
 
 # early sign-off runs
 early-lane: $(LANE)/8_export.odb
