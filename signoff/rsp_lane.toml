@@ -1,0 +1,38 @@
+# Valaam-RSP lane partition
+include = "signoff/rsp_lane.limits.toml"
+design = "designs/rsp_lane.json"
+
+[files]
+synth = "build/lane/synth.v"
+def = "build/lane/final.def"
+gds = "build/lane/final.gds"
+
+# functional mode at 1.1 GHz
+[[mode]]
+name = "func"
+sdc = ["constraints/rsp_lane.sdc"]
+
+# scan shift at 100 MHz
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsp_lane.sdc"]
+
+# SRAMs, with the project's own simulation models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

@@ -1,0 +1,49 @@
+# Valaam-RSP top level
+include = "signoff/rsp_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+# functional mode at 1.1 GHz with the APB clock at 100 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/rsp_top.sdc"]
+
+# scan shift at 100 MHz on both clocks
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsp_top.sdc"]
+
+# the lane partition, placed four times
+[[macro]]
+name = "rsp_lane"
+lef = "build/lane/views/rsp_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/views/rsp_lane_slow.lib", typical = "build/lane/views/rsp_lane_typical.lib", fast = "build/lane/views/rsp_lane_fast.lib" }
+
+# SRAMs of the top, and those inside the lane
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# scan chains of the top and of the lanes
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
