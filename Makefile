@@ -157,9 +157,9 @@ check-top: $(TOP)/8_export.odb flow/checks.tcl scripts/check_floorplan.py
 # pictures of the placed levels
 images: $(LANE)/8_export.odb
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=lane FLOW_IN=$(LANE)/placed.def FLOW_OUT=doc/images/rsp_lane_placed.png \
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_LEVEL=lane FLOW_IN=$(LANE)/placed.def FLOW_OUT=doc/images/rsp_lane_placed.png \
 	  openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(LANE)/image.log 2>&1
-	if [ -f $(TOP)/placed.def ]; then QT_QPA_PLATFORM=offscreen FLOW_LEVEL=top FLOW_IN=$(TOP)/placed.def \
+	if [ -f $(TOP)/placed.def ]; then QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_LEVEL=top FLOW_IN=$(TOP)/placed.def \
 	  FLOW_OUT=doc/images/rsp_top_placed.png openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(TOP)/image.log 2>&1; fi
 
 # continuous integration: the lane through placement, its checks, equivalence and early sign-off of both levels

@@ -15,5 +15,7 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Pins/*" visible true
-save_image -resolution 0.1 $::env(FLOW_OUT)
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {max([$die dx], [$die dy]) / 1800.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+save_image -resolution $resolution $::env(FLOW_OUT)
 puts "image: wrote $::env(FLOW_OUT)"

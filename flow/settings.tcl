@@ -31,7 +31,11 @@ foreach name $macro_names($level) {
 }
 
 # the lane as a block of the top
-set lane_views build/lane/views
+set build_dir build
+if {[info exists ::env(FLOW_BUILD)] && $::env(FLOW_BUILD) ne ""} {
+  set build_dir $::env(FLOW_BUILD)
+}
+set lane_views $build_dir/lane/views
 if {$level eq "top"} {
   lappend macro_lefs $lane_views/rsp_lane.lef
   lappend macro_libs $lane_views/rsp_lane_slow.lib
@@ -62,10 +66,28 @@ set lane_macros(address_even) {fakeram_256x64 *even*}
 set lane_macros(address_odd) {fakeram_256x64 *odd*}
 
 # floorplan of the top
-set top_die {0 0 720 190}
 set top_core_margin 2.16
 set top_lane_channel 10.0
+set top_band_height 72.0
 set top_macro_halo 2.0
+set top_sram_y 8.0
+set top_crossbar_width 60.0
+set top_staging_x 60.0
+
+# top macros: master, then instance pattern
+set top_macros(directory0) {fakeram7_256x34 *directory*bank0*}
+set top_macros(directory1) {fakeram7_256x34 *directory*bank1*}
+set top_macros(staging) {fakeram7_64x256 *staging*}
+set top_lane_pattern {*u_lane%d*}
+
+# top ports by interface
+set top_pins(apb) {apb_* pclk presetn}
+set top_pins(read) {axr_*}
+set top_pins(write0) {axw0_*}
+set top_pins(ingress) {ing_*}
+set top_pins(clock) {clk rst_n}
+set top_pins(write1) {axw1_*}
+set top_pins(test) {scan_en test_mode scan_in* scan_out*}
 
 # pins
 set pin_layers_vertical {M3 M5}
@@ -90,4 +112,5 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICG*}
 
 # scan
 set scan_chains(lane) 4
+set scan_chains(top) 4
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
