@@ -30,7 +30,7 @@ endef
 LAYOUT_TOOL ?= laypnr
 define run_layout
 	mkdir -p $(dir $(3)) && \
-	FLOW_LEVEL='$(1)' FLOW_IN='$(4)' FLOW_OUT='$(3)' FLOW_NETLIST='$(5)' FLOW_CORNER='$(6)' \
+	FLOW_BUILD='$(BUILD)' FLOW_LEVEL='$(1)' FLOW_IN='$(4)' FLOW_OUT='$(3)' FLOW_NETLIST='$(5)' FLOW_CORNER='$(6)' \
 	$(PIN) $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_init $(2) > $(basename $(3)).log 2>&1 || { tail -30 $(basename $(3)).log; exit 1; }
 endef
 
