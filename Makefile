@@ -87,10 +87,10 @@ $(LANE)/views/rsp_lane_%.lib: $(LANE)/8_export.odb flow/timing_model.tcl constra
 views-lane: $(LANE)/views/rsp_lane_slow.lib $(LANE)/views/rsp_lane_fast.lib $(LANE)/views/rsp_lane_typical.lib
 
 # lane checks: flow rules, then floorplan and scan targets
-$(LANE)/checks.log: $(LANE)/8_export.odb flow/checks.tcl scripts/check_floorplan.py
+$(LANE)/checks.txt: $(LANE)/8_export.odb flow/checks.tcl scripts/check_floorplan.py
 	$(call run_layout,lane,flow/checks.tcl,$(LANE)/checks.odb,$<)
 	python3 scripts/check_floorplan.py --level lane --def $(LANE)/placed.def | tee $@
-check-lane: $(LANE)/checks.log
+check-lane: $(LANE)/checks.txt
 
 # the floorplan check must fail on a perturbed input
 check-lane-bad: $(LANE)/8_export.odb

@@ -172,6 +172,10 @@ def main():
     utilization = used / core_area
     low, high = target["utilization"]
     check(low <= utilization <= high, "utilization %.3f within %.2f to %.2f" % (utilization, low, high))
+    cells = [master for master, x, y, orient in components.values()
+             if "_ASAP7_75t_" in master and not master.startswith(("TAPCELL", "FILLER", "DECAP"))]
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    check(slvt <= 0.35 * len(cells), "SLVT %d of %d cells (%.1f%%, at most 35%%)" % (slvt, len(cells), 100.0 * slvt / max(1, len(cells))))
     if target["die_um"]:
         width, height = (x1 - x0) / units, (y1 - y0) / units
         check(abs(width - target["die_um"][0]) < 2 and abs(height - target["die_um"][1]) < 2,
