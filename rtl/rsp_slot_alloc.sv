@@ -1,0 +1,406 @@
+// Slot allocation and miss handling
+module rsp_slot_alloc (
+  input  logic                                            clk,
+  input  logic                                            test_mode,
+  input  logic                                            core_reset_n,
+  input  logic                                            core_open,
+
+  // misses waiting at the stream heads
+  input  logic [rsp_pkg::STREAMS-1:0]                     miss_pending,
+  input  logic [rsp_pkg::STREAMS*rsp_pkg::QPN_WIDTH-1:0]  miss_qpn,
+  input  logic [rsp_pkg::STREAMS-1:0]                     resolve_busy,
+  output logic [rsp_pkg::STREAMS-1:0]                     resolve_valid,
+  output logic                                            resolve_new,
+  output logic [rsp_pkg::LANE_WIDTH-1:0]                  resolve_lane,
+  output logic [rsp_pkg::SLOT_WIDTH-1:0]                  resolve_slot,
+
+  // slot busy from the registered hit to the lane's done
+  input  logic [rsp_pkg::STREAMS-1:0]                     busy_valid,
+  input  logic [rsp_pkg::STREAMS*rsp_pkg::LANE_WIDTH-1:0] busy_lane,
+  input  logic [rsp_pkg::STREAMS*rsp_pkg::SLOT_WIDTH-1:0] busy_slot,
+  input  logic [rsp_pkg::LANES-1:0]                       done_valid,
+  input  logic [rsp_pkg::LANES*rsp_pkg::SLOT_WIDTH-1:0]   done_slot,
+
+  // directory access
+  output logic                                            access_request,
+  output logic                                            access_write,
+  output logic [8:0]                                      access_index,
+  output logic [14:0]                                     access_tag,
+  output logic [rsp_pkg::LANE_WIDTH-1:0]                  access_lane,
+  output logic [rsp_pkg::SLOT_WIDTH-1:0]                  access_slot,
+  input  logic                                            access_grant,
+  input  logic                                            read_valid,
+  input  logic                                            read_entry_valid,
+  input  logic [14:0]                                     read_tag,
+  input  logic [rsp_pkg::LANE_WIDTH-1:0]                  read_lane,
+  input  logic [rsp_pkg::SLOT_WIDTH-1:0]                  read_slot,
+  output logic                                            remove_valid,
+  output logic [8:0]                                      remove_index,
+
+  // invalidate from the registers
+  input  logic                                            invalidate_request,
+  input  logic [rsp_pkg::QPN_WIDTH-1:0]                   invalidate_qpn,
+  output logic                                            invalidate_taken,
+
+  output logic                                            miss_event,
+  output logic                                            eviction_event,
+  output logic                                            allocator_busy
+);
+
+  import rsp_pkg::*;
+
+  localparam int TOTAL_SLOTS = LANES * SLOTS;
+  localparam int BUSY_WIDTH = 6;
+
+  // Lookups that read an entry before its removal can still mark the slot busy for four more
+  // cycles, so no slot is handed out again until that window has passed.
+  localparam int FENCE_CYCLES = 5;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ,
+    COMPARE,
+    DECIDE,
+    INSTALL
+  } state_t;
+
+  logic                               gated_clk;
+  logic                               gate_enable;
+
+  state_t                             state;
+  logic                               target_invalidate;
+  logic [1:0]                         target_stream;
+  logic [QPN_WIDTH-1:0]               target_qpn;
+  logic [1:0]                         stream_pointer;
+  logic                               choose_valid;
+  logic [1:0]                         choose_stream;
+
+  logic                               entry_valid_q;
+  logic [14:0]                        entry_tag_q;
+  logic [LANE_WIDTH-1:0]              entry_lane_q;
+  logic [SLOT_WIDTH-1:0]              entry_slot_q;
+  logic                               entry_match;
+
+  logic [TOTAL_SLOTS-1:0][BUSY_WIDTH-1:0] busy_count;
+  logic [TOTAL_SLOTS-1:0]             busy_zero;
+  logic [TOTAL_SLOTS-1:0]             installed;
+  logic [TOTAL_SLOTS-1:0]             reserved;
+  logic [TOTAL_SLOTS-1:0][8:0]        owner_index;
+  logic [TOTAL_SLOTS-1:0]             busy_increment;
+  logic [TOTAL_SLOTS-1:0]             busy_decrement;
+
+  logic [LANES-1:0]                   free_any;
+  logic [LANES-1:0][SLOT_WIDTH-1:0]   free_lowest;
+  logic [LANES-1:0]                   victim_any;
+  logic [LANES-1:0][SLOT_WIDTH-1:0]   victim_lowest;
+  logic [LANES-1:0]                   victim_above_any;
+  logic [LANES-1:0][SLOT_WIDTH-1:0]   victim_above_lowest;
+  logic [7:0]                         victim_pointer;
+  logic [LANE_WIDTH-1:0]              install_lane_last;
+
+  logic                               free_found;
+  logic [7:0]                         free_choice;
+  logic                               victim_found;
+  logic [7:0]                         victim_choice;
+
+  logic [STREAMS-1:0]                 reservation_valid;
+  logic [STREAMS-1:0][8:0]            reservation_index;
+  logic [STREAMS-1:0][7:0]            reservation_slot;
+  logic                               reservation_conflict;
+  logic [2:0]                         fence_timer;
+
+  logic [7:0]                         install_slot;
+  logic                               decide_install;
+  logic [7:0]                         decide_install_slot;
+  logic                               decide_resolve_hit;
+  logic                               decide_fence;
+  logic [7:0]                         decide_fence_slot;
+  logic [8:0]                         decide_fence_index;
+  logic                               decide_release;
+
+  // open the allocator clock while anything can change
+  assign gate_enable = (state != IDLE) | (|miss_pending) | (|busy_valid) | (|done_valid)
+                     | invalidate_request | (fence_timer != 3'd0) | core_open;
+
+  rsp_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
+  );
+
+  // count fragments per slot
+  always_comb begin
+    busy_increment = '0;
+    busy_decrement = '0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (busy_valid[stream]) begin
+        busy_increment[{busy_lane[stream*LANE_WIDTH +: LANE_WIDTH],
+                        busy_slot[stream*SLOT_WIDTH +: SLOT_WIDTH]}] = 1'b1;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (done_valid[lane]) begin
+        busy_decrement[{2'(lane), done_slot[lane*SLOT_WIDTH +: SLOT_WIDTH]}] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!core_reset_n) begin
+      busy_count <= '0;
+    end else begin
+      for (int slot = 0; slot < TOTAL_SLOTS; slot++) begin
+        if (busy_increment[slot] && !busy_decrement[slot]) begin
+          busy_count[slot] <= busy_count[slot] + 6'd1;
+        end else if (!busy_increment[slot] && busy_decrement[slot]) begin
+          busy_count[slot] <= busy_count[slot] - 6'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < TOTAL_SLOTS; slot++) begin
+      busy_zero[slot] = busy_count[slot] == 6'd0;
+    end
+  end
+
+  // find free and evictable slots per lane, one cycle ahead of use
+  always_ff @(posedge gated_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      free_any[lane] <= 1'b0;
+      free_lowest[lane] <= '0;
+      victim_any[lane] <= 1'b0;
+      victim_lowest[lane] <= '0;
+      victim_above_any[lane] <= 1'b0;
+      victim_above_lowest[lane] <= '0;
+      for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+        if (!installed[lane*SLOTS+slot] && !reserved[lane*SLOTS+slot] && busy_zero[lane*SLOTS+slot]) begin
+          free_any[lane] <= 1'b1;
+          free_lowest[lane] <= 6'(slot);
+        end
+        if (installed[lane*SLOTS+slot] && !reserved[lane*SLOTS+slot] && busy_zero[lane*SLOTS+slot]) begin
+          victim_any[lane] <= 1'b1;
+          victim_lowest[lane] <= 6'(slot);
+          if (8'(lane*SLOTS+slot) > victim_pointer) begin
+            victim_above_any[lane] <= 1'b1;
+            victim_above_lowest[lane] <= 6'(slot);
+          end
+        end
+      end
+    end
+  end
+
+  // take the next lane with a free slot after the previous install
+  always_comb begin
+    free_found = 1'b0;
+    free_choice = '0;
+    for (int step = LANES; step >= 1; step--) begin
+      if (free_any[2'(install_lane_last + 2'(step))]) begin
+        free_found = 1'b1;
+        free_choice = {2'(install_lane_last + 2'(step)), free_lowest[2'(install_lane_last + 2'(step))]};
+      end
+    end
+  end
+
+  // take the next idle installed slot after the previous victim
+  always_comb begin
+    victim_found = 1'b0;
+    victim_choice = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (victim_any[lane]) begin
+        victim_found = 1'b1;
+        victim_choice = {2'(lane), victim_lowest[lane]};
+      end
+    end
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (victim_above_any[lane]) begin
+        victim_choice = {2'(lane), victim_above_lowest[lane]};
+      end
+    end
+  end
+
+  // pick the invalidate first, then the streams round-robin
+  always_comb begin
+    choose_valid = 1'b0;
+    choose_stream = '0;
+    for (int step = STREAMS; step >= 1; step--) begin
+      if (miss_pending[2'(stream_pointer + 2'(step))] && !resolve_busy[2'(stream_pointer + 2'(step))]) begin
+        choose_valid = 1'b1;
+        choose_stream = 2'(stream_pointer + 2'(step));
+      end
+    end
+  end
+
+  // decide the miss from the fresh read of its entry
+  assign entry_match = entry_valid_q & (entry_tag_q == target_qpn[23:9]);
+
+  always_comb begin
+    reservation_conflict = 1'b0;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (reservation_valid[stream] && reservation_index[stream] == target_qpn[8:0]
+          && 2'(stream) != target_stream) begin
+        reservation_conflict = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    decide_install = 1'b0;
+    decide_install_slot = '0;
+    decide_resolve_hit = 1'b0;
+    decide_fence = 1'b0;
+    decide_fence_slot = '0;
+    decide_fence_index = target_qpn[8:0];
+    decide_release = 1'b0;
+    if (target_invalidate) begin
+      decide_fence = entry_match;
+      decide_fence_slot = {entry_lane_q, entry_slot_q};
+    end else if (entry_match) begin
+      decide_resolve_hit = 1'b1;
+      decide_release = reservation_valid[target_stream];
+    end else if (reservation_conflict) begin
+      decide_install = 1'b0;
+    end else if (reservation_valid[target_stream]) begin
+      decide_install = !entry_valid_q && fence_timer == 3'd0 && resolve_busy == '0
+                     && busy_zero[reservation_slot[target_stream]];
+      decide_install_slot = reservation_slot[target_stream];
+    end else if (entry_valid_q) begin
+      decide_fence = 1'b1;
+      decide_fence_slot = {entry_lane_q, entry_slot_q};
+    end else if (free_found) begin
+      decide_install = fence_timer == 3'd0;
+      decide_install_slot = free_choice;
+    end else if (victim_found) begin
+      decide_fence = 1'b1;
+      decide_fence_slot = victim_choice;
+      decide_fence_index = owner_index[victim_choice];
+    end
+  end
+
+  // step the allocator
+  always_ff @(posedge gated_clk) begin
+    if (!core_reset_n) begin
+      state <= IDLE;
+      stream_pointer <= '0;
+      install_lane_last <= 2'(LANES - 1);
+      victim_pointer <= 8'(TOTAL_SLOTS - 1);
+      fence_timer <= '0;
+      installed <= '0;
+      reserved <= '0;
+      reservation_valid <= '0;
+    end else begin
+      if (fence_timer != 3'd0) begin
+        fence_timer <= fence_timer - 3'd1;
+      end
+      case (state)
+        IDLE: begin
+          if (invalidate_request) begin
+            state <= READ;
+          end else if (choose_valid) begin
+            stream_pointer <= choose_stream;
+            state <= READ;
+          end
+        end
+        READ: begin
+          if (access_grant) begin
+            state <= COMPARE;
+          end
+        end
+        COMPARE: begin
+          if (read_valid) begin
+            state <= DECIDE;
+          end
+        end
+        DECIDE: begin
+          state <= decide_install ? INSTALL : IDLE;
+          if (decide_release) begin
+            reserved[reservation_slot[target_stream]] <= 1'b0;
+            reservation_valid[target_stream] <= 1'b0;
+          end
+          if (decide_fence) begin
+            fence_timer <= 3'(FENCE_CYCLES);
+            installed[decide_fence_slot] <= 1'b0;
+            if (!target_invalidate) begin
+              reserved[decide_fence_slot] <= 1'b1;
+              reservation_valid[target_stream] <= 1'b1;
+              reservation_index[target_stream] <= target_qpn[8:0];
+              reservation_slot[target_stream] <= decide_fence_slot;
+              if (!entry_valid_q) begin
+                victim_pointer <= decide_fence_slot;
+              end
+            end
+          end
+        end
+        INSTALL: begin
+          if (access_grant) begin
+            state <= IDLE;
+            installed[install_slot] <= 1'b1;
+            reserved[install_slot] <= 1'b0;
+            reservation_valid[target_stream] <= 1'b0;
+            install_lane_last <= install_slot[7:6];
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // hold the target and the read entry
+  always_ff @(posedge gated_clk) begin
+    if (state == IDLE) begin
+      target_invalidate <= invalidate_request;
+      target_stream <= choose_stream;
+      target_qpn <= invalidate_request ? invalidate_qpn
+                                       : miss_qpn[choose_stream*QPN_WIDTH +: QPN_WIDTH];
+    end
+    if (state == COMPARE) begin
+      entry_valid_q <= read_entry_valid;
+      entry_tag_q <= read_tag;
+      entry_lane_q <= read_lane;
+      entry_slot_q <= read_slot;
+    end
+    if (state == DECIDE && decide_install) begin
+      install_slot <= decide_install_slot;
+    end
+    if (state == INSTALL && access_grant) begin
+      owner_index[install_slot] <= target_qpn[8:0];
+    end
+  end
+
+  // drive the directory
+  assign access_request = (state == READ) | (state == INSTALL);
+  assign access_write = state == INSTALL;
+  assign access_index = target_qpn[8:0];
+  assign access_tag = target_qpn[23:9];
+  assign access_lane = install_slot[7:6];
+  assign access_slot = install_slot[5:0];
+  assign remove_valid = (state == DECIDE) & decide_fence;
+  assign remove_index = decide_fence_index;
+
+  // resolve the stream head
+  always_comb begin
+    resolve_valid = '0;
+    resolve_new = 1'b0;
+    resolve_lane = entry_lane_q;
+    resolve_slot = entry_slot_q;
+    if (state == DECIDE && decide_resolve_hit && !target_invalidate) begin
+      resolve_valid[target_stream] = 1'b1;
+    end
+    if (state == INSTALL && access_grant) begin
+      resolve_valid[target_stream] = 1'b1;
+      resolve_new = 1'b1;
+      resolve_lane = install_slot[7:6];
+      resolve_slot = install_slot[5:0];
+    end
+  end
+
+  assign invalidate_taken = (state == DECIDE) & target_invalidate;
+  assign miss_event = (state == INSTALL) & access_grant;
+  assign eviction_event = (state == DECIDE) & decide_fence & ~target_invalidate;
+  assign allocator_busy = (state != IDLE) | (fence_timer != 3'd0);
+
+endmodule

@@ -1,0 +1,291 @@
+// Write port shared by two lanes
+module rsp_write_arb (
+  input  logic                                       clk,
+  input  logic                                       core_reset_n,
+
+  // lane write requests
+  input  logic [1:0]                                 aw_valid,
+  input  logic [2*rsp_pkg::ADDRESS_WIDTH-1:0]        aw_address,
+  input  logic [2*rsp_pkg::BURST_LENGTH_WIDTH-1:0]   aw_length,
+  output logic [1:0]                                 aw_credit,
+  input  logic [1:0]                                 w_valid,
+  input  logic [2*rsp_pkg::DATA_WIDTH-1:0]           w_data,
+  input  logic [2*rsp_pkg::STROBE_WIDTH-1:0]         w_strobe,
+  input  logic [1:0]                                 w_last,
+  output logic [1:0]                                 w_credit,
+  input  logic                                       port,
+
+  // AXI4 write master
+  output logic                                       awvalid,
+  input  logic                                       awready,
+  output logic [3:0]                                 awid,
+  output logic [63:0]                                awaddr,
+  output logic [7:0]                                 awlen,
+  output logic [2:0]                                 awsize,
+  output logic [1:0]                                 awburst,
+  output logic                                       wvalid,
+  input  logic                                       wready,
+  output logic [255:0]                               wdata,
+  output logic [31:0]                                wstrb,
+  output logic                                       wlast,
+  input  logic                                       bvalid,
+  output logic                                       bready,
+  input  logic [3:0]                                 bid,
+  input  logic [1:0]                                 bresp,
+
+  output logic [1:0]                                 lane_write_busy,
+  output logic                                       write_idle,
+  output logic                                       burst_event,
+  output logic                                       error_event
+);
+
+  import rsp_pkg::*;
+
+  localparam int AW_DEPTH = WRITE_ADDRESS_CREDITS;
+  localparam int W_DEPTH = WRITE_DATA_CREDITS;
+  localparam int ORDER_DEPTH = 16;
+
+  typedef struct packed {
+    logic [ADDRESS_WIDTH-1:0]       address;
+    logic [BURST_LENGTH_WIDTH-1:0]  length;
+  } address_t;
+
+  typedef struct packed {
+    logic [DATA_WIDTH-1:0]          data;
+    logic [STROBE_WIDTH-1:0]        strobe;
+    logic                           last;
+  } data_t;
+
+  address_t                         aw_store [2][AW_DEPTH];
+  logic [1:0][1:0]                  aw_read;
+  logic [1:0][1:0]                  aw_write;
+  logic [1:0][2:0]                  aw_count;
+  data_t                            w_store [2][W_DEPTH];
+  logic [1:0][2:0]                  w_read;
+  logic [1:0][2:0]                  w_write;
+  logic [1:0][3:0]                  w_count;
+
+  address_t                         aw_pin [2];
+  data_t                            w_pin [2];
+  address_t                         aw_head [2];
+  data_t                            w_head [2];
+  logic [1:0]                       aw_available;
+  logic [1:0]                       w_available;
+  logic [1:0]                       aw_pop;
+  logic [1:0]                       w_pop;
+  logic [1:0]                       aw_push;
+  logic [1:0]                       w_push;
+
+  logic                             aw_load;
+  logic                             aw_grant;
+  logic                             aw_grant_lane;
+  logic                             aw_last_lane;
+  logic                             w_load;
+  logic                             w_lane_valid;
+  logic                             w_lane;
+  logic                             w_take;
+
+  logic [ORDER_DEPTH-1:0]           order_store;
+  logic [3:0]                       order_read;
+  logic [3:0]                       order_write;
+  logic [4:0]                       order_count;
+  logic                             order_push;
+  logic                             order_pop;
+  logic [7:0]                       outstanding;
+
+  // collect the lane pins
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      aw_pin[lane].address = aw_address[lane*ADDRESS_WIDTH +: ADDRESS_WIDTH];
+      aw_pin[lane].length = aw_length[lane*BURST_LENGTH_WIDTH +: BURST_LENGTH_WIDTH];
+      w_pin[lane].data = w_data[lane*DATA_WIDTH +: DATA_WIDTH];
+      w_pin[lane].strobe = w_strobe[lane*STROBE_WIDTH +: STROBE_WIDTH];
+      w_pin[lane].last = w_last[lane];
+    end
+  end
+
+  // take from the buffer, or straight from the pins when it is empty
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      aw_head[lane] = (aw_count[lane] != 3'd0) ? aw_store[lane][aw_read[lane]] : aw_pin[lane];
+      w_head[lane] = (w_count[lane] != 4'd0) ? w_store[lane][w_read[lane]] : w_pin[lane];
+      aw_available[lane] = (aw_count[lane] != 3'd0) | aw_valid[lane];
+      w_available[lane] = (w_count[lane] != 4'd0) | w_valid[lane];
+    end
+  end
+
+  // grant addresses round-robin, one burst each
+  assign aw_load = ~awvalid | awready;
+  assign aw_grant = aw_load & (|aw_available) & (order_count != 5'(ORDER_DEPTH));
+  assign aw_grant_lane = (aw_available == 2'b11) ? ~aw_last_lane : aw_available[1];
+
+  always_comb begin
+    aw_pop = '0;
+    if (aw_grant) begin
+      aw_pop[aw_grant_lane] = 1'b1;
+    end
+  end
+
+  // Data follow their addresses in grant order. The lane just granted is served at once only
+  // while the address register is empty, so awready stays off the data select.
+  always_comb begin
+    w_lane_valid = 1'b0;
+    w_lane = 1'b0;
+    if (order_count != 5'd0) begin
+      w_lane_valid = 1'b1;
+      w_lane = order_store[order_read];
+    end else if (aw_grant && !awvalid) begin
+      w_lane_valid = 1'b1;
+      w_lane = aw_grant_lane;
+    end
+  end
+
+  assign w_load = ~wvalid | wready;
+  assign w_take = w_load & w_lane_valid & w_available[w_lane];
+
+  always_comb begin
+    w_pop = '0;
+    if (w_take) begin
+      w_pop[w_lane] = 1'b1;
+    end
+  end
+
+  assign order_push = aw_grant & ~((order_count == 5'd0) & w_take & w_head[w_lane].last);
+  assign order_pop = (order_count != 5'd0) & w_take & w_head[w_lane].last;
+
+  // buffer what the port cannot take at once
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      aw_push[lane] = aw_valid[lane] & ~(aw_pop[lane] & (aw_count[lane] == 3'd0));
+      w_push[lane] = w_valid[lane] & ~(w_pop[lane] & (w_count[lane] == 4'd0));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      aw_read <= '0;
+      aw_write <= '0;
+      aw_count <= '0;
+      w_read <= '0;
+      w_write <= '0;
+      w_count <= '0;
+      aw_credit <= '0;
+      w_credit <= '0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (aw_push[lane]) begin
+          aw_write[lane] <= aw_write[lane] + 2'd1;
+        end
+        if (aw_pop[lane] && aw_count[lane] != 3'd0) begin
+          aw_read[lane] <= aw_read[lane] + 2'd1;
+        end
+        aw_count[lane] <= aw_count[lane] + 3'(aw_push[lane])
+                        - 3'(aw_pop[lane] & (aw_count[lane] != 3'd0));
+        if (w_push[lane]) begin
+          w_write[lane] <= w_write[lane] + 3'd1;
+        end
+        if (w_pop[lane] && w_count[lane] != 4'd0) begin
+          w_read[lane] <= w_read[lane] + 3'd1;
+        end
+        w_count[lane] <= w_count[lane] + 4'(w_push[lane])
+                       - 4'(w_pop[lane] & (w_count[lane] != 4'd0));
+      end
+      aw_credit <= aw_pop;
+      w_credit <= w_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (aw_push[lane]) begin
+        aw_store[lane][aw_write[lane]] <= aw_pin[lane];
+      end
+      if (w_push[lane]) begin
+        w_store[lane][w_write[lane]] <= w_pin[lane];
+      end
+    end
+  end
+
+  // remember the grant order for the data
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      order_read <= '0;
+      order_write <= '0;
+      order_count <= '0;
+      aw_last_lane <= 1'b1;
+    end else begin
+      if (order_push) begin
+        order_write <= order_write + 4'd1;
+      end
+      if (order_pop) begin
+        order_read <= order_read + 4'd1;
+      end
+      order_count <= order_count + 5'(order_push) - 5'(order_pop);
+      if (aw_grant) begin
+        aw_last_lane <= aw_grant_lane;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_push) begin
+      order_store[order_write] <= aw_grant_lane;
+    end
+  end
+
+  // load the AXI output registers
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      awvalid <= 1'b0;
+      wvalid <= 1'b0;
+      bready <= 1'b0;
+    end else begin
+      bready <= 1'b1;
+      if (aw_load) begin
+        awvalid <= aw_grant;
+      end
+      if (w_load) begin
+        wvalid <= w_take;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_grant) begin
+      awid <= {2'b00, port, aw_grant_lane};
+      awaddr <= aw_head[aw_grant_lane].address;
+      awlen <= 8'(aw_head[aw_grant_lane].length);
+    end
+    if (w_take) begin
+      wdata <= w_head[w_lane].data;
+      wstrb <= w_head[w_lane].strobe;
+      wlast <= w_head[w_lane].last;
+    end
+  end
+
+  assign awsize = AXI_SIZE_32_BYTES;
+  assign awburst = AXI_BURST_INCR;
+
+  // count write responses owed
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + 8'(awvalid & awready) - 8'(bvalid & bready);
+    end
+  end
+
+  // keep each lane clocked while its credits are owed
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_write_busy[lane] = (aw_count[lane] != 3'd0) | (w_count[lane] != 4'd0) | aw_credit[lane]
+                            | w_credit[lane];
+    end
+  end
+
+  assign burst_event = awvalid & awready;
+  assign error_event = bvalid & bready & (bresp != AXI_RESP_OKAY);
+  assign write_idle = (aw_count == '0) & (w_count == '0) & (order_count == 5'd0) & ~awvalid & ~wvalid
+                    & (outstanding == 8'd0);
+
+endmodule
