@@ -1,0 +1,257 @@
+// Lane inbound buffer and fragment table
+module rsp_lane_inbound
+  import rsp_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // inbound pins
+  input  logic                          in_valid,
+  input  logic                          in_first,
+  input  logic                          in_new,
+  input  logic [SLOT_WIDTH-1:0]         in_slot,
+  input  logic [QPN_WIDTH-1:0]          in_qpn,
+  input  logic [OFFSET_WIDTH-1:0]       in_offset,
+  input  logic [LENGTH_WIDTH-1:0]       in_length,
+  input  logic                          in_last_frag,
+  input  logic [DATA_WIDTH-1:0]         in_data,
+  output logic                          in_credit,
+
+  // headers in arrival order
+  output logic                          header_valid,
+  output logic [SLOT_WIDTH-1:0]         header_slot,
+  output logic [QPN_WIDTH-1:0]          header_qpn,
+  output logic [OFFSET_WIDTH-1:0]       header_offset,
+  output logic [LENGTH_WIDTH-1:0]       header_length,
+  output logic                          header_last_frag,
+  output logic                          header_new,
+  input  logic                          header_take,
+
+  // beats at the head of the buffer
+  output logic [3:0]                    beat_count,
+  output logic [DATA_WIDTH-1:0]         beat_head,
+  output logic [DATA_WIDTH-1:0]         beat_next,
+  input  logic [1:0]                    beat_pop,
+
+  // fragment being placed
+  output logic [2:0]                    fragment_index,
+  output logic                          fragment_next_present,
+  output logic                          fragment_next_continues,
+  output logic [2:0]                    fragment_next_index,
+  input  logic                          fragment_retire,
+
+  // held line of a fragment
+  input  logic [2:0]                    held_read_index,
+  output logic                          held_valid,
+  output logic [ADDRESS_WIDTH-6:0]      held_line,
+  output logic [4:0]                    held_first,
+  output logic [4:0]                    held_last,
+  input  logic                          hold_write,
+  input  logic [2:0]                    hold_index,
+  input  logic [ADDRESS_WIDTH-6:0]      hold_line,
+  input  logic [4:0]                    hold_first,
+  input  logic [4:0]                    hold_last,
+
+  output logic                          idle
+);
+
+  localparam int DEPTH = INBOUND_CREDITS;
+
+  // pin registers
+  logic                    pin_valid;
+  logic                    pin_first;
+  logic                    pin_new;
+  logic [SLOT_WIDTH-1:0]   pin_slot;
+  logic [QPN_WIDTH-1:0]    pin_qpn;
+  logic [OFFSET_WIDTH-1:0] pin_offset;
+  logic [LENGTH_WIDTH-1:0] pin_length;
+  logic                    pin_last_frag;
+  logic [DATA_WIDTH-1:0]   pin_data;
+
+  // beat buffer
+  logic [DATA_WIDTH-1:0]   beat_store [DEPTH];
+  logic [2:0]              beat_write_pointer;
+  logic [2:0]              beat_read_pointer;
+  logic [3:0]              beat_count_q;
+  logic [3:0]              credit_owed;
+  logic [3:0]              credit_total;
+
+  // fragment table
+  logic [SLOT_WIDTH-1:0]   table_slot [DEPTH];
+  logic [QPN_WIDTH-1:0]    table_qpn [DEPTH];
+  logic [OFFSET_WIDTH-1:0] table_offset [DEPTH];
+  logic [OFFSET_WIDTH-1:0] table_end_offset [DEPTH];
+  logic [LENGTH_WIDTH-1:0] table_length [DEPTH];
+  logic                    table_last_frag [DEPTH];
+  logic                    table_new [DEPTH];
+  logic                    table_next_present [DEPTH];
+  logic                    table_next_continues [DEPTH];
+  logic [2:0]              table_next_index [DEPTH];
+  logic                    table_held_valid [DEPTH];
+  logic [ADDRESS_WIDTH-6:0] table_held_line [DEPTH];
+  logic [4:0]              table_held_first [DEPTH];
+  logic [4:0]              table_held_last [DEPTH];
+  logic [3:0]              table_write_pointer;
+  logic [3:0]              header_pointer;
+  logic [3:0]              data_pointer;
+  logic                    insert;
+  logic                    header_from_table;
+  logic                    link_found;
+  logic [2:0]              link_index;
+  logic [3:0]              live_count;
+
+  // register the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_first <= in_first;
+    pin_new <= in_new;
+    pin_slot <= in_slot;
+    pin_qpn <= in_qpn;
+    pin_offset <= in_offset;
+    pin_length <= in_length;
+    pin_last_frag <= in_last_frag;
+    pin_data <= in_data;
+  end
+
+  // store every beat
+  always_ff @(posedge clk) begin
+    if (pin_valid) begin
+      beat_store[beat_write_pointer] <= pin_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_write_pointer <= '0;
+      beat_read_pointer <= '0;
+      beat_count_q <= '0;
+    end else begin
+      beat_write_pointer <= beat_write_pointer + 3'(pin_valid);
+      beat_read_pointer <= beat_read_pointer + 3'(beat_pop);
+      beat_count_q <= beat_count_q + 4'(pin_valid) - 4'(beat_pop);
+    end
+  end
+
+  assign beat_count = beat_count_q;
+  assign beat_head = beat_store[beat_read_pointer];
+  assign beat_next = beat_store[beat_read_pointer + 3'd1];
+
+  // return one credit a cycle for each freed entry
+  assign credit_total = credit_owed + 4'(beat_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_owed <= '0;
+      in_credit <= 1'b0;
+    end else begin
+      in_credit <= credit_total != 4'd0;
+      credit_owed <= (credit_total != 4'd0) ? credit_total - 4'd1 : 4'd0;
+    end
+  end
+
+  // enter first beats into the table
+  assign insert = pin_valid & pin_first;
+  assign live_count = table_write_pointer - data_pointer;
+
+  // find the youngest fragment of the same slot
+  always_comb begin
+    link_found = 1'b0;
+    link_index = '0;
+    for (int distance = DEPTH; distance >= 1; distance--) begin
+      if (live_count >= 4'(distance)) begin
+        if (table_slot[3'(table_write_pointer - 4'(distance))] == pin_slot) begin
+          link_found = 1'b1;
+          link_index = 3'(table_write_pointer - 4'(distance));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      table_slot[table_write_pointer[2:0]] <= pin_slot;
+      table_qpn[table_write_pointer[2:0]] <= pin_qpn;
+      table_offset[table_write_pointer[2:0]] <= pin_offset;
+      table_end_offset[table_write_pointer[2:0]] <= pin_offset + OFFSET_WIDTH'(pin_length);
+      table_length[table_write_pointer[2:0]] <= pin_length;
+      table_last_frag[table_write_pointer[2:0]] <= pin_last_frag;
+      table_new[table_write_pointer[2:0]] <= pin_new;
+      table_next_index[table_write_pointer[2:0]] <= '0;
+    end
+    if (insert && link_found) begin
+      table_next_index[link_index] <= table_write_pointer[2:0];
+    end
+    if (hold_write) begin
+      table_held_line[hold_index] <= hold_line;
+      table_held_first[hold_index] <= hold_first;
+      table_held_last[hold_index] <= hold_last;
+    end
+  end
+
+  // link flags and held flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        table_next_present[entry] <= 1'b0;
+        table_next_continues[entry] <= 1'b0;
+        table_held_valid[entry] <= 1'b0;
+      end
+    end else begin
+      if (insert) begin
+        table_next_present[table_write_pointer[2:0]] <= 1'b0;
+        table_next_continues[table_write_pointer[2:0]] <= 1'b0;
+        table_held_valid[table_write_pointer[2:0]] <= 1'b0;
+      end
+      if (insert && link_found) begin
+        table_next_present[link_index] <= 1'b1;
+        table_next_continues[link_index] <= pin_offset == table_end_offset[link_index];
+      end
+      if (hold_write) begin
+        table_held_valid[hold_index] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_write_pointer <= '0;
+      header_pointer <= '0;
+      data_pointer <= '0;
+    end else begin
+      table_write_pointer <= table_write_pointer + 4'(insert);
+      header_pointer <= header_pointer + 4'(header_take);
+      data_pointer <= data_pointer + 4'(fragment_retire);
+    end
+  end
+
+  // offer the oldest header not yet taken
+  assign header_from_table = header_pointer != table_write_pointer;
+  assign header_valid = header_from_table | insert;
+  assign header_slot = header_from_table ? table_slot[header_pointer[2:0]] : pin_slot;
+  assign header_qpn = header_from_table ? table_qpn[header_pointer[2:0]] : pin_qpn;
+  assign header_offset = header_from_table ? table_offset[header_pointer[2:0]] : pin_offset;
+  assign header_length = header_from_table ? table_length[header_pointer[2:0]] : pin_length;
+  assign header_last_frag = header_from_table ? table_last_frag[header_pointer[2:0]] : pin_last_frag;
+  assign header_new = header_from_table ? table_new[header_pointer[2:0]] : pin_new;
+
+  // fragment being placed
+  assign fragment_index = data_pointer[2:0];
+  assign fragment_next_present = table_next_present[data_pointer[2:0]];
+  assign fragment_next_continues = table_next_continues[data_pointer[2:0]];
+  assign fragment_next_index = table_next_index[data_pointer[2:0]];
+
+  assign held_valid = table_held_valid[held_read_index];
+  assign held_line = table_held_line[held_read_index];
+  assign held_first = table_held_first[held_read_index];
+  assign held_last = table_held_last[held_read_index];
+
+  assign idle = !pin_valid && (beat_count_q == 4'd0) && (credit_owed == 4'd0) && (live_count == 4'd0);
+
+endmodule

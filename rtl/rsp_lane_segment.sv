@@ -1,0 +1,486 @@
+// Lane segment lookup over the scatter window
+module rsp_lane_segment
+  import rsp_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          phase,
+
+  // headers
+  input  logic                          header_valid,
+  input  logic [SLOT_WIDTH-1:0]         header_slot,
+  input  logic [QPN_WIDTH-1:0]          header_qpn,
+  input  logic [OFFSET_WIDTH-1:0]       header_offset,
+  input  logic [LENGTH_WIDTH-1:0]       header_length,
+  input  logic                          header_last_frag,
+  input  logic                          header_new,
+  output logic                          header_take,
+
+  // cursor unit
+  output logic                          cursor_read,
+  output logic                          cursor_capture,
+  output logic [SLOT_WIDTH-1:0]         capture_slot,
+  output logic [SLOT_WIDTH-1:0]         hold_slot,
+  output logic                          use_resume,
+  output logic [OFFSET_WIDTH-1:0]       resume_expected_out,
+  output logic [OFFSET_WIDTH-1:0]       resume_base_out,
+  output logic [SLOT_WIDTH-1:0]         source_slot,
+  output logic [OFFSET_WIDTH-1:0]       source_offset,
+  output logic [LENGTH_WIDTH-1:0]       source_length,
+  output logic [LENGTH_WIDTH-1:0]       source_remaining,
+  output logic                          source_last_frag,
+  output logic                          source_new,
+  output logic                          source_resumed,
+  output logic                          cursor_commit,
+  input  logic                          order_error,
+  input  logic [OFFSET_WIDTH-1:0]       expected_next,
+  input  logic [OFFSET_WIDTH-1:0]       cursor_base,
+  input  logic [OFFSET_WIDTH:0]         relative,
+  input  logic [OFFSET_WIDTH+1:0]       relative_end,
+  output logic                          base_write,
+  output logic [SLOT_WIDTH-1:0]         base_write_slot,
+  output logic [OFFSET_WIDTH-1:0]       base_write_expected,
+  output logic [OFFSET_WIDTH-1:0]       base_write_base,
+
+  // item to the address unit
+  output logic                          item_valid,
+  input  logic                          item_ready,
+  output logic [SLOT_WIDTH-1:0]         item_slot,
+  output logic [LENGTH_WIDTH-1:0]       item_byte_index,
+  output logic [LENGTH_WIDTH-1:0]       item_length,
+  output logic                          item_truncated,
+  output logic                          item_drop,
+  output logic [ENTRY_INDEX_WIDTH-1:0]  item_entry,
+  output logic [OFFSET_WIDTH-1:0]       item_relative,
+  output logic [WINDOW_DEPTH*36-1:0]    item_difference,
+  output logic [WINDOW_DEPTH*LENGTH_WIDTH-1:0] item_limit,
+  output logic [WINDOW_DEPTH-1:0]       item_nonzero,
+  input  logic                          address_idle,
+
+  // window requests
+  output logic                          request_valid,
+  output logic [SLOT_WIDTH-1:0]         request_slot,
+  output logic [QPN_WIDTH-1:0]          request_qpn,
+  output logic [WINDOW_NUMBER_WIDTH-1:0] request_window,
+  input  logic                          request_taken,
+
+  // lengths row from the refill unit
+  input  logic                          lengths_write,
+  input  logic [SLOT_WIDTH-1:0]         lengths_write_slot,
+  input  logic [WINDOW_DEPTH*32-1:0]    lengths_write_row,
+
+  // events
+  output logic                          error_order,
+  output logic                          error_list,
+  output logic                          idle
+);
+
+  localparam int ROW_WIDTH = WINDOW_DEPTH * 32;
+  localparam int HALF = WINDOW_DEPTH / 2;
+  localparam int SUM_WIDTH = 34;
+  localparam int PREFIX_WIDTH = 35;
+  localparam int DIFFERENCE_WIDTH = 36;
+  localparam logic [1:0] RESUME_EMPTY = 2'd0;
+  localparam logic [1:0] RESUME_WAITING = 2'd1;
+  localparam logic [1:0] RESUME_REQUESTED = 2'd2;
+  localparam logic [1:0] RESUME_READY = 2'd3;
+
+  // stage 7 header
+  logic                          s7_valid;
+  logic [SLOT_WIDTH-1:0]         s7_slot;
+  logic [QPN_WIDTH-1:0]          s7_qpn;
+  logic [OFFSET_WIDTH-1:0]       s7_offset;
+  logic [LENGTH_WIDTH-1:0]       s7_length;
+  logic                          s7_last_frag;
+  logic                          s7_new;
+
+  // stage 8 register
+  logic                          r8_valid;
+  logic [SLOT_WIDTH-1:0]         r8_slot;
+  logic [QPN_WIDTH-1:0]          r8_qpn;
+  logic [OFFSET_WIDTH-1:0]       r8_offset;
+  logic [LENGTH_WIDTH-1:0]       r8_length;
+  logic                          r8_last_frag;
+  logic                          r8_new;
+  logic [ROW_WIDTH-1:0]          r8_lengths;
+  logic [ROW_WIDTH-1:0]          lengths_read_data;
+
+  // fragment waiting for a window
+  logic [1:0]                    resume_state;
+  logic [SLOT_WIDTH-1:0]         resume_slot;
+  logic [QPN_WIDTH-1:0]          resume_qpn;
+  logic [OFFSET_WIDTH-1:0]       resume_offset;
+  logic [LENGTH_WIDTH-1:0]       resume_remaining;
+  logic [LENGTH_WIDTH-1:0]       resume_byte_index;
+  logic                          resume_last_frag;
+  logic                          resume_force_drop;
+  logic [OFFSET_WIDTH-1:0]       resume_expected;
+  logic [OFFSET_WIDTH-1:0]       resume_base;
+  logic [WINDOW_NUMBER_WIDTH-1:0] resume_window;
+  logic [ROW_WIDTH-1:0]          resume_lengths;
+
+  // stage 8 source
+  logic                          source_resume;
+  logic                          stage8_valid;
+  logic                          stage8_go;
+  logic [QPN_WIDTH-1:0]          source_qpn;
+  logic [LENGTH_WIDTH-1:0]       source_byte_index;
+  logic                          source_force_drop;
+  logic [ROW_WIDTH-1:0]          source_lengths;
+  logic [31:0]                   length_word [WINDOW_DEPTH];
+  logic [SUM_WIDTH-1:0]          first_sum [HALF];
+  logic [SUM_WIDTH-1:0]          second_sum [HALF];
+
+  // per slot window
+  logic [SLOTS-1:0]              window_valid;
+  logic [WINDOW_NUMBER_WIDTH-1:0] window_number [SLOTS];
+
+  // stage 9 register
+  logic                          r9_valid;
+  logic [SLOT_WIDTH-1:0]         r9_slot;
+  logic [QPN_WIDTH-1:0]          r9_qpn;
+  logic [LENGTH_WIDTH-1:0]       r9_remaining;
+  logic [LENGTH_WIDTH-1:0]       r9_byte_index;
+  logic                          r9_last_frag;
+  logic                          r9_new;
+  logic                          r9_resumed;
+  logic                          r9_force_drop;
+  logic [OFFSET_WIDTH-1:0]       r9_expected;
+  logic [OFFSET_WIDTH-1:0]       r9_base;
+  logic                          r9_window_valid;
+  logic [WINDOW_NUMBER_WIDTH-1:0] r9_window_number;
+  logic [OFFSET_WIDTH:0]         r9_relative;
+  logic [OFFSET_WIDTH+1:0]       r9_relative_end;
+  logic [SUM_WIDTH-1:0]          r9_first_sum [HALF];
+  logic [SUM_WIDTH-1:0]          r9_second_sum [HALF];
+  logic [LENGTH_WIDTH-1:0]       r9_limit [WINDOW_DEPTH];
+  logic [WINDOW_DEPTH-1:0]       r9_nonzero;
+
+  // stage 9 results
+  logic [PREFIX_WIDTH-1:0]       prefix [WINDOW_DEPTH];
+  logic [DIFFERENCE_WIDTH-1:0]   difference [WINDOW_DEPTH];
+  logic [WINDOW_DEPTH-1:0]       below;
+  logic                          overflow_start;
+  logic                          overflow_end;
+  logic [LENGTH_WIDTH-1:0]       in_window_length;
+  logic [LENGTH_WIDTH-1:0]       remainder;
+  logic [OFFSET_WIDTH-1:0]       base_next;
+  logic [ENTRY_INDEX_WIDTH-1:0]  first_entry;
+  logic                          window_ok;
+  logic                          window_max;
+  logic                          all_zero;
+  logic                          decide_drop;
+  logic                          decide_refill;
+  logic                          decide_pieces;
+  logic                          decide_split;
+  logic                          r9_leave;
+  logic                          window_update;
+  logic [WINDOW_NUMBER_WIDTH-1:0] new_window;
+  logic [OFFSET_WIDTH-1:0]       new_base;
+  logic                          window_release;
+
+  // read cursor and lengths at stage 6
+  assign header_take = ~phase & header_valid & (~r8_valid | (stage8_go & ~source_resume));
+  assign cursor_read = header_take;
+
+  rsp_sram_sp #(
+    .DEPTH (SLOTS),
+    .WIDTH (ROW_WIDTH)
+  ) u_lengths (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (header_take | lengths_write),
+    .write      (lengths_write),
+    .address    (lengths_write ? lengths_write_slot : header_slot),
+    .write_data (lengths_write_row),
+    .read_data  (lengths_read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s7_valid <= 1'b0;
+    end else begin
+      s7_valid <= header_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_take) begin
+      s7_slot <= header_slot;
+      s7_qpn <= header_qpn;
+      s7_offset <= header_offset;
+      s7_length <= header_length;
+      s7_last_frag <= header_last_frag;
+      s7_new <= header_new;
+    end
+  end
+
+  // register the outputs at stage 7
+  assign cursor_capture = s7_valid;
+  assign capture_slot = s7_slot;
+  assign hold_slot = r8_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r8_valid <= 1'b0;
+    end else if (s7_valid) begin
+      r8_valid <= 1'b1;
+    end else if (stage8_go && !source_resume) begin
+      r8_valid <= 1'b0;
+    end
+  end
+
+  // A refill row written while the fragment waits replaces the row it read.
+  always_ff @(posedge clk) begin
+    if (s7_valid) begin
+      r8_slot <= s7_slot;
+      r8_qpn <= s7_qpn;
+      r8_offset <= s7_offset;
+      r8_length <= s7_length;
+      r8_last_frag <= s7_last_frag;
+      r8_new <= s7_new;
+      if (lengths_write && lengths_write_slot == s7_slot) begin
+        r8_lengths <= lengths_write_row;
+      end else begin
+        r8_lengths <= lengths_read_data;
+      end
+    end else if (lengths_write && lengths_write_slot == r8_slot) begin
+      r8_lengths <= lengths_write_row;
+    end
+  end
+
+  // choose the stage 8 source
+  assign source_resume = resume_state == RESUME_READY;
+  assign stage8_valid = source_resume | ((resume_state == RESUME_EMPTY) & r8_valid);
+  assign stage8_go = ~phase & stage8_valid & ~r9_valid;
+  assign use_resume = source_resume;
+  assign resume_expected_out = resume_expected;
+  assign resume_base_out = resume_base;
+  assign source_slot = source_resume ? resume_slot : r8_slot;
+  assign source_qpn = source_resume ? resume_qpn : r8_qpn;
+  assign source_offset = source_resume ? resume_offset : r8_offset;
+  assign source_length = r8_length;
+  assign source_remaining = source_resume ? resume_remaining : r8_length;
+  assign source_byte_index = source_resume ? resume_byte_index : '0;
+  assign source_last_frag = source_resume ? resume_last_frag : r8_last_frag;
+  assign source_new = ~source_resume & r8_new;
+  assign source_resumed = source_resume;
+  assign source_force_drop = source_resume & resume_force_drop;
+  assign source_lengths = source_resume ? resume_lengths : r8_lengths;
+  assign cursor_commit = stage8_go;
+
+  // add the first and second halves of the window
+  always_comb begin
+    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+      length_word[entry] = source_lengths[32*entry +: 32];
+    end
+    for (int entry = 0; entry < HALF; entry++) begin
+      first_sum[entry] = '0;
+      second_sum[entry] = '0;
+      for (int term = 0; term <= entry; term++) begin
+        first_sum[entry] = first_sum[entry] + SUM_WIDTH'(length_word[term]);
+        second_sum[entry] = second_sum[entry] + SUM_WIDTH'(length_word[HALF + term]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r9_valid <= 1'b0;
+    end else if (stage8_go) begin
+      r9_valid <= 1'b1;
+    end else if (r9_leave) begin
+      r9_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage8_go) begin
+      r9_slot <= source_slot;
+      r9_qpn <= source_qpn;
+      r9_remaining <= source_remaining;
+      r9_byte_index <= source_byte_index;
+      r9_last_frag <= source_last_frag;
+      r9_new <= source_new;
+      r9_resumed <= source_resume;
+      r9_force_drop <= source_force_drop;
+      r9_expected <= expected_next;
+      r9_base <= cursor_base;
+      r9_window_valid <= window_valid[source_slot];
+      r9_window_number <= window_number[source_slot];
+      r9_relative <= relative;
+      r9_relative_end <= relative_end;
+      r9_first_sum <= first_sum;
+      r9_second_sum <= second_sum;
+      for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+        r9_limit[entry] <= (length_word[entry] > 32'd4096) ? LENGTH_WIDTH'(4096) : length_word[entry][LENGTH_WIDTH-1:0];
+        r9_nonzero[entry] <= length_word[entry] != 32'd0;
+      end
+    end
+  end
+
+  // report an order error once
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_order <= 1'b0;
+    end else begin
+      error_order <= stage8_go & order_error;
+    end
+  end
+
+  // finish the prefix sums and compare
+  always_comb begin
+    for (int entry = 0; entry < HALF; entry++) begin
+      prefix[entry] = PREFIX_WIDTH'(r9_first_sum[entry]);
+      prefix[HALF + entry] = PREFIX_WIDTH'(r9_first_sum[HALF-1]) + PREFIX_WIDTH'(r9_second_sum[entry]);
+    end
+    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+      difference[entry] = DIFFERENCE_WIDTH'(prefix[entry]) - DIFFERENCE_WIDTH'(r9_relative[OFFSET_WIDTH-1:0]);
+      below[entry] = ~difference[entry][DIFFERENCE_WIDTH-1] & (difference[entry] != '0);
+    end
+  end
+
+  // count the entries that end at or before the offset
+  always_comb begin
+    first_entry = '0;
+    for (int entry = 0; entry < WINDOW_DEPTH - 1; entry++) begin
+      first_entry = first_entry + (below[entry] ? ENTRY_INDEX_WIDTH'(0) : ENTRY_INDEX_WIDTH'(1));
+    end
+  end
+
+  assign overflow_start = ~below[WINDOW_DEPTH-1];
+  assign overflow_end = (PREFIX_WIDTH'(r9_relative_end)) > prefix[WINDOW_DEPTH-1];
+  assign in_window_length = difference[WINDOW_DEPTH-1][LENGTH_WIDTH-1:0];
+  assign remainder = LENGTH_WIDTH'(PREFIX_WIDTH'(r9_relative_end) - prefix[WINDOW_DEPTH-1]);
+  assign base_next = r9_base + prefix[WINDOW_DEPTH-1][OFFSET_WIDTH-1:0];
+
+  // decide what the fragment does next
+  assign window_ok = r9_window_valid & ~(r9_new & ~r9_resumed) & ~r9_relative[OFFSET_WIDTH];
+  assign window_max = &r9_window_number;
+  assign all_zero = r9_nonzero == '0;
+  assign decide_drop = r9_force_drop | (window_ok & (all_zero | (overflow_start & window_max)));
+  assign decide_refill = ~r9_force_drop & (~window_ok | (~all_zero & overflow_start & ~window_max));
+  assign decide_pieces = ~r9_force_drop & window_ok & ~all_zero & ~overflow_start;
+  assign decide_split = decide_pieces & overflow_end;
+  assign item_valid = phase & r9_valid & (decide_drop | decide_pieces);
+  assign r9_leave = phase & r9_valid & (decide_refill | ((decide_drop | decide_pieces) & item_ready));
+  assign window_update = r9_leave & (decide_refill | (decide_split & ~window_max));
+  assign window_release = r9_leave & r9_last_frag & (decide_drop | (decide_pieces & ~decide_split));
+  assign new_window = (decide_refill & ~window_ok) ? '0 : r9_window_number + 1'b1;
+  assign new_base = (decide_refill & ~window_ok) ? '0 : base_next;
+
+  // item for the address unit
+  assign item_slot = r9_slot;
+  assign item_byte_index = r9_byte_index;
+  assign item_length = decide_split ? in_window_length : r9_remaining;
+  assign item_truncated = decide_split;
+  assign item_drop = decide_drop;
+  assign item_entry = first_entry;
+  assign item_relative = r9_relative[OFFSET_WIDTH-1:0];
+  assign item_nonzero = r9_nonzero;
+
+  always_comb begin
+    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+      item_difference[36*entry +: 36] = difference[entry];
+      item_limit[LENGTH_WIDTH*entry +: LENGTH_WIDTH] = r9_limit[entry];
+    end
+  end
+
+  // write the new window base
+  assign base_write = window_update;
+  assign base_write_slot = r9_slot;
+  assign base_write_expected = r9_expected;
+  assign base_write_base = new_base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_valid <= '0;
+    end else if (window_update) begin
+      window_valid[r9_slot] <= 1'b1;
+    end else if (window_release) begin
+      window_valid[r9_slot] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_update) begin
+      window_number[r9_slot] <= new_window;
+    end
+  end
+
+  // report a list error once
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_list <= 1'b0;
+    end else begin
+      error_list <= r9_leave & decide_drop;
+    end
+  end
+
+  // park the fragment while its window is fetched
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resume_state <= RESUME_EMPTY;
+    end else begin
+      case (resume_state)
+        RESUME_EMPTY: begin
+          if (r9_leave && decide_refill) begin
+            resume_state <= RESUME_WAITING;
+          end else if (r9_leave && decide_split) begin
+            resume_state <= window_max ? RESUME_READY : RESUME_WAITING;
+          end
+        end
+        RESUME_WAITING: begin
+          if (request_taken) begin
+            resume_state <= RESUME_REQUESTED;
+          end
+        end
+        RESUME_REQUESTED: begin
+          if (lengths_write && lengths_write_slot == resume_slot) begin
+            resume_state <= RESUME_READY;
+          end
+        end
+        default: begin
+          if (stage8_go) begin
+            resume_state <= RESUME_EMPTY;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r9_leave && (decide_refill || decide_split)) begin
+      resume_slot <= r9_slot;
+      resume_qpn <= r9_qpn;
+      resume_last_frag <= r9_last_frag;
+      resume_expected <= r9_expected;
+      resume_base <= new_base;
+      resume_window <= new_window;
+      if (decide_split) begin
+        resume_offset <= base_next;
+        resume_remaining <= remainder;
+        resume_byte_index <= r9_byte_index + in_window_length;
+        resume_force_drop <= window_max;
+      end else begin
+        resume_offset <= r9_relative[OFFSET_WIDTH-1:0] + r9_base;
+        resume_remaining <= r9_remaining;
+        resume_byte_index <= r9_byte_index;
+        resume_force_drop <= 1'b0;
+      end
+    end
+    if (resume_state == RESUME_REQUESTED && lengths_write && lengths_write_slot == resume_slot) begin
+      resume_lengths <= lengths_write_row;
+    end
+  end
+
+  // ask for the window once the address unit is idle
+  assign request_valid = (resume_state == RESUME_WAITING) & address_idle;
+  assign request_slot = resume_slot;
+  assign request_qpn = resume_qpn;
+  assign request_window = resume_window;
+
+  assign idle = ~s7_valid & ~r8_valid & ~r9_valid & (resume_state == RESUME_EMPTY);
+
+endmodule
