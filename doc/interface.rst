@@ -52,7 +52,9 @@ whose offset differs from the end of the previous fragment of its queue pair (or
 last-fragment-of-message) is still placed by its own offset, and sets ``ERROR.ORDER``.
 
 After a fragment with the last-fragment-of-message flag, the lane drops the queue pair's window, so the
-next message reads window 0 again. The host may therefore rewrite a queue pair's list once it has seen the
+next message reads window 0 again. A queue pair installed in the middle of a message (after an eviction or
+an invalidate) has no window either: its lane reads windows from 0 onwards, counting each in ``REFILLS``,
+until one covers the fragment's offset, and does not check ``ERROR.ORDER`` on that first fragment. The host may therefore rewrite a queue pair's list once it has seen the
 write responses of the previous message's last fragment (``STATUS.IDLE`` or its own completion tracking);
 a list rewritten while a message of that queue pair is in flight gives undefined placement for that
 message.
@@ -101,7 +103,9 @@ Throughput
 ~~~~~~~~~~
 
 A lane accepts one 256-bit beat per cycle and a new fragment every second cycle, when each fragment lies
-in one segment and one page. Each further piece costs the header path two cycles. The directory performs
+in one segment and one page. Each further piece costs the header path two cycles. A fragment takes as many
+cycles as it writes lines, at least two, rounded up to an even number, so a multi-beat fragment whose
+destination is not line-aligned costs one cycle more than its beats. The directory performs
 one lookup per cycle in each of its two banks (bank ``qpn[0]``), so four streams of distinct queue pairs
 are served at full rate when each cycle offers one even and one odd queue pair. Queue pairs that all fall
 in one bank are looked up at one per cycle in total, which gives each of four streams a fragment every
@@ -257,12 +261,15 @@ Address Name            Access Fields                                           
 Any other address completes with ``apb_pslverr`` and no effect. With ``ENABLE`` at 0, ``ing_ready`` stays
 low; fragments already accepted complete.
 
-A write to ``INVALIDATE`` removes the queue pair from the directory if it is installed. Fragments of it
-that are already past the directory complete with the old slot, and the slot is freed when they are done.
-The next fragment of that queue pair misses, takes a slot and reads its window again. An invalidate and a
-hardware install of the same directory entry are applied in the order in which the directory bank takes
-them. An install that is taken first is removed by the invalidate. An invalidate taken first finds nothing,
-and the install stands.
+A write to ``INVALIDATE`` removes the queue pair from the directory if it is installed. If its slot is
+idle, the entry is cleared at once and the slot freed. If fragments of it are already past the directory,
+the entry is marked draining: it gives no more hits, and every lookup that maps to it waits, as in rule 1
+of Directory and slots, until those fragments are done. The entry is then cleared and the slot freed, and
+the waiting lookups read the directory again. The next fragment of the invalidated queue pair therefore
+misses only after its older fragments are done, so its writes stay in order. An invalidate and a hardware
+install of the same directory entry are applied in the order in which the directory bank takes them. An
+install that is taken first is removed by the invalidate. An invalidate taken first finds nothing, and the
+install stands.
 
 Directory and slots
 -------------------
@@ -284,6 +291,9 @@ slot. A slot is busy from the hit until its lane reports the fragment done. On a
 4. With no free slot anywhere, an idle installed slot is evicted, chosen round-robin over all lanes and
    slots. With every slot busy, the miss waits until one is done.
 
+A lookup that waits under rule 1 or rule 4 reads the directory again once the slot that it waits for
+is no longer busy, and a hit on an entry for which a miss is waiting also waits, so fragments of one entry
+keep their order. A lookup that has read an entry sees every write to that entry made before it compares.
 A miss never waits for a later fragment. Each install counts in ``MISSES``, each eviction in
 ``EVICTIONS``. The directory row's remaining 11 bits are written as zero. A slot's window number is kept
 in its lane, because the lane is where windows advance, so a window step costs the directory nothing.

@@ -1,0 +1,92 @@
+{
+  "top": "rsp_top",
+  "files": [
+    "rtl/rsp_pkg.sv",
+    "rtl/rsp_sync.sv",
+    "rtl/rsp_clock_gate.sv",
+    "rtl/rsp_sram_sp.sv",
+    "rtl/rsp_rf_1r1w.sv",
+    "rtl/rsp_lane_lines.sv",
+    "rtl/rsp_lane_inbound.sv",
+    "rtl/rsp_lane_cursor.sv",
+    "rtl/rsp_lane_segment.sv",
+    "rtl/rsp_lane_address.sv",
+    "rtl/rsp_lane_align.sv",
+    "rtl/rsp_lane_residue.sv",
+    "rtl/rsp_lane_writer.sv",
+    "rtl/rsp_lane_refill.sv",
+    "rtl/rsp_lane.sv",
+    "rtl/rsp_reset_sync.sv",
+    "rtl/rsp_clock_ctrl.sv",
+    "rtl/rsp_apb_regs.sv",
+    "rtl/rsp_ingress.sv",
+    "rtl/rsp_directory.sv",
+    "rtl/rsp_slot_alloc.sv",
+    "rtl/rsp_xbar.sv",
+    "rtl/rsp_refill.sv",
+    "rtl/rsp_write_arb.sv",
+    "rtl/rsp_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "rsp_tb",
+    "files": [
+      "tb/rsp_ref_model.sv",
+      "tb/rsp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/rsp_ref_model.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram7_256x34",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/rsp_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
