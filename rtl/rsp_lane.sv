@@ -149,7 +149,7 @@ module rsp_lane
   logic [SLOT_WIDTH-1:0]           piece_slot;
   logic [ADDRESS_WIDTH-1:0]        piece_destination;
   logic [LENGTH_WIDTH-1:0]         piece_length;
-  logic [LENGTH_WIDTH-1:0]         piece_byte_index;
+  logic [4:0]                      piece_beat_position;
   logic                            piece_first;
   logic                            piece_last;
   logic                            piece_drop;
@@ -210,11 +210,9 @@ module rsp_lane
   logic                            residue_idle;
 
   // writer
-  logic [3:0]                      line_queue_count;
-  logic [2:0]                      burst_queue_count;
   logic                            writer_idle;
-  logic [3:0]                      lines_in_flight;
-  logic [2:0]                      bursts_in_flight;
+  logic [1:0]                      lines_in_flight;
+  logic [1:0]                      bursts_in_flight;
 
   // Scan chains are stitched after placement.
   assign scan_out = '0;
@@ -422,7 +420,7 @@ module rsp_lane
     .piece_slot        (piece_slot),
     .piece_destination (piece_destination),
     .piece_length      (piece_length),
-    .piece_byte_index  (piece_byte_index),
+    .piece_beat_position  (piece_beat_position),
     .piece_first       (piece_first),
     .piece_last        (piece_last),
     .piece_drop        (piece_drop),
@@ -430,10 +428,8 @@ module rsp_lane
   );
 
   // reserve writer room for every line in flight
-  assign lines_in_flight = 4'(stage14_valid) + 4'(stage15_valid) + 4'(merged_valid);
-  assign bursts_in_flight = 3'(stage14_burst) + 3'(stage15_burst) + {2'd0, merged_valid & merged_write & merged_burst_first};
-  assign line_room = (line_queue_count + lines_in_flight) < 4'd8;
-  assign burst_room = (burst_queue_count + bursts_in_flight) < 3'd4;
+  assign lines_in_flight = 2'(stage14_valid) + 2'(stage15_valid) + 2'(merged_valid);
+  assign bursts_in_flight = 2'(stage14_burst) + 2'(stage15_burst) + {1'b0, merged_valid & merged_write & merged_burst_first};
 
   rsp_lane_lines u_lines (
     .clk                     (clk),
@@ -443,7 +439,7 @@ module rsp_lane
     .piece_slot              (piece_slot),
     .piece_destination       (piece_destination),
     .piece_length            (piece_length),
-    .piece_byte_index        (piece_byte_index),
+    .piece_beat_position        (piece_beat_position),
     .piece_first             (piece_first),
     .piece_last              (piece_last),
     .piece_drop              (piece_drop),
@@ -574,8 +570,10 @@ module rsp_lane
     .merged_burst_length (merged_burst_length),
     .merged_burst_last   (merged_burst_last),
     .merged_done_count   (merged_done_count),
-    .line_queue_count    (line_queue_count),
-    .burst_queue_count   (burst_queue_count),
+    .lines_in_flight     (lines_in_flight),
+    .bursts_in_flight    (bursts_in_flight),
+    .line_room           (line_room),
+    .burst_room          (burst_room),
     .aw_valid            (aw_valid),
     .aw_address          (aw_address),
     .aw_length           (aw_length),

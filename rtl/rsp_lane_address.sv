@@ -36,7 +36,7 @@ module rsp_lane_address
   output logic [SLOT_WIDTH-1:0]         piece_slot,
   output logic [ADDRESS_WIDTH-1:0]      piece_destination,
   output logic [LENGTH_WIDTH-1:0]       piece_length,
-  output logic [LENGTH_WIDTH-1:0]       piece_byte_index,
+  output logic [4:0]                    piece_beat_position,
   output logic                          piece_first,
   output logic                          piece_last,
   output logic                          piece_drop,
@@ -108,7 +108,7 @@ module rsp_lane_address
   logic [ADDRESS_WIDTH-13:0]     second_page;
   logic [SLOT_WIDTH-1:0]         second_slot;
   logic [LENGTH_WIDTH-1:0]       second_length;
-  logic [LENGTH_WIDTH-1:0]       second_byte_index;
+  logic [4:0]                    second_position;
   logic                          second_last;
 
   // accept an item when the last pass leaves
@@ -283,7 +283,7 @@ module rsp_lane_address
       second_page <= destination[ADDRESS_WIDTH-1:12];
       second_slot <= r12_slot;
       second_length <= r12_length - page_left;
-      second_byte_index <= r12_byte_index + page_left;
+      second_position <= r12_byte_index[4:0] + page_left[4:0];
       second_last <= r12_last;
     end
   end
@@ -294,7 +294,7 @@ module rsp_lane_address
       piece_slot = second_slot;
       piece_destination = {second_page + 1'b1, 12'd0};
       piece_length = second_length;
-      piece_byte_index = second_byte_index;
+      piece_beat_position = second_position;
       piece_first = 1'b0;
       piece_last = second_last;
       piece_drop = 1'b0;
@@ -303,7 +303,7 @@ module rsp_lane_address
       piece_slot = r12_slot;
       piece_destination = destination;
       piece_length = page_cut ? page_left : r12_length;
-      piece_byte_index = r12_byte_index;
+      piece_beat_position = r12_byte_index[4:0];
       piece_first = r12_first;
       piece_last = r12_last & ~page_cut;
       piece_drop = r12_drop;

@@ -102,24 +102,23 @@ module rsp_lane_align
     end
   end
 
+  // Data registers load every cycle, and the valid bit marks a line.
   always_ff @(posedge clk) begin
-    if (line_valid) begin
-      s14_pair <= {line_high, line_low};
-      for (int slice = 0; slice < SLICES; slice++) begin
-        s14_coarse[slice] <= line_shift[4:3];
-        s14_fine[slice] <= line_shift[2:0];
-      end
-      s14_own_mask <= own_mask;
-      s14_held_mask <= held_mask;
-      s14_slot <= line_slot;
-      s14_address <= line_address;
-      s14_write <= line_write;
-      s14_hold <= line_hold;
-      s14_burst_first <= line_burst_first;
-      s14_burst_length <= line_burst_length;
-      s14_burst_last <= line_burst_last;
-      s14_done_count <= line_done_count;
+    s14_pair <= {line_high, line_low};
+    for (int slice = 0; slice < SLICES; slice++) begin
+      s14_coarse[slice] <= line_shift[4:3];
+      s14_fine[slice] <= line_shift[2:0];
     end
+    s14_own_mask <= own_mask;
+    s14_held_mask <= held_mask;
+    s14_slot <= line_slot;
+    s14_address <= line_address;
+    s14_write <= line_write;
+    s14_hold <= line_hold;
+    s14_burst_first <= line_burst_first;
+    s14_burst_length <= line_burst_length;
+    s14_burst_last <= line_burst_last;
+    s14_done_count <= line_done_count;
   end
 
   // rotate by whole words at stage 14
@@ -143,20 +142,18 @@ module rsp_lane_align
   end
 
   always_ff @(posedge clk) begin
-    if (s14_valid) begin
-      s15_middle <= coarse_shifted;
-      s15_fine <= s14_fine;
-      s15_own_mask <= s14_own_mask;
-      s15_held_mask <= s14_held_mask;
-      s15_slot <= s14_slot;
-      s15_address <= s14_address;
-      s15_write <= s14_write;
-      s15_hold <= s14_hold;
-      s15_burst_first <= s14_burst_first;
-      s15_burst_length <= s14_burst_length;
-      s15_burst_last <= s14_burst_last;
-      s15_done_count <= s14_done_count;
-    end
+    s15_middle <= coarse_shifted;
+    s15_fine <= s14_fine;
+    s15_own_mask <= s14_own_mask;
+    s15_held_mask <= s14_held_mask;
+    s15_slot <= s14_slot;
+    s15_address <= s14_address;
+    s15_write <= s14_write;
+    s15_hold <= s14_hold;
+    s15_burst_first <= s14_burst_first;
+    s15_burst_length <= s14_burst_length;
+    s15_burst_last <= s14_burst_last;
+    s15_done_count <= s14_done_count;
   end
 
   // rotate by bytes at stage 15

@@ -96,9 +96,10 @@ module rsp_lane_inbound
   logic [3:0]              data_pointer;
   logic                    insert;
   logic                    header_from_table;
-  logic                    link_found;
-  logic [2:0]              link_index;
-  logic [3:0]              live_count;
+  logic [DEPTH-1:0]        table_live;
+  logic [DEPTH-1:0]        table_newest;
+  logic [DEPTH-1:0]        link;
+  logic [DEPTH-1:0]        same_slot;
 
   // register the pins
   always_ff @(posedge clk) begin
@@ -158,17 +159,31 @@ module rsp_lane_inbound
 
   // enter first beats into the table
   assign insert = pin_valid & pin_first;
-  assign live_count = table_write_pointer - data_pointer;
 
-  // find the youngest fragment of the same slot
+  // Each entry knows whether it is the newest of its slot, so the link needs no search by age.
   always_comb begin
-    link_found = 1'b0;
-    link_index = '0;
-    for (int distance = DEPTH; distance >= 1; distance--) begin
-      if (live_count >= 4'(distance)) begin
-        if (table_slot[3'(table_write_pointer - 4'(distance))] == pin_slot) begin
-          link_found = 1'b1;
-          link_index = 3'(table_write_pointer - 4'(distance));
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      same_slot[entry] = table_slot[entry] == pin_slot;
+      link[entry] = insert & table_live[entry] & table_newest[entry] & same_slot[entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_live <= '0;
+      table_newest <= '0;
+    end else begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (insert && 3'(entry) == table_write_pointer[2:0]) begin
+          table_live[entry] <= 1'b1;
+          table_newest[entry] <= 1'b1;
+        end else begin
+          if (fragment_retire && 3'(entry) == data_pointer[2:0]) begin
+            table_live[entry] <= 1'b0;
+          end
+          if (insert && same_slot[entry]) begin
+            table_newest[entry] <= 1'b0;
+          end
         end
       end
     end
@@ -185,8 +200,10 @@ module rsp_lane_inbound
       table_new[table_write_pointer[2:0]] <= pin_new;
       table_next_index[table_write_pointer[2:0]] <= '0;
     end
-    if (insert && link_found) begin
-      table_next_index[link_index] <= table_write_pointer[2:0];
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (link[entry]) begin
+        table_next_index[entry] <= table_write_pointer[2:0];
+      end
     end
     if (hold_write) begin
       table_held_line[hold_index] <= hold_line;
@@ -209,9 +226,11 @@ module rsp_lane_inbound
         table_next_continues[table_write_pointer[2:0]] <= 1'b0;
         table_held_valid[table_write_pointer[2:0]] <= 1'b0;
       end
-      if (insert && link_found) begin
-        table_next_present[link_index] <= 1'b1;
-        table_next_continues[link_index] <= pin_offset == table_end_offset[link_index];
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (link[entry]) begin
+          table_next_present[entry] <= 1'b1;
+          table_next_continues[entry] <= pin_offset == table_end_offset[entry];
+        end
       end
       if (hold_write) begin
         table_held_valid[hold_index] <= 1'b1;
@@ -252,6 +271,6 @@ module rsp_lane_inbound
   assign held_first = table_held_first[held_read_index];
   assign held_last = table_held_last[held_read_index];
 
-  assign idle = !pin_valid && (beat_count_q == 4'd0) && (credit_owed == 4'd0) && (live_count == 4'd0);
+  assign idle = !pin_valid && (beat_count_q == 4'd0) && (credit_owed == 4'd0) && (table_live == '0);
 
 endmodule

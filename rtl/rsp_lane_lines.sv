@@ -11,7 +11,7 @@ module rsp_lane_lines
   input  logic [SLOT_WIDTH-1:0]         piece_slot,
   input  logic [ADDRESS_WIDTH-1:0]      piece_destination,
   input  logic [LENGTH_WIDTH-1:0]       piece_length,
-  input  logic [LENGTH_WIDTH-1:0]       piece_byte_index,
+  input  logic [4:0]                    piece_beat_position,
   input  logic                          piece_first,
   input  logic                          piece_last,
   input  logic                          piece_drop,
@@ -74,7 +74,7 @@ module rsp_lane_lines
   logic [SLOT_WIDTH-1:0]         queue_slot [QUEUE_DEPTH];
   logic [ADDRESS_WIDTH-1:0]      queue_destination [QUEUE_DEPTH];
   logic [LENGTH_WIDTH-1:0]       queue_length [QUEUE_DEPTH];
-  logic [LENGTH_WIDTH-1:0]       queue_byte_index [QUEUE_DEPTH];
+  logic [4:0]                    queue_byte_index [QUEUE_DEPTH];
   logic                          queue_first [QUEUE_DEPTH];
   logic                          queue_last [QUEUE_DEPTH];
   logic                          queue_drop [QUEUE_DEPTH];
@@ -86,33 +86,30 @@ module rsp_lane_lines
   // head geometry
   logic [ADDRESS_WIDTH-1:0]      head_destination;
   logic [LENGTH_WIDTH-1:0]       head_length;
-  logic [LENGTH_WIDTH-1:0]       head_byte_index;
+  logic [4:0]                    head_byte_index;
   logic [12:0]                   head_end_sum;
   logic                          lookup_bypass;
 
   // current piece
   logic                          cur_valid;
   logic [SLOT_WIDTH-1:0]         cur_slot;
-  logic [LINE_WIDTH-1:0]         cur_first_line;
   logic [4:0]                    cur_first_position;
   logic [4:0]                    cur_last_position;
   logic [4:0]                    cur_shift;
-  logic [7:0]                    cur_last_line;
-  logic [LENGTH_WIDTH-1:5]       cur_first_beat;
-  logic [LENGTH_WIDTH-1:0]       cur_piece_end;
   logic                          cur_first;
   logic                          cur_last;
   logic                          cur_drop;
   logic                          cur_held_valid;
+  logic                          cur_held_match;
   logic [LINE_WIDTH-1:0]         cur_held_line;
   logic [4:0]                    cur_held_first;
   logic [4:0]                    cur_held_last;
 
   // running line state
-  logic [7:0]                    line_number;
+  logic                          first_line;
+  logic                          last_line;
+  logic [7:0]                    lines_left;
   logic [LINE_WIDTH-1:0]         line_counter;
-  logic [13:0]                   line_base;
-  logic [7:0]                    head_beat;
   logic                          held_done;
   logic                          hold_checked;
   logic                          hold_decided;
@@ -121,13 +118,12 @@ module rsp_lane_lines
 
   // this line
   logic                          held_pending;
-  logic                          held_match;
   logic                          residue_only;
   logic                          merge;
-  logic                          last_line;
-  logic [7:0]                    lines_left;
-  logic [7:0]                    first_beat;
-  logic [LENGTH_WIDTH-1:0]       last_valid;
+  logic [4:0]                    first_position;
+  logic [4:0]                    last_position;
+  logic                          first_carry;
+  logic [5:0]                    last_source;
   logic                          spans_two;
   logic                          low_in_head;
   logic                          beat_finished;
@@ -150,7 +146,7 @@ module rsp_lane_lines
       queue_slot[queue_write_pointer] <= piece_slot;
       queue_destination[queue_write_pointer] <= piece_destination;
       queue_length[queue_write_pointer] <= piece_length;
-      queue_byte_index[queue_write_pointer] <= piece_byte_index;
+      queue_byte_index[queue_write_pointer] <= piece_beat_position;
       queue_first[queue_write_pointer] <= piece_first;
       queue_last[queue_write_pointer] <= piece_last;
       queue_drop[queue_write_pointer] <= piece_drop;
@@ -182,25 +178,24 @@ module rsp_lane_lines
   assign lookup_bypass = hold_write & (hold_index == held_read_index);
 
   // classify the line
-  assign held_pending = cur_first & (line_number == '0) & cur_held_valid & ~held_done;
-  assign held_match = (cur_held_line == cur_first_line) & ~cur_drop;
-  assign residue_only = held_pending & ~held_match;
-  assign merge = held_pending & held_match;
-  assign last_line = line_number == cur_last_line;
-  assign lines_left = cur_last_line - line_number;
+  assign held_pending = cur_first & first_line & cur_held_valid & ~held_done;
+  assign residue_only = held_pending & ~cur_held_match;
+  assign merge = held_pending & cur_held_match;
 
-  // find the beats of the line
-  assign first_beat = (line_number == '0) ? cur_first_beat : line_base[LENGTH_WIDTH-1:5];
-  assign last_valid = last_line ? cur_piece_end : line_base[LENGTH_WIDTH-1:0] + LENGTH_WIDTH'(31);
-  assign spans_two = last_valid[LENGTH_WIDTH-1:5] != first_beat;
-  assign low_in_head = ~line_base[13] & (line_base[LENGTH_WIDTH-1:5] == first_beat);
-  assign beat_finished = (last_valid[4:0] == 5'd31) | (last_line & cur_last);
+  // Byte p of the line is byte shift + p of the two beats, so the carry tells which beat holds it.
+  assign first_position = first_line ? cur_first_position : 5'd0;
+  assign last_position = last_line ? cur_last_position : 5'd31;
+  assign first_carry = (6'(cur_shift) + 6'(first_position)) > 6'd31;
+  assign last_source = 6'(cur_shift) + 6'(last_position);
+  assign spans_two = last_source[5] != first_carry;
+  assign low_in_head = ~first_carry;
+  assign beat_finished = (last_source[4:0] == 5'd31) | (last_line & cur_last);
   assign pops = 2'(spans_two) + 2'(beat_finished);
   assign beats_ready = beat_count >= (spans_two ? 4'd2 : 4'd1);
 
   // The hold is decided where the last burst starts, because that burst's length depends on it.
   assign can_hold = cur_last & ~cur_drop & (cur_last_position != 5'd31) & fragment_next_present
-                  & fragment_next_continues & ~(merge & (cur_last_line == '0));
+                  & fragment_next_continues & ~(merge & last_line);
   assign decide_now = ~residue_only & ~hold_checked & cur_last & (burst_left == '0) & (lines_left < 8'd16);
   assign hold_piece = hold_decided | (decide_now & can_hold);
   assign hold_this = ~residue_only & last_line & hold_piece;
@@ -239,17 +234,15 @@ module rsp_lane_lines
   always_ff @(posedge clk) begin
     if (load) begin
       cur_slot <= queue_slot[queue_read_pointer];
-      cur_first_line <= head_destination[ADDRESS_WIDTH-1:5];
       cur_first_position <= head_destination[4:0];
       cur_last_position <= head_end_sum[4:0];
       cur_shift <= head_byte_index[4:0] - head_destination[4:0];
-      cur_last_line <= head_end_sum[12:5];
-      cur_first_beat <= head_byte_index[LENGTH_WIDTH-1:5];
-      cur_piece_end <= head_byte_index + head_length - LENGTH_WIDTH'(1);
       cur_first <= queue_first[queue_read_pointer];
       cur_last <= queue_last[queue_read_pointer];
       cur_drop <= queue_drop[queue_read_pointer];
       cur_held_valid <= queue_first[queue_read_pointer] & (held_valid | lookup_bypass);
+      cur_held_match <= ~queue_drop[queue_read_pointer]
+                      & ((lookup_bypass ? hold_line : held_line) == head_destination[ADDRESS_WIDTH-1:5]);
       cur_held_line <= lookup_bypass ? hold_line : held_line;
       cur_held_first <= lookup_bypass ? hold_first : held_first;
       cur_held_last <= lookup_bypass ? hold_last : held_last;
@@ -259,19 +252,20 @@ module rsp_lane_lines
   // step the line counters
   always_ff @(posedge clk) begin
     if (load) begin
-      line_number <= '0;
+      first_line <= 1'b1;
+      last_line <= head_end_sum[12:5] == '0;
+      lines_left <= head_end_sum[12:5];
       line_counter <= head_destination[ADDRESS_WIDTH-1:5];
-      line_base <= 14'(head_byte_index) - 14'(head_destination[4:0]);
     end else if (issue_line) begin
-      line_number <= line_number + 8'd1;
+      first_line <= 1'b0;
+      last_line <= lines_left == 8'd1;
+      lines_left <= lines_left - 8'd1;
       line_counter <= line_counter + 1'b1;
-      line_base <= line_base + 14'd32;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_beat <= '0;
       held_done <= 1'b0;
       hold_checked <= 1'b0;
       hold_decided <= 1'b0;
@@ -284,13 +278,9 @@ module rsp_lane_lines
       end
       if (issue_line) begin
         if (last_line && cur_last) begin
-          head_beat <= '0;
           held_done <= 1'b0;
-        end else begin
-          head_beat <= head_beat + 8'(pops);
-          if (merge) begin
-            held_done <= 1'b1;
-          end
+        end else if (merge) begin
+          held_done <= 1'b1;
         end
         if (burst_start) begin
           burst_left <= 5'(burst_length);
@@ -313,7 +303,7 @@ module rsp_lane_lines
   assign hold_write = issue_line & hold_this;
   assign hold_index = fragment_next_index;
   assign hold_line = line_counter;
-  assign hold_first = (line_number == '0) ? cur_first_position : 5'd0;
+  assign hold_first = first_line ? cur_first_position : 5'd0;
   assign hold_last = cur_last_position;
 
   // line outputs
@@ -322,8 +312,8 @@ module rsp_lane_lines
   assign line_high = low_in_head ? beat_next : beat_head;
   assign line_shift = cur_shift;
   assign line_own = ~residue_only;
-  assign line_own_first = (line_number == '0) ? cur_first_position : 5'd0;
-  assign line_own_last = last_line ? cur_last_position : 5'd31;
+  assign line_own_first = first_position;
+  assign line_own_last = last_position;
   assign line_use_held = residue_only | merge;
   assign line_held_first = cur_held_first;
   assign line_held_last = cur_held_last;

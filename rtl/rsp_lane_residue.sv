@@ -45,12 +45,15 @@ module rsp_lane_residue
   logic [DATA_WIDTH-1:0]         store_read_data;
   logic [DATA_WIDTH-1:0]         stored_line;
 
-  // the two newest held lines
-  logic                          history_valid [2];
-  logic [SLOT_WIDTH-1:0]         history_slot [2];
-  logic [DATA_WIDTH-1:0]         history_data [2];
-  logic                          history_pending;
+  // newest held line
+  logic                          buffer_valid;
+  logic [SLOT_WIDTH-1:0]         buffer_slot;
+  logic [DATA_WIDTH-1:0]         buffer_data;
+  logic                          buffer_pending;
+  logic                          direct_write;
   logic                          store_write;
+  logic [SLOT_WIDTH-1:0]         write_slot;
+  logic [DATA_WIDTH-1:0]         write_data;
 
   // stage 16 register
   logic                          r16_valid;
@@ -58,8 +61,11 @@ module rsp_lane_residue
   logic [DATA_WIDTH-1:0]         forwarded;
   logic [DATA_WIDTH-1:0]         merged;
 
-  // write a held line in the free slot
-  assign store_write = history_pending & phase;
+  // A held line leaves stage 16 straight into a write slot, or waits one cycle in the buffer.
+  assign direct_write = r16_valid & r16_hold & phase;
+  assign store_write = direct_write | (buffer_pending & phase);
+  assign write_slot = direct_write ? merged_slot : buffer_slot;
+  assign write_data = direct_write ? merged_data : buffer_data;
 
   rsp_sram_sp #(
     .DEPTH (SLOTS),
@@ -69,8 +75,8 @@ module rsp_lane_residue
     .scan_en    (scan_en),
     .enable     (read | store_write),
     .write      (store_write),
-    .address    (store_write ? history_slot[0] : read_slot),
-    .write_data (history_data[0]),
+    .address    (store_write ? write_slot : read_slot),
+    .write_data (write_data),
     .read_data  (store_read_data)
   );
 
@@ -84,19 +90,15 @@ module rsp_lane_residue
   end
 
   always_ff @(posedge clk) begin
-    if (read_pending) begin
-      stored_line <= store_read_data;
-    end
+    stored_line <= store_read_data;
   end
 
-  // A held line newer than the SRAM read comes from stage 16 or the history, newest first.
+  // A held line newer than the SRAM read comes from stage 16 or the buffer, newest first.
   always_comb begin
     if (r16_valid && r16_hold && merged_slot == aligned_slot) begin
       forwarded = merged_data;
-    end else if (history_valid[0] && history_slot[0] == aligned_slot) begin
-      forwarded = history_data[0];
-    end else if (history_valid[1] && history_slot[1] == aligned_slot) begin
-      forwarded = history_data[1];
+    end else if (buffer_valid && buffer_slot == aligned_slot) begin
+      forwarded = buffer_data;
     end else begin
       forwarded = stored_line;
     end
@@ -118,46 +120,40 @@ module rsp_lane_residue
   end
 
   always_ff @(posedge clk) begin
-    if (aligned_valid) begin
-      r16_hold <= aligned_hold;
-      merged_data <= merged;
-      merged_strobe <= aligned_own_mask | aligned_held_mask;
-      merged_slot <= aligned_slot;
-      merged_address <= aligned_address;
-      merged_write <= aligned_write;
-      merged_burst_first <= aligned_burst_first;
-      merged_burst_length <= aligned_burst_length;
-      merged_burst_last <= aligned_burst_last;
-      merged_done_count <= aligned_done_count;
-    end
+    r16_hold <= aligned_hold;
+    merged_data <= merged;
+    merged_strobe <= aligned_own_mask | aligned_held_mask;
+    merged_slot <= aligned_slot;
+    merged_address <= aligned_address;
+    merged_write <= aligned_write;
+    merged_burst_first <= aligned_burst_first;
+    merged_burst_length <= aligned_burst_length;
+    merged_burst_last <= aligned_burst_last;
+    merged_done_count <= aligned_done_count;
   end
 
   assign merged_valid = r16_valid;
 
-  // keep the newest held lines until they are written
+  // keep the newest held line for forwarding
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      history_valid[0] <= 1'b0;
-      history_valid[1] <= 1'b0;
-      history_pending <= 1'b0;
+      buffer_valid <= 1'b0;
+      buffer_pending <= 1'b0;
     end else if (r16_valid && r16_hold) begin
-      history_valid[0] <= 1'b1;
-      history_valid[1] <= history_valid[0];
-      history_pending <= 1'b1;
+      buffer_valid <= 1'b1;
+      buffer_pending <= ~phase;
     end else if (store_write) begin
-      history_pending <= 1'b0;
+      buffer_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (r16_valid && r16_hold) begin
-      history_slot[0] <= merged_slot;
-      history_data[0] <= merged_data;
-      history_slot[1] <= history_slot[0];
-      history_data[1] <= history_data[0];
+      buffer_slot <= merged_slot;
+      buffer_data <= merged_data;
     end
   end
 
-  assign idle = ~read_pending & ~r16_valid & ~history_pending;
+  assign idle = ~read_pending & ~r16_valid & ~buffer_pending;
 
 endmodule

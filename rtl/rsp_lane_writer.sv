@@ -18,8 +18,10 @@ module rsp_lane_writer
   input  logic [1:0]                    merged_done_count,
 
   // room for lines in flight
-  output logic [3:0]                    line_queue_count,
-  output logic [2:0]                    burst_queue_count,
+  input  logic [1:0]                    lines_in_flight,
+  input  logic [1:0]                    bursts_in_flight,
+  output logic                          line_room,
+  output logic                          burst_room,
 
   // write pins
   output logic                          aw_valid,
@@ -40,7 +42,7 @@ module rsp_lane_writer
 );
 
   localparam int BURST_DEPTH = 4;
-  localparam int LINE_DEPTH = 8;
+  localparam int LINE_DEPTH = 4;
   localparam int DONE_DEPTH = 4;
 
   // credit pins
@@ -71,9 +73,9 @@ module rsp_lane_writer
   logic                          line_write [LINE_DEPTH];
   logic [SLOT_WIDTH-1:0]         line_slot [LINE_DEPTH];
   logic [1:0]                    line_done [LINE_DEPTH];
-  logic [2:0]                    line_write_pointer;
-  logic [2:0]                    line_read_pointer;
-  logic [3:0]                    line_count;
+  logic [1:0]                    line_write_pointer;
+  logic [1:0]                    line_read_pointer;
+  logic [2:0]                    line_count;
   logic                          line_incoming;
   logic                          line_head_valid;
   logic [DATA_WIDTH-1:0]         line_head_data;
@@ -188,9 +190,9 @@ module rsp_lane_writer
       w_credits <= 4'(WRITE_DATA_CREDITS);
       bursts_open <= '0;
     end else begin
-      line_write_pointer <= line_write_pointer + 3'(line_enqueue);
-      line_read_pointer <= line_read_pointer + 3'(line_dequeue);
-      line_count <= line_count + 4'(line_enqueue) - 4'(line_dequeue);
+      line_write_pointer <= line_write_pointer + 2'(line_enqueue);
+      line_read_pointer <= line_read_pointer + 2'(line_dequeue);
+      line_count <= line_count + 3'(line_enqueue) - 3'(line_dequeue);
       w_credits <= w_credits + 4'(w_credit_pin) - {3'd0, line_send & line_leave};
       bursts_open <= bursts_open + 4'(burst_send) - {3'd0, line_send & line_leave & line_head_last};
     end
@@ -246,8 +248,9 @@ module rsp_lane_writer
     end
   end
 
-  assign line_queue_count = line_count;
-  assign burst_queue_count = burst_count;
+  // A line may start only if every line already in flight behind stage 13 still finds a queue entry.
+  assign line_room = (3'(lines_in_flight) + line_count) < 3'(LINE_DEPTH);
+  assign burst_room = (3'(bursts_in_flight) + burst_count) < 3'(BURST_DEPTH);
   assign idle = (burst_count == '0) & (line_count == '0) & (done_count == '0) & (bursts_open == '0)
               & (aw_credits == 3'(WRITE_ADDRESS_CREDITS)) & (w_credits == 4'(WRITE_DATA_CREDITS));
 
