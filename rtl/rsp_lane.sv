@@ -65,6 +65,9 @@ module rsp_lane
   logic                            header_last_frag;
   logic                            header_new;
   logic                            header_take;
+  logic [3:0]                      header_index;
+  logic                            header_rewind;
+  logic [3:0]                      header_rewind_index;
   logic [3:0]                      beat_count;
   logic [DATA_WIDTH-1:0]           beat_head;
   logic [DATA_WIDTH-1:0]           beat_next;
@@ -88,12 +91,9 @@ module rsp_lane
 
   // cursor
   logic                            cursor_read;
+  logic [SLOT_WIDTH-1:0]           cursor_read_slot;
   logic                            cursor_capture;
   logic [SLOT_WIDTH-1:0]           capture_slot;
-  logic [SLOT_WIDTH-1:0]           hold_slot;
-  logic                            use_resume;
-  logic [OFFSET_WIDTH-1:0]         resume_expected;
-  logic [OFFSET_WIDTH-1:0]         resume_base;
   logic [SLOT_WIDTH-1:0]           source_slot;
   logic [OFFSET_WIDTH-1:0]         source_offset;
   logic [LENGTH_WIDTH-1:0]         source_length;
@@ -246,7 +246,10 @@ module rsp_lane
     .header_length           (header_length),
     .header_last_frag        (header_last_frag),
     .header_new              (header_new),
+    .header_index            (header_index),
     .header_take             (header_take),
+    .header_rewind           (header_rewind),
+    .header_rewind_index     (header_rewind_index),
     .beat_count              (beat_count),
     .beat_head               (beat_head),
     .beat_next               (beat_next),
@@ -274,13 +277,9 @@ module rsp_lane
     .rst_n               (rst_n),
     .scan_en             (scan_en),
     .read_enable         (cursor_read),
-    .read_slot           (header_slot),
+    .read_slot           (cursor_read_slot),
     .capture             (cursor_capture),
     .capture_slot        (capture_slot),
-    .hold_slot           (hold_slot),
-    .use_resume          (use_resume),
-    .resume_expected     (resume_expected),
-    .resume_base         (resume_base),
     .slot                (source_slot),
     .offset              (source_offset),
     .length              (source_length),
@@ -312,14 +311,14 @@ module rsp_lane
     .header_length       (header_length),
     .header_last_frag    (header_last_frag),
     .header_new          (header_new),
+    .header_index        (header_index),
     .header_take         (header_take),
+    .header_rewind       (header_rewind),
+    .header_rewind_index (header_rewind_index),
     .cursor_read         (cursor_read),
+    .cursor_read_slot    (cursor_read_slot),
     .cursor_capture      (cursor_capture),
     .capture_slot        (capture_slot),
-    .hold_slot           (hold_slot),
-    .use_resume          (use_resume),
-    .resume_expected_out (resume_expected),
-    .resume_base_out     (resume_base),
     .source_slot         (source_slot),
     .source_offset       (source_offset),
     .source_length       (source_length),

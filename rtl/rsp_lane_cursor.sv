@@ -10,15 +10,11 @@ module rsp_lane_cursor
   input  logic                          read_enable,
   input  logic [SLOT_WIDTH-1:0]         read_slot,
 
-  // stage 7 capture and stage 8 hold
+  // stage 7 capture
   input  logic                          capture,
   input  logic [SLOT_WIDTH-1:0]         capture_slot,
-  input  logic [SLOT_WIDTH-1:0]         hold_slot,
 
-  // stage 8 source
-  input  logic                          use_resume,
-  input  logic [OFFSET_WIDTH-1:0]       resume_expected,
-  input  logic [OFFSET_WIDTH-1:0]       resume_base,
+  // stage 8 fragment
   input  logic [SLOT_WIDTH-1:0]         slot,
   input  logic [OFFSET_WIDTH-1:0]       offset,
   input  logic [LENGTH_WIDTH-1:0]       length,
@@ -82,24 +78,19 @@ module rsp_lane_cursor
     last_write_data <= write_data;
   end
 
-  // A read on the edge of a write returns the old row, so the capture takes the newer write.
+  // A read on the edge of a stage 8 write returns the old row, so the capture takes that write.
   always_ff @(posedge clk) begin
     if (capture) begin
-      if (write_enable && write_slot == capture_slot) begin
-        cursor <= write_data;
-      end else if (last_write_valid && last_write_slot == capture_slot) begin
+      if (last_write_valid && last_write_slot == capture_slot) begin
         cursor <= last_write_data;
       end else begin
         cursor <= read_data;
       end
-    end else if (write_enable && write_slot == hold_slot) begin
-      cursor <= write_data;
     end
   end
 
-  // forward the resumed fragment's cursor
-  assign expected = use_resume ? resume_expected : cursor[31:0];
-  assign base = use_resume ? resume_base : cursor[63:32];
+  assign expected = cursor[31:0];
+  assign base = cursor[63:32];
 
   // check the order and advance
   assign order_error = ~resumed & ~new_fragment & (offset != expected);

@@ -25,7 +25,10 @@ module rsp_lane_inbound
   output logic [LENGTH_WIDTH-1:0]       header_length,
   output logic                          header_last_frag,
   output logic                          header_new,
+  output logic [3:0]                    header_index,
   input  logic                          header_take,
+  input  logic                          header_rewind,
+  input  logic [3:0]                    header_rewind_index,
 
   // beats at the head of the buffer
   output logic [3:0]                    beat_count,
@@ -245,7 +248,7 @@ module rsp_lane_inbound
       data_pointer <= '0;
     end else begin
       table_write_pointer <= table_write_pointer + 4'(insert);
-      header_pointer <= header_pointer + 4'(header_take);
+      header_pointer <= header_rewind ? header_rewind_index : header_pointer + 4'(header_take);
       data_pointer <= data_pointer + 4'(fragment_retire);
     end
   end
@@ -259,6 +262,7 @@ module rsp_lane_inbound
   assign header_length = header_from_table ? table_length[header_pointer[2:0]] : pin_length;
   assign header_last_frag = header_from_table ? table_last_frag[header_pointer[2:0]] : pin_last_frag;
   assign header_new = header_from_table ? table_new[header_pointer[2:0]] : pin_new;
+  assign header_index = header_pointer;
 
   // fragment being placed
   assign fragment_index = data_pointer[2:0];

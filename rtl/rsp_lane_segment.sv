@@ -15,16 +15,16 @@ module rsp_lane_segment
   input  logic [LENGTH_WIDTH-1:0]       header_length,
   input  logic                          header_last_frag,
   input  logic                          header_new,
+  input  logic [3:0]                    header_index,
   output logic                          header_take,
+  output logic                          header_rewind,
+  output logic [3:0]                    header_rewind_index,
 
   // cursor unit
   output logic                          cursor_read,
+  output logic [SLOT_WIDTH-1:0]         cursor_read_slot,
   output logic                          cursor_capture,
   output logic [SLOT_WIDTH-1:0]         capture_slot,
-  output logic [SLOT_WIDTH-1:0]         hold_slot,
-  output logic                          use_resume,
-  output logic [OFFSET_WIDTH-1:0]       resume_expected_out,
-  output logic [OFFSET_WIDTH-1:0]       resume_base_out,
   output logic [SLOT_WIDTH-1:0]         source_slot,
   output logic [OFFSET_WIDTH-1:0]       source_offset,
   output logic [LENGTH_WIDTH-1:0]       source_length,
@@ -86,14 +86,24 @@ module rsp_lane_segment
   localparam logic [1:0] RESUME_REQUESTED = 2'd2;
   localparam logic [1:0] RESUME_READY = 2'd3;
 
+  // stage 6 source
+  logic                          resume_issue;
+  logic                          issue;
+  logic [SLOT_WIDTH-1:0]         issue_slot;
+
   // stage 7 header
   logic                          s7_valid;
   logic [SLOT_WIDTH-1:0]         s7_slot;
   logic [QPN_WIDTH-1:0]          s7_qpn;
   logic [OFFSET_WIDTH-1:0]       s7_offset;
   logic [LENGTH_WIDTH-1:0]       s7_length;
+  logic [LENGTH_WIDTH-1:0]       s7_remaining;
+  logic [LENGTH_WIDTH-1:0]       s7_byte_index;
   logic                          s7_last_frag;
   logic                          s7_new;
+  logic                          s7_resumed;
+  logic                          s7_force_drop;
+  logic [3:0]                    s7_index;
 
   // stage 8 register
   logic                          r8_valid;
@@ -101,8 +111,13 @@ module rsp_lane_segment
   logic [QPN_WIDTH-1:0]          r8_qpn;
   logic [OFFSET_WIDTH-1:0]       r8_offset;
   logic [LENGTH_WIDTH-1:0]       r8_length;
+  logic [LENGTH_WIDTH-1:0]       r8_remaining;
+  logic [LENGTH_WIDTH-1:0]       r8_byte_index;
   logic                          r8_last_frag;
   logic                          r8_new;
+  logic                          r8_resumed;
+  logic                          r8_force_drop;
+  logic [3:0]                    r8_index;
   logic [ROW_WIDTH-1:0]          r8_lengths;
   logic [ROW_WIDTH-1:0]          lengths_read_data;
 
@@ -115,19 +130,12 @@ module rsp_lane_segment
   logic [LENGTH_WIDTH-1:0]       resume_byte_index;
   logic                          resume_last_frag;
   logic                          resume_force_drop;
-  logic [OFFSET_WIDTH-1:0]       resume_expected;
-  logic [OFFSET_WIDTH-1:0]       resume_base;
   logic [WINDOW_NUMBER_WIDTH-1:0] resume_window;
-  logic [ROW_WIDTH-1:0]          resume_lengths;
+  logic [3:0]                    resume_index;
 
-  // stage 8 source
-  logic                          source_resume;
-  logic                          stage8_valid;
+  // stage 8
   logic                          stage8_go;
-  logic [QPN_WIDTH-1:0]          source_qpn;
-  logic [LENGTH_WIDTH-1:0]       source_byte_index;
-  logic                          source_force_drop;
-  logic [ROW_WIDTH-1:0]          source_lengths;
+  logic                          squash;
   logic [31:0]                   length_word [WINDOW_DEPTH];
   logic [SUM_WIDTH-1:0]          first_sum [HALF];
   logic [SUM_WIDTH-1:0]          second_sum [HALF];
@@ -146,6 +154,7 @@ module rsp_lane_segment
   logic                          r9_new;
   logic                          r9_resumed;
   logic                          r9_force_drop;
+  logic [3:0]                    r9_index;
   logic [OFFSET_WIDTH-1:0]       r9_expected;
   logic [OFFSET_WIDTH-1:0]       r9_base;
   logic                          r9_window_valid;
@@ -180,9 +189,15 @@ module rsp_lane_segment
   logic [OFFSET_WIDTH-1:0]       new_base;
   logic                          window_release;
 
+  // A fragment back from a window request goes first, and nothing else enters while it waits.
+  assign resume_issue = ~phase & (resume_state == RESUME_READY) & (~r8_valid | stage8_go);
+  assign header_take = ~phase & header_valid & (resume_state == RESUME_EMPTY) & (~r8_valid | stage8_go);
+  assign issue = resume_issue | header_take;
+  assign issue_slot = resume_issue ? resume_slot : header_slot;
+
   // read cursor and lengths at stage 6
-  assign header_take = ~phase & header_valid & (~r8_valid | (stage8_go & ~source_resume));
-  assign cursor_read = header_take;
+  assign cursor_read = issue;
+  assign cursor_read_slot = issue_slot;
 
   rsp_sram_sp #(
     .DEPTH (SLOTS),
@@ -190,9 +205,9 @@ module rsp_lane_segment
   ) u_lengths (
     .clk        (clk),
     .scan_en    (scan_en),
-    .enable     (header_take | lengths_write),
+    .enable     (issue | lengths_write),
     .write      (lengths_write),
-    .address    (lengths_write ? lengths_write_slot : header_slot),
+    .address    (lengths_write ? lengths_write_slot : issue_slot),
     .write_data (lengths_write_row),
     .read_data  (lengths_read_data)
   );
@@ -201,79 +216,87 @@ module rsp_lane_segment
     if (!rst_n) begin
       s7_valid <= 1'b0;
     end else begin
-      s7_valid <= header_take;
+      s7_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (header_take) begin
+    if (resume_issue) begin
+      s7_slot <= resume_slot;
+      s7_qpn <= resume_qpn;
+      s7_offset <= resume_offset;
+      s7_length <= resume_remaining;
+      s7_remaining <= resume_remaining;
+      s7_byte_index <= resume_byte_index;
+      s7_last_frag <= resume_last_frag;
+      s7_new <= 1'b0;
+      s7_resumed <= 1'b1;
+      s7_force_drop <= resume_force_drop;
+      s7_index <= resume_index;
+    end else begin
       s7_slot <= header_slot;
       s7_qpn <= header_qpn;
       s7_offset <= header_offset;
       s7_length <= header_length;
+      s7_remaining <= header_length;
+      s7_byte_index <= '0;
       s7_last_frag <= header_last_frag;
       s7_new <= header_new;
+      s7_resumed <= 1'b0;
+      s7_force_drop <= 1'b0;
+      s7_index <= header_index;
     end
   end
 
   // register the outputs at stage 7
   assign cursor_capture = s7_valid;
   assign capture_slot = s7_slot;
-  assign hold_slot = r8_slot;
 
+  // Fragments behind one that waits for a window are dropped here and taken again from the table.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r8_valid <= 1'b0;
+    end else if (squash) begin
+      r8_valid <= 1'b0;
     end else if (s7_valid) begin
       r8_valid <= 1'b1;
-    end else if (stage8_go && !source_resume) begin
+    end else if (stage8_go) begin
       r8_valid <= 1'b0;
     end
   end
 
-  // A refill row written while the fragment waits replaces the row it read.
   always_ff @(posedge clk) begin
     if (s7_valid) begin
       r8_slot <= s7_slot;
       r8_qpn <= s7_qpn;
       r8_offset <= s7_offset;
       r8_length <= s7_length;
+      r8_remaining <= s7_remaining;
+      r8_byte_index <= s7_byte_index;
       r8_last_frag <= s7_last_frag;
       r8_new <= s7_new;
-      if (lengths_write && lengths_write_slot == s7_slot) begin
-        r8_lengths <= lengths_write_row;
-      end else begin
-        r8_lengths <= lengths_read_data;
-      end
-    end else if (lengths_write && lengths_write_slot == r8_slot) begin
-      r8_lengths <= lengths_write_row;
+      r8_resumed <= s7_resumed;
+      r8_force_drop <= s7_force_drop;
+      r8_index <= s7_index;
+      r8_lengths <= lengths_read_data;
     end
   end
 
-  // choose the stage 8 source
-  assign source_resume = resume_state == RESUME_READY;
-  assign stage8_valid = source_resume | ((resume_state == RESUME_EMPTY) & r8_valid);
-  assign stage8_go = ~phase & stage8_valid & ~r9_valid;
-  assign use_resume = source_resume;
-  assign resume_expected_out = resume_expected;
-  assign resume_base_out = resume_base;
-  assign source_slot = source_resume ? resume_slot : r8_slot;
-  assign source_qpn = source_resume ? resume_qpn : r8_qpn;
-  assign source_offset = source_resume ? resume_offset : r8_offset;
+  // stage 8 source
+  assign stage8_go = ~phase & r8_valid & ~r9_valid;
+  assign source_slot = r8_slot;
+  assign source_offset = r8_offset;
   assign source_length = r8_length;
-  assign source_remaining = source_resume ? resume_remaining : r8_length;
-  assign source_byte_index = source_resume ? resume_byte_index : '0;
-  assign source_last_frag = source_resume ? resume_last_frag : r8_last_frag;
-  assign source_new = ~source_resume & r8_new;
-  assign source_resumed = source_resume;
-  assign source_force_drop = source_resume & resume_force_drop;
-  assign source_lengths = source_resume ? resume_lengths : r8_lengths;
+  assign source_remaining = r8_remaining;
+  assign source_last_frag = r8_last_frag;
+  assign source_new = r8_new;
+  assign source_resumed = r8_resumed;
   assign cursor_commit = stage8_go;
 
   // add the first and second halves of the window
   always_comb begin
     for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
-      length_word[entry] = source_lengths[32*entry +: 32];
+      length_word[entry] = r8_lengths[32*entry +: 32];
     end
     for (int entry = 0; entry < HALF; entry++) begin
       first_sum[entry] = '0;
@@ -297,18 +320,19 @@ module rsp_lane_segment
 
   always_ff @(posedge clk) begin
     if (stage8_go) begin
-      r9_slot <= source_slot;
-      r9_qpn <= source_qpn;
-      r9_remaining <= source_remaining;
-      r9_byte_index <= source_byte_index;
-      r9_last_frag <= source_last_frag;
-      r9_new <= source_new;
-      r9_resumed <= source_resume;
-      r9_force_drop <= source_force_drop;
+      r9_slot <= r8_slot;
+      r9_qpn <= r8_qpn;
+      r9_remaining <= r8_remaining;
+      r9_byte_index <= r8_byte_index;
+      r9_last_frag <= r8_last_frag;
+      r9_new <= r8_new;
+      r9_resumed <= r8_resumed;
+      r9_force_drop <= r8_force_drop;
+      r9_index <= r8_index;
       r9_expected <= expected_next;
       r9_base <= cursor_base;
-      r9_window_valid <= window_valid[source_slot];
-      r9_window_number <= window_number[source_slot];
+      r9_window_valid <= window_valid[r8_slot];
+      r9_window_number <= window_number[r8_slot];
       r9_relative <= relative;
       r9_relative_end <= relative_end;
       r9_first_sum <= first_sum;
@@ -366,6 +390,9 @@ module rsp_lane_segment
   assign item_valid = phase & r9_valid & (decide_drop | decide_pieces);
   assign r9_leave = phase & r9_valid & (decide_refill | ((decide_drop | decide_pieces) & item_ready));
   assign window_update = r9_leave & (decide_refill | (decide_split & ~window_max));
+  assign squash = r9_leave & (decide_refill | decide_split);
+  assign header_rewind = squash;
+  assign header_rewind_index = r9_index + 4'd1;
   assign window_release = r9_leave & r9_last_frag & (decide_drop | (decide_pieces & ~decide_split));
   assign new_window = (decide_refill & ~window_ok) ? '0 : r9_window_number + 1'b1;
   assign new_base = (decide_refill & ~window_ok) ? '0 : base_next;
@@ -442,7 +469,7 @@ module rsp_lane_segment
           end
         end
         default: begin
-          if (stage8_go) begin
+          if (resume_issue) begin
             resume_state <= RESUME_EMPTY;
           end
         end
@@ -455,9 +482,8 @@ module rsp_lane_segment
       resume_slot <= r9_slot;
       resume_qpn <= r9_qpn;
       resume_last_frag <= r9_last_frag;
-      resume_expected <= r9_expected;
-      resume_base <= new_base;
       resume_window <= new_window;
+      resume_index <= r9_index;
       if (decide_split) begin
         resume_offset <= base_next;
         resume_remaining <= remainder;
@@ -469,9 +495,6 @@ module rsp_lane_segment
         resume_byte_index <= r9_byte_index;
         resume_force_drop <= 1'b0;
       end
-    end
-    if (resume_state == RESUME_REQUESTED && lengths_write && lengths_write_slot == resume_slot) begin
-      resume_lengths <= lengths_write_row;
     end
   end
 
