@@ -83,7 +83,7 @@ module rsp_lane_address
   logic [SLOT_WIDTH-1:0]         s11_slot;
   logic [OFFSET_WIDTH-1:0]       s11_offset;
   logic [LENGTH_WIDTH-1:0]       s11_length;
-  logic [LENGTH_WIDTH-1:0]       s11_byte_index;
+  logic [4:0]                    s11_position;
   logic                          s11_first;
   logic                          s11_last;
   logic                          s11_drop;
@@ -94,7 +94,7 @@ module rsp_lane_address
   logic [SLOT_WIDTH-1:0]         r12_slot;
   logic [OFFSET_WIDTH-1:0]       r12_offset;
   logic [LENGTH_WIDTH-1:0]       r12_length;
-  logic [LENGTH_WIDTH-1:0]       r12_byte_index;
+  logic [4:0]                    r12_position;
   logic                          r12_first;
   logic                          r12_last;
   logic                          r12_drop;
@@ -234,7 +234,7 @@ module rsp_lane_address
       s11_slot <= c_slot;
       s11_offset <= segment_offset;
       s11_length <= pass_length;
-      s11_byte_index <= c_byte_index;
+      s11_position <= c_byte_index[4:0];
       s11_first <= c_byte_index == '0;
       s11_last <= pass_last & ~c_truncated;
       s11_drop <= c_drop;
@@ -256,7 +256,7 @@ module rsp_lane_address
       r12_slot <= s11_slot;
       r12_offset <= s11_offset;
       r12_length <= s11_length;
-      r12_byte_index <= s11_byte_index;
+      r12_position <= s11_position;
       r12_first <= s11_first;
       r12_last <= s11_last;
       r12_drop <= s11_drop;
@@ -264,7 +264,7 @@ module rsp_lane_address
   end
 
   // add the destination and split at the page
-  assign destination = r12_drop ? ADDRESS_WIDTH'(r12_byte_index[4:0]) : r12_base_address + ADDRESS_WIDTH'(r12_offset);
+  assign destination = r12_drop ? ADDRESS_WIDTH'(r12_position) : r12_base_address + ADDRESS_WIDTH'(r12_offset);
   assign page_position = r12_base_address[11:0] + r12_offset[11:0];
   assign page_left = LENGTH_WIDTH'(PAGE) - LENGTH_WIDTH'(page_position);
   assign page_cut = ~r12_drop & (r12_length > page_left);
@@ -283,7 +283,7 @@ module rsp_lane_address
       second_page <= destination[ADDRESS_WIDTH-1:12];
       second_slot <= r12_slot;
       second_length <= r12_length - page_left;
-      second_position <= r12_byte_index[4:0] + page_left[4:0];
+      second_position <= r12_position + page_left[4:0];
       second_last <= r12_last;
     end
   end
@@ -303,7 +303,7 @@ module rsp_lane_address
       piece_slot = r12_slot;
       piece_destination = destination;
       piece_length = page_cut ? page_left : r12_length;
-      piece_beat_position = r12_byte_index[4:0];
+      piece_beat_position = r12_position;
       piece_first = r12_first;
       piece_last = r12_last & ~page_cut;
       piece_drop = r12_drop;

@@ -188,6 +188,13 @@ module rsp_lane_segment
   logic [WINDOW_NUMBER_WIDTH-1:0] new_window;
   logic [OFFSET_WIDTH-1:0]       new_base;
   logic                          window_release;
+  logic                          update_pending;
+  logic                          release_pending;
+  logic [SLOT_WIDTH-1:0]         window_slot;
+  logic [WINDOW_NUMBER_WIDTH-1:0] window_next;
+  logic [OFFSET_WIDTH-1:0]       window_expected;
+  logic [OFFSET_WIDTH-1:0]       window_base;
+  logic                          source_window_valid;
 
   // A fragment back from a window request goes first, and nothing else enters while it waits.
   assign resume_issue = ~phase & (resume_state == RESUME_READY) & (~r8_valid | stage8_go);
@@ -331,7 +338,7 @@ module rsp_lane_segment
       r9_index <= r8_index;
       r9_expected <= expected_next;
       r9_base <= cursor_base;
-      r9_window_valid <= window_valid[r8_slot];
+      r9_window_valid <= source_window_valid;
       r9_window_number <= window_number[r8_slot];
       r9_relative <= relative;
       r9_relative_end <= relative_end;
@@ -414,27 +421,48 @@ module rsp_lane_segment
     end
   end
 
+  // The decision is registered and applied a cycle later, which no reader sees because stage 8 was just emptied.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_pending <= 1'b0;
+      release_pending <= 1'b0;
+    end else begin
+      update_pending <= window_update;
+      release_pending <= window_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_slot <= r9_slot;
+    window_next <= new_window;
+    window_expected <= r9_expected;
+    window_base <= new_base;
+  end
+
   // write the new window base
-  assign base_write = window_update;
-  assign base_write_slot = r9_slot;
-  assign base_write_expected = r9_expected;
-  assign base_write_base = new_base;
+  assign base_write = update_pending;
+  assign base_write_slot = window_slot;
+  assign base_write_expected = window_expected;
+  assign base_write_base = window_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_valid <= '0;
-    end else if (window_update) begin
-      window_valid[r9_slot] <= 1'b1;
-    end else if (window_release) begin
-      window_valid[r9_slot] <= 1'b0;
+    end else if (update_pending) begin
+      window_valid[window_slot] <= 1'b1;
+    end else if (release_pending) begin
+      window_valid[window_slot] <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (window_update) begin
-      window_number[r9_slot] <= new_window;
+    if (update_pending) begin
+      window_number[window_slot] <= window_next;
     end
   end
+
+  // A release still pending applies to the next fragment of the slot.
+  assign source_window_valid = window_valid[r8_slot] & ~(release_pending & (window_slot == r8_slot));
 
   // report a list error once
   always_ff @(posedge clk) begin
