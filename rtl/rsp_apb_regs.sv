@@ -87,6 +87,12 @@ module rsp_apb_regs (
   logic [31:0]                   misses;
   logic [31:0]                   evictions;
   logic                          any_event;
+  logic [rsp_pkg::STREAMS-1:0]   fragment_seen;
+  logic [1:0]                    burst_seen;
+  logic                          refill_seen;
+  logic                          miss_seen;
+  logic                          eviction_seen;
+  logic [4:0]                    error_seen;
 
   // cross the handshake on ungated clocks
   rsp_sync #(.WIDTH(1)) u_acknowledge_sync (
@@ -179,9 +185,11 @@ module rsp_apb_regs (
           end
         end
         default: begin
-          apb_state <= APB_IDLE;
-          apb_pready <= 1'b0;
-          apb_pslverr <= 1'b0;
+          if (!apb_psel || apb_penable) begin
+            apb_state <= APB_IDLE;
+            apb_pready <= 1'b0;
+            apb_pslverr <= 1'b0;
+          end
         end
       endcase
     end
@@ -199,7 +207,9 @@ module rsp_apb_regs (
   // open the register clock on a request or an event
   assign any_event = (|fragment_event) | (|burst_event) | refill_event | miss_event | eviction_event
                    | (|error_event);
-  assign core_gate_enable = request_seen | acknowledge | invalidate_request | any_event | core_open;
+  assign core_gate_enable = request_seen | acknowledge | invalidate_request | any_event | core_open
+                          | (|fragment_seen) | (|burst_seen) | refill_seen | miss_seen | eviction_seen
+                          | (|error_seen);
 
   rsp_clock_gate u_core_gate (
     .clk         (clk),
@@ -291,13 +301,32 @@ module rsp_apb_regs (
     end
   end
 
+  // register events ahead of the counters, some come straight from the AXI ready pins
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      fragment_seen <= '0;
+      burst_seen <= '0;
+      refill_seen <= 1'b0;
+      miss_seen <= 1'b0;
+      eviction_seen <= 1'b0;
+      error_seen <= '0;
+    end else begin
+      fragment_seen <= fragment_event;
+      burst_seen <= burst_event;
+      refill_seen <= refill_event;
+      miss_seen <= miss_event;
+      eviction_seen <= eviction_event;
+      error_seen <= error_event;
+    end
+  end
+
   // set error flags on events, clear them by writing ones
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       error_flags <= '0;
     end else begin
       for (int flag = 0; flag < 5; flag++) begin
-        if (error_event[flag]) begin
+        if (error_seen[flag]) begin
           error_flags[flag] <= 1'b1;
         end else if (access_start && request_write && request_address == ADDRESS_ERROR
                      && request_data[flag]) begin
@@ -316,12 +345,12 @@ module rsp_apb_regs (
       misses <= '0;
       evictions <= '0;
     end else begin
-      fragments <= fragments + 32'(fragment_event[0]) + 32'(fragment_event[1]) + 32'(fragment_event[2])
-                   + 32'(fragment_event[3]);
-      writes <= writes + 32'(burst_event[0]) + 32'(burst_event[1]);
-      refills <= refills + 32'(refill_event);
-      misses <= misses + 32'(miss_event);
-      evictions <= evictions + 32'(eviction_event);
+      fragments <= fragments + 32'(fragment_seen[0]) + 32'(fragment_seen[1]) + 32'(fragment_seen[2])
+                   + 32'(fragment_seen[3]);
+      writes <= writes + 32'(burst_seen[0]) + 32'(burst_seen[1]);
+      refills <= refills + 32'(refill_seen);
+      misses <= misses + 32'(miss_seen);
+      evictions <= evictions + 32'(eviction_seen);
     end
   end
 

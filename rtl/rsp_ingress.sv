@@ -140,6 +140,7 @@ module rsp_ingress (
   logic                        result_pop;
 
   logic [LANE_WIDTH-1:0]       fragment_lane;
+  logic [SLOT_WIDTH-1:0]       fragment_slot;
   logic                        pending_valid;
   logic [LANE_WIDTH-1:0]       pending_lane;
   logic [SLOT_WIDTH-1:0]       pending_slot;
@@ -385,10 +386,11 @@ module rsp_ingress (
 
   assign resolve_busy = pending_valid;
 
-  // remember the lane of the open fragment
+  // remember the lane and slot of the open fragment
   always_ff @(posedge gated_clk) begin
     if (beat_take && stage3.first) begin
       fragment_lane <= head.lane;
+      fragment_slot <= head.slot;
     end
   end
 
@@ -398,7 +400,7 @@ module rsp_ingress (
   assign beat_first = stage3.first;
   assign beat_last = stage3_last;
   assign beat_new = head.fresh;
-  assign beat_slot = head.slot;
+  assign beat_slot = stage3.first ? head.slot : fragment_slot;
   assign beat_qpn = stage3.qpn;
   assign beat_offset = stage3.offset;
   assign beat_length = stage3.length;

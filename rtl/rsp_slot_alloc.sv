@@ -61,6 +61,7 @@ module rsp_slot_alloc (
     READ,
     COMPARE,
     DECIDE,
+    FENCE,
     INSTALL
   } state_t;
 
@@ -102,6 +103,10 @@ module rsp_slot_alloc (
   logic [7:0]                         free_choice;
   logic                               victim_found;
   logic [7:0]                         victim_choice;
+  logic                               free_found_q;
+  logic [7:0]                         free_choice_q;
+  logic                               victim_found_q;
+  logic [7:0]                         victim_choice_q;
 
   logic [STREAMS-1:0]                 reservation_valid;
   logic [STREAMS-1:0][8:0]            reservation_index;
@@ -115,8 +120,11 @@ module rsp_slot_alloc (
   logic                               decide_resolve_hit;
   logic                               decide_fence;
   logic [7:0]                         decide_fence_slot;
-  logic [8:0]                         decide_fence_index;
+  logic                               decide_victim;
   logic                               decide_release;
+  logic [7:0]                         fence_slot;
+  logic [8:0]                         fence_index;
+  logic                               fence_victim;
 
   // open the allocator clock while anything can change
   assign gate_enable = (state != IDLE) | (|miss_pending) | (|busy_valid) | (|done_valid)
@@ -221,6 +229,14 @@ module rsp_slot_alloc (
     end
   end
 
+  // register both choices for the decision
+  always_ff @(posedge gated_clk) begin
+    free_found_q <= free_found;
+    free_choice_q <= free_choice;
+    victim_found_q <= victim_found;
+    victim_choice_q <= victim_choice;
+  end
+
   // pick the invalidate first, then the streams round-robin
   always_comb begin
     choose_valid = 1'b0;
@@ -252,7 +268,7 @@ module rsp_slot_alloc (
     decide_resolve_hit = 1'b0;
     decide_fence = 1'b0;
     decide_fence_slot = '0;
-    decide_fence_index = target_qpn[8:0];
+    decide_victim = 1'b0;
     decide_release = 1'b0;
     if (target_invalidate) begin
       decide_fence = entry_match;
@@ -269,13 +285,13 @@ module rsp_slot_alloc (
     end else if (entry_valid_q) begin
       decide_fence = 1'b1;
       decide_fence_slot = {entry_lane_q, entry_slot_q};
-    end else if (free_found) begin
+    end else if (free_found_q) begin
       decide_install = fence_timer == 3'd0;
-      decide_install_slot = free_choice;
-    end else if (victim_found) begin
+      decide_install_slot = free_choice_q;
+    end else if (victim_found_q) begin
       decide_fence = 1'b1;
-      decide_fence_slot = victim_choice;
-      decide_fence_index = owner_index[victim_choice];
+      decide_fence_slot = victim_choice_q;
+      decide_victim = 1'b1;
     end
   end
 
@@ -314,23 +330,30 @@ module rsp_slot_alloc (
           end
         end
         DECIDE: begin
-          state <= decide_install ? INSTALL : IDLE;
+          if (decide_install) begin
+            state <= INSTALL;
+          end else if (decide_fence) begin
+            state <= FENCE;
+          end else begin
+            state <= IDLE;
+          end
           if (decide_release) begin
             reserved[reservation_slot[target_stream]] <= 1'b0;
             reservation_valid[target_stream] <= 1'b0;
           end
-          if (decide_fence) begin
-            fence_timer <= 3'(FENCE_CYCLES);
-            installed[decide_fence_slot] <= 1'b0;
-            if (!target_invalidate) begin
-              reserved[decide_fence_slot] <= 1'b1;
-              reservation_valid[target_stream] <= 1'b1;
-              reservation_index[target_stream] <= target_qpn[8:0];
-              reservation_slot[target_stream] <= decide_fence_slot;
-              if (!entry_valid_q) begin
-                victim_pointer <= decide_fence_slot;
-              end
-            end
+        end
+        FENCE: begin
+          state <= IDLE;
+          fence_timer <= 3'(FENCE_CYCLES);
+          installed[fence_slot] <= 1'b0;
+          if (!target_invalidate) begin
+            reserved[fence_slot] <= 1'b1;
+            reservation_valid[target_stream] <= 1'b1;
+            reservation_index[target_stream] <= target_qpn[8:0];
+            reservation_slot[target_stream] <= fence_slot;
+          end
+          if (fence_victim) begin
+            victim_pointer <= fence_slot;
           end
         end
         INSTALL: begin
@@ -366,6 +389,11 @@ module rsp_slot_alloc (
     if (state == DECIDE && decide_install) begin
       install_slot <= decide_install_slot;
     end
+    if (state == DECIDE) begin
+      fence_slot <= decide_fence_slot;
+      fence_victim <= decide_victim;
+      fence_index <= decide_victim ? owner_index[victim_choice_q] : target_qpn[8:0];
+    end
     if (state == INSTALL && access_grant) begin
       owner_index[install_slot] <= target_qpn[8:0];
     end
@@ -378,8 +406,8 @@ module rsp_slot_alloc (
   assign access_tag = target_qpn[23:9];
   assign access_lane = install_slot[7:6];
   assign access_slot = install_slot[5:0];
-  assign remove_valid = (state == DECIDE) & decide_fence;
-  assign remove_index = decide_fence_index;
+  assign remove_valid = state == FENCE;
+  assign remove_index = fence_index;
 
   // resolve the stream head
   always_comb begin
@@ -400,7 +428,7 @@ module rsp_slot_alloc (
 
   assign invalidate_taken = (state == DECIDE) & target_invalidate;
   assign miss_event = (state == INSTALL) & access_grant;
-  assign eviction_event = (state == DECIDE) & decide_fence & ~target_invalidate;
+  assign eviction_event = (state == FENCE) & ~target_invalidate;
   assign allocator_busy = (state != IDLE) | (fence_timer != 3'd0);
 
 endmodule

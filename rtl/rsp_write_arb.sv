@@ -60,7 +60,6 @@ module rsp_write_arb (
   logic [1:0][1:0]                  aw_read;
   logic [1:0][1:0]                  aw_write;
   logic [1:0][2:0]                  aw_count;
-  data_t                            w_store [2][W_DEPTH];
   logic [1:0][2:0]                  w_read;
   logic [1:0][2:0]                  w_write;
   logic [1:0][3:0]                  w_count;
@@ -68,6 +67,7 @@ module rsp_write_arb (
   address_t                         aw_pin [2];
   data_t                            w_pin [2];
   address_t                         aw_head [2];
+  data_t                            w_front [2];
   data_t                            w_head [2];
   logic [1:0]                       aw_available;
   logic [1:0]                       w_available;
@@ -79,6 +79,7 @@ module rsp_write_arb (
   logic                             aw_load;
   logic                             aw_grant;
   logic                             aw_grant_lane;
+  logic                             aw_grant_idle;
   logic                             aw_last_lane;
   logic                             w_load;
   logic                             w_lane_valid;
@@ -92,6 +93,9 @@ module rsp_write_arb (
   logic                             order_push;
   logic                             order_pop;
   logic [7:0]                       outstanding;
+  logic                             address_done;
+  logic                             response_done;
+  logic                             response_error;
 
   // collect the lane pins
   always_comb begin
@@ -108,7 +112,7 @@ module rsp_write_arb (
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       aw_head[lane] = (aw_count[lane] != 3'd0) ? aw_store[lane][aw_read[lane]] : aw_pin[lane];
-      w_head[lane] = (w_count[lane] != 4'd0) ? w_store[lane][w_read[lane]] : w_pin[lane];
+      w_head[lane] = (w_count[lane] != 4'd0) ? w_front[lane] : w_pin[lane];
       aw_available[lane] = (aw_count[lane] != 3'd0) | aw_valid[lane];
       w_available[lane] = (w_count[lane] != 4'd0) | w_valid[lane];
     end
@@ -118,6 +122,7 @@ module rsp_write_arb (
   assign aw_load = ~awvalid | awready;
   assign aw_grant = aw_load & (|aw_available) & (order_count != 5'(ORDER_DEPTH));
   assign aw_grant_lane = (aw_available == 2'b11) ? ~aw_last_lane : aw_available[1];
+  assign aw_grant_idle = ~awvalid & (|aw_available) & (order_count != 5'(ORDER_DEPTH));
 
   always_comb begin
     aw_pop = '0;
@@ -134,7 +139,7 @@ module rsp_write_arb (
     if (order_count != 5'd0) begin
       w_lane_valid = 1'b1;
       w_lane = order_store[order_read];
-    end else if (aw_grant && !awvalid) begin
+    end else if (aw_grant_idle) begin
       w_lane_valid = 1'b1;
       w_lane = aw_grant_lane;
     end
@@ -153,11 +158,12 @@ module rsp_write_arb (
   assign order_push = aw_grant & ~((order_count == 5'd0) & w_take & w_head[w_lane].last);
   assign order_pop = (order_count != 5'd0) & w_take & w_head[w_lane].last;
 
-  // buffer what the port cannot take at once
+  // Every lane request enters its buffer, and a request taken straight from the pins leaves it
+  // in the same cycle, so awready and wready only move the read side.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      aw_push[lane] = aw_valid[lane] & ~(aw_pop[lane] & (aw_count[lane] == 3'd0));
-      w_push[lane] = w_valid[lane] & ~(w_pop[lane] & (w_count[lane] == 4'd0));
+      aw_push[lane] = aw_valid[lane];
+      w_push[lane] = w_valid[lane];
     end
   end
 
@@ -176,19 +182,17 @@ module rsp_write_arb (
         if (aw_push[lane]) begin
           aw_write[lane] <= aw_write[lane] + 2'd1;
         end
-        if (aw_pop[lane] && aw_count[lane] != 3'd0) begin
+        if (aw_pop[lane]) begin
           aw_read[lane] <= aw_read[lane] + 2'd1;
         end
-        aw_count[lane] <= aw_count[lane] + 3'(aw_push[lane])
-                        - 3'(aw_pop[lane] & (aw_count[lane] != 3'd0));
+        aw_count[lane] <= aw_count[lane] + 3'(aw_push[lane]) - 3'(aw_pop[lane]);
         if (w_push[lane]) begin
           w_write[lane] <= w_write[lane] + 3'd1;
         end
-        if (w_pop[lane] && w_count[lane] != 4'd0) begin
+        if (w_pop[lane]) begin
           w_read[lane] <= w_read[lane] + 3'd1;
         end
-        w_count[lane] <= w_count[lane] + 4'(w_push[lane])
-                       - 4'(w_pop[lane] & (w_count[lane] != 4'd0));
+        w_count[lane] <= w_count[lane] + 4'(w_push[lane]) - 4'(w_pop[lane]);
       end
       aw_credit <= aw_pop;
       w_credit <= w_pop;
@@ -200,10 +204,20 @@ module rsp_write_arb (
       if (aw_push[lane]) begin
         aw_store[lane][aw_write[lane]] <= aw_pin[lane];
       end
+    end
+  end
+
+  // keep each lane's data buffer apart
+  for (genvar lane = 0; lane < 2; lane++) begin : g_data
+    data_t w_store [W_DEPTH];
+
+    always_ff @(posedge clk) begin
       if (w_push[lane]) begin
-        w_store[lane][w_write[lane]] <= w_pin[lane];
+        w_store[w_write[lane]] <= w_pin[lane];
       end
     end
+
+    assign w_front[lane] = w_store[w_read[lane]];
   end
 
   // remember the grant order for the data
@@ -266,12 +280,18 @@ module rsp_write_arb (
   assign awsize = AXI_SIZE_32_BYTES;
   assign awburst = AXI_BURST_INCR;
 
-  // count write responses owed
+  // count write responses owed, from registered handshakes
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
+      address_done <= 1'b0;
+      response_done <= 1'b0;
+      response_error <= 1'b0;
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + 8'(awvalid & awready) - 8'(bvalid & bready);
+      address_done <= awvalid & awready;
+      response_done <= bvalid & bready;
+      response_error <= bvalid & bready & (bresp != AXI_RESP_OKAY);
+      outstanding <= outstanding + 8'(address_done) - 8'(response_done);
     end
   end
 
@@ -283,9 +303,9 @@ module rsp_write_arb (
     end
   end
 
-  assign burst_event = awvalid & awready;
-  assign error_event = bvalid & bready & (bresp != AXI_RESP_OKAY);
+  assign burst_event = address_done;
+  assign error_event = response_error;
   assign write_idle = (aw_count == '0) & (w_count == '0) & (order_count == 5'd0) & ~awvalid & ~wvalid
-                    & (outstanding == 8'd0);
+                    & (outstanding == 8'd0) & ~address_done & ~response_done;
 
 endmodule
