@@ -80,6 +80,7 @@ module rsp_lane_address
   logic                          s11_valid;
   logic                          s11_last_pass;
   logic                          s11_odd;
+  logic                          s11_negate;
   logic [SLOT_WIDTH-1:0]         s11_slot;
   logic [OFFSET_WIDTH-1:0]       s11_offset;
   logic [LENGTH_WIDTH-1:0]       s11_length;
@@ -132,7 +133,7 @@ module rsp_lane_address
     end else if (c_entry == '0) begin
       segment_offset = c_relative;
     end else begin
-      segment_offset = OFFSET_WIDTH'(-c_difference[c_entry - 1'b1]);
+      segment_offset = c_difference[c_entry - 1'b1][OFFSET_WIDTH-1:0];
     end
   end
 
@@ -195,8 +196,9 @@ module rsp_lane_address
     end
   end
 
+  // The data loads whenever the unit can take an item, and the valid bit says whether it did.
   always_ff @(posedge clk) begin
-    if (item_valid && item_ready) begin
+    if (item_ready) begin
       c_first <= 1'b1;
       c_slot <= item_slot;
       c_byte_index <= item_byte_index;
@@ -231,6 +233,7 @@ module rsp_lane_address
     if (pass_go) begin
       s11_last_pass <= pass_last;
       s11_odd <= c_entry[0];
+      s11_negate <= c_first & (c_entry != '0);
       s11_slot <= c_slot;
       s11_offset <= segment_offset;
       s11_length <= pass_length;
@@ -254,7 +257,7 @@ module rsp_lane_address
     if (s11_valid) begin
       r12_base_address <= s11_odd ? odd_read_data : even_read_data;
       r12_slot <= s11_slot;
-      r12_offset <= s11_offset;
+      r12_offset <= s11_negate ? -s11_offset : s11_offset;
       r12_length <= s11_length;
       r12_position <= s11_position;
       r12_first <= s11_first;
