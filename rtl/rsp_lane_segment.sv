@@ -148,6 +148,7 @@ module rsp_lane_segment
   logic                          r9_valid;
   logic [SLOT_WIDTH-1:0]         r9_slot;
   logic [QPN_WIDTH-1:0]          r9_qpn;
+  logic [OFFSET_WIDTH-1:0]       r9_offset;
   logic [LENGTH_WIDTH-1:0]       r9_remaining;
   logic [LENGTH_WIDTH-1:0]       r9_byte_index;
   logic                          r9_last_frag;
@@ -329,6 +330,7 @@ module rsp_lane_segment
     if (stage8_go) begin
       r9_slot <= r8_slot;
       r9_qpn <= r8_qpn;
+      r9_offset <= r8_offset;
       r9_remaining <= r8_remaining;
       r9_byte_index <= r8_byte_index;
       r9_last_frag <= r8_last_frag;
@@ -518,7 +520,7 @@ module rsp_lane_segment
         resume_byte_index <= r9_byte_index + in_window_length;
         resume_force_drop <= window_max;
       end else begin
-        resume_offset <= r9_relative[OFFSET_WIDTH-1:0] + r9_base;
+        resume_offset <= r9_offset;
         resume_remaining <= r9_remaining;
         resume_byte_index <= r9_byte_index;
         resume_force_drop <= 1'b0;
