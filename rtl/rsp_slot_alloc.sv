@@ -110,6 +110,11 @@ module rsp_slot_alloc (
 
   logic [STREAMS-1:0]                 reservation_valid;
   logic [STREAMS-1:0][8:0]            reservation_index;
+  logic [STREAMS-1:0][8:0]            reservation_old_index;
+  logic                               drain_valid;
+  logic [8:0]                         drain_index;
+  logic [7:0]                         drain_slot;
+  logic                               drain_release;
   logic [STREAMS-1:0][7:0]            reservation_slot;
   logic                               reservation_conflict;
   logic [2:0]                         fence_timer;
@@ -128,7 +133,7 @@ module rsp_slot_alloc (
 
   // open the allocator clock while anything can change
   assign gate_enable = (state != IDLE) | (|miss_pending) | (|busy_valid) | (|done_valid)
-                     | invalidate_request | (fence_timer != 3'd0) | core_open;
+                     | invalidate_request | (fence_timer != 3'd0) | drain_release | core_open;
 
   rsp_clock_gate u_gate (
     .clk         (clk),
@@ -154,23 +159,21 @@ module rsp_slot_alloc (
     end
   end
 
+  // keep a registered zero flag beside each count for the slot searches
   always_ff @(posedge gated_clk) begin
     if (!core_reset_n) begin
       busy_count <= '0;
+      busy_zero <= '1;
     end else begin
       for (int slot = 0; slot < TOTAL_SLOTS; slot++) begin
         if (busy_increment[slot] && !busy_decrement[slot]) begin
           busy_count[slot] <= busy_count[slot] + 6'd1;
+          busy_zero[slot] <= 1'b0;
         end else if (!busy_increment[slot] && busy_decrement[slot]) begin
           busy_count[slot] <= busy_count[slot] - 6'd1;
+          busy_zero[slot] <= busy_count[slot] == 6'd1;
         end
       end
-    end
-  end
-
-  always_comb begin
-    for (int slot = 0; slot < TOTAL_SLOTS; slot++) begin
-      busy_zero[slot] = busy_count[slot] == 6'd0;
     end
   end
 
@@ -249,14 +252,19 @@ module rsp_slot_alloc (
     end
   end
 
+  // An invalidated queue pair keeps its entry and slot blocked until its fragments are done, so
+  // its next fragment cannot overtake them through another slot.
+  assign drain_release = drain_valid & busy_zero[drain_slot] & (fence_timer == 3'd0);
+
   // decide the miss from the fresh read of its entry
   assign entry_match = entry_valid_q & (entry_tag_q == target_qpn[23:9]);
 
   always_comb begin
-    reservation_conflict = 1'b0;
+    reservation_conflict = drain_valid & (drain_index == target_qpn[8:0]);
     for (int stream = 0; stream < STREAMS; stream++) begin
-      if (reservation_valid[stream] && reservation_index[stream] == target_qpn[8:0]
-          && 2'(stream) != target_stream) begin
+      if (reservation_valid[stream] && 2'(stream) != target_stream
+          && (reservation_index[stream] == target_qpn[8:0]
+              || reservation_old_index[stream] == target_qpn[8:0])) begin
         reservation_conflict = 1'b1;
       end
     end
@@ -306,13 +314,17 @@ module rsp_slot_alloc (
       installed <= '0;
       reserved <= '0;
       reservation_valid <= '0;
+      drain_valid <= 1'b0;
     end else begin
       if (fence_timer != 3'd0) begin
         fence_timer <= fence_timer - 3'd1;
       end
       case (state)
         IDLE: begin
-          if (invalidate_request) begin
+          if (drain_release) begin
+            reserved[drain_slot] <= 1'b0;
+            drain_valid <= 1'b0;
+          end else if (invalidate_request && !drain_valid) begin
             state <= READ;
           end else if (choose_valid) begin
             stream_pointer <= choose_stream;
@@ -346,10 +358,15 @@ module rsp_slot_alloc (
           state <= IDLE;
           fence_timer <= 3'(FENCE_CYCLES);
           installed[fence_slot] <= 1'b0;
-          if (!target_invalidate) begin
-            reserved[fence_slot] <= 1'b1;
+          reserved[fence_slot] <= 1'b1;
+          if (target_invalidate) begin
+            drain_valid <= 1'b1;
+            drain_index <= fence_index;
+            drain_slot <= fence_slot;
+          end else begin
             reservation_valid[target_stream] <= 1'b1;
             reservation_index[target_stream] <= target_qpn[8:0];
+            reservation_old_index[target_stream] <= fence_index;
             reservation_slot[target_stream] <= fence_slot;
           end
           if (fence_victim) begin
@@ -427,6 +444,7 @@ module rsp_slot_alloc (
   end
 
   assign invalidate_taken = (state == DECIDE) & target_invalidate;
+
   assign miss_event = (state == INSTALL) & access_grant;
   assign eviction_event = (state == FENCE) & ~target_invalidate;
   assign allocator_busy = (state != IDLE) | (fence_timer != 3'd0);

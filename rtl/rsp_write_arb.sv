@@ -78,6 +78,15 @@ module rsp_write_arb (
 
   logic                             aw_load;
   logic                             aw_grant;
+  logic                             aw_want;
+  logic [1:0]                       aw_want_lane;
+  logic                             w_want;
+  logic [1:0]                       w_want_lane;
+  logic                             w_last_want;
+  logic [1:0][4:0]                  order_next;
+  logic                             order_empty_last;
+  logic                             order_head_last;
+  logic                             order_push_taken;
   logic                             aw_grant_lane;
   logic                             aw_grant_idle;
   logic                             aw_last_lane;
@@ -120,15 +129,17 @@ module rsp_write_arb (
 
   // grant addresses round-robin, one burst each
   assign aw_load = ~awvalid | awready;
-  assign aw_grant = aw_load & (|aw_available) & (order_count != 5'(ORDER_DEPTH));
+  assign aw_want = (|aw_available) & (order_count != 5'(ORDER_DEPTH));
+  assign aw_grant = aw_load & aw_want;
   assign aw_grant_lane = (aw_available == 2'b11) ? ~aw_last_lane : aw_available[1];
   assign aw_grant_idle = ~awvalid & (|aw_available) & (order_count != 5'(ORDER_DEPTH));
 
   always_comb begin
-    aw_pop = '0;
-    if (aw_grant) begin
-      aw_pop[aw_grant_lane] = 1'b1;
+    aw_want_lane = '0;
+    if (aw_want) begin
+      aw_want_lane[aw_grant_lane] = 1'b1;
     end
+    aw_pop = aw_want_lane & {2{aw_load}};
   end
 
   // Data follow their addresses in grant order. The lane just granted is served at once only
@@ -146,17 +157,27 @@ module rsp_write_arb (
   end
 
   assign w_load = ~wvalid | wready;
-  assign w_take = w_load & w_lane_valid & w_available[w_lane];
+  assign w_want = w_lane_valid & w_available[w_lane];
+  assign w_take = w_load & w_want;
+  assign w_last_want = w_want & w_head[w_lane].last;
 
   always_comb begin
-    w_pop = '0;
-    if (w_take) begin
-      w_pop[w_lane] = 1'b1;
+    w_want_lane = '0;
+    if (w_want) begin
+      w_want_lane[w_lane] = 1'b1;
     end
+    w_pop = w_want_lane & {2{w_load}};
   end
 
-  assign order_push = aw_grant & ~((order_count == 5'd0) & w_take & w_head[w_lane].last);
-  assign order_pop = (order_count != 5'd0) & w_take & w_head[w_lane].last;
+  assign order_push = aw_grant & ~((order_count == 5'd0) & w_load & w_last_want);
+  assign order_pop = (order_count != 5'd0) & w_load & w_last_want;
+
+  // The ready pins arrive late, so both outcomes of the data side are counted ahead.
+  assign order_empty_last = (order_count == 5'd0) & w_last_want;
+  assign order_head_last = (order_count != 5'd0) & w_last_want;
+  assign order_push_taken = aw_want & ~order_empty_last;
+  assign order_next[0] = order_count + 5'(aw_want);
+  assign order_next[1] = order_count + 5'(order_push_taken) - 5'(order_head_last);
 
   // Every lane request enters its buffer, and a request taken straight from the pins leaves it
   // in the same cycle, so awready and wready only move the read side.
@@ -185,14 +206,16 @@ module rsp_write_arb (
         if (aw_pop[lane]) begin
           aw_read[lane] <= aw_read[lane] + 2'd1;
         end
-        aw_count[lane] <= aw_count[lane] + 3'(aw_push[lane]) - 3'(aw_pop[lane]);
+        aw_count[lane] <= aw_load ? aw_count[lane] + 3'(aw_push[lane]) - 3'(aw_want_lane[lane])
+                                  : aw_count[lane] + 3'(aw_push[lane]);
         if (w_push[lane]) begin
           w_write[lane] <= w_write[lane] + 3'd1;
         end
         if (w_pop[lane]) begin
           w_read[lane] <= w_read[lane] + 3'd1;
         end
-        w_count[lane] <= w_count[lane] + 4'(w_push[lane]) - 4'(w_pop[lane]);
+        w_count[lane] <= w_load ? w_count[lane] + 4'(w_push[lane]) - 4'(w_want_lane[lane])
+                                : w_count[lane] + 4'(w_push[lane]);
       end
       aw_credit <= aw_pop;
       w_credit <= w_pop;
@@ -234,7 +257,11 @@ module rsp_write_arb (
       if (order_pop) begin
         order_read <= order_read + 4'd1;
       end
-      order_count <= order_count + 5'(order_push) - 5'(order_pop);
+      if (aw_load) begin
+        order_count <= w_load ? order_next[1] : order_next[0];
+      end else begin
+        order_count <= w_load ? order_count - 5'(order_head_last) : order_count;
+      end
       if (aw_grant) begin
         aw_last_lane <= aw_grant_lane;
       end
