@@ -29,8 +29,8 @@ all: place-lane
 # content stamp: FILE is rewritten only when the content of its inputs changes, so make reruns a stage
 # only when what it reads has changed, whatever the files' dates
 define stamp
-	@mkdir -p $(dir $(1)); { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new; \
-	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
+	@mkdir -p $(dir $(1)); new=$(1).new.$$$$; { sha256sum $(2); echo '$(3)'; } | sha256sum > $$new; \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "stamp: $(1) changed"; fi
 endef
 
 # one layout stage of a level: $(1) level, $(2) script, $(3) output database, $(4) input database
@@ -104,9 +104,9 @@ equiv-lane: $(LANE)/8_export.odb
 
 # early sign-off runs
 early-lane: $(LANE)/8_export.odb
-	signoff run signoff/rsp_lane.toml --early $(LANE)/placed.def --out $(BUILD)/signoff-early-lane
+	signoff run signoff/rsp_lane.toml -j $(THREADS) --early $(LANE)/placed.def --out $(BUILD)/signoff-early-lane
 early-top: $(TOP)/synth.v
-	signoff run signoff/rsp_top.toml --early $(TOP)/synth.v --out $(BUILD)/signoff-early-top
+	signoff run signoff/rsp_top.toml -j $(THREADS) --early $(TOP)/synth.v --out $(BUILD)/signoff-early-top
 
 # top synthesis, the lane kept as a block
 $(TOP)/synth.hash: FORCE

@@ -84,7 +84,7 @@ set_input_delay {*}$outside -max 250 $reset_port
 set_input_delay {*}$outside -min 0 $reset_port
 
 # scan and test controls
-set_input_delay {*}$outside -max 250 $test_ports
+set_input_delay {*}$outside -max 500 $test_ports
 set_input_delay {*}$outside -min 0 $test_ports
 set_input_delay {*}$outside -max 500 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

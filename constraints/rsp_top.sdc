@@ -98,7 +98,7 @@ set_false_path -hold -from [get_ports presetn]
 # scan and test controls
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20]}]
-set_input_delay {*}$core -max 250 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 500 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
@@ -110,12 +110,12 @@ set_output_delay {*}$management -max 500 [get_ports {scan_out[4]}]
 set_output_delay {*}$management -min 0 [get_ports {scan_out[4]}]
 
 # APB crossing
-# Requests and write data cross from pclk into clk by a four-phase handshake through two-flop synchronizers; the data
-# is held while the request is up, so a bound of one core cycle keeps it ahead of the synchronized request.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks pclk] -to [get_clocks clk]
+# Requests and write data cross from pclk into clk by a four-phase handshake through two-flop synchronizers. The data
+# is held while the request is up and is read no earlier than two core edges after the request, so two core cycles bound it.
+set_max_delay -ignore_clock_latency 1818 -from [get_clocks pclk] -to [get_clocks clk]
 # The same handshake makes hold between the APB and core domains meaningless.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Acknowledge and read data cross back from clk into pclk the same way, held while the acknowledge is up.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 1818 -from [get_clocks clk] -to [get_clocks pclk]
 # The same handshake makes hold between the core and APB domains meaningless.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -6,20 +6,30 @@
     "rtl/rsp_clock_gate.sv",
     "rtl/rsp_sram_sp.sv",
     "rtl/rsp_rf_1r1w.sv",
-    "rtl/rsp_lane_cursor.sv",
-    "rtl/rsp_lane_segment.sv",
     "rtl/rsp_lane_address.sv",
     "rtl/rsp_lane_align.sv",
-    "rtl/rsp_lane_residue.sv",
-    "rtl/rsp_lane_writer.sv",
+    "rtl/rsp_lane_cursor.sv",
+    "rtl/rsp_lane_inbound.sv",
+    "rtl/rsp_lane_lines.sv",
     "rtl/rsp_lane_refill.sv",
+    "rtl/rsp_lane_residue.sv",
+    "rtl/rsp_lane_segment.sv",
+    "rtl/rsp_lane_writer.sv",
     "rtl/rsp_lane.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rsp_tb",
     "files": [
@@ -41,13 +51,30 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rsp_ref_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/rsp_lane.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/rsp_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

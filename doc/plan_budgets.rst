@@ -59,9 +59,10 @@ Status (``done_*``, ``lane_idle``,            none           659 ps
 ``error_*``)
 Reset (``rst_n``)                             250 ps         none
 Scan ports (``scan_in``, ``scan_out``)        500 ps         659 ps
-``scan_en``, ``test_mode``                    250 ps         none
+``scan_en``, ``test_mode``                    500 ps         none
 ============================================= ============== ==============
 
-Every minimum delay is 0. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. In functional
+``scan_en`` and ``test_mode`` get the data budget, because the top takes them from its pins (input delay 0)
+and spreads them over all four lanes. Every minimum delay is 0. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. In functional
 mode ``scan_en`` and ``test_mode`` are held at 0 and in shift mode at 1, so their delays count only in the
 flow, which leaves them free so that the shift paths get their hold repair.

@@ -29,6 +29,7 @@ proc macro_of {role} {
       foreach pattern [lrange $lane_macros($role) 1 end] {
         if {[string match $pattern [$inst getName]]} {
           lappend found $inst
+          break
         }
       }
     }

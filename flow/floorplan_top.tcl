@@ -76,6 +76,20 @@ foreach group {apb read write0 ingress clock write1 test} {
   set ports($group) [ports_like $top_pins($group)]
   lappend placed {*}$ports($group)
 }
+
+# the top's own chains go with the test controls, each lane's chains under that lane's control pins
+for {set lane 0} {$lane < 4} {incr lane} {
+  set ports(scan$lane) {}
+}
+foreach name [ports_like $top_pins(scan)] {
+  regexp {\[([0-9]+)\]} $name -> bit
+  if {$bit < $top_own_chains} {
+    lappend ports(test) $name
+  } else {
+    lappend ports(scan[expr {($bit - $top_own_chains) / $scan_chains(lane)}]) $name
+  }
+  lappend placed $name
+}
 foreach bterm [$block getBTerms] {
   if {[$bterm getName] ni $placed} {
     error "floorplan: port [$bterm getName] belongs to no interface"
@@ -97,6 +111,10 @@ set_io_pin_constraint -pin_names $ports(write0) -region [around $channel01 50]
 set_io_pin_constraint -pin_names $ports(ingress) -region [around $middle 110]
 set_io_pin_constraint -pin_names $ports(write1) -region [around $channel23 50]
 set_io_pin_constraint -pin_names $ports(test) -region [around [expr {$channel23 + 80}] 40]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set fraction [expr {$lane % 2 ? 1.0 - $lane_control_position : $lane_control_position}]
+  set_io_pin_constraint -pin_names $ports(scan$lane) -region [around [expr {$lane_x($lane) + $fraction * $lane_width}] 6]
+}
 
 # put the clock and reset in the middle of the ingress pins, beside the clock control
 set offset 0.0

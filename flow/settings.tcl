@@ -87,7 +87,10 @@ set top_pins(write0) {axw0_*}
 set top_pins(ingress) {ing_*}
 set top_pins(clock) {clk rst_n}
 set top_pins(write1) {axw1_*}
-set top_pins(test) {scan_en test_mode scan_in* scan_out*}
+set top_pins(test) {scan_en test_mode}
+set top_pins(scan) {scan_in* scan_out*}
+set top_own_chains 5
+set lane_control_position 0.28
 
 # pins
 set pin_layers_vertical {M3 M5}

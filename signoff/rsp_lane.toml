@@ -7,6 +7,19 @@ synth = "build/lane/synth.v"
 def = "build/lane/final.def"
 gds = "build/lane/final.gds"
 
+# port budgets of the lane (the plan's derivation of lane port budgets)
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.659]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # functional mode at 1.1 GHz
 [[mode]]
 name = "func"
