@@ -72,6 +72,7 @@ module rsp_refill (
   logic [3:0]                         issue_slot_index;
   logic [ADDRESS_WIDTH-1:0]           issue_offset;
   logic                               issue_local;
+  logic [WINDOW_NUMBER_WIDTH-1:0]     window_limit;
 
   // staging windows
   logic [WINDOWS-1:0]                 window_busy;
@@ -210,8 +211,7 @@ module rsp_refill (
     if (issue_state == ISSUE_OFFSET) begin
       issue_offset <= (ADDRESS_WIDTH'(issue_qpn) << list_shift)
                     | (ADDRESS_WIDTH'(issue_window) << $clog2(WINDOW_BYTES));
-      issue_local <= (ADDRESS_WIDTH'(issue_window) >> (list_shift - 5'($clog2(WINDOW_BYTES))))
-                     != '0;
+      issue_local <= (issue_window & window_limit) != '0;
     end
     if (issue_state == ISSUE_ADD) begin
       axr_araddr <= list_base + issue_offset;
@@ -224,6 +224,13 @@ module rsp_refill (
   assign axr_arburst = AXI_BURST_INCR;
   assign refill_event = axr_arvalid & axr_arready;
   assign done_push_local = (issue_state == ISSUE_ADD) & issue_local;
+
+  // mark the window numbers beyond the list's entries
+  always_comb begin
+    for (int bit_index = 0; bit_index < WINDOW_NUMBER_WIDTH; bit_index++) begin
+      window_limit[bit_index] = bit_index + $clog2(WINDOW_BYTES) >= int'(list_shift);
+    end
+  end
 
   // register the read return at the pins
   always_ff @(posedge clk) begin

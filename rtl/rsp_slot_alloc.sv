@@ -96,7 +96,8 @@ module rsp_slot_alloc (
   logic [LANES-1:0][SLOT_WIDTH-1:0]   victim_lowest;
   logic [LANES-1:0]                   victim_above_any;
   logic [LANES-1:0][SLOT_WIDTH-1:0]   victim_above_lowest;
-  logic [7:0]                         victim_pointer;
+  logic [LANE_WIDTH-1:0]              victim_lane;
+  logic [SLOTS-1:0]                   victim_mask;
   logic [LANE_WIDTH-1:0]              install_lane_last;
 
   logic                               free_found;
@@ -194,7 +195,8 @@ module rsp_slot_alloc (
         if (installed[lane*SLOTS+slot] && !reserved[lane*SLOTS+slot] && busy_zero[lane*SLOTS+slot]) begin
           victim_any[lane] <= 1'b1;
           victim_lowest[lane] <= 6'(slot);
-          if (8'(lane*SLOTS+slot) > victim_pointer) begin
+          if (lane > int'(victim_lane)
+              || (lane == int'(victim_lane) && victim_mask[slot])) begin
             victim_above_any[lane] <= 1'b1;
             victim_above_lowest[lane] <= 6'(slot);
           end
@@ -309,7 +311,8 @@ module rsp_slot_alloc (
       state <= IDLE;
       stream_pointer <= '0;
       install_lane_last <= 2'(LANES - 1);
-      victim_pointer <= 8'(TOTAL_SLOTS - 1);
+      victim_lane <= 2'(LANES - 1);
+      victim_mask <= '0;
       fence_timer <= '0;
       installed <= '0;
       reserved <= '0;
@@ -370,7 +373,10 @@ module rsp_slot_alloc (
             reservation_slot[target_stream] <= fence_slot;
           end
           if (fence_victim) begin
-            victim_pointer <= fence_slot;
+            victim_lane <= fence_slot[7:6];
+            for (int slot = 0; slot < SLOTS; slot++) begin
+              victim_mask[slot] <= slot > int'(fence_slot[5:0]);
+            end
           end
         end
         INSTALL: begin

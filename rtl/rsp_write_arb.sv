@@ -93,7 +93,6 @@ module rsp_write_arb (
   logic                             w_load;
   logic                             w_lane_valid;
   logic                             w_lane;
-  logic                             w_take;
 
   logic [ORDER_DEPTH-1:0]           order_store;
   logic [3:0]                       order_read;
@@ -158,7 +157,6 @@ module rsp_write_arb (
 
   assign w_load = ~wvalid | wready;
   assign w_want = w_lane_valid & w_available[w_lane];
-  assign w_take = w_load & w_want;
   assign w_last_want = w_want & w_head[w_lane].last;
 
   always_comb begin
@@ -269,7 +267,7 @@ module rsp_write_arb (
   end
 
   always_ff @(posedge clk) begin
-    if (order_push) begin
+    if (aw_want) begin
       order_store[order_write] <= aw_grant_lane;
     end
   end
@@ -283,21 +281,22 @@ module rsp_write_arb (
     end else begin
       bready <= 1'b1;
       if (aw_load) begin
-        awvalid <= aw_grant;
+        awvalid <= aw_want;
       end
       if (w_load) begin
-        wvalid <= w_take;
+        wvalid <= w_want;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (aw_grant) begin
+    // The output registers follow the ready pins alone and hold nothing while the valid is low.
+    if (aw_load) begin
       awid <= {2'b00, port, aw_grant_lane};
       awaddr <= aw_head[aw_grant_lane].address;
       awlen <= 8'(aw_head[aw_grant_lane].length);
     end
-    if (w_take) begin
+    if (w_load) begin
       wdata <= w_head[w_lane].data;
       wstrb <= w_head[w_lane].strobe;
       wlast <= w_head[w_lane].last;
