@@ -68,6 +68,7 @@ module rsp_apb_regs (
   logic [31:0]                   request_data;
   logic                          acknowledge_seen;
   logic                          core_reset_seen;
+  logic                          core_running;
   logic                          address_mapped;
 
   // clk side
@@ -101,11 +102,14 @@ module rsp_apb_regs (
     .out (acknowledge_seen)
   );
 
+  // A core reset lasts at least 16 core cycles, longer than an APB cycle, so it is always seen.
   rsp_sync #(.WIDTH(1)) u_core_reset_sync (
     .clk (pclk),
-    .in  (core_open),
-    .out (core_reset_seen)
+    .in  (core_reset_n),
+    .out (core_running)
   );
+
+  assign core_reset_seen = ~core_running;
 
   rsp_sync #(.WIDTH(1)) u_request_sync (
     .clk (clk),
@@ -207,7 +211,7 @@ module rsp_apb_regs (
   // open the register clock on a request or an event
   assign any_event = (|fragment_event) | (|burst_event) | refill_event | miss_event | eviction_event
                    | (|error_event);
-  assign core_gate_enable = request_seen | acknowledge | invalidate_request | any_event | core_open
+  assign core_gate_enable = request_seen | ~armed | acknowledge | invalidate_request | any_event | core_open
                           | (|fragment_seen) | (|burst_seen) | refill_seen | miss_seen | eviction_seen
                           | (|error_seen);
 
