@@ -96,8 +96,7 @@ module rsp_lane
   logic [SLOT_WIDTH-1:0]           capture_slot;
   logic [SLOT_WIDTH-1:0]           source_slot;
   logic [OFFSET_WIDTH-1:0]         source_offset;
-  logic [LENGTH_WIDTH-1:0]         source_length;
-  logic [LENGTH_WIDTH-1:0]         source_remaining;
+  logic [OFFSET_WIDTH:0]           source_end;
   logic                            source_last_frag;
   logic                            source_new;
   logic                            source_resumed;
@@ -282,8 +281,7 @@ module rsp_lane
     .capture_slot        (capture_slot),
     .slot                (source_slot),
     .offset              (source_offset),
-    .length              (source_length),
-    .remaining           (source_remaining),
+    .end_offset          (source_end),
     .last_frag           (source_last_frag),
     .new_fragment        (source_new),
     .resumed             (source_resumed),
@@ -321,8 +319,7 @@ module rsp_lane
     .capture_slot        (capture_slot),
     .source_slot         (source_slot),
     .source_offset       (source_offset),
-    .source_length       (source_length),
-    .source_remaining    (source_remaining),
+    .source_end          (source_end),
     .source_last_frag    (source_last_frag),
     .source_new          (source_new),
     .source_resumed      (source_resumed),

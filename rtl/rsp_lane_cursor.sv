@@ -17,8 +17,7 @@ module rsp_lane_cursor
   // stage 8 fragment
   input  logic [SLOT_WIDTH-1:0]         slot,
   input  logic [OFFSET_WIDTH-1:0]       offset,
-  input  logic [LENGTH_WIDTH-1:0]       length,
-  input  logic [LENGTH_WIDTH-1:0]       remaining,
+  input  logic [OFFSET_WIDTH:0]         end_offset,
   input  logic                          last_frag,
   input  logic                          new_fragment,
   input  logic                          resumed,
@@ -94,10 +93,10 @@ module rsp_lane_cursor
 
   // check the order and advance
   assign order_error = ~resumed & ~new_fragment & (offset != expected);
-  assign expected_next = resumed ? expected : (last_frag ? '0 : offset + OFFSET_WIDTH'(length));
+  assign expected_next = resumed ? expected : (last_frag ? '0 : end_offset[OFFSET_WIDTH-1:0]);
 
   // offsets relative to the window
   assign relative = {1'b0, offset} - {1'b0, base};
-  assign relative_end = {2'b00, offset} + (OFFSET_WIDTH+2)'(remaining) - {2'b00, base};
+  assign relative_end = {1'b0, end_offset} - {2'b00, base};
 
 endmodule

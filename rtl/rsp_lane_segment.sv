@@ -27,8 +27,7 @@ module rsp_lane_segment
   output logic [SLOT_WIDTH-1:0]         capture_slot,
   output logic [SLOT_WIDTH-1:0]         source_slot,
   output logic [OFFSET_WIDTH-1:0]       source_offset,
-  output logic [LENGTH_WIDTH-1:0]       source_length,
-  output logic [LENGTH_WIDTH-1:0]       source_remaining,
+  output logic [OFFSET_WIDTH:0]         source_end,
   output logic                          source_last_frag,
   output logic                          source_new,
   output logic                          source_resumed,
@@ -79,7 +78,6 @@ module rsp_lane_segment
   localparam int ROW_WIDTH = WINDOW_DEPTH * 32;
   localparam int HALF = WINDOW_DEPTH / 2;
   localparam int SUM_WIDTH = 34;
-  localparam int PREFIX_WIDTH = 35;
   localparam int DIFFERENCE_WIDTH = 36;
   localparam logic [1:0] RESUME_EMPTY = 2'd0;
   localparam logic [1:0] RESUME_WAITING = 2'd1;
@@ -96,7 +94,6 @@ module rsp_lane_segment
   logic [SLOT_WIDTH-1:0]         s7_slot;
   logic [QPN_WIDTH-1:0]          s7_qpn;
   logic [OFFSET_WIDTH-1:0]       s7_offset;
-  logic [LENGTH_WIDTH-1:0]       s7_length;
   logic [LENGTH_WIDTH-1:0]       s7_remaining;
   logic [LENGTH_WIDTH-1:0]       s7_byte_index;
   logic                          s7_last_frag;
@@ -110,7 +107,7 @@ module rsp_lane_segment
   logic [SLOT_WIDTH-1:0]         r8_slot;
   logic [QPN_WIDTH-1:0]          r8_qpn;
   logic [OFFSET_WIDTH-1:0]       r8_offset;
-  logic [LENGTH_WIDTH-1:0]       r8_length;
+  logic [OFFSET_WIDTH:0]         r8_end;
   logic [LENGTH_WIDTH-1:0]       r8_remaining;
   logic [LENGTH_WIDTH-1:0]       r8_byte_index;
   logic                          r8_last_frag;
@@ -118,7 +115,11 @@ module rsp_lane_segment
   logic                          r8_resumed;
   logic                          r8_force_drop;
   logic [3:0]                    r8_index;
-  logic [ROW_WIDTH-1:0]          r8_lengths;
+  logic [31:0]                   r8_even_length [HALF];
+  logic [32:0]                   r8_pair_sum [HALF];
+  logic [LENGTH_WIDTH-1:0]       r8_odd_limit [HALF];
+  logic [HALF-1:0]               r8_odd_nonzero;
+  logic [31:0]                   read_word [WINDOW_DEPTH];
   logic [ROW_WIDTH-1:0]          lengths_read_data;
 
   // fragment waiting for a window
@@ -129,16 +130,22 @@ module rsp_lane_segment
   logic [LENGTH_WIDTH-1:0]       resume_remaining;
   logic [LENGTH_WIDTH-1:0]       resume_byte_index;
   logic                          resume_last_frag;
-  logic                          resume_force_drop;
+  logic                          resume_split;
+  logic                          resume_window_max;
+  logic [OFFSET_WIDTH-1:0]       resume_base_next;
+  logic [LENGTH_WIDTH-1:0]       resume_remainder;
+  logic [LENGTH_WIDTH-1:0]       resume_in_window;
   logic [WINDOW_NUMBER_WIDTH-1:0] resume_window;
   logic [3:0]                    resume_index;
 
   // stage 8
   logic                          stage8_go;
   logic                          squash;
-  logic [31:0]                   length_word [WINDOW_DEPTH];
   logic [SUM_WIDTH-1:0]          first_sum [HALF];
   logic [SUM_WIDTH-1:0]          second_sum [HALF];
+  logic [SUM_WIDTH-1:0]          sum_operand [2][HALF][2];
+  logic [DIFFERENCE_WIDTH+1:0]   first_total [HALF];
+  logic [DIFFERENCE_WIDTH+1:0]   second_total [HALF];
 
   // per slot window
   logic [SLOTS-1:0]              window_valid;
@@ -168,11 +175,20 @@ module rsp_lane_segment
   logic [WINDOW_DEPTH-1:0]       r9_nonzero;
 
   // stage 9 results
-  logic [PREFIX_WIDTH-1:0]       prefix [WINDOW_DEPTH];
   logic [DIFFERENCE_WIDTH-1:0]   difference [WINDOW_DEPTH];
   logic [WINDOW_DEPTH-1:0]       below;
+  logic [DIFFERENCE_WIDTH-1:0]   compare_sum [WINDOW_DEPTH];
+  logic [DIFFERENCE_WIDTH-1:0]   compare_carry [WINDOW_DEPTH];
+  logic [DIFFERENCE_WIDTH+1:0]   compare_total [WINDOW_DEPTH];
   logic                          overflow_start;
   logic                          overflow_end;
+  logic [DIFFERENCE_WIDTH-1:0]   end_first;
+  logic [DIFFERENCE_WIDTH-1:0]   end_second;
+  logic [DIFFERENCE_WIDTH-1:0]   end_sum;
+  logic [DIFFERENCE_WIDTH-1:0]   end_carry;
+  logic [DIFFERENCE_WIDTH+1:0]   end_total;
+  logic [OFFSET_WIDTH-1:0]       base_sum;
+  logic [OFFSET_WIDTH-1:0]       base_carry;
   logic [LENGTH_WIDTH-1:0]       in_window_length;
   logic [LENGTH_WIDTH-1:0]       remainder;
   logic [OFFSET_WIDTH-1:0]       base_next;
@@ -196,6 +212,38 @@ module rsp_lane_segment
   logic [OFFSET_WIDTH-1:0]       window_expected;
   logic [OFFSET_WIDTH-1:0]       window_base;
   logic                          source_window_valid;
+
+  // The synthesis library's adders ripple through blocks, so the carry tree is written out.
+  // The result holds the group generate, the carry out and the sum, from the top bit down.
+  function automatic logic [DIFFERENCE_WIDTH+1:0] prefix_add(input logic [DIFFERENCE_WIDTH-1:0] a,
+                                                            input logic [DIFFERENCE_WIDTH-1:0] b,
+                                                            input logic carry_in);
+    logic [DIFFERENCE_WIDTH-1:0] span_generate;
+    logic [DIFFERENCE_WIDTH-1:0] span_propagate;
+    logic [DIFFERENCE_WIDTH-1:0] next_generate;
+    logic [DIFFERENCE_WIDTH-1:0] next_propagate;
+    logic [DIFFERENCE_WIDTH:0]   carry;
+    span_generate = a & b;
+    span_propagate = a ^ b;
+    for (int level = 1; level < DIFFERENCE_WIDTH; level = level * 2) begin
+      for (int bit_index = 0; bit_index < DIFFERENCE_WIDTH; bit_index++) begin
+        if (bit_index >= level) begin
+          next_generate[bit_index] = span_generate[bit_index] | (span_propagate[bit_index] & span_generate[bit_index - level]);
+          next_propagate[bit_index] = span_propagate[bit_index] & span_propagate[bit_index - level];
+        end else begin
+          next_generate[bit_index] = span_generate[bit_index];
+          next_propagate[bit_index] = span_propagate[bit_index];
+        end
+      end
+      span_generate = next_generate;
+      span_propagate = next_propagate;
+    end
+    carry[0] = carry_in;
+    for (int bit_index = 0; bit_index < DIFFERENCE_WIDTH; bit_index++) begin
+      carry[bit_index+1] = span_generate[bit_index] | (span_propagate[bit_index] & carry_in);
+    end
+    return {span_generate[DIFFERENCE_WIDTH-1], carry[DIFFERENCE_WIDTH], (a ^ b) ^ carry[DIFFERENCE_WIDTH-1:0]};
+  endfunction
 
   // A fragment back from a window request goes first, and nothing else enters while it waits.
   assign resume_issue = ~phase & (resume_state == RESUME_READY) & (~r8_valid | stage8_go);
@@ -232,20 +280,18 @@ module rsp_lane_segment
     if (resume_issue) begin
       s7_slot <= resume_slot;
       s7_qpn <= resume_qpn;
-      s7_offset <= resume_offset;
-      s7_length <= resume_remaining;
-      s7_remaining <= resume_remaining;
-      s7_byte_index <= resume_byte_index;
+      s7_offset <= resume_split ? resume_base_next : resume_offset;
+      s7_remaining <= resume_split ? resume_remainder : resume_remaining;
+      s7_byte_index <= resume_byte_index + (resume_split ? resume_in_window : LENGTH_WIDTH'(0));
       s7_last_frag <= resume_last_frag;
       s7_new <= 1'b0;
       s7_resumed <= 1'b1;
-      s7_force_drop <= resume_force_drop;
+      s7_force_drop <= resume_split & resume_window_max;
       s7_index <= resume_index;
     end else begin
       s7_slot <= header_slot;
       s7_qpn <= header_qpn;
       s7_offset <= header_offset;
-      s7_length <= header_length;
       s7_remaining <= header_length;
       s7_byte_index <= '0;
       s7_last_frag <= header_last_frag;
@@ -278,7 +324,7 @@ module rsp_lane_segment
       r8_slot <= s7_slot;
       r8_qpn <= s7_qpn;
       r8_offset <= s7_offset;
-      r8_length <= s7_length;
+      r8_end <= {1'b0, s7_offset} + (OFFSET_WIDTH+1)'(s7_remaining);
       r8_remaining <= s7_remaining;
       r8_byte_index <= s7_byte_index;
       r8_last_frag <= s7_last_frag;
@@ -286,7 +332,12 @@ module rsp_lane_segment
       r8_resumed <= s7_resumed;
       r8_force_drop <= s7_force_drop;
       r8_index <= s7_index;
-      r8_lengths <= lengths_read_data;
+      for (int pair = 0; pair < HALF; pair++) begin
+        r8_even_length[pair] <= read_word[2*pair];
+        r8_pair_sum[pair] <= 33'(read_word[2*pair]) + 33'(read_word[2*pair+1]);
+        r8_odd_limit[pair] <= (read_word[2*pair+1] > 32'd4096) ? LENGTH_WIDTH'(4096) : read_word[2*pair+1][LENGTH_WIDTH-1:0];
+        r8_odd_nonzero[pair] <= read_word[2*pair+1] != 32'd0;
+      end
     end
   end
 
@@ -294,25 +345,43 @@ module rsp_lane_segment
   assign stage8_go = ~phase & r8_valid & ~r9_valid;
   assign source_slot = r8_slot;
   assign source_offset = r8_offset;
-  assign source_length = r8_length;
-  assign source_remaining = r8_remaining;
+  assign source_end = r8_end;
   assign source_last_frag = r8_last_frag;
   assign source_new = r8_new;
   assign source_resumed = r8_resumed;
   assign cursor_commit = stage8_go;
 
-  // add the first and second halves of the window
+  // Stage 7 has slack behind the SRAM, so it adds neighbouring lengths in pairs.
   always_comb begin
     for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
-      length_word[entry] = r8_lengths[32*entry +: 32];
+      read_word[entry] = lengths_read_data[32*entry +: 32];
     end
-    for (int entry = 0; entry < HALF; entry++) begin
-      first_sum[entry] = '0;
-      second_sum[entry] = '0;
-      for (int term = 0; term <= entry; term++) begin
-        first_sum[entry] = first_sum[entry] + SUM_WIDTH'(length_word[term]);
-        second_sum[entry] = second_sum[entry] + SUM_WIDTH'(length_word[HALF + term]);
+  end
+
+  // add the first and second halves of the window from pairs
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      for (int entry = 0; entry < HALF; entry++) begin
+        sum_operand[half][entry][0] = '0;
+        sum_operand[half][entry][1] = '0;
+        if (entry % 2 == 0) begin
+          sum_operand[half][entry][0] = SUM_WIDTH'(r8_even_length[(HALF*half + entry) / 2]);
+        end else begin
+          sum_operand[half][entry][0] = SUM_WIDTH'(r8_pair_sum[(HALF*half + entry) / 2]);
+        end
+        if (entry >= 2) begin
+          sum_operand[half][entry][1] = SUM_WIDTH'(r8_pair_sum[(HALF*half) / 2]);
+        end
       end
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < HALF; entry++) begin
+      first_total[entry] = prefix_add(DIFFERENCE_WIDTH'(sum_operand[0][entry][0]), DIFFERENCE_WIDTH'(sum_operand[0][entry][1]), 1'b0);
+      second_total[entry] = prefix_add(DIFFERENCE_WIDTH'(sum_operand[1][entry][0]), DIFFERENCE_WIDTH'(sum_operand[1][entry][1]), 1'b0);
+      first_sum[entry] = first_total[entry][SUM_WIDTH-1:0];
+      second_sum[entry] = second_total[entry][SUM_WIDTH-1:0];
     end
   end
 
@@ -346,9 +415,11 @@ module rsp_lane_segment
       r9_relative_end <= relative_end;
       r9_first_sum <= first_sum;
       r9_second_sum <= second_sum;
-      for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
-        r9_limit[entry] <= (length_word[entry] > 32'd4096) ? LENGTH_WIDTH'(4096) : length_word[entry][LENGTH_WIDTH-1:0];
-        r9_nonzero[entry] <= length_word[entry] != 32'd0;
+      for (int pair = 0; pair < HALF; pair++) begin
+        r9_limit[2*pair] <= (r8_even_length[pair] > 32'd4096) ? LENGTH_WIDTH'(4096) : r8_even_length[pair][LENGTH_WIDTH-1:0];
+        r9_nonzero[2*pair] <= r8_even_length[pair] != 32'd0;
+        r9_limit[2*pair+1] <= r8_odd_limit[pair];
+        r9_nonzero[2*pair+1] <= r8_odd_nonzero[pair];
       end
     end
   end
@@ -362,15 +433,26 @@ module rsp_lane_segment
     end
   end
 
-  // finish the prefix sums and compare
+  // Finish the prefix sums and compare in one carry-save step, so stage 9 holds a single carry chain.
+  // The sum of prefix and the inverted offset carries out exactly when the prefix is above the offset.
   always_comb begin
     for (int entry = 0; entry < HALF; entry++) begin
-      prefix[entry] = PREFIX_WIDTH'(r9_first_sum[entry]);
-      prefix[HALF + entry] = PREFIX_WIDTH'(r9_first_sum[HALF-1]) + PREFIX_WIDTH'(r9_second_sum[entry]);
+      compare_sum[entry] = DIFFERENCE_WIDTH'(r9_first_sum[entry]) ^ ~DIFFERENCE_WIDTH'(r9_relative[OFFSET_WIDTH-1:0]);
+      compare_carry[entry] = DIFFERENCE_WIDTH'(r9_first_sum[entry]) & ~DIFFERENCE_WIDTH'(r9_relative[OFFSET_WIDTH-1:0]);
+      compare_sum[HALF + entry] = DIFFERENCE_WIDTH'(r9_first_sum[HALF-1]) ^ DIFFERENCE_WIDTH'(r9_second_sum[entry])
+                                ^ ~DIFFERENCE_WIDTH'(r9_relative[OFFSET_WIDTH-1:0]);
+      compare_carry[HALF + entry] = (DIFFERENCE_WIDTH'(r9_first_sum[HALF-1]) & DIFFERENCE_WIDTH'(r9_second_sum[entry]))
+                                  | (DIFFERENCE_WIDTH'(r9_first_sum[HALF-1]) & ~DIFFERENCE_WIDTH'(r9_relative[OFFSET_WIDTH-1:0]))
+                                  | (DIFFERENCE_WIDTH'(r9_second_sum[entry]) & ~DIFFERENCE_WIDTH'(r9_relative[OFFSET_WIDTH-1:0]));
     end
+  end
+
+  // The group carry without the added one is the strict compare, and the top carry bit joins it.
+  always_comb begin
     for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
-      difference[entry] = DIFFERENCE_WIDTH'(prefix[entry]) - DIFFERENCE_WIDTH'(r9_relative[OFFSET_WIDTH-1:0]);
-      below[entry] = ~difference[entry][DIFFERENCE_WIDTH-1] & (difference[entry] != '0);
+      compare_total[entry] = prefix_add(compare_sum[entry], {compare_carry[entry][DIFFERENCE_WIDTH-2:0], 1'b0}, 1'b1);
+      difference[entry] = compare_total[entry][DIFFERENCE_WIDTH-1:0];
+      below[entry] = compare_total[entry][DIFFERENCE_WIDTH+1] | compare_carry[entry][DIFFERENCE_WIDTH-1];
     end
   end
 
@@ -382,11 +464,25 @@ module rsp_lane_segment
     end
   end
 
+  // Compare the fragment end with the window end as the end minus both halves, again in carry-save form.
+  assign end_first = DIFFERENCE_WIDTH'(r9_first_sum[HALF-1]);
+  assign end_second = DIFFERENCE_WIDTH'(r9_second_sum[HALF-1]);
+  assign end_sum = DIFFERENCE_WIDTH'(r9_relative_end) ^ ~end_first ^ ~end_second;
+  assign end_carry = (DIFFERENCE_WIDTH'(r9_relative_end) & ~end_first)
+                   | (DIFFERENCE_WIDTH'(r9_relative_end) & ~end_second)
+                   | (~end_first & ~end_second);
+  assign end_total = prefix_add(end_sum, {end_carry[DIFFERENCE_WIDTH-2:0], 1'b0}, 1'b1);
   assign overflow_start = ~below[WINDOW_DEPTH-1];
-  assign overflow_end = (PREFIX_WIDTH'(r9_relative_end)) > prefix[WINDOW_DEPTH-1];
+  assign overflow_end = end_total[DIFFERENCE_WIDTH] & end_carry[DIFFERENCE_WIDTH-1];
   assign in_window_length = difference[WINDOW_DEPTH-1][LENGTH_WIDTH-1:0];
-  assign remainder = LENGTH_WIDTH'(PREFIX_WIDTH'(r9_relative_end) - prefix[WINDOW_DEPTH-1]);
-  assign base_next = r9_base + prefix[WINDOW_DEPTH-1][OFFSET_WIDTH-1:0];
+  assign remainder = end_sum[LENGTH_WIDTH-1:0] + {end_carry[LENGTH_WIDTH-2:0], 1'b0} + LENGTH_WIDTH'(2);
+
+  // add the window length to the base
+  assign base_sum = r9_base ^ r9_first_sum[HALF-1][OFFSET_WIDTH-1:0] ^ r9_second_sum[HALF-1][OFFSET_WIDTH-1:0];
+  assign base_carry = (r9_base & r9_first_sum[HALF-1][OFFSET_WIDTH-1:0])
+                    | (r9_base & r9_second_sum[HALF-1][OFFSET_WIDTH-1:0])
+                    | (r9_first_sum[HALF-1][OFFSET_WIDTH-1:0] & r9_second_sum[HALF-1][OFFSET_WIDTH-1:0]);
+  assign base_next = base_sum + {base_carry[OFFSET_WIDTH-2:0], 1'b0};
 
   // decide what the fragment does next
   assign window_ok = r9_window_valid & ~(r9_new & ~r9_resumed) & ~r9_relative[OFFSET_WIDTH];
@@ -403,8 +499,8 @@ module rsp_lane_segment
   assign header_rewind = squash;
   assign header_rewind_index = r9_index + 4'd1;
   assign window_release = r9_leave & r9_last_frag & (decide_drop | (decide_pieces & ~decide_split));
-  assign new_window = (decide_refill & ~window_ok) ? '0 : r9_window_number + 1'b1;
-  assign new_base = (decide_refill & ~window_ok) ? '0 : base_next;
+  assign new_window = (~r9_force_drop & ~window_ok) ? '0 : r9_window_number + 1'b1;
+  assign new_base = (~r9_force_drop & ~window_ok) ? '0 : base_next;
 
   // item for the address unit
   assign item_slot = r9_slot;
@@ -507,24 +603,22 @@ module rsp_lane_segment
     end
   end
 
+  // The fields load in every stage 9 cycle while nothing waits, so no decision drives their enables.
   always_ff @(posedge clk) begin
-    if (r9_leave && (decide_refill || decide_split)) begin
+    if (resume_state == RESUME_EMPTY) begin
       resume_slot <= r9_slot;
       resume_qpn <= r9_qpn;
       resume_last_frag <= r9_last_frag;
       resume_window <= new_window;
       resume_index <= r9_index;
-      if (decide_split) begin
-        resume_offset <= base_next;
-        resume_remaining <= remainder;
-        resume_byte_index <= r9_byte_index + in_window_length;
-        resume_force_drop <= window_max;
-      end else begin
-        resume_offset <= r9_offset;
-        resume_remaining <= r9_remaining;
-        resume_byte_index <= r9_byte_index;
-        resume_force_drop <= 1'b0;
-      end
+      resume_split <= decide_split;
+      resume_window_max <= window_max;
+      resume_offset <= r9_offset;
+      resume_remaining <= r9_remaining;
+      resume_byte_index <= r9_byte_index;
+      resume_base_next <= base_next;
+      resume_remainder <= remainder;
+      resume_in_window <= in_window_length;
     end
   end
 
