@@ -120,6 +120,7 @@ module rsp_lane
   logic                            item_truncated;
   logic                            item_drop;
   logic [ENTRY_INDEX_WIDTH-1:0]    item_entry;
+  logic [WINDOW_DEPTH-1:0]         item_select;
   logic [OFFSET_WIDTH-1:0]         item_relative;
   logic [WINDOW_DEPTH*36-1:0]      item_difference;
   logic [WINDOW_DEPTH*LENGTH_WIDTH-1:0] item_limit;
@@ -341,6 +342,7 @@ module rsp_lane
     .item_truncated      (item_truncated),
     .item_drop           (item_drop),
     .item_entry          (item_entry),
+    .item_select         (item_select),
     .item_relative       (item_relative),
     .item_difference     (item_difference),
     .item_limit          (item_limit),
@@ -402,6 +404,7 @@ module rsp_lane
     .item_truncated    (item_truncated),
     .item_drop         (item_drop),
     .item_entry        (item_entry),
+    .item_select       (item_select),
     .item_relative     (item_relative),
     .item_difference   (item_difference),
     .item_limit        (item_limit),

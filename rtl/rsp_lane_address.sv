@@ -16,6 +16,7 @@ module rsp_lane_address
   input  logic                          item_truncated,
   input  logic                          item_drop,
   input  logic [ENTRY_INDEX_WIDTH-1:0]  item_entry,
+  input  logic [WINDOW_DEPTH-1:0]       item_select,
   input  logic [OFFSET_WIDTH-1:0]       item_relative,
   input  logic [WINDOW_DEPTH*36-1:0]    item_difference,
   input  logic [WINDOW_DEPTH*LENGTH_WIDTH-1:0] item_limit,
@@ -56,6 +57,7 @@ module rsp_lane_address
   logic                          c_truncated;
   logic                          c_drop;
   logic [ENTRY_INDEX_WIDTH-1:0]  c_entry;
+  logic [WINDOW_DEPTH-1:0]       c_select;
   logic [OFFSET_WIDTH-1:0]       c_relative;
   logic [35:0]                   c_difference [WINDOW_DEPTH];
   logic [LENGTH_WIDTH-1:0]       c_limit [WINDOW_DEPTH];
@@ -63,7 +65,6 @@ module rsp_lane_address
 
   // stage 10 pass
   logic                          pass_go;
-  logic [35:0]                   segment_left_wide;
   logic [LENGTH_WIDTH-1:0]       segment_left;
   logic [OFFSET_WIDTH-1:0]       segment_offset;
   logic [LENGTH_WIDTH-1:0]       pass_length;
@@ -74,7 +75,11 @@ module rsp_lane_address
   logic [ADDRESS_WIDTH-1:0]      even_read_data;
   logic [ADDRESS_WIDTH-1:0]      odd_read_data;
   logic [ENTRY_INDEX_WIDTH-1:0]  next_entry;
+  logic [WINDOW_DEPTH-1:0]       next_select;
   logic [WINDOW_DEPTH-1:0]       later_nonzero;
+  logic [WINDOW_DEPTH-1:0]       entry_above;
+  logic [LENGTH_WIDTH-1:0]       entry_left [WINDOW_DEPTH];
+  logic                          remaining_fits;
 
   // stage 11 register
   logic                          s11_valid;
@@ -105,6 +110,7 @@ module rsp_lane_address
   logic [11:0]                   page_position;
   logic [LENGTH_WIDTH-1:0]       page_left;
   logic                          page_cut;
+  logic [13:0]                   page_total;
   logic                          second_valid;
   logic [ADDRESS_WIDTH-13:0]     second_page;
   logic [SLOT_WIDTH-1:0]         second_slot;
@@ -118,27 +124,37 @@ module rsp_lane_address
   // Each pass can give two pieces, and two passes can be in flight ahead of the queue.
   assign pass_go = ~phase & c_valid & (piece_count <= (r12_valid ? 4'd4 : 4'd6));
 
-  // length and offset of this pass
+  // Bound every entry's length before the one-hot select, so the select comes last.
   always_comb begin
-    segment_left_wide = c_difference[c_entry];
-    if (!c_first) begin
-      segment_left = c_limit[c_entry];
-    end else if (segment_left_wide[35:12] != '0) begin
-      segment_left = LENGTH_WIDTH'(PAGE);
-    end else begin
-      segment_left = segment_left_wide[LENGTH_WIDTH-1:0];
-    end
-    if (!c_first) begin
-      segment_offset = '0;
-    end else if (c_entry == '0) begin
-      segment_offset = c_relative;
-    end else begin
-      segment_offset = c_difference[c_entry - 1'b1][OFFSET_WIDTH-1:0];
+    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+      if (!c_first) begin
+        entry_left[entry] = LENGTH_WIDTH'(c_limit[entry]);
+      end else if (c_difference[entry][35:12] != '0) begin
+        entry_left[entry] = LENGTH_WIDTH'(PAGE);
+      end else begin
+        entry_left[entry] = LENGTH_WIDTH'(c_difference[entry][LENGTH_WIDTH-1:0]);
+      end
     end
   end
 
-  assign pass_length = (c_drop || c_remaining <= segment_left) ? c_remaining : segment_left;
-  assign pass_last = pass_length == c_remaining;
+  // length and offset of this pass
+  always_comb begin
+    segment_left = '0;
+    segment_offset = '0;
+    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+      segment_left = segment_left | (c_select[entry] ? entry_left[entry] : '0);
+    end
+    if (c_first && c_select[0]) begin
+      segment_offset = c_relative;
+    end
+    for (int entry = 1; entry < WINDOW_DEPTH; entry++) begin
+      segment_offset = segment_offset | ((c_first && c_select[entry]) ? c_difference[entry - 1][OFFSET_WIDTH-1:0] : '0);
+    end
+  end
+
+  assign remaining_fits = c_drop | (c_remaining <= segment_left);
+  assign pass_length = remaining_fits ? c_remaining : segment_left;
+  assign pass_last = remaining_fits;
 
   // read entry k from its address SRAM
   assign read_row = 8'(c_slot * ROWS_PER_SLOT + 32'(c_entry[ENTRY_INDEX_WIDTH-1:1]));
@@ -173,14 +189,17 @@ module rsp_lane_address
 
   // find the next segment with bytes
   always_comb begin
-    later_nonzero = '0;
-    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
-      later_nonzero[entry] = c_nonzero[entry] & (ENTRY_INDEX_WIDTH'(entry) > c_entry);
+    entry_above[0] = 1'b0;
+    for (int entry = 1; entry < WINDOW_DEPTH; entry++) begin
+      entry_above[entry] = entry_above[entry-1] | c_select[entry-1];
     end
+    later_nonzero = c_nonzero & entry_above;
     next_entry = c_entry;
+    next_select = c_select;
     for (int entry = WINDOW_DEPTH - 1; entry >= 0; entry--) begin
       if (later_nonzero[entry]) begin
         next_entry = ENTRY_INDEX_WIDTH'(entry);
+        next_select = WINDOW_DEPTH'(1) << entry;
       end
     end
   end
@@ -206,6 +225,7 @@ module rsp_lane_address
       c_truncated <= item_truncated;
       c_drop <= item_drop;
       c_entry <= item_entry;
+      c_select <= item_select;
       c_relative <= item_relative;
       c_nonzero <= item_nonzero;
       for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
@@ -217,6 +237,7 @@ module rsp_lane_address
       c_byte_index <= c_byte_index + s11_length;
       c_remaining <= c_remaining - s11_length;
       c_entry <= next_entry;
+      c_select <= next_select;
     end
   end
 
@@ -270,7 +291,10 @@ module rsp_lane_address
   assign destination = r12_drop ? ADDRESS_WIDTH'(r12_position) : r12_base_address + ADDRESS_WIDTH'(r12_offset);
   assign page_position = r12_base_address[11:0] + r12_offset[11:0];
   assign page_left = LENGTH_WIDTH'(PAGE) - LENGTH_WIDTH'(page_position);
-  assign page_cut = ~r12_drop & (r12_length > page_left);
+
+  // Cut where the piece end passes the page, from one sum of length, base and offset.
+  assign page_total = 14'(r12_length) + 14'(r12_base_address[11:0]) + 14'(r12_offset[11:0]);
+  assign page_cut = ~r12_drop & (page_total > 14'(PAGE));
 
   // The second page piece leaves one cycle after the first.
   always_ff @(posedge clk) begin
@@ -281,12 +305,13 @@ module rsp_lane_address
     end
   end
 
+  // The fields load with every pass, so the cut decision drives no enable.
   always_ff @(posedge clk) begin
-    if (r12_valid && page_cut) begin
+    if (r12_valid) begin
       second_page <= destination[ADDRESS_WIDTH-1:12];
       second_slot <= r12_slot;
-      second_length <= r12_length - page_left;
-      second_position <= r12_position + page_left[4:0];
+      second_length <= LENGTH_WIDTH'(page_total[11:0]);
+      second_position <= r12_position - page_position[4:0];
       second_last <= r12_last;
     end
   end

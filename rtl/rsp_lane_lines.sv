@@ -250,6 +250,7 @@ module rsp_lane_lines
   end
 
   // step the line counters
+  // A piece never crosses a 4 KiB page, so only the line number within the page counts.
   always_ff @(posedge clk) begin
     if (load) begin
       first_line <= 1'b1;
@@ -260,7 +261,7 @@ module rsp_lane_lines
       first_line <= 1'b0;
       last_line <= lines_left == 8'd1;
       lines_left <= lines_left - 8'd1;
-      line_counter <= line_counter + 1'b1;
+      line_counter[6:0] <= line_counter[6:0] + 7'd1;
     end
   end
 

@@ -51,6 +51,7 @@ module rsp_lane_segment
   output logic                          item_truncated,
   output logic                          item_drop,
   output logic [ENTRY_INDEX_WIDTH-1:0]  item_entry,
+  output logic [WINDOW_DEPTH-1:0]       item_select,
   output logic [OFFSET_WIDTH-1:0]       item_relative,
   output logic [WINDOW_DEPTH*36-1:0]    item_difference,
   output logic [WINDOW_DEPTH*LENGTH_WIDTH-1:0] item_limit,
@@ -509,6 +510,7 @@ module rsp_lane_segment
   assign item_truncated = decide_split;
   assign item_drop = decide_drop;
   assign item_entry = first_entry;
+  assign item_select = below & ~{below[WINDOW_DEPTH-2:0], 1'b0};
   assign item_relative = r9_relative[OFFSET_WIDTH-1:0];
   assign item_nonzero = r9_nonzero;
 
