@@ -100,13 +100,13 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20]}]
 set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max 500 $core_scan_in
+set_input_delay {*}$core -max 250 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -max 250 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$management -max 500 [get_ports {scan_in[4]}]
+set_input_delay {*}$management -max 250 [get_ports {scan_in[4]}]
 set_input_delay {*}$management -min 0 [get_ports {scan_in[4]}]
-set_output_delay {*}$management -max 500 [get_ports {scan_out[4]}]
+set_output_delay {*}$management -max 250 [get_ports {scan_out[4]}]
 set_output_delay {*}$management -min 0 [get_ports {scan_out[4]}]
 
 # APB crossing

@@ -54,9 +54,12 @@ set directory_width [um [[$directory0 getMaster] getWidth]]
 place_macro -macro_name [$directory0 getName] -location [list [expr {$middle - $top_crossbar_width / 2 - $directory_width}] $directory_y] -orientation MY
 place_macro -macro_name [$directory1 getName] -location [list [expr {$middle + $top_crossbar_width / 2}] $directory_y] -orientation R0
 
-# staging SRAM by the AXI read pins under lane 0, pins facing the refill logic east of it
+# staging SRAM west of the directory, by the AXI read pins, pins facing the refill logic east of it
+# The refill unit feeds all four lanes, so it stays within half the die of each.
 set staging [instance_of {*}$top_macros(staging)]
-place_macro -macro_name [$staging getName] -location [list [expr {$lane_x(0) + $top_staging_x}] $directory_y] -orientation MY
+set staging_width [um [[$staging getMaster] getWidth]]
+set staging_x [expr {$middle - $top_crossbar_width / 2 - $directory_width - $top_staging_gap - $staging_width}]
+place_macro -macro_name [$staging getName] -location [list $staging_x $directory_y] -orientation MY
 
 # group the ports by interface
 proc ports_like {patterns} {
@@ -97,8 +100,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # place every pin on the south edge
-# APB at the west end, AXI read under lane 0, write port 0 under the channel of lanes 0 and 1, ingress and
-# clock in the middle, write port 1 under the channel of lanes 2 and 3, scan and test east of it.
+# APB at the west end, write port 0 under the channel of lanes 0 and 1, AXI read under the staging SRAM, ingress
+# and clock in the middle, scan and test controls east of them, write port 1 under the channel of lanes 2 and 3.
 proc around {center width} {
   format "bottom:%.2f-%.2f" [expr {$center - $width / 2}] [expr {$center + $width / 2}]
 }
@@ -110,7 +113,7 @@ set_io_pin_constraint -pin_names $ports(read) -region [around [expr {([um [$stag
 set_io_pin_constraint -pin_names $ports(write0) -region [around $channel01 50]
 set_io_pin_constraint -pin_names $ports(ingress) -region [around $middle 110]
 set_io_pin_constraint -pin_names $ports(write1) -region [around $channel23 50]
-set_io_pin_constraint -pin_names $ports(test) -region [around [expr {$channel23 + 80}] 40]
+set_io_pin_constraint -pin_names $ports(test) -region [around [expr {$middle + 80}] 40]
 for {set lane 0} {$lane < 4} {incr lane} {
   set fraction [expr {$lane % 2 ? 1.0 - $lane_control_position : $lane_control_position}]
   set_io_pin_constraint -pin_names $ports(scan$lane) -region [around [expr {$lane_x($lane) + $fraction * $lane_width}] 6]

@@ -1,29 +1,38 @@
 # Top chains: four on the core clock, one on the APB clock
 # The lanes' chains pass through the top's ports straight to the lanes, as the RTL wires them.
 
-# keep each synchronizer's first stage right ahead of its second, so that no chain ends on a first stage
-proc keep_synchronizers {chain} {
+# set a domain's synchronizer first stages apart, keyed by their second stage
+proc first_stages_of {members} {
   set first_stages {}
-  set rest {}
-  foreach inst $chain {
+  foreach inst $members {
     if {[string match *first_stage* [$inst getName]]} {
       dict set first_stages [string map {first_stage second_stage} [$inst getName]] $inst
-    } else {
-      lappend rest $inst
     }
   }
-  set ordered {}
-  foreach inst $rest {
-    if {[dict exists $first_stages [$inst getName]]} {
-      lappend ordered [dict get $first_stages [$inst getName]]
-      dict unset first_stages [$inst getName]
+  return $first_stages
+}
+
+# put each first stage right ahead of its second stage, so that no chain ends on a first stage
+proc insert_first_stages {chains first_stages} {
+  set result {}
+  foreach chain $chains {
+    set ordered {}
+    foreach inst $chain {
+      if {[string match *first_stage* [$inst getName]]} {
+        continue
+      }
+      if {[dict exists $first_stages [$inst getName]]} {
+        lappend ordered [dict get $first_stages [$inst getName]]
+        dict unset first_stages [$inst getName]
+      }
+      lappend ordered $inst
     }
-    lappend ordered $inst
+    lappend result $ordered
   }
   if {[dict size $first_stages]} {
     error "scan stitch: first stages without their second: [dict keys $first_stages]"
   }
-  return $ordered
+  return $result
 }
 
 foreach clock [dict keys $flops] {
@@ -31,9 +40,12 @@ foreach clock [dict keys $flops] {
     error "scan stitch: top flops on clock $clock"
   }
 }
+set core [dict get $flops clk]
+set core_chains [insert_first_stages [split_chains $core $scan_chains(top)] [first_stages_of $core]]
+set management [dict get $flops pclk]
+set management_chain [insert_first_stages [list [order_flops $management]] [first_stages_of $management]]
 set index 0
-foreach chain [split_chains [dict get $flops clk] $scan_chains(top)] {
-  stitch [keep_synchronizers $chain] "scan_in\[$index\]" "scan_out\[$index\]"
+foreach chain [concat $core_chains $management_chain] {
+  stitch $chain "scan_in\[$index\]" "scan_out\[$index\]"
   incr index
 }
-stitch [keep_synchronizers [order_flops [dict get $flops pclk]]] "scan_in\[$index\]" "scan_out\[$index\]"

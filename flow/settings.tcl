@@ -72,7 +72,7 @@ set top_band_height 72.0
 set top_macro_halo 2.0
 set top_sram_y 8.0
 set top_crossbar_width 60.0
-set top_staging_x 60.0
+set top_staging_gap 40.0
 
 # top macros: master, then instance pattern
 set top_macros(directory0) {fakeram7_256x34 *directory*bank0*}

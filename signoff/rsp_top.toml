@@ -7,6 +7,59 @@ synth = "build/top/synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
+# budgets in scan shift, as in functional mode
+[[timing.port]]
+name = "ing_*"
+modes = ["shift"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+
+[[timing.port]]
+name = "axr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "axw*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# resets, scan and test ports (the plan's lane port budgets hold the derivation)
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "presetn"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+# drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # functional mode at 1.1 GHz with the APB clock at 100 MHz
 [[mode]]
 name = "func"
