@@ -107,6 +107,7 @@ module rsp_lane_address
 
   // page split
   logic [ADDRESS_WIDTH-1:0]      destination;
+  logic [ADDRESS_WIDTH+1:0]      destination_total;
   logic [11:0]                   page_position;
   logic [LENGTH_WIDTH-1:0]       page_left;
   logic                          page_cut;
@@ -117,6 +118,38 @@ module rsp_lane_address
   logic [LENGTH_WIDTH-1:0]       second_length;
   logic [4:0]                    second_position;
   logic                          second_last;
+
+  // The synthesis library's adders ripple through blocks, so the carry tree is written out.
+  // The result holds the group generate, the carry out and the sum, from the top bit down.
+  function automatic logic [ADDRESS_WIDTH+1:0] prefix_add(input logic [ADDRESS_WIDTH-1:0] a,
+                                                            input logic [ADDRESS_WIDTH-1:0] b,
+                                                            input logic carry_in);
+    logic [ADDRESS_WIDTH-1:0] span_generate;
+    logic [ADDRESS_WIDTH-1:0] span_propagate;
+    logic [ADDRESS_WIDTH-1:0] next_generate;
+    logic [ADDRESS_WIDTH-1:0] next_propagate;
+    logic [ADDRESS_WIDTH:0]   carry;
+    span_generate = a & b;
+    span_propagate = a ^ b;
+    for (int level = 1; level < ADDRESS_WIDTH; level = level * 2) begin
+      for (int bit_index = 0; bit_index < ADDRESS_WIDTH; bit_index++) begin
+        if (bit_index >= level) begin
+          next_generate[bit_index] = span_generate[bit_index] | (span_propagate[bit_index] & span_generate[bit_index - level]);
+          next_propagate[bit_index] = span_propagate[bit_index] & span_propagate[bit_index - level];
+        end else begin
+          next_generate[bit_index] = span_generate[bit_index];
+          next_propagate[bit_index] = span_propagate[bit_index];
+        end
+      end
+      span_generate = next_generate;
+      span_propagate = next_propagate;
+    end
+    carry[0] = carry_in;
+    for (int bit_index = 0; bit_index < ADDRESS_WIDTH; bit_index++) begin
+      carry[bit_index+1] = span_generate[bit_index] | (span_propagate[bit_index] & carry_in);
+    end
+    return {span_generate[ADDRESS_WIDTH-1], carry[ADDRESS_WIDTH], (a ^ b) ^ carry[ADDRESS_WIDTH-1:0]};
+  endfunction
 
   // accept an item when the last pass leaves
   assign item_ready = phase & (~c_valid | (s11_valid & s11_last_pass));
@@ -288,7 +321,8 @@ module rsp_lane_address
   end
 
   // add the destination and split at the page
-  assign destination = r12_drop ? ADDRESS_WIDTH'(r12_position) : r12_base_address + ADDRESS_WIDTH'(r12_offset);
+  assign destination_total = prefix_add(r12_base_address, ADDRESS_WIDTH'(r12_offset), 1'b0);
+  assign destination = r12_drop ? ADDRESS_WIDTH'(r12_position) : destination_total[ADDRESS_WIDTH-1:0];
   assign page_position = r12_base_address[11:0] + r12_offset[11:0];
   assign page_left = LENGTH_WIDTH'(PAGE) - LENGTH_WIDTH'(page_position);
 

@@ -190,6 +190,7 @@ module rsp_lane_segment
   logic [DIFFERENCE_WIDTH+1:0]   end_total;
   logic [OFFSET_WIDTH-1:0]       base_sum;
   logic [OFFSET_WIDTH-1:0]       base_carry;
+  logic [DIFFERENCE_WIDTH+1:0]   base_total;
   logic [LENGTH_WIDTH-1:0]       in_window_length;
   logic [LENGTH_WIDTH-1:0]       remainder;
   logic [OFFSET_WIDTH-1:0]       base_next;
@@ -335,7 +336,7 @@ module rsp_lane_segment
       r8_index <= s7_index;
       for (int pair = 0; pair < HALF; pair++) begin
         r8_even_length[pair] <= read_word[2*pair];
-        r8_pair_sum[pair] <= 33'(read_word[2*pair]) + 33'(read_word[2*pair+1]);
+        r8_pair_sum[pair] <= 33'(prefix_add(DIFFERENCE_WIDTH'(read_word[2*pair]), DIFFERENCE_WIDTH'(read_word[2*pair+1]), 1'b0));
         r8_odd_limit[pair] <= (read_word[2*pair+1] > 32'd4096) ? LENGTH_WIDTH'(4096) : read_word[2*pair+1][LENGTH_WIDTH-1:0];
         r8_odd_nonzero[pair] <= read_word[2*pair+1] != 32'd0;
       end
@@ -483,7 +484,8 @@ module rsp_lane_segment
   assign base_carry = (r9_base & r9_first_sum[HALF-1][OFFSET_WIDTH-1:0])
                     | (r9_base & r9_second_sum[HALF-1][OFFSET_WIDTH-1:0])
                     | (r9_first_sum[HALF-1][OFFSET_WIDTH-1:0] & r9_second_sum[HALF-1][OFFSET_WIDTH-1:0]);
-  assign base_next = base_sum + {base_carry[OFFSET_WIDTH-2:0], 1'b0};
+  assign base_total = prefix_add(DIFFERENCE_WIDTH'(base_sum), DIFFERENCE_WIDTH'({base_carry[OFFSET_WIDTH-2:0], 1'b0}), 1'b0);
+  assign base_next = base_total[OFFSET_WIDTH-1:0];
 
   // decide what the fragment does next
   assign window_ok = r9_window_valid & ~(r9_new & ~r9_resumed) & ~r9_relative[OFFSET_WIDTH];
