@@ -7,15 +7,17 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(FLOW_IN)
 
-# show cells, macros, pins and the grid
+# show cells, macros and pins, with the upper grid layers only
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Layers/M1" visible false
+gui::set_display_controls "Layers/M2" visible false
+gui::set_display_controls "Layers/M5" visible false
 gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Pins/*" visible true
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {max([$die dx], [$die dy]) / 1800.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set resolution [expr {max([$die dx], [$die dy]) / 1400.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 save_image -resolution $resolution $::env(FLOW_OUT)
 puts "image: wrote $::env(FLOW_OUT)"
