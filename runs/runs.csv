@@ -4,3 +4,6 @@ lane-early-1,rsp_lane,early sign-off on placed DEF,,,,,,,,"FAIL sdc: no [[timing
 lane-early-2,rsp_lane,early sign-off on placed DEF,,,,,,,,"PARTIAL, lock placement exceptions constrained sdc pass, runs/lane_early_signoff.rst"
 top-1,rsp_top,placed and legalized,-545.2,-15528,not run,not run,not run,,"105,854 netlist",runs/top_first_placement.rst
 top-2,rsp_top,placed and legalized,-204.7,-1331,not run,not run,not run,,"107,268 netlist",runs/top_first_placement.rst
+top-3,rsp_top,placed and legalized,+67.5,0,not run,not run,not run,,"89,366 netlist",runs/top_first_placement.rst
+top-early-1,rsp_top,early sign-off on synthesized netlist,,,,,,,,"FAIL sdc: no shift budgets, drivers or loads, runs/top_early_signoff.rst"
+top-early-2,rsp_top,early sign-off on synthesized netlist,,,,,,,,"PARTIAL, lock exceptions constrained sdc pass, runs/top_early_signoff.rst"
