@@ -19,7 +19,7 @@ SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* SDF
 
 # synthesis: netlist, stages folder and log
 define run_synthesis
-	mkdir -p $(dir $(1)) && \
+	@echo "synthesis: $(2) into $(1)"; mkdir -p $(dir $(1)) && \
 	SYNTH_TOP='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' SYNTH_LIBS='$(SLOW_LIBS)' \
 	SYNTH_MACRO_LIBS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_OUT='$(1)' SYNTH_STAGES='$(dir $(1))stages' SYNTH_THREADS=$(THREADS) \
@@ -29,7 +29,7 @@ endef
 # layout stage: level, script, database out and in, netlist, corner
 LAYOUT_TOOL ?= laypnr
 define run_layout
-	mkdir -p $(dir $(3)) && \
+	@echo "layout: $(1) $(notdir $(2)) into $(3)"; mkdir -p $(dir $(3)) && \
 	FLOW_BUILD='$(BUILD)' FLOW_LEVEL='$(1)' FLOW_IN='$(4)' FLOW_OUT='$(3)' FLOW_NETLIST='$(5)' FLOW_CORNER='$(6)' \
 	$(PIN) $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_init $(2) > $(basename $(3)).log 2>&1 || { tail -30 $(basename $(3)).log; exit 1; }
 endef
@@ -37,7 +37,7 @@ endef
 # equivalence check of a placed netlist against the RTL, scan held off
 # The checker refuses paths through links, so it runs in the real build folder with its inputs one level down.
 define run_equivalence
-	rm -rf $(1) && mkdir -p $(1)/in && \
+	@echo "equivalence: $(2) placed netlist against its RTL in $(1)"; rm -rf $(1) && mkdir -p $(1)/in && \
 	gatesyn ref --top $(2) --lib $(firstword $(SLOW_LIBS)) $(addprefix --lib ,$(7)) $(addprefix --blackbox ,$(6)) --remove-port scan_out \
 	  -o $(1)/in/reference.v --findings $(1)/in/findings.txt $(3) > $(1)/reference.log 2>&1 && \
 	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' $(4) > $(1)/in/netlist.v && \
