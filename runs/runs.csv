@@ -1,5 +1,7 @@
 run,level,stage reached,setup WNS (ps),setup TNS (ps),hold,overflow,DRC,core area (um2),cells,record
 lane-1,rsp_lane,placed and legalized,+30.6,0,not run,not run,not run,27670,"56,306 netlist, 60,494 placed",runs/lane_first_placement.rst
+lane-2,rsp_lane,placed and legalized,+31.6,0,not run,not run,not run,24883,"48,247 netlist",runs/lane_first_placement.rst
+lane-3,rsp_lane,placed and legalized,+29.5,0,not run,not run,not run,25195,"47,851 netlist",runs/lane_first_placement.rst
 lane-early-1,rsp_lane,early sign-off on placed DEF,,,,,,,,"FAIL sdc: no [[timing.port]] for the lane, runs/lane_early_signoff.rst"
 lane-early-2,rsp_lane,early sign-off on placed DEF,,,,,,,,"PARTIAL, lock placement exceptions constrained sdc pass, runs/lane_early_signoff.rst"
 top-1,rsp_top,placed and legalized,-545.2,-15528,not run,not run,not run,,"105,854 netlist",runs/top_first_placement.rst
