@@ -8,14 +8,14 @@ area plus the scan swap, plus 10% for repair, plus the macros, at 54% utilizatio
 ========================== ================= ================= =================
 Figure                     First RTL         Second RTL        Third RTL
 ========================== ================= ================= =================
-Synthesized cells          57,071            48,247            47,851
+Netlist instances          56,306            48,247            47,851
 Registers                  13,999            12,237            12,363
 Lane core (um)             203.7 x 135.8     193.2 x 128.8     194.4 x 129.6
 Placed setup WNS           +30.6 ps          +31.6 ps          +29.5 ps
 Placed setup TNS           0                 0                 0
 ========================== ================= ================= =================
 
-The cell counts come from the synthesis note of each run, and the slack from the repair stage
+The instance counts are those that the floorplan stage read from each netlist, and the slack from the repair stage
 (``slack placed``), at the slow corner with 5% derates, 27 ps of uncertainty, ideal clocks, scan flops and
 clock gates. Hold, routing and clock tree were not run.
 

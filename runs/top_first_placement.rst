@@ -8,7 +8,7 @@ the lane.
 ======================== ================== ================== ==================
 Figure                   Run 1              Run 2              Run 3
 ======================== ================== ================== ==================
-Synthesized cells        105,854            107,268            89,366
+Netlist instances        105,854            107,268            89,366
 Registers                25,190             25,504             25,504
 Die (um)                 814.1 x 207.1      822.3 x 208.4      820.6 x 208.2
 Placed setup WNS         -545.2 ps          -204.7 ps          +67.5 ps
