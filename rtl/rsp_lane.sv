@@ -77,11 +77,10 @@ module rsp_lane
   logic                            fragment_next_continues;
   logic [2:0]                      fragment_next_index;
   logic                            fragment_retire;
-  logic [2:0]                      held_read_index;
-  logic                            held_valid;
-  logic [ADDRESS_WIDTH-6:0]        held_line;
-  logic [4:0]                      held_first;
-  logic [4:0]                      held_last;
+  logic [1:0]                      held_valid;
+  logic [ADDRESS_WIDTH-6:0]        held_line [2];
+  logic [4:0]                      held_first [2];
+  logic [4:0]                      held_last [2];
   logic                            hold_write;
   logic [2:0]                      hold_index;
   logic [ADDRESS_WIDTH-6:0]        hold_line;
@@ -259,7 +258,6 @@ module rsp_lane
     .fragment_next_continues (fragment_next_continues),
     .fragment_next_index     (fragment_next_index),
     .fragment_retire         (fragment_retire),
-    .held_read_index         (held_read_index),
     .held_valid              (held_valid),
     .held_line               (held_line),
     .held_first              (held_first),
@@ -452,7 +450,6 @@ module rsp_lane
     .fragment_next_continues (fragment_next_continues),
     .fragment_next_index     (fragment_next_index),
     .fragment_retire         (fragment_retire),
-    .held_read_index         (held_read_index),
     .held_valid              (held_valid),
     .held_line               (held_line),
     .held_first              (held_first),

@@ -80,6 +80,8 @@ module rsp_lane_address
   logic [WINDOW_DEPTH-1:0]       entry_above;
   logic [LENGTH_WIDTH-1:0]       entry_left [WINDOW_DEPTH];
   logic                          remaining_fits;
+  logic [LENGTH_WIDTH-1:0]       first_left;
+  logic [LENGTH_WIDTH-1:0]       later_left;
 
   // stage 11 register
   logic                          s11_valid;
@@ -114,6 +116,8 @@ module rsp_lane_address
   logic [13:0]                   page_total;
   logic                          second_valid;
   logic [ADDRESS_WIDTH-13:0]     second_page;
+  logic [ADDRESS_WIDTH+1:0]      next_page_total;
+  logic [ADDRESS_WIDTH-1:0]      next_page;
   logic [SLOT_WIDTH-1:0]         second_slot;
   logic [LENGTH_WIDTH-1:0]       second_length;
   logic [4:0]                    second_position;
@@ -160,9 +164,7 @@ module rsp_lane_address
   // Bound every entry's length before the one-hot select, so the select comes last.
   always_comb begin
     for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
-      if (!c_first) begin
-        entry_left[entry] = LENGTH_WIDTH'(c_limit[entry]);
-      end else if (c_difference[entry][35:12] != '0) begin
+      if (c_difference[entry][35:12] != '0) begin
         entry_left[entry] = LENGTH_WIDTH'(PAGE);
       end else begin
         entry_left[entry] = LENGTH_WIDTH'(c_difference[entry][LENGTH_WIDTH-1:0]);
@@ -170,12 +172,14 @@ module rsp_lane_address
     end
   end
 
-  // length and offset of this pass
+  // length and offset of this pass, for a first and for a later pass
   always_comb begin
-    segment_left = '0;
+    first_left = '0;
+    later_left = '0;
     segment_offset = '0;
     for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
-      segment_left = segment_left | (c_select[entry] ? entry_left[entry] : '0);
+      first_left = first_left | (c_select[entry] ? entry_left[entry] : '0);
+      later_left = later_left | (c_select[entry] ? c_limit[entry] : '0);
     end
     if (c_first && c_select[0]) begin
       segment_offset = c_relative;
@@ -185,7 +189,8 @@ module rsp_lane_address
     end
   end
 
-  assign remaining_fits = c_drop | (c_remaining <= segment_left);
+  assign segment_left = c_first ? first_left : later_left;
+  assign remaining_fits = c_drop | (c_first ? (c_remaining <= first_left) : (c_remaining <= later_left));
   assign pass_length = remaining_fits ? c_remaining : segment_left;
   assign pass_last = remaining_fits;
 
@@ -330,6 +335,9 @@ module rsp_lane_address
   assign page_total = 14'(r12_length) + 14'(r12_base_address[11:0]) + 14'(r12_offset[11:0]);
   assign page_cut = ~r12_drop & (page_total > 14'(PAGE));
 
+  assign next_page_total = prefix_add(ADDRESS_WIDTH'(second_page), '0, 1'b1);
+  assign next_page = next_page_total[ADDRESS_WIDTH-1:0];
+
   // The second page piece leaves one cycle after the first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -354,7 +362,7 @@ module rsp_lane_address
     if (second_valid) begin
       piece_valid = 1'b1;
       piece_slot = second_slot;
-      piece_destination = {second_page + 1'b1, 12'd0};
+      piece_destination = {next_page[ADDRESS_WIDTH-13:0], 12'd0};
       piece_length = second_length;
       piece_beat_position = second_position;
       piece_first = 1'b0;

@@ -44,11 +44,10 @@ module rsp_lane_inbound
   input  logic                          fragment_retire,
 
   // held line of a fragment
-  input  logic [2:0]                    held_read_index,
-  output logic                          held_valid,
-  output logic [ADDRESS_WIDTH-6:0]      held_line,
-  output logic [4:0]                    held_first,
-  output logic [4:0]                    held_last,
+  output logic [1:0]                    held_valid,
+  output logic [ADDRESS_WIDTH-6:0]      held_line [2],
+  output logic [4:0]                    held_first [2],
+  output logic [4:0]                    held_last [2],
   input  logic                          hold_write,
   input  logic [2:0]                    hold_index,
   input  logic [ADDRESS_WIDTH-6:0]      hold_line,
@@ -308,10 +307,15 @@ module rsp_lane_inbound
   assign fragment_next_continues = table_next_continues[data_pointer[2:0]];
   assign fragment_next_index = table_next_index[data_pointer[2:0]];
 
-  assign held_valid = table_held_valid[held_read_index];
-  assign held_line = table_held_line[held_read_index];
-  assign held_first = table_held_first[held_read_index];
-  assign held_last = table_held_last[held_read_index];
+  // offer the held lines of the fragment being placed and of the one after it
+  always_comb begin
+    for (int ahead = 0; ahead < 2; ahead++) begin
+      held_valid[ahead] = table_held_valid[data_pointer[2:0] + 3'(ahead)];
+      held_line[ahead] = table_held_line[data_pointer[2:0] + 3'(ahead)];
+      held_first[ahead] = table_held_first[data_pointer[2:0] + 3'(ahead)];
+      held_last[ahead] = table_held_last[data_pointer[2:0] + 3'(ahead)];
+    end
+  end
 
   assign idle = !pin_valid && (beat_count_q == 4'd0) && (credit_owed == 4'd0) && (table_live == '0);
 

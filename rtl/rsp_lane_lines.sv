@@ -29,11 +29,10 @@ module rsp_lane_lines
   input  logic                          fragment_next_continues,
   input  logic [2:0]                    fragment_next_index,
   output logic                          fragment_retire,
-  output logic [2:0]                    held_read_index,
-  input  logic                          held_valid,
-  input  logic [ADDRESS_WIDTH-6:0]      held_line,
-  input  logic [4:0]                    held_first,
-  input  logic [4:0]                    held_last,
+  input  logic [1:0]                    held_valid,
+  input  logic [ADDRESS_WIDTH-6:0]      held_line [2],
+  input  logic [4:0]                    held_first [2],
+  input  logic [4:0]                    held_last [2],
   output logic                          hold_write,
   output logic [2:0]                    hold_index,
   output logic [ADDRESS_WIDTH-6:0]      hold_line,
@@ -89,6 +88,10 @@ module rsp_lane_lines
   logic [4:0]                    head_byte_index;
   logic [12:0]                   head_end_sum;
   logic                          lookup_bypass;
+  logic                          lookup_ahead;
+  logic [1:0]                    held_match;
+  logic [1:0]                    held_bypass;
+  logic                          hold_match;
 
   // current piece
   logic                          cur_valid;
@@ -173,9 +176,18 @@ module rsp_lane_lines
   assign head_byte_index = queue_byte_index[queue_read_pointer];
   assign head_end_sum = 13'(head_destination[4:0]) + head_length - 13'd1;
 
-  // look up the held line of the fragment that starts
-  assign held_read_index = fragment_retire ? fragment_index + 3'd1 : fragment_index;
-  assign lookup_bypass = hold_write & (hold_index == held_read_index);
+  // Compare the held lines of this fragment, of the next one and of the line being held now,
+  // and pick among the results only at the end, because retire and hold come late in the cycle.
+  always_comb begin
+    for (int ahead = 0; ahead < 2; ahead++) begin
+      held_match[ahead] = held_line[ahead] == head_destination[ADDRESS_WIDTH-1:5];
+      held_bypass[ahead] = hold_write & (hold_index == fragment_index + 3'(ahead));
+    end
+  end
+
+  assign hold_match = line_counter == head_destination[ADDRESS_WIDTH-1:5];
+  assign lookup_ahead = fragment_retire;
+  assign lookup_bypass = held_bypass[lookup_ahead];
 
   // classify the line
   assign held_pending = cur_first & first_line & cur_held_valid & ~held_done;
@@ -240,12 +252,11 @@ module rsp_lane_lines
       cur_first <= queue_first[queue_read_pointer];
       cur_last <= queue_last[queue_read_pointer];
       cur_drop <= queue_drop[queue_read_pointer];
-      cur_held_valid <= queue_first[queue_read_pointer] & (held_valid | lookup_bypass);
-      cur_held_match <= ~queue_drop[queue_read_pointer]
-                      & ((lookup_bypass ? hold_line : held_line) == head_destination[ADDRESS_WIDTH-1:5]);
-      cur_held_line <= lookup_bypass ? hold_line : held_line;
-      cur_held_first <= lookup_bypass ? hold_first : held_first;
-      cur_held_last <= lookup_bypass ? hold_last : held_last;
+      cur_held_valid <= queue_first[queue_read_pointer] & (held_valid[lookup_ahead] | lookup_bypass);
+      cur_held_match <= ~queue_drop[queue_read_pointer] & (lookup_bypass ? hold_match : held_match[lookup_ahead]);
+      cur_held_line <= lookup_bypass ? hold_line : held_line[lookup_ahead];
+      cur_held_first <= lookup_bypass ? hold_first : held_first[lookup_ahead];
+      cur_held_last <= lookup_bypass ? hold_last : held_last[lookup_ahead];
     end
   end
 

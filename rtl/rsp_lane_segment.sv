@@ -102,6 +102,7 @@ module rsp_lane_segment
   logic                          s7_resumed;
   logic                          s7_force_drop;
   logic [3:0]                    s7_index;
+  logic [DIFFERENCE_WIDTH+1:0]   s7_end;
 
   // stage 8 register
   logic                          r8_valid;
@@ -135,7 +136,7 @@ module rsp_lane_segment
   logic                          resume_window_max;
   logic [OFFSET_WIDTH-1:0]       resume_base_next;
   logic [LENGTH_WIDTH-1:0]       resume_remainder;
-  logic [LENGTH_WIDTH-1:0]       resume_in_window;
+  logic [LENGTH_WIDTH-1:0]       resume_byte_split;
   logic [WINDOW_NUMBER_WIDTH-1:0] resume_window;
   logic [3:0]                    resume_index;
 
@@ -193,6 +194,11 @@ module rsp_lane_segment
   logic [DIFFERENCE_WIDTH+1:0]   base_total;
   logic [LENGTH_WIDTH-1:0]       in_window_length;
   logic [LENGTH_WIDTH-1:0]       remainder;
+  logic [LENGTH_WIDTH-1:0]       byte_first_sum;
+  logic [LENGTH_WIDTH-1:0]       byte_first_carry;
+  logic [LENGTH_WIDTH-1:0]       byte_second_sum;
+  logic [LENGTH_WIDTH-1:0]       byte_second_carry;
+  logic [LENGTH_WIDTH-1:0]       byte_split;
   logic [OFFSET_WIDTH-1:0]       base_next;
   logic [ENTRY_INDEX_WIDTH-1:0]  first_entry;
   logic                          window_ok;
@@ -284,7 +290,7 @@ module rsp_lane_segment
       s7_qpn <= resume_qpn;
       s7_offset <= resume_split ? resume_base_next : resume_offset;
       s7_remaining <= resume_split ? resume_remainder : resume_remaining;
-      s7_byte_index <= resume_byte_index + (resume_split ? resume_in_window : LENGTH_WIDTH'(0));
+      s7_byte_index <= resume_split ? resume_byte_split : resume_byte_index;
       s7_last_frag <= resume_last_frag;
       s7_new <= 1'b0;
       s7_resumed <= 1'b1;
@@ -303,6 +309,9 @@ module rsp_lane_segment
       s7_index <= header_index;
     end
   end
+
+  // add the end offset at stage 7
+  assign s7_end = prefix_add(DIFFERENCE_WIDTH'(s7_offset), DIFFERENCE_WIDTH'(s7_remaining), 1'b0);
 
   // register the outputs at stage 7
   assign cursor_capture = s7_valid;
@@ -326,7 +335,7 @@ module rsp_lane_segment
       r8_slot <= s7_slot;
       r8_qpn <= s7_qpn;
       r8_offset <= s7_offset;
-      r8_end <= {1'b0, s7_offset} + (OFFSET_WIDTH+1)'(s7_remaining);
+      r8_end <= s7_end[OFFSET_WIDTH:0];
       r8_remaining <= s7_remaining;
       r8_byte_index <= s7_byte_index;
       r8_last_frag <= s7_last_frag;
@@ -461,8 +470,8 @@ module rsp_lane_segment
   // count the entries that end at or before the offset
   always_comb begin
     first_entry = '0;
-    for (int entry = 0; entry < WINDOW_DEPTH - 1; entry++) begin
-      first_entry = first_entry + (below[entry] ? ENTRY_INDEX_WIDTH'(0) : ENTRY_INDEX_WIDTH'(1));
+    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+      first_entry = first_entry | (item_select[entry] ? ENTRY_INDEX_WIDTH'(entry) : ENTRY_INDEX_WIDTH'(0));
     end
   end
 
@@ -478,6 +487,17 @@ module rsp_lane_segment
   assign overflow_end = end_total[DIFFERENCE_WIDTH] & end_carry[DIFFERENCE_WIDTH-1];
   assign in_window_length = difference[WINDOW_DEPTH-1][LENGTH_WIDTH-1:0];
   assign remainder = end_sum[LENGTH_WIDTH-1:0] + {end_carry[LENGTH_WIDTH-2:0], 1'b0} + LENGTH_WIDTH'(2);
+
+  // Add the bytes in this window to the byte index, from the sums before they are finished.
+  assign byte_first_sum = r9_byte_index ^ r9_first_sum[HALF-1][LENGTH_WIDTH-1:0] ^ r9_second_sum[HALF-1][LENGTH_WIDTH-1:0];
+  assign byte_first_carry = {(r9_byte_index[LENGTH_WIDTH-2:0] & r9_first_sum[HALF-1][LENGTH_WIDTH-2:0])
+                             | (r9_byte_index[LENGTH_WIDTH-2:0] & r9_second_sum[HALF-1][LENGTH_WIDTH-2:0])
+                             | (r9_first_sum[HALF-1][LENGTH_WIDTH-2:0] & r9_second_sum[HALF-1][LENGTH_WIDTH-2:0]), 1'b0};
+  assign byte_second_sum = byte_first_sum ^ byte_first_carry ^ ~r9_relative[LENGTH_WIDTH-1:0];
+  assign byte_second_carry = {(byte_first_sum[LENGTH_WIDTH-2:0] & byte_first_carry[LENGTH_WIDTH-2:0])
+                              | (byte_first_sum[LENGTH_WIDTH-2:0] & ~r9_relative[LENGTH_WIDTH-2:0])
+                              | (byte_first_carry[LENGTH_WIDTH-2:0] & ~r9_relative[LENGTH_WIDTH-2:0]), 1'b1};
+  assign byte_split = byte_second_sum + byte_second_carry;
 
   // add the window length to the base
   assign base_sum = r9_base ^ r9_first_sum[HALF-1][OFFSET_WIDTH-1:0] ^ r9_second_sum[HALF-1][OFFSET_WIDTH-1:0];
@@ -622,7 +642,7 @@ module rsp_lane_segment
       resume_byte_index <= r9_byte_index;
       resume_base_next <= base_next;
       resume_remainder <= remainder;
-      resume_in_window <= in_window_length;
+      resume_byte_split <= byte_split;
     end
   end
 

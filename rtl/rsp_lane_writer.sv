@@ -76,6 +76,9 @@ module rsp_lane_writer
   logic [1:0]                    line_write_pointer;
   logic [1:0]                    line_read_pointer;
   logic [2:0]                    line_count;
+  logic [2:0]                    line_count_next;
+  logic                          line_queued;
+  logic                          line_queued_data;
   logic                          line_incoming;
   logic                          line_head_valid;
   logic [DATA_WIDTH-1:0]         line_head_data;
@@ -155,21 +158,23 @@ module rsp_lane_writer
   end
 
   // offer the oldest line, straight from stage 16 when the queue is empty
+  // The queue-empty flag is kept twice, so the wide data select does not load the control path.
   assign line_incoming = merged_valid & (merged_write | (merged_done_count != '0));
-  assign line_head_valid = (line_count != '0) | line_incoming;
-  assign line_head_data = (line_count != '0) ? line_data[line_read_pointer] : merged_data;
-  assign line_head_strobe = (line_count != '0) ? line_strobe[line_read_pointer] : merged_strobe;
-  assign line_head_last = (line_count != '0) ? line_last[line_read_pointer] : merged_burst_last;
-  assign line_head_write = (line_count != '0) ? line_write[line_read_pointer] : merged_write;
-  assign line_head_slot = (line_count != '0) ? line_slot[line_read_pointer] : merged_slot;
-  assign line_head_done = (line_count != '0) ? line_done[line_read_pointer] : merged_done_count;
+  assign line_head_valid = line_queued | line_incoming;
+  assign line_head_data = line_queued_data ? line_data[line_read_pointer] : merged_data;
+  assign line_head_strobe = line_queued_data ? line_strobe[line_read_pointer] : merged_strobe;
+  assign line_head_last = line_queued ? line_last[line_read_pointer] : merged_burst_last;
+  assign line_head_write = line_queued ? line_write[line_read_pointer] : merged_write;
+  assign line_head_slot = line_queued ? line_slot[line_read_pointer] : merged_slot;
+  assign line_head_done = line_queued ? line_done[line_read_pointer] : merged_done_count;
 
   // A data beat leaves only once its burst address has left, at the latest in the same cycle.
   assign line_send = line_head_valid & line_head_write & (w_credits != '0)
                    & ((bursts_open != '0) | burst_send);
   assign line_leave = (line_send | (line_head_valid & ~line_head_write)) & (done_count <= 3'(DONE_DEPTH - 2));
-  assign line_dequeue = line_leave & (line_count != '0);
-  assign line_enqueue = line_incoming & ~(line_leave & (line_count == '0));
+  assign line_dequeue = line_leave & line_queued;
+  assign line_enqueue = line_incoming & ~(line_leave & ~line_queued);
+  assign line_count_next = line_count + 3'(line_enqueue) - 3'(line_dequeue);
 
   always_ff @(posedge clk) begin
     if (line_enqueue) begin
@@ -187,12 +192,16 @@ module rsp_lane_writer
       line_write_pointer <= '0;
       line_read_pointer <= '0;
       line_count <= '0;
+      line_queued <= 1'b0;
+      line_queued_data <= 1'b0;
       w_credits <= 4'(WRITE_DATA_CREDITS);
       bursts_open <= '0;
     end else begin
       line_write_pointer <= line_write_pointer + 2'(line_enqueue);
       line_read_pointer <= line_read_pointer + 2'(line_dequeue);
-      line_count <= line_count + 3'(line_enqueue) - 3'(line_dequeue);
+      line_count <= line_count_next;
+      line_queued <= line_count_next != '0;
+      line_queued_data <= line_count_next != '0;
       w_credits <= w_credits + 4'(w_credit_pin) - {3'd0, line_send & line_leave};
       bursts_open <= bursts_open + 4'(burst_send) - {3'd0, line_send & line_leave & line_head_last};
     end
