@@ -24,6 +24,9 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 LANE_CORE ?=
 export LANE_CORE
 
+# second set of cores for runs beside the first
+CPUS_SECOND ?= 4-7
+
 all: place-lane
 
 # content stamp: FILE is rewritten only when the content of its inputs changes, so make reruns a stage
@@ -104,9 +107,9 @@ equiv-lane: $(LANE)/8_export.odb
 
 # early sign-off runs
 early-lane: $(LANE)/8_export.odb
-	signoff run signoff/rsp_lane.toml -j $(THREADS) --early $(LANE)/placed.def --out $(BUILD)/signoff-early-lane
+	$(PIN) signoff run signoff/rsp_lane.toml -j $(THREADS) --early $(LANE)/placed.def --out $(BUILD)/signoff-early-lane
 early-top: $(TOP)/synth.v
-	signoff run signoff/rsp_top.toml -j $(THREADS) --early $(TOP)/synth.v --out $(BUILD)/signoff-early-top
+	$(PIN) signoff run signoff/rsp_top.toml -j $(THREADS) --early $(TOP)/synth.v --out $(BUILD)/signoff-early-top
 
 # top synthesis, the lane kept as a block
 $(TOP)/synth.hash: FORCE
@@ -162,15 +165,18 @@ images: $(LANE)/8_export.odb
 	if [ -f $(TOP)/placed.def ]; then QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_LEVEL=top FLOW_IN=$(TOP)/placed.def \
 	  FLOW_OUT=doc/images/rsp_top_placed.png openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(TOP)/image.log 2>&1; fi
 
-# continuous integration: the lane through placement, its checks, equivalence and early sign-off of both levels
+# continuous integration: the lane through placement and its checks, then on two sets of four cores the lane's
+# equivalence and early sign-off beside the top's synthesis and early sign-off
 ci-flow:
 	$(MAKE) place-lane
 	$(MAKE) check-lane
 	$(MAKE) check-lane-bad
-	$(MAKE) equiv-lane
-	$(MAKE) early-lane
-	$(MAKE) synth-top
-	$(MAKE) early-top
+	{ $(MAKE) equiv-lane CPUS=$(CPUS) && $(MAKE) early-lane CPUS=$(CPUS); } > $(BUILD)/ci-lane.log 2>&1 & lane=$$!; \
+	{ $(MAKE) early-top CPUS=$(CPUS_SECOND); } > $(BUILD)/ci-top.log 2>&1 & top=$$!; \
+	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; \
+	tail -4 $(BUILD)/ci-lane.log; tail -4 $(BUILD)/ci-top.log; \
+	echo "ci-flow: lane equivalence and early sign-off exit $$lane_status, top early sign-off exit $$top_status"; \
+	test $$lane_status -eq 0 -a $$top_status -eq 0
 
 # protocol models
 model:
