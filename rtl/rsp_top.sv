@@ -505,6 +505,7 @@ module rsp_top (
   // write ports
   rsp_write_arb u_write_arb0 (
     .clk             (write_clk[0]),
+    .test_mode       (test_mode),
     .core_reset_n    (core_reset_n),
     .aw_valid        (aw_valid[1:0]),
     .aw_address      (aw_address[0 +: 2*ADDRESS_WIDTH]),
@@ -540,6 +541,7 @@ module rsp_top (
 
   rsp_write_arb u_write_arb1 (
     .clk             (write_clk[1]),
+    .test_mode       (test_mode),
     .core_reset_n    (core_reset_n),
     .aw_valid        (aw_valid[3:2]),
     .aw_address      (aw_address[2*ADDRESS_WIDTH +: 2*ADDRESS_WIDTH]),

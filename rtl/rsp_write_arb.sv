@@ -1,6 +1,7 @@
 // Write port shared by two lanes
 module rsp_write_arb (
   input  logic                                       clk,
+  input  logic                                       test_mode,
   input  logic                                       core_reset_n,
 
   // lane write requests
@@ -77,6 +78,8 @@ module rsp_write_arb (
   logic [1:0]                       w_push;
 
   logic                             aw_load;
+  logic                             address_clk;
+  logic                             data_clk;
   logic                             aw_grant;
   logic                             aw_want;
   logic [1:0]                       aw_want_lane;
@@ -229,13 +232,27 @@ module rsp_write_arb (
   end
 
   // keep each lane's data buffer apart
+  // Each data entry has its own clock gate, opened only by a write to it, so an idle lane's
+  // buffer takes no clock while the other lane streams.
   for (genvar lane = 0; lane < 2; lane++) begin : g_data
     data_t w_store [W_DEPTH];
 
-    always_ff @(posedge clk) begin
-      if (w_push[lane]) begin
-        w_store[w_write[lane]] <= w_pin[lane];
+    for (genvar entry = 0; entry < W_DEPTH; entry++) begin : g_entry
+      logic entry_clk;
+      data_t stored;
+
+      rsp_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (w_push[lane] & (w_write[lane] == 3'(entry))),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= w_pin[lane];
       end
+
+      assign w_store[entry] = stored;
     end
 
     assign w_front[lane] = w_store[w_read[lane]];
@@ -289,18 +306,32 @@ module rsp_write_arb (
     end
   end
 
-  always_ff @(posedge clk) begin
-    // The output registers follow the ready pins alone and hold nothing while the valid is low.
-    if (aw_load) begin
-      awid <= {2'b00, port, aw_grant_lane};
-      awaddr <= aw_head[aw_grant_lane].address;
-      awlen <= 8'(aw_head[aw_grant_lane].length);
-    end
-    if (w_load) begin
-      wdata <= w_head[w_lane].data;
-      wstrb <= w_head[w_lane].strobe;
-      wlast <= w_head[w_lane].last;
-    end
+  // The ready pins open the clocks of the output data registers instead of driving their
+  // enables, which keeps the late pins off a wide fan-out; the data hold nothing while valid is low.
+  rsp_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (aw_load),
+    .test_enable (test_mode),
+    .gated_clk   (address_clk)
+  );
+
+  rsp_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (w_load),
+    .test_enable (test_mode),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    awid <= {2'b00, port, aw_grant_lane};
+    awaddr <= aw_head[aw_grant_lane].address;
+    awlen <= 8'(aw_head[aw_grant_lane].length);
+  end
+
+  always_ff @(posedge data_clk) begin
+    wdata <= w_head[w_lane].data;
+    wstrb <= w_head[w_lane].strobe;
+    wlast <= w_head[w_lane].last;
   end
 
   assign awsize = AXI_SIZE_32_BYTES;
