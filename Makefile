@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top \
+.PHONY: all ci synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top \
 	check-lane check-top check-lane-bad equiv-lane early-lane early-top ci-flow images model signoff FORCE
 
 BUILD := build
@@ -177,6 +177,9 @@ ci-flow:
 	tail -4 $(BUILD)/ci-lane.log; tail -4 $(BUILD)/ci-top.log; \
 	echo "ci-flow: lane equivalence and early sign-off exit $$lane_status, top early sign-off exit $$top_status"; \
 	test $$lane_status -eq 0 -a $$top_status -eq 0
+
+# continuous integration entry
+ci: ci-flow
 
 # protocol models
 model:

@@ -122,7 +122,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # put the clock and reset in the middle of the ingress pins, beside the clock control
 set offset 0.0
 foreach name $ports(clock) {
-  place_pin -pin_name $name -layer M5 -location [list [expr {$middle + $offset}] 0] -pin_size {0.024 0.4}
+  place_pin -pin_name $name -layer M5 -location [list [expr {$middle + $offset}] 0.2] -pin_size {0.024 0.4}
   set offset [expr {$offset + 0.96}]
 }
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
