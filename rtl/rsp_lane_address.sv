@@ -95,6 +95,8 @@ module rsp_lane_address
   logic                          s11_first;
   logic                          s11_last;
   logic                          s11_drop;
+  logic [ADDRESS_WIDTH+1:0]      negated_total;
+  logic [ADDRESS_WIDTH-1:0]      negated_offset;
 
   // stage 12 register
   logic                          r12_valid;
@@ -114,6 +116,9 @@ module rsp_lane_address
   logic [LENGTH_WIDTH-1:0]       page_left;
   logic                          page_cut;
   logic [13:0]                   page_total;
+  logic [13:0]                   page_save_sum;
+  logic [13:0]                   page_save_carry;
+  logic [ADDRESS_WIDTH+1:0]      page_wide_total;
   logic                          second_valid;
   logic [ADDRESS_WIDTH-13:0]     second_page;
   logic [ADDRESS_WIDTH+1:0]      next_page_total;
@@ -303,6 +308,10 @@ module rsp_lane_address
     end
   end
 
+  // negate the offset into the segment
+  assign negated_total = prefix_add(ADDRESS_WIDTH'(~s11_offset), '0, 1'b1);
+  assign negated_offset = negated_total[ADDRESS_WIDTH-1:0];
+
   // register the entry address at stage 11
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -316,7 +325,7 @@ module rsp_lane_address
     if (s11_valid) begin
       r12_base_address <= s11_odd ? odd_read_data : even_read_data;
       r12_slot <= s11_slot;
-      r12_offset <= s11_negate ? -s11_offset : s11_offset;
+      r12_offset <= s11_negate ? negated_offset[OFFSET_WIDTH-1:0] : s11_offset;
       r12_length <= s11_length;
       r12_position <= s11_position;
       r12_first <= s11_first;
@@ -332,7 +341,12 @@ module rsp_lane_address
   assign page_left = LENGTH_WIDTH'(PAGE) - LENGTH_WIDTH'(page_position);
 
   // Cut where the piece end passes the page, from one sum of length, base and offset.
-  assign page_total = 14'(r12_length) + 14'(r12_base_address[11:0]) + 14'(r12_offset[11:0]);
+  assign page_save_sum = 14'(r12_length) ^ 14'(r12_base_address[11:0]) ^ 14'(r12_offset[11:0]);
+  assign page_save_carry = 14'((14'(r12_length) & 14'(r12_base_address[11:0]))
+                             | (14'(r12_length) & 14'(r12_offset[11:0]))
+                             | (14'(r12_base_address[11:0]) & 14'(r12_offset[11:0]))) << 1;
+  assign page_wide_total = prefix_add(ADDRESS_WIDTH'(page_save_sum), ADDRESS_WIDTH'(page_save_carry), 1'b0);
+  assign page_total = page_wide_total[13:0];
   assign page_cut = ~r12_drop & (page_total > 14'(PAGE));
 
   assign next_page_total = prefix_add(ADDRESS_WIDTH'(second_page), '0, 1'b1);

@@ -37,6 +37,8 @@ module rsp_lane_cursor
   input  logic [OFFSET_WIDTH-1:0]       base_write_base
 );
 
+  localparam int RELATIVE_WIDTH = OFFSET_WIDTH + 2;
+
   logic [63:0]              read_data;
   logic                     write_enable;
   logic [SLOT_WIDTH-1:0]    write_slot;
@@ -48,8 +50,6 @@ module rsp_lane_cursor
   logic [OFFSET_WIDTH-1:0]  expected;
   logic [RELATIVE_WIDTH+1:0] relative_total;
   logic [RELATIVE_WIDTH+1:0] relative_end_total;
-
-  localparam int RELATIVE_WIDTH = OFFSET_WIDTH + 2;
 
   // The synthesis library's adders ripple through blocks, so the carry tree is written out.
   // The result holds the group generate, the carry out and the sum, from the top bit down.

@@ -77,8 +77,10 @@ module rsp_lane_inbound
   logic [2:0]              beat_write_pointer;
   logic [2:0]              beat_read_pointer;
   logic [3:0]              beat_count_q;
+  logic [3:0]              beat_count_arrived;
   logic [3:0]              credit_owed;
-  logic [3:0]              credit_total;
+  logic [3:0]              credit_kept;
+  logic [3:0]              credit_grown;
 
   // fragment table
   logic [SLOT_WIDTH-1:0]   table_slot [DEPTH];
@@ -172,24 +174,36 @@ module rsp_lane_inbound
     end else begin
       beat_write_pointer <= beat_write_pointer + 3'(pin_valid);
       beat_read_pointer <= beat_read_pointer + 3'(beat_pop);
-      beat_count_q <= beat_count_q + 4'(pin_valid) - 4'(beat_pop);
+      case (beat_pop)
+        2'd0: beat_count_q <= beat_count_arrived;
+        2'd1: beat_count_q <= beat_count_arrived - 4'd1;
+        default: beat_count_q <= beat_count_arrived - 4'd2;
+      endcase
     end
   end
 
+  // The pop count comes late, so it selects among counts prepared from the registers.
+  assign beat_count_arrived = beat_count_q + 4'(pin_valid);
   assign beat_count = beat_count_q;
   assign beat_head = beat_store[beat_read_pointer];
   assign beat_next = beat_store[beat_read_pointer + 3'd1];
 
-  // return one credit a cycle for each freed entry
-  assign credit_total = credit_owed + 4'(beat_pop);
+  // Return one credit a cycle for each freed entry. The pop count comes late, so it only
+  // selects among results prepared from the registers.
+  assign credit_kept = (credit_owed != 4'd0) ? credit_owed - 4'd1 : 4'd0;
+  assign credit_grown = credit_owed + 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_owed <= '0;
       in_credit <= 1'b0;
     end else begin
-      in_credit <= credit_total != 4'd0;
-      credit_owed <= (credit_total != 4'd0) ? credit_total - 4'd1 : 4'd0;
+      in_credit <= (credit_owed != 4'd0) | (beat_pop != 2'd0);
+      case (beat_pop)
+        2'd0: credit_owed <= credit_kept;
+        2'd1: credit_owed <= credit_owed;
+        default: credit_owed <= credit_grown;
+      endcase
     end
   end
 

@@ -67,6 +67,7 @@ module rsp_lane_lines
 );
 
   localparam int QUEUE_DEPTH = 8;
+  localparam int SLICES = DATA_WIDTH / 64;
   localparam int LINE_WIDTH = ADDRESS_WIDTH - 5;
 
   // piece queue
@@ -80,6 +81,7 @@ module rsp_lane_lines
   logic [2:0]                    queue_write_pointer;
   logic [2:0]                    queue_read_pointer;
   logic [3:0]                    queue_count;
+  logic [3:0]                    queue_count_arrived;
   logic                          load;
 
   // head geometry
@@ -128,7 +130,8 @@ module rsp_lane_lines
   logic                          first_carry;
   logic [5:0]                    last_source;
   logic                          spans_two;
-  logic                          low_in_head;
+  logic                          cur_first_carry;
+  logic [SLICES-1:0]             high_from_next;
   logic                          beat_finished;
   logic [1:0]                    pops;
   logic                          beats_ready;
@@ -164,10 +167,11 @@ module rsp_lane_lines
     end else begin
       queue_write_pointer <= queue_write_pointer + 3'(piece_valid);
       queue_read_pointer <= queue_read_pointer + 3'(load);
-      queue_count <= queue_count + 4'(piece_valid) - 4'(load);
+      queue_count <= load ? queue_count_arrived - 4'd1 : queue_count_arrived;
     end
   end
 
+  assign queue_count_arrived = queue_count + 4'(piece_valid);
   assign piece_count = queue_count;
 
   // measure the head piece
@@ -197,10 +201,9 @@ module rsp_lane_lines
   // Byte p of the line is byte shift + p of the two beats, so the carry tells which beat holds it.
   assign first_position = first_line ? cur_first_position : 5'd0;
   assign last_position = last_line ? cur_last_position : 5'd31;
-  assign first_carry = (6'(cur_shift) + 6'(first_position)) > 6'd31;
+  assign first_carry = first_line & cur_first_carry;
   assign last_source = 6'(cur_shift) + 6'(last_position);
   assign spans_two = last_source[5] != first_carry;
-  assign low_in_head = ~first_carry;
   assign beat_finished = (last_source[4:0] == 5'd31) | (last_line & cur_last);
   assign pops = 2'(spans_two) + 2'(beat_finished);
   assign beats_ready = beat_count >= (spans_two ? 4'd2 : 4'd1);
@@ -249,6 +252,7 @@ module rsp_lane_lines
       cur_first_position <= head_destination[4:0];
       cur_last_position <= head_end_sum[4:0];
       cur_shift <= head_byte_index[4:0] - head_destination[4:0];
+      cur_first_carry <= head_byte_index[4:0] < head_destination[4:0];
       cur_first <= queue_first[queue_read_pointer];
       cur_last <= queue_last[queue_read_pointer];
       cur_drop <= queue_drop[queue_read_pointer];
@@ -257,6 +261,18 @@ module rsp_lane_lines
       cur_held_line <= lookup_bypass ? hold_line : held_line[lookup_ahead];
       cur_held_first <= lookup_bypass ? hold_first : held_first[lookup_ahead];
       cur_held_last <= lookup_bypass ? hold_last : held_last[lookup_ahead];
+    end
+  end
+
+  // The upper beat of a line is the next beat unless the first line starts in the head beat's carry.
+  // The select is a register, one copy for each 64-bit slice, because it fans out over 256 bits.
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (load) begin
+        high_from_next[slice] <= ~(head_byte_index[4:0] < head_destination[4:0]);
+      end else if (issue_line) begin
+        high_from_next[slice] <= 1'b1;
+      end
     end
   end
 
@@ -321,7 +337,11 @@ module rsp_lane_lines
   // line outputs
   assign line_valid = issue;
   assign line_low = beat_head;
-  assign line_high = low_in_head ? beat_next : beat_head;
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      line_high[64*slice +: 64] = high_from_next[slice] ? beat_next[64*slice +: 64] : beat_head[64*slice +: 64];
+    end
+  end
   assign line_shift = cur_shift;
   assign line_own = ~residue_only;
   assign line_own_first = first_position;
