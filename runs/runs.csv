@@ -9,3 +9,4 @@ top-2,rsp_top,placed and legalized,-204.7,-1331,not run,not run,not run,,"107,26
 top-3,rsp_top,placed and legalized,+67.5,0,not run,not run,not run,,"89,366 netlist",runs/top_first_placement.rst
 top-early-1,rsp_top,early sign-off on synthesized netlist,,,,,,,,"FAIL sdc: no shift budgets, drivers or loads, runs/top_early_signoff.rst"
 top-early-2,rsp_top,early sign-off on synthesized netlist,,,,,,,,"PARTIAL, lock exceptions constrained sdc pass, runs/top_early_signoff.rst"
+ci-1,rsp_lane and rsp_top,CI flow: lane placed and checked; equivalence; early sign-off of both levels,+28.4,0,not run,not run,not run,,"lane 49,282, top 82,265 synthesized",runs/ci_flow.rst
