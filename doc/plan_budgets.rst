@@ -7,8 +7,8 @@ between the top's side of a path and the lane's side. Both sides also lose the 2
 The delays count from the mean clock arrival at the lane's registers, as sign-off measures them.
 
 The stage delays below are estimates for the slow corner with 5% derates. Clock-to-output and buffer delays
-are read from the first placed lane reports of the flow (a scan flop gives about 60 ps, a buffer stage 20 to
-35 ps). The wire delay of about 45 ps per 100 um of buffered wire is an estimate that the first placed top
+are read from the first placed lane reports of the flow (a scan flop gives 60 to 90 ps, a buffer stage 20 to
+50 ps), so the 60 ps used below is the lightly loaded case. The wire delay of about 45 ps per 100 um of buffered wire is an estimate that the first placed top
 must confirm.
 
 Inputs
