@@ -59,8 +59,7 @@ module rsp_lane
   // inbound
   logic                            header_valid;
   logic [SLOT_WIDTH-1:0]           header_slot;
-  logic [QPN_WIDTH-1:0]            header_qpn;
-  logic [OFFSET_WIDTH-1:0]         header_offset;
+  logic [OFFSET_WIDTH-1:0]         header_end_offset;
   logic [LENGTH_WIDTH-1:0]         header_length;
   logic                            header_last_frag;
   logic                            header_new;
@@ -131,6 +130,7 @@ module rsp_lane
   logic                            request_valid;
   logic [SLOT_WIDTH-1:0]           request_slot;
   logic [QPN_WIDTH-1:0]            request_qpn;
+  logic [2:0]                      request_index;
   logic [WINDOW_NUMBER_WIDTH-1:0]  request_window;
   logic                            request_taken;
   logic                            pair_write;
@@ -240,8 +240,9 @@ module rsp_lane
     .in_credit               (in_credit),
     .header_valid            (header_valid),
     .header_slot             (header_slot),
-    .header_qpn              (header_qpn),
-    .header_offset           (header_offset),
+    .qpn_read_index          (request_index),
+    .qpn_read                (request_qpn),
+    .header_end_offset       (header_end_offset),
     .header_length           (header_length),
     .header_last_frag        (header_last_frag),
     .header_new              (header_new),
@@ -303,8 +304,7 @@ module rsp_lane
     .phase               (phase),
     .header_valid        (header_valid),
     .header_slot         (header_slot),
-    .header_qpn          (header_qpn),
-    .header_offset       (header_offset),
+    .header_end_offset   (header_end_offset),
     .header_length       (header_length),
     .header_last_frag    (header_last_frag),
     .header_new          (header_new),
@@ -348,7 +348,7 @@ module rsp_lane
     .address_idle        (address_idle),
     .request_valid       (request_valid),
     .request_slot        (request_slot),
-    .request_qpn         (request_qpn),
+    .request_index       (request_index),
     .request_window      (request_window),
     .request_taken       (request_taken),
     .lengths_write       (lengths_write),

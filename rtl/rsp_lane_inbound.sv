@@ -20,8 +20,7 @@ module rsp_lane_inbound
   // headers in arrival order
   output logic                          header_valid,
   output logic [SLOT_WIDTH-1:0]         header_slot,
-  output logic [QPN_WIDTH-1:0]          header_qpn,
-  output logic [OFFSET_WIDTH-1:0]       header_offset,
+  output logic [OFFSET_WIDTH-1:0]       header_end_offset,
   output logic [LENGTH_WIDTH-1:0]       header_length,
   output logic                          header_last_frag,
   output logic                          header_new,
@@ -54,6 +53,10 @@ module rsp_lane_inbound
   input  logic [4:0]                    hold_first,
   input  logic [4:0]                    hold_last,
 
+  // queue pair of a fragment that waits for its window
+  input  logic [2:0]                    qpn_read_index,
+  output logic [QPN_WIDTH-1:0]          qpn_read,
+
   output logic                          idle
 );
 
@@ -85,7 +88,6 @@ module rsp_lane_inbound
   // fragment table
   logic [SLOT_WIDTH-1:0]   table_slot [DEPTH];
   logic [QPN_WIDTH-1:0]    table_qpn [DEPTH];
-  logic [OFFSET_WIDTH-1:0] table_offset [DEPTH];
   logic [OFFSET_WIDTH-1:0] table_end_offset [DEPTH];
   logic [LENGTH_WIDTH-1:0] table_length [DEPTH];
   logic                    table_last_frag [DEPTH];
@@ -247,7 +249,6 @@ module rsp_lane_inbound
     if (insert) begin
       table_slot[table_write_pointer[2:0]] <= pin_slot;
       table_qpn[table_write_pointer[2:0]] <= pin_qpn;
-      table_offset[table_write_pointer[2:0]] <= pin_offset;
       table_end_offset[table_write_pointer[2:0]] <= pin_end_offset;
       table_length[table_write_pointer[2:0]] <= pin_length;
       table_last_frag[table_write_pointer[2:0]] <= pin_last_frag;
@@ -308,8 +309,8 @@ module rsp_lane_inbound
   assign header_from_table = header_pointer != table_write_pointer;
   assign header_valid = header_from_table | insert;
   assign header_slot = header_from_table ? table_slot[header_pointer[2:0]] : pin_slot;
-  assign header_qpn = header_from_table ? table_qpn[header_pointer[2:0]] : pin_qpn;
-  assign header_offset = header_from_table ? table_offset[header_pointer[2:0]] : pin_offset;
+  // The table keeps the end offset alone, for the link check, and the header carries it.
+  assign header_end_offset = header_from_table ? table_end_offset[header_pointer[2:0]] : pin_end_offset;
   assign header_length = header_from_table ? table_length[header_pointer[2:0]] : pin_length;
   assign header_last_frag = header_from_table ? table_last_frag[header_pointer[2:0]] : pin_last_frag;
   assign header_new = header_from_table ? table_new[header_pointer[2:0]] : pin_new;
@@ -330,6 +331,9 @@ module rsp_lane_inbound
       held_last[ahead] = table_held_last[data_pointer[2:0] + 3'(ahead)];
     end
   end
+
+  // The queue pair is kept only in the table, read back for a window request.
+  assign qpn_read = table_qpn[qpn_read_index];
 
   assign idle = !pin_valid && (beat_count_q == 4'd0) && (credit_owed == 4'd0) && (table_live == '0);
 

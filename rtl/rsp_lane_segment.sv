@@ -10,8 +10,7 @@ module rsp_lane_segment
   // headers
   input  logic                          header_valid,
   input  logic [SLOT_WIDTH-1:0]         header_slot,
-  input  logic [QPN_WIDTH-1:0]          header_qpn,
-  input  logic [OFFSET_WIDTH-1:0]       header_offset,
+  input  logic [OFFSET_WIDTH-1:0]       header_end_offset,
   input  logic [LENGTH_WIDTH-1:0]       header_length,
   input  logic                          header_last_frag,
   input  logic                          header_new,
@@ -61,7 +60,7 @@ module rsp_lane_segment
   // window requests
   output logic                          request_valid,
   output logic [SLOT_WIDTH-1:0]         request_slot,
-  output logic [QPN_WIDTH-1:0]          request_qpn,
+  output logic [2:0]                    request_index,
   output logic [WINDOW_NUMBER_WIDTH-1:0] request_window,
   input  logic                          request_taken,
 
@@ -93,7 +92,6 @@ module rsp_lane_segment
   // stage 7 header
   logic                          s7_valid;
   logic [SLOT_WIDTH-1:0]         s7_slot;
-  logic [QPN_WIDTH-1:0]          s7_qpn;
   logic [OFFSET_WIDTH-1:0]       s7_offset;
   logic [LENGTH_WIDTH-1:0]       s7_remaining;
   logic [LENGTH_WIDTH-1:0]       s7_byte_index;
@@ -103,11 +101,11 @@ module rsp_lane_segment
   logic                          s7_force_drop;
   logic [3:0]                    s7_index;
   logic [DIFFERENCE_WIDTH+1:0]   s7_end;
+  logic [DIFFERENCE_WIDTH+1:0]   s7_start;
 
   // stage 8 register
   logic                          r8_valid;
   logic [SLOT_WIDTH-1:0]         r8_slot;
-  logic [QPN_WIDTH-1:0]          r8_qpn;
   logic [OFFSET_WIDTH-1:0]       r8_offset;
   logic [OFFSET_WIDTH:0]         r8_end;
   logic [LENGTH_WIDTH-1:0]       r8_remaining;
@@ -127,7 +125,6 @@ module rsp_lane_segment
   // fragment waiting for a window
   logic [1:0]                    resume_state;
   logic [SLOT_WIDTH-1:0]         resume_slot;
-  logic [QPN_WIDTH-1:0]          resume_qpn;
   logic [OFFSET_WIDTH-1:0]       resume_offset;
   logic [LENGTH_WIDTH-1:0]       resume_remaining;
   logic [LENGTH_WIDTH-1:0]       resume_byte_index;
@@ -156,7 +153,6 @@ module rsp_lane_segment
   // stage 9 register
   logic                          r9_valid;
   logic [SLOT_WIDTH-1:0]         r9_slot;
-  logic [QPN_WIDTH-1:0]          r9_qpn;
   logic [OFFSET_WIDTH-1:0]       r9_offset;
   logic [LENGTH_WIDTH-1:0]       r9_remaining;
   logic [LENGTH_WIDTH-1:0]       r9_byte_index;
@@ -287,7 +283,6 @@ module rsp_lane_segment
   always_ff @(posedge clk) begin
     if (resume_issue) begin
       s7_slot <= resume_slot;
-      s7_qpn <= resume_qpn;
       s7_offset <= resume_split ? resume_base_next : resume_offset;
       s7_remaining <= resume_split ? resume_remainder : resume_remaining;
       s7_byte_index <= resume_split ? resume_byte_split : resume_byte_index;
@@ -298,8 +293,7 @@ module rsp_lane_segment
       s7_index <= resume_index;
     end else begin
       s7_slot <= header_slot;
-      s7_qpn <= header_qpn;
-      s7_offset <= header_offset;
+      s7_offset <= header_end_offset;
       s7_remaining <= header_length;
       s7_byte_index <= '0;
       s7_last_frag <= header_last_frag;
@@ -311,7 +305,9 @@ module rsp_lane_segment
   end
 
   // add the end offset at stage 7
+  // A header brings its end offset and a resumed fragment its start, so stage 7 finds the other.
   assign s7_end = prefix_add(DIFFERENCE_WIDTH'(s7_offset), DIFFERENCE_WIDTH'(s7_remaining), 1'b0);
+  assign s7_start = prefix_add(DIFFERENCE_WIDTH'(s7_offset), ~DIFFERENCE_WIDTH'(s7_remaining), 1'b1);
 
   // register the outputs at stage 7
   assign cursor_capture = s7_valid;
@@ -333,9 +329,8 @@ module rsp_lane_segment
   always_ff @(posedge clk) begin
     if (s7_valid) begin
       r8_slot <= s7_slot;
-      r8_qpn <= s7_qpn;
-      r8_offset <= s7_offset;
-      r8_end <= s7_end[OFFSET_WIDTH:0];
+      r8_offset <= s7_resumed ? s7_offset : s7_start[OFFSET_WIDTH-1:0];
+      r8_end <= s7_resumed ? s7_end[OFFSET_WIDTH:0] : {s7_offset < OFFSET_WIDTH'(s7_remaining), s7_offset};
       r8_remaining <= s7_remaining;
       r8_byte_index <= s7_byte_index;
       r8_last_frag <= s7_last_frag;
@@ -409,7 +404,6 @@ module rsp_lane_segment
   always_ff @(posedge clk) begin
     if (stage8_go) begin
       r9_slot <= r8_slot;
-      r9_qpn <= r8_qpn;
       r9_offset <= r8_offset;
       r9_remaining <= r8_remaining;
       r9_byte_index <= r8_byte_index;
@@ -631,7 +625,6 @@ module rsp_lane_segment
   always_ff @(posedge clk) begin
     if (resume_state == RESUME_EMPTY) begin
       resume_slot <= r9_slot;
-      resume_qpn <= r9_qpn;
       resume_last_frag <= r9_last_frag;
       resume_window <= new_window;
       resume_index <= r9_index;
@@ -649,7 +642,7 @@ module rsp_lane_segment
   // ask for the window once the address unit is idle
   assign request_valid = (resume_state == RESUME_WAITING) & address_idle;
   assign request_slot = resume_slot;
-  assign request_qpn = resume_qpn;
+  assign request_index = resume_index[2:0];
   assign request_window = resume_window;
 
   assign idle = ~s7_valid & ~r8_valid & ~r9_valid & (resume_state == RESUME_EMPTY);
