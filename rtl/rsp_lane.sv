@@ -187,6 +187,7 @@ module rsp_lane
   logic [STROBE_WIDTH-1:0]         aligned_own_mask;
   logic [STROBE_WIDTH-1:0]         aligned_held_mask;
   logic [SLOT_WIDTH-1:0]           aligned_slot;
+  logic [SLOT_WIDTH-1:0]           next_aligned_slot;
   logic [ADDRESS_WIDTH-6:0]        aligned_address;
   logic                            aligned_write;
   logic                            aligned_hold;
@@ -512,6 +513,7 @@ module rsp_lane
     .aligned_own_mask     (aligned_own_mask),
     .aligned_held_mask    (aligned_held_mask),
     .aligned_slot         (aligned_slot),
+    .next_aligned_slot    (next_aligned_slot),
     .aligned_address      (aligned_address),
     .aligned_write        (aligned_write),
     .aligned_hold         (aligned_hold),
@@ -533,6 +535,7 @@ module rsp_lane
     .aligned_own_mask     (aligned_own_mask),
     .aligned_held_mask    (aligned_held_mask),
     .aligned_slot         (aligned_slot),
+    .next_aligned_slot    (next_aligned_slot),
     .aligned_address      (aligned_address),
     .aligned_write        (aligned_write),
     .aligned_hold         (aligned_hold),

@@ -37,6 +37,7 @@ module rsp_lane_align
   output logic [STROBE_WIDTH-1:0]       aligned_own_mask,
   output logic [STROBE_WIDTH-1:0]       aligned_held_mask,
   output logic [SLOT_WIDTH-1:0]         aligned_slot,
+  output logic [SLOT_WIDTH-1:0]         next_aligned_slot,
   output logic [ADDRESS_WIDTH-6:0]      aligned_address,
   output logic                          aligned_write,
   output logic                          aligned_hold,
@@ -167,6 +168,7 @@ module rsp_lane_align
   assign aligned_own_mask = s15_own_mask;
   assign aligned_held_mask = s15_held_mask;
   assign aligned_slot = s15_slot;
+  assign next_aligned_slot = s14_slot;
   assign aligned_address = s15_address;
   assign aligned_write = s15_write;
   assign aligned_hold = s15_hold;

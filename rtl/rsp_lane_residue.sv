@@ -17,6 +17,7 @@ module rsp_lane_residue
   input  logic [STROBE_WIDTH-1:0]       aligned_own_mask,
   input  logic [STROBE_WIDTH-1:0]       aligned_held_mask,
   input  logic [SLOT_WIDTH-1:0]         aligned_slot,
+  input  logic [SLOT_WIDTH-1:0]         next_aligned_slot,
   input  logic [ADDRESS_WIDTH-6:0]      aligned_address,
   input  logic                          aligned_write,
   input  logic                          aligned_hold,
@@ -40,6 +41,8 @@ module rsp_lane_residue
   output logic                          idle
 );
 
+  localparam int SLICES = DATA_WIDTH / 64;
+
   // SRAM read pipeline
   logic                          read_pending;
   logic [DATA_WIDTH-1:0]         store_read_data;
@@ -59,6 +62,10 @@ module rsp_lane_residue
   logic                          r16_valid;
   logic                          r16_hold;
   logic [DATA_WIDTH-1:0]         forwarded;
+  logic                          buffer_valid_next;
+  logic [SLOT_WIDTH-1:0]         buffer_slot_next;
+  logic [SLICES-1:0]     from_merge;
+  logic [SLICES-1:0]     from_buffer;
   logic [DATA_WIDTH-1:0]         merged;
 
   // A held line leaves stage 16 straight into a write slot, or waits one cycle in the buffer.
@@ -94,13 +101,31 @@ module rsp_lane_residue
   end
 
   // A held line newer than the SRAM read comes from stage 16 or the buffer, newest first.
-  always_comb begin
-    if (r16_valid && r16_hold && merged_slot == aligned_slot) begin
-      forwarded = merged_data;
-    end else if (buffer_valid && buffer_slot == aligned_slot) begin
-      forwarded = buffer_data;
+  // The choice is made a cycle ahead from the line behind, and kept once for each 64-bit slice.
+  assign buffer_valid_next = buffer_valid | (r16_valid & r16_hold);
+  assign buffer_slot_next = (r16_valid && r16_hold) ? merged_slot : buffer_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      from_merge <= '0;
+      from_buffer <= '0;
     end else begin
-      forwarded = stored_line;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        from_merge[slice] <= aligned_valid & aligned_hold & (aligned_slot == next_aligned_slot);
+        from_buffer[slice] <= buffer_valid_next & (buffer_slot_next == next_aligned_slot);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (from_merge[slice]) begin
+        forwarded[64*slice +: 64] = merged_data[64*slice +: 64];
+      end else if (from_buffer[slice]) begin
+        forwarded[64*slice +: 64] = buffer_data[64*slice +: 64];
+      end else begin
+        forwarded[64*slice +: 64] = stored_line[64*slice +: 64];
+      end
     end
   end
 
