@@ -147,7 +147,7 @@ module rsp_lane
   logic                            piece_valid;
   logic [SLOT_WIDTH-1:0]           piece_slot;
   logic [ADDRESS_WIDTH-1:0]        piece_destination;
-  logic [LENGTH_WIDTH-1:0]         piece_length;
+  logic [LENGTH_WIDTH-1:0]         piece_end_sum;
   logic [4:0]                      piece_beat_position;
   logic                            piece_first;
   logic                            piece_last;
@@ -417,7 +417,7 @@ module rsp_lane
     .piece_valid       (piece_valid),
     .piece_slot        (piece_slot),
     .piece_destination (piece_destination),
-    .piece_length      (piece_length),
+    .piece_end_sum     (piece_end_sum),
     .piece_beat_position  (piece_beat_position),
     .piece_first       (piece_first),
     .piece_last        (piece_last),
@@ -436,7 +436,7 @@ module rsp_lane
     .piece_valid             (piece_valid),
     .piece_slot              (piece_slot),
     .piece_destination       (piece_destination),
-    .piece_length            (piece_length),
+    .piece_end_sum           (piece_end_sum),
     .piece_beat_position        (piece_beat_position),
     .piece_first             (piece_first),
     .piece_last              (piece_last),

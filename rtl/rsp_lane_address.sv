@@ -36,7 +36,7 @@ module rsp_lane_address
   output logic                          piece_valid,
   output logic [SLOT_WIDTH-1:0]         piece_slot,
   output logic [ADDRESS_WIDTH-1:0]      piece_destination,
-  output logic [LENGTH_WIDTH-1:0]       piece_length,
+  output logic [LENGTH_WIDTH-1:0]       piece_end_sum,
   output logic [4:0]                    piece_beat_position,
   output logic                          piece_first,
   output logic                          piece_last,
@@ -113,7 +113,6 @@ module rsp_lane_address
   logic [ADDRESS_WIDTH-1:0]      destination;
   logic [ADDRESS_WIDTH+1:0]      destination_total;
   logic [11:0]                   page_position;
-  logic [LENGTH_WIDTH-1:0]       page_left;
   logic                          page_cut;
   logic [13:0]                   page_total;
   logic [13:0]                   page_save_sum;
@@ -124,7 +123,10 @@ module rsp_lane_address
   logic [ADDRESS_WIDTH+1:0]      next_page_total;
   logic [ADDRESS_WIDTH-1:0]      next_page;
   logic [SLOT_WIDTH-1:0]         second_slot;
-  logic [LENGTH_WIDTH-1:0]       second_length;
+  logic [LENGTH_WIDTH-1:0]       second_end_sum;
+  logic [4:0]                    first_position;
+  logic [LENGTH_WIDTH-1:0]       whole_end_sum;
+  logic [LENGTH_WIDTH-1:0]       cut_end_sum;
   logic [4:0]                    second_position;
   logic                          second_last;
 
@@ -338,7 +340,6 @@ module rsp_lane_address
   assign destination_total = prefix_add(r12_base_address, ADDRESS_WIDTH'(r12_offset), 1'b0);
   assign destination = r12_drop ? ADDRESS_WIDTH'(r12_position) : destination_total[ADDRESS_WIDTH-1:0];
   assign page_position = r12_base_address[11:0] + r12_offset[11:0];
-  assign page_left = LENGTH_WIDTH'(PAGE) - LENGTH_WIDTH'(page_position);
 
   // Cut where the piece end passes the page, from one sum of length, base and offset.
   assign page_save_sum = 14'(r12_length) ^ 14'(r12_base_address[11:0]) ^ 14'(r12_offset[11:0]);
@@ -366,18 +367,24 @@ module rsp_lane_address
     if (r12_valid) begin
       second_page <= destination[ADDRESS_WIDTH-1:12];
       second_slot <= r12_slot;
-      second_length <= LENGTH_WIDTH'(page_total[11:0]);
+      second_end_sum <= LENGTH_WIDTH'(page_total[11:0]) - LENGTH_WIDTH'(1);
       second_position <= r12_position - page_position[4:0];
       second_last <= r12_last;
     end
   end
+
+  // Give the line sequencer the piece's last byte position counted from its first line.
+  // A piece cut at the page ends on the page's last byte.
+  assign first_position = r12_drop ? r12_position : r12_base_address[4:0] + r12_offset[4:0];
+  assign whole_end_sum = LENGTH_WIDTH'(first_position) + r12_length - LENGTH_WIDTH'(1);
+  assign cut_end_sum = {1'b0, ~page_position[11:5], 5'b11111};
 
   always_comb begin
     if (second_valid) begin
       piece_valid = 1'b1;
       piece_slot = second_slot;
       piece_destination = {next_page[ADDRESS_WIDTH-13:0], 12'd0};
-      piece_length = second_length;
+      piece_end_sum = second_end_sum;
       piece_beat_position = second_position;
       piece_first = 1'b0;
       piece_last = second_last;
@@ -386,7 +393,7 @@ module rsp_lane_address
       piece_valid = r12_valid;
       piece_slot = r12_slot;
       piece_destination = destination;
-      piece_length = page_cut ? page_left : r12_length;
+      piece_end_sum = page_cut ? cut_end_sum : whole_end_sum;
       piece_beat_position = r12_position;
       piece_first = r12_first;
       piece_last = r12_last & ~page_cut;

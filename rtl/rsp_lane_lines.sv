@@ -10,7 +10,7 @@ module rsp_lane_lines
   input  logic                          piece_valid,
   input  logic [SLOT_WIDTH-1:0]         piece_slot,
   input  logic [ADDRESS_WIDTH-1:0]      piece_destination,
-  input  logic [LENGTH_WIDTH-1:0]       piece_length,
+  input  logic [LENGTH_WIDTH-1:0]       piece_end_sum,
   input  logic [4:0]                    piece_beat_position,
   input  logic                          piece_first,
   input  logic                          piece_last,
@@ -73,7 +73,7 @@ module rsp_lane_lines
   // piece queue
   logic [SLOT_WIDTH-1:0]         queue_slot [QUEUE_DEPTH];
   logic [ADDRESS_WIDTH-1:0]      queue_destination [QUEUE_DEPTH];
-  logic [LENGTH_WIDTH-1:0]       queue_length [QUEUE_DEPTH];
+  logic [LENGTH_WIDTH-1:0]       queue_end_sum [QUEUE_DEPTH];
   logic [4:0]                    queue_byte_index [QUEUE_DEPTH];
   logic                          queue_first [QUEUE_DEPTH];
   logic                          queue_last [QUEUE_DEPTH];
@@ -86,7 +86,6 @@ module rsp_lane_lines
 
   // head geometry
   logic [ADDRESS_WIDTH-1:0]      head_destination;
-  logic [LENGTH_WIDTH-1:0]       head_length;
   logic [4:0]                    head_byte_index;
   logic [12:0]                   head_end_sum;
   logic                          lookup_bypass;
@@ -151,7 +150,7 @@ module rsp_lane_lines
     if (piece_valid) begin
       queue_slot[queue_write_pointer] <= piece_slot;
       queue_destination[queue_write_pointer] <= piece_destination;
-      queue_length[queue_write_pointer] <= piece_length;
+      queue_end_sum[queue_write_pointer] <= piece_end_sum;
       queue_byte_index[queue_write_pointer] <= piece_beat_position;
       queue_first[queue_write_pointer] <= piece_first;
       queue_last[queue_write_pointer] <= piece_last;
@@ -176,9 +175,8 @@ module rsp_lane_lines
 
   // measure the head piece
   assign head_destination = queue_destination[queue_read_pointer];
-  assign head_length = queue_length[queue_read_pointer];
   assign head_byte_index = queue_byte_index[queue_read_pointer];
-  assign head_end_sum = 13'(head_destination[4:0]) + head_length - 13'd1;
+  assign head_end_sum = queue_end_sum[queue_read_pointer];
 
   // Compare the held lines of this fragment, of the next one and of the line being held now,
   // and pick among the results only at the end, because retire and hold come late in the cycle.
