@@ -110,6 +110,14 @@ module rsp_ingress (
   logic                        drop;
   logic                        last_beat;
   logic                        stage1_leave;
+  logic                        stage1_load;
+  logic                        skid_load;
+  logic                        stage2_load;
+  logic                        stage3_load;
+  logic                        stage1_clk;
+  logic                        skid_clk;
+  logic                        stage2_clk;
+  logic                        stage3_clk;
   logic                        stage1_forward;
   logic                        stage2_accept;
   logic                        stage3_accept;
@@ -210,17 +218,48 @@ module rsp_ingress (
     end
   end
 
+  // Each beat register has its own clock gate opened by its load, so the stall chain ends
+  // at one gate enable instead of fanning out to 334 enables.
+  assign stage1_load = (~stage1_valid | stage1_leave) & (skid_valid | accept);
+  assign skid_load = stage1_valid & ~stage1_leave & accept;
+  assign stage2_load = stage2_accept & stage1_forward;
+  assign stage3_load = stage3_accept & stage2_valid;
+
+  rsp_clock_gate u_stage1_gate (
+    .clk         (gated_clk),
+    .enable      (stage1_load),
+    .test_enable (test_mode),
+    .gated_clk   (stage1_clk)
+  );
+
+  rsp_clock_gate u_skid_gate (
+    .clk         (gated_clk),
+    .enable      (skid_load),
+    .test_enable (test_mode),
+    .gated_clk   (skid_clk)
+  );
+
+  rsp_clock_gate u_stage2_gate (
+    .clk         (gated_clk),
+    .enable      (stage2_load),
+    .test_enable (test_mode),
+    .gated_clk   (stage2_clk)
+  );
+
+  rsp_clock_gate u_stage3_gate (
+    .clk         (gated_clk),
+    .enable      (stage3_load),
+    .test_enable (test_mode),
+    .gated_clk   (stage3_clk)
+  );
+
   // load the stage-1 and skid beats
-  always_ff @(posedge gated_clk) begin
-    if (!stage1_valid || stage1_leave) begin
-      if (skid_valid) begin
-        stage1 <= skid;
-      end else if (accept) begin
-        stage1 <= pin_beat;
-      end
-    end else if (accept) begin
-      skid <= pin_beat;
-    end
+  always_ff @(posedge stage1_clk) begin
+    stage1 <= skid_valid ? skid : pin_beat;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid <= pin_beat;
   end
 
   // track the open fragment
@@ -254,16 +293,15 @@ module rsp_ingress (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (stage2_accept && stage1_forward) begin
-      stage2 <= stage1;
-      stage2.first <= effective_first;
-      stage2_last <= last_beat;
-    end
-    if (stage3_accept && stage2_valid) begin
-      stage3 <= stage2;
-      stage3_last <= stage2_last;
-    end
+  always_ff @(posedge stage2_clk) begin
+    stage2 <= stage1;
+    stage2.first <= effective_first;
+    stage2_last <= last_beat;
+  end
+
+  always_ff @(posedge stage3_clk) begin
+    stage3 <= stage2;
+    stage3_last <= stage2_last;
   end
 
   // carry the lookup through stage 2

@@ -90,6 +90,9 @@ module rsp_slot_alloc (
   logic [TOTAL_SLOTS-1:0]             busy_increment;
   logic [TOTAL_SLOTS-1:0]             busy_decrement;
 
+  logic [LANES-1:0][SLOTS-1:0]        free_mask;
+  logic [LANES-1:0][SLOTS-1:0]        victim_candidates;
+  logic [LANES-1:0][SLOTS-1:0]        victim_above;
   logic [LANES-1:0]                   free_any;
   logic [LANES-1:0][SLOT_WIDTH-1:0]   free_lowest;
   logic [LANES-1:0]                   victim_any;
@@ -178,30 +181,53 @@ module rsp_slot_alloc (
     end
   end
 
-  // find free and evictable slots per lane, one cycle ahead of use
-  always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      free_any[lane] <= 1'b0;
-      free_lowest[lane] <= '0;
-      victim_any[lane] <= 1'b0;
-      victim_lowest[lane] <= '0;
-      victim_above_any[lane] <= 1'b0;
-      victim_above_lowest[lane] <= '0;
-      for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-        if (!installed[lane*SLOTS+slot] && !reserved[lane*SLOTS+slot] && busy_zero[lane*SLOTS+slot]) begin
-          free_any[lane] <= 1'b1;
-          free_lowest[lane] <= 6'(slot);
-        end
-        if (installed[lane*SLOTS+slot] && !reserved[lane*SLOTS+slot] && busy_zero[lane*SLOTS+slot]) begin
-          victim_any[lane] <= 1'b1;
-          victim_lowest[lane] <= 6'(slot);
-          if (lane > int'(victim_lane)
-              || (lane == int'(victim_lane) && victim_mask[slot])) begin
-            victim_above_any[lane] <= 1'b1;
-            victim_above_lowest[lane] <= 6'(slot);
-          end
+  // find the lowest set bit of 64 in two levels of eight
+  function automatic logic [6:0] lowest_set(input logic [SLOTS-1:0] bits);
+    logic [7:0]      group_any;
+    logic [7:0][2:0] group_lowest;
+    logic [6:0]      found;
+    for (int group = 0; group < 8; group++) begin
+      group_any[group] = |bits[group*8 +: 8];
+      group_lowest[group] = '0;
+      for (int position = 7; position >= 0; position--) begin
+        if (bits[group*8+position]) begin
+          group_lowest[group] = 3'(position);
         end
       end
+    end
+    found = '0;
+    for (int group = 7; group >= 0; group--) begin
+      if (group_any[group]) begin
+        found = {1'b1, 3'(group), group_lowest[group]};
+      end
+    end
+    return found;
+  endfunction
+
+  // find free and evictable slots per lane, one cycle ahead of use
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        free_mask[lane][slot] = ~installed[lane*SLOTS+slot] & ~reserved[lane*SLOTS+slot]
+                              & busy_zero[lane*SLOTS+slot];
+        victim_candidates[lane][slot] = installed[lane*SLOTS+slot] & ~reserved[lane*SLOTS+slot]
+                                      & busy_zero[lane*SLOTS+slot];
+      end
+      if (lane > int'(victim_lane)) begin
+        victim_above[lane] = victim_candidates[lane];
+      end else if (lane == int'(victim_lane)) begin
+        victim_above[lane] = victim_candidates[lane] & victim_mask;
+      end else begin
+        victim_above[lane] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      {free_any[lane], free_lowest[lane]} <= lowest_set(free_mask[lane]);
+      {victim_any[lane], victim_lowest[lane]} <= lowest_set(victim_candidates[lane]);
+      {victim_above_any[lane], victim_above_lowest[lane]} <= lowest_set(victim_above[lane]);
     end
   end
 

@@ -437,6 +437,7 @@ module rsp_top (
   // crossbar
   rsp_xbar u_xbar (
     .clk            (crossbar_clk),
+    .test_mode      (test_mode),
     .core_reset_n   (core_reset_n),
     .beat_valid     (beat_valid),
     .beat_lane      (beat_lane),

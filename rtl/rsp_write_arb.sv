@@ -98,6 +98,7 @@ module rsp_write_arb (
   logic                             w_lane;
 
   logic [ORDER_DEPTH-1:0]           order_store;
+  logic                             order_head;
   logic [3:0]                       order_read;
   logic [3:0]                       order_write;
   logic [4:0]                       order_count;
@@ -151,7 +152,7 @@ module rsp_write_arb (
     w_lane = 1'b0;
     if (order_count != 5'd0) begin
       w_lane_valid = 1'b1;
-      w_lane = order_store[order_read];
+      w_lane = order_head;
     end else if (aw_grant_idle) begin
       w_lane_valid = 1'b1;
       w_lane = aw_grant_lane;
@@ -286,6 +287,15 @@ module rsp_write_arb (
   always_ff @(posedge clk) begin
     if (aw_want) begin
       order_store[order_write] <= aw_grant_lane;
+    end
+  end
+
+  // keep the head of the order in a register, ahead of the data select
+  always_ff @(posedge clk) begin
+    if (order_pop) begin
+      order_head <= (order_count == 5'd1) ? aw_grant_lane : order_store[order_read + 4'd1];
+    end else if (order_count == 5'd0) begin
+      order_head <= aw_grant_lane;
     end
   end
 

@@ -1,6 +1,7 @@
 // Crossbar from streams to lanes, stage 4
 module rsp_xbar (
   input  logic                                               clk,
+  input  logic                                               test_mode,
   input  logic                                               core_reset_n,
 
   // stage-3 beats of each stream
@@ -131,20 +132,30 @@ module rsp_xbar (
     end
   end
 
-  // hold each taken beat for one cycle
-  always_ff @(posedge clk) begin
-    for (int stream = 0; stream < STREAMS; stream++) begin
-      if (beat_take[stream]) begin
-        held[stream].first <= beat_first[stream];
-        held[stream].fresh <= beat_new[stream];
-        held[stream].slot <= beat_slot[stream*SLOT_WIDTH +: SLOT_WIDTH];
-        held[stream].qpn <= beat_qpn[stream*QPN_WIDTH +: QPN_WIDTH];
-        held[stream].offset <= beat_offset[stream*OFFSET_WIDTH +: OFFSET_WIDTH];
-        held[stream].length <= beat_length[stream*LENGTH_WIDTH +: LENGTH_WIDTH];
-        held[stream].last_frag <= beat_last_frag[stream];
-        held[stream].data <= beat_data[stream*DATA_WIDTH +: DATA_WIDTH];
-      end
+  // hold each taken beat for one cycle, its register clocked only when taken
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_held
+    logic held_clk;
+    held_t beat;
+
+    rsp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_take[stream]),
+      .test_enable (test_mode),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      beat.first <= beat_first[stream];
+      beat.fresh <= beat_new[stream];
+      beat.slot <= beat_slot[stream*SLOT_WIDTH +: SLOT_WIDTH];
+      beat.qpn <= beat_qpn[stream*QPN_WIDTH +: QPN_WIDTH];
+      beat.offset <= beat_offset[stream*OFFSET_WIDTH +: OFFSET_WIDTH];
+      beat.length <= beat_length[stream*LENGTH_WIDTH +: LENGTH_WIDTH];
+      beat.last_frag <= beat_last_frag[stream];
+      beat.data <= beat_data[stream*DATA_WIDTH +: DATA_WIDTH];
     end
+
+    assign held[stream] = beat;
   end
 
   // drive the lanes straight from the multiplexer
