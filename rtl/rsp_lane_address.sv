@@ -234,9 +234,8 @@ module rsp_lane_address
 
   // find the next segment with bytes
   always_comb begin
-    entry_above[0] = 1'b0;
-    for (int entry = 1; entry < WINDOW_DEPTH; entry++) begin
-      entry_above[entry] = entry_above[entry-1] | c_select[entry-1];
+    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+      entry_above[entry] = (c_select & WINDOW_DEPTH'((1 << entry) - 1)) != '0;
     end
     later_nonzero = c_nonzero & entry_above;
     next_entry = c_entry;
