@@ -3,13 +3,14 @@
 #
 # Usage: scripts/run_bench.sh [verilator|simulator|both] [run ...]
 # A run is a test name (workload, one_lane, ...) or "random:SEED". With no run named, all runs go.
+# RTL_DIR names another folder of design sources (default rtl).
 set -u
 cd "$(dirname "$0")/.."
 
 tool=${1:-verilator}
 shift || true
 period_ns=0.909
-build=build/tb
+build=${BUILD_DIR:-build/tb}
 threads=4
 
 runs=("$@")
@@ -18,11 +19,12 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 # source list: package first, then the design, the macro models and the bench
-sources=(rtl/rsp_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/rsp_pkg.sv ] || sources+=("$file")
+rtl=${RTL_DIR:-rtl}
+sources=($rtl/rsp_pkg.sv)
+for file in $rtl/*.sv; do
+  [ "$file" = $rtl/rsp_pkg.sv ] || sources+=("$file")
 done
-sources+=(models/*.v tb/rsp_ref_model.sv tb/rsp_tb.sv)
+sources+=(models/*.v tb/rsp_ref_model.sv tb/rsp_tb_bus.sv tb/rsp_tb.sv)
 
 plusargs_of() {
   case "$1" in

@@ -94,1901 +94,1969 @@ module rsp_tb;
     longint          due;
   } read_t;
 
-  // clocks and resets
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
-  realtime half_period = 0.4545;
-  realtime drive_delay = 0.2;
-
-  // ingress
-  logic [3:0]    ing_valid = '0;
-  logic [3:0]    ing_ready;
-  logic [3:0]    ing_first = '0;
-  logic [1023:0] ing_data = '0;
-  logic [95:0]   ing_qpn = '0;
-  logic [127:0]  ing_offset = '0;
-  logic [51:0]   ing_length = '0;
-  logic [3:0]    ing_last_frag = '0;
-
-  // AXI read
-  logic         axr_arvalid;
-  logic         axr_arready = 1'b0;
-  logic [3:0]   axr_arid;
-  logic [63:0]  axr_araddr;
-  logic [7:0]   axr_arlen;
-  logic [2:0]   axr_arsize;
-  logic [1:0]   axr_arburst;
-  logic         axr_rvalid = 1'b0;
-  logic         axr_rready;
-  logic [3:0]   axr_rid = '0;
-  logic [255:0] axr_rdata = '0;
-  logic [1:0]   axr_rresp = '0;
-  logic         axr_rlast = 1'b0;
-
-  // AXI write ports
-  logic         aw_valid [PORTS];
-  logic         aw_ready [PORTS] = '{1'b0, 1'b0};
-  logic [3:0]   aw_id [PORTS];
-  logic [63:0]  aw_address [PORTS];
-  logic [7:0]   aw_length [PORTS];
-  logic [2:0]   aw_size [PORTS];
-  logic [1:0]   aw_burst [PORTS];
-  logic         w_valid [PORTS];
-  logic         w_ready [PORTS] = '{1'b0, 1'b0};
-  logic [255:0] w_data [PORTS];
-  logic [31:0]  w_strobe [PORTS];
-  logic         w_last [PORTS];
-  logic         b_valid [PORTS] = '{1'b0, 1'b0};
-  logic         b_ready [PORTS];
-  logic [3:0]   b_id [PORTS] = '{4'd0, 4'd0};
-  logic [1:0]   b_response [PORTS] = '{2'd0, 2'd0};
-
-  // APB
-  logic         apb_psel = 1'b0;
-  logic         apb_penable = 1'b0;
-  logic         apb_pwrite = 1'b0;
-  logic [11:0]  apb_paddr = '0;
-  logic [31:0]  apb_pwdata = '0;
-  logic [31:0]  apb_prdata;
-  logic         apb_pready;
-  logic         apb_pslverr;
-
-  // scan
-  logic [20:0]  scan_out;
+  rsp_tb_bus bus ();
 
   rsp_top dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .pclk           (pclk),
-    .presetn        (presetn),
+    .clk            (bus.clk),
+    .rst_n          (bus.rst_n),
+    .pclk           (bus.pclk),
+    .presetn        (bus.presetn),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
     .scan_in        (21'd0),
-    .scan_out       (scan_out),
-    .ing_valid      (ing_valid),
-    .ing_ready      (ing_ready),
-    .ing_first      (ing_first),
-    .ing_data       (ing_data),
-    .ing_qpn        (ing_qpn),
-    .ing_offset     (ing_offset),
-    .ing_length     (ing_length),
-    .ing_last_frag  (ing_last_frag),
-    .axr_arvalid    (axr_arvalid),
-    .axr_arready    (axr_arready),
-    .axr_arid       (axr_arid),
-    .axr_araddr     (axr_araddr),
-    .axr_arlen      (axr_arlen),
-    .axr_arsize     (axr_arsize),
-    .axr_arburst    (axr_arburst),
-    .axr_rvalid     (axr_rvalid),
-    .axr_rready     (axr_rready),
-    .axr_rid        (axr_rid),
-    .axr_rdata      (axr_rdata),
-    .axr_rresp      (axr_rresp),
-    .axr_rlast      (axr_rlast),
-    .axw0_awvalid   (aw_valid[0]),
-    .axw0_awready   (aw_ready[0]),
-    .axw0_awid      (aw_id[0]),
-    .axw0_awaddr    (aw_address[0]),
-    .axw0_awlen     (aw_length[0]),
-    .axw0_awsize    (aw_size[0]),
-    .axw0_awburst   (aw_burst[0]),
-    .axw0_wvalid    (w_valid[0]),
-    .axw0_wready    (w_ready[0]),
-    .axw0_wdata     (w_data[0]),
-    .axw0_wstrb     (w_strobe[0]),
-    .axw0_wlast     (w_last[0]),
-    .axw0_bvalid    (b_valid[0]),
-    .axw0_bready    (b_ready[0]),
-    .axw0_bid       (b_id[0]),
-    .axw0_bresp     (b_response[0]),
-    .axw1_awvalid   (aw_valid[1]),
-    .axw1_awready   (aw_ready[1]),
-    .axw1_awid      (aw_id[1]),
-    .axw1_awaddr    (aw_address[1]),
-    .axw1_awlen     (aw_length[1]),
-    .axw1_awsize    (aw_size[1]),
-    .axw1_awburst   (aw_burst[1]),
-    .axw1_wvalid    (w_valid[1]),
-    .axw1_wready    (w_ready[1]),
-    .axw1_wdata     (w_data[1]),
-    .axw1_wstrb     (w_strobe[1]),
-    .axw1_wlast     (w_last[1]),
-    .axw1_bvalid    (b_valid[1]),
-    .axw1_bready    (b_ready[1]),
-    .axw1_bid       (b_id[1]),
-    .axw1_bresp     (b_response[1]),
-    .apb_psel       (apb_psel),
-    .apb_penable    (apb_penable),
-    .apb_pwrite     (apb_pwrite),
-    .apb_paddr      (apb_paddr),
-    .apb_pwdata     (apb_pwdata),
-    .apb_prdata     (apb_prdata),
-    .apb_pready     (apb_pready),
-    .apb_pslverr    (apb_pslverr)
+    .scan_out       (bus.scan_out),
+    .ing_valid      (bus.ing_valid),
+    .ing_ready      (bus.ing_ready),
+    .ing_first      (bus.ing_first),
+    .ing_data       (bus.ing_data),
+    .ing_qpn        (bus.ing_qpn),
+    .ing_offset     (bus.ing_offset),
+    .ing_length     (bus.ing_length),
+    .ing_last_frag  (bus.ing_last_frag),
+    .axr_arvalid    (bus.axr_arvalid),
+    .axr_arready    (bus.axr_arready),
+    .axr_arid       (bus.axr_arid),
+    .axr_araddr     (bus.axr_araddr),
+    .axr_arlen      (bus.axr_arlen),
+    .axr_arsize     (bus.axr_arsize),
+    .axr_arburst    (bus.axr_arburst),
+    .axr_rvalid     (bus.axr_rvalid),
+    .axr_rready     (bus.axr_rready),
+    .axr_rid        (bus.axr_rid),
+    .axr_rdata      (bus.axr_rdata),
+    .axr_rresp      (bus.axr_rresp),
+    .axr_rlast      (bus.axr_rlast),
+    .axw0_awvalid   (bus.aw_valid[0]),
+    .axw0_awready   (bus.aw_ready[0]),
+    .axw0_awid      (bus.aw_id[0]),
+    .axw0_awaddr    (bus.aw_address[0]),
+    .axw0_awlen     (bus.aw_length[0]),
+    .axw0_awsize    (bus.aw_size[0]),
+    .axw0_awburst   (bus.aw_burst[0]),
+    .axw0_wvalid    (bus.w_valid[0]),
+    .axw0_wready    (bus.w_ready[0]),
+    .axw0_wdata     (bus.w_data[0]),
+    .axw0_wstrb     (bus.w_strobe[0]),
+    .axw0_wlast     (bus.w_last[0]),
+    .axw0_bvalid    (bus.b_valid[0]),
+    .axw0_bready    (bus.b_ready[0]),
+    .axw0_bid       (bus.b_id[0]),
+    .axw0_bresp     (bus.b_response[0]),
+    .axw1_awvalid   (bus.aw_valid[1]),
+    .axw1_awready   (bus.aw_ready[1]),
+    .axw1_awid      (bus.aw_id[1]),
+    .axw1_awaddr    (bus.aw_address[1]),
+    .axw1_awlen     (bus.aw_length[1]),
+    .axw1_awsize    (bus.aw_size[1]),
+    .axw1_awburst   (bus.aw_burst[1]),
+    .axw1_wvalid    (bus.w_valid[1]),
+    .axw1_wready    (bus.w_ready[1]),
+    .axw1_wdata     (bus.w_data[1]),
+    .axw1_wstrb     (bus.w_strobe[1]),
+    .axw1_wlast     (bus.w_last[1]),
+    .axw1_bvalid    (bus.b_valid[1]),
+    .axw1_bready    (bus.b_ready[1]),
+    .axw1_bid       (bus.b_id[1]),
+    .axw1_bresp     (bus.b_response[1]),
+    .apb_psel       (bus.apb_psel),
+    .apb_penable    (bus.apb_penable),
+    .apb_pwrite     (bus.apb_pwrite),
+    .apb_paddr      (bus.apb_paddr),
+    .apb_pwdata     (bus.apb_pwdata),
+    .apb_prdata     (bus.apb_prdata),
+    .apb_pready     (bus.apb_pready),
+    .apb_pslverr    (bus.apb_pslverr)
   );
 
-  // run state
-  rsp_ref_model    model;
-  string           test_name = "workload";
-  longint unsigned seed = 1;
-  longint unsigned random_state;
-  longint          cycle = 0;
-  longint          watchdog_cycles = 400000;
-  int              failures = 0;
-  string           first_failure = "";
-  bit              finished = 1'b0;
-
-  // traffic state
-  fragment_c       fragments [$];
-  beat_t           stream_queue [STREAMS][$];
-  longint          last_transfer [STREAMS];
-  longint unsigned next_offset [int];
-  int              installs = 0;
-  int              stream_of_qpn [int];
-  int              lane_of_qpn [int];
-
-  // host memory and expectations
-  byte unsigned    host_memory [longint unsigned];
-  byte unsigned    final_image [longint unsigned];
-  expected_byte_t  expected [longint unsigned][$];
-  int              pending_bytes = 0;
-  longint unsigned last_sequence [int];
-  int              last_port [int];
-
-  // write port state
-  write_address_t  address_queue [PORTS][$];
-  write_beat_t     beat_queue [PORTS][$];
-  response_t       response_queue [PORTS][$];
-  longint          aw_since [PORTS] = '{-1, -1};
-  longint          w_since [PORTS] = '{-1, -1};
-  bit              aw_was_waiting [PORTS];
-  bit              w_was_waiting [PORTS];
-  bit [63:0]       aw_held_address [PORTS];
-  bit [7:0]        aw_held_length [PORTS];
-  bit [255:0]      w_held_data [PORTS];
-  bit [31:0]       w_held_strobe [PORTS];
-  int              write_error_count [PORTS] = '{0, 0};
-  int unsigned     bursts_taken = 0;
-  int unsigned     beats_taken = 0;
-
-  // read port state
-  read_t           read_queue [$];
-  bit              read_fail [longint unsigned];
-  int unsigned     reads_taken = 0;
-  bit              ar_was_waiting;
-  bit [63:0]       ar_held_address;
-  int              current_read = -1;
-
-  // host behaviour
-  int              aw_stall_pct = 0;
-  int              w_stall_pct = 0;
-  int              ar_stall_pct = 0;
-  int              read_latency_min = 6;
-  int              read_latency_spread = 0;
-  int              response_latency_min = 2;
-  int              response_latency_spread = 0;
-  bit              read_interleave = 1'b0;
-
-  // measurement state
-  bit              measuring = 1'b0;
-  longint          first_beat_edges [STREAMS][$];
-  int              beat_count [STREAMS];
-  longint          beat_first_edge [STREAMS];
-  longint          beat_last_edge [STREAMS];
-  int              lane_bursts [4];
-  longint          lane_first_burst [4];
-  longint          lane_last_burst [4];
-  longint          core_reset_edge = -1;
-  longint          core_release_edge = -1;
-  bit              quiet_check = 1'b0;
-  realtime         edge_time = 0;
-
-  // report a failed check
-  function automatic void fail(string message);
-    failures++;
-    if (first_failure == "")
-      first_failure = message;
-    if (failures <= MAX_FAILURES_SHOWN)
-      $display("CHECK FAIL at cycle %0d: %s", cycle, message);
-  endfunction
-
-  // draw pseudo-random numbers from the seed
-  function automatic int unsigned random32();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state[47:16];
-  endfunction
-
-  function automatic int unsigned random_range(int unsigned low, int unsigned high);
-    if (high <= low)
-      return low;
-    return low + random32() % (high - low + 1);
-  endfunction
-
-  function automatic bit chance(int percent);
-    return (random32() % 100) < percent;
-  endfunction
-
   // clock generation
+  realtime clock_half_period = 0.4545;
+
   initial begin
+    string period_text;
+    if ($value$plusargs("period_ns=%s", period_text))
+      clock_half_period = period_text.atoreal() / 2.0;
     forever begin
-      #(half_period);
-      clk = ~clk;
+      #(clock_half_period);
+      bus.clk = ~bus.clk;
     end
   end
 
   initial begin
     forever begin
       #5ns;
-      pclk = ~pclk;
+      bus.pclk = ~bus.pclk;
     end
   end
 
-  // ---------------------------------------------------------------
-  // host memory helpers
+  // bench state and sequences
+  class rsp_bench;
 
-  function automatic void host_write(longint unsigned address, byte unsigned value);
-    host_memory[address] = value;
-    final_image[address] = value;
-  endfunction
+    // run state
+    rsp_ref_model    model;
+    string           test_name = "workload";
+    longint unsigned seed = 1;
+    longint unsigned random_state;
+    longint          cycle = 0;
+    longint          watchdog_cycles = 400000;
+    int              failures = 0;
+    string           first_failure = "";
+    bit              finished = 1'b0;
 
-  function automatic byte unsigned host_read(longint unsigned address);
-    if (host_memory.exists(address))
-      return host_memory[address];
-    return 8'h00;
-  endfunction
+    // traffic state
+    fragment_c       fragments [$];
+    beat_t           stream_queue [STREAMS][$];
+    longint          last_transfer [STREAMS];
+    longint unsigned next_offset [int];
+    int              installs = 0;
+    int              stream_of_qpn [int];
+    int              lane_of_qpn [int];
 
-  // write a scatter list into host memory and the model
-  function automatic void write_list(int qpn, sgl_entry_t entries [$]);
-    int old_size;
-    int count;
-    longint unsigned base;
-    old_size = model.set_list(qpn, entries);
-    base = model.list_address(qpn);
-    count = entries.size() > old_size ? entries.size() : old_size;
-    count = ((count + WINDOW_ENTRIES - 1) / WINDOW_ENTRIES) * WINDOW_ENTRIES;
-    for (int j = 0; j < count; j++) begin
-      longint unsigned address;
-      longint unsigned length;
-      address = j < entries.size() ? entries[j].address : 0;
-      length = j < entries.size() ? entries[j].length : 0;
-      for (int b = 0; b < 8; b++)
-        host_memory[base + 16 * j + b] = address[8 * b +: 8];
-      for (int b = 0; b < 4; b++)
-        host_memory[base + 16 * j + 8 + b] = length[8 * b +: 8];
-      for (int b = 0; b < 4; b++)
-        host_memory[base + 16 * j + 12 + b] = random32();
-    end
-  endfunction
+    // host memory and expectations
+    byte unsigned    host_memory [longint unsigned];
+    byte unsigned    final_image [longint unsigned];
+    expected_byte_t  expected [longint unsigned][$];
+    int              pending_bytes = 0;
+    longint unsigned last_sequence [int];
+    int              last_port [int];
 
-  // one segment per queue pair
-  function automatic void single_segment_list(int qpn, longint unsigned address, longint unsigned length);
-    sgl_entry_t entries [$];
-    sgl_entry_t entry;
-    entry.address = address;
-    entry.length = length;
-    entries.push_back(entry);
-    write_list(qpn, entries);
-  endfunction
+    // write port state
+    write_address_t  address_queue [PORTS][$];
+    write_beat_t     beat_queue [PORTS][$];
+    response_t       response_queue [PORTS][$];
+    longint          aw_since [PORTS] = '{-1, -1};
+    longint          w_since [PORTS] = '{-1, -1};
+    bit              aw_was_waiting [PORTS];
+    bit              w_was_waiting [PORTS];
+    bit [63:0]       aw_held_address [PORTS];
+    bit [7:0]        aw_held_length [PORTS];
+    bit [255:0]      w_held_data [PORTS];
+    bit [31:0]       w_held_strobe [PORTS];
+    int              write_error_count [PORTS] = '{0, 0};
+    int unsigned     bursts_taken = 0;
+    int unsigned     beats_taken = 0;
 
-  function automatic longint unsigned region(int qpn);
-    return DESTINATION_BASE + (longint'(qpn) << 24);
-  endfunction
+    // read port state
+    read_t           read_queue [$];
+    bit              read_fail [longint unsigned];
+    int unsigned     reads_taken = 0;
+    bit              ar_was_waiting;
+    bit [63:0]       ar_held_address;
+    int              current_read = -1;
 
-  // lay segments out apart so that no two share a line
-  function automatic void spread_list(int qpn, longint unsigned lengths [$], bit misaligned);
-    sgl_entry_t entries [$];
-    longint unsigned cursor;
-    cursor = region(qpn) + 64 * random_range(0, 15);
-    foreach (lengths[j]) begin
-      sgl_entry_t entry;
-      entry.address = cursor + (misaligned ? random_range(1, 31) : 0);
-      entry.length = lengths[j];
-      entries.push_back(entry);
-      cursor = ((entry.address + entry.length + 63) & ~64'd63) + 64;
-    end
-    write_list(qpn, entries);
-  endfunction
+    // host behaviour
+    int              aw_stall_pct = 0;
+    int              w_stall_pct = 0;
+    int              ar_stall_pct = 0;
+    int              read_latency_min = 6;
+    int              read_latency_spread = 0;
+    int              response_latency_min = 2;
+    int              response_latency_spread = 0;
+    bit              read_interleave = 1'b0;
 
-  // ---------------------------------------------------------------
-  // traffic helpers
+    // measurement state
+    bit              measuring = 1'b0;
+    longint          first_beat_edges [STREAMS][$];
+    int              beat_count [STREAMS];
+    longint          beat_first_edge [STREAMS];
+    longint          beat_last_edge [STREAMS];
+    int              lane_bursts [4];
+    longint          lane_first_burst [4];
+    longint          lane_last_burst [4];
+    longint          core_reset_edge = -1;
+    longint          core_release_edge = -1;
+    bit              quiet_check = 1'b0;
+    bit              trace = 1'b0;
+    realtime         edge_time = 0;
 
-  function automatic fragment_c make_fragment(int stream, int qpn, longint unsigned offset, int length, bit last_fragment);
-    fragment_c fragment;
-    fragment = new();
-    fragment.id = fragments.size();
-    fragment.stream = stream;
-    fragment.qpn = qpn;
-    fragment.offset = offset;
-    fragment.length = length;
-    fragment.last_fragment = last_fragment;
-    fragment.malformed = (length == 0) || (length > 4096);
-    fragment.payload = new[length];
-    foreach (fragment.payload[i])
-      fragment.payload[i] = random32();
-    fragments.push_back(fragment);
-    return fragment;
-  endfunction
+    // report a failed check
+    function void fail(string message);
+      failures++;
+      if (first_failure == "")
+        first_failure = message;
+      if (failures <= MAX_FAILURES_SHOWN)
+        $display("CHECK FAIL at cycle %0d: %s", cycle, message);
+    endfunction
 
-  // queue the beats of a fragment on its stream
-  function automatic void push_fragment(fragment_c fragment, int gap, longint not_before = 0, int first_again = -1);
-    int beats;
-    beats = fragment.length == 0 ? 1 : (fragment.length + 31) / 32;
-    for (int k = 0; k < beats; k++) begin
-      beat_t beat;
-      beat.fragment = fragment.id;
-      beat.first = (k == 0) || (k == first_again);
-      beat.delay = k == 0 ? gap : 1;
-      beat.not_before = k == 0 ? not_before : 0;
-      for (int b = 0; b < 32; b++) begin
-        int index;
-        index = 32 * k + b;
-        beat.data[8 * b +: 8] = index < fragment.length ? fragment.payload[index] : 8'(random32());
-      end
-      if (k == 0) begin
-        beat.qpn = fragment.qpn;
-        beat.offset = fragment.offset;
-        beat.length = fragment.length;
-        beat.last_fragment = fragment.last_fragment;
-      end else begin
-        beat.qpn = random32();
-        beat.offset = random32();
-        beat.length = random32();
-        beat.last_fragment = random32();
-      end
-      stream_queue[fragment.stream].push_back(beat);
-    end
-  endfunction
+    // draw pseudo-random numbers from the seed
+    function int unsigned random32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state[47:16];
+    endfunction
 
-  // send the next fragment of a queue pair's message
-  function automatic fragment_c send(int stream, int qpn, int length, bit last_fragment, int gap, longint not_before = 0);
-    fragment_c fragment;
-    longint unsigned offset;
-    if (stream_of_qpn.exists(qpn) && stream_of_qpn[qpn] != stream) begin
-      $display("BENCH FAIL bench error: qpn 0x%0h sent on stream %0d after stream %0d", qpn, stream, stream_of_qpn[qpn]);
-      $finish;
-    end
-    stream_of_qpn[qpn] = stream;
-    offset = next_offset.exists(qpn) ? next_offset[qpn] : 0;
-    fragment = make_fragment(stream, qpn, offset, length, last_fragment);
-    next_offset[qpn] = last_fragment ? 0 : offset + length;
-    push_fragment(fragment, gap, not_before);
-    return fragment;
-  endfunction
+    function int unsigned random_range(int unsigned low, int unsigned high);
+      if (high <= low)
+        return low;
+      return low + random32() % (high - low + 1);
+    endfunction
 
-  function automatic fragment_c send_own(int qpn, int length, bit last_fragment, int gap);
-    return send(stream_of_qpn[qpn], qpn, length, last_fragment, gap);
-  endfunction
+    function bit chance(int percent);
+      return (random32() % 100) < percent;
+    endfunction
 
-  // queue a beat that belongs to no fragment
-  function automatic void push_stray_beat(int stream, int gap);
-    beat_t beat;
-    beat.fragment = -1;
-    beat.first = 1'b0;
-    beat.delay = gap;
-    beat.not_before = 0;
-    beat.data = {8{random32()}};
-    beat.qpn = random32();
-    beat.offset = random32();
-    beat.length = random32();
-    beat.last_fragment = 1'b0;
-    stream_queue[stream].push_back(beat);
-  endfunction
+    realtime         half_period = 0.4545;
+    realtime         drive_delay = 0.2;
+    virtual rsp_tb_bus bus;
 
-  // register the bytes of an accepted fragment
-  function automatic void accept_fragment(fragment_c fragment, longint tick);
-    placement_t placements [$];
-    fragment.accept_edge = tick;
-    if (fragment.malformed) begin
-      model.error_bits[ERROR_INGRESS] = 1'b1;
-      return;
-    end
-    if (fragment.discard) begin
-      model.discard(fragment.qpn, fragment.last_fragment, fragment.offset, fragment.length);
-      return;
-    end
-    model.place(fragment.qpn, fragment.offset, fragment.length, fragment.last_fragment, placements);
-    foreach (placements[i]) begin
-      expected_byte_t item;
-      if (!placements[i].placed)
-        continue;
-      item.data = fragment.payload[i];
-      item.fragment = fragment.id;
-      item.qpn = fragment.qpn;
-      item.segment = placements[i].segment;
-      item.order_key = placements[i].order_key;
-      expected[placements[i].address].push_back(item);
-      final_image[placements[i].address] = item.data;
-      pending_bytes++;
-      fragment.bytes_expected++;
-    end
-  endfunction
+    function new(virtual rsp_tb_bus bus_handle);
+      bus = bus_handle;
+    endfunction
 
-  // ---------------------------------------------------------------
-  // write checking
+    // ---------------------------------------------------------------
+    // host memory helpers
 
-  function automatic void check_write_beat(int port, inout write_address_t burst, input write_beat_t beat);
-    longint unsigned line;
-    longint          written_at;
-    line = burst.address + 32 * burst.done;
-    written_at = burst.presented > beat.presented ? burst.presented : beat.presented;
-    if (beat.last != (burst.done == burst.beats - 1))
-      fail($sformatf("port %0d burst at 0x%0h: wlast %0d on beat %0d of %0d", port, burst.address, beat.last,
-                     burst.done + 1, burst.beats));
-    for (int b = 0; b < 32; b++) begin
-      longint unsigned address;
-      expected_byte_t  item;
-      byte unsigned    value;
-      if (!beat.strobe[b])
-        continue;
-      address = line + b;
-      value = beat.data[8 * b +: 8];
-      if (!expected.exists(address) || expected[address].size() == 0) begin
-        fail($sformatf("port %0d wrote byte 0x%0h that no fragment covers or that was written before", port, address));
-        host_memory[address] = value;
-        continue;
-      end
-      item = expected[address].pop_front();
-      pending_bytes--;
+    function void host_write(longint unsigned address, byte unsigned value);
       host_memory[address] = value;
-      if (value != item.data)
-        fail($sformatf("byte 0x%0h of fragment %0d (qpn 0x%0h): wrote 0x%02h, expected 0x%02h", address, item.fragment,
-                       item.qpn, value, item.data));
-      if (!burst.segment_known) begin
-        burst.segment_known = 1'b1;
-        burst.segment = item.segment;
-      end else if (burst.segment != item.segment) begin
-        fail($sformatf("burst at 0x%0h on port %0d crosses a segment boundary (qpn 0x%0h)", burst.address, port, item.qpn));
+      final_image[address] = value;
+    endfunction
+
+    function byte unsigned host_read(longint unsigned address);
+      if (host_memory.exists(address))
+        return host_memory[address];
+      return 8'h00;
+    endfunction
+
+    // write a scatter list into host memory and the model
+    function void write_list(int qpn, sgl_entry_t entries [$]);
+      int old_size;
+      int count;
+      longint unsigned base;
+      old_size = model.set_list(qpn, entries);
+      base = model.list_address(qpn);
+      count = entries.size() > old_size ? entries.size() : old_size;
+      count = ((count + WINDOW_ENTRIES - 1) / WINDOW_ENTRIES) * WINDOW_ENTRIES;
+      for (int j = 0; j < count; j++) begin
+        longint unsigned address;
+        longint unsigned length;
+        address = j < entries.size() ? entries[j].address : 0;
+        length = j < entries.size() ? entries[j].length : 0;
+        for (int b = 0; b < 8; b++)
+          host_memory[base + 16 * j + b] = address[8 * b +: 8];
+        for (int b = 0; b < 4; b++)
+          host_memory[base + 16 * j + 8 + b] = length[8 * b +: 8];
+        for (int b = 0; b < 4; b++)
+          host_memory[base + 16 * j + 12 + b] = random32();
       end
-      if (last_port.exists(item.qpn) && last_port[item.qpn] == port && item.order_key <= last_sequence[item.qpn])
-        fail($sformatf("qpn 0x%0h: message byte 0x%0h written after byte 0x%0h", item.qpn, item.order_key,
-                       last_sequence[item.qpn]));
-      last_port[item.qpn] = port;
-      last_sequence[item.qpn] = item.order_key;
-      lane_of_qpn[item.qpn] = burst.id;
-      fragments[item.fragment].bytes_written++;
-      if (fragments[item.fragment].first_write < 0)
-        fragments[item.fragment].first_write = written_at;
-      fragments[item.fragment].last_write = written_at;
-    end
-  endfunction
+    endfunction
 
-  // check a burst address as it is taken
-  function automatic void check_burst_address(int port, longint unsigned address, int length, int id, int size, int burst);
-    if (size != 5)
-      fail($sformatf("port %0d awsize %0d", port, size));
-    if (burst != 1)
-      fail($sformatf("port %0d awburst %0d", port, burst));
-    if (address[4:0] != 0)
-      fail($sformatf("port %0d awaddr 0x%0h not 32-byte aligned", port, address));
-    if (length > 15)
-      fail($sformatf("port %0d awlen %0d over 15", port, length));
-    if ((address & 64'hFFF) + 32 * (length + 1) > 4096)
-      fail($sformatf("port %0d burst at 0x%0h of %0d beats crosses a 4 KiB page", port, address, length + 1));
-    if (id[3:2] != 0 || id[1] != port)
-      fail($sformatf("port %0d awid %0d is not one of its lanes", port, id));
-  endfunction
+    // one segment per queue pair
+    function void single_segment_list(int qpn, longint unsigned address, longint unsigned length);
+      sgl_entry_t entries [$];
+      sgl_entry_t entry;
+      entry.address = address;
+      entry.length = length;
+      entries.push_back(entry);
+      write_list(qpn, entries);
+    endfunction
 
-  // ---------------------------------------------------------------
-  // sample every port as it stands at the coming edge
+    function longint unsigned region(int qpn);
+      return DESTINATION_BASE + (longint'(qpn) << 24);
+    endfunction
 
-  task automatic sample_edge();
-    longint tick;
-    tick = cycle + 1;
-
-    // ingress transfers
-    for (int s = 0; s < STREAMS; s++) begin
-      if (ing_valid[s] && ing_ready[s] === 1'b1) begin
-        beat_t beat;
-        beat = stream_queue[s].pop_front();
-        last_transfer[s] = tick;
-        if (measuring) begin
-          if (beat_count[s] == 0)
-            beat_first_edge[s] = tick;
-          beat_count[s]++;
-          beat_last_edge[s] = tick;
-        end
-        if (!rst_n) begin
-          if (core_reset_edge >= 0 && tick >= core_reset_edge + 5)
-            fail($sformatf("stream %0d beat taken during the core reset", s));
-        end else if (beat.fragment >= 0 && beat.first && fragments[beat.fragment].accept_edge < 0) begin
-          accept_fragment(fragments[beat.fragment], tick);
-          if (measuring)
-            first_beat_edges[s].push_back(tick);
-        end else if (beat.fragment >= 0 && beat.first) begin
-          model.error_bits[ERROR_INGRESS] = 1'b1;
-        end
+    // lay segments out apart so that no two share a line
+    function void spread_list(int qpn, longint unsigned lengths [$], bit misaligned);
+      sgl_entry_t entries [$];
+      longint unsigned cursor;
+      cursor = region(qpn) + 64 * random_range(0, 15);
+      foreach (lengths[j]) begin
+        sgl_entry_t entry;
+        entry.address = cursor + (misaligned ? random_range(1, 31) : 0);
+        entry.length = lengths[j];
+        entries.push_back(entry);
+        cursor = ((entry.address + entry.length + 63) & ~64'd63) + 64;
       end
-    end
+      write_list(qpn, entries);
+    endfunction
 
-    // ports quiet in reset and idle checks
-    if (!rst_n) begin
-      if (core_reset_edge >= 0 && tick >= core_reset_edge + 5) begin
-        if (ing_ready !== 4'd0)
-          fail($sformatf("ing_ready 0x%0h during the core reset", ing_ready));
-        if (axr_arvalid !== 1'b0 || aw_valid[0] !== 1'b0 || aw_valid[1] !== 1'b0 || w_valid[0] !== 1'b0 ||
-            w_valid[1] !== 1'b0)
-          fail("an AXI request is valid during the core reset");
-      end
-      return;
-    end
-    if (quiet_check && (axr_arvalid !== 1'b0 || aw_valid[0] !== 1'b0 || aw_valid[1] !== 1'b0 ||
-                        w_valid[0] !== 1'b0 || w_valid[1] !== 1'b0))
-      fail("an AXI read or write appears while the engine is idle");
+    // ---------------------------------------------------------------
+    // traffic helpers
 
-    // write ports
-    for (int p = 0; p < PORTS; p++) begin
-      if (aw_valid[p] === 1'b1) begin
-        if (aw_was_waiting[p] && (aw_address[p] !== aw_held_address[p] || aw_length[p] !== aw_held_length[p]))
-          fail($sformatf("port %0d AW changed while waiting for awready", p));
-        if (aw_since[p] < 0)
-          aw_since[p] = tick;
-        if (aw_ready[p]) begin
-          write_address_t burst;
-          check_burst_address(p, aw_address[p], aw_length[p], aw_id[p], aw_size[p], aw_burst[p]);
-          burst.address = aw_address[p];
-          burst.beats = aw_length[p] + 1;
-          burst.id = aw_id[p];
-          burst.presented = aw_since[p];
-          burst.done = 0;
-          burst.segment_known = 1'b0;
-          burst.segment = 0;
-          address_queue[p].push_back(burst);
-          aw_since[p] = -1;
-          bursts_taken++;
-          if (measuring) begin
-            int lane;
-            lane = aw_id[p] & 3;
-            if (lane_bursts[lane] == 0)
-              lane_first_burst[lane] = tick;
-            lane_bursts[lane]++;
-            lane_last_burst[lane] = tick;
-          end
-          aw_was_waiting[p] = 1'b0;
-        end else begin
-          aw_was_waiting[p] = 1'b1;
-          aw_held_address[p] = aw_address[p];
-          aw_held_length[p] = aw_length[p];
-        end
-      end else begin
-        if (aw_was_waiting[p])
-          fail($sformatf("port %0d awvalid fell before awready", p));
-        aw_was_waiting[p] = 1'b0;
-      end
-      if (w_valid[p] === 1'b1) begin
-        if (w_was_waiting[p] && (w_data[p] !== w_held_data[p] || w_strobe[p] !== w_held_strobe[p]))
-          fail($sformatf("port %0d W changed while waiting for wready", p));
-        if (w_since[p] < 0)
-          w_since[p] = tick;
-        if (w_ready[p]) begin
-          write_beat_t beat;
-          beat.data = w_data[p];
-          beat.strobe = w_strobe[p];
-          beat.last = w_last[p];
-          beat.presented = w_since[p];
-          beat_queue[p].push_back(beat);
-          w_since[p] = -1;
-          beats_taken++;
-          w_was_waiting[p] = 1'b0;
-        end else begin
-          w_was_waiting[p] = 1'b1;
-          w_held_data[p] = w_data[p];
-          w_held_strobe[p] = w_strobe[p];
-        end
-      end else begin
-        if (w_was_waiting[p])
-          fail($sformatf("port %0d wvalid fell before wready", p));
-        w_was_waiting[p] = 1'b0;
-      end
-
-      // pair beats with their bursts
-      while (address_queue[p].size() > 0 && beat_queue[p].size() > 0) begin
-        write_beat_t beat;
-        write_address_t burst;
-        beat = beat_queue[p].pop_front();
-        burst = address_queue[p][0];
-        check_write_beat(p, burst, beat);
-        burst.done++;
-        address_queue[p][0] = burst;
-        if (address_queue[p][0].done == address_queue[p][0].beats) begin
-          response_t response;
-          response.id = address_queue[p][0].id;
-          response.error = write_error_count[p] > 0;
-          if (write_error_count[p] > 0)
-            write_error_count[p]--;
-          response.due = tick + response_latency_min + random_range(0, response_latency_spread);
-          response_queue[p].push_back(response);
-          void'(address_queue[p].pop_front());
-        end
-      end
-
-      // write responses
-      if (b_valid[p]) begin
-        if (b_ready[p] !== 1'b1)
-          fail($sformatf("port %0d bready low out of reset", p));
-        else
-          void'(response_queue[p].pop_front());
-      end
-    end
-
-    // read requests
-    if (axr_arvalid === 1'b1) begin
-      if (ar_was_waiting && axr_araddr !== ar_held_address)
-        fail("AR changed while waiting for arready");
-      if (axr_arready) begin
-        read_t request;
-        if (axr_arlen != WINDOW_BEATS - 1 || axr_arsize != 5 || axr_arburst != 1)
-          fail($sformatf("read at 0x%0h: arlen %0d arsize %0d arburst %0d", axr_araddr, axr_arlen, axr_arsize,
-                         axr_arburst));
-        if (((axr_araddr - model.sgl_base) & 64'h7F) != 0)
-          fail($sformatf("read at 0x%0h is not a window of a list", axr_araddr));
-        foreach (read_queue[i]) begin
-          if (read_queue[i].id == axr_arid)
-            fail($sformatf("read ID %0d reused while outstanding", axr_arid));
-        end
-        if (read_queue.size() >= 16)
-          fail("more than 16 reads outstanding");
-        request.id = axr_arid;
-        request.address = axr_araddr;
-        request.beats = axr_arlen + 1;
-        request.sent = 0;
-        request.error = read_fail.exists(axr_araddr);
-        if (request.error)
-          read_fail.delete(axr_araddr);
-        request.due = tick + read_latency_min + random_range(0, read_latency_spread);
-        read_queue.push_back(request);
-        reads_taken++;
-        ar_was_waiting = 1'b0;
-      end else begin
-        ar_was_waiting = 1'b1;
-        ar_held_address = axr_araddr;
-      end
-    end else begin
-      if (ar_was_waiting)
-        fail("arvalid fell before arready");
-      ar_was_waiting = 1'b0;
-    end
-
-    // read data
-    if (axr_rvalid) begin
-      if (axr_rready !== 1'b1) begin
-        fail("rready low while read data is owed");
-      end else begin
-        read_queue[current_read].sent++;
-        if (read_queue[current_read].sent == read_queue[current_read].beats)
-          read_queue.delete(current_read);
-        current_read = -1;
-      end
-    end
-  endtask
-
-  // drive the bench's outputs for the next edge
-  task automatic drive_edge();
-    longint tick;
-    tick = cycle + 1;
-
-    // ingress beats
-    for (int s = 0; s < STREAMS; s++) begin
-      bit offer;
-      offer = 1'b0;
-      if (stream_queue[s].size() > 0) begin
-        beat_t beat;
-        beat = stream_queue[s][0];
-        offer = tick >= beat.not_before && tick - last_transfer[s] >= beat.delay;
-        if (offer) begin
-          ing_first[s] = beat.first;
-          ing_data[256 * s +: 256] = beat.data;
-          ing_qpn[24 * s +: 24] = beat.qpn;
-          ing_offset[32 * s +: 32] = beat.offset;
-          ing_length[13 * s +: 13] = beat.length;
-          ing_last_frag[s] = beat.last_fragment;
-        end
-      end
-      ing_valid[s] = offer;
-    end
-
-    // host side held in reset with its fabric
-    if (!rst_n) begin
-      for (int p = 0; p < PORTS; p++) begin
-        aw_ready[p] = 1'b0;
-        w_ready[p] = 1'b0;
-        b_valid[p] = 1'b0;
-        address_queue[p].delete();
-        beat_queue[p].delete();
-        response_queue[p].delete();
-        aw_since[p] = -1;
-        w_since[p] = -1;
-        aw_was_waiting[p] = 1'b0;
-        w_was_waiting[p] = 1'b0;
-      end
-      axr_arready = 1'b0;
-      axr_rvalid = 1'b0;
-      read_queue.delete();
-      current_read = -1;
-      ar_was_waiting = 1'b0;
-      return;
-    end
-
-    // write port readiness and responses
-    for (int p = 0; p < PORTS; p++) begin
-      aw_ready[p] = !chance(aw_stall_pct);
-      w_ready[p] = !chance(w_stall_pct);
-      b_valid[p] = 1'b0;
-      if (response_queue[p].size() > 0 && response_queue[p][0].due <= tick) begin
-        b_valid[p] = 1'b1;
-        b_id[p] = response_queue[p][0].id;
-        b_response[p] = response_queue[p][0].error ? 2'b10 : 2'b00;
-      end
-    end
-
-    // read data, whole bursts or interleaved by beat
-    axr_arready = !chance(ar_stall_pct);
-    axr_rvalid = 1'b0;
-    if (current_read < 0) begin
-      int eligible [$];
-      foreach (read_queue[i]) begin
-        if (read_queue[i].due <= tick)
-          eligible.push_back(i);
-      end
-      if (eligible.size() > 0) begin
-        current_read = eligible[0];
-        if (read_interleave)
-          current_read = eligible[random_range(0, eligible.size() - 1)];
-        else begin
-          foreach (eligible[i]) begin
-            if (read_queue[eligible[i]].sent > 0)
-              current_read = eligible[i];
-          end
-        end
-      end
-    end
-    if (current_read >= 0) begin
-      read_t request;
-      request = read_queue[current_read];
-      axr_rvalid = 1'b1;
-      axr_rid = request.id;
-      axr_rresp = request.error ? 2'b10 : 2'b00;
-      axr_rlast = request.sent == request.beats - 1;
-      for (int b = 0; b < 32; b++)
-        axr_rdata[8 * b +: 8] = host_read(request.address + 32 * request.sent + b);
-    end
-  endtask
-
-  // main cycle loop
-  initial begin : cycle_loop
-    for (int s = 0; s < STREAMS; s++)
-      last_transfer[s] = -100;
-    forever begin
-      @(negedge clk);
-      sample_edge();
-      @(posedge clk);
-      cycle++;
-      edge_time = $realtime;
-      if (cycle > watchdog_cycles && !finished) begin
-        fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
-        finish_run();
-      end
-      #(drive_delay);
-      drive_edge();
-    end
-  end
-
-  // ---------------------------------------------------------------
-  // APB master
-
-  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
-                            output bit [31:0] read_data, output bit error);
-    int waits;
-    @(posedge pclk);
-    #1ns;
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = data;
-    @(posedge pclk);
-    #1ns;
-    apb_penable = 1'b1;
-    waits = 0;
-    forever begin
-      @(negedge pclk);
-      if (apb_pready === 1'b1)
-        break;
-      waits++;
-      if (waits > 400) begin
-        fail($sformatf("APB access to 0x%03h never completed", address));
-        finish_run();
-      end
-    end
-    read_data = apb_prdata;
-    error = apb_pslverr;
-    @(posedge pclk);
-    #1ns;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-  endtask
-
-  // write a register and mirror it in the model
-  task automatic apb_write(bit [11:0] address, bit [31:0] data);
-    bit [31:0] ignored;
-    bit        error;
-    apb_access(1'b1, address, data, ignored, error);
-    if (error !== !model.mapped(address))
-      fail($sformatf("APB write 0x%03h: pslverr %0d", address, error));
-    if (model.mapped(address))
-      model.write_register(address, data);
-  endtask
-
-  // read a register and compare it with a value
-  task automatic apb_check(bit [11:0] address, longint expected_value, string name);
-    bit [31:0] data;
-    bit        error;
-    apb_access(1'b0, address, 0, data, error);
-    if (expected_value < 0) begin
-      if (error !== 1'b1)
-        fail($sformatf("APB read of unmapped 0x%03h: no pslverr", address));
-    end else begin
-      if (error !== 1'b0)
-        fail($sformatf("APB read of %s: pslverr", name));
-      else if (data !== 32'(expected_value))
-        fail($sformatf("APB read of %s: 0x%08h, expected 0x%08h", name, data, 32'(expected_value)));
-    end
-  endtask
-
-  task automatic apb_read(bit [11:0] address, output bit [31:0] data);
-    bit error;
-    apb_access(1'b0, address, 0, data, error);
-    if (error !== 1'b0)
-      fail($sformatf("APB read 0x%03h: pslverr", address));
-  endtask
-
-  // ---------------------------------------------------------------
-  // run control
-
-  function automatic void clear_core_state();
-    foreach (expected[a]) begin
-      pending_bytes -= expected[a].size();
-      if (expected[a].size() > 0) begin
-        if (host_memory.exists(a))
-          final_image[a] = host_memory[a];
-        else
-          final_image.delete(a);
-      end
-    end
-    expected.delete();
-    last_sequence.delete();
-    last_port.delete();
-    next_offset.delete();
-    model.reset_core();
-    installs = 0;
-    bursts_taken = 0;
-    reads_taken = 0;
-  endfunction
-
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  // apply both resets and program the list registers
-  task automatic bring_up(bit program_registers);
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    core_reset_edge = cycle;
-    wait_cycles(24);
-    @(posedge pclk);
-    #1ns;
-    presetn = 1'b1;
-    @(posedge clk);
-    #(drive_delay / 2);
-    rst_n = 1'b1;
-    core_reset_edge = -1;
-    wait_cycles(12);
-    $display("[%0d] resets released", cycle);
-    apb_check(REG_CTRL, 1, "CTRL after reset");
-    apb_check(REG_SGL_SHIFT, 12, "SGL_SHIFT after reset");
-    apb_check(REG_SGL_BASE_LO, 0, "SGL_BASE_LO after reset");
-    apb_check(REG_ERROR, 0, "ERROR after reset");
-    apb_check(REG_FRAGMENTS, 0, "FRAGMENTS after reset");
-    apb_check(REG_STATUS, 1, "STATUS after reset");
-    if (program_registers) begin
-      apb_write(REG_SGL_BASE_LO, LIST_BASE[31:0]);
-      apb_write(REG_SGL_BASE_HI, LIST_BASE[63:32]);
-      apb_write(REG_SGL_SHIFT, 32'hFFFF_FF0C);
-      apb_check(REG_SGL_BASE_HI, LIST_BASE[63:32], "SGL_BASE_HI");
-      apb_check(REG_SGL_SHIFT, 12, "SGL_SHIFT reserved bits");
-    end
-  endtask
-
-  function automatic bit engine_quiet();
-    for (int s = 0; s < STREAMS; s++) begin
-      if (stream_queue[s].size() > 0)
-        return 1'b0;
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      if (address_queue[p].size() > 0 || beat_queue[p].size() > 0 || response_queue[p].size() > 0)
-        return 1'b0;
-      if (aw_valid[p] === 1'b1 || w_valid[p] === 1'b1)
-        return 1'b0;
-    end
-    return pending_bytes == 0 && read_queue.size() == 0 && axr_arvalid !== 1'b1;
-  endfunction
-
-  // report the bytes that never arrived
-  function automatic void report_missing(string label);
-    int shown;
-    shown = 0;
-    foreach (expected[a]) begin
-      if (expected[a].size() > 0 && shown < 4) begin
-        fail($sformatf("%s: byte 0x%0h of fragment %0d (qpn 0x%0h, offset 0x%0h) never written", label, a,
-                       expected[a][0].fragment, expected[a][0].qpn, expected[a][0].order_key & 64'hFFFF_FFFF));
-        shown++;
-      end
-    end
-  endfunction
-
-  // wait until every offered beat is taken and every byte written
-  task automatic drain(string label, int limit = 20000);
-    int idle;
-    int waited;
-    idle = 0;
-    waited = 0;
-    while (idle < 8) begin
-      @(posedge clk);
-      waited++;
-      idle = engine_quiet() ? idle + 1 : 0;
-      if (waited > limit) begin
-        int queued;
-        queued = 0;
-        for (int s = 0; s < STREAMS; s++)
-          queued += stream_queue[s].size();
-        fail($sformatf("%s: no progress after %0d cycles (%0d beats not taken, %0d bytes not written)", label, limit,
-                       queued, pending_bytes));
-        report_missing(label);
-        finish_run();
-      end
-    end
-    $display("[%0d] %s drained: %0d fragments, %0d bursts, %0d reads so far", cycle, label, fragments.size(),
-             bursts_taken, reads_taken);
-  endtask
-
-  // wait for the beats of all streams to be taken
-  task automatic wait_streams(int limit = 20000);
-    int waited;
-    waited = 0;
-    while (stream_queue[0].size() + stream_queue[1].size() + stream_queue[2].size() + stream_queue[3].size() > 0) begin
-      @(posedge clk);
-      waited++;
-      if (waited > limit) begin
-        fail("ingress beats not taken");
-        finish_run();
-      end
-    end
-  endtask
-
-  // compare host memory with the model's image
-  function automatic void compare_image();
-    int compared;
-    compared = 0;
-    foreach (final_image[a]) begin
-      if (host_read(a) != final_image[a]) begin
-        fail($sformatf("host memory 0x%0h holds 0x%02h, model 0x%02h", a, host_read(a), final_image[a]));
-        break;
-      end
-      compared++;
-    end
-    $display("[%0d] host memory image matches the model over %0d bytes", cycle, compared);
-  endfunction
-
-  // check the counters and flags against the model
-  task automatic check_registers(longint misses, longint evictions, bit exact_fragments = 1'b1);
-    bit [31:0] value;
-    apb_check(REG_ERROR, model.error_bits, "ERROR");
-    apb_check(REG_STATUS, 1, "STATUS");
-    if (exact_fragments)
-      apb_check(REG_FRAGMENTS, model.fragments, "FRAGMENTS");
-    apb_check(REG_WRITES, bursts_taken, "WRITES");
-    apb_check(REG_REFILLS, reads_taken, "REFILLS");
-    if (misses >= 0)
-      apb_check(REG_MISSES, misses, "MISSES");
-    if (evictions >= 0)
-      apb_check(REG_EVICTIONS, evictions, "EVICTIONS");
-    apb_check(REG_INVALIDATE, 0, "INVALIDATE");
-    apb_read(REG_MISSES, value);
-    $display("[%0d] registers checked: %0d fragments, %0d bursts, %0d windows, %0d misses", cycle, model.fragments,
-             bursts_taken, reads_taken, value);
-  endtask
-
-  task automatic finish_run();
-    finished = 1'b1;
-    compare_image();
-    $display("summary: %0d fragments, %0d bursts, %0d write beats, %0d window reads, %0d failed checks",
-             fragments.size(), bursts_taken, beats_taken, reads_taken, failures);
-    if (failures == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %s", first_failure);
-    $finish;
-  endtask
-
-  // ---------------------------------------------------------------
-  // traffic building blocks
-
-  // install queue pairs one after another so that each lane's share is known
-  task automatic install(int qpns [$], int streams [$], int spacing = 10);
-    longint start;
-    start = cycle + 4;
-    foreach (qpns[i]) begin
+    function fragment_c make_fragment(int stream, int qpn, longint unsigned offset, int length, bit last_fragment);
       fragment_c fragment;
-      fragment = send(streams[i], qpns[i], 1, 1'b0, 1, start + spacing * i);
-    end
-    drain("install");
-    foreach (qpns[i]) begin
-      int expected_lane;
-      expected_lane = (installs + i) % 4;
-      if (!lane_of_qpn.exists(qpns[i]))
-        fail($sformatf("qpn 0x%0h: no write seen after its install", qpns[i]));
-      else if (lane_of_qpn[qpns[i]] != expected_lane)
-        fail($sformatf("qpn 0x%0h installed in lane %0d, round-robin gives lane %0d", qpns[i], lane_of_qpn[qpns[i]],
-                       expected_lane));
-    end
-    installs += qpns.size();
-  endtask
+      fragment = new();
+      fragment.id = fragments.size();
+      fragment.stream = stream;
+      fragment.qpn = qpn;
+      fragment.offset = offset;
+      fragment.length = length;
+      fragment.last_fragment = last_fragment;
+      fragment.malformed = (length == 0) || (length > 4096);
+      fragment.payload = new[length];
+      foreach (fragment.payload[i])
+        fragment.payload[i] = random32();
+      fragments.push_back(fragment);
+      return fragment;
+    endfunction
 
-  function automatic void start_measure();
-    measuring = 1'b1;
-    for (int s = 0; s < STREAMS; s++) begin
-      first_beat_edges[s].delete();
-      beat_count[s] = 0;
-    end
-    for (int l = 0; l < 4; l++)
-      lane_bursts[l] = 0;
-  endfunction
+    // queue the beats of a fragment on its stream
+    function void push_fragment(fragment_c fragment, int gap, longint not_before = 0, int first_again = -1);
+      int beats;
+      beats = fragment.length == 0 ? 1 : (fragment.length + 31) / 32;
+      for (int k = 0; k < beats; k++) begin
+        beat_t beat;
+        beat.fragment = fragment.id;
+        beat.first = (k == 0) || (k == first_again);
+        beat.delay = k == 0 ? gap : 1;
+        beat.not_before = k == 0 ? not_before : 0;
+        for (int b = 0; b < 32; b++) begin
+          int index;
+          index = 32 * k + b;
+          beat.data[8 * b +: 8] = index < fragment.length ? fragment.payload[index] : 8'(random32());
+        end
+        if (k == 0) begin
+          beat.qpn = fragment.qpn;
+          beat.offset = fragment.offset;
+          beat.length = fragment.length;
+          beat.last_fragment = fragment.last_fragment;
+        end else begin
+          beat.qpn = random32();
+          beat.offset = random32();
+          beat.length = random32();
+          beat.last_fragment = random32();
+        end
+        stream_queue[fragment.stream].push_back(beat);
+      end
+    endfunction
 
-  // fragment rate of one stream in percent of a given interval
-  function automatic int stream_rate(int s, int interval);
-    longint span;
-    int count;
-    count = first_beat_edges[s].size();
-    if (count < 2)
-      return 0;
-    span = first_beat_edges[s][count - 1] - first_beat_edges[s][0];
-    return int'((100 * longint'(interval) * (count - 1)) / span);
-  endfunction
+    // send the next fragment of a queue pair's message
+    function fragment_c send(int stream, int qpn, int length, bit last_fragment, int gap, longint not_before = 0);
+      fragment_c fragment;
+      longint unsigned offset;
+      if (stream_of_qpn.exists(qpn) && stream_of_qpn[qpn] != stream) begin
+        $display("BENCH FAIL bench error: qpn 0x%0h sent on stream %0d after stream %0d", qpn, stream, stream_of_qpn[qpn]);
+        $finish;
+      end
+      stream_of_qpn[qpn] = stream;
+      offset = next_offset.exists(qpn) ? next_offset[qpn] : 0;
+      fragment = make_fragment(stream, qpn, offset, length, last_fragment);
+      next_offset[qpn] = last_fragment ? 0 : offset + length;
+      push_fragment(fragment, gap, not_before);
+      return fragment;
+    endfunction
 
-  function automatic int lane_rate(int l);
-    longint span;
-    if (lane_bursts[l] < 2)
-      return 0;
-    span = lane_last_burst[l] - lane_first_burst[l];
-    return int'((200 * longint'(lane_bursts[l] - 1)) / span);
-  endfunction
+    function fragment_c send_own(int qpn, int length, bit last_fragment, int gap);
+      return send(stream_of_qpn[qpn], qpn, length, last_fragment, gap);
+    endfunction
 
-  // latency of one fragment to its first written byte
-  function automatic longint latency_of(fragment_c fragment);
-    if (fragment.first_write < 0)
-      return 9999;
-    return fragment.first_write - fragment.accept_edge;
-  endfunction
+    // queue a beat that belongs to no fragment
+    function void push_stray_beat(int stream, int gap);
+      beat_t beat;
+      beat.fragment = -1;
+      beat.first = 1'b0;
+      beat.delay = gap;
+      beat.not_before = 0;
+      beat.data = {8{random32()}};
+      beat.qpn = random32();
+      beat.offset = random32();
+      beat.length = random32();
+      beat.last_fragment = 1'b0;
+      stream_queue[stream].push_back(beat);
+    endfunction
 
-  // ---------------------------------------------------------------
-  // runs
+    // register the bytes of an accepted fragment
+    function void accept_fragment(fragment_c fragment, longint tick);
+      placement_t placements [$];
+      fragment.accept_edge = tick;
+      if (fragment.malformed) begin
+        model.error_bits[ERROR_INGRESS] = 1'b1;
+        return;
+      end
+      if (fragment.discard) begin
+        model.discard(fragment.qpn, fragment.last_fragment, fragment.offset, fragment.length);
+        return;
+      end
+      model.place(fragment.qpn, fragment.offset, fragment.length, fragment.last_fragment, placements);
+      foreach (placements[i]) begin
+        expected_byte_t item;
+        if (!placements[i].placed)
+          continue;
+        item.data = fragment.payload[i];
+        item.fragment = fragment.id;
+        item.qpn = fragment.qpn;
+        item.segment = placements[i].segment;
+        item.order_key = placements[i].order_key;
+        expected[placements[i].address].push_back(item);
+        final_image[placements[i].address] = item.data;
+        pending_bytes++;
+        fragment.bytes_expected++;
+      end
+    endfunction
 
-  // full and one-lane load of one-byte fragments
-  task automatic run_load(bit all_lanes, int per_stream);
-    int qpns [$];
-    int streams [$];
-    int qpn_of [4][16];
-    int used;
-    int total;
-    longint start;
-    longint load_end;
-    int worst;
-    bring_up(1'b1);
+    // ---------------------------------------------------------------
+    // write checking
 
-    // four bank-balanced queue pairs sets, one per lane
-    for (int i = 0; i < 16; i++) begin
+    function void check_write_beat(int port, inout write_address_t burst, input write_beat_t beat);
+      longint unsigned line;
+      longint          written_at;
+      line = burst.address + 32 * burst.done;
+      written_at = burst.presented > beat.presented ? burst.presented : beat.presented;
+      if (beat.last != (burst.done == burst.beats - 1))
+        fail($sformatf("port %0d burst at 0x%0h: wlast %0d on beat %0d of %0d", port, burst.address, beat.last,
+                       burst.done + 1, burst.beats));
+      for (int b = 0; b < 32; b++) begin
+        longint unsigned address;
+        expected_byte_t  item;
+        byte unsigned    value;
+        if (!beat.strobe[b])
+          continue;
+        address = line + b;
+        value = beat.data[8 * b +: 8];
+        if (!expected.exists(address) || expected[address].size() == 0) begin
+          fail($sformatf("port %0d wrote byte 0x%0h %s%s", port, address,
+                         final_image.exists(address) ? "a second time" : "that no fragment covers", describe(address)));
+          host_memory[address] = value;
+          continue;
+        end
+        item = expected[address].pop_front();
+        pending_bytes--;
+        host_memory[address] = value;
+        if (value != item.data)
+          fail($sformatf("byte 0x%0h of fragment %0d (qpn 0x%0h): wrote 0x%02h, expected 0x%02h", address, item.fragment,
+                         item.qpn, value, item.data));
+        if (!burst.segment_known) begin
+          burst.segment_known = 1'b1;
+          burst.segment = item.segment;
+        end else if (burst.segment != item.segment) begin
+          fail($sformatf("burst at 0x%0h on port %0d crosses a segment boundary (qpn 0x%0h)", burst.address, port, item.qpn));
+        end
+        if (last_port.exists(item.qpn) && last_port[item.qpn] == port && item.order_key <= last_sequence[item.qpn])
+          fail($sformatf("qpn 0x%0h: message byte 0x%0h written after byte 0x%0h", item.qpn, item.order_key,
+                         last_sequence[item.qpn]));
+        last_port[item.qpn] = port;
+        last_sequence[item.qpn] = item.order_key;
+        lane_of_qpn[item.qpn] = burst.id;
+        fragments[item.fragment].bytes_written++;
+        if (fragments[item.fragment].first_write < 0)
+          fragments[item.fragment].first_write = written_at;
+        fragments[item.fragment].last_write = written_at;
+      end
+    endfunction
+
+    // name the queue pair and list that own a destination address
+    function string describe(longint unsigned address);
+      int qpn;
+      longint unsigned total;
+      if (address < DESTINATION_BASE)
+        return "";
+      qpn = int'((address - DESTINATION_BASE) >> 24);
+      if (!model.lists.exists(qpn))
+        return "";
+      total = 0;
+      foreach (model.lists[qpn][j])
+        total += model.lists[qpn][j].length;
+      begin
+        longint unsigned covered;
+        covered = 0;
+        foreach (model.lists[qpn][j]) begin
+          if (address >= model.lists[qpn][j].address &&
+              address < model.lists[qpn][j].address + model.lists[qpn][j].length)
+            return $sformatf(" (entry %0d of qpn 0x%0h, message offset %0d, message %0d, next offset %0d)", j, qpn,
+                             covered + address - model.lists[qpn][j].address,
+                             model.message_number.exists(qpn) ? model.message_number[qpn] : 0,
+                             model.expected_offset.exists(qpn) ? model.expected_offset[qpn] : 0);
+          covered += model.lists[qpn][j].length;
+        end
+      end
+      foreach (model.lists[qpn][j]) begin
+        longint unsigned segment_end;
+        segment_end = model.lists[qpn][j].address + model.lists[qpn][j].length;
+        if (address >= segment_end && address < segment_end + 64)
+          return $sformatf(" (%0d bytes past the end of entry %0d of qpn 0x%0h, %0d bytes long; message %0d)",
+                           address - segment_end, j, qpn, model.lists[qpn][j].length,
+                           model.message_number.exists(qpn) ? model.message_number[qpn] : 0);
+      end
+      return $sformatf(" (region of qpn 0x%0h, list of %0d entries, %0d bytes, message %0d, next offset %0d)", qpn,
+                       model.lists[qpn].size(), total, model.message_number.exists(qpn) ? model.message_number[qpn] : 0,
+                       model.expected_offset.exists(qpn) ? model.expected_offset[qpn] : 0);
+    endfunction
+
+    // check a burst address as it is taken
+    function void check_burst_address(int port, longint unsigned address, int length, int id, int size, int burst);
+      if (size != 5)
+        fail($sformatf("port %0d awsize %0d", port, size));
+      if (burst != 1)
+        fail($sformatf("port %0d awburst %0d", port, burst));
+      if (address[4:0] != 0)
+        fail($sformatf("port %0d awaddr 0x%0h not 32-byte aligned", port, address));
+      if (length > 15)
+        fail($sformatf("port %0d awlen %0d over 15", port, length));
+      if ((address & 64'hFFF) + 32 * (length + 1) > 4096)
+        fail($sformatf("port %0d burst at 0x%0h of %0d beats crosses a 4 KiB page", port, address, length + 1));
+      if (id[3:2] != 0 || id[1] != port)
+        fail($sformatf("port %0d awid %0d is not one of its lanes", port, id));
+    endfunction
+
+    // ---------------------------------------------------------------
+    // sample every port as it stands at the coming edge
+
+    task sample_edge();
+      longint tick;
+      tick = cycle + 1;
+      if (trace)
+        trace_ports(tick);
+
+      // ingress transfers
       for (int s = 0; s < STREAMS; s++) begin
-        qpn_of[s][i] = 24'hA5_0000 | ((i * 4 + s) << 0);
-        single_segment_list(qpn_of[s][i], region(qpn_of[s][i]) + 32 * random_range(0, 7) + random_range(1, 31),
-                            1 << 20);
-        qpns.push_back(qpn_of[s][i]);
-        streams.push_back(s);
+        if (bus.ing_valid[s] && bus.ing_ready[s] === 1'b1) begin
+          beat_t beat;
+          beat = stream_queue[s].pop_front();
+          last_transfer[s] = tick;
+          if (measuring) begin
+            if (beat_count[s] == 0)
+              beat_first_edge[s] = tick;
+            beat_count[s]++;
+            beat_last_edge[s] = tick;
+          end
+          if (!bus.rst_n) begin
+            if (core_reset_edge >= 0 && tick >= core_reset_edge + 5)
+              fail($sformatf("stream %0d beat taken during the core reset", s));
+          end else if (beat.fragment >= 0 && beat.first && fragments[beat.fragment].accept_edge < 0) begin
+            accept_fragment(fragments[beat.fragment], tick);
+            if (measuring)
+              first_beat_edges[s].push_back(tick);
+          end else if (beat.fragment >= 0 && beat.first) begin
+            model.error_bits[ERROR_INGRESS] = 1'b1;
+          end
+        end
       end
-    end
-    install(qpns, streams, 8);
-    $display("[%0d] 64 queue pairs installed, 16 in each lane", cycle);
 
-    // one-byte fragments every second cycle, queue pair changing each time
-    used = all_lanes ? 4 : 1;
-    start = cycle + 8;
-    start_measure();
-    for (int s = 0; s < used; s++) begin
-      for (int n = 0; n < per_stream; n++) begin
-        fragment_c fragment;
-        fragment = send(s, qpn_of[s][n % 16], 1, 1'b0, 2, n == 0 ? start + s / 2 : 0);
+      // ports quiet in reset and idle checks
+      if (!bus.rst_n) begin
+        if (core_reset_edge >= 0 && tick >= core_reset_edge + 5) begin
+          if (bus.ing_ready !== 4'd0)
+            fail($sformatf("bus.ing_ready 0x%0h during the core reset", bus.ing_ready));
+          if (bus.axr_arvalid !== 1'b0 || bus.aw_valid[0] !== 1'b0 || bus.aw_valid[1] !== 1'b0 || bus.w_valid[0] !== 1'b0 ||
+              bus.w_valid[1] !== 1'b0)
+            fail("an AXI request is valid during the core reset");
+        end
+        return;
       end
-    end
-    $display("FIGURE load_start_ns %0d", longint'($realtime + 8 * 2 * half_period));
-    wait_streams();
-    load_end = cycle;
-    $display("FIGURE load_end_ns %0d", longint'($realtime));
-    drain("load");
-    measuring = 1'b0;
+      if (quiet_check && (bus.axr_arvalid !== 1'b0 || bus.aw_valid[0] !== 1'b0 || bus.aw_valid[1] !== 1'b0 ||
+                          bus.w_valid[0] !== 1'b0 || bus.w_valid[1] !== 1'b0))
+        fail("an AXI read or write appears while the engine is idle");
 
-    // rates
-    worst = 1000;
-    total = 0;
-    for (int s = 0; s < used; s++) begin
-      int rate;
-      rate = stream_rate(s, 2);
-      $display("stream %0d into lane %0d: %0d fragments, fragment rate %0d%% of one per two cycles, lane %0d write rate %0d%%",
-               s, s, first_beat_edges[s].size(), rate, s, lane_rate(s));
-      if (rate < 100)
-        fail($sformatf("lane %0d fragment rate %0d%% is below 100%%", s, rate));
-      if (lane_bursts[s] != per_stream)
-        fail($sformatf("lane %0d made %0d bursts for %0d one-byte fragments", s, lane_bursts[s], per_stream));
-      worst = rate < worst ? rate : worst;
-      total += first_beat_edges[s].size();
-    end
-    $display("FIGURE cycles %0d", load_end - start);
-    $display("FIGURE fragment_rate_pct %0d", worst);
-    check_registers(64, 0);
-  endtask
+      // write ports
+      for (int p = 0; p < PORTS; p++) begin
+        if (bus.aw_valid[p] === 1'b1) begin
+          if (aw_was_waiting[p] && (bus.aw_address[p] !== aw_held_address[p] || bus.aw_length[p] !== aw_held_length[p]))
+            fail($sformatf("port %0d AW changed while waiting for awready", p));
+          if (aw_since[p] < 0)
+            aw_since[p] = tick;
+          if (bus.aw_ready[p]) begin
+            write_address_t burst;
+            check_burst_address(p, bus.aw_address[p], bus.aw_length[p], bus.aw_id[p], bus.aw_size[p], bus.aw_burst[p]);
+            burst.address = bus.aw_address[p];
+            burst.beats = bus.aw_length[p] + 1;
+            burst.id = bus.aw_id[p];
+            burst.presented = aw_since[p];
+            burst.done = 0;
+            burst.segment_known = 1'b0;
+            burst.segment = 0;
+            address_queue[p].push_back(burst);
+            aw_since[p] = -1;
+            bursts_taken++;
+            if (measuring) begin
+              int lane;
+              lane = bus.aw_id[p] & 3;
+              if (lane_bursts[lane] == 0)
+                lane_first_burst[lane] = tick;
+              lane_bursts[lane]++;
+              lane_last_burst[lane] = tick;
+            end
+            aw_was_waiting[p] = 1'b0;
+          end else begin
+            aw_was_waiting[p] = 1'b1;
+            aw_held_address[p] = bus.aw_address[p];
+            aw_held_length[p] = bus.aw_length[p];
+          end
+        end else begin
+          if (aw_was_waiting[p])
+            fail($sformatf("port %0d awvalid fell before awready", p));
+          aw_was_waiting[p] = 1'b0;
+        end
+        if (bus.w_valid[p] === 1'b1) begin
+          if (w_was_waiting[p] && (bus.w_data[p] !== w_held_data[p] || bus.w_strobe[p] !== w_held_strobe[p]))
+            fail($sformatf("port %0d W changed while waiting for wready", p));
+          if (w_since[p] < 0)
+            w_since[p] = tick;
+          if (bus.w_ready[p]) begin
+            write_beat_t beat;
+            beat.data = bus.w_data[p];
+            beat.strobe = bus.w_strobe[p];
+            beat.last = bus.w_last[p];
+            beat.presented = w_since[p];
+            beat_queue[p].push_back(beat);
+            w_since[p] = -1;
+            beats_taken++;
+            w_was_waiting[p] = 1'b0;
+          end else begin
+            w_was_waiting[p] = 1'b1;
+            w_held_data[p] = bus.w_data[p];
+            w_held_strobe[p] = bus.w_strobe[p];
+          end
+        end else begin
+          if (w_was_waiting[p])
+            fail($sformatf("port %0d wvalid fell before wready", p));
+          w_was_waiting[p] = 1'b0;
+        end
 
-  // no traffic after a short burst
-  task automatic run_idle();
-    int qpns [$];
-    int streams [$];
-    bring_up(1'b1);
-    for (int i = 0; i < 8; i++) begin
-      qpns.push_back(24'h00_0100 + i);
-      streams.push_back(i % 4);
-      single_segment_list(qpns[i], region(qpns[i]) + 3, 1 << 16);
-    end
-    install(qpns, streams);
-    drain("traffic before idle");
-    wait_cycles(200);
-    quiet_check = 1'b1;
-    $display("FIGURE idle_start_ns %0d", longint'($realtime));
-    for (int k = 0; k < 6; k++) begin
-      wait_cycles(500);
-      $display("[%0d] idle, no AXI request seen", cycle);
-    end
-    $display("FIGURE idle_end_ns %0d", longint'($realtime));
-    quiet_check = 1'b0;
-    check_registers(8, 0);
-  endtask
+        // pair beats with their bursts
+        while (address_queue[p].size() > 0 && beat_queue[p].size() > 0) begin
+          write_beat_t beat;
+          write_address_t burst;
+          beat = beat_queue[p].pop_front();
+          burst = address_queue[p][0];
+          check_write_beat(p, burst, beat);
+          burst.done++;
+          address_queue[p][0] = burst;
+          if (address_queue[p][0].done == address_queue[p][0].beats) begin
+            response_t response;
+            response.id = address_queue[p][0].id;
+            response.error = write_error_count[p] > 0;
+            if (write_error_count[p] > 0)
+              write_error_count[p]--;
+            response.due = tick + response_latency_min + random_range(0, response_latency_spread);
+            response_queue[p].push_back(response);
+            void'(address_queue[p].pop_front());
+          end
+        end
 
-  // first beat to first write after every gate has closed
-  task automatic run_latency();
-    int qpns [$];
-    int streams [$];
-    int lengths [$] = '{1, 20, 31, 32, 33, 64, 100, 300, 4096};
-    longint worst;
-    longint latency;
-    fragment_c fragment;
-    bring_up(1'b1);
-    for (int i = 0; i < 8; i++) begin
-      qpns.push_back(24'h01_0040 + 2 * i + (i % 2));
-      streams.push_back(i % 4);
-      single_segment_list(qpns[i], region(qpns[i]) + 32 * random_range(0, 3) + (i % 2 ? 0 : random_range(1, 31)),
-                          1 << 20);
-    end
-    install(qpns, streams);
-    worst = 0;
-
-    // lone fragments from idle
-    for (int k = 0; k < 12; k++) begin
-      int q;
-      q = k % 8;
-      wait_cycles(400);
-      fragment = send(streams[q], qpns[q], lengths[k % lengths.size()], 1'b0, 1);
-      drain("lone fragment");
-      latency = latency_of(fragment);
-      $display("[%0d] lane %0d, %0d bytes: latency %0d cycles", cycle, lane_of_qpn[qpns[q]], fragment.length, latency);
-      if (latency > 20)
-        fail($sformatf("fragment %0d of %0d bytes took %0d cycles to its first write", fragment.id, fragment.length,
-                       latency));
-      worst = latency > worst ? latency : worst;
-    end
-
-    // back-to-back one-byte fragments of one queue pair
-    for (int r = 0; r < 2; r++) begin
-      int first_id;
-      wait_cycles(400);
-      first_id = fragments.size();
-      for (int n = 0; n < 32; n++)
-        fragment = send(streams[2 * r], qpns[2 * r], 1, 1'b0, 2);
-      drain("back-to-back bytes");
-      for (int id = first_id; id < fragments.size(); id++) begin
-        latency = latency_of(fragments[id]);
-        if (latency > 20)
-          fail($sformatf("byte fragment %0d of a back-to-back run took %0d cycles", id - first_id, latency));
-        worst = latency > worst ? latency : worst;
+        // write responses
+        if (bus.b_valid[p]) begin
+          if (bus.b_ready[p] !== 1'b1)
+            fail($sformatf("port %0d bready low out of reset", p));
+          else
+            void'(response_queue[p].pop_front());
+        end
       end
-      $display("[%0d] 32 back-to-back byte fragments, worst so far %0d cycles", cycle, worst);
-    end
-    $display("FIGURE latency_cycles %0d", worst);
-    check_registers(8, 0);
-  endtask
 
-  // beat and packet rates of one lane, and one directory bank
-  task automatic run_rates();
-    int qpns [$];
-    int streams [$];
-    int lane0 [$];
-    int even [$];
-    int even_streams [$];
-    int rate;
-    int worst;
-    bring_up(1'b1);
-    for (int i = 0; i < 16; i++) begin
-      qpns.push_back(24'h02_0000 + i);
-      streams.push_back(i % 4);
-      single_segment_list(qpns[i], region(qpns[i]), 1 << 20);
-      if (i % 4 == 0)
-        lane0.push_back(qpns[i]);
-    end
-    install(qpns, streams);
-
-    // long fragments back to back from a page start
-    void'(send(0, lane0[0], 4096 - 1, 1'b0, 1));
-    for (int k = 1; k < 4; k++)
-      void'(send(0, lane0[k], 31, 1'b0, 1));
-    drain("alignment");
-    start_measure();
-    for (int n = 0; n < 8; n++)
-      void'(send(0, lane0[0], 4096, 1'b0, 1));
-    drain("long fragments");
-    measuring = 1'b0;
-    rate = int'((100 * longint'(beat_count[0] - 1)) / (beat_last_edge[0] - beat_first_edge[0]));
-    $display("one lane, 4,096-byte fragments: %0d beats in %0d cycles", beat_count[0],
-             beat_last_edge[0] - beat_first_edge[0] + 1);
-    $display("FIGURE beat_rate_pct %0d", rate);
-    if (rate < 100)
-      fail($sformatf("beat rate %0d%% is below 100%%", rate));
-
-    // single-beat fragments every second cycle
-    start_measure();
-    for (int n = 0; n < 160; n++)
-      void'(send(0, lane0[n % 4], 32, 1'b0, 2));
-    drain("single-beat fragments");
-    measuring = 1'b0;
-    rate = stream_rate(0, 1);
-    $display("FIGURE packet_rate_pct %0d", rate);
-    if (rate < 50)
-      fail($sformatf("packet rate %0d%% is below 50%%", rate));
-
-    // all queue pairs in one bank
-    for (int i = 0; i < 16; i++) begin
-      even.push_back(24'h03_0000 + 2 * i);
-      even_streams.push_back(i % 4);
-      single_segment_list(even[i], region(even[i]), 1 << 20);
-    end
-    install(even, even_streams);
-    start_measure();
-    for (int n = 0; n < 80; n++) begin
-      for (int s = 0; s < STREAMS; s++)
-        void'(send(s, even[4 * (n % 4) + s], 32, 1'b0, 2));
-    end
-    drain("one-bank fragments");
-    measuring = 1'b0;
-    worst = 1000;
-    for (int s = 0; s < STREAMS; s++) begin
-      rate = stream_rate(s, 4);
-      $display("stream %0d, even queue pairs: fragment rate %0d%% of one per four cycles", s, rate);
-      worst = rate < worst ? rate : worst;
-    end
-    $display("FIGURE one_bank_rate_pct %0d", worst);
-    if (worst < 100)
-      fail($sformatf("one-bank fragment rate %0d%% is below the specification's one per four cycles", worst));
-    check_registers(32, 0);
-  endtask
-
-  // core reset alone in mid-traffic
-  task automatic run_core_reset();
-    int qpns [$];
-    int streams [$];
-    fragment_c fragment;
-    fragment_c resumed;
-    bit [31:0] data;
-    bit        error;
-    int        waited;
-    longint    release_edge;
-    bring_up(1'b0);
-    for (int i = 0; i < 8; i++) begin
-      qpns.push_back(24'h04_0010 + i);
-      streams.push_back(i % 4);
-      single_segment_list(qpns[i], region(qpns[i]) + 32 * random_range(0, 7), 1 << 20);
-    end
-    single_segment_list(24'h04_0077, region(24'h04_0077) + 9, 1 << 16);
-    install(qpns, streams);
-
-    // a long write, a read and responses in flight
-    w_stall_pct = 25;
-    response_latency_min = 40;
-    read_latency_min = 80;
-    fragment = send(0, qpns[0], 2048, 1'b0, 1);
-    void'(send(1, 24'h04_0077, 64, 1'b0, 6));
-    for (int n = 0; n < 20; n++) begin
-      void'(send(2, qpns[2], 40, 1'b0, 3));
-      void'(send(3, qpns[3], 7, 1'b0, 2));
-    end
-    waited = 0;
-    while (!(address_queue[0].size() > 0 && address_queue[0][0].beats == 16 && address_queue[0][0].done >= 3 &&
-             address_queue[0][0].done <= 12 && read_queue.size() > 0 &&
-             response_queue[0].size() + response_queue[1].size() > 0)) begin
-      @(posedge clk);
-      waited++;
-      if (waited > 4000) begin
-        fail("no point with a 16-beat burst, a read and responses in flight");
-        finish_run();
+      // read requests
+      if (bus.axr_arvalid === 1'b1) begin
+        if (ar_was_waiting && bus.axr_araddr !== ar_held_address)
+          fail("AR changed while waiting for arready");
+        if (bus.axr_arready) begin
+          read_t request;
+          if (bus.axr_arlen != WINDOW_BEATS - 1 || bus.axr_arsize != 5 || bus.axr_arburst != 1)
+            fail($sformatf("read at 0x%0h: arlen %0d arsize %0d arburst %0d", bus.axr_araddr, bus.axr_arlen, bus.axr_arsize,
+                           bus.axr_arburst));
+          if (((bus.axr_araddr - model.sgl_base) & 64'h7F) != 0)
+            fail($sformatf("read at 0x%0h is not a window of a list", bus.axr_araddr));
+          foreach (read_queue[i]) begin
+            if (read_queue[i].id == bus.axr_arid)
+              fail($sformatf("read ID %0d reused while outstanding", bus.axr_arid));
+          end
+          if (read_queue.size() >= 16)
+            fail("more than 16 reads outstanding");
+          request.id = bus.axr_arid;
+          request.address = bus.axr_araddr;
+          request.beats = bus.axr_arlen + 1;
+          request.sent = 0;
+          request.error = read_fail.exists(bus.axr_araddr);
+          if (request.error)
+            read_fail.delete(bus.axr_araddr);
+          request.due = tick + read_latency_min + random_range(0, read_latency_spread);
+          read_queue.push_back(request);
+          reads_taken++;
+          ar_was_waiting = 1'b0;
+        end else begin
+          ar_was_waiting = 1'b1;
+          ar_held_address = bus.axr_araddr;
+        end
+      end else begin
+        if (ar_was_waiting)
+          fail("arvalid fell before arready");
+        ar_was_waiting = 1'b0;
       end
-    end
-    #(drive_delay / 2);
-    rst_n = 1'b0;
-    core_reset_edge = cycle + 1;
-    $display("[%0d] core reset inside burst beat %0d of 16, %0d reads and %0d responses in flight", cycle,
-             address_queue[0][0].done, read_queue.size(), response_queue[0].size() + response_queue[1].size());
 
-    // the open fragment's remaining beats become strays, queued fragments go
-    clear_core_state();
-    for (int s = 0; s < STREAMS; s++) begin
-      int keep;
-      keep = 0;
-      while (keep < stream_queue[s].size() && !stream_queue[s][keep].first)
-        keep++;
-      for (int k = 0; k < keep; k++)
-        stream_queue[s][k].fragment = -1;
-      while (stream_queue[s].size() > keep)
-        void'(stream_queue[s].pop_back());
-    end
-    w_stall_pct = 0;
-    response_latency_min = 2;
-    read_latency_min = 6;
+      // read data
+      if (bus.axr_rvalid) begin
+        if (bus.axr_rready !== 1'b1) begin
+          fail("rready low while read data is owed");
+        end else begin
+          read_queue[current_read].sent++;
+          if (read_queue[current_read].sent == read_queue[current_read].beats)
+            read_queue.delete(current_read);
+          current_read = -1;
+        end
+      end
+    endtask
 
-    // APB into the core during its reset
-    wait_cycles(30);
-    apb_access(1'b0, REG_CTRL, 0, data, error);
-    if (error !== 1'b1)
-      fail("APB read during the core reset completed without pslverr");
-    apb_access(1'b1, REG_SGL_BASE_LO, 32'h1234_5600, data, error);
-    if (error !== 1'b1)
-      fail("APB write during the core reset completed without pslverr");
-    wait_cycles(20);
+    // print port activity at one edge
+    function void trace_ports(longint tick);
+      string line;
+      line = "";
+      for (int s = 0; s < STREAMS; s++) begin
+        if (bus.ing_valid[s])
+          line = {line, $sformatf(" ing%0d%s%s", s, bus.ing_first[s] ? "F" : "", bus.ing_ready[s] ? "" : "(stall)")};
+      end
+      if (bus.axr_arvalid)
+        line = {line, $sformatf(" AR%0d@%0h%s", bus.axr_arid, bus.axr_araddr, bus.axr_arready ? "" : "(stall)")};
+      if (bus.axr_rvalid)
+        line = {line, $sformatf(" R%0d%s%s", bus.axr_rid, bus.axr_rlast ? "L" : "", bus.axr_rready ? "" : "(stall)")};
+      for (int p = 0; p < PORTS; p++) begin
+        if (bus.aw_valid[p])
+          line = {line, $sformatf(" AW%0d:%0d@%0h+%0d%s", p, bus.aw_id[p], bus.aw_address[p], bus.aw_length[p],
+                                  bus.aw_ready[p] ? "" : "(stall)")};
+        if (bus.w_valid[p])
+          line = {line, $sformatf(" W%0d:%08h%s%s", p, bus.w_strobe[p], bus.w_last[p] ? "L" : "",
+                                  bus.w_ready[p] ? "" : "(stall)")};
+        if (bus.b_valid[p])
+          line = {line, $sformatf(" B%0d:%0d", p, bus.b_id[p])};
+      end
+      if (line != "")
+        $display("trace %0d:%s", tick, line);
+    endfunction
 
-    // a cached queue pair in the first cycle after the reset
-    @(posedge clk);
-    #(drive_delay / 2);
-    rst_n = 1'b1;
-    release_edge = cycle + 1;
-    core_reset_edge = -1;
-    resumed = send(1, qpns[1], 50, 1'b0, 1, release_edge);
-    push_stray_beat(0, 1);
-    void'(send(0, qpns[0], 100, 1'b0, 1));
-    wait_streams();
-    if (resumed.accept_edge > release_edge + 8)
-      fail($sformatf("first beat after the core reset taken %0d cycles after it", resumed.accept_edge - release_edge));
-    $display("[%0d] first fragment after the core reset taken %0d cycles after it", cycle,
-             resumed.accept_edge - release_edge);
+    // drive the bench's outputs for the next edge
+    task drive_edge();
+      longint tick;
+      tick = cycle + 1;
 
-    // traffic resumes on every stream
-    for (int n = 0; n < 30; n++) begin
-      for (int s = 0; s < STREAMS; s++)
-        void'(send(s, qpns[s + 4 * (n % 2)], random_range(1, 200), n == 29, random_range(1, 4)));
-    end
-    drain("after the core reset");
-    apb_check(REG_SGL_BASE_LO, 0, "SGL_BASE_LO after a write during the core reset");
-    apb_check(REG_CTRL, 1, "CTRL after the core reset");
-    check_registers(8, 0);
-  endtask
+      // ingress beats
+      for (int s = 0; s < STREAMS; s++) begin
+        bit offer;
+        offer = 1'b0;
+        if (stream_queue[s].size() > 0) begin
+          beat_t beat;
+          beat = stream_queue[s][0];
+          offer = tick >= beat.not_before && tick - last_transfer[s] >= beat.delay;
+          if (offer) begin
+            bus.ing_first[s] = beat.first;
+            bus.ing_data[256 * s +: 256] = beat.data;
+            bus.ing_qpn[24 * s +: 24] = beat.qpn;
+            bus.ing_offset[32 * s +: 32] = beat.offset;
+            bus.ing_length[13 * s +: 13] = beat.length;
+            bus.ing_last_frag[s] = beat.last_fragment;
+          end
+        end
+        bus.ing_valid[s] = offer;
+      end
 
-  // APB reset alone in mid-access
-  task automatic run_apb_reset();
-    int qpns [$];
-    int streams [$];
-    int accepted_before;
-    bit [31:0] data;
-    bring_up(1'b1);
-    for (int i = 0; i < 8; i++) begin
-      qpns.push_back(24'h05_0020 + i);
-      streams.push_back(i % 4);
-      single_segment_list(qpns[i], region(qpns[i]) + random_range(0, 63), 1 << 20);
-    end
-    install(qpns, streams);
-    for (int n = 0; n < 120; n++) begin
-      for (int s = 0; s < STREAMS; s++)
-        void'(send(s, qpns[s + 4 * (n % 2)], random_range(1, 96), 1'b0, random_range(1, 5)));
-    end
-    wait_cycles(100);
+      // host side held in reset with its fabric
+      if (!bus.rst_n) begin
+        for (int p = 0; p < PORTS; p++) begin
+          bus.aw_ready[p] = 1'b0;
+          bus.w_ready[p] = 1'b0;
+          bus.b_valid[p] = 1'b0;
+          address_queue[p].delete();
+          beat_queue[p].delete();
+          response_queue[p].delete();
+          aw_since[p] = -1;
+          w_since[p] = -1;
+          aw_was_waiting[p] = 1'b0;
+          w_was_waiting[p] = 1'b0;
+        end
+        bus.axr_arready = 1'b0;
+        bus.axr_rvalid = 1'b0;
+        read_queue.delete();
+        current_read = -1;
+        ar_was_waiting = 1'b0;
+        return;
+      end
 
-    // start a write and cut it with the APB reset
-    @(posedge pclk);
-    #1ns;
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b1;
-    apb_paddr = REG_SGL_BASE_LO;
-    apb_pwdata = LIST_BASE[31:0];
-    @(posedge pclk);
-    #1ns;
-    apb_penable = 1'b1;
-    @(posedge pclk);
-    #1ns;
-    accepted_before = fragments.size() - (stream_queue[0].size() + stream_queue[1].size() + stream_queue[2].size()
-                                          + stream_queue[3].size());
-    presetn = 1'b0;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    $display("[%0d] APB reset in the access phase of a write", cycle);
-    repeat (5) @(posedge pclk);
-    #1ns;
+      // write port readiness and responses
+      for (int p = 0; p < PORTS; p++) begin
+        bus.aw_ready[p] = !chance(aw_stall_pct);
+        bus.w_ready[p] = !chance(w_stall_pct);
+        bus.b_valid[p] = 1'b0;
+        if (response_queue[p].size() > 0 && response_queue[p][0].due <= tick) begin
+          bus.b_valid[p] = 1'b1;
+          bus.b_id[p] = response_queue[p][0].id;
+          bus.b_response[p] = response_queue[p][0].error ? 2'b10 : 2'b00;
+        end
+      end
 
-    // read in the first cycle after it
-    presetn = 1'b1;
-    apb_psel = 1'b1;
-    apb_pwrite = 1'b0;
-    apb_paddr = REG_SGL_BASE_HI;
-    @(posedge pclk);
-    #1ns;
-    apb_penable = 1'b1;
-    begin
+      // read data, whole bursts or interleaved by beat
+      bus.axr_arready = !chance(ar_stall_pct);
+      bus.axr_rvalid = 1'b0;
+      if (current_read < 0) begin
+        int eligible [$];
+        foreach (read_queue[i]) begin
+          if (read_queue[i].due <= tick)
+            eligible.push_back(i);
+        end
+        if (eligible.size() > 0) begin
+          current_read = eligible[0];
+          if (read_interleave)
+            current_read = eligible[random_range(0, eligible.size() - 1)];
+          else begin
+            foreach (eligible[i]) begin
+              if (read_queue[eligible[i]].sent > 0)
+                current_read = eligible[i];
+            end
+          end
+        end
+      end
+      if (current_read >= 0) begin
+        read_t request;
+        request = read_queue[current_read];
+        bus.axr_rvalid = 1'b1;
+        bus.axr_rid = request.id;
+        bus.axr_rresp = request.error ? 2'b10 : 2'b00;
+        bus.axr_rlast = request.sent == request.beats - 1;
+        for (int b = 0; b < 32; b++)
+          bus.axr_rdata[8 * b +: 8] = host_read(request.address + 32 * request.sent + b);
+      end
+    endtask
+
+    // ---------------------------------------------------------------
+    // APB master
+
+    task apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                              output bit [31:0] read_data, output bit error);
       int waits;
+      @(posedge bus.pclk);
+      #1ns;
+      bus.apb_psel = 1'b1;
+      bus.apb_penable = 1'b0;
+      bus.apb_pwrite = write;
+      bus.apb_paddr = address;
+      bus.apb_pwdata = data;
+      @(posedge bus.pclk);
+      #1ns;
+      bus.apb_penable = 1'b1;
       waits = 0;
       forever begin
-        @(negedge pclk);
-        if (apb_pready === 1'b1)
+        @(negedge bus.pclk);
+        if (bus.apb_pready === 1'b1)
           break;
         waits++;
         if (waits > 400) begin
-          fail("APB read after the APB reset never completed");
+          fail($sformatf("APB access to 0x%03h never completed", address));
           finish_run();
         end
       end
-      if (apb_pslverr !== 1'b0 || apb_prdata !== LIST_BASE[63:32])
-        fail($sformatf("APB read after the APB reset: 0x%08h pslverr %0d", apb_prdata, apb_pslverr));
-      $display("[%0d] read in the first cycle after the APB reset completed after %0d wait states", cycle, waits);
-      @(posedge pclk);
+      read_data = bus.apb_prdata;
+      error = bus.apb_pslverr;
+      @(posedge bus.pclk);
       #1ns;
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
-    end
-    if (fragments.size() - (stream_queue[0].size() + stream_queue[1].size() + stream_queue[2].size()
-                            + stream_queue[3].size()) <= accepted_before)
-      fail("traffic stopped during the APB reset");
-    apb_check(REG_SGL_BASE_LO, LIST_BASE[31:0], "SGL_BASE_LO after the APB reset");
-    apb_check(REG_SGL_SHIFT, 12, "SGL_SHIFT after the APB reset");
-    apb_check(REG_CTRL, 1, "CTRL after the APB reset");
-    drain("traffic across the APB reset");
-    check_registers(8, 0);
-  endtask
+      bus.apb_psel = 1'b0;
+      bus.apb_penable = 1'b0;
+    endtask
 
-  // window refills
-  task automatic run_refill();
-    longint unsigned lengths [$];
-    int qpns [$];
-    int streams [$];
-    int remaining;
-    bring_up(1'b1);
+    // write a register and mirror it in the model
+    task apb_write(bit [11:0] address, bit [31:0] data);
+      bit [31:0] ignored;
+      bit        error;
+      apb_access(1'b1, address, data, ignored, error);
+      if (error !== !model.mapped(address))
+        fail($sformatf("APB write 0x%03h: pslverr %0d", address, error));
+      if (model.mapped(address))
+        model.write_register(address, data);
+    endtask
 
-    // queue pairs R1 (40-byte segments), R2 (96, 0, 512), R3 (16-byte segments)
-    for (int i = 0; i < 8; i++) begin
-      qpns.push_back(24'h06_0000 + i);
-      streams.push_back(i < 6 ? i % 4 : 3);
-    end
-    lengths.delete();
-    for (int j = 0; j < 100; j++)
-      lengths.push_back(j % 9 == 4 ? 0 : 40);
-    spread_list(qpns[0], lengths, 1'b1);
-    lengths = '{96, 0, 512};
-    spread_list(qpns[1], lengths, 1'b1);
-    lengths.delete();
-    for (int j = 0; j < 256; j++)
-      lengths.push_back(16);
-    spread_list(qpns[2], lengths, 1'b1);
-    for (int i = 3; i < 8; i++)
-      single_segment_list(qpns[i], region(qpns[i]) + random_range(0, 63), 1 << 20);
-    install(qpns, streams);
-
-    // a message across many windows
-    next_offset[qpns[0]] = 1;
-    remaining = 3560 - 1;
-    while (remaining > 0) begin
-      int length;
-      length = random_range(1, 300);
-      length = length > remaining ? remaining : length;
-      remaining -= length;
-      void'(send(0, qpns[0], length, remaining == 0, random_range(1, 3)));
-    end
-    drain("40-byte segments");
-
-    // lengths 96, 0, 512
-    next_offset[qpns[1]] = 1;
-    void'(send(1, qpns[1], 63, 1'b0, 1));
-    void'(send(1, qpns[1], 64, 1'b0, 2));
-    void'(send(1, qpns[1], 480, 1'b1, 2));
-    drain("zero-length entry");
-
-    // 4,096 bytes over 16-byte segments while the lane runs byte fragments
-    next_offset[qpns[2]] = 1;
-    void'(send(2, qpns[2], 4095, 1'b1, 1));
-    void'(send(2, qpns[2], 4096, 1'b1, 1));
-    for (int n = 0; n < 200; n++)
-      void'(send(3, qpns[6], random_range(1, 32), 1'b0, 2));
-    for (int n = 0; n < 40; n++)
-      void'(send(1, qpns[5], random_range(1, 32), 1'b0, 2));
-    drain("16-byte segments");
-
-    // a new message re-reads window 0 from a rewritten list
-    for (int pass = 0; pass < 3; pass++) begin
-      longint unsigned total;
-      lengths.delete();
-      total = 0;
-      for (int j = 0; j < 30; j++) begin
-        lengths.push_back(random_range(0, 3) == 0 ? 0 : random_range(1, 200));
-        total += lengths[j];
+    // read a register and compare it with a value
+    task apb_check(bit [11:0] address, longint expected_value, string name);
+      bit [31:0] data;
+      bit        error;
+      apb_access(1'b0, address, 0, data, error);
+      if (expected_value < 0) begin
+        if (error !== 1'b1)
+          fail($sformatf("APB read of unmapped 0x%03h: no pslverr", address));
+      end else begin
+        if (error !== 1'b0)
+          fail($sformatf("APB read of %s: pslverr", name));
+        else if (data !== 32'(expected_value))
+          fail($sformatf("APB read of %s: 0x%08h, expected 0x%08h", name, data, 32'(expected_value)));
       end
-      lengths[0] = random_range(1, 50);
-      lengths[29] = 1500;
+    endtask
+
+    task apb_read(bit [11:0] address, output bit [31:0] data);
+      bit error;
+      apb_access(1'b0, address, 0, data, error);
+      if (error !== 1'b0)
+        fail($sformatf("APB read 0x%03h: pslverr", address));
+    endtask
+
+    // ---------------------------------------------------------------
+    // run control
+
+    function void clear_core_state();
+      foreach (expected[a]) begin
+        pending_bytes -= expected[a].size();
+        if (expected[a].size() > 0) begin
+          if (host_memory.exists(a))
+            final_image[a] = host_memory[a];
+          else
+            final_image.delete(a);
+        end
+      end
+      expected.delete();
+      last_sequence.delete();
+      last_port.delete();
+      next_offset.delete();
+      model.reset_core();
+      installs = 0;
+      bursts_taken = 0;
+      reads_taken = 0;
+    endfunction
+
+    task wait_cycles(int count);
+      repeat (count) @(posedge bus.clk);
+    endtask
+
+    // apply both resets and program the list registers
+    task bring_up(bit program_registers);
+      bus.rst_n = 1'b0;
+      bus.presetn = 1'b0;
+      core_reset_edge = cycle;
+      wait_cycles(24);
+      @(posedge bus.pclk);
+      #1ns;
+      bus.presetn = 1'b1;
+      @(posedge bus.clk);
+      #(drive_delay / 2);
+      bus.rst_n = 1'b1;
+      core_reset_edge = -1;
+      wait_cycles(12);
+      $display("[%0d] resets released", cycle);
+      apb_check(REG_CTRL, 1, "CTRL after reset");
+      apb_check(REG_SGL_SHIFT, 12, "SGL_SHIFT after reset");
+      apb_check(REG_SGL_BASE_LO, 0, "SGL_BASE_LO after reset");
+      apb_check(REG_ERROR, 0, "ERROR after reset");
+      apb_check(REG_FRAGMENTS, 0, "FRAGMENTS after reset");
+      apb_check(REG_STATUS, 1, "STATUS after reset");
+      if (program_registers) begin
+        apb_write(REG_SGL_BASE_LO, LIST_BASE[31:0]);
+        apb_write(REG_SGL_BASE_HI, LIST_BASE[63:32]);
+        apb_write(REG_SGL_SHIFT, 32'hFFFF_FF0C);
+        apb_check(REG_SGL_BASE_HI, LIST_BASE[63:32], "SGL_BASE_HI");
+        apb_check(REG_SGL_SHIFT, 12, "SGL_SHIFT reserved bits");
+      end
+    endtask
+
+    function bit engine_quiet();
+      for (int s = 0; s < STREAMS; s++) begin
+        if (stream_queue[s].size() > 0)
+          return 1'b0;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (address_queue[p].size() > 0 || beat_queue[p].size() > 0 || response_queue[p].size() > 0)
+          return 1'b0;
+        if (bus.aw_valid[p] === 1'b1 || bus.w_valid[p] === 1'b1)
+          return 1'b0;
+      end
+      return pending_bytes == 0 && read_queue.size() == 0 && bus.axr_arvalid !== 1'b1;
+    endfunction
+
+    // report the bytes that never arrived
+    function void report_missing(string label);
+      int shown;
+      shown = 0;
+      foreach (expected[a]) begin
+        if (expected[a].size() > 0 && shown < 4) begin
+          fail($sformatf("%s: byte 0x%0h of fragment %0d (qpn 0x%0h, offset 0x%0h) never written", label, a,
+                         expected[a][0].fragment, expected[a][0].qpn, expected[a][0].order_key & 64'hFFFF_FFFF));
+          shown++;
+        end
+      end
+    endfunction
+
+    // print the counters for a diagnosis
+    task report_registers();
+      bit [31:0] value;
+      bit        error;
+      bit [11:0] addresses [7] = '{REG_STATUS, REG_ERROR, REG_FRAGMENTS, REG_WRITES, REG_REFILLS, REG_MISSES,
+                                   REG_EVICTIONS};
+      foreach (addresses[i]) begin
+        apb_access(1'b0, addresses[i], 0, value, error);
+        $display("register 0x%03h reads 0x%08h%s", addresses[i], value, error ? " with pslverr" : "");
+      end
+    endtask
+
+    // wait until every offered beat is taken and every byte written
+    task drain(string label, int limit = 20000);
+      int idle;
+      int waited;
+      idle = 0;
+      waited = 0;
+      while (idle < 8) begin
+        @(posedge bus.clk);
+        waited++;
+        idle = engine_quiet() ? idle + 1 : 0;
+        if (waited > limit) begin
+          int queued;
+          queued = 0;
+          for (int s = 0; s < STREAMS; s++)
+            queued += stream_queue[s].size();
+          fail($sformatf("%s: no progress after %0d cycles (%0d beats not taken, %0d bytes not written)", label, limit,
+                         queued, pending_bytes));
+          report_missing(label);
+          report_registers();
+          finish_run();
+        end
+      end
+      $display("[%0d] %s drained: %0d fragments, %0d bursts, %0d reads so far", cycle, label, fragments.size(),
+               bursts_taken, reads_taken);
+    endtask
+
+    // wait for the beats of all streams to be taken
+    task wait_streams(int limit = 20000);
+      int waited;
+      waited = 0;
+      while (stream_queue[0].size() + stream_queue[1].size() + stream_queue[2].size() + stream_queue[3].size() > 0) begin
+        @(posedge bus.clk);
+        waited++;
+        if (waited > limit) begin
+          fail("ingress beats not taken");
+          finish_run();
+        end
+      end
+    endtask
+
+    // compare host memory with the model's image
+    function void compare_image();
+      int compared;
+      compared = 0;
+      foreach (final_image[a]) begin
+        if (host_read(a) != final_image[a]) begin
+          fail($sformatf("host memory 0x%0h holds 0x%02h, model 0x%02h", a, host_read(a), final_image[a]));
+          break;
+        end
+        compared++;
+      end
+      $display("[%0d] host memory image matches the model over %0d bytes", cycle, compared);
+    endfunction
+
+    // check the counters and flags against the model
+    task check_registers(longint misses, longint evictions, bit exact_fragments = 1'b1);
+      bit [31:0] value;
+      apb_check(REG_ERROR, model.error_bits, "ERROR");
+      apb_check(REG_STATUS, 1, "STATUS");
+      if (exact_fragments)
+        apb_check(REG_FRAGMENTS, model.fragments, "FRAGMENTS");
+      apb_check(REG_WRITES, bursts_taken, "WRITES");
+      apb_check(REG_REFILLS, reads_taken, "REFILLS");
+      if (misses >= 0)
+        apb_check(REG_MISSES, misses, "MISSES");
+      if (evictions >= 0)
+        apb_check(REG_EVICTIONS, evictions, "EVICTIONS");
+      apb_check(REG_INVALIDATE, 0, "INVALIDATE");
+      apb_read(REG_MISSES, value);
+      $display("[%0d] registers checked: %0d fragments, %0d bursts, %0d windows, %0d misses", cycle, model.fragments,
+               bursts_taken, reads_taken, value);
+    endtask
+
+    task finish_run();
+      finished = 1'b1;
+      compare_image();
+      $display("summary: %0d fragments, %0d bursts, %0d write beats, %0d window reads, %0d failed checks",
+               fragments.size(), bursts_taken, beats_taken, reads_taken, failures);
+      if (failures == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %s", first_failure);
+      $finish;
+    endtask
+
+    // ---------------------------------------------------------------
+    // traffic building blocks
+
+    // install queue pairs one after another so that each lane's share is known
+    task install(int qpns [$], int streams [$], int spacing = 10);
+      longint start;
+      int mismatches;
+      string first_mismatch;
+      start = cycle + 4;
+      foreach (qpns[i]) begin
+        fragment_c fragment;
+        fragment = send(streams[i], qpns[i], 1, 1'b0, 1, start + spacing * i);
+      end
+      drain("install");
+      for (int i = 1; i < qpns.size(); i++) begin
+        if (fragments[fragments.size() - qpns.size() + i].accept_edge <=
+            fragments[fragments.size() - qpns.size() + i - 1].accept_edge)
+          $display("note: install %0d taken out of its spacing", installs + i);
+      end
+      mismatches = 0;
+      foreach (qpns[i]) begin
+        int expected_lane;
+        expected_lane = (installs + i) % 4;
+        if (!lane_of_qpn.exists(qpns[i]))
+          fail($sformatf("qpn 0x%0h: no write seen after its install", qpns[i]));
+        else if (lane_of_qpn[qpns[i]] != expected_lane) begin
+          if (mismatches == 0)
+            first_mismatch = $sformatf("install %0d (qpn 0x%0h) went to lane %0d, round-robin gives lane %0d",
+                                       installs + i, qpns[i], lane_of_qpn[qpns[i]], expected_lane);
+          mismatches++;
+        end
+      end
+      if (mismatches > 0)
+        fail($sformatf("%0d of %0d installs not round-robin over the lanes, first %s", mismatches, qpns.size(),
+                       first_mismatch));
+      installs += qpns.size();
+    endtask
+
+    function void start_measure();
+      measuring = 1'b1;
+      for (int s = 0; s < STREAMS; s++) begin
+        first_beat_edges[s].delete();
+        beat_count[s] = 0;
+      end
+      for (int l = 0; l < 4; l++)
+        lane_bursts[l] = 0;
+    endfunction
+
+    // fragment rate of one stream in percent of a given interval
+    function int stream_rate(int s, int interval);
+      longint span;
+      int count;
+      count = first_beat_edges[s].size();
+      if (count < 2)
+        return 0;
+      span = first_beat_edges[s][count - 1] - first_beat_edges[s][0];
+      return int'((100 * longint'(interval) * (count - 1)) / span);
+    endfunction
+
+    function int lane_rate(int l);
+      longint span;
+      if (lane_bursts[l] < 2)
+        return 0;
+      span = lane_last_burst[l] - lane_first_burst[l];
+      return int'((200 * longint'(lane_bursts[l] - 1)) / span);
+    endfunction
+
+    // latency of one fragment to its first written byte
+    function longint latency_of(fragment_c fragment);
+      if (fragment.first_write < 0)
+        return 9999;
+      return fragment.first_write - fragment.accept_edge;
+    endfunction
+
+    // ---------------------------------------------------------------
+    // runs
+
+    // full and one-lane load of one-byte fragments
+    task run_load(bit all_lanes, int per_stream);
+      int qpns [$];
+      int streams [$];
+      int qpn_of [4][16];
+      int used;
+      int total;
+      longint start;
+      longint load_end;
+      int worst;
+      bring_up(1'b1);
+
+      // four bank-balanced queue pairs sets, one per lane
+      for (int i = 0; i < 16; i++) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          qpn_of[s][i] = 24'hA5_0000 | ((i * 4 + s) << 0);
+          single_segment_list(qpn_of[s][i], region(qpn_of[s][i]) + 32 * random_range(0, 7) + random_range(1, 31),
+                              1 << 20);
+          qpns.push_back(qpn_of[s][i]);
+          streams.push_back(s);
+        end
+      end
+      install(qpns, streams, 8);
+      $display("[%0d] 64 queue pairs installed, 16 in each lane", cycle);
+
+      // one-byte fragments every second cycle, queue pair changing each time
+      used = all_lanes ? 4 : 1;
+      start = cycle + 8;
+      start_measure();
+      for (int s = 0; s < used; s++) begin
+        for (int n = 0; n < per_stream; n++) begin
+          fragment_c fragment;
+          fragment = send(s, qpn_of[s][n % 16], 1, 1'b0, 2, n == 0 ? start + s / 2 : 0);
+        end
+      end
+      $display("FIGURE load_start_ns %0d", longint'($realtime + 8 * 2 * half_period));
+      wait_streams();
+      load_end = cycle;
+      $display("FIGURE load_end_ns %0d", longint'($realtime));
+      drain("load");
+      measuring = 1'b0;
+
+      // rates
+      worst = 1000;
+      total = 0;
+      for (int s = 0; s < used; s++) begin
+        int rate;
+        rate = stream_rate(s, 2);
+        $display("stream %0d into lane %0d: %0d fragments, fragment rate %0d%% of one per two cycles, lane %0d write rate %0d%%",
+                 s, s, first_beat_edges[s].size(), rate, s, lane_rate(s));
+        if (rate < 100)
+          fail($sformatf("lane %0d fragment rate %0d%% is below 100%%", s, rate));
+        if (lane_bursts[s] != per_stream)
+          fail($sformatf("lane %0d made %0d bursts for %0d one-byte fragments", s, lane_bursts[s], per_stream));
+        worst = rate < worst ? rate : worst;
+        total += first_beat_edges[s].size();
+      end
+      $display("FIGURE cycles %0d", load_end - start);
+      $display("FIGURE fragment_rate_pct %0d", worst);
+      check_registers(64, 0);
+    endtask
+
+    // no traffic after a short burst
+    task run_idle();
+      int qpns [$];
+      int streams [$];
+      bring_up(1'b1);
+      for (int i = 0; i < 8; i++) begin
+        qpns.push_back(24'h00_0100 + i);
+        streams.push_back(i % 4);
+        single_segment_list(qpns[i], region(qpns[i]) + 3, 1 << 16);
+      end
+      install(qpns, streams);
+      drain("traffic before idle");
+      wait_cycles(200);
+      quiet_check = 1'b1;
+      $display("FIGURE idle_start_ns %0d", longint'($realtime));
+      for (int k = 0; k < 6; k++) begin
+        wait_cycles(500);
+        $display("[%0d] idle, no AXI request seen", cycle);
+      end
+      $display("FIGURE idle_end_ns %0d", longint'($realtime));
+      quiet_check = 1'b0;
+      check_registers(8, 0);
+    endtask
+
+    // first beat to first write after every gate has closed
+    task run_latency();
+      int qpns [$];
+      int streams [$];
+      int lengths [$] = '{1, 20, 31, 32, 33, 64, 100, 300, 4096};
+      longint worst;
+      longint latency;
+      fragment_c fragment;
+      bring_up(1'b1);
+      for (int i = 0; i < 8; i++) begin
+        qpns.push_back(24'h01_0040 + 2 * i + (i % 2));
+        streams.push_back(i % 4);
+        single_segment_list(qpns[i], region(qpns[i]) + 32 * random_range(0, 3) + (i % 2 ? 0 : random_range(1, 31)),
+                            1 << 20);
+      end
+      install(qpns, streams);
+      worst = 0;
+
+      // lone fragments from idle
+      for (int k = 0; k < 12; k++) begin
+        int q;
+        q = k % 8;
+        wait_cycles(400);
+        fragment = send(streams[q], qpns[q], lengths[k % lengths.size()], 1'b0, 1);
+        drain("lone fragment");
+        latency = latency_of(fragment);
+        $display("[%0d] lane %0d, %0d bytes: latency %0d cycles", cycle, lane_of_qpn[qpns[q]], fragment.length, latency);
+        if (latency > 20)
+          fail($sformatf("fragment %0d of %0d bytes took %0d cycles to its first write", fragment.id, fragment.length,
+                         latency));
+        worst = latency > worst ? latency : worst;
+      end
+
+      // back-to-back one-byte fragments of one queue pair
+      for (int r = 0; r < 2; r++) begin
+        int first_id;
+        wait_cycles(400);
+        first_id = fragments.size();
+        for (int n = 0; n < 32; n++)
+          fragment = send(streams[2 * r], qpns[2 * r], 1, 1'b0, 2);
+        drain("back-to-back bytes");
+        for (int id = first_id; id < fragments.size(); id++) begin
+          latency = latency_of(fragments[id]);
+          if (latency > 20)
+            fail($sformatf("byte fragment %0d of a back-to-back run took %0d cycles", id - first_id, latency));
+          worst = latency > worst ? latency : worst;
+        end
+        $display("[%0d] 32 back-to-back byte fragments, worst so far %0d cycles", cycle, worst);
+      end
+      $display("FIGURE latency_cycles %0d", worst);
+      check_registers(8, 0);
+    endtask
+
+    // beat and packet rates of one lane, and one directory bank
+    task run_rates();
+      int qpns [$];
+      int streams [$];
+      int lane0 [$];
+      int even [$];
+      int even_streams [$];
+      int rate;
+      int worst;
+      bring_up(1'b1);
+      for (int i = 0; i < 16; i++) begin
+        qpns.push_back(24'h02_0000 + i);
+        streams.push_back(i % 4);
+        single_segment_list(qpns[i], region(qpns[i]), 1 << 20);
+        if (i % 4 == 0)
+          lane0.push_back(qpns[i]);
+      end
+      install(qpns, streams);
+
+      // long fragments back to back from a page start
+      void'(send(0, lane0[0], 4096 - 1, 1'b0, 1));
+      for (int k = 1; k < 4; k++)
+        void'(send(0, lane0[k], 31, 1'b0, 1));
+      drain("alignment");
+      start_measure();
+      for (int n = 0; n < 8; n++)
+        void'(send(0, lane0[0], 4096, 1'b0, 1));
+      drain("long fragments");
+      measuring = 1'b0;
+      rate = int'((100 * longint'(beat_count[0] - 1)) / (beat_last_edge[0] - beat_first_edge[0]));
+      $display("one lane, 4,096-byte fragments: %0d beats in %0d cycles", beat_count[0],
+               beat_last_edge[0] - beat_first_edge[0] + 1);
+      $display("FIGURE beat_rate_pct %0d", rate);
+      if (rate < 100)
+        fail($sformatf("beat rate %0d%% is below 100%%", rate));
+
+      // single-beat fragments every second cycle
+      start_measure();
+      for (int n = 0; n < 160; n++)
+        void'(send(0, lane0[n % 4], 32, 1'b0, 2));
+      drain("single-beat fragments");
+      measuring = 1'b0;
+      rate = stream_rate(0, 1);
+      $display("FIGURE packet_rate_pct %0d", rate);
+      if (rate < 50)
+        fail($sformatf("packet rate %0d%% is below 50%%", rate));
+
+      // all queue pairs in one bank
+      for (int i = 0; i < 16; i++) begin
+        even.push_back(24'h03_0040 + 2 * i);
+        even_streams.push_back(i % 4);
+        single_segment_list(even[i], region(even[i]), 1 << 20);
+      end
+      install(even, even_streams);
+      start_measure();
+      for (int n = 0; n < 80; n++) begin
+        for (int s = 0; s < STREAMS; s++)
+          void'(send(s, even[4 * (n % 4) + s], 32, 1'b0, 2));
+      end
+      drain("one-bank fragments");
+      measuring = 1'b0;
+      worst = 1000;
+      for (int s = 0; s < STREAMS; s++) begin
+        rate = stream_rate(s, 4);
+        $display("stream %0d, even queue pairs: fragment rate %0d%% of one per four cycles", s, rate);
+        worst = rate < worst ? rate : worst;
+      end
+      $display("FIGURE one_bank_rate_pct %0d", worst);
+      if (worst < 100)
+        fail($sformatf("one-bank fragment rate %0d%% is below the specification's one per four cycles", worst));
+      check_registers(32, 0);
+    endtask
+
+    // core reset alone in mid-traffic
+    task run_core_reset();
+      int qpns [$];
+      int streams [$];
+      fragment_c fragment;
+      fragment_c resumed;
+      bit [31:0] data;
+      bit        error;
+      int        waited;
+      longint    release_edge;
+      bring_up(1'b0);
+      for (int i = 0; i < 8; i++) begin
+        qpns.push_back(24'h04_0010 + i);
+        streams.push_back(i % 4);
+        single_segment_list(qpns[i], region(qpns[i]) + 32 * random_range(0, 7), 1 << 20);
+      end
+      single_segment_list(24'h04_0077, region(24'h04_0077) + 9, 1 << 16);
+      install(qpns, streams);
+
+      // a long write, a read and responses in flight
+      w_stall_pct = 25;
+      response_latency_min = 40;
+      read_latency_min = 80;
+      fragment = send(0, qpns[0], 2048, 1'b0, 1);
+      void'(send(1, 24'h04_0077, 64, 1'b0, 6));
+      for (int n = 0; n < 20; n++) begin
+        void'(send(2, qpns[2], 40, 1'b0, 3));
+        void'(send(3, qpns[3], 7, 1'b0, 2));
+      end
+      waited = 0;
+      while (!(address_queue[0].size() > 0 && address_queue[0][0].beats == 16 && address_queue[0][0].done >= 3 &&
+               address_queue[0][0].done <= 12 && read_queue.size() > 0 &&
+               response_queue[0].size() + response_queue[1].size() > 0)) begin
+        @(posedge bus.clk);
+        waited++;
+        if (waited > 4000) begin
+          fail("no point with a 16-beat burst, a read and responses in flight");
+          finish_run();
+        end
+      end
+      #(drive_delay / 2);
+      bus.rst_n = 1'b0;
+      core_reset_edge = cycle + 1;
+      $display("[%0d] core reset inside burst beat %0d of 16, %0d reads and %0d responses in flight", cycle,
+               address_queue[0][0].done, read_queue.size(), response_queue[0].size() + response_queue[1].size());
+
+      // the open fragment's remaining beats become strays, queued fragments go
+      clear_core_state();
+      for (int s = 0; s < STREAMS; s++) begin
+        int keep;
+        keep = 0;
+        while (keep < stream_queue[s].size() && !stream_queue[s][keep].first)
+          keep++;
+        for (int k = 0; k < keep; k++)
+          stream_queue[s][k].fragment = -1;
+        while (stream_queue[s].size() > keep)
+          void'(stream_queue[s].pop_back());
+      end
+      w_stall_pct = 0;
+      response_latency_min = 2;
+      read_latency_min = 6;
+
+      // APB into the core during its reset
+      wait_cycles(30);
+      apb_access(1'b0, REG_CTRL, 0, data, error);
+      if (error !== 1'b1)
+        fail("APB read during the core reset completed without pslverr");
+      apb_access(1'b1, REG_SGL_BASE_LO, 32'h1234_5600, data, error);
+      if (error !== 1'b1)
+        fail("APB write during the core reset completed without pslverr");
+      wait_cycles(20);
+
+      // a cached queue pair in the first cycle after the reset
+      @(posedge bus.clk);
+      #(drive_delay / 2);
+      bus.rst_n = 1'b1;
+      release_edge = cycle + 1;
+      core_reset_edge = -1;
+      resumed = send(1, qpns[1], 50, 1'b0, 1, release_edge);
+      push_stray_beat(0, 1);
+      void'(send(0, qpns[0], 100, 1'b0, 1));
+      wait_streams();
+      if (resumed.accept_edge > release_edge + 8)
+        fail($sformatf("first beat after the core reset taken %0d cycles after it", resumed.accept_edge - release_edge));
+      $display("[%0d] first fragment after the core reset taken %0d cycles after it", cycle,
+               resumed.accept_edge - release_edge);
+
+      // traffic resumes on every stream
+      for (int n = 0; n < 30; n++) begin
+        for (int s = 0; s < STREAMS; s++)
+          void'(send(s, qpns[s + 4 * (n % 2)], random_range(1, 200), n == 29, random_range(1, 4)));
+      end
+      drain("after the core reset");
+      apb_check(REG_SGL_BASE_LO, 0, "SGL_BASE_LO after a write during the core reset");
+      apb_check(REG_CTRL, 1, "CTRL after the core reset");
+      check_registers(8, 0);
+    endtask
+
+    // APB reset alone in mid-access
+    task run_apb_reset();
+      int qpns [$];
+      int streams [$];
+      int accepted_before;
+      bit [31:0] data;
+      bring_up(1'b1);
+      for (int i = 0; i < 8; i++) begin
+        qpns.push_back(24'h05_0020 + i);
+        streams.push_back(i % 4);
+        single_segment_list(qpns[i], region(qpns[i]) + random_range(0, 63), 1 << 20);
+      end
+      install(qpns, streams);
+      for (int n = 0; n < 120; n++) begin
+        for (int s = 0; s < STREAMS; s++)
+          void'(send(s, qpns[s + 4 * (n % 2)], random_range(1, 96), 1'b0, random_range(1, 5)));
+      end
+      wait_cycles(100);
+
+      // start a write and cut it with the APB reset
+      @(posedge bus.pclk);
+      #1ns;
+      bus.apb_psel = 1'b1;
+      bus.apb_penable = 1'b0;
+      bus.apb_pwrite = 1'b1;
+      bus.apb_paddr = REG_SGL_BASE_LO;
+      bus.apb_pwdata = LIST_BASE[31:0];
+      @(posedge bus.pclk);
+      #1ns;
+      bus.apb_penable = 1'b1;
+      @(posedge bus.pclk);
+      #1ns;
+      accepted_before = fragments.size() - (stream_queue[0].size() + stream_queue[1].size() + stream_queue[2].size()
+                                            + stream_queue[3].size());
+      bus.presetn = 1'b0;
+      bus.apb_psel = 1'b0;
+      bus.apb_penable = 1'b0;
+      $display("[%0d] APB reset in the access phase of a write", cycle);
+      repeat (5) @(posedge bus.pclk);
+      #1ns;
+
+      // read in the first cycle after it
+      bus.presetn = 1'b1;
+      bus.apb_psel = 1'b1;
+      bus.apb_pwrite = 1'b0;
+      bus.apb_paddr = REG_SGL_BASE_HI;
+      @(posedge bus.pclk);
+      #1ns;
+      bus.apb_penable = 1'b1;
+      begin
+        int waits;
+        waits = 0;
+        forever begin
+          @(negedge bus.pclk);
+          if (bus.apb_pready === 1'b1)
+            break;
+          waits++;
+          if (waits > 400) begin
+            fail("APB read after the APB reset never completed");
+            finish_run();
+          end
+        end
+        if (bus.apb_pslverr !== 1'b0 || bus.apb_prdata !== LIST_BASE[63:32])
+          fail($sformatf("APB read after the APB reset: 0x%08h pslverr %0d", bus.apb_prdata, bus.apb_pslverr));
+        $display("[%0d] read in the first cycle after the APB reset completed after %0d wait states", cycle, waits);
+        @(posedge bus.pclk);
+        #1ns;
+        bus.apb_psel = 1'b0;
+        bus.apb_penable = 1'b0;
+      end
+      if (fragments.size() - (stream_queue[0].size() + stream_queue[1].size() + stream_queue[2].size()
+                              + stream_queue[3].size()) <= accepted_before)
+        fail("traffic stopped during the APB reset");
+      apb_check(REG_SGL_BASE_LO, LIST_BASE[31:0], "SGL_BASE_LO after the APB reset");
+      apb_check(REG_SGL_SHIFT, 12, "SGL_SHIFT after the APB reset");
+      apb_check(REG_CTRL, 1, "CTRL after the APB reset");
+      drain("traffic across the APB reset");
+      check_registers(8, 0);
+    endtask
+
+    // window refills
+    task run_refill();
+      longint unsigned lengths [$];
+      int qpns [$];
+      int streams [$];
+      int remaining;
+      bring_up(1'b1);
+
+      // queue pairs R1 (40-byte segments), R2 (96, 0, 512), R3 (16-byte segments)
+      for (int i = 0; i < 8; i++) begin
+        qpns.push_back(24'h06_0000 + i);
+        streams.push_back(i < 6 ? i % 4 : 3);
+      end
+      lengths.delete();
+      for (int j = 0; j < 100; j++)
+        lengths.push_back(j % 9 == 4 ? 0 : 40);
       spread_list(qpns[0], lengths, 1'b1);
-      remaining = 1500;
+      lengths = '{96, 0, 512};
+      spread_list(qpns[1], lengths, 1'b1);
+      lengths.delete();
+      for (int j = 0; j < 256; j++)
+        lengths.push_back(16);
+      spread_list(qpns[2], lengths, 1'b1);
+      for (int i = 3; i < 8; i++)
+        single_segment_list(qpns[i], region(qpns[i]) + random_range(0, 63), 1 << 20);
+      install(qpns, streams);
+
+      // a message across many windows
+      next_offset[qpns[0]] = 1;
+      remaining = 3560 - 1;
       while (remaining > 0) begin
         int length;
-        length = random_range(1, 400);
+        length = random_range(1, 300);
         length = length > remaining ? remaining : length;
         remaining -= length;
         void'(send(0, qpns[0], length, remaining == 0, random_range(1, 3)));
       end
-      drain("rewritten list");
-    end
-    check_registers(8, 0);
-  endtask
+      drain("40-byte segments");
 
-  // eviction pressure and directory conflicts
-  task automatic run_evict();
-    int qpns [$];
-    int streams [$];
-    int lane0 [$];
-    int a;
-    int b;
-    bit [31:0] value;
-    fragment_c fragment;
-    bring_up(1'b1);
+      // lengths 96, 0, 512
+      next_offset[qpns[1]] = 1;
+      void'(send(1, qpns[1], 63, 1'b0, 1));
+      void'(send(1, qpns[1], 64, 1'b0, 2));
+      void'(send(1, qpns[1], 480, 1'b1, 2));
+      drain("zero-length entry");
 
-    // fill every slot
-    for (int i = 0; i < 256; i++) begin
-      qpns.push_back(24'h07_0000 + i);
-      streams.push_back(i % 4 == 0 && i > 0 ? 1 : i % 4);
-      single_segment_list(qpns[i], region(qpns[i]) + random_range(0, 255), 1 << 16);
-      if (i % 4 == 0)
-        lane0.push_back(qpns[i]);
-    end
-    install(qpns, streams, 8);
+      // 4,096 bytes over 16-byte segments while the lane runs byte fragments
+      next_offset[qpns[2]] = 1;
+      void'(send(2, qpns[2], 4095, 1'b1, 1));
+      void'(send(2, qpns[2], 4096, 1'b1, 1));
+      for (int n = 0; n < 200; n++)
+        void'(send(3, qpns[6], random_range(1, 32), 1'b0, 2));
+      for (int n = 0; n < 40; n++)
+        void'(send(1, qpns[5], random_range(1, 32), 1'b0, 2));
+      drain("16-byte segments");
 
-    // a fragment waits in the crossbar while misses evict
-    void'(send(0, lane0[0], 4096, 1'b0, 1));
-    for (int n = 1; n < 17; n++)
-      void'(send(1, lane0[n] , random_range(1, 40), 1'b0, 1));
-    for (int n = 0; n < 48; n++) begin
-      int q;
-      q = 24'h07_0100 + n;
-      single_segment_list(q, region(q) + random_range(0, 255), 1 << 16);
-      void'(send(2 + n % 2, q, random_range(1, 64), 1'b0, 1));
-    end
-    drain("fragments behind a long one under eviction");
-
-    // queue pairs sharing directory entries on one stream
-    a = 24'h00_0003;
-    b = 24'h00_0203;
-    single_segment_list(a, region(a) + 4, 1 << 16);
-    single_segment_list(b, region(b) + 4, 1 << 16);
-    for (int k = 0; k < 6; k++) begin
-      void'(send(0, a, random_range(1, 40), 1'b0, 2));
-      void'(send(0, b, random_range(1, 40), 1'b0, 2));
-      void'(send(0, a, random_range(1, 40), 1'b0, 2));
-    end
-    drain("A1, B1, A2");
-
-    // a busy entry wanted from another stream
-    a = 24'h00_0105;
-    b = 24'h00_0305;
-    single_segment_list(a, region(a) + 17, 1 << 16);
-    single_segment_list(b, region(b) + 5, 1 << 16);
-    for (int k = 0; k < 10; k++) begin
-      void'(send(2, a, random_range(100, 600), 1'b0, 1));
-      void'(send(3, b, random_range(100, 600), 1'b0, 1));
-    end
-    drain("busy directory entry");
-
-    // more active queue pairs than slots
-    for (int round = 0; round < 2; round++) begin
-      for (int i = 0; i < 304; i++) begin
-        int q;
-        q = i < 256 ? qpns[i] : 24'h07_0100 + (i - 256);
-        void'(send_own(q, random_range(1, 48), 1'b0, 1));
+      // a new message re-reads window 0 from a rewritten list
+      for (int pass = 0; pass < 3; pass++) begin
+        longint unsigned total;
+        lengths.delete();
+        total = 0;
+        for (int j = 0; j < 30; j++) begin
+          lengths.push_back(random_range(0, 3) == 0 ? 0 : random_range(1, 200));
+          total += lengths[j];
+        end
+        lengths[0] = random_range(1, 50);
+        lengths[29] = 1500;
+        spread_list(qpns[0], lengths, 1'b1);
+        remaining = 1500;
+        while (remaining > 0) begin
+          int length;
+          length = random_range(1, 400);
+          length = length > remaining ? remaining : length;
+          remaining -= length;
+          void'(send(0, qpns[0], length, remaining == 0, random_range(1, 3)));
+        end
+        drain("rewritten list");
       end
-      drain("more queue pairs than slots");
-    end
-    check_registers(-1, -1);
-    apb_read(REG_EVICTIONS, value);
-    $display("[%0d] %0d evictions", cycle, value);
-    if (value == 0)
-      fail("no eviction with more active queue pairs than slots");
-  endtask
+      check_registers(8, 0);
+    endtask
 
-  // held lines, residue and host changes
-  task automatic run_residue();
-    int qpns [$];
-    int streams [$];
-    int q;
-    int r;
-    longint unsigned line;
-    fragment_c fragment;
-    longint latency;
-    sgl_entry_t entries [$];
-    sgl_entry_t entry;
-    bring_up(1'b1);
-    for (int i = 0; i < 8; i++) begin
-      qpns.push_back(24'h08_0000 + i);
-      streams.push_back(0);
-      single_segment_list(qpns[i], region(qpns[i]) + 32 * random_range(1, 8) + 4, 1 << 16);
-    end
-    install(qpns, streams);
-    q = qpns[0];
-    r = qpns[4];
+    // eviction pressure and directory conflicts
+    task run_evict();
+      int qpns [$];
+      int streams [$];
+      int lane0 [$];
+      int a;
+      int b;
+      bit [31:0] value;
+      fragment_c fragment;
+      bring_up(1'b1);
 
-    // q, r, q on one lane at the two-cycle cadence
-    for (int k = 0; k < 24; k++) begin
-      void'(send(0, q, random_range(1, 40), 1'b0, 2));
-      void'(send(0, r, random_range(1, 40), 1'b0, 2));
-      void'(send(0, q, random_range(1, 40), 1'b0, 2));
-    end
-    drain("q, r, q");
+      // fill every slot
+      for (int i = 0; i < 256; i++) begin
+        qpns.push_back(24'h07_0000 + i);
+        streams.push_back(i % 4 == 0 && i > 0 ? 1 : i % 4);
+        single_segment_list(qpns[i], region(qpns[i]) + random_range(0, 255), 1 << 16);
+      end
+      install(qpns, streams, 8);
 
-    // a lone short fragment that is not the last
-    for (int k = 0; k < 4; k++) begin
+      // a fragment waits in the crossbar while misses evict
+      lane0.delete();
+      foreach (qpns[i]) begin
+        if (streams[i] == 1 && lane_of_qpn[qpns[i]] == lane_of_qpn[qpns[0]] && lane0.size() < 16)
+          lane0.push_back(qpns[i]);
+      end
+      $display("[%0d] %0d fragments of lane %0d wait behind a 4,096-byte one", cycle, lane0.size(),
+               lane_of_qpn[qpns[0]]);
+      void'(send(0, qpns[0], 4096, 1'b0, 1));
+      foreach (lane0[n])
+        void'(send(1, lane0[n], random_range(1, 40), 1'b0, 1));
+      for (int n = 0; n < 48; n++) begin
+        int q;
+        q = 24'h07_0100 + n;
+        single_segment_list(q, region(q) + random_range(0, 255), 1 << 16);
+        void'(send(2 + n % 2, q, random_range(1, 64), 1'b0, 1));
+      end
+      drain("fragments behind a long one under eviction");
+
+      // queue pairs sharing directory entries on one stream
+      a = 24'h00_0003;
+      b = 24'h00_0203;
+      single_segment_list(a, region(a) + 4, 1 << 16);
+      single_segment_list(b, region(b) + 4, 1 << 16);
+      for (int k = 0; k < 6; k++) begin
+        void'(send(0, a, random_range(1, 40), 1'b0, 2));
+        void'(send(0, b, random_range(1, 40), 1'b0, 2));
+        void'(send(0, a, random_range(1, 40), 1'b0, 2));
+      end
+      drain("A1, B1, A2");
+
+      // a busy entry wanted from another stream
+      a = 24'h00_0105;
+      b = 24'h00_0305;
+      single_segment_list(a, region(a) + 17, 1 << 16);
+      single_segment_list(b, region(b) + 5, 1 << 16);
+      for (int k = 0; k < 10; k++) begin
+        void'(send(2, a, random_range(100, 600), 1'b0, 1));
+        void'(send(3, b, random_range(100, 600), 1'b0, 1));
+      end
+      drain("busy directory entry");
+
+      // more active queue pairs than slots
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 304; i++) begin
+          int q;
+          q = i < 256 ? qpns[i] : 24'h07_0100 + (i - 256);
+          void'(send_own(q, random_range(1, 48), 1'b0, 1));
+        end
+        drain("more queue pairs than slots");
+      end
+      check_registers(-1, -1);
+      apb_read(REG_EVICTIONS, value);
+      $display("[%0d] %0d evictions", cycle, value);
+      if (value == 0)
+        fail("no eviction with more active queue pairs than slots");
+    endtask
+
+    // held lines, residue and host changes
+    task run_residue();
+      int qpns [$];
+      int streams [$];
+      int q;
+      int r;
+      longint unsigned line;
+      fragment_c fragment;
+      longint latency;
+      sgl_entry_t entries [$];
+      sgl_entry_t entry;
+      bring_up(1'b1);
+      for (int i = 0; i < 8; i++) begin
+        qpns.push_back(24'h08_0000 + i);
+        streams.push_back(0);
+        single_segment_list(qpns[i], region(qpns[i]) + 32 * random_range(1, 8) + 4, 1 << 16);
+      end
+      install(qpns, streams);
+      q = qpns[0];
+      r = qpns[4];
+
+      // q, r, q on one lane at the two-cycle cadence
+      for (int k = 0; k < 24; k++) begin
+        void'(send(0, q, random_range(1, 40), 1'b0, 2));
+        void'(send(0, r, random_range(1, 40), 1'b0, 2));
+        void'(send(0, q, random_range(1, 40), 1'b0, 2));
+      end
+      drain("q, r, q");
+
+      // a lone short fragment that is not the last
+      for (int k = 0; k < 4; k++) begin
+        wait_cycles(200);
+        fragment = send(0, qpns[1 + k], 20, 1'b0, 1);
+        drain("lone short fragment");
+        latency = fragment.last_write - fragment.accept_edge;
+        $display("[%0d] lone 20-byte fragment: all bytes written after %0d cycles", cycle, latency);
+        if (fragment.last_write < 0 || latency > 20)
+          fail($sformatf("lone 20-byte fragment not written within 20 cycles (%0d)", latency));
+      end
+
+      // held line merged with the next fragment
+      for (int k = 0; k < 16; k++)
+        void'(send(0, qpns[2], random_range(1, 12), 1'b0, random_range(1, 2)));
+      drain("held-line merge");
+
+      // host changes a byte between two messages on one line
+      q = 24'h08_0100;
+      line = region(q) + 32'h1000;
+      entries.delete();
+      entry.address = line;
+      entry.length = 20;
+      entries.push_back(entry);
+      write_list(q, entries);
+      void'(send(0, q, 20, 1'b1, 1));
+      drain("first message on the line");
+      host_write(line + 5, 8'hA5);
+      entries.delete();
+      entry.address = line + 20;
+      entry.length = 12;
+      entries.push_back(entry);
+      write_list(q, entries);
+      void'(send(0, q, 12, 1'b1, 1));
+      drain("second message on the line");
+      if (host_read(line + 5) != 8'hA5)
+        fail("a byte that the host changed between two messages was written again");
+      check_registers(9, 0);
+    endtask
+
+    // error responses and malformed input
+    task run_errors();
+      int qpns [$];
+      int streams [$];
+      fragment_c fragment;
+      bit [31:0] misses_before;
+      bit [31:0] misses_after;
+      bit [31:0] data;
+      bit        error;
+      int        taken;
+      bring_up(1'b1);
+      for (int i = 0; i < 8; i++) begin
+        qpns.push_back(24'h09_0000 + i);
+        streams.push_back(i % 4);
+        single_segment_list(qpns[i], region(qpns[i]) + random_range(0, 63), 1 << 16);
+      end
+      install(qpns, streams);
+
+      // read error on a window
+      single_segment_list(24'h09_0100, region(24'h09_0100) + 7, 1 << 16);
+      read_fail[model.list_address(24'h09_0100)] = 1'b1;
+      fragment = make_fragment(1, 24'h09_0100, 0, 100, 1'b1);
+      fragment.discard = 1'b1;
+      push_fragment(fragment, 1);
+      drain("read error");
+      apb_check(REG_ERROR, model.error_bits, "ERROR after a read error");
+      apb_write(REG_ERROR, 32'h1F);
+      apb_check(REG_ERROR, 0, "ERROR after clearing");
+      void'(send(1, 24'h09_0100, 100, 1'b1, 1));
+      drain("after the read error");
+
+      // write error response
+      write_error_count[0] = 1;
+      write_error_count[1] = 1;
+      void'(send(0, qpns[0], 70, 1'b0, 1));
+      void'(send(2, qpns[2], 70, 1'b0, 1));
+      drain("write error");
+      model.error_bits[ERROR_WRITE] = 1'b1;
+      apb_check(REG_ERROR, model.error_bits, "ERROR after a write error");
+      apb_write(REG_ERROR, 32'h2);
+      apb_check(REG_ERROR, 0, "ERROR after clearing");
+
+      // malformed fragments
+      fragment = make_fragment(2, qpns[2], 0, 0, 1'b0);
+      push_fragment(fragment, 1);
+      fragment = make_fragment(2, qpns[2], 0, 4097, 1'b0);
+      push_fragment(fragment, 1);
+      fragment = make_fragment(2, qpns[2], 0, 8191, 1'b0);
+      push_fragment(fragment, 1);
+      push_stray_beat(2, 1);
+      void'(send(2, qpns[2], 45, 1'b0, 1));
+      fragment = make_fragment(2, qpns[2], next_offset[qpns[2]], 64, 1'b0);
+      next_offset[qpns[2]] += 64;
+      push_fragment(fragment, 1, 0, 1);
+      drain("malformed fragments");
+      apb_check(REG_ERROR, model.error_bits, "ERROR after malformed fragments");
+      apb_write(REG_ERROR, 32'h1F);
+
+      // order error and list error
+      void'(send(3, qpns[3], 100, 1'b0, 1));
+      next_offset[qpns[3]] += 100;
+      void'(send(3, qpns[3], 100, 1'b1, 1));
+      single_segment_list(24'h09_02F0, region(24'h09_02F0) + 1, 200);
+      void'(send(3, 24'h09_02F0, 150, 1'b0, 1));
+      void'(send(3, 24'h09_02F0, 100, 1'b1, 1));
+      drain("order and list errors");
+      apb_check(REG_ERROR, model.error_bits, "ERROR after order and list errors");
+      apb_write(REG_ERROR, 32'h1F);
+
+      // unmapped addresses
+      for (int i = 0; i < 4; i++) begin
+        bit [11:0] address;
+        address = i == 0 ? 12'h01C : i == 1 ? 12'h034 : i == 2 ? 12'h100 : 12'hFFC;
+        apb_check(address, -1, "unmapped");
+        apb_access(1'b1, address, 32'hFFFF_FFFF, data, error);
+        if (error !== 1'b1)
+          fail($sformatf("APB write of unmapped 0x%03h: no pslverr", address));
+      end
+      apb_write(REG_CTRL, 32'hFFFF_FFFF);
+      apb_check(REG_CTRL, 1, "CTRL reserved bits");
+      apb_write(REG_SGL_SHIFT, 32'h0000_000D);
+      apb_check(REG_SGL_SHIFT, 13, "SGL_SHIFT");
+      apb_write(REG_SGL_SHIFT, 32'h0000_000C);
+
+      // invalidate makes the next fragment miss
+      apb_read(REG_MISSES, misses_before);
+      apb_write(REG_INVALIDATE, qpns[5]);
+      void'(send(1, qpns[5], 30, 1'b0, 1));
+      drain("after invalidate");
+      apb_read(REG_MISSES, misses_after);
+      if (misses_after != misses_before + 1)
+        fail($sformatf("INVALIDATE: MISSES went from %0d to %0d", misses_before, misses_after));
+
+      // streams stop with ENABLE at 0
+      apb_write(REG_CTRL, 0);
+      taken = fragments.size();
+      fragment = send(0, qpns[4], 10, 1'b0, 1);
       wait_cycles(200);
-      fragment = send(0, qpns[1 + k], 20, 1'b0, 1);
-      drain("lone short fragment");
-      latency = fragment.last_write - fragment.accept_edge;
-      $display("[%0d] lone 20-byte fragment: all bytes written after %0d cycles", cycle, latency);
-      if (fragment.last_write < 0 || latency > 20)
-        fail($sformatf("lone 20-byte fragment not written within 20 cycles (%0d)", latency));
-    end
+      if (fragment.accept_edge >= 0)
+        fail("a fragment was taken with ENABLE at 0");
+      apb_write(REG_CTRL, 1);
+      drain("after ENABLE");
 
-    // held line merged with the next fragment
-    for (int k = 0; k < 16; k++)
-      void'(send(0, qpns[2], random_range(1, 12), 1'b0, random_range(1, 2)));
-    drain("held-line merge");
+      // the engine keeps working
+      for (int n = 0; n < 40; n++)
+        void'(send(n % 4, qpns[n % 8], random_range(1, 300), 1'b0, random_range(1, 3)));
+      drain("after the errors");
+      check_registers(-1, 0, 1'b0);
+    endtask
 
-    // host changes a byte between two messages on one line
-    q = 24'h08_0100;
-    line = region(q) + 32'h1000;
-    entries.delete();
-    entry.address = line;
-    entry.length = 20;
-    entries.push_back(entry);
-    write_list(q, entries);
-    void'(send(0, q, 20, 1'b1, 1));
-    drain("first message on the line");
-    host_write(line + 5, 8'hA5);
-    entries.delete();
-    entry.address = line + 20;
-    entry.length = 12;
-    entries.push_back(entry);
-    write_list(q, entries);
-    void'(send(0, q, 12, 1'b1, 1));
-    drain("second message on the line");
-    if (host_read(line + 5) != 8'hA5)
-      fail("a byte that the host changed between two messages was written again");
-    check_registers(9, 0);
-  endtask
+    // mixed random traffic with host stalls
+    task run_random();
+      int qpns [$];
+      int stream_of [int];
+      int count;
+      bring_up(1'b1);
+      aw_stall_pct = random_range(0, 40);
+      w_stall_pct = random_range(0, 40);
+      ar_stall_pct = random_range(0, 40);
+      read_latency_min = random_range(4, 20);
+      read_latency_spread = random_range(0, 40);
+      response_latency_spread = random_range(0, 30);
+      read_interleave = 1'b1;
+      $display("host stalls: aw %0d%%, w %0d%%, ar %0d%%, read latency %0d+%0d", aw_stall_pct, w_stall_pct,
+               ar_stall_pct, read_latency_min, read_latency_spread);
+      count = random_range(8, 40);
+      for (int i = 0; i < count; i++) begin
+        longint unsigned lengths [$];
+        int q;
+        int entries;
+        q = random32() & 24'hFF_FFFF;
+        if (stream_of.exists(q))
+          continue;
+        qpns.push_back(q);
+        stream_of[q] = random_range(0, 3);
+        entries = random_range(1, 40);
+        for (int j = 0; j < entries; j++)
+          lengths.push_back(chance(10) ? 0 : random_range(1, 1500));
+        lengths[0] = random_range(1, 1500);
+        spread_list(q, lengths, chance(70));
+      end
+      for (int n = 0; n < 500; n++) begin
+        int q;
+        int length;
+        q = qpns[random_range(0, qpns.size() - 1)];
+        length = chance(3) ? 4096 : chance(30) ? random_range(1, 32) : random_range(1, 700);
+        void'(send(stream_of[q], q, length, chance(15), random_range(1, 4)));
+      end
+      drain("random traffic", 60000);
+      check_registers(-1, -1);
+    endtask
 
-  // error responses and malformed input
-  task automatic run_errors();
-    int qpns [$];
-    int streams [$];
-    fragment_c fragment;
-    bit [31:0] misses_before;
-    bit [31:0] misses_after;
-    bit [31:0] data;
-    bit        error;
-    int        taken;
-    bring_up(1'b1);
-    for (int i = 0; i < 8; i++) begin
-      qpns.push_back(24'h09_0000 + i);
-      streams.push_back(i % 4);
-      single_segment_list(qpns[i], region(qpns[i]) + random_range(0, 63), 1 << 16);
-    end
-    install(qpns, streams);
+    // ---------------------------------------------------------------
+    // top
 
-    // read error on a window
-    single_segment_list(24'h09_0100, region(24'h09_0100) + 7, 1 << 16);
-    read_fail[model.list_address(24'h09_0100)] = 1'b1;
-    fragment = make_fragment(1, 24'h09_0100, 0, 100, 1'b1);
-    fragment.discard = 1'b1;
-    push_fragment(fragment, 1);
-    drain("read error");
-    apb_check(REG_ERROR, model.error_bits, "ERROR after a read error");
-    apb_write(REG_ERROR, 32'h1F);
-    apb_check(REG_ERROR, 0, "ERROR after clearing");
-    void'(send(1, 24'h09_0100, 100, 1'b1, 1));
-    drain("after the read error");
+    // main cycle loop
+    task cycle_loop();
+      for (int s = 0; s < STREAMS; s++)
+        last_transfer[s] = -100;
+      forever begin
+        @(negedge bus.clk);
+        sample_edge();
+        @(posedge bus.clk);
+        cycle++;
+        edge_time = $realtime;
+        if (cycle > watchdog_cycles && !finished) begin
+          fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
+          finish_run();
+        end
+        #(drive_delay);
+        drive_edge();
+      end
+    endtask
 
-    // write error response
-    write_error_count[0] = 1;
-    write_error_count[1] = 1;
-    void'(send(0, qpns[0], 70, 1'b0, 1));
-    void'(send(2, qpns[2], 70, 1'b0, 1));
-    drain("write error");
-    model.error_bits[ERROR_WRITE] = 1'b1;
-    apb_check(REG_ERROR, model.error_bits, "ERROR after a write error");
-    apb_write(REG_ERROR, 32'h2);
-    apb_check(REG_ERROR, 0, "ERROR after clearing");
 
-    // malformed fragments
-    fragment = make_fragment(2, qpns[2], 0, 0, 1'b0);
-    push_fragment(fragment, 1);
-    fragment = make_fragment(2, qpns[2], 0, 4097, 1'b0);
-    push_fragment(fragment, 1);
-    fragment = make_fragment(2, qpns[2], 0, 8191, 1'b0);
-    push_fragment(fragment, 1);
-    push_stray_beat(2, 1);
-    void'(send(2, qpns[2], 45, 1'b0, 1));
-    fragment = make_fragment(2, qpns[2], next_offset[qpns[2]], 64, 1'b0);
-    next_offset[qpns[2]] += 64;
-    push_fragment(fragment, 1, 0, 1);
-    drain("malformed fragments");
-    apb_check(REG_ERROR, model.error_bits, "ERROR after malformed fragments");
-    apb_write(REG_ERROR, 32'h1F);
+    task main();
+      string period_text;
+      model = new();
+      if ($value$plusargs("period_ns=%s", period_text))
+        half_period = period_text.atoreal() / 2.0;
+      drive_delay = half_period / 2.0;
+      void'($value$plusargs("test=%s", test_name));
+      trace = $test$plusargs("trace");
+      void'($value$plusargs("seed=%d", seed));
+      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (seed * 64'h1000_0001);
+      fork
+        cycle_loop();
+      join_none
+      $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, 2.0 * half_period);
+      case (test_name)
+        "workload":   run_load(1'b1, 1000);
+        "one_lane":   run_load(1'b0, 1000);
+        "idle":       run_idle();
+        "latency":    run_latency();
+        "rates":      run_rates();
+        "core_reset": run_core_reset();
+        "apb_reset":  run_apb_reset();
+        "refill":     run_refill();
+        "evict":      run_evict();
+        "residue":    run_residue();
+        "errors":     run_errors();
+        "random":     run_random();
+        default:      fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
 
-    // order error and list error
-    void'(send(3, qpns[3], 100, 1'b0, 1));
-    next_offset[qpns[3]] += 100;
-    void'(send(3, qpns[3], 100, 1'b1, 1));
-    single_segment_list(24'h09_0200, region(24'h09_0200) + 1, 200);
-    void'(send(3, 24'h09_0200, 150, 1'b0, 1));
-    void'(send(3, 24'h09_0200, 100, 1'b1, 1));
-    drain("order and list errors");
-    apb_check(REG_ERROR, model.error_bits, "ERROR after order and list errors");
-    apb_write(REG_ERROR, 32'h1F);
+  endclass
 
-    // unmapped addresses
-    for (int i = 0; i < 4; i++) begin
-      bit [11:0] address;
-      address = i == 0 ? 12'h01C : i == 1 ? 12'h034 : i == 2 ? 12'h100 : 12'hFFC;
-      apb_check(address, -1, "unmapped");
-      apb_access(1'b1, address, 32'hFFFF_FFFF, data, error);
-      if (error !== 1'b1)
-        fail($sformatf("APB write of unmapped 0x%03h: no pslverr", address));
-    end
-    apb_write(REG_CTRL, 32'hFFFF_FFFF);
-    apb_check(REG_CTRL, 1, "CTRL reserved bits");
-    apb_write(REG_SGL_SHIFT, 32'h0000_000D);
-    apb_check(REG_SGL_SHIFT, 13, "SGL_SHIFT");
-    apb_write(REG_SGL_SHIFT, 32'h0000_000C);
+  rsp_bench bench;
 
-    // invalidate makes the next fragment miss
-    apb_read(REG_MISSES, misses_before);
-    apb_write(REG_INVALIDATE, qpns[5]);
-    void'(send(1, qpns[5], 30, 1'b0, 1));
-    drain("after invalidate");
-    apb_read(REG_MISSES, misses_after);
-    if (misses_after != misses_before + 1)
-      fail($sformatf("INVALIDATE: MISSES went from %0d to %0d", misses_before, misses_after));
-
-    // streams stop with ENABLE at 0
-    apb_write(REG_CTRL, 0);
-    taken = fragments.size();
-    fragment = send(0, qpns[4], 10, 1'b0, 1);
-    wait_cycles(200);
-    if (fragment.accept_edge >= 0)
-      fail("a fragment was taken with ENABLE at 0");
-    apb_write(REG_CTRL, 1);
-    drain("after ENABLE");
-
-    // the engine keeps working
-    for (int n = 0; n < 40; n++)
-      void'(send(n % 4, qpns[n % 8], random_range(1, 300), 1'b0, random_range(1, 3)));
-    drain("after the errors");
-    check_registers(-1, 0, 1'b0);
-  endtask
-
-  // mixed random traffic with host stalls
-  task automatic run_random();
-    int qpns [$];
-    int stream_of [int];
-    int count;
-    bring_up(1'b1);
-    aw_stall_pct = random_range(0, 40);
-    w_stall_pct = random_range(0, 40);
-    ar_stall_pct = random_range(0, 40);
-    read_latency_min = random_range(4, 20);
-    read_latency_spread = random_range(0, 40);
-    response_latency_spread = random_range(0, 30);
-    read_interleave = 1'b1;
-    $display("host stalls: aw %0d%%, w %0d%%, ar %0d%%, read latency %0d+%0d", aw_stall_pct, w_stall_pct,
-             ar_stall_pct, read_latency_min, read_latency_spread);
-    count = random_range(8, 40);
-    for (int i = 0; i < count; i++) begin
-      longint unsigned lengths [$];
-      int q;
-      int entries;
-      q = random32() & 24'hFF_FFFF;
-      if (stream_of.exists(q))
-        continue;
-      qpns.push_back(q);
-      stream_of[q] = random_range(0, 3);
-      entries = random_range(1, 40);
-      for (int j = 0; j < entries; j++)
-        lengths.push_back(chance(10) ? 0 : random_range(1, 1500));
-      lengths[0] = random_range(1, 1500);
-      spread_list(q, lengths, chance(70));
-    end
-    for (int n = 0; n < 500; n++) begin
-      int q;
-      int length;
-      q = qpns[random_range(0, qpns.size() - 1)];
-      length = chance(3) ? 4096 : chance(30) ? random_range(1, 32) : random_range(1, 700);
-      void'(send(stream_of[q], q, length, chance(15), random_range(1, 4)));
-    end
-    drain("random traffic", 60000);
-    check_registers(-1, -1);
-  endtask
-
-  // ---------------------------------------------------------------
-  // top
-
-  initial begin : run
-    string period_text;
-    model = new();
-    if ($value$plusargs("period_ns=%s", period_text))
-      half_period = period_text.atoreal() / 2.0;
-    drive_delay = half_period / 2.0;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (seed * 64'h1000_0001);
-    $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, 2.0 * half_period);
-    case (test_name)
-      "workload":   run_load(1'b1, 1000);
-      "one_lane":   run_load(1'b0, 1000);
-      "idle":       run_idle();
-      "latency":    run_latency();
-      "rates":      run_rates();
-      "core_reset": run_core_reset();
-      "apb_reset":  run_apb_reset();
-      "refill":     run_refill();
-      "evict":      run_evict();
-      "residue":    run_residue();
-      "errors":     run_errors();
-      "random":     run_random();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+  initial begin
+    bench = new(bus);
+    bench.main();
   end
 
 endmodule
