@@ -103,7 +103,7 @@ module rsp_lane_address
   logic [ADDRESS_WIDTH-1:0]      r12_base_address;
   logic [SLOT_WIDTH-1:0]         r12_slot;
   logic [OFFSET_WIDTH-1:0]       r12_offset;
-  logic [LENGTH_WIDTH-1:0]       r12_length;
+  logic [LENGTH_WIDTH-1:0]       r12_length_less;
   logic [4:0]                    r12_position;
   logic                          r12_first;
   logic                          r12_last;
@@ -327,7 +327,7 @@ module rsp_lane_address
       r12_base_address <= s11_odd ? odd_read_data : even_read_data;
       r12_slot <= s11_slot;
       r12_offset <= s11_negate ? negated_offset[OFFSET_WIDTH-1:0] : s11_offset;
-      r12_length <= s11_length;
+      r12_length_less <= s11_length - LENGTH_WIDTH'(1);
       r12_position <= s11_position;
       r12_first <= s11_first;
       r12_last <= s11_last;
@@ -341,11 +341,12 @@ module rsp_lane_address
   assign page_position = r12_base_address[11:0] + r12_offset[11:0];
 
   // Cut where the piece end passes the page, from one sum of length, base and offset.
-  assign page_save_sum = 14'(r12_length) ^ 14'(r12_base_address[11:0]) ^ 14'(r12_offset[11:0]);
-  assign page_save_carry = 14'((14'(r12_length) & 14'(r12_base_address[11:0]))
-                             | (14'(r12_length) & 14'(r12_offset[11:0]))
+  // The length is kept less one, and the add takes the one back as its carry in.
+  assign page_save_sum = 14'(r12_length_less) ^ 14'(r12_base_address[11:0]) ^ 14'(r12_offset[11:0]);
+  assign page_save_carry = 14'((14'(r12_length_less) & 14'(r12_base_address[11:0]))
+                             | (14'(r12_length_less) & 14'(r12_offset[11:0]))
                              | (14'(r12_base_address[11:0]) & 14'(r12_offset[11:0]))) << 1;
-  assign page_wide_total = prefix_add(ADDRESS_WIDTH'(page_save_sum), ADDRESS_WIDTH'(page_save_carry), 1'b0);
+  assign page_wide_total = prefix_add(ADDRESS_WIDTH'(page_save_sum), ADDRESS_WIDTH'(page_save_carry), 1'b1);
   assign page_total = page_wide_total[13:0];
   assign page_cut = ~r12_drop & (page_total > 14'(PAGE));
 
@@ -375,7 +376,7 @@ module rsp_lane_address
   // Give the line sequencer the piece's last byte position counted from its first line.
   // A piece cut at the page ends on the page's last byte.
   assign first_position = r12_drop ? r12_position : r12_base_address[4:0] + r12_offset[4:0];
-  assign whole_end_sum = LENGTH_WIDTH'(first_position) + r12_length - LENGTH_WIDTH'(1);
+  assign whole_end_sum = LENGTH_WIDTH'(first_position) + r12_length_less;
   assign cut_end_sum = {1'b0, ~page_position[11:5], 5'b11111};
 
   always_comb begin
