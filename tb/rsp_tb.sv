@@ -1,10 +1,10 @@
 // Valaam-RSP top-level testbench
 module rsp_tb;
 
-  import rsp_ref_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import rsp_ref_pkg::*;
 
   localparam int STREAMS = 4;
   localparam int PORTS = 2;
@@ -543,12 +543,12 @@ module rsp_tb;
       if (!model.lists.exists(qpn))
         return "";
       total = 0;
-      foreach (model.lists[qpn][j])
+      for (int j = 0; j < model.lists[qpn].size(); j++)
         total += model.lists[qpn][j].length;
       begin
         longint unsigned covered;
         covered = 0;
-        foreach (model.lists[qpn][j]) begin
+        for (int j = 0; j < model.lists[qpn].size(); j++) begin
           if (address >= model.lists[qpn][j].address &&
               address < model.lists[qpn][j].address + model.lists[qpn][j].length)
             return $sformatf(" (entry %0d of qpn 0x%0h, message offset %0d, message %0d, next offset %0d)", j, qpn,
@@ -558,7 +558,7 @@ module rsp_tb;
           covered += model.lists[qpn][j].length;
         end
       end
-      foreach (model.lists[qpn][j]) begin
+      for (int j = 0; j < model.lists[qpn].size(); j++) begin
         longint unsigned segment_end;
         segment_end = model.lists[qpn][j].address + model.lists[qpn][j].length;
         if (address >= segment_end && address < segment_end + 64)
