@@ -125,6 +125,8 @@ module rsp_ingress (
   logic                        skip;
 
   logic                        recent_valid;
+  logic                        found_valid;
+  logic [QPN_WIDTH-1:0]        found_qpn;
   logic [QPN_WIDTH-1:0]        recent_qpn;
   logic [LANE_WIDTH-1:0]       recent_lane;
   logic [SLOT_WIDTH-1:0]       recent_slot;
@@ -156,7 +158,7 @@ module rsp_ingress (
   // open the stream's clock on a pin valid or any beat held
   assign ready_target = stream_enable & core_reset_n;
   assign gate_enable = pin_valid | skid_valid | stage1_valid | stage2_valid | stage3_valid
-                     | lookup2_valid | pending_valid | busy_valid | (result_count != 3'd0)
+                     | lookup2_valid | pending_valid | busy_valid | found_valid | (result_count != 3'd0)
                      | (ready_q ^ ready_target) | core_open | entry_clear;
 
   rsp_clock_gate u_gate (
@@ -328,7 +330,23 @@ module rsp_ingress (
   assign stage3_result_lane = lookup2_skip ? lookup2_lane : result_lane;
   assign stage3_result_slot = lookup2_skip ? lookup2_slot : result_slot;
 
-  // keep the last queue pair looked up
+  // hold a directory hit for a cycle, off the compare path
+  always_ff @(posedge gated_clk) begin
+    if (!core_reset_n) begin
+      found_valid <= 1'b0;
+    end else begin
+      found_valid <= stage3_result_valid & stage3_result_hit & ~lookup2_skip
+                   & ~(entry_clear & (lookup2_qpn[8:0] == entry_clear_index));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (stage3_result_valid) begin
+      found_qpn <= lookup2_qpn;
+    end
+  end
+
+  // keep the last queue pair looked up, any write to its entry clearing it
   always_ff @(posedge gated_clk) begin
     if (!core_reset_n) begin
       recent_valid <= 1'b0;
@@ -336,8 +354,8 @@ module rsp_ingress (
       recent_valid <= 1'b0;
     end else if (resolve_valid) begin
       recent_valid <= 1'b1;
-    end else if (stage3_result_valid && stage3_result_hit && !lookup2_skip) begin
-      recent_valid <= ~(entry_clear & (lookup2_qpn[8:0] == entry_clear_index));
+    end else if (found_valid) begin
+      recent_valid <= ~(entry_clear & (found_qpn[8:0] == entry_clear_index));
     end
   end
 
@@ -346,10 +364,10 @@ module rsp_ingress (
       recent_qpn <= stage3.qpn;
       recent_lane <= resolve_lane;
       recent_slot <= resolve_slot;
-    end else if (stage3_result_valid && stage3_result_hit && !lookup2_skip) begin
-      recent_qpn <= lookup2_qpn;
-      recent_lane <= result_lane;
-      recent_slot <= result_slot;
+    end else if (found_valid) begin
+      recent_qpn <= found_qpn;
+      recent_lane <= busy_lane;
+      recent_slot <= busy_slot;
     end
   end
 

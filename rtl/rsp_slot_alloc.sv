@@ -77,10 +77,10 @@ module rsp_slot_alloc (
   logic [1:0]                         choose_stream;
 
   logic                               entry_valid_q;
-  logic [14:0]                        entry_tag_q;
   logic [LANE_WIDTH-1:0]              entry_lane_q;
   logic [SLOT_WIDTH-1:0]              entry_slot_q;
   logic                               entry_match;
+  logic                               entry_match_q;
 
   logic [TOTAL_SLOTS-1:0][BUSY_WIDTH-1:0] busy_count;
   logic [TOTAL_SLOTS-1:0]             busy_zero;
@@ -99,7 +99,8 @@ module rsp_slot_alloc (
   logic [LANES-1:0][SLOT_WIDTH-1:0]   victim_lowest;
   logic [LANES-1:0]                   victim_above_any;
   logic [LANES-1:0][SLOT_WIDTH-1:0]   victim_above_lowest;
-  logic [LANE_WIDTH-1:0]              victim_lane;
+  logic [LANES-1:0]                   victim_after;
+  logic [LANES-1:0]                   victim_at;
   logic [SLOTS-1:0]                   victim_mask;
   logic [LANE_WIDTH-1:0]              install_lane_last;
 
@@ -213,9 +214,9 @@ module rsp_slot_alloc (
         victim_candidates[lane][slot] = installed[lane*SLOTS+slot] & ~reserved[lane*SLOTS+slot]
                                       & busy_zero[lane*SLOTS+slot];
       end
-      if (lane > int'(victim_lane)) begin
+      if (victim_after[lane]) begin
         victim_above[lane] = victim_candidates[lane];
-      end else if (lane == int'(victim_lane)) begin
+      end else if (victim_at[lane]) begin
         victim_above[lane] = victim_candidates[lane] & victim_mask;
       end else begin
         victim_above[lane] = '0;
@@ -285,7 +286,7 @@ module rsp_slot_alloc (
   assign drain_release = drain_valid & busy_zero[drain_slot] & (fence_timer == 3'd0);
 
   // decide the miss from the fresh read of its entry
-  assign entry_match = entry_valid_q & (entry_tag_q == target_qpn[23:9]);
+  assign entry_match = entry_match_q;
 
   always_comb begin
     reservation_conflict = drain_valid & (drain_index == target_qpn[8:0]);
@@ -337,7 +338,8 @@ module rsp_slot_alloc (
       state <= IDLE;
       stream_pointer <= '0;
       install_lane_last <= 2'(LANES - 1);
-      victim_lane <= 2'(LANES - 1);
+      victim_after <= '0;
+      victim_at <= 4'b1000;
       victim_mask <= '0;
       fence_timer <= '0;
       installed <= '0;
@@ -399,7 +401,10 @@ module rsp_slot_alloc (
             reservation_slot[target_stream] <= fence_slot;
           end
           if (fence_victim) begin
-            victim_lane <= fence_slot[7:6];
+            for (int lane = 0; lane < LANES; lane++) begin
+              victim_after[lane] <= lane > int'(fence_slot[7:6]);
+              victim_at[lane] <= lane == int'(fence_slot[7:6]);
+            end
             for (int slot = 0; slot < SLOTS; slot++) begin
               victim_mask[slot] <= slot > int'(fence_slot[5:0]);
             end
@@ -430,8 +435,8 @@ module rsp_slot_alloc (
                                        : miss_qpn[choose_stream*QPN_WIDTH +: QPN_WIDTH];
     end
     if (state == COMPARE) begin
+      entry_match_q <= read_entry_valid & (read_tag == target_qpn[23:9]);
       entry_valid_q <= read_entry_valid;
-      entry_tag_q <= read_tag;
       entry_lane_q <= read_lane;
       entry_slot_q <= read_slot;
     end
