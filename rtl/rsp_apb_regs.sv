@@ -208,12 +208,10 @@ module rsp_apb_regs (
     end
   end
 
-  // open the register clock on a request or an event
-  assign any_event = (|fragment_event) | (|burst_event) | refill_event | miss_event | eviction_event
-                   | (|error_event);
-  assign core_gate_enable = request_seen | ~armed | acknowledge | invalidate_request | any_event | core_open
-                          | (|fragment_seen) | (|burst_seen) | refill_seen | miss_seen | eviction_seen
-                          | (|error_seen);
+  // open the register clock on a request or a registered event
+  assign any_event = (|fragment_seen) | (|burst_seen) | refill_seen | miss_seen | eviction_seen
+                   | (|error_seen);
+  assign core_gate_enable = request_seen | ~armed | acknowledge | invalidate_request | any_event | core_open;
 
   rsp_clock_gate u_core_gate (
     .clk         (clk),
@@ -305,8 +303,9 @@ module rsp_apb_regs (
     end
   end
 
-  // register events ahead of the counters, some come straight from the AXI ready pins
-  always_ff @(posedge core_clk) begin
+  // Events are taken on the ungated clock, so the register bank's gate opens from these few
+  // flip-flops and not from the late AXI ready pins and stall logic behind the events.
+  always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       fragment_seen <= '0;
       burst_seen <= '0;
