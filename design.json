@@ -56,6 +56,7 @@
     "top": "rsp_tb",
     "files": [
       "tb/rsp_ref_model.sv",
+      "tb/rsp_tb_bus.sv",
       "tb/rsp_tb.sv"
     ],
     "inc": [],
@@ -63,7 +64,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=one_lane",
+      "+test=idle",
+      "+test=latency",
+      "+test=rates",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=refill",
+      "+test=evict",
+      "+test=residue",
+      "+test=errors",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
@@ -72,7 +84,8 @@
     "fakeram7_64x256",
     "fakeram_256x64",
     "fakeram7_256x34",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "rsp_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -44,6 +44,7 @@
       "rtl/rsp_write_arb.sv",
       "rtl/rsp_top.sv",
       "tb/rsp_ref_model.sv",
+      "tb/rsp_tb_bus.sv",
       "tb/rsp_tb.sv"
     ],
     "inc": [],
@@ -52,7 +53,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=one_lane",
+      "+test=idle",
+      "+test=latency",
+      "+test=rates",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=refill",
+      "+test=evict",
+      "+test=residue",
+      "+test=errors",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
