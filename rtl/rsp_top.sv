@@ -213,6 +213,7 @@ module rsp_top (
   logic [LANES*SLOT_WIDTH-1:0]              done_slot;
   logic [LANES-1:0]                         lane_idle;
   logic [LANES-1:0]                         error_list;
+  logic                                     list_error;
   logic [LANES-1:0]                         error_order;
 
   // tie the top's own chains until stitching
@@ -305,8 +306,12 @@ module rsp_top (
     .refill_event       (refill_event),
     .miss_event         (miss_event),
     .eviction_event     (eviction_event),
-    .error_event        ({|error_order, |error_list, |ingress_error, |write_error, read_error})
+    .error_event        ({|error_order, list_error, |ingress_error, |write_error, read_error})
   );
+
+  // A failed window read is taken as all zero lengths, so it raises the list error with the read
+  // error at once instead of when the lane drops the fragment.
+  assign list_error = (|error_list) | read_error;
 
   // ingress streams
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
