@@ -138,6 +138,9 @@ module rsp_ingress (
   logic [SLOT_WIDTH-1:0]       lookup2_slot;
   logic                        stage3_result_valid;
   logic                        stage3_result_hit;
+  logic                        stage3_result_clear;
+  logic                        older_unresolved;
+  logic                        result_trusted;
   logic [LANE_WIDTH-1:0]       stage3_result_lane;
   logic [SLOT_WIDTH-1:0]       stage3_result_slot;
 
@@ -187,7 +190,8 @@ module rsp_ingress (
   assign last_beat = fragment_open ? (remaining == 7'd1) : (length_beats == 8'd1);
 
   // skip the directory for a repeated queue pair
-  assign skip = recent_valid & (recent_qpn == stage1.qpn);
+  assign skip = recent_valid & (recent_qpn == stage1.qpn)
+              & ~(entry_clear & (recent_qpn[8:0] == entry_clear_index));
   assign lookup_request = stage1_valid & effective_first & ~stage1_issued & ~skip;
   assign lookup_qpn = stage1.qpn;
   assign issue = stage1_valid & effective_first & ~stage1_issued & (skip | lookup_grant);
@@ -330,13 +334,28 @@ module rsp_ingress (
   assign stage3_result_lane = lookup2_skip ? lookup2_lane : result_lane;
   assign stage3_result_slot = lookup2_skip ? lookup2_slot : result_slot;
 
+  // find a miss still waiting ahead of this result
+  always_comb begin
+    older_unresolved = 1'b0;
+    for (int index = 0; index < 4; index++) begin
+      if (3'(2'(index) - result_head) < result_count && !results[index].resolved) begin
+        older_unresolved = 1'b1;
+      end
+    end
+  end
+
+  // A hit behind a waiting miss is sent to the allocator instead, because that miss may evict the
+  // entry and waits for the slot that the hit would mark busy. A hit whose entry is written in the
+  // compare cycle read a stale entry and goes to the allocator too.
+  assign stage3_result_clear = entry_clear & (lookup2_qpn[8:0] == entry_clear_index);
+  assign result_trusted = stage3_result_hit & ~stage3_result_clear & ~older_unresolved;
+
   // hold a directory hit for a cycle, off the compare path
   always_ff @(posedge gated_clk) begin
     if (!core_reset_n) begin
       found_valid <= 1'b0;
     end else begin
-      found_valid <= stage3_result_valid & stage3_result_hit & ~lookup2_skip
-                   & ~(entry_clear & (lookup2_qpn[8:0] == entry_clear_index));
+      found_valid <= stage3_result_valid & result_trusted & ~lookup2_skip;
     end
   end
 
@@ -394,7 +413,7 @@ module rsp_ingress (
 
   always_ff @(posedge gated_clk) begin
     if (stage3_result_valid) begin
-      results[result_tail].resolved <= stage3_result_hit;
+      results[result_tail].resolved <= result_trusted;
       results[result_tail].fresh <= 1'b0;
       results[result_tail].lane <= stage3_result_lane;
       results[result_tail].slot <= stage3_result_slot;
@@ -417,17 +436,17 @@ module rsp_ingress (
       pending_valid <= 1'b0;
       busy_valid <= 1'b0;
     end else begin
-      busy_valid <= (stage3_result_valid & stage3_result_hit) | pending_valid;
+      busy_valid <= (stage3_result_valid & result_trusted) | pending_valid;
       if (resolve_valid) begin
         pending_valid <= 1'b1;
-      end else if (!(stage3_result_valid && stage3_result_hit)) begin
+      end else if (!(stage3_result_valid && result_trusted)) begin
         pending_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (stage3_result_valid && stage3_result_hit) begin
+    if (stage3_result_valid && result_trusted) begin
       busy_lane <= stage3_result_lane;
       busy_slot <= stage3_result_slot;
     end else begin
