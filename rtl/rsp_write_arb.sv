@@ -45,10 +45,12 @@ module rsp_write_arb (
   localparam int AW_DEPTH = WRITE_ADDRESS_CREDITS;
   localparam int W_DEPTH = WRITE_DATA_CREDITS;
   localparam int ORDER_DEPTH = 16;
+  localparam int LINE_SHIFT = $clog2(STROBE_WIDTH);
 
+  // Burst addresses are line aligned, so only the line number is stored.
   typedef struct packed {
-    logic [ADDRESS_WIDTH-1:0]       address;
-    logic [BURST_LENGTH_WIDTH-1:0]  length;
+    logic [ADDRESS_WIDTH-1:LINE_SHIFT] line;
+    logic [BURST_LENGTH_WIDTH-1:0]     length;
   } address_t;
 
   typedef struct packed {
@@ -105,6 +107,9 @@ module rsp_write_arb (
   logic                             order_push;
   logic                             order_pop;
   logic [7:0]                       outstanding;
+  logic [ADDRESS_WIDTH-1:LINE_SHIFT] burst_line;
+  logic [BURST_LENGTH_WIDTH-1:0]    burst_length;
+  logic                             burst_lane;
   logic                             address_done;
   logic                             response_done;
   logic                             response_error;
@@ -112,7 +117,7 @@ module rsp_write_arb (
   // collect the lane pins
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      aw_pin[lane].address = aw_address[lane*ADDRESS_WIDTH +: ADDRESS_WIDTH];
+      aw_pin[lane].line = aw_address[lane*ADDRESS_WIDTH+LINE_SHIFT +: ADDRESS_WIDTH-LINE_SHIFT];
       aw_pin[lane].length = aw_length[lane*BURST_LENGTH_WIDTH +: BURST_LENGTH_WIDTH];
       w_pin[lane].data = w_data[lane*DATA_WIDTH +: DATA_WIDTH];
       w_pin[lane].strobe = w_strobe[lane*STROBE_WIDTH +: STROBE_WIDTH];
@@ -333,10 +338,15 @@ module rsp_write_arb (
   );
 
   always_ff @(posedge address_clk) begin
-    awid <= {2'b00, port, aw_grant_lane};
-    awaddr <= aw_head[aw_grant_lane].address;
-    awlen <= 8'(aw_head[aw_grant_lane].length);
+    burst_lane <= aw_grant_lane;
+    burst_line <= aw_head[aw_grant_lane].line;
+    burst_length <= aw_head[aw_grant_lane].length;
   end
+
+  // widen the address fields, constant bits without registers
+  assign awid = {2'b00, port, burst_lane};
+  assign awaddr = {burst_line, LINE_SHIFT'(0)};
+  assign awlen = 8'(burst_length);
 
   always_ff @(posedge data_clk) begin
     wdata <= w_head[w_lane].data;
