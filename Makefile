@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top \
+.PHONY: ci-function all ci synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top \
 	check-lane check-top check-lane-bad equiv-lane early-lane early-top ci-flow images model signoff FORCE
 
 BUILD := build
@@ -178,8 +178,31 @@ ci-flow:
 	echo "ci-flow: lane equivalence and early sign-off exit $$lane_status, top early sign-off exit $$top_status"; \
 	test $$lane_status -eq 0 -a $$top_status -eq 0
 
-# continuous integration entry
-ci: ci-flow
+# function checks of both levels: lock, design description and the testbench in every run
+FUNCTION_CHECKS ?= lock,design,bench
+ci-function:
+	@mkdir -p $(BUILD)/ci
+	@status=0; for level in rsp_lane rsp_top; do \
+	  echo "ci-function: signoff --only $(FUNCTION_CHECKS) on $$level"; \
+	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j 6 --out $(BUILD)/ci/function-$$level \
+	    > $(BUILD)/ci/function-$$level.log 2>&1; code=$$?; \
+	  grep -E "^(PASS|FAIL|OPEN|N/A) |SIGNOFF" $(BUILD)/ci/function-$$level.log; \
+	  echo "ci-function: $$level exit $$code"; test $$code -eq 0 || status=1; \
+	done; exit $$status
+
+# continuous integration entry: the flow and the function checks side by side, then one closing line
+ci:
+	@mkdir -p $(BUILD)/ci
+	@{ $(MAKE) ci-flow; } > $(BUILD)/ci/flow.log 2>&1 & flow=$$!; \
+	$(MAKE) --no-print-directory ci-function; function_status=$$?; \
+	wait $$flow; flow_status=$$?; \
+	tail -25 $(BUILD)/ci/flow.log; \
+	passed=0; failed=0; \
+	if [ $$flow_status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if [ $$function_status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "ci: flow exit $$flow_status, function checks exit $$function_status"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # protocol models
 model:
