@@ -139,6 +139,7 @@ module rsp_ingress (
   logic                        stage3_result_valid;
   logic                        stage3_result_hit;
   logic                        stage3_result_clear;
+  logic                        issue_cleared;
   logic                        older_unresolved;
   logic                        result_trusted;
   logic [LANE_WIDTH-1:0]       stage3_result_lane;
@@ -162,7 +163,7 @@ module rsp_ingress (
   assign ready_target = stream_enable & core_reset_n;
   assign gate_enable = pin_valid | skid_valid | stage1_valid | stage2_valid | stage3_valid
                      | lookup2_valid | pending_valid | busy_valid | found_valid | (result_count != 3'd0)
-                     | (ready_q ^ ready_target) | core_open | entry_clear;
+                     | (ready_q ^ ready_target) | core_open | entry_clear | issue_cleared;
 
   rsp_clock_gate u_gate (
     .clk         (clk),
@@ -190,8 +191,7 @@ module rsp_ingress (
   assign last_beat = fragment_open ? (remaining == 7'd1) : (length_beats == 8'd1);
 
   // skip the directory for a repeated queue pair
-  assign skip = recent_valid & (recent_qpn == stage1.qpn)
-              & ~(entry_clear & (recent_qpn[8:0] == entry_clear_index));
+  assign skip = recent_valid & (recent_qpn == stage1.qpn);
   assign lookup_request = stage1_valid & effective_first & ~stage1_issued & ~skip;
   assign lookup_qpn = stage1.qpn;
   assign issue = stage1_valid & effective_first & ~stage1_issued & (skip | lookup_grant);
@@ -344,10 +344,20 @@ module rsp_ingress (
     end
   end
 
+  // Note a write to the stage-1 entry in every cycle, so a last-lookup hit issued in that cycle
+  // is caught a cycle later without the write reaching the late issue logic.
+  always_ff @(posedge gated_clk) begin
+    if (!core_reset_n) begin
+      issue_cleared <= 1'b0;
+    end else begin
+      issue_cleared <= entry_clear & (stage1.qpn[8:0] == entry_clear_index);
+    end
+  end
+
   // A hit behind a waiting miss is sent to the allocator instead, because that miss may evict the
-  // entry and waits for the slot that the hit would mark busy. A hit whose entry is written in the
-  // compare cycle read a stale entry and goes to the allocator too.
-  assign stage3_result_clear = entry_clear & (lookup2_qpn[8:0] == entry_clear_index);
+  // entry and waits for the slot that the hit would mark busy. A hit whose entry is written between
+  // its read and its compare read a stale entry and goes to the allocator too.
+  assign stage3_result_clear = (entry_clear & (lookup2_qpn[8:0] == entry_clear_index)) | issue_cleared;
   assign result_trusted = stage3_result_hit & ~stage3_result_clear & ~older_unresolved;
 
   // hold a directory hit for a cycle, off the compare path
