@@ -173,12 +173,14 @@ module rsp_ingress (
   );
 
   // collect the pin fields
-  assign pin_beat.first = pin_first;
-  assign pin_beat.qpn = pin_qpn;
-  assign pin_beat.offset = pin_offset;
-  assign pin_beat.length = pin_length;
-  assign pin_beat.last_frag = pin_last_frag;
-  assign pin_beat.data = pin_data;
+  assign pin_beat = '{
+    first:     pin_first,
+    qpn:       pin_qpn,
+    offset:    pin_offset,
+    length:    pin_length,
+    last_frag: pin_last_frag,
+    data:      pin_data
+  };
   assign accept = pin_valid & ready_q;
   assign pin_ready = ready_q;
 
