@@ -96,6 +96,15 @@ module rsp_tb;
 
   rsp_tb_bus bus ();
 
+  // ingress pins as the design sees them
+  logic [3:0]    pin_valid = '0;
+  logic [3:0]    pin_first = '0;
+  logic [1023:0] pin_data = '0;
+  logic [95:0]   pin_qpn = '0;
+  logic [127:0]  pin_offset = '0;
+  logic [51:0]   pin_length = '0;
+  logic [3:0]    pin_last_frag = '0;
+
   rsp_top dut (
     .clk            (bus.clk),
     .rst_n          (bus.rst_n),
@@ -105,14 +114,14 @@ module rsp_tb;
     .test_mode      (1'b0),
     .scan_in        (21'd0),
     .scan_out       (bus.scan_out),
-    .ing_valid      (bus.ing_valid),
+    .ing_valid      (pin_valid),
     .ing_ready      (bus.ing_ready),
-    .ing_first      (bus.ing_first),
-    .ing_data       (bus.ing_data),
-    .ing_qpn        (bus.ing_qpn),
-    .ing_offset     (bus.ing_offset),
-    .ing_length     (bus.ing_length),
-    .ing_last_frag  (bus.ing_last_frag),
+    .ing_first      (pin_first),
+    .ing_data       (pin_data),
+    .ing_qpn        (pin_qpn),
+    .ing_offset     (pin_offset),
+    .ing_length     (pin_length),
+    .ing_last_frag  (pin_last_frag),
     .axr_arvalid    (bus.axr_arvalid),
     .axr_arready    (bus.axr_arready),
     .axr_arid       (bus.axr_arid),
@@ -186,6 +195,20 @@ module rsp_tb;
       #5ns;
       bus.pclk = ~bus.pclk;
     end
+  end
+
+  // Copy the ingress pins a picosecond after the class drives them. Verilator never
+  // re-evaluated design logic whose only inputs were interface signals written through
+  // the class's virtual interface, so the beat fields reached the design stale.
+  always @(posedge bus.clk) begin
+    #(clock_half_period / 2.0 + 0.001);
+    pin_valid = bus.ing_valid;
+    pin_first = bus.ing_first;
+    pin_data = bus.ing_data;
+    pin_qpn = bus.ing_qpn;
+    pin_offset = bus.ing_offset;
+    pin_length = bus.ing_length;
+    pin_last_frag = bus.ing_last_frag;
   end
 
   // bench state and sequences
@@ -611,12 +634,16 @@ module rsp_tb;
           if (!bus.rst_n) begin
             if (core_reset_edge >= 0 && tick >= core_reset_edge + 5)
               fail($sformatf("stream %0d beat taken during the core reset", s));
-          end else if (beat.fragment >= 0 && beat.first && fragments[beat.fragment].accept_edge < 0) begin
-            accept_fragment(fragments[beat.fragment], tick);
-            if (measuring)
-              first_beat_edges[s].push_back(tick);
           end else if (beat.fragment >= 0 && beat.first) begin
-            model.error_bits[ERROR_INGRESS] = 1'b1;
+            // Look the fragment up only after the index check: Verilator evaluates both sides
+            // of && and dereferenced the missing fragment of a stray beat.
+            if (fragments[beat.fragment].accept_edge < 0) begin
+              accept_fragment(fragments[beat.fragment], tick);
+              if (measuring)
+                first_beat_edges[s].push_back(tick);
+            end else begin
+              model.error_bits[ERROR_INGRESS] = 1'b1;
+            end
           end
         end
       end
