@@ -112,7 +112,9 @@ module rsp_lane_address
   // page split
   logic [ADDRESS_WIDTH-1:0]      destination;
   logic [ADDRESS_WIDTH+1:0]      destination_total;
+  logic [12:0]                   page_position_total;
   logic [11:0]                   page_position;
+  logic                          page_wrap;
   logic                          page_cut;
   logic [13:0]                   page_total;
   logic [13:0]                   page_save_sum;
@@ -338,7 +340,8 @@ module rsp_lane_address
   // add the destination and split at the page
   assign destination_total = prefix_add(r12_base_address, ADDRESS_WIDTH'(r12_offset), 1'b0);
   assign destination = r12_drop ? ADDRESS_WIDTH'(r12_position) : destination_total[ADDRESS_WIDTH-1:0];
-  assign page_position = r12_base_address[11:0] + r12_offset[11:0];
+  assign page_position_total = 13'(r12_base_address[11:0]) + 13'(r12_offset[11:0]);
+  assign page_position = page_position_total[11:0];
 
   // Cut where the piece end passes the page, from one sum of length, base and offset.
   // The length is kept less one, and the add takes the one back as its carry in.
@@ -348,7 +351,10 @@ module rsp_lane_address
                              | (14'(r12_base_address[11:0]) & 14'(r12_offset[11:0]))) << 1;
   assign page_wide_total = prefix_add(ADDRESS_WIDTH'(page_save_sum), ADDRESS_WIDTH'(page_save_carry), 1'b1);
   assign page_total = page_wide_total[13:0];
-  assign page_cut = ~r12_drop & (page_total > 14'(PAGE));
+
+  // A carry of base and offset out of the page is no cut, so it raises the limit by a page.
+  assign page_wrap = page_position_total[12];
+  assign page_cut = ~r12_drop & (page_wrap ? (page_total > 14'(2 * PAGE)) : (page_total > 14'(PAGE)));
 
   assign next_page_total = prefix_add(ADDRESS_WIDTH'(second_page), '0, 1'b1);
   assign next_page = next_page_total[ADDRESS_WIDTH-1:0];
