@@ -1742,7 +1742,10 @@ module rsp_tb;
         streams.push_back(i % 4 == 0 && i > 0 ? 1 : i % 4);
         single_segment_list(qpns[i], region(qpns[i]) + random_range(0, 255), 1 << 16);
       end
-      install(qpns, streams, 8);
+
+      // Space the installs by 16 cycles: each one reads its first window, and closer installs from two
+      // streams reach the allocator out of the order sent, which the round-robin check cannot follow.
+      install(qpns, streams, 16);
 
       // a fragment waits in the crossbar while misses evict
       lane0.delete();
