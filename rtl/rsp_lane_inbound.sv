@@ -61,6 +61,7 @@ module rsp_lane_inbound
 );
 
   localparam int DEPTH = INBOUND_CREDITS;
+  localparam int BEAT_DEPTH = 14;
 
   // pin registers
   logic                    pin_valid;
@@ -76,14 +77,17 @@ module rsp_lane_inbound
   logic [DATA_WIDTH-1:0]   pin_data;
 
   // beat buffer
-  logic [DATA_WIDTH-1:0]   beat_store [DEPTH];
-  logic [2:0]              beat_write_pointer;
-  logic [2:0]              beat_read_pointer;
+  logic [DATA_WIDTH-1:0]   beat_store [BEAT_DEPTH];
+  logic [3:0]              beat_write_pointer;
+  logic [3:0]              beat_read_pointer;
+  logic [3:0]              beat_next_pointer;
+  logic [3:0]              beat_step_one [2];
+  logic [3:0]              beat_step_two [2];
   logic [3:0]              beat_count_q;
   logic [3:0]              beat_count_arrived;
-  logic [3:0]              credit_owed;
-  logic [3:0]              credit_kept;
-  logic [3:0]              credit_grown;
+  logic [3:0]              credit_granted;
+  logic [3:0]              live_count;
+  logic                    credit_give;
 
   // fragment table
   logic [SLOT_WIDTH-1:0]   table_slot [DEPTH];
@@ -168,14 +172,43 @@ module rsp_lane_inbound
     end
   end
 
+  // step the pointers around the store
+  // The pop count comes late, so it selects among steps prepared from the registers.
+  function automatic logic [3:0] beat_step(input logic [3:0] pointer, input int count);
+    logic [4:0] sum;
+    sum = 5'(pointer) + 5'(count);
+    return (sum >= 5'(BEAT_DEPTH)) ? 4'(sum - 5'(BEAT_DEPTH)) : sum[3:0];
+  endfunction
+
+  assign beat_step_one[0] = beat_step(beat_read_pointer, 1);
+  assign beat_step_two[0] = beat_step(beat_read_pointer, 2);
+  assign beat_step_one[1] = beat_step(beat_next_pointer, 1);
+  assign beat_step_two[1] = beat_step(beat_next_pointer, 2);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_write_pointer <= '0;
       beat_read_pointer <= '0;
+      beat_next_pointer <= 4'd1;
       beat_count_q <= '0;
     end else begin
-      beat_write_pointer <= beat_write_pointer + 3'(pin_valid);
-      beat_read_pointer <= beat_read_pointer + 3'(beat_pop);
+      if (pin_valid) begin
+        beat_write_pointer <= beat_step(beat_write_pointer, 1);
+      end
+      case (beat_pop)
+        2'd0: begin
+          beat_read_pointer <= beat_read_pointer;
+          beat_next_pointer <= beat_next_pointer;
+        end
+        2'd1: begin
+          beat_read_pointer <= beat_step_one[0];
+          beat_next_pointer <= beat_step_one[1];
+        end
+        default: begin
+          beat_read_pointer <= beat_step_two[0];
+          beat_next_pointer <= beat_step_two[1];
+        end
+      endcase
       case (beat_pop)
         2'd0: beat_count_q <= beat_count_arrived;
         2'd1: beat_count_q <= beat_count_arrived - 4'd1;
@@ -188,24 +221,30 @@ module rsp_lane_inbound
   assign beat_count_arrived = beat_count_q + 4'(pin_valid);
   assign beat_count = beat_count_q;
   assign beat_head = beat_store[beat_read_pointer];
-  assign beat_next = beat_store[beat_read_pointer + 3'd1];
+  assign beat_next = beat_store[beat_next_pointer];
 
-  // Return one credit a cycle for each freed entry. The pop count comes late, so it only
-  // selects among results prepared from the registers.
-  assign credit_kept = (credit_owed != 4'd0) ? credit_owed - 4'd1 : 4'd0;
-  assign credit_grown = credit_owed + 4'd1;
+  // count the fragments in the table
+  always_comb begin
+    live_count = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      live_count = live_count + 4'(table_live[entry]);
+    end
+  end
+
+  // The store holds more beats than the sender has credits, so a credit goes back as soon as the
+  // store and the fragment table have room for every beat that the sender may still send. Beats
+  // then wait here while the next fragment's header passes the lookup stages. The count of
+  // credits granted includes the beat in the pin register, and the late pop is left out.
+  assign credit_give = (5'(credit_granted) + 5'(beat_count_q) < 5'(BEAT_DEPTH))
+                     & (5'(credit_granted) + 5'(live_count) < 5'(DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_owed <= '0;
+      credit_granted <= 4'(DEPTH);
       in_credit <= 1'b0;
     end else begin
-      in_credit <= (credit_owed != 4'd0) | (beat_pop != 2'd0);
-      case (beat_pop)
-        2'd0: credit_owed <= credit_kept;
-        2'd1: credit_owed <= credit_owed;
-        default: credit_owed <= credit_grown;
-      endcase
+      in_credit <= credit_give;
+      credit_granted <= credit_granted - 4'(pin_valid) + 4'(credit_give);
     end
   end
 
@@ -335,6 +374,6 @@ module rsp_lane_inbound
   // The queue pair is kept only in the table, read back for a window request.
   assign qpn_read = table_qpn[qpn_read_index];
 
-  assign idle = !pin_valid && (beat_count_q == 4'd0) && (credit_owed == 4'd0) && (table_live == '0);
+  assign idle = !pin_valid && (beat_count_q == 4'd0) && (credit_granted == 4'(DEPTH)) && (table_live == '0);
 
 endmodule
