@@ -116,7 +116,7 @@ module rsp_lane_address
   logic [11:0]                   page_position;
   logic                          page_wrap;
   logic                          page_cut;
-  logic [13:0]                   page_total;
+  logic [13:0]                   page_last;
   logic [13:0]                   page_save_sum;
   logic [13:0]                   page_save_carry;
   logic [ADDRESS_WIDTH+1:0]      page_wide_total;
@@ -343,18 +343,18 @@ module rsp_lane_address
   assign page_position_total = 13'(r12_base_address[11:0]) + 13'(r12_offset[11:0]);
   assign page_position = page_position_total[11:0];
 
-  // Cut where the piece end passes the page, from one sum of length, base and offset.
-  // The length is kept less one, and the add takes the one back as its carry in.
+  // Find the piece's last byte from one sum of base, offset and length less one.
   assign page_save_sum = 14'(r12_length_less) ^ 14'(r12_base_address[11:0]) ^ 14'(r12_offset[11:0]);
   assign page_save_carry = 14'((14'(r12_length_less) & 14'(r12_base_address[11:0]))
                              | (14'(r12_length_less) & 14'(r12_offset[11:0]))
                              | (14'(r12_base_address[11:0]) & 14'(r12_offset[11:0]))) << 1;
-  assign page_wide_total = prefix_add(ADDRESS_WIDTH'(page_save_sum), ADDRESS_WIDTH'(page_save_carry), 1'b1);
-  assign page_total = page_wide_total[13:0];
+  assign page_wide_total = prefix_add(ADDRESS_WIDTH'(page_save_sum), ADDRESS_WIDTH'(page_save_carry), 1'b0);
+  assign page_last = page_wide_total[13:0];
 
-  // A carry of base and offset out of the page is no cut, so it raises the limit by a page.
+  // The piece is cut where its last byte leaves the first byte's page. A carry of base and
+  // offset out of the page flips bit 12 of the sum, so the cut flips it back.
   assign page_wrap = page_position_total[12];
-  assign page_cut = ~r12_drop & (page_wrap ? (page_total > 14'(2 * PAGE)) : (page_total > 14'(PAGE)));
+  assign page_cut = ~r12_drop & (page_last[12] ^ page_wrap);
 
   assign next_page_total = prefix_add(ADDRESS_WIDTH'(second_page), '0, 1'b1);
   assign next_page = next_page_total[ADDRESS_WIDTH-1:0];
@@ -373,7 +373,7 @@ module rsp_lane_address
     if (r12_valid) begin
       second_page <= destination[ADDRESS_WIDTH-1:12];
       second_slot <= r12_slot;
-      second_end_sum <= LENGTH_WIDTH'(page_total[11:0]) - LENGTH_WIDTH'(1);
+      second_end_sum <= LENGTH_WIDTH'(page_last[11:0]);
       second_position <= r12_position - page_position[4:0];
       second_last <= r12_last;
     end
