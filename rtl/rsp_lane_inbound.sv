@@ -220,8 +220,20 @@ module rsp_lane_inbound
   // The pop count comes late, so it selects among counts prepared from the registers.
   assign beat_count_arrived = beat_count_q + 4'(pin_valid);
   assign beat_count = beat_count_q;
-  assign beat_head = beat_store[beat_read_pointer];
-  assign beat_next = beat_store[beat_next_pointer];
+
+  // The store is not a power of two deep, so the reads compare every entry number.
+  always_comb begin
+    beat_head = '0;
+    beat_next = '0;
+    for (int entry = 0; entry < BEAT_DEPTH; entry++) begin
+      if (beat_read_pointer == 4'(entry)) begin
+        beat_head = beat_store[entry];
+      end
+      if (beat_next_pointer == 4'(entry)) begin
+        beat_next = beat_store[entry];
+      end
+    end
+  end
 
   // count the fragments in the table
   always_comb begin
