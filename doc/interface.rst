@@ -321,8 +321,9 @@ Lane partition ports
 
 ``rsp_lane`` registers every data and control input and output at its boundary, except the clock, the
 reset, ``scan_en``, ``test_mode`` and the scan ports. Its interfaces use valid and credit: a sender keeps a
-credit counter, starting at the receiver's buffer depth out of reset, sends only with a credit, and gets a
-credit back for each entry that the receiver frees.
+credit counter, starting at the receiver's credit count out of reset, sends only with a credit, and adds
+one for each credit returned. The receiver returns a credit whenever it can take one more transfer than the
+sender may still send, and never grants more than its credit count.
 
 Inbound fragments (top to lane)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,7 +340,7 @@ Port              Dir Width Meaning
 ``in_length``     in  13
 ``in_last_frag``  in  1
 ``in_data``       in  256
-``in_credit``     out 1     one inbound buffer entry freed
+``in_credit``     out 1     room for one more beat
 ================= === ===== ======================================================================
 
 Beats of one fragment arrive in order, and fragments are never interleaved on one lane.
