@@ -10,3 +10,5 @@ top-3,rsp_top,placed and legalized,+67.5,0,not run,not run,not run,,"89,366 netl
 top-early-1,rsp_top,early sign-off on synthesized netlist,,,,,,,,"FAIL sdc: no shift budgets, drivers or loads, runs/top_early_signoff.rst"
 top-early-2,rsp_top,early sign-off on synthesized netlist,,,,,,,,"PARTIAL, lock exceptions constrained sdc pass, runs/top_early_signoff.rst"
 ci-1,rsp_lane and rsp_top,CI flow: lane placed and checked; equivalence; early sign-off of both levels,+28.4,0,not run,not run,not run,,"lane 49,282, top 82,265 synthesized",runs/ci_flow.rst
+lane-4,rsp_lane,placed and legalized,+54.9,0,not run,not run,not run,27338,"56,491 netlist (13,576 registers)",runs/bench_first_runs.rst
+top-4,rsp_top,placed and legalized,+25.8,0,not run,not run,not run,182201,"82,184 netlist (25,498 registers)",runs/bench_first_runs.rst

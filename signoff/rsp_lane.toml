@@ -43,6 +43,11 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# the top's directory SRAMs, which the lane's bench simulates around it
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.v"]
+
 # scan chains
 [[inserted]]
 hold = { scan_en = 0 }
