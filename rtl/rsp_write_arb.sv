@@ -44,6 +44,12 @@ module rsp_write_arb (
 
   localparam int AW_DEPTH = WRITE_ADDRESS_CREDITS;
   localparam int W_DEPTH = WRITE_DATA_CREDITS;
+
+  // The buffer pointers wrap by overflow, so both depths must be powers of two.
+  localparam int AW_POINTER_WIDTH = $clog2(AW_DEPTH);
+  localparam int AW_COUNT_WIDTH = $clog2(AW_DEPTH + 1);
+  localparam int W_POINTER_WIDTH = $clog2(W_DEPTH);
+  localparam int W_COUNT_WIDTH = $clog2(W_DEPTH + 1);
   localparam int ORDER_DEPTH = 16;
   localparam int LINE_SHIFT = $clog2(STROBE_WIDTH);
 
@@ -60,12 +66,12 @@ module rsp_write_arb (
   } data_t;
 
   address_t                         aw_store [2][AW_DEPTH];
-  logic [1:0][1:0]                  aw_read;
-  logic [1:0][1:0]                  aw_write;
-  logic [1:0][2:0]                  aw_count;
-  logic [1:0][2:0]                  w_read;
-  logic [1:0][2:0]                  w_write;
-  logic [1:0][3:0]                  w_count;
+  logic [1:0][AW_POINTER_WIDTH-1:0] aw_read;
+  logic [1:0][AW_POINTER_WIDTH-1:0] aw_write;
+  logic [1:0][AW_COUNT_WIDTH-1:0]   aw_count;
+  logic [1:0][W_POINTER_WIDTH-1:0]  w_read;
+  logic [1:0][W_POINTER_WIDTH-1:0]  w_write;
+  logic [1:0][W_COUNT_WIDTH-1:0]    w_count;
 
   address_t                         aw_pin [2];
   data_t                            w_pin [2];
@@ -128,10 +134,10 @@ module rsp_write_arb (
   // take from the buffer, or straight from the pins when it is empty
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      aw_head[lane] = (aw_count[lane] != 3'd0) ? aw_store[lane][aw_read[lane]] : aw_pin[lane];
-      w_head[lane] = (w_count[lane] != 4'd0) ? w_front[lane] : w_pin[lane];
-      aw_available[lane] = (aw_count[lane] != 3'd0) | aw_valid[lane];
-      w_available[lane] = (w_count[lane] != 4'd0) | w_valid[lane];
+      aw_head[lane] = (aw_count[lane] != '0) ? aw_store[lane][aw_read[lane]] : aw_pin[lane];
+      w_head[lane] = (w_count[lane] != '0) ? w_front[lane] : w_pin[lane];
+      aw_available[lane] = (aw_count[lane] != '0) | aw_valid[lane];
+      w_available[lane] = (w_count[lane] != '0) | w_valid[lane];
     end
   end
 
@@ -208,21 +214,23 @@ module rsp_write_arb (
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
         if (aw_push[lane]) begin
-          aw_write[lane] <= aw_write[lane] + 2'd1;
+          aw_write[lane] <= aw_write[lane] + AW_POINTER_WIDTH'(1);
         end
         if (aw_pop[lane]) begin
-          aw_read[lane] <= aw_read[lane] + 2'd1;
+          aw_read[lane] <= aw_read[lane] + AW_POINTER_WIDTH'(1);
         end
-        aw_count[lane] <= aw_load ? aw_count[lane] + 3'(aw_push[lane]) - 3'(aw_want_lane[lane])
-                                  : aw_count[lane] + 3'(aw_push[lane]);
+        aw_count[lane] <= aw_load ? aw_count[lane] + AW_COUNT_WIDTH'(aw_push[lane])
+                                      - AW_COUNT_WIDTH'(aw_want_lane[lane])
+                                  : aw_count[lane] + AW_COUNT_WIDTH'(aw_push[lane]);
         if (w_push[lane]) begin
-          w_write[lane] <= w_write[lane] + 3'd1;
+          w_write[lane] <= w_write[lane] + W_POINTER_WIDTH'(1);
         end
         if (w_pop[lane]) begin
-          w_read[lane] <= w_read[lane] + 3'd1;
+          w_read[lane] <= w_read[lane] + W_POINTER_WIDTH'(1);
         end
-        w_count[lane] <= w_load ? w_count[lane] + 4'(w_push[lane]) - 4'(w_want_lane[lane])
-                                : w_count[lane] + 4'(w_push[lane]);
+        w_count[lane] <= w_load ? w_count[lane] + W_COUNT_WIDTH'(w_push[lane])
+                                    - W_COUNT_WIDTH'(w_want_lane[lane])
+                                : w_count[lane] + W_COUNT_WIDTH'(w_push[lane]);
       end
       aw_credit <= aw_pop;
       w_credit <= w_pop;
@@ -249,7 +257,7 @@ module rsp_write_arb (
 
       rsp_clock_gate u_gate (
         .clk         (clk),
-        .enable      (w_push[lane] & (w_write[lane] == 3'(entry))),
+        .enable      (w_push[lane] & (w_write[lane] == W_POINTER_WIDTH'(entry))),
         .test_enable (test_mode),
         .gated_clk   (entry_clk)
       );
@@ -375,7 +383,7 @@ module rsp_write_arb (
   // keep each lane clocked while its credits are owed
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      lane_write_busy[lane] = (aw_count[lane] != 3'd0) | (w_count[lane] != 4'd0) | aw_credit[lane]
+      lane_write_busy[lane] = (aw_count[lane] != '0) | (w_count[lane] != '0) | aw_credit[lane]
                             | w_credit[lane];
     end
   end
