@@ -44,12 +44,14 @@ module rsp_lane_writer
   localparam int BURST_DEPTH = 4;
   localparam int LINE_DEPTH = 4;
   localparam int DONE_DEPTH = 4;
+  localparam int AW_CREDIT_WIDTH = $clog2(WRITE_ADDRESS_CREDITS + 1);
+  localparam int W_CREDIT_WIDTH = $clog2(WRITE_DATA_CREDITS + 1);
 
   // credit pins
   logic                          aw_credit_pin;
   logic                          w_credit_pin;
-  logic [2:0]                    aw_credits;
-  logic [3:0]                    w_credits;
+  logic [AW_CREDIT_WIDTH-1:0]    aw_credits;
+  logic [W_CREDIT_WIDTH-1:0]     w_credits;
 
   // burst queue
   logic [ADDRESS_WIDTH-6:0]      burst_address [BURST_DEPTH];
@@ -132,12 +134,12 @@ module rsp_lane_writer
       burst_write_pointer <= '0;
       burst_read_pointer <= '0;
       burst_count <= '0;
-      aw_credits <= 3'(WRITE_ADDRESS_CREDITS);
+      aw_credits <= AW_CREDIT_WIDTH'(WRITE_ADDRESS_CREDITS);
     end else begin
       burst_write_pointer <= burst_write_pointer + 2'(burst_enqueue);
       burst_read_pointer <= burst_read_pointer + 2'(burst_dequeue);
       burst_count <= burst_count + 3'(burst_enqueue) - 3'(burst_dequeue);
-      aw_credits <= aw_credits + 3'(aw_credit_pin) - 3'(burst_send);
+      aw_credits <= aw_credits + AW_CREDIT_WIDTH'(aw_credit_pin) - AW_CREDIT_WIDTH'(burst_send);
     end
   end
 
@@ -194,7 +196,7 @@ module rsp_lane_writer
       line_count <= '0;
       line_queued <= 1'b0;
       line_queued_data <= 1'b0;
-      w_credits <= 4'(WRITE_DATA_CREDITS);
+      w_credits <= W_CREDIT_WIDTH'(WRITE_DATA_CREDITS);
       bursts_open <= '0;
     end else begin
       line_write_pointer <= line_write_pointer + 2'(line_enqueue);
@@ -202,7 +204,7 @@ module rsp_lane_writer
       line_count <= line_count_next;
       line_queued <= line_count_next != '0;
       line_queued_data <= line_count_next != '0;
-      w_credits <= w_credits + 4'(w_credit_pin) - {3'd0, line_send & line_leave};
+      w_credits <= w_credits + W_CREDIT_WIDTH'(w_credit_pin) - W_CREDIT_WIDTH'(line_send & line_leave);
       bursts_open <= bursts_open + 4'(burst_send) - {3'd0, line_send & line_leave & line_head_last};
     end
   end
@@ -261,6 +263,7 @@ module rsp_lane_writer
   assign line_room = (3'(lines_in_flight) + line_count) < 3'(LINE_DEPTH);
   assign burst_room = (3'(bursts_in_flight) + burst_count) < 3'(BURST_DEPTH);
   assign idle = (burst_count == '0) & (line_count == '0) & (done_count == '0) & (bursts_open == '0)
-              & (aw_credits == 3'(WRITE_ADDRESS_CREDITS)) & (w_credits == 4'(WRITE_DATA_CREDITS));
+              & (aw_credits == AW_CREDIT_WIDTH'(WRITE_ADDRESS_CREDITS))
+              & (w_credits == W_CREDIT_WIDTH'(WRITE_DATA_CREDITS));
 
 endmodule
