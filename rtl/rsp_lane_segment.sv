@@ -76,6 +76,7 @@ module rsp_lane_segment
 );
 
   localparam int ROW_WIDTH = WINDOW_DEPTH * 32;
+  localparam int SRAM_WIDTH = 256;
   localparam int HALF = WINDOW_DEPTH / 2;
   localparam int SUM_WIDTH = 34;
   localparam int DIFFERENCE_WIDTH = 36;
@@ -120,7 +121,7 @@ module rsp_lane_segment
   logic [LENGTH_WIDTH-1:0]       r8_odd_limit [HALF];
   logic [HALF-1:0]               r8_odd_nonzero;
   logic [31:0]                   read_word [WINDOW_DEPTH];
-  logic [ROW_WIDTH-1:0]          lengths_read_data;
+  logic [SRAM_WIDTH-1:0]         lengths_read_data;
 
   // fragment waiting for a window
   logic [1:0]                    resume_state;
@@ -259,16 +260,17 @@ module rsp_lane_segment
   assign cursor_read = issue;
   assign cursor_read_slot = issue_slot;
 
+  // A window of fewer than 8 entries fills the low words of the 64x256 macro.
   rsp_sram_sp #(
     .DEPTH (SLOTS),
-    .WIDTH (ROW_WIDTH)
+    .WIDTH (SRAM_WIDTH)
   ) u_lengths (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (issue | lengths_write),
     .write      (lengths_write),
     .address    (lengths_write ? lengths_write_slot : issue_slot),
-    .write_data (lengths_write_row),
+    .write_data (SRAM_WIDTH'(lengths_write_row)),
     .read_data  (lengths_read_data)
   );
 
