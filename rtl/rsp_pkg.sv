@@ -2,7 +2,7 @@
 package rsp_pkg;
 
   // sizing
-  localparam int WINDOW_DEPTH = 8;
+  localparam int WINDOW_DEPTH = 4;
   localparam int LANES = 4;
   localparam int STREAMS = 4;
   localparam int SLOTS = 64;
@@ -36,7 +36,7 @@ package rsp_pkg;
   // lane boundary credits
   localparam int INBOUND_CREDITS = 8;
   localparam int WRITE_ADDRESS_CREDITS = 4;
-  localparam int WRITE_DATA_CREDITS = 8;
+  localparam int WRITE_DATA_CREDITS = 4;
 
   // APB
   localparam int APB_ADDRESS_WIDTH = 12;
