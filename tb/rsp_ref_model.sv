@@ -1,7 +1,7 @@
 // Valaam-RSP reference model
 package rsp_ref_pkg;
 
-  localparam int WINDOW_ENTRIES = 8;
+  localparam int WINDOW_ENTRIES = rsp_pkg::WINDOW_DEPTH;
   localparam int LINE_BYTES = 32;
   localparam longint unsigned PAGE_BYTES = 4096;
 

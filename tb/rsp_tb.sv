@@ -252,7 +252,7 @@ module rsp_tb;
     bit              w_was_waiting [PORTS];
     bit [63:0]       aw_held_address [PORTS];
     bit [7:0]        aw_held_length [PORTS];
-    bit [255:0]      w_held_data [PORTS];
+    logic [255:0]    w_held_data [PORTS];
     bit [31:0]       w_held_strobe [PORTS];
     int              write_error_count [PORTS] = '{0, 0};
     int unsigned     bursts_taken = 0;
@@ -767,7 +767,7 @@ module rsp_tb;
           if (bus.axr_arlen != WINDOW_BEATS - 1 || bus.axr_arsize != 5 || bus.axr_arburst != 1)
             fail($sformatf("read at 0x%0h: arlen %0d arsize %0d arburst %0d", bus.axr_araddr, bus.axr_arlen, bus.axr_arsize,
                            bus.axr_arburst));
-          if (((bus.axr_araddr - model.sgl_base) & 64'h7F) != 0)
+          if (((bus.axr_araddr - model.sgl_base) & 64'(WINDOW_ENTRIES * 16 - 1)) != 0)
             fail($sformatf("read at 0x%0h is not a window of a list", bus.axr_araddr));
           foreach (read_queue[i]) begin
             if (read_queue[i].id == bus.axr_arid)
