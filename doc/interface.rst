@@ -5,7 +5,7 @@ Valaam-RSP takes payload fragments of RDMA writes and sends from four ingress st
 at the host address that the queue pair's scatter list gives for it, over two AXI4 write ports. This
 document gives what you can see at the ports and registers of the top level ``rsp_top`` and of the lane
 partition ``rsp_lane``, fully enough to build a testbench from. Sizes come from the package ``rsp_pkg``
-(``WINDOW_DEPTH`` = 8 scatter entries per window). The design behind these ports is described in
+(``WINDOW_DEPTH`` = 4 scatter entries per window). The design behind these ports is described in
 `Valaam-RSP plan`_.
 
 Every port is sampled and driven on the rising edge of its clock. All resets are synchronous inside the
@@ -150,7 +150,7 @@ Port             Dir Width Meaning
 ``axr_arready``  in  1
 ``axr_arid``     out 4     staging window 0 to 15
 ``axr_araddr``   out 64    window address, 32-byte aligned
-``axr_arlen``    out 8     ``WINDOW_BEATS`` - 1 (3 for 8 entries)
+``axr_arlen``    out 8     ``WINDOW_BEATS`` - 1 (1 for 4 entries)
 ``axr_arsize``   out 3     5 (32 bytes)
 ``axr_arburst``  out 2     INCR
 ``axr_rvalid``   in  1
@@ -354,7 +354,7 @@ Port                 Dir Width Meaning
 ``refill_valid``     out 1     request a window; held until ``refill_ack``
 ``refill_qpn``       out 24
 ``refill_slot``      out 6
-``refill_window``    out 11    window number (``WINDOW_NUMBER_WIDTH``)
+``refill_window``    out 12    window number (``WINDOW_NUMBER_WIDTH``)
 ``refill_ack``       in  1     request taken
 ``entry_valid``      in  1     one scatter entry; the lane always accepts it
 ``entry_slot``       in  6
@@ -377,7 +377,7 @@ Port                  Dir Width Meaning
 ``aw_address``        out 64    32-byte aligned
 ``aw_length``         out 4     beats - 1
 ``aw_credit``         in  1
-``w_valid``           out 1     one beat, needs a credit (``WRITE_DATA_CREDITS`` = 8)
+``w_valid``           out 1     one beat, needs a credit (``WRITE_DATA_CREDITS`` = 4)
 ``w_data``            out 256
 ``w_strobe``          out 32
 ``w_last``            out 1

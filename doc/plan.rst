@@ -73,9 +73,12 @@ last of message     1    the queue pair's window is dropped after it
 =================== ==== =================================================
 
 A scatter entry is 16 bytes in host memory, a 64-bit segment address, a 32-bit segment length and 32
-reserved bits. A window is ``WINDOW_DEPTH`` consecutive entries (8 planned, 4 to 8 accepted). With 8
-entries a window is 128 bytes, which is one AXI4 read burst of 4 beats and 4 rows of the staging SRAM, so
-the staging SRAM's 64 rows hold 16 windows in flight.
+reserved bits. A window is ``WINDOW_DEPTH`` consecutive entries (8 planned, 4 to 8 accepted). The lane
+synthesized to about 49,700 cells at 8 entries and 43,900 at 4, both far above the planned 26,000, so the
+depth is set to 4, the nearer one. A window is then 64 bytes, one AXI4 read burst of 2 beats and 2 rows of
+the staging SRAM, and the lengths SRAM uses the low 128 bits of each row. The staging SRAM still holds 16
+windows in flight, one for each read ID. The RTL works at depths of 4 and 8, and not yet at depths that are
+not powers of two.
 
 A lane keeps each slot's window in its memories as follows.
 
@@ -592,8 +595,8 @@ queue-pair ownership with fragments in flight            slot busy from the dire
 1,300 crossbar bits across a 720 um top                  crossbar and ingress pins in the middle of the band
 latency of 20 cycles against a 909 ps pipeline           17 cycles planned, 19 with a held line, no cycle lost
                                                          on wake-up
-window depth drives lane size                            ``WINDOW_DEPTH`` of 8 planned, 4 accepted if the
-                                                         lane does not fit
+window depth drives lane size                            ``WINDOW_DEPTH`` of 8 planned, set to 4 at the
+                                                         first synthesis because the lane came out large
 SRAM Liberty with one typical view                       10% derate, figures that rest on it marked as
                                                          estimates
 ======================================================== =====================================================
