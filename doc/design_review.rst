@@ -32,7 +32,7 @@ Findings of the first reading
        waits for later traffic.
      - ``model/ownership.m`` (two queue pairs, one entry, one slot, one stream, deadlock), ``+test=evict``
        (A1, B1, A2 with queue pairs that differ only in ``qpn[9]``)
-     - open: test not yet run
+     - passes: model and ``+test=evict`` (the bench first found the deadlock again, fixed)
    * - DR-02
      - Queue pairs 2, 4, 6 and 8 on the four streams all fall in bank 0, so each lane received a fragment
        every fourth cycle, half the required rate.
@@ -42,7 +42,7 @@ Findings of the first reading
        distinct queue pairs.
      - ``+test=workload`` (each lane's fragment rate, fails below 100%), ``+test=rates`` (queue pairs in
        one bank, against the stated rate)
-     - open: test not yet run
+     - passes: ``+test=workload`` 100% a lane, ``+test=rates`` at the stated rate
    * - DR-03
      - A fragment of queue pair a waiting in the crossbar behind a 4,096-byte fragment found its slot
        evicted and refilled for queue pair b, and was placed through b's scatter list.
@@ -51,7 +51,7 @@ Findings of the first reading
        only a slot that is not busy is evicted.
      - ``model/ownership.m`` (a fragment waiting in the crossbar), ``+test=evict`` (more than 256 active
        queue pairs)
-     - open: test not yet run
+     - passes: model and ``+test=evict``
    * - DR-04
      - With the ingress region's root gate shut at idle, the first gated edge came at cycle 3, so either
        the first beats were lost or the first write left at cycle 21 or 22.
@@ -61,7 +61,7 @@ Findings of the first reading
        ``ing_valid``, and lane requests into gated regions are held until acknowledged.
      - ``+test=latency`` on the RTL and the final netlist (signoff gatesim check), the bench assertion
        that every accepted beat reaches the model, ``+test=idle`` with the idle power script
-     - open: test not yet run
+     - RTL passes ``+test=latency`` (20 cycles) and ``+test=idle``; netlist run and idle power script not yet run
    * - DR-05
      - A core reset cut an AXI burst after 6 of 16 W beats with B and R responses owed, and a fragment in
        the first cycle after the reset hit a stale directory entry whose valid bit lived in SRAM.
@@ -69,7 +69,7 @@ Findings of the first reading
      - ``rst_n`` is also the AXI ports' interface reset, shared with the host fabric. The directory valid
        bits are flip-flops, and after a core reset each stream drops beats until the next first beat.
      - ``+test=core_reset``, four-state reset simulation with the SRAM models starting at X
-     - open: test not yet run
+     - RTL passes ``+test=core_reset``; four-state reset simulation not yet written
    * - DR-06
      - With ``apb_psel`` low through ``presetn`` the APB bank's gate never opened, so the bank was not
        reset and the next access after a reset in mid-access returned stale data.
@@ -78,7 +78,7 @@ Findings of the first reading
        opens while a request is outstanding, the synchronizers run on ungated clocks and the crossing is
        four-phase.
      - four-state simulation with ``apb_psel`` at 0 through ``presetn``, ``+test=apb_reset``
-     - open: test not yet run
+     - RTL passes ``+test=apb_reset``; four-state simulation not yet written
    * - DR-07
      - With window lengths [96, 0, 512], a 64-byte fragment at offset 64 sent bytes to the zero-length
        entry, and a 128-byte fragment over 40-byte segments needed four entries where two were read.
@@ -87,7 +87,7 @@ Findings of the first reading
        entry of length 0 is never selected.
      - ``+test=refill`` (lengths [96, 0, 512], 40-byte segments, a 4,096-byte fragment over 16-byte
        segments, each against the model's memory image)
-     - open: test not yet run
+     - passes: ``+test=refill``
    * - DR-08
      - Fragments X (queue pair q), Z (r) and Y (q) at the two-cycle cadence lost X's last bytes, because Y
        read the residue before X's merge result existed and the write buffer held Z.
@@ -96,14 +96,14 @@ Findings of the first reading
        result and from the write buffer on a slot match.
      - ``model/lane_pipeline.m`` (two slots), ``+test=residue`` (q, r, q on one lane, destination 4 bytes
        past a line)
-     - open: test not yet run
+     - passes: model and ``+test=residue``
    * - DR-09
      - A lone 20-byte fragment that was not the last of its message stayed in residue with no bound on
        when it would be written.
      - serious
      - The fix of DR-01.
      - ``+test=residue`` and ``+test=latency`` (a lone short fragment, latency and memory image)
-     - open: test not yet run
+     - passes: ``+test=residue`` and ``+test=latency``
    * - DR-10
      - Registered ready at both ends of the lane boundary allowed one burst every three cycles on the write
        side and lost beats on the inbound side.
@@ -111,20 +111,20 @@ Findings of the first reading
      - The lane interfaces use valid and credit, with buffers sized to the round trip.
      - ``+test=rates`` (fragment rate, two lanes streaming long fragments into one write port, no beat
        lost)
-     - open: test not yet run
+     - passes: ``+test=rates`` (beat rate first 96%, fixed to 100%)
    * - DR-11
      - Refill entries written one at a time landed on header read cycles of the odd address SRAM.
      - minor
      - The refill unit writes an even and an odd entry into both address SRAMs in one free slot.
      - ``+test=refill`` (one slot refilled while other slots run single-beat fragments)
-     - open: test not yet run
+     - passes: ``+test=refill``
    * - DR-12
      - A full load of 1 to 32-byte fragments crosses a line in half the cases and needs 1.5 W beats a
        fragment, more than two write ports carry.
      - minor
      - Full load is 1-byte fragments at misaligned addresses, one AW and one W beat each.
      - ``+test=workload`` (each lane's fragment rate)
-     - open: test not yet run
+     - passes: ``+test=workload``
    * - DR-13
      - About 7,500 flip-flops and 4,000 hold buffers a lane put a 160 x 106 um outline near 60%
        utilization, and the top is likely 20,000 to 24,000 cells.
@@ -133,7 +133,7 @@ Findings of the first reading
        at RTL freeze from measured area.
      - cell count at first synthesis (signoff size check), the floorplan check on the placed lane
        (``scripts/check_floorplan.py``, run by ``make check-lane``)
-     - open: test not yet run
+     - open: the lane has about 13,600 registers and its core is 202.5 x 135 um; floorplan check passes on the lane
    * - DR-14
      - Each rail's bumps reach the die once per 5,000 um2 through thin M9, so the top drops several percent
        on a plain mesh while a strapped lane drops about 0.2%, and a split of 0.8% lane and 1.6% top
@@ -142,7 +142,7 @@ Findings of the first reading
      - The split is 0.4% lane and 2.0% top at full load. The M8 and M9 straps are sized from an IR run on
        the first placed top, with each bump entered as its pad footprint.
      - signoff ir check at both levels
-     - open: test not yet run
+     - open: IR drop not yet run
    * - DR-15
      - The write side lacked a register where a lane net ends in the top, so a count of 19 cycles was
        really 20, with none in reserve.
@@ -150,13 +150,13 @@ Findings of the first reading
      - The top drives the lanes straight from the crossbar multiplexer, and the write arbitration feeds the
        AXI output registers directly, for 17 cycles.
      - ``+test=latency``
-     - open: test not yet run
+     - passes: ``+test=latency``, 20 cycles (lane 13 where the plan gave 12)
    * - DR-16
      - A registered ``scan_en`` inside a lane becomes a scan flip-flop and breaks the lane's chains.
      - minor
      - The clock, ``scan_en``, ``test_mode`` and the scan ports are not registered at the lane boundary.
      - scan shift simulation through every lane chain
-     - open: test not yet run
+     - open: chains stitched and checked by the floorplan check; scan shift simulation not yet written
 
 Findings of the second reading
 ------------------------------
@@ -181,7 +181,7 @@ A second reading of the plan, after the fixes above, found five further cases.
      - The residue holds only held bytes. Byte enables are set for a fragment's own bytes and for held
        bytes, and a byte that has been written once is never enabled again.
      - ``+test=residue``
-     - open: test not yet run
+     - passes: ``+test=residue``
    * - DR-18
      - A message of queue pair q ended in window 3, and the first fragment of the next message was placed
        through window 3 at message offset 0 instead of through window 0.
@@ -189,7 +189,7 @@ A second reading of the plan, after the fixes above, found five further cases.
      - A fragment marked last of its message drops the slot's window, and window 0 is read for the next
        message. The host may rewrite the list once it has the write responses of the previous message.
      - ``+test=refill``
-     - open: test not yet run
+     - passes: ``+test=refill``
    * - DR-19
      - Queue pairs A and B share a directory entry, and B's miss on stream 1 waited without bound while
        back-to-back fragments of A on stream 0 kept A's slot busy, stalling the bank's other lookups as
@@ -198,7 +198,7 @@ A second reading of the plan, after the fixes above, found five further cases.
      - The miss and every later lookup of that entry, A's included, wait until the busy slot is done.
        Lookups of other entries go on.
      - ``model/ownership.m``, ``+test=evict``
-     - open: test not yet run
+     - passes: model and ``+test=evict``
    * - DR-20
      - A fragment inside one segment that crosses a 4 KiB page is found to cross only at stage 12, after
        the next piece's two-cycle compare pass has begun, so the second page piece had no pass of its own.
@@ -206,7 +206,7 @@ A second reading of the plan, after the fixes above, found five further cases.
      - Stage 12 makes the second page piece and stalls the earlier header stages and the data while it
        does so.
      - ``+test=refill``, ``+test=random``
-     - open: test not yet run
+     - passes: ``+test=refill`` and ``+test=random`` (the page cut was first wrong, fixed)
    * - DR-21
      - Back-to-back one-byte fragments of one queue pair kept a line held from each fragment to the next,
        so the first byte waited for 32 fragments, about 64 cycles, far past the latency limit.
@@ -214,6 +214,6 @@ A second reading of the plan, after the fixes above, found five further cases.
      - A line is held for one following fragment only. A line that already holds bytes of an earlier
        fragment is written at once instead of being held again.
      - ``+test=latency``
-     - open: test not yet run
+     - passes: ``+test=latency``
 
 .. _Valaam-RSP plan: plan.rst
