@@ -74,8 +74,8 @@ last of message     1    the queue pair's window is dropped after it
 
 A scatter entry is 16 bytes in host memory, a 64-bit segment address, a 32-bit segment length and 32
 reserved bits. A window is ``WINDOW_DEPTH`` consecutive entries (8 planned, 4 to 8 accepted). The lane
-synthesized to about 49,700 cells at 8 entries and 43,900 at 4, both far above the planned 26,000, so the
-depth is set to 4, the nearer one. A window is then 64 bytes, one AXI4 read burst of 2 beats and 2 rows of
+synthesized to 56,491 cells at 8 entries and 50,453 at 4 (runs lane-4 and lane-5), both far above the
+planned 26,000, so the depth is set to 4, the nearer one. A window is then 64 bytes, one AXI4 read burst of 2 beats and 2 rows of
 the staging SRAM, and the lengths SRAM uses the low 128 bits of each row. The staging SRAM still holds 16
 windows in flight, one for each read ID. The RTL works at depths of 4 and 8, and not yet at depths that are
 not powers of two.

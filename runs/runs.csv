@@ -12,3 +12,5 @@ top-early-2,rsp_top,early sign-off on synthesized netlist,,,,,,,,"PARTIAL, lock 
 ci-1,rsp_lane and rsp_top,CI flow: lane placed and checked; equivalence; early sign-off of both levels,+28.4,0,not run,not run,not run,,"lane 49,282, top 82,265 synthesized",runs/ci_flow.rst
 lane-4,rsp_lane,placed and legalized,+54.9,0,not run,not run,not run,27338,"56,491 netlist (13,576 registers)",runs/bench_first_runs.rst
 top-4,rsp_top,placed and legalized,+25.8,0,not run,not run,not run,182201,"82,184 netlist (25,498 registers)",runs/bench_first_runs.rst
+lane-5,rsp_lane,placed and legalized,+35.2,0,not run,not run,not run,25937,"50,453 netlist (12,961 registers), WINDOW_DEPTH 4",runs/window_depth_four.rst
+top-5,rsp_top,placed and legalized,-14.0,-52.4,not run,not run,not run,174771,"75,204 netlist (20,863 registers), 4 write data credits",runs/window_depth_four.rst
