@@ -1,5 +1,9 @@
 # Valaam-RSP build
 
+# installed flow scripts and kit platforms, where the environment does not name them
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 
 SHELL := /bin/bash
