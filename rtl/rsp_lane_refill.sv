@@ -114,7 +114,12 @@ module rsp_lane_refill
   // pair the entries and collect the lengths
   always_ff @(posedge clk) begin
     if (entry_pin_valid) begin
-      row[32*entry_pin_index +: 32] <= entry_pin_length;
+      // Synthesis reads an indexed part-select write as a shift with undefined fill, so each word is selected by a compare.
+      for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+        if (entry_pin_index == ENTRY_INDEX_WIDTH'(entry)) begin
+          row[32*entry +: 32] <= entry_pin_length;
+        end
+      end
       if (!entry_pin_index[0]) begin
         even_hold <= entry_pin_address;
       end else begin
