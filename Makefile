@@ -182,16 +182,21 @@ ci-flow:
 	echo "ci-flow: lane equivalence and early sign-off exit $$lane_status, top early sign-off exit $$top_status"; \
 	test $$lane_status -eq 0 -a $$top_status -eq 0
 
-# function checks of both levels: lock, design description and the testbench in every run
-FUNCTION_CHECKS ?= lock,design,bench
+# function checks of both levels side by side: lock, design description, the testbench in every run and
+# its mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CORES ?= 3
 ci-function:
 	@mkdir -p $(BUILD)/ci
-	@status=0; for level in rsp_lane rsp_top; do \
+	@for level in rsp_lane rsp_top; do \
 	  echo "ci-function: signoff --only $(FUNCTION_CHECKS) on $$level"; \
-	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j 6 --out $(BUILD)/ci/function-$$level \
-	    > $(BUILD)/ci/function-$$level.log 2>&1; code=$$?; \
-	  grep -E "^(PASS|FAIL|OPEN|N/A) |SIGNOFF" $(BUILD)/ci/function-$$level.log; \
-	  echo "ci-function: $$level exit $$code"; test $$code -eq 0 || status=1; \
+	  { signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) --out $(BUILD)/ci/function-$$level \
+	      > $(BUILD)/ci/function-$$level.log 2>&1; echo $$? > $(BUILD)/ci/function-$$level.code; } & \
+	done; wait; status=0; \
+	for level in rsp_lane rsp_top; do \
+	  grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^ +(fail|error|open) |SIGNOFF" $(BUILD)/ci/function-$$level.log; \
+	  code=$$(cat $(BUILD)/ci/function-$$level.code); echo "ci-function: $$level exit $$code"; \
+	  test "$$code" -eq 0 || status=1; \
 	done; exit $$status
 
 # continuous integration entry: the flow and the function checks side by side, then one closing line
