@@ -1722,7 +1722,84 @@ module rsp_tb;
         end
         drain("rewritten list");
       end
-      check_registers(8, 0);
+
+      // segments above 4,096 bytes and past 2**18 bytes, offsets past 4 MiB, one queue pair per lane
+      qpns.delete();
+      streams.delete();
+      for (int i = 0; i < 4; i++) begin
+        qpns.push_back(24'h06_0100 + i);
+        streams.push_back(i);
+        large_list(qpns[i]);
+      end
+      install(qpns, streams);
+      large_segments(qpns, 1'b0);
+      large_segments(qpns, 1'b1);
+      check_registers(12, 0);
+    endtask
+
+    // a list of large segments far apart in host memory
+    function void large_list(int qpn);
+      sgl_entry_t entries [$];
+      longint unsigned lengths [12];
+      lengths = '{random_range(600, 1200), 32'h0002_0000 + random_range(1, 31), 32'h0003_1000 + random_range(0, 4095),
+                  32'h0008_1000 + random_range(0, 4095), 32'h0050_0000 + random_range(0, 4095),
+                  32'h0002_2000 + random_range(1, 63), random_range(4097, 6000), 32'h0010_0000 + random_range(1, 4095),
+                  32'h0100_0000 + random_range(0, 4095), 32'h0001_0000 + random_range(1, 15), 32'h0000_2000,
+                  32'h0004_0000 + random_range(1, 4095)};
+      foreach (lengths[j]) begin
+        sgl_entry_t entry;
+        entry.address = DESTINATION_BASE + 64'h0100_0000_0000 * (qpn - 24'h06_0100 + 1) + 64'h1_0000_0000 * j +
+                        random_range(0, 4095);
+        entry.length = lengths[j];
+        entries.push_back(entry);
+      end
+      write_list(qpn, entries);
+    endfunction
+
+    // fragments across every boundary of large segments, or contiguous runs across carries of the offset
+    task large_segments(int qpns [$], bit contiguous);
+      longint unsigned starts [$];
+      longint unsigned carries [5] = '{64'h0001_0000, 64'h0010_0000, 64'h0040_0000, 64'h0080_0000, 64'h0100_0000};
+      for (int round = 0; round < 16; round++) begin
+        foreach (qpns[i]) begin
+          int q;
+          longint unsigned covered;
+          longint unsigned offset;
+          q = qpns[i];
+          covered = 0;
+          starts.delete();
+          for (int j = 0; j < model.lists[q].size(); j++) begin
+            covered += model.lists[q][j].length;
+            starts.push_back(covered);
+          end
+          if (contiguous)
+            offset = carries[round % 5] - random_range(1, 3000);
+          else if (round < 11)
+            offset = starts[round] - random_range(1, 2000);
+          else
+            offset = random_range(0, starts[11] - 5000);
+          next_offset[q] = offset;
+          // Each jump across a boundary ends its message, so that the order of writes stays defined.
+          void'(send(i, q, random_range(1, contiguous ? 1000 : 4096), !contiguous, random_range(1, 3)));
+        end
+        // Stall AW in the last rounds, so that bursts queue in the lanes.
+        aw_stall_pct = (!contiguous && round >= 11) ? 85 : 0;
+        drain(contiguous ? "jump below an offset carry" : "fragments across large segments");
+        aw_stall_pct = 0;
+        if (contiguous) begin
+          // Only the jump sets ERROR.ORDER, so the contiguous fragments across the carry must leave it clear.
+          if (!model.error_bits[ERROR_ORDER])
+            fail("bench error: a jump below an offset carry set no order error");
+          apb_check(REG_ERROR, model.error_bits, "ERROR after a jump");
+          apb_write(REG_ERROR, 32'h1F);
+          foreach (qpns[i]) begin
+            for (int n = 0; n < 3; n++)
+              void'(send(i, qpns[i], random_range(1000, 4096), n == 2, random_range(1, 3)));
+          end
+          drain("contiguous fragments across an offset carry");
+          apb_check(REG_ERROR, model.error_bits, "ERROR after contiguous fragments");
+        end
+      end
     endtask
 
     // eviction pressure and directory conflicts
@@ -1850,6 +1927,44 @@ module rsp_tb;
         void'(send(0, qpns[2], random_range(1, 12), 1'b0, random_range(1, 2)));
       drain("held-line merge");
 
+      // back-to-back single bytes on every lane, held and merged in pairs
+      for (int pass = 0; pass < 2; pass++) begin
+        int beats_before;
+        int lines;
+        beats_before = beats_taken;
+        lines = 0;
+        for (int i = 0; i < 4; i++) begin
+          longint unsigned held_line;
+          bit held;
+          // Count the line writes of the hold rule: a byte is held when the next one follows in the lane,
+          // and a line that already holds a byte from an earlier fragment is written at once.
+          held = 1'b0;
+          for (int k = 0; k < 96; k++) begin
+            longint unsigned line;
+            line = (model.lists[qpns[i]][0].address + next_offset[qpns[i]] + k) >> 5;
+            if (held && held_line == line) begin
+              lines++;
+              held = 1'b0;
+            end else begin
+              if (held)
+                lines++;
+              held = k < 95;
+              held_line = line;
+              if (k == 95)
+                lines++;
+            end
+          end
+          for (int k = 0; k < 96; k++)
+            void'(send(0, qpns[i], 1, 1'b0, 1));
+        end
+        drain("single bytes back to back");
+        $display("[%0d] %0d write beats for back-to-back single bytes, %0d by the hold rule", cycle,
+                 beats_taken - beats_before, lines);
+        if (beats_taken - beats_before != lines)
+          fail($sformatf("back-to-back single bytes took %0d write beats, the hold rule gives %0d",
+                         beats_taken - beats_before, lines));
+      end
+
       // host changes a byte between two messages on one line
       q = 24'h08_0100;
       line = region(q) + 32'h1000;
@@ -1941,6 +2056,30 @@ module rsp_tb;
       drain("order and list errors");
       apb_check(REG_ERROR, model.error_bits, "ERROR after order and list errors");
       apb_write(REG_ERROR, 32'h1F);
+
+      // a fragment past the last window of a full list, with the next queue pair's list right behind it
+      apb_write(REG_SGL_SHIFT, 32'h0000_0007);
+      for (int i = 0; i < 5; i++) begin
+        longint unsigned lengths [$];
+        for (int j = 0; j < 8; j++)
+          lengths.push_back(random_range(20, 60));
+        spread_list(24'h09_0340 + i, lengths, 1'b1);
+      end
+      for (int i = 0; i < 4; i++) begin
+        void'(send(i, 24'h09_0340 + i, 1, 1'b0, 1));
+        drain("install for the list end");
+      end
+      for (int i = 0; i < 4; i++) begin
+        void'(send(i, 24'h09_0340 + i, random_range(100, 200), 1'b0, 1));
+        void'(send(i, 24'h09_0340 + i, 400, 1'b1, 2));
+        void'(send(i, 24'h09_0340 + i, random_range(50, 150), 1'b1, 2));
+      end
+      drain("list end");
+      if (!model.error_bits[ERROR_LIST])
+        fail("bench error: no fragment reached past the list end");
+      apb_check(REG_ERROR, model.error_bits, "ERROR after the list end");
+      apb_write(REG_ERROR, 32'h1F);
+      apb_write(REG_SGL_SHIFT, 32'h0000_000C);
 
       // unmapped addresses
       for (int i = 0; i < 4; i++) begin
