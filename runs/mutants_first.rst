@@ -22,8 +22,8 @@ Level and draw          First run        After new cases  Bar          Run
 ======================= ================ ================ ============ ==========================
 lane, all modules       25 of 30         26 of 30         26 of 30     ``--out build/mutbench/lane``
 lane, control logic     14 of 20         15 of 20         14 of 20
-top, all modules        23 of 30         see below        26 of 30     ``--out build/so-mut2-top``
-top, control logic      13 of 20         see below        14 of 20
+top, all modules        23 of 30         23 of 30         26 of 30     ``make ci`` on a clean clone
+top, control logic      13 of 20         14 of 20         14 of 20
 ======================= ================ ================ ============ ==========================
 
 The new cases are large scatter segments (1 KiB to 16 MiB, with offsets across 64 KiB to 16 MiB carries)
@@ -38,5 +38,5 @@ not be observable), the writer's burst pointer bit 1 inverted, three bits of the
 trees, the writer's line slot pointer and the inbound reset term in ``table_next_continues``. The reasons
 given for the first three come from reading the RTL, not from a proof.
 
-The top's mutant check took 1,610 s, most of the CI run's time. Its survivors are listed in
-``signoff/pending``.
+The top's mutant check took 1,934 s in the clean-clone run of ``make ci`` (32 minutes in all, green), most of
+CI's time. Its control draw now passes; its survivors over all modules are listed in ``signoff/pending``.
