@@ -95,7 +95,7 @@ module rsp_lane_address
   logic                          s11_first;
   logic                          s11_last;
   logic                          s11_drop;
-  logic [ADDRESS_WIDTH+1:0]      negated_total;
+  logic [ADDER_WIDTH:0]          negated_total;
   logic [ADDRESS_WIDTH-1:0]      negated_offset;
 
   // stage 12 register
@@ -111,7 +111,7 @@ module rsp_lane_address
 
   // page split
   logic [ADDRESS_WIDTH-1:0]      destination;
-  logic [ADDRESS_WIDTH+1:0]      destination_total;
+  logic [ADDER_WIDTH:0]          destination_total;
   logic [12:0]                   page_position_total;
   logic [11:0]                   page_position;
   logic                          page_wrap;
@@ -119,10 +119,10 @@ module rsp_lane_address
   logic [13:0]                   page_last;
   logic [13:0]                   page_save_sum;
   logic [13:0]                   page_save_carry;
-  logic [ADDRESS_WIDTH+1:0]      page_wide_total;
+  logic [ADDER_WIDTH:0]          page_wide_total;
   logic                          second_valid;
   logic [ADDRESS_WIDTH-13:0]     second_page;
-  logic [ADDRESS_WIDTH+1:0]      next_page_total;
+  logic [ADDER_WIDTH:0]          next_page_total;
   logic [ADDRESS_WIDTH-1:0]      next_page;
   logic [SLOT_WIDTH-1:0]         second_slot;
   logic [LENGTH_WIDTH-1:0]       second_end_sum;
@@ -132,37 +132,6 @@ module rsp_lane_address
   logic [4:0]                    second_position;
   logic                          second_last;
 
-  // The synthesis library's adders ripple through blocks, so the carry tree is written out.
-  // The result holds the group generate, the carry out and the sum, from the top bit down.
-  function automatic logic [ADDRESS_WIDTH+1:0] prefix_add(input logic [ADDRESS_WIDTH-1:0] a,
-                                                            input logic [ADDRESS_WIDTH-1:0] b,
-                                                            input logic carry_in);
-    logic [ADDRESS_WIDTH-1:0] span_generate;
-    logic [ADDRESS_WIDTH-1:0] span_propagate;
-    logic [ADDRESS_WIDTH-1:0] next_generate;
-    logic [ADDRESS_WIDTH-1:0] next_propagate;
-    logic [ADDRESS_WIDTH:0]   carry;
-    span_generate = a & b;
-    span_propagate = a ^ b;
-    for (int level = 1; level < ADDRESS_WIDTH; level = level * 2) begin
-      for (int bit_index = 0; bit_index < ADDRESS_WIDTH; bit_index++) begin
-        if (bit_index >= level) begin
-          next_generate[bit_index] = span_generate[bit_index] | (span_propagate[bit_index] & span_generate[bit_index - level]);
-          next_propagate[bit_index] = span_propagate[bit_index] & span_propagate[bit_index - level];
-        end else begin
-          next_generate[bit_index] = span_generate[bit_index];
-          next_propagate[bit_index] = span_propagate[bit_index];
-        end
-      end
-      span_generate = next_generate;
-      span_propagate = next_propagate;
-    end
-    carry[0] = carry_in;
-    for (int bit_index = 0; bit_index < ADDRESS_WIDTH; bit_index++) begin
-      carry[bit_index+1] = span_generate[bit_index] | (span_propagate[bit_index] & carry_in);
-    end
-    return {span_generate[ADDRESS_WIDTH-1], carry[ADDRESS_WIDTH], (a ^ b) ^ carry[ADDRESS_WIDTH-1:0]};
-  endfunction
 
   // accept an item when the last pass leaves
   assign item_ready = phase & (~c_valid | (s11_valid & s11_last_pass));
@@ -312,7 +281,7 @@ module rsp_lane_address
   end
 
   // negate the offset into the segment
-  assign negated_total = prefix_add(ADDRESS_WIDTH'(~s11_offset), '0, 1'b1);
+  assign negated_total = prefix_add(ADDRESS_WIDTH'(~s11_offset), '0, 1'b1, ADDRESS_WIDTH);
   assign negated_offset = negated_total[ADDRESS_WIDTH-1:0];
 
   // register the entry address at stage 11
@@ -338,7 +307,7 @@ module rsp_lane_address
   end
 
   // add the destination and split at the page
-  assign destination_total = prefix_add(r12_base_address, ADDRESS_WIDTH'(r12_offset), 1'b0);
+  assign destination_total = prefix_add(r12_base_address, ADDRESS_WIDTH'(r12_offset), 1'b0, ADDRESS_WIDTH);
   assign destination = r12_drop ? ADDRESS_WIDTH'(r12_position) : destination_total[ADDRESS_WIDTH-1:0];
   assign page_position_total = 13'(r12_base_address[11:0]) + 13'(r12_offset[11:0]);
   assign page_position = page_position_total[11:0];
@@ -348,7 +317,7 @@ module rsp_lane_address
   assign page_save_carry = 14'((14'(r12_length_less) & 14'(r12_base_address[11:0]))
                              | (14'(r12_length_less) & 14'(r12_offset[11:0]))
                              | (14'(r12_base_address[11:0]) & 14'(r12_offset[11:0]))) << 1;
-  assign page_wide_total = prefix_add(ADDRESS_WIDTH'(page_save_sum), ADDRESS_WIDTH'(page_save_carry), 1'b0);
+  assign page_wide_total = prefix_add(ADDRESS_WIDTH'(page_save_sum), ADDRESS_WIDTH'(page_save_carry), 1'b0, ADDRESS_WIDTH);
   assign page_last = page_wide_total[13:0];
 
   // The piece is cut where its last byte leaves the first byte's page. A carry of base and
@@ -356,7 +325,7 @@ module rsp_lane_address
   assign page_wrap = page_position_total[12];
   assign page_cut = ~r12_drop & (page_last[12] ^ page_wrap);
 
-  assign next_page_total = prefix_add(ADDRESS_WIDTH'(second_page), '0, 1'b1);
+  assign next_page_total = prefix_add(ADDRESS_WIDTH'(second_page), '0, 1'b1, ADDRESS_WIDTH);
   assign next_page = next_page_total[ADDRESS_WIDTH-1:0];
 
   // The second page piece leaves one cycle after the first.

@@ -48,40 +48,9 @@ module rsp_lane_cursor
   logic [63:0]              last_write_data;
   logic [63:0]              cursor;
   logic [OFFSET_WIDTH-1:0]  expected;
-  logic [RELATIVE_WIDTH+1:0] relative_total;
-  logic [RELATIVE_WIDTH+1:0] relative_end_total;
+  logic [ADDER_WIDTH:0]      relative_total;
+  logic [ADDER_WIDTH:0]      relative_end_total;
 
-  // The synthesis library's adders ripple through blocks, so the carry tree is written out.
-  // The result holds the group generate, the carry out and the sum, from the top bit down.
-  function automatic logic [RELATIVE_WIDTH+1:0] prefix_add(input logic [RELATIVE_WIDTH-1:0] a,
-                                                            input logic [RELATIVE_WIDTH-1:0] b,
-                                                            input logic carry_in);
-    logic [RELATIVE_WIDTH-1:0] span_generate;
-    logic [RELATIVE_WIDTH-1:0] span_propagate;
-    logic [RELATIVE_WIDTH-1:0] next_generate;
-    logic [RELATIVE_WIDTH-1:0] next_propagate;
-    logic [RELATIVE_WIDTH:0]   carry;
-    span_generate = a & b;
-    span_propagate = a ^ b;
-    for (int level = 1; level < RELATIVE_WIDTH; level = level * 2) begin
-      for (int bit_index = 0; bit_index < RELATIVE_WIDTH; bit_index++) begin
-        if (bit_index >= level) begin
-          next_generate[bit_index] = span_generate[bit_index] | (span_propagate[bit_index] & span_generate[bit_index - level]);
-          next_propagate[bit_index] = span_propagate[bit_index] & span_propagate[bit_index - level];
-        end else begin
-          next_generate[bit_index] = span_generate[bit_index];
-          next_propagate[bit_index] = span_propagate[bit_index];
-        end
-      end
-      span_generate = next_generate;
-      span_propagate = next_propagate;
-    end
-    carry[0] = carry_in;
-    for (int bit_index = 0; bit_index < RELATIVE_WIDTH; bit_index++) begin
-      carry[bit_index+1] = span_generate[bit_index] | (span_propagate[bit_index] & carry_in);
-    end
-    return {span_generate[RELATIVE_WIDTH-1], carry[RELATIVE_WIDTH], (a ^ b) ^ carry[RELATIVE_WIDTH-1:0]};
-  endfunction
 
   // select the write
   assign write_enable = (commit & ~resumed) | base_write;
@@ -132,9 +101,9 @@ module rsp_lane_cursor
   assign expected_next = resumed ? expected : (last_frag ? '0 : end_offset[OFFSET_WIDTH-1:0]);
 
   // offsets relative to the window
-  assign relative_total = prefix_add({2'b00, offset}, ~{2'b00, base}, 1'b1);
+  assign relative_total = prefix_add({2'b00, offset}, ~{2'b00, base}, 1'b1, RELATIVE_WIDTH);
   assign relative = relative_total[OFFSET_WIDTH:0];
-  assign relative_end_total = prefix_add({1'b0, end_offset}, ~{2'b00, base}, 1'b1);
+  assign relative_end_total = prefix_add({1'b0, end_offset}, ~{2'b00, base}, 1'b1, RELATIVE_WIDTH);
   assign relative_end = relative_end_total[OFFSET_WIDTH+1:0];
 
 endmodule

@@ -70,7 +70,7 @@ module rsp_lane_inbound
   logic [SLOT_WIDTH-1:0]   pin_slot;
   logic [QPN_WIDTH-1:0]    pin_qpn;
   logic [OFFSET_WIDTH-1:0] pin_offset;
-  logic [OFFSET_WIDTH+1:0] pin_end_total;
+  logic [ADDER_WIDTH:0]    pin_end_total;
   logic [OFFSET_WIDTH-1:0] pin_end_offset;
   logic [LENGTH_WIDTH-1:0] pin_length;
   logic                    pin_last_frag;
@@ -113,37 +113,6 @@ module rsp_lane_inbound
   logic [DEPTH-1:0]        link;
   logic [DEPTH-1:0]        same_slot;
 
-  // The synthesis library's adders ripple through blocks, so the carry tree is written out.
-  // The result holds the group generate, the carry out and the sum, from the top bit down.
-  function automatic logic [OFFSET_WIDTH+1:0] prefix_add(input logic [OFFSET_WIDTH-1:0] a,
-                                                            input logic [OFFSET_WIDTH-1:0] b,
-                                                            input logic carry_in);
-    logic [OFFSET_WIDTH-1:0] span_generate;
-    logic [OFFSET_WIDTH-1:0] span_propagate;
-    logic [OFFSET_WIDTH-1:0] next_generate;
-    logic [OFFSET_WIDTH-1:0] next_propagate;
-    logic [OFFSET_WIDTH:0]   carry;
-    span_generate = a & b;
-    span_propagate = a ^ b;
-    for (int level = 1; level < OFFSET_WIDTH; level = level * 2) begin
-      for (int bit_index = 0; bit_index < OFFSET_WIDTH; bit_index++) begin
-        if (bit_index >= level) begin
-          next_generate[bit_index] = span_generate[bit_index] | (span_propagate[bit_index] & span_generate[bit_index - level]);
-          next_propagate[bit_index] = span_propagate[bit_index] & span_propagate[bit_index - level];
-        end else begin
-          next_generate[bit_index] = span_generate[bit_index];
-          next_propagate[bit_index] = span_propagate[bit_index];
-        end
-      end
-      span_generate = next_generate;
-      span_propagate = next_propagate;
-    end
-    carry[0] = carry_in;
-    for (int bit_index = 0; bit_index < OFFSET_WIDTH; bit_index++) begin
-      carry[bit_index+1] = span_generate[bit_index] | (span_propagate[bit_index] & carry_in);
-    end
-    return {span_generate[OFFSET_WIDTH-1], carry[OFFSET_WIDTH], (a ^ b) ^ carry[OFFSET_WIDTH-1:0]};
-  endfunction
 
   // register the pins
   always_ff @(posedge clk) begin
@@ -261,7 +230,7 @@ module rsp_lane_inbound
   end
 
   // add the fragment end offset
-  assign pin_end_total = prefix_add(pin_offset, OFFSET_WIDTH'(pin_length), 1'b0);
+  assign pin_end_total = prefix_add(pin_offset, OFFSET_WIDTH'(pin_length), 1'b0, OFFSET_WIDTH);
   assign pin_end_offset = pin_end_total[OFFSET_WIDTH-1:0];
 
   // enter first beats into the table

@@ -101,8 +101,8 @@ module rsp_lane_segment
   logic                          s7_resumed;
   logic                          s7_force_drop;
   logic [3:0]                    s7_index;
-  logic [DIFFERENCE_WIDTH+1:0]   s7_end;
-  logic [DIFFERENCE_WIDTH+1:0]   s7_start;
+  logic [ADDER_WIDTH:0]          s7_end;
+  logic [ADDER_WIDTH:0]          s7_start;
 
   // stage 8 register
   logic                          r8_valid;
@@ -144,8 +144,8 @@ module rsp_lane_segment
   logic [SUM_WIDTH-1:0]          first_sum [HALF];
   logic [SUM_WIDTH-1:0]          second_sum [HALF];
   logic [SUM_WIDTH-1:0]          sum_operand [2][HALF][2];
-  logic [DIFFERENCE_WIDTH+1:0]   first_total [HALF];
-  logic [DIFFERENCE_WIDTH+1:0]   second_total [HALF];
+  logic [ADDER_WIDTH:0]          first_total [HALF];
+  logic [ADDER_WIDTH:0]          second_total [HALF];
 
   // per slot window
   logic [SLOTS-1:0]              window_valid;
@@ -178,17 +178,17 @@ module rsp_lane_segment
   logic [WINDOW_DEPTH-1:0]       below;
   logic [DIFFERENCE_WIDTH-1:0]   compare_sum [WINDOW_DEPTH];
   logic [DIFFERENCE_WIDTH-1:0]   compare_carry [WINDOW_DEPTH];
-  logic [DIFFERENCE_WIDTH+1:0]   compare_total [WINDOW_DEPTH];
+  logic [ADDER_WIDTH:0]          compare_total [WINDOW_DEPTH];
   logic                          overflow_start;
   logic                          overflow_end;
   logic [DIFFERENCE_WIDTH-1:0]   end_first;
   logic [DIFFERENCE_WIDTH-1:0]   end_second;
   logic [DIFFERENCE_WIDTH-1:0]   end_sum;
   logic [DIFFERENCE_WIDTH-1:0]   end_carry;
-  logic [DIFFERENCE_WIDTH+1:0]   end_total;
+  logic [ADDER_WIDTH:0]          end_total;
   logic [OFFSET_WIDTH-1:0]       base_sum;
   logic [OFFSET_WIDTH-1:0]       base_carry;
-  logic [DIFFERENCE_WIDTH+1:0]   base_total;
+  logic [ADDER_WIDTH:0]          base_total;
   logic [LENGTH_WIDTH-1:0]       in_window_length;
   logic [LENGTH_WIDTH-1:0]       remainder;
   logic [LENGTH_WIDTH-1:0]       byte_first_sum;
@@ -218,37 +218,6 @@ module rsp_lane_segment
   logic [OFFSET_WIDTH-1:0]       window_base;
   logic                          source_window_valid;
 
-  // The synthesis library's adders ripple through blocks, so the carry tree is written out.
-  // The result holds the group generate, the carry out and the sum, from the top bit down.
-  function automatic logic [DIFFERENCE_WIDTH+1:0] prefix_add(input logic [DIFFERENCE_WIDTH-1:0] a,
-                                                            input logic [DIFFERENCE_WIDTH-1:0] b,
-                                                            input logic carry_in);
-    logic [DIFFERENCE_WIDTH-1:0] span_generate;
-    logic [DIFFERENCE_WIDTH-1:0] span_propagate;
-    logic [DIFFERENCE_WIDTH-1:0] next_generate;
-    logic [DIFFERENCE_WIDTH-1:0] next_propagate;
-    logic [DIFFERENCE_WIDTH:0]   carry;
-    span_generate = a & b;
-    span_propagate = a ^ b;
-    for (int level = 1; level < DIFFERENCE_WIDTH; level = level * 2) begin
-      for (int bit_index = 0; bit_index < DIFFERENCE_WIDTH; bit_index++) begin
-        if (bit_index >= level) begin
-          next_generate[bit_index] = span_generate[bit_index] | (span_propagate[bit_index] & span_generate[bit_index - level]);
-          next_propagate[bit_index] = span_propagate[bit_index] & span_propagate[bit_index - level];
-        end else begin
-          next_generate[bit_index] = span_generate[bit_index];
-          next_propagate[bit_index] = span_propagate[bit_index];
-        end
-      end
-      span_generate = next_generate;
-      span_propagate = next_propagate;
-    end
-    carry[0] = carry_in;
-    for (int bit_index = 0; bit_index < DIFFERENCE_WIDTH; bit_index++) begin
-      carry[bit_index+1] = span_generate[bit_index] | (span_propagate[bit_index] & carry_in);
-    end
-    return {span_generate[DIFFERENCE_WIDTH-1], carry[DIFFERENCE_WIDTH], (a ^ b) ^ carry[DIFFERENCE_WIDTH-1:0]};
-  endfunction
 
   // A fragment back from a window request goes first, and nothing else enters while it waits.
   assign resume_issue = ~phase & (resume_state == RESUME_READY) & (~r8_valid | stage8_go);
@@ -308,8 +277,8 @@ module rsp_lane_segment
 
   // add the end offset at stage 7
   // A header brings its end offset and a resumed fragment its start, so stage 7 finds the other.
-  assign s7_end = prefix_add(DIFFERENCE_WIDTH'(s7_offset), DIFFERENCE_WIDTH'(s7_remaining), 1'b0);
-  assign s7_start = prefix_add(DIFFERENCE_WIDTH'(s7_offset), ~DIFFERENCE_WIDTH'(s7_remaining), 1'b1);
+  assign s7_end = prefix_add(DIFFERENCE_WIDTH'(s7_offset), DIFFERENCE_WIDTH'(s7_remaining), 1'b0, DIFFERENCE_WIDTH);
+  assign s7_start = prefix_add(DIFFERENCE_WIDTH'(s7_offset), ~DIFFERENCE_WIDTH'(s7_remaining), 1'b1, DIFFERENCE_WIDTH);
 
   // register the outputs at stage 7
   assign cursor_capture = s7_valid;
@@ -342,7 +311,7 @@ module rsp_lane_segment
       r8_index <= s7_index;
       for (int pair = 0; pair < HALF; pair++) begin
         r8_even_length[pair] <= read_word[2*pair];
-        r8_pair_sum[pair] <= 33'(prefix_add(DIFFERENCE_WIDTH'(read_word[2*pair]), DIFFERENCE_WIDTH'(read_word[2*pair+1]), 1'b0));
+        r8_pair_sum[pair] <= 33'(prefix_add(DIFFERENCE_WIDTH'(read_word[2*pair]), DIFFERENCE_WIDTH'(read_word[2*pair+1]), 1'b0, DIFFERENCE_WIDTH));
         r8_odd_limit[pair] <= (read_word[2*pair+1] > 32'd4096) ? LENGTH_WIDTH'(4096) : read_word[2*pair+1][LENGTH_WIDTH-1:0];
         r8_odd_nonzero[pair] <= read_word[2*pair+1] != 32'd0;
       end
@@ -386,8 +355,8 @@ module rsp_lane_segment
 
   always_comb begin
     for (int entry = 0; entry < HALF; entry++) begin
-      first_total[entry] = prefix_add(DIFFERENCE_WIDTH'(sum_operand[0][entry][0]), DIFFERENCE_WIDTH'(sum_operand[0][entry][1]), 1'b0);
-      second_total[entry] = prefix_add(DIFFERENCE_WIDTH'(sum_operand[1][entry][0]), DIFFERENCE_WIDTH'(sum_operand[1][entry][1]), 1'b0);
+      first_total[entry] = prefix_add(DIFFERENCE_WIDTH'(sum_operand[0][entry][0]), DIFFERENCE_WIDTH'(sum_operand[0][entry][1]), 1'b0, DIFFERENCE_WIDTH);
+      second_total[entry] = prefix_add(DIFFERENCE_WIDTH'(sum_operand[1][entry][0]), DIFFERENCE_WIDTH'(sum_operand[1][entry][1]), 1'b0, DIFFERENCE_WIDTH);
       first_sum[entry] = first_total[entry][SUM_WIDTH-1:0];
       second_sum[entry] = second_total[entry][SUM_WIDTH-1:0];
     end
@@ -457,9 +426,9 @@ module rsp_lane_segment
   // The group carry without the added one is the strict compare, and the top carry bit joins it.
   always_comb begin
     for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
-      compare_total[entry] = prefix_add(compare_sum[entry], {compare_carry[entry][DIFFERENCE_WIDTH-2:0], 1'b0}, 1'b1);
+      compare_total[entry] = prefix_add(compare_sum[entry], {compare_carry[entry][DIFFERENCE_WIDTH-2:0], 1'b0}, 1'b1, DIFFERENCE_WIDTH);
       difference[entry] = compare_total[entry][DIFFERENCE_WIDTH-1:0];
-      below[entry] = compare_total[entry][DIFFERENCE_WIDTH+1] | compare_carry[entry][DIFFERENCE_WIDTH-1];
+      below[entry] = compare_total[entry][ADDER_WIDTH] | compare_carry[entry][DIFFERENCE_WIDTH-1];
     end
   end
 
@@ -478,7 +447,7 @@ module rsp_lane_segment
   assign end_carry = (DIFFERENCE_WIDTH'(r9_relative_end) & ~end_first)
                    | (DIFFERENCE_WIDTH'(r9_relative_end) & ~end_second)
                    | (~end_first & ~end_second);
-  assign end_total = prefix_add(end_sum, {end_carry[DIFFERENCE_WIDTH-2:0], 1'b0}, 1'b1);
+  assign end_total = prefix_add(end_sum, {end_carry[DIFFERENCE_WIDTH-2:0], 1'b0}, 1'b1, DIFFERENCE_WIDTH);
   assign overflow_start = ~below[WINDOW_DEPTH-1];
   assign overflow_end = end_total[DIFFERENCE_WIDTH] & end_carry[DIFFERENCE_WIDTH-1];
   assign in_window_length = difference[WINDOW_DEPTH-1][LENGTH_WIDTH-1:0];
@@ -500,7 +469,7 @@ module rsp_lane_segment
   assign base_carry = (r9_base & r9_first_sum[HALF-1][OFFSET_WIDTH-1:0])
                     | (r9_base & r9_second_sum[HALF-1][OFFSET_WIDTH-1:0])
                     | (r9_first_sum[HALF-1][OFFSET_WIDTH-1:0] & r9_second_sum[HALF-1][OFFSET_WIDTH-1:0]);
-  assign base_total = prefix_add(DIFFERENCE_WIDTH'(base_sum), DIFFERENCE_WIDTH'({base_carry[OFFSET_WIDTH-2:0], 1'b0}), 1'b0);
+  assign base_total = prefix_add(DIFFERENCE_WIDTH'(base_sum), DIFFERENCE_WIDTH'({base_carry[OFFSET_WIDTH-2:0], 1'b0}), 1'b0, DIFFERENCE_WIDTH);
   assign base_next = base_total[OFFSET_WIDTH-1:0];
 
   // decide what the fragment does next

@@ -47,4 +47,41 @@ package rsp_pkg;
   localparam int TOP_CLK_SCAN_CHAINS = 4;
   localparam int TOP_SCAN_CHAINS = TOP_CLK_SCAN_CHAINS + 1 + LANES * LANE_SCAN_CHAINS;
 
+  // carry-tree adder
+  // The synthesis library's adders ripple through blocks, so the carry tree is written out. Callers pass
+  // operands of their own width, zero-extended, so bit width of the sum is the carry out, and the top bit
+  // of the result holds the group generate of the low width bits.
+  localparam int ADDER_WIDTH = 64;
+
+  function automatic logic [ADDER_WIDTH:0] prefix_add(input logic [ADDER_WIDTH-1:0] a,
+                                                      input logic [ADDER_WIDTH-1:0] b,
+                                                      input logic carry_in,
+                                                      input int width);
+    logic [ADDER_WIDTH-1:0] span_generate;
+    logic [ADDER_WIDTH-1:0] span_propagate;
+    logic [ADDER_WIDTH-1:0] next_generate;
+    logic [ADDER_WIDTH-1:0] next_propagate;
+    logic [ADDER_WIDTH:0]   carry;
+    span_generate = a & b;
+    span_propagate = a ^ b;
+    for (int level = 1; level < ADDER_WIDTH; level = level * 2) begin
+      for (int bit_index = 0; bit_index < ADDER_WIDTH; bit_index++) begin
+        if (bit_index >= level) begin
+          next_generate[bit_index] = span_generate[bit_index] | (span_propagate[bit_index] & span_generate[bit_index - level]);
+          next_propagate[bit_index] = span_propagate[bit_index] & span_propagate[bit_index - level];
+        end else begin
+          next_generate[bit_index] = span_generate[bit_index];
+          next_propagate[bit_index] = span_propagate[bit_index];
+        end
+      end
+      span_generate = next_generate;
+      span_propagate = next_propagate;
+    end
+    carry[0] = carry_in;
+    for (int bit_index = 0; bit_index < ADDER_WIDTH; bit_index++) begin
+      carry[bit_index+1] = span_generate[bit_index] | (span_propagate[bit_index] & carry_in);
+    end
+    return {span_generate[width-1], (a ^ b) ^ carry[ADDER_WIDTH-1:0]};
+  endfunction
+
 endpackage
