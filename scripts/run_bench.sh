@@ -65,7 +65,7 @@ run_simulator() {
     log=$build/simulator/${run/:/_}.log
     start=$(date +%s.%N)
     # shellcheck disable=SC2046
-    timeout 1800 poppy sim -f $build/simulator/files.f --top rsp_tb --threads $threads \
+    SIM_THREADS=$threads timeout 1800 tools/simulate.sh $build/simulator/files.f rsp_tb \
       $(plusargs_of "$run") +period_ns=$period_ns > "$log" 2>&1
     end=$(date +%s.%N)
     result=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
