@@ -115,6 +115,26 @@ early-lane: $(LANE)/8_export.odb
 early-top: $(TOP)/synth.v
 	$(PIN) signoff run signoff/rsp_top.toml -j $(THREADS) --early $(TOP)/synth.v --out $(BUILD)/signoff-early-top
 
+# scan shift through every chain of a level's netlist, and the four-state reset simulation of the RTL
+SIMS := $(BUILD)/sims
+SCAN_LANE_NETLIST ?= $(LANE)/placed.v
+SCAN_TOP_NETLIST ?= $(TOP)/placed.v
+.PHONY: scan-sim-lane scan-sim-top scan-sim-bad reset-sim reset-sim-bad
+scan-sim-lane:
+	@SCAN_LIBS='$(SLOW_LIBS)' SCAN_OUT=$(SIMS)/lane SIM_THREADS=$(THREADS) $(PIN) scripts/scan_shift.sh lane $(SCAN_LANE_NETLIST)
+scan-sim-top:
+	@SCAN_LIBS='$(SLOW_LIBS)' SCAN_OUT=$(SIMS)/top SIM_THREADS=$(THREADS) $(PIN) \
+	  scripts/scan_shift.sh top $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
+reset-sim:
+	@RESET_OUT=$(SIMS)/reset SIM_THREADS=$(THREADS) $(PIN) scripts/reset_sim.sh
+
+# both simulations must fail on bad inputs
+scan-sim-bad:
+	@SCAN_LIBS='$(SLOW_LIBS)' SIM_THREADS=$(THREADS) $(PIN) scripts/scan_shift_bad.sh $(SIMS)/bad/scan \
+	  $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST)
+reset-sim-bad:
+	@SIM_THREADS=$(THREADS) $(PIN) scripts/reset_sim_bad.sh $(SIMS)/bad/reset
+
 # top synthesis, the lane kept as a block
 $(TOP)/synth.hash: FORCE
 	$(call stamp,$@,$(TOP_RTL) constraints/rsp_top.sdc tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(SYNTH_DONT_USE))

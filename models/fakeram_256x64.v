@@ -10,6 +10,17 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
 
+  // start unknown on request (+sram_start_x), whatever the simulator's own start
+  integer row;
+  initial begin
+    if ($test$plusargs("sram_start_x")) begin
+      for (row = 0; row < 256; row = row + 1)
+        mem[row] = {64{1'bx}};
+      rd_out = {64{1'bx}};
+      $display("sram start: %m holds unknowns");
+    end
+  end
+
   // write whole words and read the old contents
   always @(posedge clk) begin
     if (ce_in) begin

@@ -13,6 +13,17 @@ module fakeregfile_64x64 (
 
   reg [63:0] mem [0:63];
 
+  // start unknown on request (+sram_start_x), whatever the simulator's own start
+  integer row;
+  initial begin
+    if ($test$plusargs("sram_start_x")) begin
+      for (row = 0; row < 64; row = row + 1)
+        mem[row] = {64{1'bx}};
+      rdata_out = {64{1'bx}};
+      $display("sram start: %m holds unknowns");
+    end
+  end
+
   // write the masked bits
   always @(posedge wclk) begin
     if (wen_in)
