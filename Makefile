@@ -10,6 +10,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: ci-function all ci synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top \
+	cts-lane route-lane eco-lane final-lane cts-top route-top eco-top final-top signoff-lane signoff-top images-routed \
 	check-lane check-top check-lane-bad equiv-lane early-lane early-top ci-flow images model signoff FORCE
 
 BUILD := build
@@ -43,7 +44,7 @@ endef
 # one layout stage of a level: $(1) level, $(2) script, $(3) output database, $(4) input database
 define stage
 	$(call run_layout,$(1),$(2),$(3),$(4),$(5))
-	@grep -h "^slack\|^scan\|^floorplan:" $(basename $(3)).log || true
+	@grep -h "^slack\|^scan\|^floorplan:\|^clock tree:\|^route:\|^final:" $(basename $(3)).log || true
 endef
 
 # lane synthesis
@@ -88,10 +89,49 @@ $(LANE)/8_export.odb: $(LANE)/8_export.hash
 	$(call stage,lane,flow/export.tcl,$@,$(LANE)/7_place.odb)
 place-lane: $(LANE)/8_export.odb
 
-# lane timing views, one corner a session
-$(LANE)/views/rsp_lane_%.lib: $(LANE)/8_export.odb flow/timing_model.tcl constraints/rsp_lane.sdc
+# lane clock tree and repair at both corners
+LAYOUT_CORNERS := flow/corners.tcl flow/settings_route.tcl
+$(LANE)/9_cts.hash: $(LANE)/8_export.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/cts.tcl flow/cts_lane.tcl constraints/rsp_lane.sdc)
+$(LANE)/9_cts.odb: $(LANE)/9_cts.hash
+	$(call stage,lane,flow/cts.tcl,$@,$(LANE)/8_export.odb)
+cts-lane: $(LANE)/9_cts.odb
+
+# lane global route, detailed route and fill
+$(LANE)/10_grt.hash: $(LANE)/9_cts.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/global_route.tcl constraints/rsp_lane.sdc)
+$(LANE)/10_grt.odb: $(LANE)/10_grt.hash
+	$(call stage,lane,flow/global_route.tcl,$@,$(LANE)/9_cts.odb)
+$(LANE)/11_route.hash: $(LANE)/10_grt.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/route.tcl constraints/rsp_lane.sdc)
+$(LANE)/11_route.odb: $(LANE)/11_route.hash
+	$(call stage,lane,flow/route.tcl,$@,$(LANE)/10_grt.odb)
+route-lane: $(LANE)/11_route.odb
+
+# lane ECO on the routed design
+$(LANE)/12_eco.hash: $(LANE)/11_route.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/eco.tcl constraints/rsp_lane.sdc)
+$(LANE)/12_eco.odb: $(LANE)/12_eco.hash
+	$(call stage,lane,flow/eco.tcl,$@,$(LANE)/11_route.odb)
+eco-lane: $(LANE)/12_eco.odb
+
+# lane final layout, netlist and parasitics, then the GDS
+$(LANE)/13_final.hash: $(LANE)/12_eco.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/final.tcl constraints/rsp_lane.sdc)
+$(LANE)/13_final.odb: $(LANE)/13_final.hash
+	$(call stage,lane,flow/final.tcl,$@,$(LANE)/12_eco.odb)
+$(LANE)/final.gds: $(LANE)/13_final.odb flow/merge_gds.py
+	$(call merge_gds,$(LANE)/final.def,$@,$(LANE_LEFS),)
+final-lane: $(LANE)/final.gds
+
+# lane views for the top from the routed lane: abstract, and timing one corner a session
+$(LANE)/views/rsp_lane.lef: $(LANE)/13_final.odb flow/abstract.tcl
+	$(call run_layout,lane,flow/abstract.tcl,$@,$<)
+$(LANE)/views/rsp_lane_%.lib: $(LANE)/13_final.odb flow/timing_model.tcl constraints/rsp_lane.sdc
 	$(call run_layout,lane,flow/timing_model.tcl,$@,$<,,$(if $(filter slow,$*),SS,$(if $(filter fast,$*),FF,TT)))
-views-lane: $(LANE)/views/rsp_lane_slow.lib $(LANE)/views/rsp_lane_fast.lib $(LANE)/views/rsp_lane_typical.lib
+views-lane: $(LANE)/views/rsp_lane.lef $(LANE)/views/rsp_lane_slow.lib $(LANE)/views/rsp_lane_fast.lib \
+	$(LANE)/views/rsp_lane_typical.lib
+
 
 # lane checks: flow rules, then floorplan and scan targets
 $(LANE)/checks.txt: $(LANE)/8_export.odb flow/checks.tcl scripts/check_floorplan.py
@@ -144,8 +184,8 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 synth-top: $(TOP)/synth.v
 
 # top floorplan and grid, on the lane's abstract and slow view
-$(TOP)/2_floorplan.hash: $(TOP)/synth.v $(LANE)/views/rsp_lane_slow.lib FORCE
-	$(call stamp,$@,$^ $(LANE)/views/rsp_lane.lef $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_top.tcl constraints/rsp_top.sdc)
+$(TOP)/2_floorplan.hash: $(TOP)/synth.v $(LANE)/views/rsp_lane_slow.lib $(LANE)/views/rsp_lane.lef FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_top.tcl constraints/rsp_top.sdc)
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
 	$(call stage,top,flow/floorplan.tcl,$@,,$(TOP)/synth.v)
 $(TOP)/3_pdn.hash: $(TOP)/2_floorplan.odb FORCE
@@ -177,9 +217,57 @@ $(TOP)/8_export.odb: $(TOP)/8_export.hash
 	$(call stage,top,flow/export.tcl,$@,$(TOP)/7_place.odb)
 place-top: $(TOP)/8_export.odb
 
+# top clock tree and repair at both corners, on the lane's slow and fast views
+$(TOP)/9_cts.hash: $(TOP)/8_export.odb $(LANE)/views/rsp_lane_fast.lib FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/cts.tcl flow/cts_top.tcl constraints/rsp_top.sdc)
+$(TOP)/9_cts.odb: $(TOP)/9_cts.hash
+	$(call stage,top,flow/cts.tcl,$@,$(TOP)/8_export.odb)
+cts-top: $(TOP)/9_cts.odb
+
+# top global route, detailed route and fill
+$(TOP)/10_grt.hash: $(TOP)/9_cts.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/global_route.tcl constraints/rsp_top.sdc)
+$(TOP)/10_grt.odb: $(TOP)/10_grt.hash
+	$(call stage,top,flow/global_route.tcl,$@,$(TOP)/9_cts.odb)
+$(TOP)/11_route.hash: $(TOP)/10_grt.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/route.tcl constraints/rsp_top.sdc)
+$(TOP)/11_route.odb: $(TOP)/11_route.hash
+	$(call stage,top,flow/route.tcl,$@,$(TOP)/10_grt.odb)
+route-top: $(TOP)/11_route.odb
+
+# top ECO on the routed design
+$(TOP)/12_eco.hash: $(TOP)/11_route.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/eco.tcl constraints/rsp_top.sdc)
+$(TOP)/12_eco.odb: $(TOP)/12_eco.hash
+	$(call stage,top,flow/eco.tcl,$@,$(TOP)/11_route.odb)
+eco-top: $(TOP)/12_eco.odb
+
+# top final layout, netlist and parasitics, then the GDS with the lane's own
+$(TOP)/13_final.hash: $(TOP)/12_eco.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/final.tcl constraints/rsp_top.sdc)
+$(TOP)/13_final.odb: $(TOP)/13_final.hash
+	$(call stage,top,flow/final.tcl,$@,$(TOP)/12_eco.odb)
+$(TOP)/final.gds: $(TOP)/13_final.odb $(LANE)/final.gds flow/merge_gds.py
+	$(call merge_gds,$(TOP)/final.def,$@,$(TOP_LEFS),rsp_lane=$(LANE)/final.gds)
+final-top: $(TOP)/final.gds
+
 check-top: $(TOP)/8_export.odb flow/checks.tcl scripts/check_floorplan.py
 	$(call run_layout,top,flow/checks.tcl,$(TOP)/checks.odb,$<)
 	python3 scripts/check_floorplan.py --level top --def $(TOP)/placed.def
+
+# GDS merge: the routed DEF with the cells' layouts, SRAMs left as black boxes, blocks from their own GDS
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef \
+	L_1x_220121a.lef SL_1x_220121a.lef)
+LANE_LEFS = $(KIT_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef fakeram_256x64.lef fakeregfile_64x64.lef)
+TOP_LEFS = $(KIT_LEFS) $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x34.lef fakeram7_64x256.lef) $(LANE)/views/rsp_lane.lef
+KIT_GDS = $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
+define merge_gds
+	@echo "merge: $(1) into $(2)"
+	$(PIN) klayout -zz -rd def_file=$(1) -rd out_file=$(2) -rd lef_files="$(3)" -rd gds_files="$(KIT_GDS)" \
+	  -rd block_files="$(4)" -rd allow_empty='fake.*' -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -r flow/merge_gds.py > $(basename $(2))_merge.log 2>&1 || { tail -20 $(basename $(2))_merge.log; exit 1; }
+	@tail -1 $(basename $(2))_merge.log
+endef
 
 # pictures of the placed levels
 images: $(LANE)/8_export.odb
@@ -188,6 +276,16 @@ images: $(LANE)/8_export.odb
 	  openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(LANE)/image.log 2>&1
 	if [ -f $(TOP)/placed.def ]; then QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_LEVEL=top FLOW_IN=$(TOP)/placed.def \
 	  FLOW_OUT=doc/images/rsp_top_placed.png openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(TOP)/image.log 2>&1; fi
+
+# pictures of the routed levels, with their signal wires
+define routed_image
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_WIRES=1 \
+	  openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(dir $(2))image_routed.log 2>&1
+endef
+images-routed: $(LANE)/13_final.odb $(TOP)/13_final.odb
+	$(call routed_image,lane,$(LANE)/final.def,doc/images/rsp_lane_routed.png)
+	$(call routed_image,top,$(TOP)/final.def,doc/images/rsp_top_routed.png)
 
 # continuous integration: the lane through placement and its checks, then on two sets of four cores the lane's
 # equivalence and early sign-off beside the top's synthesis and early sign-off
@@ -237,8 +335,13 @@ ci:
 model:
 	if [ -f model/Makefile ]; then $(MAKE) -C model; else echo "model: no model/Makefile"; exit 1; fi
 
-# full sign-off of every level
+# full sign-off of every level: the lane whole, then the top, which reads the lane's run
+signoff-lane: $(LANE)/final.gds views-lane
+	$(PIN) signoff run signoff/rsp_lane.toml -j $(THREADS) --out $(BUILD)/signoff-lane
+signoff-top: $(TOP)/final.gds
+	$(PIN) signoff run signoff/rsp_top.toml -j $(THREADS) --out $(BUILD)/signoff-top
 signoff:
-	@echo "signoff: the routed flow is not written yet"; exit 1
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-top
 
 FORCE:

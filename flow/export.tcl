@@ -9,10 +9,4 @@ set out [file dirname $::env(FLOW_OUT)]
 write_def $out/placed.def
 write_verilog $out/placed.v
 
-# abstract for the level above
-if {$level eq "lane"} {
-  file mkdir $out/views
-  write_abstract_lef -bloat_occupied_layers $out/views/rsp_lane.lef
-}
-
 save_stage

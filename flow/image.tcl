@@ -1,4 +1,4 @@
-# Picture of a placed level
+# Picture of a placed or routed level
 
 source flow/settings.tcl
 read_lef $tech_lef
@@ -16,6 +16,15 @@ gui::set_display_controls "Layers/M5" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/*" visible false
+
+# show the signal wires of a routed level
+if {[info exists ::env(FLOW_WIRES)] && $::env(FLOW_WIRES)} {
+  gui::set_display_controls "Layers/M2" visible true
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
 gui::set_display_controls "Pins/*" visible true
 set die [[ord::get_db_block] getDieArea]
 set resolution [expr {max([$die dx], [$die dy]) / 1400.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]

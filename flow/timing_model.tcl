@@ -1,4 +1,4 @@
-# Timing view of the lane at one corner
+# Timing view of the routed lane at one corner
 
 source flow/common.tcl
 read_kit
@@ -6,10 +6,11 @@ read_kit
 # read one corner only, and constraints without port drivers
 # With several corners loaded, every view would take the slow corner's clock-to-output.
 set corner $::env(FLOW_CORNER)
+set dates {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}
 set libs {}
 foreach vt {RVT LVT SLVT} {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+  dict for {group date} $dates {
+    lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
   }
 }
 foreach lib [concat $libs $macro_libs] {
@@ -17,8 +18,14 @@ foreach lib [concat $libs $macro_libs] {
 }
 read_db $::env(FLOW_IN)
 set ::env(SDC_NO_DRIVERS) 1
+set ::clock_tree_built 1
 read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# time the routed wires
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+puts [format "timing model: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 write_timing_model -library_name rsp_lane_[string tolower $corner] -cell_name rsp_lane $::env(FLOW_OUT)
 puts "timing model: wrote $::env(FLOW_OUT)"

@@ -1,0 +1,144 @@
+# Clock tree and repair after it
+
+source flow/common.tcl
+source flow/corners.tcl
+read_kit
+open_corners
+set block [ord::get_db_block]
+set reports [file dirname $::env(FLOW_OUT)]/reports
+file mkdir $reports
+
+# estimate clock wires on M5, whose resistance is about a third of the platform's clock figure
+set_wire_rc -clock -layer M5
+
+# level's own clock structure ahead of the tree, and the flops to clock at the root after it
+set root_clocked {}
+source flow/cts_$level.tcl
+
+# take the SRAM clock pins off the clock nets
+# The tree builder would put them on a macro tree of their own, clocked well ahead of the registers.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rsp_lane"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+      lappend sram_clocks $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+puts "clock tree: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+
+# build the tree, skew bounded
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# hang each SRAM's clock pins on the register tree through a buffer of their own
+# The buffer stands at the pins and is fed from the net that feeds the nearest leaf buffer, so the SRAM is
+# clocked at about the registers' latency. It is the largest tree buffer, because an SRAM clock pin loads as
+# much as a leaf of registers.
+proc leaf_drivers {root} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isClocked] && ![[$inst getMaster] isBlock]} {
+        set leaf 1
+      } elseif {[$iterm isInputSignal] && [[$inst getMaster] getType] eq "CORE"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    if {$leaf} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend found [$iterm getInst]
+        }
+      }
+    }
+  }
+  return $found
+}
+set sram_pins {}
+foreach {iterm net} $sram_clocks {
+  dict lappend sram_pins [[$iterm getInst] getName] $iterm $net
+}
+set leaves {}
+dict for {name pins} $sram_pins {
+  lassign $pins first_pin root
+  if {![dict exists $leaves [$root getName]]} {
+    dict set leaves [$root getName] [leaf_drivers $root]
+  }
+  set box [$first_pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set nearest_distance 0
+  foreach driver [dict get $leaves [$root getName]] {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  # an SRAM behind a clock gate of its own keeps that gate's net, which no register shares
+  if {$nearest eq ""} {
+    foreach {iterm net} $pins {
+      $iterm connect $net
+    }
+    puts "clock tree: $name stays on [$root getName]"
+    continue
+  }
+  set feed [[$nearest findITerm A] getNet]
+  set load_pins {}
+  foreach {iterm net} $pins {
+    $iterm connect $feed
+    lappend load_pins "$name/[[$iterm getMTerm] getName]"
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins $load_pins \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] -buffer_name sram_clock -net_name sram_clock
+  puts "clock tree: $load_pins fed from [$feed getName] beside [$nearest getName]"
+}
+detailed_placement
+
+# clock each root gate's enable flop from the gate's own clock net
+foreach {iterm gate} $root_clocked {
+  $iterm connect [[$gate findITerm CLK] getNet]
+  puts "clock tree: [[$iterm getInst] getName] clocked on [[[$gate findITerm CLK] getNet] getName]"
+}
+
+# time the tree with the constraints read again
+read_constraints_on_tree
+estimate_parasitics -placement
+report_corners tree
+report_clock_skew > $reports/cts_skew.rpt
+
+# repair setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use_cells
+detailed_placement
+check_placement
+
+# report both corners after repair
+estimate_parasitics -placement
+report_corners cts
+report_clock_skew > $reports/cts_skew.rpt
+report_checks -path_delay max -scene slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -scene fast -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_hold.rpt
+report_design_area
+
+save_stage

@@ -1,0 +1,41 @@
+# ECO on the routed design: the last setup and hold misses
+
+source flow/common.tcl
+source flow/corners.tcl
+read_kit
+open_corners
+read_constraints_on_tree
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set reports [file dirname $::env(FLOW_OUT)]/reports
+file mkdir $reports
+
+# time the routed design as it stands
+extract_parasitics -for_timing
+report_corners before_eco
+report_checks -path_delay max -scene slow -group_path_count 20 -digits 1 > $reports/eco_before_setup.rpt
+report_checks -path_delay min -scene fast -group_path_count 20 -digits 1 > $reports/eco_before_hold.rpt
+
+# repair on extracted wires, routing each round again
+# The fillers come out first, so that new cells find room, and go back at the end.
+remove_fillers
+unset_dont_use $hold_cells
+repair_routed_timing -rounds $eco_rounds -setup_margin 0 -hold_margin $eco_hold_margin
+set_dont_use $dont_use_cells
+
+# fill again and check the route
+filler_placement $filler_cells
+global_connect
+check_placement
+set markers [router_markers $reports/eco_drc.rpt]
+puts "route: router markers after the ECO: $markers"
+set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+puts "route: $antennas antenna violations after the ECO"
+
+# report both corners after the ECO
+extract_parasitics -for_timing
+report_corners eco
+report_checks -path_delay max -scene slow -group_path_count 20 -digits 1 > $reports/eco_setup.rpt
+report_checks -path_delay min -scene fast -group_path_count 20 -digits 1 > $reports/eco_hold.rpt
+report_design_area
+
+save_stage

@@ -1,0 +1,29 @@
+# Flow settings after placement, by stage
+
+# clock tree: low-threshold buffers, skew bounded
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+
+# root clock gates of the top: the distance from the clock pin at which they stand
+set root_gate_offset 6.0
+
+# repair after the tree
+# Hold buffers may use the platform's delay cells, which the dont-use list otherwise bars.
+set setup_margin 10
+set hold_margin 12
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# routing: share of each lower layer held back from the global router, antenna margin in percent
+set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+set antenna_margin 10
+
+# detailed route and fill
+set route_end_iteration 64
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO on the routed design
+set eco_rounds 3
+set eco_hold_margin 5
