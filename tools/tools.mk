@@ -34,6 +34,9 @@ define run_layout
 	$(PIN) $(LAYOUT_TOOL) -threads $(THREADS) -exit -no_init $(2) > $(basename $(3)).log 2>&1 || { tail -30 $(basename $(3)).log; exit 1; }
 endef
 
+# timer sessions of the power, flat timing and measurement scripts
+TIMER = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -exit
+
 # equivalence check of a placed netlist against the RTL, scan held off
 # The checker refuses paths through links, so it runs in the real build folder with its inputs one level down.
 define run_equivalence
