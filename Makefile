@@ -175,6 +175,41 @@ scan-sim-bad:
 reset-sim-bad:
 	@SIM_THREADS=$(THREADS) $(PIN) scripts/reset_sim_bad.sh $(SIMS)/bad/reset
 
+# power states, flat timing, SLVT share and measured floorplan of the final levels
+# Each script takes the final files unless given others, and fails on a missing one.
+METRICS := $(BUILD)/metrics
+FINAL_TOP_NETLIST ?= $(TOP)/final.v
+FINAL_LANE_NETLIST ?= $(LANE)/final.v
+FINAL_TOP_DEF ?= $(TOP)/final.def
+FINAL_LANE_DEF ?= $(LANE)/final.def
+FINAL_TOP_SPEF ?= $(TOP)/final_%s.spef
+FINAL_LANE_SPEF ?= $(LANE)/final_%s.spef
+FINAL_CLOCKS ?= propagated
+.PHONY: power flat-timing slvt measure placed-parasitics
+power:
+	$(PIN) python3 scripts/power.py --top-netlist $(FINAL_TOP_NETLIST) --lane-netlist $(FINAL_LANE_NETLIST) \
+	  --top-spef $(subst %s,slow,$(FINAL_TOP_SPEF)) --lane-spef $(subst %s,slow,$(FINAL_LANE_SPEF)) --clocks $(FINAL_CLOCKS) \
+	  --timer '$(TIMER)' --threads $(THREADS) --out $(METRICS)/power
+flat-timing:
+	$(PIN) python3 scripts/flat_timing.py --top-netlist $(FINAL_TOP_NETLIST) --lane-netlist $(FINAL_LANE_NETLIST) \
+	  --top-spef $(FINAL_TOP_SPEF) --lane-spef $(FINAL_LANE_SPEF) --clocks $(FINAL_CLOCKS) --timer '$(TIMER)' \
+	  --out $(METRICS)/flat_timing
+slvt:
+	python3 scripts/slvt.py --top-netlist $(FINAL_TOP_NETLIST) --lane-netlist $(FINAL_LANE_NETLIST)
+measure:
+	$(PIN) python3 scripts/measure.py --top-def $(FINAL_TOP_DEF) --lane-def $(FINAL_LANE_DEF) --top-spef $(FINAL_TOP_SPEF) \
+	  --lane-spef $(FINAL_LANE_SPEF) --timer '$(TIMER)' --out $(METRICS)/measure
+
+# wires estimated from the placed levels, for the scripts above before routing
+placed-parasitics:
+	@for level in lane top; do \
+	  test -f $(BUILD)/$$level/8_export.odb || { echo "placed-parasitics: no $(BUILD)/$$level/8_export.odb"; exit 1; }; \
+	  mkdir -p $(METRICS)/placed; echo "placed-parasitics: $$level"; \
+	  MEASURE_LEVEL=$$level MEASURE_IN=$(BUILD)/$$level/8_export.odb MEASURE_OUT=$(METRICS)/placed/$$level.spef \
+	    $(PIN) $(TIMER) scripts/measure_parasitics.tcl > $(METRICS)/placed/$$level.log 2>&1 || \
+	    { tail -20 $(METRICS)/placed/$$level.log; exit 1; }; \
+	done
+
 # top synthesis, the lane kept as a block
 $(TOP)/synth.hash: FORCE
 	$(call stamp,$@,$(TOP_RTL) constraints/rsp_top.sdc tools/synth.tcl tools/tools.mk,$(SLOW_LIBS) $(SYNTH_DONT_USE))
