@@ -155,11 +155,12 @@ early-lane: $(LANE)/8_export.odb
 early-top: $(TOP)/synth.v
 	$(PIN) signoff run signoff/rsp_top.toml -j $(THREADS) --early $(TOP)/synth.v --out $(BUILD)/signoff-early-top
 
-# scan shift through every chain of a level's netlist, and the four-state reset simulation of the RTL
+# scan shift through every chain of a level's netlist, and the four-state reset simulation of the RTL and of
+# the netlists
 SIMS := $(BUILD)/sims
 SCAN_LANE_NETLIST ?= $(LANE)/placed.v
 SCAN_TOP_NETLIST ?= $(TOP)/placed.v
-.PHONY: scan-sim-lane scan-sim-top scan-sim-bad reset-sim reset-sim-bad
+.PHONY: scan-sim-lane scan-sim-top scan-sim-bad reset-sim reset-sim-netlist reset-sim-bad
 scan-sim-lane:
 	@SCAN_LIBS='$(SLOW_LIBS)' SCAN_OUT=$(SIMS)/lane SIM_THREADS=$(THREADS) $(PIN) scripts/scan_shift.sh lane $(SCAN_LANE_NETLIST)
 scan-sim-top:
@@ -167,6 +168,9 @@ scan-sim-top:
 	  scripts/scan_shift.sh top $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
 reset-sim:
 	@RESET_OUT=$(SIMS)/reset SIM_THREADS=$(THREADS) $(PIN) scripts/reset_sim.sh
+reset-sim-netlist:
+	@RESET_NETLISTS='$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)' SCAN_LIBS='$(SLOW_LIBS)' RESET_OUT=$(SIMS)/reset_netlist \
+	  SIM_THREADS=$(THREADS) $(PIN) scripts/reset_sim.sh
 
 # both simulations must fail on bad inputs
 scan-sim-bad:

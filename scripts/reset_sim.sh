@@ -4,7 +4,8 @@
 # Usage: scripts/reset_sim.sh [test ...]
 # Tests: both, core_reset, apb_reset, core_first, apb_first (default all). RTL_DIR names another folder of
 # design sources (default rtl), RESET_OUT the work folder (default build/sims/reset) and RESET_TIMEOUT
-# each run's limit in seconds (default 600).
+# each run's limit in seconds (default 600). RESET_NETLISTS="TOP_NETLIST LANE_NETLIST" runs the netlists
+# instead of the RTL, with cell models from the Liberty (SCAN_LIBS, as in scripts/scan_shift.sh).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -24,20 +25,45 @@ fail() {
   exit 1
 }
 
-# source list: package first, then the design, the SRAM and clock gate models and the bench
-[ -f "$rtl/rsp_pkg.sv" ] || fail "missing $rtl/rsp_pkg.sv"
-[ -f "$rtl/rsp_top.sv" ] || fail "missing $rtl/rsp_top.sv"
 [ -f tb/rsp_reset_x_tb.sv ] || fail "missing tb/rsp_reset_x_tb.sv"
 mkdir -p "$out" || fail "cannot make $out"
-{
-  echo "$rtl/rsp_pkg.sv"
-  for file in "$rtl"/*.sv; do
-    [ "$file" = "$rtl/rsp_pkg.sv" ] || echo "$file"
+netlists=(${RESET_NETLISTS:-})
+if [ ${#netlists[@]} -eq 0 ]; then
+
+  # source list: package first, then the design, the SRAM and clock gate models and the bench
+  [ -f "$rtl/rsp_pkg.sv" ] || fail "missing $rtl/rsp_pkg.sv"
+  [ -f "$rtl/rsp_top.sv" ] || fail "missing $rtl/rsp_top.sv"
+  {
+    echo "$rtl/rsp_pkg.sv"
+    for file in "$rtl"/*.sv; do
+      [ "$file" = "$rtl/rsp_pkg.sv" ] || echo "$file"
+    done
+    ls models/*.v
+    echo tb/rsp_reset_x_tb.sv
+  } > "$out/files.f" || fail "no models"
+  echo "reset sim: $(wc -l < "$out/files.f") sources from $rtl, models/ and tb/, work folder $out"
+else
+
+  # netlists: cell models from the Liberty, then the SRAM and clock gate models, the lane, the top, the bench
+  [ ${#netlists[@]} -eq 2 ] || fail "RESET_NETLISTS names ${#netlists[@]} files, not a top and a lane netlist"
+  for file in "${netlists[@]}"; do
+    [ -f "$file" ] || fail "missing $file"
   done
-  ls models/*.v
-  echo tb/rsp_reset_x_tb.sv
-} > "$out/files.f" || fail "no models"
-echo "reset sim: $(wc -l < "$out/files.f") sources from $rtl, models/ and tb/, work folder $out"
+  platform_lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+  libs=${SCAN_LIBS:-$(ls $platform_lib/asap7sc7p5t_{SEQ,INVBUF,SIMPLE,AO,OA}_{RVT,LVT,SLVT}_SS_nldm_*.lib* 2>/dev/null)}
+  [ -n "$libs" ] || fail "no Liberty files in $platform_lib"
+  script=""
+  for lib in $libs; do
+    script+="read_liberty -ignore_miss_func $lib; "
+  done
+  echo "reset sim: cell models from $(echo $libs | wc -w) Liberty files for ${netlists[*]}"
+  yosys -q -p "$script write_verilog -noattr $out/liberty_cells.v" > "$out/liberty_cells.log" 2>&1 \
+    || fail "Liberty read failed, see $out/liberty_cells.log"
+  python3 scripts/scan_shift_trace.py --netlist "${netlists[0]}" --top rsp_top --blocks "${netlists[1]}" \
+    --liberty-cells "$out/liberty_cells.v" --models models/*.v --cells-out "$out/cells.v" --cells-only \
+    || fail "netlist read"
+  printf "%s\n" "$out/cells.v" models/*.v "${netlists[1]}" "${netlists[0]}" tb/rsp_reset_x_tb.sv > "$out/files.f"
+fi
 
 status=0
 for test in "${tests[@]}"; do

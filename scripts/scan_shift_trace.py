@@ -95,6 +95,9 @@ class Parser:
             self.take()
             self.take("(")
             self.skip_to(")")
+        if self.peek() == ";":
+            self.take(";")
+            return self.body(module)
         self.take("(")
         direction = None
         width = None
@@ -118,6 +121,9 @@ class Parser:
                 module.widths[token] = width
         self.take(")")
         self.take(";")
+        return self.body(module)
+
+    def body(self, module):
         while True:
             token = self.take()
             if token == "endmodule":
@@ -508,7 +514,7 @@ def trace_chain(levels, level, start_net, scan_outputs, stack=()):
         parity = polarity ^ inner_parity
 
 
-def wrapper_text(top, chains, clocks):
+def wrapper_text(top, chains):
     """Package with the chains' lengths and polarities, and a wrapper that ties every other input."""
     module = top.module
     count = len(chains)
@@ -540,13 +546,11 @@ def write_cells(source, target, names, stubs):
     """Copy the models of the named cells, and add empty ones."""
     with open(source, errors="replace") as handle:
         text = handle.read()
-    written = set()
     with open(target, "w") as out:
         out.write("// Cell models from the Liberty, written by scripts/scan_shift_trace.py\n\n")
         for match in re.finditer(r"^module\s+(\S+?)\s*\(.*?^endmodule\s*$", text, flags=re.S | re.M):
             if match.group(1) in names:
                 out.write(match.group(0) + "\n\n")
-                written.add(match.group(1))
         for name in stubs:
             out.write(f"module {name};\nendmodule\n\n")
 
@@ -559,8 +563,9 @@ def main():
     parser.add_argument("--liberty-cells", required=True, help="cell models written from the Liberty")
     parser.add_argument("--models", nargs="*", default=[], help="models of clock gates and SRAMs")
     parser.add_argument("--cells-out", required=True, help="models of the cells that the design uses, to write")
-    parser.add_argument("--setup", required=True, help="package and wrapper to write")
-    parser.add_argument("--table", required=True, help="chain table to write")
+    parser.add_argument("--setup", help="package and wrapper to write")
+    parser.add_argument("--table", help="chain table to write")
+    parser.add_argument("--cells-only", action="store_true", help="write the cell models and stop")
     arguments = parser.parse_args()
 
     # read the cell models and the design
@@ -591,6 +596,10 @@ def main():
         stubs.append(cell_name)
     write_cells(arguments.liberty_cells, arguments.cells_out, set(used) - set(stubs), stubs)
     print(f"scan trace: {len(used)} cell types used, {len(stubs)} of them without connections", flush=True)
+    if arguments.cells_only:
+        return
+    if not arguments.setup or not arguments.table:
+        raise NetlistError("--setup and --table are needed to trace the chains")
 
     levels = {}
     for name, module in design.items():
@@ -629,7 +638,7 @@ def main():
 
     # write the set-up and the table
     with open(arguments.setup, "w") as handle:
-        handle.write(wrapper_text(top, chains, None))
+        handle.write(wrapper_text(top, chains))
     with open(arguments.table, "w") as handle:
         handle.write("chain flops inverted clock first_flop last_flop\n")
         for chain in chains:

@@ -296,7 +296,8 @@ module rsp_reset_x_tb;
     void'($value$plusargs("test=%s", test));
     $display("reset x: test %s", test);
 
-    // the resets of each test
+    // The tests of one reset alone power up with the core reset held until the APB reset has acted, so that
+    // what they judge does not hang on the order of the two at power-up, which the test both covers.
     case (test)
       "both": begin
         rst_n = 1'b0;
@@ -308,7 +309,8 @@ module rsp_reset_x_tb;
       "core_reset": begin
         rst_n = 1'b0;
         presetn = 1'b0;
-        both_resets();
+        apb_reset(1'b1);
+        core_reset(1'b1);
         bring_up();
 
         // core reset alone with reads outstanding and an APB read in flight
@@ -331,7 +333,8 @@ module rsp_reset_x_tb;
       "apb_reset": begin
         rst_n = 1'b0;
         presetn = 1'b0;
-        both_resets();
+        apb_reset(1'b1);
+        core_reset(1'b1);
         bring_up();
 
         // APB reset alone in the middle of an access, with traffic running
