@@ -44,6 +44,11 @@ expect_failure missing_rtl "FAIL missing" env RTL_DIR="$work/none" RESET_OUT="$w
 expect_failure missing_netlist "FAIL missing" env RESET_NETLISTS="$work/none_top.v $work/none_lane.v" \
   RESET_OUT="$work/missing_netlist" scripts/reset_sim.sh both
 
+# no simulator on the path
+mkdir -p "$work/path"
+expect_failure no_simulator "no verdict" env PATH="$work/path:/usr/bin:/bin" RESET_OUT="$work/no_simulator" \
+  scripts/reset_sim.sh both
+
 # a run that passes its time limit
 expect_failure time_limit "passed its limit" env RESET_OUT="$work/time_limit" RESET_TIMEOUT=0.05 \
   scripts/reset_sim.sh both

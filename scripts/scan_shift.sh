@@ -80,7 +80,10 @@ grep "^SCAN" "$out/shift.log" | sed "s/^/  /"
 passed=$(grep -c "^SCAN chain [0-9]* PASS " "$out/shift.log")
 failed=$(grep -c "^SCAN chain [0-9]* FAIL " "$out/shift.log")
 elapsed=$(($(date +%s) - start))
-[ $status -eq 0 ] || fail "simulator exit $status, see $out/shift.log"
+if [ $status -ne 0 ]; then
+  tail -n 20 "$out/shift.log" | sed "s/^/  /"
+  fail "simulator exit $status, see $out/shift.log"
+fi
 grep -q "^SCAN PASS $chains chains$" "$out/shift.log" || fail "$failed of $chains chains failed, $passed passed, see $out/shift.log"
 [ "$passed" -eq "$chains" ] || fail "$passed chain verdicts for $chains chains, see $out/shift.log"
 echo "scan shift $level: PASS, $chains chains of $(awk 'NR > 1 { sum += $2 } END { print sum }' "$out/chains.txt") flops in $elapsed s"

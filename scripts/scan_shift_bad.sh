@@ -44,6 +44,13 @@ expect_failure missing_netlist "FAIL missing" env SCAN_OUT="$work/missing" scrip
 expect_failure time_limit "passed its limit" env SCAN_OUT="$work/time_limit" SCAN_TIMEOUT=1 \
   scripts/scan_shift.sh lane "$lane"
 
+# no simulator on the path
+mkdir -p "$work/path"
+ln -sf "$(command -v yosys)" "$work/path/yosys"
+ln -sf "$(command -v python3)" "$work/path/python3"
+expect_failure no_simulator "simulator exit" env PATH="$work/path:/usr/bin:/bin" SCAN_OUT="$work/no_simulator" \
+  scripts/scan_shift.sh lane "$lane"
+
 # one flop's scan enable held low: the trace passes, the shift must not
 if change_netlist "$lane" "$work/lane_enable_low.v" 's/(SDFH\w+\s+\S+\s+\((?:(?!\);).)*?\.SE\()[^)]*\)/${1}1'"'"'b0)/s'; then
   expect_failure enable_low "SCAN chain [0-9]* FAIL" env SCAN_OUT="$work/enable_low" \

@@ -101,7 +101,6 @@ module rsp_reset_x_tb;
   int    apb_samples = 0;
   int    unknown_count [string];
   int    failures = 0;
-  int    access_failures = 0;
 
   // transfers seen at the ports
   int    beats_taken = 0;
@@ -169,7 +168,7 @@ module rsp_reset_x_tb;
   endtask
 
   // hold the core reset for its minimum and more, then release it after a core edge
-  task automatic core_reset(bit judge_after);
+  task automatic core_reset();
     @(posedge clk);
     #(CLK_PERIOD_NS / 4);
     rst_n = 1'b0;
@@ -177,8 +176,7 @@ module rsp_reset_x_tb;
              beats_taken, reads_taken);
     repeat (CORE_RESET_CYCLES - 1) @(posedge clk);
     @(negedge clk);
-    if (judge_after)
-      check_core = 1'b1;
+    check_core = 1'b1;
     #(CLK_PERIOD_NS / 8);
     report_in_reset("rst_n");
     @(posedge clk);
@@ -188,7 +186,7 @@ module rsp_reset_x_tb;
   endtask
 
   // hold the APB reset with the select low, then release it after a pclk edge
-  task automatic apb_reset(bit judge_after);
+  task automatic apb_reset();
     @(posedge pclk);
     #1;
     apb_psel = 1'b0;
@@ -197,8 +195,7 @@ module rsp_reset_x_tb;
     $display("reset x: presetn low at %0.3f ns", $realtime);
     repeat (APB_RESET_CYCLES - 1) @(posedge pclk);
     @(negedge pclk);
-    if (judge_after)
-      check_apb = 1'b1;
+    check_apb = 1'b1;
     @(posedge pclk);
     #1;
     presetn = 1'b1;
@@ -225,7 +222,6 @@ module rsp_reset_x_tb;
         waits++;
     end
     if (apb_pready !== 1'b1) begin
-      access_failures++;
       fail($sformatf("APB %s of 0x%03h (%s) never completed", write ? "write" : "read", address, label));
     end else begin
       $display("reset x: APB %s of 0x%03h (%s): prdata 0x%08h, pslverr %b, %0d wait cycles",
@@ -277,8 +273,8 @@ module rsp_reset_x_tb;
   // both resets at once from the unknown start
   task automatic both_resets();
     fork
-      core_reset(1'b1);
-      apb_reset(1'b1);
+      core_reset();
+      apb_reset();
     join
   endtask
 
@@ -309,8 +305,8 @@ module rsp_reset_x_tb;
       "core_reset": begin
         rst_n = 1'b0;
         presetn = 1'b0;
-        apb_reset(1'b1);
-        core_reset(1'b1);
+        apb_reset();
+        core_reset();
         bring_up();
 
         // core reset alone with reads outstanding and an APB read in flight
@@ -319,7 +315,7 @@ module rsp_reset_x_tb;
           apb_access(1'b0, 12'h020, 0, "FRAGMENTS during the core reset");
           begin
             repeat (4) @(posedge clk);
-            core_reset(1'b1);
+            core_reset();
           end
         join
 
@@ -333,8 +329,8 @@ module rsp_reset_x_tb;
       "apb_reset": begin
         rst_n = 1'b0;
         presetn = 1'b0;
-        apb_reset(1'b1);
-        core_reset(1'b1);
+        apb_reset();
+        core_reset();
         bring_up();
 
         // APB reset alone in the middle of an access, with traffic running
@@ -350,7 +346,7 @@ module rsp_reset_x_tb;
             #1;
             apb_penable = 1'b1;
             repeat (2) @(posedge pclk);
-            apb_reset(1'b1);
+            apb_reset();
           end
         join
 
@@ -361,21 +357,21 @@ module rsp_reset_x_tb;
 
       "core_first": begin
         rst_n = 1'b0;
-        core_reset(1'b1);
+        core_reset();
         repeat (40) @(posedge clk);
         $display("reset x: APB outputs before presetn: pready %b, pslverr %b, prdata %h (not judged)",
                  apb_pready, apb_pslverr, apb_prdata);
-        apb_reset(1'b1);
+        apb_reset();
         bring_up();
       end
 
       "apb_first": begin
         presetn = 1'b0;
-        apb_reset(1'b1);
+        apb_reset();
         repeat (4) @(posedge pclk);
         $display("reset x: core outputs before rst_n: ing_ready %b, arvalid %b, awvalid %b%b (not judged)",
                  ing_ready, axr_arvalid, axw0_awvalid, axw1_awvalid);
-        core_reset(1'b1);
+        core_reset();
         bring_up();
       end
 
