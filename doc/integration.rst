@@ -35,11 +35,11 @@ Reset        Notes
              also the interface reset of the AXI read port and both AXI write ports, so the host
              fabric must reset its side of those ports with the same signal. Hold it low for at
              least 16 ``clk`` cycles with the clock running.
-``presetn``  active low, synchronized into ``pclk``. Hold it low for at least 4 ``pclk`` cycles
-             with the clock running.
+``presetn``  active low, synchronized into ``pclk``, and into ``clk`` for the core side of the APB
+             crossing. Hold it low for at least 4 ``pclk`` cycles with the clock running.
 ============ ===================================================================================
 
-You can apply each reset alone. A core reset loses the fragments in flight and empties the directory,
+You can apply each reset alone. At power-up, assert both and release them in either order. A core reset loses the fragments in flight and empties the directory,
 and the streams then drop beats until their next first beat. An APB reset leaves traffic running. The
 full outcome of each is given in `Valaam-RSP interfaces`_, section Resets. No port accepts a transfer
 while the logic behind it is in reset.

@@ -231,7 +231,8 @@ Port           Dir Width Meaning
 ============== === ===== =============================================================
 
 Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, with the
-clocks running. In functional mode ``scan_en`` and ``test_mode`` are 0.
+clocks running. At power-up you can assert both resets together and release them in either order. In
+functional mode ``scan_en`` and ``test_mode`` are 0.
 
 Registers
 ---------
@@ -314,6 +315,9 @@ Event                   Outcome
 ``presetn`` low alone   The APB slave returns to idle. An access in flight is abandoned: a write may or may
                         not have taken effect. Registers and traffic are unaffected. The next access waits
                         until the previous request's acknowledge has fallen, then completes normally.
+                        While ``presetn`` is low, as seen through its own synchronizer in ``clk``, the core
+                        side of the APB crossing takes no new request, because the APB side's request has
+                        no defined value until its reset has acted.
 ======================= ================================================================================
 
 Lane partition ports

@@ -301,7 +301,9 @@ Reset               Plan
                     stream drops beats until the next first beat. The directory valid bits are flip-flops
                     and are cleared. APB accesses to core registers complete with ``apb_pslverr``.
 ``presetn`` alone   resets the APB slave and leaves traffic running. The crossing is four-phase, so the next
-                    request waits until the previous acknowledge has fallen.
+                    request waits until the previous acknowledge has fallen. A third synchronizer carries
+                    ``presetn`` into ``clk`` and keeps the core side of the crossing from taking a request
+                    until the APB side has been reset, so the resets may end in either order.
 =================== =======================================================================================
 
 SRAM contents are not reset. Every state that says whether a row is valid (directory valid, slot

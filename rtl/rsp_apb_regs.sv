@@ -6,6 +6,7 @@ module rsp_apb_regs (
   input  logic                                  core_reset_n,
   input  logic                                  core_open,
   input  logic                                  apb_reset_n,
+  input  logic                                  apb_reset_core_n,
   input  logic                                  apb_open,
 
   // APB3 slave
@@ -223,13 +224,17 @@ module rsp_apb_regs (
   // A request still up from before a core reset is ignored until it has fallen once.
   assign access_start = armed & request_seen & ~acknowledge & ~invalidate_request;
 
+  // The APB side's request holds no defined value until the APB reset has acted, so the core side stays
+  // disarmed while that reset is seen in clk, and the two resets may end in either order.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       armed <= 1'b0;
       acknowledge <= 1'b0;
       invalidate_request <= 1'b0;
     end else begin
-      if (!request_seen) begin
+      if (!apb_reset_core_n) begin
+        armed <= 1'b0;
+      end else if (!request_seen) begin
         armed <= 1'b1;
       end
       if (!request_seen) begin

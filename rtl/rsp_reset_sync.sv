@@ -6,6 +6,7 @@ module rsp_reset_sync (
   input  logic                       presetn,
   output logic                       core_reset_n,
   output logic                       apb_reset_n,
+  output logic                       apb_reset_core_n,
   output logic [rsp_pkg::LANES-1:0]  lane_reset_n
 );
 
@@ -23,6 +24,13 @@ module rsp_reset_sync (
     .clk (pclk),
     .in  (presetn),
     .out (apb_reset_n)
+  );
+
+  // synchronize the APB reset into clk for the core side of the APB crossing
+  rsp_sync #(.WIDTH(1)) u_apb_core_sync (
+    .clk (clk),
+    .in  (presetn),
+    .out (apb_reset_core_n)
   );
 
   // register each lane's reset beside its boundary

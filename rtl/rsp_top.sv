@@ -86,6 +86,7 @@ module rsp_top (
   // clocks and resets
   logic                                     core_reset_n;
   logic                                     apb_reset_n;
+  logic                                     apb_reset_core_n;
   logic [LANES-1:0]                         lane_reset_n;
   logic                                     core_open;
   logic                                     apb_open;
@@ -221,13 +222,14 @@ module rsp_top (
 
   // synchronize the resets
   rsp_reset_sync u_reset_sync (
-    .clk          (clk),
-    .pclk         (pclk),
-    .rst_n        (rst_n),
-    .presetn      (presetn),
-    .core_reset_n (core_reset_n),
-    .apb_reset_n  (apb_reset_n),
-    .lane_reset_n (lane_reset_n)
+    .clk              (clk),
+    .pclk             (pclk),
+    .rst_n            (rst_n),
+    .presetn          (presetn),
+    .core_reset_n     (core_reset_n),
+    .apb_reset_n      (apb_reset_n),
+    .apb_reset_core_n (apb_reset_core_n),
+    .lane_reset_n     (lane_reset_n)
   );
 
   // Every term below is a register output, so each root enable flop sees one cycle of
@@ -285,6 +287,7 @@ module rsp_top (
     .core_reset_n       (core_reset_n),
     .core_open          (core_open),
     .apb_reset_n        (apb_reset_n),
+    .apb_reset_core_n   (apb_reset_core_n),
     .apb_open           (apb_open),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
