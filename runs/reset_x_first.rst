@@ -89,13 +89,14 @@ stays failing until one of these is decided.
 Bad inputs
 ----------
 
-``make reset-sim-bad`` runs the script on bad inputs, each of which must fail. All five failed.
+``make reset-sim-bad`` runs the script on bad inputs, each of which must fail. All six failed.
 
 ======================= ====================================================== ==========================================
 Case                    Input                                                  How it failed
 ======================= ====================================================== ==========================================
 missing RTL             a design folder that does not exist                    ``FAIL missing``
 missing netlist         netlist paths that do not exist                        ``FAIL missing``
+no simulator            the RTL with no simulator on the path                  ``no verdict (exit 127)``
 time limit              the RTL with a limit of 0.05 s                         ``passed its limit``
 read data without reset a copy of the RTL without ``apb_prdata``'s reset       ``apb_prdata unknown at 60.300 ns``
 directory without reset a copy of the RTL in which the core reset keeps the    ``0 window reads since the last core

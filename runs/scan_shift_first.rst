@@ -26,8 +26,8 @@ the SRAMs by the models in ``models/``.
 Results
 -------
 
-Lane, ``build/lane/placed.v`` (placed and stitched, 12,961 flops), and the same chains in the routed
-``build/lane/final.v``:
+Lane, ``build/lane/placed.v`` (placed and stitched, 12,961 flops), and the same chains in the routed lane
+netlist ``final.v``:
 
 ===== ====== ============ ====== ======
 Chain Flops  Output       Clock  Result
@@ -39,7 +39,7 @@ Chain Flops  Output       Clock  Result
 ===== ====== ============ ====== ======
 
 Top, ``build/top/placed.v`` with four copies of ``build/lane/placed.v`` (20,863 flops of its own, 72,707 in
-all):
+all), and the same with four copies of the routed lane:
 
 =========================== ============== ============ ====== ======
 Chains                      Flops          Output       Clock  Result
@@ -64,8 +64,9 @@ from 0 to 3. A few lines of the top's run::
 Run                                          Netlist                          Time
 ============================================ ================================ ========
 ``make scan-sim-lane``                       lane placed                      12 s
-``make scan-sim-lane`` with the final lane   lane routed, 390,000 fill cells  27 s
+``make scan-sim-lane`` with the final lane   lane routed, 390,000 fill cells  23 s
 ``make scan-sim-top``                        top placed, four placed lanes    44 s
+``make scan-sim-top`` with the final lane    top placed, four routed lanes    63 s
 ============================================ ================================ ========
 
 About half of each run is the trace and the cell models. The simulation itself took about 5 s for the lane
@@ -74,13 +75,14 @@ and 17 s for the top.
 Bad inputs
 ----------
 
-``make scan-sim-bad`` runs the script on bad inputs, each of which must fail. All five failed.
+``make scan-sim-bad`` runs the script on bad inputs, each of which must fail. All six failed (90 s).
 
 ========================= ============================================== ==================================
 Case                      Input                                          How it failed
 ========================= ============================================== ==================================
 missing netlist           a netlist path that does not exist             ``FAIL missing``
 time limit                the placed lane with a limit of 1 s            ``simulation passed its limit``
+no simulator              the placed lane with no simulator on the path  ``simulator exit 127``
 scan enable low           a copy of the lane with one flop's ``SE`` at 0 chain 1 failed in the simulation:
                                                                          269 of 512 bits wrong, known
                                                                          outputs from cycle 2,966
