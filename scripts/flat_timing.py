@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Flat timing of the top with its lanes, against the top on the lane's views
 import argparse
+import hashlib
 import os
 import re
 import shlex
@@ -12,6 +13,18 @@ MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
 STARTED = time.time()
 
+
+
+# an input with its date and content hash, so a figure names the file it came from
+def describe(path):
+    if not os.path.isfile(path):
+        return "%s (missing)" % path
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    stamp = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(path)))
+    return "%s (%s UTC, sha256 %s)" % (path, stamp, digest.hexdigest()[:12])
 
 def say(text):
     print("flat [%5.0f s]: %s" % (time.time() - STARTED, text), flush=True)
@@ -87,8 +100,9 @@ def main():
     if missing:
         fail("missing input %s" % ", ".join(missing))
     os.makedirs(args.out, exist_ok=True)
-    say("top %s with %s, parasitics %s and %s, clocks %s" % (args.top_netlist, args.lane_netlist, args.top_spef,
-                                                             args.lane_spef, args.clocks))
+    sources = ["clocks %s" % args.clocks] + [describe(path) for path in inputs]
+    for line in sources:
+        say("input " + line)
 
     results = {}
     for mode in MODES:
@@ -99,7 +113,7 @@ def main():
                 say("%s %s %s: setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps" % (view, mode, corner, *figures))
 
     # slack table, flat against the lane's views
-    lines = []
+    lines = ["inputs:"] + ["  " + line for line in sources] + [""]
     lines.append("%-6s %-5s %-6s %10s %12s %10s %12s" % ("mode", "corner", "timing", "setup WNS", "setup TNS", "hold WNS", "hold TNS"))
     for mode in MODES:
         for corner in CORNERS:

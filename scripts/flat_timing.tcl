@@ -17,11 +17,10 @@ puts "flat: $view timing, mode $mode, corner $corner, clocks $clocks"
 # standard cells of the corner, then the SRAMs
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corner_tag [dict get {slow SS fast FF} $corner]
+# one file a group and threshold voltage, the earliest by date where the kit holds two
 foreach vt {RVT LVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
-    foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*] {
-      read_liberty $file
-    }
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*]] 0]
   }
 }
 foreach macro {fakeram7_256x34 fakeram7_64x256 fakeram_256x64 fakeregfile_64x64} {
@@ -85,7 +84,12 @@ puts "flat: [llength $lane_inputs] lane inputs, [llength $lane_outputs] lane out
 set report [open $out/paths_${view}_${mode}_${corner}.rpt w]
 foreach {direction pins} [list inbound $lane_inputs outbound $lane_outputs] {
   foreach {check delay} {setup max hold min} {
-    set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+    # On the lane's views an inbound path ends at the lane pin, where the view holds its check.
+    set through [list -through $pins]
+    if {$view eq "views" && $direction eq "inbound"} {
+      set through [list -to $pins]
+    }
+    set paths [find_timing_paths {*}$through -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
       puts "FLAT_PATH view=$view mode=$mode corner=$corner direction=$direction check=$check none"
       continue
@@ -99,7 +103,7 @@ foreach {direction pins} [list inbound $lane_inputs outbound $lane_outputs] {
     }
     puts $report "== $direction $check"
     with_output_to_variable text {
-      report_checks -through $pins -path_delay $delay -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+      report_checks {*}$through -path_delay $delay -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1
     }
     puts $report $text
   }

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Measured floorplan and clock figures against the plan
 import argparse
+import hashlib
 import os
 import re
 import shlex
@@ -20,6 +21,18 @@ LANE_COUNT = 4
 TREE_LEAF_FANOUT_MAX = 200
 STARTED = time.time()
 
+
+
+# an input with its date and content hash, so a figure names the file it came from
+def describe(path):
+    if not os.path.isfile(path):
+        return "%s (missing)" % path
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    stamp = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(path)))
+    return "%s (%s UTC, sha256 %s)" % (path, stamp, digest.hexdigest()[:12])
 
 def say(text):
     print("measure [%5.0f s]: %s" % (time.time() - STARTED, text), flush=True)
@@ -80,6 +93,9 @@ def main():
     if missing:
         fail("missing input %s" % ", ".join(missing))
     os.makedirs(args.out, exist_ok=True)
+    sources = [describe(path) for path in inputs]
+    for line in sources:
+        say("input " + line)
 
     rows = []
     failures = []
@@ -158,7 +174,7 @@ def main():
     for item in rows:
         print("%-5s %-34s %-56s %-30s %s" % item)
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:
-        handle.write("lane %s, top %s, parasitics %s and %s\n" % (args.lane_def, args.top_def, args.lane_spef, args.top_spef))
+        handle.write("inputs:\n" + "".join("  %s\n" % line for line in sources))
         for item in rows:
             handle.write("%-5s %-34s %-56s %-30s %s\n" % item)
     if failures:

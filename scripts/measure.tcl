@@ -15,11 +15,10 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 set corner_tag [dict get {slow SS fast FF} $corner]
+# one file a group and threshold voltage, the earliest by date where the kit holds two
 foreach vt {RVT LVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
-    foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*] {
-      read_liberty $file
-    }
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*]] 0]
   }
 }
 foreach name $macro_names($level) {
@@ -144,8 +143,8 @@ foreach clock [all_clocks] {
     if {[get_property [$pin instance] is_macro]} {
       continue
     }
-    set late [get_property $pin arrival_max]
-    set early [get_property $pin arrival_min]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
     if {$late eq "" || $early eq ""} {
       continue
     }
@@ -162,7 +161,7 @@ foreach clock [all_clocks] {
 # clock arrival at the lanes' clock pins
 if {$level eq "top"} {
   foreach pin [get_pins u_lane*/clk] {
-    puts [format "MEASURE lane_clock %s %.1f %.1f" [get_full_name $pin] [get_property $pin arrival_min] [get_property $pin arrival_max]]
+    puts [format "MEASURE lane_clock %s %.1f %.1f" [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
   }
 }
 puts "measure: done"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Power of the final netlists at full load, one lane busy and idle
 import argparse
+import glob
 import hashlib
 import json
 import os
@@ -10,6 +11,7 @@ import subprocess
 import sys
 import time
 
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LOADS = ["workload", "one_lane", "idle"]
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 PERIOD_NS = 0.909
@@ -20,8 +22,21 @@ SRAM_MODELS = ["models/fakeram7_256x34.v", "models/fakeram7_64x256.v", "models/f
 BENCH = ["tb/rsp_ref_model.sv", "tb/rsp_tb_bus.sv", "tb/rsp_tb.sv"]
 SRAM_ENABLES = {"ce_in", "ren_in", "wen_in"}
 SRAM_CLOCKS = {"clk", "rclk", "wclk"}
+PHYSICAL = re.compile(r"(FILLER|FILLCELL|TAPCELL|DECAP)\w*_ASAP7")
 STARTED = time.time()
 
+
+
+# an input with its date and content hash, so a figure names the file it came from
+def describe(path):
+    if not os.path.isfile(path):
+        return "%s (missing)" % path
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    stamp = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(path)))
+    return "%s (%s UTC, sha256 %s)" % (path, stamp, digest.hexdigest()[:12])
 
 def say(text):
     print("power [%5.0f s]: %s" % (time.time() - STARTED, text), flush=True)
@@ -67,11 +82,12 @@ def build_bench(args, out):
             cells.update(re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s", handle.read(), re.M))
     if not cells:
         fail("no standard cell found in the netlists")
+    cells = {name for name in cells if not PHYSICAL.match(name)}
     with open(os.path.join(build, "cells.txt"), "w") as handle:
         handle.write("\n".join(sorted(cells)) + "\n")
-    sources = ["rtl/rsp_pkg.sv", args.top_netlist, args.lane_netlist] + SRAM_MODELS + \
+    sources = ["rtl/rsp_pkg.sv", args.top_sim, args.lane_sim] + SRAM_MODELS + \
         [os.path.join(build, "cells.v")] + BENCH + ["scripts/power_window.sv"]
-    stamp = digest(netlists + SRAM_MODELS + BENCH + ["rtl/rsp_pkg.sv", "scripts/power_window.sv", "scripts/power_cells.py"], args.libs)
+    stamp = digest([args.top_sim, args.lane_sim] + SRAM_MODELS + BENCH + ["rtl/rsp_pkg.sv", "scripts/power_window.sv", "scripts/power_cells.py"], args.libs)
     binary = os.path.join(build, "obj", "Vrsp_tb")
     stamp_file = os.path.join(build, "stamp")
     if os.path.exists(binary) and os.path.exists(stamp_file) and open(stamp_file).read() == stamp:
@@ -84,8 +100,10 @@ def build_bench(args, out):
     run([sys.executable, "scripts/power_cells.py", "--cells", os.path.join(build, "cells.txt"),
          "--out", os.path.join(build, "cells.v")] + libs, os.path.join(build, "cells.log"), 600)
     say("building the gate-level bench (netlists of both levels, zero delay)")
-    command = ["verilator", "--binary", "--timing", "--trace", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "--top-module", "rsp_tb", "-j", str(args.threads), "-Mdir", os.path.join(build, "obj")] + sources
+    # Files are compiled one by one at a light optimization: grouped, or at the default, the netlists' code takes hours.
+    command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "--top-module", "rsp_tb", "-j", str(args.threads), "--output-groups", "0",
+               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1", "-Mdir", os.path.join(build, "obj")] + sources
     run(command, os.path.join(build, "build.log"), args.build_timeout)
     if not os.path.exists(binary):
         fail("the build left no binary %s" % binary)
@@ -121,15 +139,17 @@ def sram_activity(vcd, begin_ps, end_ps):
     counts = {}
     with open(vcd) as handle:
         for line in handle:
-            if line.startswith("$scope"):
-                scope.append(line.split()[2])
-            elif line.startswith("$upscope"):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$scope":
+                scope.append(words[2])
+            elif words[0] == "$upscope":
                 scope.pop()
-            elif line.startswith("$var"):
-                words = line.split()
+            elif words[0] == "$var":
                 if words[4] in SRAM_ENABLES or words[4] in SRAM_CLOCKS:
-                    ids.setdefault(words[3], []).append((".".join(scope), words[4]))
-            elif line.startswith("$enddefinitions"):
+                    ids.setdefault(words[3], []).append(("/".join(scope), words[4]))
+            elif words[0] == "$enddefinitions":
                 break
 
         # keep only the scopes of SRAM models, those with an enable
@@ -184,7 +204,8 @@ def main():
     parser.add_argument("--lane-spef", default="build/lane/final_slow.spef")
     parser.add_argument("--clocks", choices=["propagated", "ideal"], default="propagated")
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the layout tool")
-    parser.add_argument("--libs", required=True, help="Liberty files whose functions give the cell models")
+    parser.add_argument("--libs", default=" ".join(sorted(glob.glob(os.path.join(PLATFORM, "lib", "NLDM", "asap7sc7p5t_*_*VT_TT_nldm_2*.lib*")))),
+                        help="Liberty files whose functions give the cell models")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--build-timeout", type=int, default=5400)
@@ -201,7 +222,22 @@ def main():
     if missing:
         fail("missing input %s" % ", ".join(missing))
     os.makedirs(args.out, exist_ok=True)
-    say("netlists %s and %s, parasitics %s and %s" % (args.top_netlist, args.lane_netlist, args.top_spef, args.lane_spef))
+
+    # copies of the netlists without physical cells, which have no pins, function or power
+    for level, path in (("top", args.top_netlist), ("lane", args.lane_netlist)):
+        copy = os.path.join(args.out, "%s.v" % level)
+        dropped = 0
+        with open(path) as source, open(copy, "w") as target:
+            for line in source:
+                if PHYSICAL.match(line.strip()) and line.rstrip().endswith("();"):
+                    dropped += 1
+                    continue
+                target.write(line)
+        say("%s netlist: %d physical cells left out of %s" % (level, dropped, copy))
+        setattr(args, "%s_sim" % level, copy)
+    args.sources = ["clocks %s" % args.clocks] + [describe(path) for path in inputs]
+    for line in args.sources:
+        say("input " + line)
     binary = build_bench(args, args.out)
 
     results = {}
@@ -229,7 +265,7 @@ def main():
         # power in the layout tool's timer
         say("%s: power analysis" % load)
         environment = {
-            "POWER_LOAD": load, "POWER_TOP_NETLIST": args.top_netlist, "POWER_LANE_NETLIST": args.lane_netlist,
+            "POWER_LOAD": load, "POWER_TOP_NETLIST": args.top_sim, "POWER_LANE_NETLIST": args.lane_sim,
             "POWER_TOP_SPEF": args.top_spef, "POWER_LANE_SPEF": args.lane_spef, "POWER_VCD": vcd,
             "POWER_BEGIN_PS": str(begin_ps), "POWER_END_PS": str(end_ps), "POWER_CLOCKS": args.clocks, "POWER_OUT": folder,
         }
@@ -359,9 +395,9 @@ def judge(results, args):
             failures.append("one-lane power %.1f%% of full load" % (100 * ratio))
 
     with open(os.path.join(args.out, "summary.json"), "w") as handle:
-        json.dump({load: {"window_ns": result["window"],
+        json.dump({"inputs": args.sources, "loads": {load: {"window_ns": result["window"],
                           "mw": {"%s/%s" % key: 1e3 * value for key, value in result["power"].items()}}
-                   for load, result in results.items()}, handle, indent=1)
+                   for load, result in results.items()}}, handle, indent=1)
     if failures:
         for failure in failures:
             say("FAIL " + failure)

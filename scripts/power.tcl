@@ -16,11 +16,10 @@ puts "power: $load, window $begin_ps to $end_ps ps"
 
 # typical standard cells, then the SRAMs
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# one file a group and threshold voltage, the earliest by date where the kit holds two
 foreach vt {RVT LVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
-    foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*] {
-      read_liberty $file
-    }
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]] 0]
   }
 }
 foreach macro {fakeram7_256x34 fakeram7_64x256 fakeram_256x64 fakeregfile_64x64} {

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 # SLVT share of each level
 import argparse
+import hashlib
 import os
 import re
 import sys
+import time
 
 LIMIT_PCT = 35.0
 LANES = 4
@@ -12,11 +14,25 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule",
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLCELL|DECAP)")
 
 
+
+
+# an input with its date and content hash, so a figure names the file it came from
+def describe(path):
+    if not os.path.isfile(path):
+        return "%s (missing)" % path
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    stamp = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(path)))
+    return "%s (%s UTC, sha256 %s)" % (path, stamp, digest.hexdigest()[:12])
+
+
 # count the cells of a netlist by threshold voltage
 def count(path):
     if not os.path.isfile(path):
         raise SystemExit("slvt: no netlist %s" % path)
-    print("slvt: reading %s" % path, flush=True)
+    print("slvt: reading %s" % describe(path), flush=True)
     with open(path) as handle:
         text = handle.read()
     counts = {"R": 0, "L": 0, "SL": 0}
