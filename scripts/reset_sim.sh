@@ -60,7 +60,7 @@ else
   yosys -q -p "$script write_verilog -noattr $out/liberty_cells.v" > "$out/liberty_cells.log" 2>&1 \
     || fail "Liberty read failed, see $out/liberty_cells.log"
   python3 scripts/scan_shift_trace.py --netlist "${netlists[0]}" --top rsp_top --blocks "${netlists[1]}" \
-    --liberty-cells "$out/liberty_cells.v" --models models/*.v --cells-out "$out/cells.v" --cells-only \
+    --liberty-cells "$out/liberty_cells.v" --models models/*.v --liberty $libs --cells-out "$out/cells.v" --cells-only \
     || fail "netlist read"
   printf "%s\n" "$out/cells.v" models/*.v "${netlists[1]}" "${netlists[0]}" tb/rsp_reset_x_tb.sv > "$out/files.f"
 fi

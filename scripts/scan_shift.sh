@@ -52,7 +52,7 @@ yosys -q -p "$script write_verilog -noattr $out/liberty_cells.v" > "$out/liberty
 
 # trace the chains in the netlist
 python3 scripts/scan_shift_trace.py --netlist "$netlist" --top $top ${blocks[@]:+--blocks "${blocks[@]}"} \
-  --liberty-cells "$out/liberty_cells.v" --models "${models[@]}" --cells-out "$out/cells.v" \
+  --liberty-cells "$out/liberty_cells.v" --models "${models[@]}" --liberty $libs --cells-out "$out/cells.v" \
   --setup "$out/scan_setup.sv" --table "$out/chains.txt" || fail "chain trace"
 chains=$(($(wc -l < "$out/chains.txt") - 1))
 

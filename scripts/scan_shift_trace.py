@@ -2,6 +2,7 @@
 """Scan chain tracer"""
 
 import argparse
+import gzip
 import re
 import sys
 from collections import deque
@@ -542,7 +543,51 @@ def wrapper_text(top, chains):
     return "\n".join(lines)
 
 
-def write_cells(source, target, names, stubs):
+CLOCK_GATE_MODEL = """module {name} (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA;
+  input SE;
+  input CLK;
+  reg enable_latch;
+
+  // pass the enable while the clock is low
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+"""
+
+
+def clock_gate_cells(names, liberty_files):
+    """Models of the named clock gates, each checked against its Liberty cell, which the cell reader leaves out."""
+    wanted = set(names)
+    found = {}
+    for path in liberty_files:
+        if not wanted - set(found):
+            break
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt", errors="replace") as handle:
+            text = handle.read()
+        for name in sorted(wanted - set(found)):
+            start = text.find(f"cell ({name})")
+            if start < 0:
+                continue
+            end = text.find("\n  cell (", start + 1)
+            block = text[start:end if end > 0 else len(text)]
+            needed = [r"clock_gating_integrated_cell\s*:\s*\"?latch_posedge_precontrol",
+                      r'state_function\s*:\s*"CLK & IQ"', r"pin \(CLK\)", r"pin \(ENA\)", r"pin \(SE\)",
+                      r"pin \(GCLK\)", r"clock_gate_enable_pin\s*:\s*true", r"clock_gate_test_pin\s*:\s*true"]
+            missing = [pattern for pattern in needed if not re.search(pattern, block)]
+            if missing:
+                raise NetlistError(f"{name} in {path} is not the clock gate that the model describes: "
+                                   f"no {missing[0]}")
+            found[name] = CLOCK_GATE_MODEL.format(name=name)
+    return found
+
+
+def write_cells(source, target, names, stubs, gates=None):
     """Copy the models of the named cells, and add empty ones."""
     with open(source, errors="replace") as handle:
         text = handle.read()
@@ -553,6 +598,8 @@ def write_cells(source, target, names, stubs):
                 out.write(match.group(0) + "\n\n")
         for name in stubs:
             out.write(f"module {name};\nendmodule\n\n")
+        for text in (gates or {}).values():
+            out.write(text + "\n")
 
 
 def main():
@@ -562,6 +609,7 @@ def main():
     parser.add_argument("--blocks", nargs="*", default=[], help="netlists of the blocks inside the level")
     parser.add_argument("--liberty-cells", required=True, help="cell models written from the Liberty")
     parser.add_argument("--models", nargs="*", default=[], help="models of clock gates and SRAMs")
+    parser.add_argument("--liberty", nargs="*", default=[], help="Liberty files, for clock gates without a model")
     parser.add_argument("--cells-out", required=True, help="models of the cells that the design uses, to write")
     parser.add_argument("--setup", help="package and wrapper to write")
     parser.add_argument("--table", help="chain table to write")
@@ -586,6 +634,12 @@ def main():
         for cell_name, _, connections in module.instances:
             if cell_name not in design:
                 used[cell_name] = used.get(cell_name, False) or any(connections.values())
+    # write a model for each clock gate that the Liberty reader leaves out
+    gate_names = [name for name, connected in used.items() if name not in library and connected
+                  and name.startswith("ICG")]
+    gates = clock_gate_cells(gate_names, arguments.liberty) if gate_names else {}
+    for name, text in gates.items():
+        library.update(Parser(tokens_of(text), name, False).modules())
     stubs = []
     for cell_name, connected in sorted(used.items()):
         if cell_name in library:
@@ -594,7 +648,9 @@ def main():
             raise NetlistError(f"no model for cell {cell_name}")
         library[cell_name] = Module(cell_name)
         stubs.append(cell_name)
-    write_cells(arguments.liberty_cells, arguments.cells_out, set(used) - set(stubs), stubs)
+    write_cells(arguments.liberty_cells, arguments.cells_out, set(used) - set(stubs), stubs, gates)
+    if gates:
+        print(f"scan trace: clock gate models written for {', '.join(sorted(gates))}", flush=True)
     print(f"scan trace: {len(used)} cell types used, {len(stubs)} of them without connections", flush=True)
     if arguments.cells_only:
         return
