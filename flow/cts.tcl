@@ -16,8 +16,10 @@ set root_clocked {}
 source flow/cts_$level.tcl
 
 # take the SRAM clock pins off the clock nets
-# The tree builder would put them on a macro tree of their own, clocked well ahead of the registers.
+# The tree builder would put them on a macro tree of their own, clocked well ahead of the registers. An SRAM
+# behind a clock gate of its own is taken off with its gate.
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rsp_lane"} {
     continue
@@ -29,13 +31,30 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "clock tree: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+foreach {iterm net} $sram_clocks {
+  set loads 0
+  set gate ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set gate [$other getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && $gate ne "" && [string match ICG* [[$gate getMaster] getName]] && ![dict exists $sram_gates [$gate getName]]} {
+    set gate_clock [$gate findITerm CLK]
+    dict set sram_gates [$gate getName] [list $gate [$gate_clock getNet]]
+    $gate_clock disconnect
+  }
+}
+puts "clock tree: [expr {[llength $sram_clocks] / 2}] SRAM clock pins and [dict size $sram_gates] SRAM clock gates taken off the tree"
 
 # build the tree, skew bounded
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # hang each SRAM's clock pins on the register tree through a buffer of their own
+# Only the tree's buffers are followed, never a clock gate, so an SRAM stays on its own clock.
 # The buffer stands at the pins and is fed from the net that feeds the nearest leaf buffer, so the SRAM is
 # clocked at about the registers' latency. It is the largest tree buffer, because an SRAM clock pin loads as
 # much as a leaf of registers.
@@ -50,7 +69,7 @@ proc leaf_drivers {root} {
       set inst [$iterm getInst]
       if {[$iterm isClocked] && ![[$inst getMaster] isBlock]} {
         set leaf 1
-      } elseif {[$iterm isInputSignal] && [[$inst getMaster] getType] eq "CORE"} {
+      } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
             lappend pending [$output getNet]
@@ -73,8 +92,17 @@ foreach {iterm net} $sram_clocks {
   dict lappend sram_pins [[$iterm getInst] getName] $iterm $net
 }
 set leaves {}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 dict for {name pins} $sram_pins {
   lassign $pins first_pin root
+  set gate ""
+  foreach other [$root getITerms] {
+    if {[$other isOutputSignal] && [dict exists $sram_gates [[$other getInst] getName]]} {
+      lassign [dict get $sram_gates [[$other getInst] getName]] gate root
+    }
+  }
+
+  # the nearest leaf buffer of the tree that fed the pins
   if {![dict exists $leaves [$root getName]]} {
     dict set leaves [$root getName] [leaf_drivers $root]
   }
@@ -91,21 +119,27 @@ dict for {name pins} $sram_pins {
       set nearest_distance $distance
     }
   }
-  # an SRAM behind a clock gate of its own keeps that gate's net, which no register shares
-  if {$nearest eq ""} {
+  set feed [[$nearest findITerm A] getNet]
+
+  # a gated SRAM: its gate moves to the pins, in the strongest gate cell, fed like a leaf buffer
+  if {$gate ne ""} {
     foreach {iterm net} $pins {
       $iterm connect $net
     }
-    puts "clock tree: $name stays on [$root getName]"
+    [$gate findITerm CLK] connect $feed
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    puts "clock tree: [$gate getName] at $name, fed from [$feed getName] beside [$nearest getName]"
     continue
   }
-  set feed [[$nearest findITerm A] getNet]
+
+  # an ungated SRAM: a buffer of its own at the pins
   set load_pins {}
   foreach {iterm net} $pins {
     $iterm connect $feed
     lappend load_pins "$name/[[$iterm getMTerm] getName]"
   }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins $load_pins \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] -buffer_name sram_clock -net_name sram_clock
   puts "clock tree: $load_pins fed from [$feed getName] beside [$nearest getName]"

@@ -35,15 +35,15 @@ proc instance_of {master pattern} {
   return [lindex $found 0]
 }
 
-# place the four lanes in a row across the north
-# Lanes 1 and 3 are mirrored, so that each pair turns its write pins toward the write port between them.
+# place the four lanes in a row across the north, each snapped so that its pins lie on the top's tracks
+# No lane is mirrored: the platform's M3 and M5 tracks start 0.009 and 0.012 um into their pitches, so a
+# mirrored lane can have its M3 pins or its M5 pins on the top's tracks, never both.
 set macro_halo $top_macro_halo
 for {set lane 0} {$lane < 4} {incr lane} {
   set inst [instance_of rsp_lane [format $top_lane_pattern $lane]]
   set x [expr {$core_left + $lane * ($lane_width + $top_lane_channel)}]
-  set orient [expr {$lane % 2 ? "MY" : "R0"}]
-  place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $lane_height}]] -orientation $orient -exact
-  set lane_x($lane) $x
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $lane_height}]] -orientation R0
+  set lane_x($lane) [um [[$inst getBBox] xMin]]
 }
 
 # directory SRAMs beside the crossbar in the middle, pins facing it

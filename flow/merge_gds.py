@@ -73,5 +73,8 @@ for cell in merged.each_cell():
         missing.append(cell.name)
 if missing:
     sys.exit(f"merge: cells without layout: {' '.join(sorted(missing)[:20])}")
-merged.write(out_path)
+# write without a time stamp, so that the same DEF gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out_path, save_options)
 print(f"merge: wrote {out_path}, {merged.cells()} cells")

@@ -68,7 +68,7 @@ set lane_macros(address_odd) {fakeram_256x64 *odd*}
 # floorplan of the top
 set top_core_margin 2.16
 set top_lane_channel 10.0
-set top_band_height 72.0
+set top_band_height 120.0
 set top_macro_halo 2.0
 set top_sram_y 8.0
 set top_crossbar_width 60.0

@@ -7,6 +7,9 @@ set clock_max_skew 30
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 
+# clock gate of an SRAM behind a gate of its own: the strongest gate cell, since it drives the SRAM's pin alone
+set sram_gate_cell ICGx5_ASAP7_75t_L
+
 # root clock gates of the top: the distance from the clock pin at which they stand
 set root_gate_offset 6.0
 

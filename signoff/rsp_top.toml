@@ -76,6 +76,7 @@ name = "rsp_lane"
 lef = "build/lane/views/rsp_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "build/lane/views/rsp_lane_slow.lib", typical = "build/lane/views/rsp_lane_typical.lib", fast = "build/lane/views/rsp_lane_fast.lib" }
+report = "build/signoff-lane/report.json"
 
 # SRAMs of the top, and those inside the lane
 [[macro]]
