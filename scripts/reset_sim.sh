@@ -2,7 +2,7 @@
 # Four-state reset simulation of the top's RTL
 #
 # Usage: scripts/reset_sim.sh [test ...]
-# Tests: both, core_reset, apb_reset, core_first, apb_first (default all). RTL_DIR names another folder of
+# Tests: both, core_first, apb_first, core_reset, apb_reset (default all). RTL_DIR names another folder of
 # design sources (default rtl), RESET_OUT the work folder (default build/sims/reset) and RESET_TIMEOUT
 # each run's limit in seconds (default 600). RESET_NETLISTS="TOP_NETLIST LANE_NETLIST" runs the netlists
 # instead of the RTL, with cell models from the Liberty (SCAN_LIBS, as in scripts/scan_shift.sh).
@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.."
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(both core_reset apb_reset core_first apb_first)
+  tests=(both core_first apb_first core_reset apb_reset)
 fi
 rtl=${RTL_DIR:-rtl}
 out=${RESET_OUT:-build/sims/reset}

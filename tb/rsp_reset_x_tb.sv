@@ -167,14 +167,14 @@ module rsp_reset_x_tb;
       fail($sformatf("ing_ready is %b at the end of the %s hold, not low", ing_ready, label));
   endtask
 
-  // hold the core reset for its minimum and more, then release it after a core edge
-  task automatic core_reset();
+  // hold the core reset for a number of cycles, then release it after a core edge
+  task automatic core_reset(int cycles = CORE_RESET_CYCLES);
     @(posedge clk);
     #(CLK_PERIOD_NS / 4);
     rst_n = 1'b0;
     $display("reset x: rst_n low at %0.3f ns, after %0d ingress beats and %0d reads, none answered", $realtime,
              beats_taken, reads_taken);
-    repeat (CORE_RESET_CYCLES - 1) @(posedge clk);
+    repeat (cycles - 1) @(posedge clk);
     @(negedge clk);
     check_core = 1'b1;
     #(CLK_PERIOD_NS / 8);
@@ -270,10 +270,13 @@ module rsp_reset_x_tb;
     join
   endtask
 
-  // both resets at once from the unknown start
-  task automatic both_resets();
+  // power up with both resets asserted together, the core reset held for a number of cycles
+  task automatic power_up(int core_cycles);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    $display("reset x: both resets low from %0.3f ns, rst_n held %0d cycles", $realtime, core_cycles);
     fork
-      core_reset();
+      core_reset(core_cycles);
       apb_reset();
     join
   endtask
@@ -292,21 +295,26 @@ module rsp_reset_x_tb;
     void'($value$plusargs("test=%s", test));
     $display("reset x: test %s", test);
 
-    // The tests of one reset alone power up with the core reset held until the APB reset has acted, so that
-    // what they judge does not hang on the order of the two at power-up, which the test both covers.
+    // Both resets are asserted together at power-up and may be released in either order. The core reset is
+    // held 20 cycles to end first, 72 to end with the APB reset, or 120 to end after it.
     case (test)
       "both": begin
-        rst_n = 1'b0;
-        presetn = 1'b0;
-        both_resets();
+        power_up(72);
+        bring_up();
+      end
+
+      "core_first": begin
+        power_up(CORE_RESET_CYCLES);
+        bring_up();
+      end
+
+      "apb_first": begin
+        power_up(120);
         bring_up();
       end
 
       "core_reset": begin
-        rst_n = 1'b0;
-        presetn = 1'b0;
-        apb_reset();
-        core_reset();
+        power_up(72);
         bring_up();
 
         // core reset alone with reads outstanding and an APB read in flight
@@ -327,10 +335,7 @@ module rsp_reset_x_tb;
       end
 
       "apb_reset": begin
-        rst_n = 1'b0;
-        presetn = 1'b0;
-        apb_reset();
-        core_reset();
+        power_up(72);
         bring_up();
 
         // APB reset alone in the middle of an access, with traffic running
@@ -353,26 +358,6 @@ module rsp_reset_x_tb;
         // read in the first pclk cycle after the reset
         apb_access(1'b0, 12'h014, 0, "STATUS after the APB reset");
         traffic(48);
-      end
-
-      "core_first": begin
-        rst_n = 1'b0;
-        core_reset();
-        repeat (40) @(posedge clk);
-        $display("reset x: APB outputs before presetn: pready %b, pslverr %b, prdata %h (not judged)",
-                 apb_pready, apb_pslverr, apb_prdata);
-        apb_reset();
-        bring_up();
-      end
-
-      "apb_first": begin
-        presetn = 1'b0;
-        apb_reset();
-        repeat (4) @(posedge pclk);
-        $display("reset x: core outputs before rst_n: ing_ready %b, arvalid %b, awvalid %b%b (not judged)",
-                 ing_ready, axr_arvalid, axw0_awvalid, axw1_awvalid);
-        core_reset();
-        bring_up();
       end
 
       default: begin
