@@ -50,8 +50,11 @@ foreach {iterm net} $sram_clocks {
 puts "clock tree: [expr {[llength $sram_clocks] / 2}] SRAM clock pins and [dict size $sram_gates] SRAM clock gates taken off the tree"
 
 # build the tree, skew bounded
+# Long trunks are buffered every 50 um, so that their delay is mostly in cells and follows the corner as the
+# short branches do; a trunk of bare wire is relatively slower at the fast corner and skews hold there.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance
 
 # hang each SRAM's clock pins on the register tree through a buffer of their own
 # Only the tree's buffers are followed, never a clock gate, so an SRAM stays on its own clock.

@@ -6,6 +6,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set clock_cluster_size 24
 set clock_cluster_diameter 20
+set clock_buffer_distance 50
 
 # clock gate of an SRAM behind a gate of its own: the strongest gate cell, since it drives the SRAM's pin alone
 set sram_gate_cell ICGx5_ASAP7_75t_L
