@@ -21,75 +21,74 @@ answered, so after a core reset the first fragment on each of the four lanes mus
 once. A stale or unknown directory entry taken as a hit shows as a missing read, so the bench also fails
 unless 4 reads follow the last core reset.
 
-The core reset is held 20 ``clk`` cycles and the APB reset 6 ``pclk`` cycles, above the minimums of 16 and
-4 in the specification.
+Both resets are asserted together at power-up, as the specification states. The APB reset is held 6
+``pclk`` cycles and the core reset 20, 72 or 120 ``clk`` cycles, so that it ends first, with the APB reset
+or after it (the minimums are 4 and 16).
 
-========== ============================================================== ====== ========
-Test       Resets                                                         RTL    Netlists
-========== ============================================================== ====== ========
-both       both together from the unknown start, ``rst_n`` released       pass   fail
-           first (18.9 ns, ``presetn`` at 66.3 ns)
-core_reset ``presetn`` then ``rst_n`` at power-up, then ``rst_n`` alone   pass   pass
-           with 4 reads outstanding and an APB read in flight, then the
-           queue pairs cached before it and an APB read in the first
-           cycle after it
-apb_reset  ``presetn`` then ``rst_n`` at power-up, then ``presetn`` alone pass   pass
-           in the middle of an APB read with traffic running, then a
-           read in the first ``pclk`` cycle after it
-core_first ``rst_n`` alone from the unknown start (core outputs judged),  pass   fail
-           then ``presetn``
-apb_first  ``presetn`` alone from the unknown start (APB outputs          pass   pass
-           judged), then ``rst_n``
-========== ============================================================== ====== ========
+========== ======================================================================= ====== ========
+Test       Resets                                                                  RTL    Netlists
+========== ======================================================================= ====== ========
+both       both released together (``rst_n`` at 66.2 ns, ``presetn`` at 66.3 ns)   pass   pass
+core_first ``rst_n`` released first (18.9 ns), ``presetn`` at 66.3 ns              pass   pass
+apb_first  ``presetn`` released first (66.3 ns), ``rst_n`` at 109.9 ns             pass   pass
+core_reset after power-up, ``rst_n`` alone with 4 reads outstanding and an APB     pass   pass
+           read in flight, then the queue pairs cached before it and an APB read
+           in the first cycle after it
+apb_reset  after power-up, ``presetn`` alone in the middle of an APB read with     pass   pass
+           traffic running, then a read in the first ``pclk`` cycle after it
+========== ======================================================================= ====== ========
 
-Each RTL test took about 1 s and the five 6 s in all. The netlist runs (``build/top/placed.v`` with four
-copies of ``build/lane/placed.v``) took 13 to 53 s each, 156 s in all.
+The RTL column is ``make reset-sim`` on the RTL at commit ``e9f4d12`` (about 1 s a test, 6 s in all). The
+netlist column is ``make reset-sim-netlist`` on the routed top with four routed lanes, built from the RTL
+after commit ``71461f2`` (12 to 36 s a test, 214 s in all). Two lines of the core reset test::
 
-RTL
----
-
-Every test passes. Two lines of the core reset test::
-
-     reset x: rst_n low at 339.202 ns, after 8 ingress beats and 4 reads, none answered
+     reset x: rst_n low at 319.182 ns, after 8 ingress beats and 4 reads, none answered
      reset x: APB read of 0x020 (FRAGMENTS during the core reset): prdata 0x00000000, pslverr 1, 2 wait cycles
 
-In ``apb_first`` the first register read, started 12 core cycles after ``rst_n`` rose, completed with
-``apb_pslverr``, because the APB side still saw the core reset through its synchronizer. The specification
-states that outcome only for accesses during the core reset.
+A register read started 12 core cycles after ``rst_n`` rose completed with ``apb_pslverr`` in an earlier run,
+because the APB side still saw the core reset through its synchronizer. The specification states that outcome
+only for accesses during the core reset.
 
-Netlists: unknowns when the core leaves reset first
----------------------------------------------------
+Netlists: unknowns when the core left reset first
+-------------------------------------------------
 
-On the placed netlists, ``both`` and ``core_first`` fail and the other three pass. In ``both`` the control
-outputs are known at the end of the core reset hold and become unknown after it::
+The first netlist runs, on the placed netlists of the RTL before commit ``71461f2``, failed whenever
+``rst_n`` ended before the APB reset had acted. The control outputs were known at the end of the core reset
+hold and became unknown after it::
 
      reset x: end of rst_n hold: ing_ready 0000, arvalid 0, rready 0, awvalid 00, wvalid 00, bready 00
      reset x: rst_n high at 18.882 ns
      reset x: ing_ready unknown at 23.660 ns (0000000000000000000000000000xxxx)
      reset x: apb_pready unknown at 130.300 ns (0000000000000000000000000000000x)
 
-``ing_ready`` stays unknown from 23.7 ns to the end, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` from
-130 ns, and ``axr_arvalid`` and the write ports' valids later. Following the unknowns back through the
-netlist, the first reset register to become unknown is ``u_apb_regs.armed`` (21.9 ns), then
-``u_apb_regs.stream_enable``, ``u_apb_regs.acknowledge`` (22.8 ns) and each stream's ``ready_q``
-(23.7 ns). ``armed`` takes ``request_seen``, the core's synchronized copy of the APB side's ``request``
-register. That register is reset only by the APB reset, which reaches it through its own synchronizer
-about 25 ns after ``presetn`` falls, after the core has left its reset at 18.9 ns. With ``rst_n`` held for
-120 cycles, past the APB reset's effect, ``both`` passes on the same netlists.
+``ing_ready`` stayed unknown from 23.7 ns to the end, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``
+from 130 ns, and ``axr_arvalid`` and the write ports' valids later, and no window was read. Following the
+unknowns back through the netlist, the first reset register to become unknown was ``u_apb_regs.armed``
+(21.9 ns), then ``u_apb_regs.stream_enable``, ``u_apb_regs.acknowledge`` (22.8 ns) and each stream's
+``ready_q`` (23.7 ns). ``armed`` takes ``request_seen``, the core's synchronized copy of the APB side's
+``request`` register, which only the APB reset defines, about 25 ns after ``presetn`` falls. With
+``rst_n`` held 120 cycles, past that, the same netlists passed.
 
-The RTL passes the same case because ``if (!request_seen)`` with ``request_seen`` unknown leaves ``armed``
-at 0. In the chip the unknown is a real power-up value. If ``request`` powers up low, ``armed`` sets, and
-an APB state that powers up in a waiting state can then raise ``request`` with an address, write flag and
-data that were never loaded, so a core register (for example ``CTRL.ENABLE`` or ``SGL_BASE``) may be
-written before the APB reset acts. The specification gives minimum hold times for each reset but no order
-between them. Either an order (``presetn`` to act before ``rst_n`` is released) or a core side that ignores
-the request until the APB reset has been seen would close this. The RTL is unchanged, and the netlist test
-stays failing until one of these is decided.
+The RTL passed the same case, because ``if (!request_seen)`` with ``request_seen`` unknown leaves ``armed``
+at 0. In the chip the unknown is a power-up value, and a ``request`` raised by an APB state that powered up
+waiting could have written a core register with an address and data that were never loaded.
+
+The RTL now carries ``presetn`` through a third synchronizer into ``clk`` and keeps ``armed`` low while that
+copy is low (commit ``71461f2``), and the specification states that both resets are asserted together at
+power-up and may end in either order. An earlier test that powered up with ``rst_n`` alone was dropped,
+because that power-up is outside the specification.
+
+============================================ ========================== =============
+Netlist run, ``rst_n`` released first        Before ``71461f2``, placed After, routed
+============================================ ========================== =============
+control outputs unknown after the core reset all, from 23.7 ns on       none
+window reads after the core reset            0 of 4                     4 of 4
+============================================ ========================== =============
 
 Bad inputs
 ----------
 
-``make reset-sim-bad`` runs the script on bad inputs, each of which must fail. All six failed.
+``make reset-sim-bad`` runs the script on bad inputs, each of which must fail. All six failed (6 s).
 
 ======================= ====================================================== ==========================================
 Case                    Input                                                  How it failed
@@ -113,4 +112,4 @@ What this does not cover
 ------------------------
 
 The bench judges the control outputs and the window reads, not the data outputs or the memory image, which
-the main testbench checks. The routed netlists were not yet run.
+the main testbench checks. Power-up with only one reset asserted is not run.

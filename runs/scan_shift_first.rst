@@ -52,7 +52,26 @@ Chains                      Flops          Output       Clock  Result
 =========================== ============== ============ ====== ======
 
 Each lane's chains reach the top's ports with their lengths and polarities unchanged, for every lane ``l``
-from 0 to 3. A few lines of the top's run::
+from 0 to 3.
+
+The routed top (``final.v``, with four routed lanes) comes from a later RTL with a third reset
+synchronizer (two more flops) and was placed again, so its own chains differ. All 21 pass (72,709 flops,
+20,865 of them the top's own):
+
+=========================== ============== ============ ====== ======
+Chains                      Flops          Output       Clock  Result
+=========================== ============== ============ ====== ======
+0, 3                        5,194 each     true         clk    pass
+1                           5,195          inverted     clk    pass
+2                           5,193          inverted     clk    pass
+4                           89             inverted     pclk   pass
+lanes' chains               as above       as above     clk    pass
+=========================== ============== ============ ====== ======
+
+Its first run stopped in the trace with ``no model for cell ICGx5_ASAP7_75t_L``: the routed top uses a sized
+clock gate, and the cell reader leaves clock gates out. The tracer now writes a model for each clock gate
+that a netlist uses, after checking in its Liberty cell that it is a latch before a positive edge with
+``GCLK = CLK & IQ`` and the enable and test pins. A few lines of the top's run::
 
    scan trace: chain 4: 89 flops, output inverted, clocks pclk
    scan trace: 72707 flops in chains, 72707 scan flops in the design
@@ -60,14 +79,15 @@ from 0 to 3. A few lines of the top's run::
      SCAN chain 8 PASS length 3238 inverted 0 first known output at cycle 3238, 2468 bits compared
    scan shift top: PASS, 21 chains of 72707 flops in 44 s
 
-============================================ ================================ ========
-Run                                          Netlist                          Time
-============================================ ================================ ========
-``make scan-sim-lane``                       lane placed                      12 s
-``make scan-sim-lane`` with the final lane   lane routed, 390,000 fill cells  23 s
-``make scan-sim-top``                        top placed, four placed lanes    44 s
-``make scan-sim-top`` with the final lane    top placed, four routed lanes    63 s
-============================================ ================================ ========
+===================================== =============================== ======
+Run                                   Netlist                         Time
+===================================== =============================== ======
+``make scan-sim-lane``                lane placed                     12 s
+``make scan-sim-lane``, final lane    lane routed, 390,000 fill cells 23 s
+``make scan-sim-top``                 top placed, four placed lanes   44 s
+``make scan-sim-top``, final lane     top placed, four routed lanes   63 s
+``make scan-sim-top``, final netlists top routed, four routed lanes   100 s
+===================================== =============================== ======
 
 About half of each run is the trace and the cell models. The simulation itself took about 5 s for the lane
 and 17 s for the top.
@@ -100,4 +120,4 @@ What this does not cover
 
 The simulation is of shift alone, with cells that have no delay, so it shows connectivity, order, length and
 polarity but neither capture nor hold margins on the shift paths, which the sign-off command's shift mode
-times. The top's routed netlist was not yet written when these runs were made.
+times.
