@@ -152,7 +152,7 @@ class Parser:
             while self.take() != ends[keyword]:
                 pass
             return
-        # always or initial: its event control, then one statement
+        # skip the event control and one statement of an always or initial block
         if self.peek() == "@":
             self.take()
             if self.peek() == "(":
@@ -500,7 +500,7 @@ def trace_chain(levels, level, start_net, scan_outputs, stack=()):
             else:
                 raise NetlistError(f"scan flop {name} drives nothing")
             continue
-        # a block: trace its own chain and come back out of its scan output
+        # trace a block's own chain and come back out of its scan output
         _, name, pin, polarity = terminus
         cell_name, pins = level.instances[name]
         inner = levels[cell_name]
@@ -680,7 +680,7 @@ def main():
         if len(clocks) != 1 or clocks[0] == "None":
             raise NetlistError(f"chain {index} is clocked by {', '.join(clocks)}: a chain takes one clock port")
 
-    # every scan flop of the design in exactly one chain
+    # check that every scan flop of the design is in exactly one chain
     counted = sum(len(chain["flops"]) for chain in chains)
     total = 0
     for name, level in levels.items():

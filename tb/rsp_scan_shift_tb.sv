@@ -84,7 +84,7 @@ module rsp_scan_shift_tb;
       end
     end
 
-    // shift: sample and drive in the low phase, capture on the rising edge
+    // sample and drive in the low phase, capture on the rising edge
     for (int cycle = 0; cycle < cycles; cycle++) begin
       #(PERIOD_NS / 4);
       for (int chain = 0; chain < CHAINS; chain++) begin
