@@ -311,7 +311,9 @@ Event                   Outcome
                         ports return to idle with no request outstanding, because ``rst_n`` is also their
                         interface reset on the host fabric side. After the reset each stream drops beats
                         until its next ``ing_first`` beat. APB accesses during the core reset complete with
-                        ``apb_pslverr`` and have no effect. Traffic on ``pclk`` is unaffected.
+                        ``apb_pslverr`` and have no effect. The APB side sees the core reset through a
+                        synchronizer, so this also holds for an access that starts up to 3 ``pclk`` cycles
+                        after ``rst_n`` rises. Traffic on ``pclk`` is unaffected.
 ``presetn`` low alone   The APB slave returns to idle. An access in flight is abandoned: a write may or may
                         not have taken effect. Registers and traffic are unaffected. The next access waits
                         until the previous request's acknowledge has fallen, then completes normally.
