@@ -105,11 +105,19 @@ module rsp_tb;
   logic [51:0]   pin_length = '0;
   logic [3:0]    pin_last_frag = '0;
 
+  // APB pins as the design sees them
+  logic          pin_presetn = 1'b0;
+  logic          pin_psel = 1'b0;
+  logic          pin_penable = 1'b0;
+  logic          pin_pwrite = 1'b0;
+  logic [11:0]   pin_paddr = '0;
+  logic [31:0]   pin_pwdata = '0;
+
   rsp_top dut (
     .clk            (bus.clk),
     .rst_n          (bus.rst_n),
     .pclk           (bus.pclk),
-    .presetn        (bus.presetn),
+    .presetn        (pin_presetn),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
     .scan_in        (21'd0),
@@ -167,11 +175,11 @@ module rsp_tb;
     .axw1_bready    (bus.b_ready[1]),
     .axw1_bid       (bus.b_id[1]),
     .axw1_bresp     (bus.b_response[1]),
-    .apb_psel       (bus.apb_psel),
-    .apb_penable    (bus.apb_penable),
-    .apb_pwrite     (bus.apb_pwrite),
-    .apb_paddr      (bus.apb_paddr),
-    .apb_pwdata     (bus.apb_pwdata),
+    .apb_psel       (pin_psel),
+    .apb_penable    (pin_penable),
+    .apb_pwrite     (pin_pwrite),
+    .apb_paddr      (pin_paddr),
+    .apb_pwdata     (pin_pwdata),
     .apb_prdata     (bus.apb_prdata),
     .apb_pready     (bus.apb_pready),
     .apb_pslverr    (bus.apb_pslverr)
@@ -209,6 +217,19 @@ module rsp_tb;
     pin_offset = bus.ing_offset;
     pin_length = bus.ing_length;
     pin_last_frag = bus.ing_last_frag;
+  end
+
+  // Copy the APB pins half a nanosecond after the class drives them, for the same reason. In a
+  // build with line coverage the register map's decode kept its first value, so every unmapped
+  // address completed without pslverr.
+  always @(posedge bus.pclk) begin
+    #1.5ns;
+    pin_presetn = bus.presetn;
+    pin_psel = bus.apb_psel;
+    pin_penable = bus.apb_penable;
+    pin_pwrite = bus.apb_pwrite;
+    pin_paddr = bus.apb_paddr;
+    pin_pwdata = bus.apb_pwdata;
   end
 
   // bench state and sequences
