@@ -1831,6 +1831,7 @@ module rsp_tb;
       int a;
       int b;
       bit [31:0] value;
+      bit [31:0] misses;
       fragment_c fragment;
       bring_up(1'b1);
 
@@ -1844,6 +1845,8 @@ module rsp_tb;
       // Space the installs by 16 cycles: each one reads its first window, and closer installs from two
       // streams reach the allocator out of the order sent, which the round-robin check cannot follow.
       install(qpns, streams, 16);
+      apb_check(REG_MISSES, 256, "MISSES after filling every slot");
+      apb_check(REG_EVICTIONS, 0, "EVICTIONS after filling every slot");
 
       // a fragment waits in the crossbar while misses evict
       lane0.delete();
@@ -1898,9 +1901,15 @@ module rsp_tb;
       end
       check_registers(-1, -1);
       apb_read(REG_EVICTIONS, value);
-      $display("[%0d] %0d evictions", cycle, value);
+      apb_read(REG_MISSES, misses);
+      $display("[%0d] %0d evictions, %0d misses", cycle, value, misses);
       if (value == 0)
         fail("no eviction with more active queue pairs than slots");
+
+      // Every slot stays taken after the fill, so each later install evicts exactly one queue pair.
+      if (misses - value != 256)
+        fail($sformatf("MISSES %0d and EVICTIONS %0d leave %0d queue pairs installed, 256 slots are full", misses,
+                       value, misses - value));
     endtask
 
     // held lines, residue and host changes
@@ -2148,6 +2157,9 @@ module rsp_tb;
       int qpns [$];
       int stream_of [int];
       int count;
+      bit entries_used [int];
+      bit [31:0] misses;
+      bit [31:0] evictions;
       bring_up(1'b1);
       aw_stall_pct = random_range(0, 40);
       w_stall_pct = random_range(0, 40);
@@ -2180,9 +2192,19 @@ module rsp_tb;
         q = qpns[random_range(0, qpns.size() - 1)];
         length = chance(3) ? 4096 : chance(30) ? random_range(1, 32) : random_range(1, 700);
         void'(send(stream_of[q], q, length, chance(15), random_range(1, 4)));
+        entries_used[q & 9'h1FF] = 1'b1;
       end
       drain("random traffic", 60000);
       check_registers(-1, -1);
+
+      // Slots never run out here, so each directory entry ends with one queue pair installed.
+      apb_read(REG_MISSES, misses);
+      apb_read(REG_EVICTIONS, evictions);
+      $display("[%0d] %0d misses and %0d evictions over %0d directory entries", cycle, misses, evictions,
+               entries_used.num());
+      if (misses - evictions != entries_used.num())
+        fail($sformatf("MISSES %0d and EVICTIONS %0d leave %0d queue pairs installed in %0d directory entries", misses,
+                       evictions, misses - evictions, entries_used.num()));
     endtask
 
     // ---------------------------------------------------------------
