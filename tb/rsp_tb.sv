@@ -1848,6 +1848,10 @@ module rsp_tb;
       apb_check(REG_MISSES, 256, "MISSES after filling every slot");
       apb_check(REG_EVICTIONS, 0, "EVICTIONS after filling every slot");
 
+      // Slots are taken lowest first, so the last four installs hold slot 63 of each lane, whose number
+      // has every bit set, for held lines merged back to back.
+      single_bytes(qpns[252:255], 2);
+
       // a fragment waits in the crossbar while misses evict
       lane0.delete();
       foreach (qpns[i]) begin
@@ -1958,42 +1962,7 @@ module rsp_tb;
       drain("held-line merge");
 
       // back-to-back single bytes on every lane, held and merged in pairs
-      for (int pass = 0; pass < 2; pass++) begin
-        int beats_before;
-        int lines;
-        beats_before = beats_taken;
-        lines = 0;
-        for (int i = 0; i < 4; i++) begin
-          longint unsigned held_line;
-          bit held;
-          // Count the line writes of the hold rule: a byte is held when the next one follows in the lane,
-          // and a line that already holds a byte from an earlier fragment is written at once.
-          held = 1'b0;
-          for (int k = 0; k < 96; k++) begin
-            longint unsigned line;
-            line = (model.lists[qpns[i]][0].address + next_offset[qpns[i]] + k) >> 5;
-            if (held && held_line == line) begin
-              lines++;
-              held = 1'b0;
-            end else begin
-              if (held)
-                lines++;
-              held = k < 95;
-              held_line = line;
-              if (k == 95)
-                lines++;
-            end
-          end
-          for (int k = 0; k < 96; k++)
-            void'(send(0, qpns[i], 1, 1'b0, 1));
-        end
-        drain("single bytes back to back");
-        $display("[%0d] %0d write beats for back-to-back single bytes, %0d by the hold rule", cycle,
-                 beats_taken - beats_before, lines);
-        if (beats_taken - beats_before != lines)
-          fail($sformatf("back-to-back single bytes took %0d write beats, the hold rule gives %0d",
-                         beats_taken - beats_before, lines));
-      end
+      single_bytes(qpns[0:3], 2);
 
       // host changes a byte between two messages on one line
       q = 24'h08_0100;
@@ -2016,6 +1985,49 @@ module rsp_tb;
       if (host_read(line + 5) != 8'hA5)
         fail("a byte that the host changed between two messages was written again");
       check_registers(9, 0);
+    endtask
+
+    // Send single bytes back to back to each queue pair on its own stream, and count the write beats
+    // that the hold rule gives: a byte is held when the next one follows in the lane, and a line that
+    // already holds a byte from an earlier fragment is written at once.
+    task single_bytes(int targets [$], int passes);
+      for (int pass = 0; pass < passes; pass++) begin
+        int beats_before;
+        int lines;
+        int count;
+        beats_before = beats_taken;
+        lines = 0;
+        // Runs of 97 and then 98 bytes start each pass at another entry of the lanes' fragment tables.
+        count = 97 + pass;
+        foreach (targets[i]) begin
+          longint unsigned held_line;
+          bit held;
+          held = 1'b0;
+          for (int k = 0; k < count; k++) begin
+            longint unsigned line;
+            line = (model.lists[targets[i]][0].address + next_offset[targets[i]] + k) >> 5;
+            if (held && held_line == line) begin
+              lines++;
+              held = 1'b0;
+            end else begin
+              if (held)
+                lines++;
+              held = k < count - 1;
+              held_line = line;
+              if (k == count - 1)
+                lines++;
+            end
+          end
+          for (int k = 0; k < count; k++)
+            void'(send_own(targets[i], 1, 1'b0, 1));
+        end
+        drain("single bytes back to back");
+        $display("[%0d] %0d write beats for back-to-back single bytes, %0d by the hold rule", cycle,
+                 beats_taken - beats_before, lines);
+        if (beats_taken - beats_before != lines)
+          fail($sformatf("back-to-back single bytes took %0d write beats, the hold rule gives %0d",
+                         beats_taken - beats_before, lines));
+      end
     endtask
 
     // error responses and malformed input
