@@ -1852,6 +1852,27 @@ module rsp_tb;
       // has every bit set, for held lines merged back to back.
       single_bytes(qpns[252:255], 2);
 
+      // Pile 1, 2, 4 and 8 fragments up in every slot behind stalled writes, then take every directory
+      // entry over with a queue pair of another tag. Each of those misses waits until the slot is idle,
+      // evicts the old queue pair and reuses its slot, so the lanes and streams stay as they were.
+      aw_stall_pct = 50;
+      for (int pile = 1; pile <= 8; pile = pile * 2) begin
+        foreach (qpns[i]) begin
+          for (int n = 0; n < pile; n++)
+            void'(send_own(qpns[i], 1, 1'b0, 1));
+        end
+        drain("fragments piled up in every slot");
+      end
+      aw_stall_pct = 0;
+      foreach (qpns[i]) begin
+        qpns[i] = qpns[i] ^ 24'h00_0200;
+        single_segment_list(qpns[i], region(qpns[i]) + random_range(0, 255), 1 << 16);
+        void'(send(streams[i], qpns[i], random_range(1, 48), 1'b0, 1));
+      end
+      drain("every directory entry taken over");
+      apb_check(REG_MISSES, 512, "MISSES after every entry was taken over");
+      apb_check(REG_EVICTIONS, 256, "EVICTIONS after every entry was taken over");
+
       // a fragment waits in the crossbar while misses evict
       lane0.delete();
       foreach (qpns[i]) begin
