@@ -1484,6 +1484,27 @@ module rsp_tb;
       $display("FIGURE one_bank_rate_pct %0d", worst);
       if (worst < 100)
         fail($sformatf("one-bank fragment rate %0d%% is below the specification's one per four cycles", worst));
+
+      // each stream repeats an installed queue pair of the same bank, which needs no lookup
+      for (int s = 0; s < STREAMS; s++)
+        void'(send(s, even[s], 32, 1'b0, 2));
+      drain("first of the repeated queue pairs");
+      start_measure();
+      for (int n = 0; n < 80; n++) begin
+        for (int s = 0; s < STREAMS; s++)
+          void'(send(s, even[s], 32, 1'b0, 2));
+      end
+      drain("repeated queue pairs");
+      measuring = 1'b0;
+      worst = 1000;
+      for (int s = 0; s < STREAMS; s++) begin
+        rate = stream_rate(s, 2);
+        $display("stream %0d, one queue pair repeated: fragment rate %0d%% of one per two cycles", s, rate);
+        worst = rate < worst ? rate : worst;
+      end
+      $display("FIGURE repeat_rate_pct %0d", worst);
+      if (worst < 100)
+        fail($sformatf("repeated queue pairs ran at %0d%% of one fragment per two cycles", worst));
       check_registers(32, 0);
     endtask
 
