@@ -119,10 +119,13 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set_io_pin_constraint -pin_names $ports(scan$lane) -region [around [expr {$lane_x($lane) + $fraction * $lane_width}] 6]
 }
 
-# put the clock and reset in the middle of the ingress pins, beside the clock control
+# put the clock and reset in the middle of the ingress pins, beside the clock control, on M5 tracks
+set m5_offset 0.012
+set m5_pitch 0.048
 set offset 0.0
 foreach name $ports(clock) {
-  place_pin -pin_name $name -layer M5 -location [list [expr {$middle + $offset}] 0.2] -pin_size {0.024 0.4}
+  set x [expr {$m5_offset + $m5_pitch * round(($middle + $offset - $m5_offset) / $m5_pitch)}]
+  place_pin -pin_name $name -layer M5 -location [list $x 0.2] -pin_size {0.024 0.4}
   set offset [expr {$offset + 0.96}]
 }
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks

@@ -11,7 +11,9 @@ add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
 # M5 straps over the SRAMs, joined to their M4 supply straps
+# They stand about 1 um apart, because at a 5.4 um pitch the narrow cursor file got one or two pairs and
+# dropped 1.1% at its 3 mW.
 define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram_256x64 fakeregfile_64x64} -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -2,6 +2,9 @@
 include = "signoff/rsp_top.limits.toml"
 design = "design.json"
 
+# time-outs of the top's checks, three times the default for its 75,000 own cells and four lanes
+patience = 3
+
 [files]
 synth = "build/top/synth.v"
 def = "build/top/final.def"
