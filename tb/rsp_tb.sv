@@ -1776,7 +1776,59 @@ module rsp_tb;
       install(qpns, streams);
       large_segments(qpns, 1'b0);
       large_segments(qpns, 1'b1);
-      check_registers(12, 0);
+
+      // segments of 512 MiB up to message offset 2**32, high in host memory, one queue pair per lane
+      qpns.delete();
+      for (int i = 0; i < 4; i++) begin
+        qpns.push_back(24'h06_0180 + i);
+        huge_list(qpns[i], i);
+      end
+      install(qpns, streams);
+      huge_segments(qpns);
+      check_registers(16, 0);
+    endtask
+
+    // A list of eight segments of about 512 MiB that reaches past message offset 2**32. The segment
+    // addresses lie just below a run of ones in bits 32 and up, so that carries out of the low word
+    // ripple far up the address adders.
+    function void huge_list(int qpn, int index);
+      sgl_entry_t entries [$];
+      for (int j = 0; j < 8; j++) begin
+        sgl_entry_t entry;
+        entry.address = 64'h0F00_0000_0000_0000 * (index + 1) - 64'h1_0000_0000 * (2 * j + 1) + 64'(random32());
+        entry.length = 32'h2000_0000 + random_range(0, 32'hFFFF);
+        entries.push_back(entry);
+      end
+      write_list(qpn, entries);
+    endfunction
+
+    // fragments across every segment boundary and the window boundary, near the top of the offset range
+    task huge_segments(int qpns [$]);
+      for (int round = 0; round < 12; round++) begin
+        foreach (qpns[i]) begin
+          int q;
+          int length;
+          longint unsigned covered;
+          longint unsigned offset;
+          q = qpns[i];
+          covered = 0;
+          for (int j = 0; j < (round % 8) && round < 8; j++)
+            covered += model.lists[q][j].length;
+          length = random_range(2, 600);
+          if (round == 0)
+            offset = random_range(0, 4095);
+          else if (round < 8)
+            offset = covered - random_range(1, length);
+          else if (round == 8)
+            offset = 64'h1_0000_0000 - length;
+          else
+            offset = {random32(), 8'd0} % (64'h1_0000_0000 - 4096);
+          next_offset[q] = offset;
+          // Each jump ends its message, so that the order of writes stays defined.
+          void'(send(i, q, length, 1'b1, random_range(1, 3)));
+        end
+        drain("segments up to offset 2**32");
+      end
     endtask
 
     // a list of large segments far apart in host memory
