@@ -1017,6 +1017,49 @@ module rsp_tb;
         fail($sformatf("APB read 0x%03h: pslverr", address));
     endtask
 
+    // Run transfers back to back, psel held from each access phase into the next setup phase, and
+    // compare each with the model. The acknowledge of one transfer may still be seen at the next.
+    task apb_back_to_back(bit [11:0] addresses [$], bit writes [$], bit [31:0] values [$]);
+      @(posedge bus.pclk);
+      #1ns;
+      foreach (addresses[k]) begin
+        int waits;
+        longint expected_value;
+        bus.apb_psel = 1'b1;
+        bus.apb_penable = 1'b0;
+        bus.apb_pwrite = writes[k];
+        bus.apb_paddr = addresses[k];
+        bus.apb_pwdata = values[k];
+        @(posedge bus.pclk);
+        #1ns;
+        bus.apb_penable = 1'b1;
+        waits = 0;
+        forever begin
+          @(negedge bus.pclk);
+          if (bus.apb_pready === 1'b1)
+            break;
+          waits++;
+          if (waits > 400) begin
+            fail($sformatf("back-to-back APB access to 0x%03h never completed", addresses[k]));
+            finish_run();
+          end
+        end
+        expected_value = model.read_value(addresses[k], 0);
+        if (bus.apb_pslverr !== !model.mapped(addresses[k]))
+          fail($sformatf("back-to-back APB %s 0x%03h: pslverr %0d", writes[k] ? "write" : "read", addresses[k],
+                         bus.apb_pslverr));
+        else if (!writes[k] && expected_value >= 0 && bus.apb_prdata !== 32'(expected_value))
+          fail($sformatf("back-to-back APB read 0x%03h: 0x%08h, expected 0x%08h", addresses[k], bus.apb_prdata,
+                         32'(expected_value)));
+        if (writes[k] && model.mapped(addresses[k]))
+          model.write_register(addresses[k], values[k]);
+        @(posedge bus.pclk);
+        #1ns;
+      end
+      bus.apb_psel = 1'b0;
+      bus.apb_penable = 1'b0;
+    endtask
+
     // ---------------------------------------------------------------
     // run control
 
@@ -1604,6 +1647,86 @@ module rsp_tb;
       apb_check(REG_SGL_BASE_LO, 0, "SGL_BASE_LO after a write during the core reset");
       apb_check(REG_CTRL, 1, "CTRL after the core reset");
       check_registers(8, 0);
+
+      // Writes that start as rst_n falls are accesses during the core reset. The APB side sees that reset
+      // only through its synchronizer, after the write has gone to the core. The second write follows a
+      // read back to back, while the read's acknowledge is still seen.
+      for (int trial = 0; trial < 2; trial++)
+        apb_write_at_core_reset(trial == 1);
+    endtask
+
+    // an APB write whose setup phase starts as rst_n falls, alone or back to back after a read
+    task apb_write_at_core_reset(bit after_read);
+      int waited;
+      @(posedge bus.pclk);
+      #1ns;
+      bus.apb_psel = 1'b1;
+      bus.apb_penable = 1'b0;
+      if (after_read) begin
+        bus.apb_pwrite = 1'b0;
+        bus.apb_paddr = REG_CTRL;
+        @(posedge bus.pclk);
+        #1ns;
+        bus.apb_penable = 1'b1;
+        waited = 0;
+        forever begin
+          @(negedge bus.pclk);
+          if (bus.apb_pready === 1'b1)
+            break;
+          waited++;
+          if (waited > 400) begin
+            fail("APB read ahead of the core reset never completed");
+            finish_run();
+          end
+        end
+        if (bus.apb_pslverr !== 1'b0 || bus.apb_prdata !== 32'd1)
+          fail($sformatf("APB read of CTRL ahead of the core reset: 0x%08h pslverr %0d", bus.apb_prdata,
+                         bus.apb_pslverr));
+      end
+      bus.rst_n = 1'b0;
+      core_reset_edge = cycle + 1;
+      clear_core_state();
+      if (after_read) begin
+        @(posedge bus.pclk);
+        #1ns;
+        bus.apb_penable = 1'b0;
+      end
+      bus.apb_pwrite = 1'b1;
+      bus.apb_paddr = REG_SGL_BASE_LO;
+      bus.apb_pwdata = 32'h5A5A_5A00;
+      @(posedge bus.pclk);
+      #1ns;
+      bus.apb_penable = 1'b1;
+      waited = 0;
+      forever begin
+        @(negedge bus.pclk);
+        if (bus.apb_pready === 1'b1)
+          break;
+        waited++;
+        if (waited > 400) begin
+          fail("APB write at the start of the core reset never completed");
+          finish_run();
+        end
+      end
+      if (bus.apb_pslverr !== 1'b1)
+        fail("APB write at the start of the core reset completed without pslverr");
+      $display("[%0d] APB write at the start of the core reset answered after %0d wait states%s", cycle, waited,
+               after_read ? string'(", back to back after a read") : string'(""));
+      @(posedge bus.pclk);
+      #1ns;
+      bus.apb_psel = 1'b0;
+      bus.apb_penable = 1'b0;
+      wait_cycles(30);
+      @(posedge bus.clk);
+      #(drive_delay / 2);
+      bus.rst_n = 1'b1;
+      core_reset_edge = -1;
+
+      // Accesses that start up to 3 pclk cycles after the reset still see it.
+      repeat (4) @(posedge bus.pclk);
+      apb_check(REG_SGL_BASE_LO, 0, "SGL_BASE_LO after a write at the start of the core reset");
+      apb_check(REG_ERROR, 0, "ERROR after a core reset");
+      apb_check(REG_FRAGMENTS, 0, "FRAGMENTS after a core reset");
     endtask
 
     // APB reset alone in mid-access
@@ -2230,7 +2353,27 @@ module rsp_tb;
       apb_check(REG_CTRL, 1, "CTRL reserved bits");
       apb_write(REG_SGL_SHIFT, 32'h0000_000D);
       apb_check(REG_SGL_SHIFT, 13, "SGL_SHIFT");
+
+      // shifts out of range are taken as 18
+      for (int i = 0; i < 2; i++) begin
+        int q;
+        q = 24'h09_01A0 + i;
+        apb_write(REG_SGL_SHIFT, i == 0 ? 32'h0000_0005 : 32'h0000_003F);
+        apb_check(REG_SGL_SHIFT, i == 0 ? 5 : 63, "SGL_SHIFT out of range");
+        single_segment_list(q, region(q) + 9, 300);
+        void'(send(0, q, 200, 1'b1, 1));
+        drain("a list at a shift taken as 18");
+      end
       apb_write(REG_SGL_SHIFT, 32'h0000_000C);
+
+      // back-to-back transfers, with an unmapped address among them
+      begin
+        bit [11:0] addresses [$] = '{REG_SGL_BASE_HI, REG_SGL_BASE_HI, 12'h01C, REG_SGL_BASE_HI, REG_CTRL,
+                                     REG_SGL_BASE_HI, 12'h100, REG_ERROR, REG_SGL_SHIFT};
+        bit writes [$] = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
+        bit [31:0] values [$] = '{32'hA5A5_0001, 0, 0, LIST_BASE[63:32], 0, 0, 32'hFFFF_FFFF, 0, 0};
+        apb_back_to_back(addresses, writes, values);
+      end
 
       // invalidate makes the next fragment miss
       apb_read(REG_MISSES, misses_before);
