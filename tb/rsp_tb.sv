@@ -2364,6 +2364,29 @@ module rsp_tb;
         void'(send(0, q, 200, 1'b1, 1));
         drain("a list at a shift taken as 18");
       end
+
+      // A fragment past the last of the 16,384 entries that a list holds at a shift of 18, after a
+      // byte at offset 0: the lane steps through all 4,096 windows and discards the rest.
+      apb_write(REG_SGL_SHIFT, 32'h0000_0012);
+      begin
+        sgl_entry_t entries [$];
+        sgl_entry_t entry;
+        int q;
+        q = 24'h09_01B0;
+        for (int j = 0; j < 16384; j++) begin
+          entry.address = region(q) + 2 * j;
+          entry.length = 1;
+          entries.push_back(entry);
+        end
+        write_list(q, entries);
+        void'(send(1, q, 1, 1'b0, 1));
+        drain("first byte of the longest list");
+        next_offset[q] = 16380;
+        void'(send(1, q, 10, 1'b1, 1));
+        drain("a fragment past the longest list", 300000);
+        apb_check(REG_ERROR, model.error_bits, "ERROR after the longest list");
+        apb_write(REG_ERROR, 32'h1F);
+      end
       apb_write(REG_SGL_SHIFT, 32'h0000_000C);
 
       // back-to-back transfers, with an unmapped address among them
