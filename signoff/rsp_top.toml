@@ -104,3 +104,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# code that no legal input reaches
+[[coverage.exclude]]
+module = "rsp_slot_alloc"
+text = ["if (access_grant) begin", "if (read_valid) begin"]
+reason = "The directory grants the allocator in the cycle that it asks, since the grant is the request itself, and returns the allocator's read in the next cycle. These conditions therefore always hold in READ, INSTALL and COMPARE, and their branches are left out whole."
+
+[[coverage.exclude]]
+module = "rsp_slot_alloc"
+text = ["default: begin"]
+reason = "The allocator's state register is reset to IDLE and only ever loaded with its six named states, so no input reaches the unused state codes."
+
+[[coverage.exclude]]
+module = "rsp_apb_regs"
+text = ["if (!apb_psel || apb_penable) begin"]
+reason = "The slave enters its response state at the edge that ends a setup phase, or during an access phase, so the master is in its access phase or idle there and the condition always holds. Only a setup phase held for a second cycle would fail it, and APB does not allow one."
