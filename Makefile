@@ -188,6 +188,7 @@ FINAL_TOP_DEF ?= $(TOP)/final.def
 FINAL_LANE_DEF ?= $(LANE)/final.def
 FINAL_TOP_SPEF ?= $(TOP)/final_%s.spef
 FINAL_LANE_SPEF ?= $(LANE)/final_%s.spef
+FINAL_LANE_VIEW ?= $(LANE)/views/rsp_lane_%s.lib
 FINAL_CLOCKS ?= propagated
 .PHONY: power flat-timing slvt measure placed-parasitics
 power:
@@ -196,8 +197,8 @@ power:
 	  --timer '$(TIMER)' --threads $(THREADS) --out $(METRICS)/power
 flat-timing:
 	$(PIN) python3 scripts/flat_timing.py --top-netlist $(FINAL_TOP_NETLIST) --lane-netlist $(FINAL_LANE_NETLIST) \
-	  --top-spef $(FINAL_TOP_SPEF) --lane-spef $(FINAL_LANE_SPEF) --clocks $(FINAL_CLOCKS) --timer '$(TIMER)' \
-	  --out $(METRICS)/flat_timing
+	  --top-spef $(FINAL_TOP_SPEF) --lane-spef $(FINAL_LANE_SPEF) --lane-view $(FINAL_LANE_VIEW) --clocks $(FINAL_CLOCKS) \
+	  --timer '$(TIMER)' --out $(METRICS)/flat_timing
 slvt:
 	python3 scripts/slvt.py --top-netlist $(FINAL_TOP_NETLIST) --lane-netlist $(FINAL_LANE_NETLIST)
 measure:

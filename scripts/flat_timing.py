@@ -73,9 +73,12 @@ def session(args, view, mode, corner):
             paths.setdefault(key, [])
             continue
         paths.setdefault(key, []).append((float(fields["slack"]), fields["from"], fields["to"]))
-    if len(paths) != 4:
+    if len([key for key in paths if key[0] != "worst"]) != 4:
         fail("boundary paths missing in %s" % log)
     warnings = re.findall(r"^\[WARNING (STA-\d+|ORD-\d+|ODB-\d+)\] (.*)$", text, re.M)
+    for line in re.findall(r"^FLAT_WORST .*$", text, re.M):
+        fields = dict(re.findall(r"(\w+)=(\S+)", line))
+        paths[("worst", fields["check"])] = [(float(fields["slack"]), fields["from"], fields["to"])]
     return figures, paths, warnings
 
 
@@ -120,6 +123,18 @@ def main():
             for view in ("flat", "views"):
                 figures = results[(view, mode, corner)][0]
                 lines.append("%-6s %-5s %-6s %10.1f %12.1f %10.1f %12.1f" % (mode, corner, view, *figures))
+
+    # worst paths of the whole design
+    lines.append("")
+    lines.append("worst paths (ps)")
+    for mode in MODES:
+        for corner in CORNERS:
+            for check in ("setup", "hold"):
+                for view in ("flat", "views"):
+                    found = results[(view, mode, corner)][1].get(("worst", check))
+                    if not found:
+                        fail("no worst %s path in the %s %s %s session" % (check, view, mode, corner))
+                    lines.append("%-5s %-4s %-5s %-5s %.1f %s -> %s" % (mode, corner, check, view, *found[0]))
 
     # worst paths across the lane boundary
     lines.append("")

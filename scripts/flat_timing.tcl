@@ -73,6 +73,15 @@ set hold_tns [sta::total_negative_slack -min]
 puts [format "FLAT view=%s mode=%s corner=%s setup_wns=%.1f setup_tns=%.1f hold_wns=%.1f hold_tns=%.1f" \
   $view $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 
+# worst path of the whole design
+foreach {check delay} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+  if {$path ne ""} {
+    puts [format "FLAT_WORST view=%s mode=%s corner=%s check=%s slack=%.1f from=%s to=%s" $view $mode $corner $check \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 # paths across the lane boundary, into and out of the lanes
 set lane_inputs {}
 set lane_outputs {}

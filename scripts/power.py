@@ -100,10 +100,10 @@ def build_bench(args, out):
     run([sys.executable, "scripts/power_cells.py", "--cells", os.path.join(build, "cells.txt"),
          "--out", os.path.join(build, "cells.v")] + libs, os.path.join(build, "cells.log"), 600)
     say("building the gate-level bench (netlists of both levels, zero delay)")
-    # Files are compiled one by one at a light optimization: grouped, or at the default, the netlists' code takes hours.
+    # Files are compiled one by one without optimization: grouped, or at the default level, the netlists take hours.
     command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "--top-module", "rsp_tb", "-j", str(args.threads), "--output-groups", "0",
-               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1", "-Mdir", os.path.join(build, "obj")] + sources
+               "-Wno-style", "--top-module", "rsp_tb", "-j", str(args.threads), "--verilate-jobs", str(args.threads), "--output-groups", "0",
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0", "-Mdir", os.path.join(build, "obj")] + sources
     run(command, os.path.join(build, "build.log"), args.build_timeout)
     if not os.path.exists(binary):
         fail("the build left no binary %s" % binary)
