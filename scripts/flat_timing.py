@@ -11,6 +11,7 @@ import time
 
 MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
+BARE_NETS_MAX = 1000
 STARTED = time.time()
 
 
@@ -76,6 +77,11 @@ def session(args, view, mode, corner):
     if len([key for key in paths if key[0] != "worst"]) != 4:
         fail("boundary paths missing in %s" % log)
     warnings = re.findall(r"^\[WARNING (STA-\d+|ORD-\d+|ODB-\d+)\] (.*)$", text, re.M)
+
+    # parasitics must cover the design, bar unloaded nets
+    bare = [int(count) for count in re.findall(r"(\d+) nets have no parasitics", text)]
+    if sum(bare) > BARE_NETS_MAX:
+        fail("%d nets without parasitics in %s" % (sum(bare), log))
     for line in re.findall(r"^FLAT_WORST .*$", text, re.M):
         fields = dict(re.findall(r"(\w+)=(\S+)", line))
         paths[("worst", fields["check"])] = [(float(fields["slack"]), fields["from"], fields["to"])]

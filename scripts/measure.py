@@ -19,6 +19,7 @@ DIE_TOLERANCE = 0.05
 CHANNEL_MAX_UM = 12.0
 LANE_COUNT = 4
 TREE_LEAF_FANOUT_MAX = 200
+BARE_NETS_MAX = 1000
 STARTED = time.time()
 
 
@@ -63,6 +64,9 @@ def session(args, level, def_file, spef, corner):
     if result.returncode != 0 or "measure: done" not in text:
         print(text[-2000:])
         fail("timer exit %d: see %s" % (result.returncode, log))
+    bare = sum(int(count) for count in re.findall(r"(\d+) nets have no parasitics", text))
+    if spef != "estimate" and bare > BARE_NETS_MAX:
+        fail("%d nets without parasitics in %s" % (bare, log))
     figures = {}
     for line in re.findall(r"^MEASURE (.*)$", text, re.M):
         words = line.split()

@@ -18,6 +18,7 @@ PERIOD_NS = 0.909
 IDLE_LIMIT = 0.15
 PARTIAL_LIMIT = 0.45
 ANNOTATION_MIN = 0.95
+BARE_NETS_MAX = 1000
 SRAM_MODELS = ["models/fakeram7_256x34.v", "models/fakeram7_64x256.v", "models/fakeram_256x64.v", "models/fakeregfile_64x64.v"]
 BENCH = ["tb/rsp_ref_model.sv", "tb/rsp_tb_bus.sv", "tb/rsp_tb.sv"]
 SRAM_ENABLES = {"ce_in", "ren_in", "wen_in"}
@@ -270,6 +271,10 @@ def main():
             "POWER_BEGIN_PS": str(begin_ps), "POWER_END_PS": str(end_ps), "POWER_CLOCKS": args.clocks, "POWER_OUT": folder,
         }
         run(shlex.split(args.timer) + ["scripts/power.tcl"], os.path.join(folder, "power.log"), args.timer_timeout, environment)
+        with open(os.path.join(folder, "power.log")) as handle:
+            bare = sum(int(count) for count in re.findall(r"(\d+) nets have no parasitics", handle.read()))
+        if args.top_spef != "none" and bare > BARE_NETS_MAX:
+            fail("%s: %d nets without parasitics" % (load, bare))
         results[load] = summarize(folder, counts, scopes, start, end)
         os.remove(vcd)
 
@@ -300,10 +305,10 @@ def summarize(folder, counts, scopes, start, end):
         fail("%s: %d instances, %d registers and %d SRAMs read" % (folder, len(instances), len(registers), len(srams)))
 
     # activity coverage
-    match = re.search(r"annotated\D+(\d+)\D+of\D+(\d+)", annotation)
+    sources = {name: int(count) for name, count in re.findall(r"^\s*(\w+)\s+(\d+)\s*$", annotation, re.M)}
     share = None
-    if match:
-        share = int(match.group(1)) / max(1, int(match.group(2)))
+    if "unannotated" in sources and sum(sources.values()):
+        share = 1 - sources["unannotated"] / sum(sources.values())
 
     # sum by level and kind
     power = {}
