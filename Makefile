@@ -340,9 +340,9 @@ ci-flow:
 	echo "ci-flow: lane equivalence and early sign-off exit $$lane_status, top early sign-off exit $$top_status"; \
 	test $$lane_status -eq 0 -a $$top_status -eq 0
 
-# function checks of both levels side by side: lock, design description, the testbench in every run and
-# its mutants
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# function checks of both levels side by side: lock, design description, the testbench in every run, its
+# coverage and its mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_CORES ?= 3
 ci-function:
 	@mkdir -p $(BUILD)/ci
