@@ -149,10 +149,31 @@ dict for {name pins} $sram_pins {
 }
 detailed_placement
 
-# clock each root gate's enable flop from the gate's own clock net
+# clock each root gate's enable flop from the gate's own clock net, and stand it beside the gate again
+# The tree builder moves a root gate toward its sinks, so the flop and the inverter between them follow it.
 foreach {iterm gate} $root_clocked {
+  set flop [$iterm getInst]
   $iterm connect [[$gate findITerm CLK] getNet]
-  puts "clock tree: [[$iterm getInst] getName] clocked on [[[$gate findITerm CLK] getNet] getName]"
+  set followers [list $flop]
+  foreach enable_iterm [[[$gate findITerm ENA] getNet] getITerms] {
+    set driver [$enable_iterm getInst]
+    if {[$enable_iterm isOutputSignal] && [regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      lappend followers $driver
+    }
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  foreach cell $followers {
+    $cell setLocation $gate_x $gate_y
+    $cell setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach {iterm gate} $root_clocked {
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [[$iterm getInst] getLocation] flop_x flop_y
+  puts [format "clock tree: %s clocked on %s, %.1f um from its gate at (%.1f, %.1f)" [[$iterm getInst] getName] \
+    [[[$gate findITerm CLK] getNet] getName] [expr {double(abs($gate_x - $flop_x) + abs($gate_y - $flop_y)) / $dbu}] \
+    [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]
 }
 
 # time the tree with the constraints read again
