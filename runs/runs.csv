@@ -14,3 +14,13 @@ lane-4,rsp_lane,placed and legalized,+54.9,0,not run,not run,not run,27338,"56,4
 top-4,rsp_top,placed and legalized,+25.8,0,not run,not run,not run,182201,"82,184 netlist (25,498 registers)",runs/bench_first_runs.rst
 lane-5,rsp_lane,placed and legalized,+35.2,0,not run,not run,not run,25937,"50,453 netlist (12,961 registers), WINDOW_DEPTH 4",runs/window_depth_four.rst
 top-5,rsp_top,placed and legalized,-14.0,-52.4,not run,not run,not run,174771,"75,204 netlist (20,863 registers), 4 write data credits",runs/window_depth_four.rst
+lane-6,rsp_lane,"tree, routed, ECO, GDS and views",+28.3,0,"+8.4 (FF), +29.6 (SS)","0 over the tracks (3 gcell edges over the held-back capacity)","0 router markers, 0 antenna",25938,"59,700 with taps (50,381 synthesized)",runs/lane_routed.rst
+lane-signoff-1,rsp_lane,"full sign-off of lane-6: 24 pass; fail structure, ir, coverage, record",+37.7,,+9.5,,"drc pass (56 of 280 windows), lvs pass",25938,,runs/lane_signoff.rst
+top-6,rsp_top,"tree and global route, stopped on congestion",-259.2,,"+2.2 (FF, after the tree)","10,511 gcells over capacity",not run,174771,"75,204 synthesized",runs/top_routing.rst
+top-7,rsp_top,"global route; detailed route stopped (lane pins off the tracks)",-29.0,-104.1,+12.0 (FF),"0 over the tracks (281 gcell edges over the held-back capacity)",not run,214764,"75,204 synthesized",runs/top_routing.rst
+top-8,rsp_top,"tree, routed, ECO, GDS",-95.4,-8402.6,+7.1 (FF),"0 over the tracks (469 gcell edges over the held-back capacity)","2 router markers, 0 antenna",214764,"133,619 with lanes and taps (75,049 synthesized)",runs/top_routing.rst
+top-9,rsp_top,"tree with trunks buffered every 50 um, routed, ECO, final",+1.0,0,+6.1 (FF),"0 over the tracks (417 gcell edges over the held-back capacity)","2 router markers, 0 antenna",214764,"126,042 with lanes and taps",runs/top_routing.rst
+lane-7,rsp_lane,"lane-6 with M5 straps over the SRAMs 1.08 um apart and tree trunks buffered every 50 um: routed, ECO, GDS, views",+32.5,0,"+10.0 (FF), +24.8 (SS)",0 over the tracks,"0 router markers, 0 antenna",25938,"60,811 with taps (50,376 synthesized)",runs/lane_routed.rst
+top-10,rsp_top,"lane-7's views, clock and reset pins on tracks: routed, ECO, GDS",+2.4,0,+10.2 (FF),0 over the tracks,"0 router markers, 0 antenna",214764,"132,122 with lanes and taps",runs/top_routing.rst
+top-11,rsp_top,"root gates held at the clock pin: routed, ECO, GDS",-193.4,-4013.6,+9.1 (FF),0 over the tracks (427 gcell edges over the held-back capacity),"0 router markers, 0 antenna",214764,"133,847 with lanes and taps",runs/top_routing.rst
+top-12,rsp_top,"enable flops beside their moved gates: routed, ECO, final (own folder)",+0.3,0,+8.5 (FF),0 over the tracks,"0 router markers, 0 antenna",214764,"131,853 with lanes and taps",runs/top_routing.rst

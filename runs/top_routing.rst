@@ -102,3 +102,49 @@ Setup is read at the slow corner and hold at the fast corner, on extracted wires
 on. The two router markers of both runs are the clock and reset pins, which the floorplan put off the M5
 tracks (``RightWayOnGridOnly`` at x = 416.016 and 416.976 um); they are now snapped onto the tracks. Run
 top-9 was made from the scripts of its commit in a folder of its own, on the lane of ``runs/lane_routed.rst``.
+
+Runs top-10 to top-12: where the root gates stand
+-------------------------------------------------
+
+Run top-10, on the lane of run lane-7 and with the clock and reset pins on tracks, routed to GDS with no
+router marker and closed after the ECO at setup +2.4 ps and hold +10.2 ps. Sign-off's timing preview of it
+(``--only slack,electrical,clocks``) then found the tree builder had moved the root gates from the clock pin
+toward their sinks (the gate of lane 0 to x = 91 um, beside the lane's clock pin), while their enable flops,
+taken off the tree and hung on their gates' nets afterwards, had stayed at the clock pin::
+
+   clkbuf_leaf_0_clk/Y (BUFx16f_ASAP7_75t_L) (91, 112)
+   u_clock_ctrl.g_lane_gate[0].u_gate.u_icg/CLK input (ICGx1_ASAP7_75t_R) (91, 112)
+   u_clock_ctrl.lane_enable[0]$_SDFF_PP1_/CLK input (SDFHx1_ASAP7_75t_R) (442, 7)
+   u_clock_ctrl.lane_enable[0]$_SDFF_PP1_/CLK  320.00  359.30  -39.30 (VIOLATED)
+
+The same preview read setup at -2.9 ps (``axw1_awready`` to the write arbiter) where the flow read +2.4 ps.
+
+Run top-11 held the root gates, their inverters and enable flops beside the clock pin (placement status
+FIRM) through the tree, as the plan places them. The enable paths then missed by up to 193 ps: each enable
+flop is clocked at the root, ahead of the tree, while its input is logic after registers that the tree
+clocks about 400 ps later (``lane_enable <= lane_busy | ...`` in the clock control, from the ingress and
+crossbar state)::
+
+   Startpoint: g_stream[1].u_ingress.busy_valid$_SDFF_PP0_
+   Endpoint: u_clock_ctrl.lane_enable[0]$_SDFF_PP1_
+   slack (VIOLATED)                                      -175.9
+
+The plan's answer to this hazard is an enable fed by a balanced register one cycle earlier, with no logic
+between; the RTL has logic there, so gates at the clock pin cannot close. Run top-12 leaves the gates where
+the tree builder puts them and moves each enable flop and its inverter beside its gate after the tree.
+
+=============================================== =============== =============== ===============
+Figure                                          top-10          top-11          top-12
+=============================================== =============== =============== ===============
+Root gates                                      moved by the    held at the     moved by the
+                                                tree builder    clock pin       tree builder
+Enable flops                                    at the clock    at the clock    beside their
+                                                pin             pin             gates
+Tree, repaired setup / hold                     -24.9 / +0.4    -261.2 / +12.0  -127.2 / +1.3
+Global route, repaired setup / hold             +8.3 / +12.0    -240.3 / +12.2  -62.9 / +4.8
+After the ECO, setup (SS) / hold (FF)           +2.4 / +10.2    -193.4 / +9.1   +0.3 / +8.5
+Clock pin slew over its limit                   1 pin           not checked     none
+=============================================== =============== =============== ===============
+
+Figures are in ps, from the flow's extraction. Run top-12 was first made in a folder of its own on the same
+lane, and then again in ``build/top`` by ``make final-top`` for sign-off.
