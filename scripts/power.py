@@ -236,7 +236,7 @@ def main():
                 target.write(line)
         say("%s netlist: %d physical cells left out of %s" % (level, dropped, copy))
         setattr(args, "%s_sim" % level, copy)
-    args.sources = ["clocks %s" % args.clocks] + [describe(path) for path in inputs]
+    args.sources = ["clocks %s" % args.clocks] + [describe(path) for path in inputs + BENCH + SRAM_MODELS]
     for line in args.sources:
         say("input " + line)
     binary = build_bench(args, args.out)
