@@ -89,9 +89,11 @@ The views agree with the flat design on setup across the boundary to within 1 ps
 path at the slow corner is 17.7 ps better on the views than flat, and the whole design's worst hold at the
 slow corner moves from 26.1 ps (views, an outbound write data path) to 8.6 ps (flat, the input
 ``ing_data[406]`` into ``g_stream[1].u_ingress.stage1[150]``). The port delays count from the mean clock
-arrival at the registers, and flat that mean also takes in the lanes' 51,844 registers. Port paths therefore
-shift between the two timings, and flat port slacks are not the figures that sign-off judges. This shift was
-not checked path by path in this run.
+arrival at the registers, and flat that mean also takes in the lanes' 51,844 registers. A second session
+on the same files timed this one path both ways: the mean arrival is 635.9 ps on the views and 615.9 ps flat,
+the input's external delay starts from 588.1 and 569.7 ps, and its hold slack is 27.0 and 8.6 ps. Port paths
+therefore shift by about 18 ps between the two timings, and the flat port slacks are not the figures that
+sign-off judges.
 
 Bad input
 ---------
