@@ -1528,21 +1528,26 @@ module rsp_tb;
       if (worst < 100)
         fail($sformatf("one-bank fragment rate %0d%% is below the specification's one per four cycles", worst));
 
-      // each stream repeats an installed queue pair of the same bank, which needs no lookup
-      for (int s = 0; s < STREAMS; s++)
-        void'(send(s, even[s], 32, 1'b0, 2));
-      drain("first of the repeated queue pairs");
-      start_measure();
-      for (int n = 0; n < 80; n++) begin
-        for (int s = 0; s < STREAMS; s++)
-          void'(send(s, even[s], 32, 1'b0, 2));
-      end
-      drain("repeated queue pairs");
-      measuring = 1'b0;
+      // Each stream in turn repeats an installed queue pair of that bank, which needs no lookup, while
+      // the two streams whose lanes write through the other port change queue pairs and keep the bank's
+      // lookups busy. The stream whose lane shares the repeating lane's write port stays idle.
       worst = 1000;
-      for (int s = 0; s < STREAMS; s++) begin
-        rate = stream_rate(s, 2);
-        $display("stream %0d, one queue pair repeated: fragment rate %0d%% of one per two cycles", s, rate);
+      for (int repeating = 0; repeating < STREAMS; repeating++) begin
+        void'(send(repeating, even[repeating], 32, 1'b0, 2));
+        drain("first of the repeated queue pair");
+        start_measure();
+        for (int n = 0; n < 40; n++) begin
+          for (int s = 0; s < STREAMS; s++) begin
+            if (s == repeating)
+              void'(send(s, even[s], 32, 1'b0, 2));
+            else if (s / 2 != repeating / 2)
+              void'(send(s, even[4 * (n % 4) + s], 32, 1'b0, 2));
+          end
+        end
+        drain("one queue pair repeated");
+        measuring = 1'b0;
+        rate = stream_rate(repeating, 2);
+        $display("stream %0d, one queue pair repeated: fragment rate %0d%% of one per two cycles", repeating, rate);
         worst = rate < worst ? rate : worst;
       end
       $display("FIGURE repeat_rate_pct %0d", worst);
