@@ -1913,7 +1913,29 @@ module rsp_tb;
       end
       install(qpns, streams);
       huge_segments(qpns);
-      check_registers(16, 0);
+
+      // In each lane a new message of four pieces, then single pieces of two other slots, so that those
+      // wait at stages 8 and 9 while the pieces pass, with the next header from another slot.
+      qpns.delete();
+      streams.delete();
+      for (int i = 0; i < 12; i++) begin
+        qpns.push_back(24'h06_01C0 + i);
+        streams.push_back(i % 4);
+        if (i < 4)
+          spread_list(qpns[i], '{20, 20, 20, 20}, 1'b1);
+        else
+          single_segment_list(qpns[i], region(qpns[i]) + random_range(0, 63), 1 << 16);
+      end
+      install(qpns, streams);
+      for (int round = 0; round < 16; round++) begin
+        for (int i = 0; i < 4; i++) begin
+          void'(send(i, qpns[i], 80, 1'b1, 1));
+          void'(send(i, qpns[i + 4], random_range(1, 32), 1'b0, 1));
+          void'(send(i, qpns[i + 8], random_range(1, 32), 1'b0, 1));
+        end
+      end
+      drain("single pieces behind four pieces");
+      check_registers(28, 0);
     endtask
 
     // A list of eight segments of about 512 MiB that reaches past message offset 2**32. The segment
