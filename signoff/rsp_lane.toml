@@ -54,3 +54,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# test_mode stands on the lane's boundary for the top's test wiring, but the lane holds no clock gate
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's clock is gated at the top's root gates, so the lane holds no clock gate whose test enable it would drive; the port stays so that the lane's ports match the plan's lane interface"

@@ -120,3 +120,21 @@ reason = "The allocator's state register is reset to IDLE and only ever loaded w
 module = "rsp_apb_regs"
 text = ["if (!apb_psel || apb_penable) begin"]
 reason = "The slave enters its response state at the edge that ends a setup phase, or during an access phase, so the master is in its access phase or idle there and the condition always holds. Only a setup phase held for a second cycle would fail it, and APB does not allow one."
+
+# fixed fields of the AXI ports: 32-byte INCR beats, window reads of two beats, bursts of at most 16 beats,
+# line-aligned write addresses and one ID bit a lane (the interface specification, AXI4 ports)
+[[allow]]
+what = "constant_output"
+names = ["axr_arburst", "axr_arlen", "axr_arsize", "axw0_awaddr[0]", "axw0_awaddr[1]", "axw0_awaddr[2]",
+         "axw0_awaddr[3]", "axw0_awaddr[4]", "axw0_awburst", "axw0_awid[1]", "axw0_awid[2]", "axw0_awid[3]",
+         "axw0_awlen[4]", "axw0_awlen[5]", "axw0_awlen[6]", "axw0_awlen[7]", "axw0_awsize", "axw1_awaddr[0]",
+         "axw1_awaddr[1]", "axw1_awaddr[2]", "axw1_awaddr[3]", "axw1_awaddr[4]", "axw1_awburst", "axw1_awid[1]",
+         "axw1_awid[2]", "axw1_awid[3]", "axw1_awlen[4]", "axw1_awlen[5]", "axw1_awlen[6]", "axw1_awlen[7]",
+         "axw1_awsize"]
+reason = "AXI fields that the specification fixes: every beat is 32 bytes, INCR, window reads have one length, bursts hold at most 16 beats at line-aligned addresses, and a write ID names only the lane"
+
+# inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "axw0_bid", "axw1_bid"]
+reason = "registers are word-aligned, so address bits 1:0 are ignored, and write responses are counted per port in order, so their ID is not read"
