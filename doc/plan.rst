@@ -437,6 +437,32 @@ the AXI read pins. The APB pins and ``rsp_apb_regs`` sit at the west end. All 2,
 south edge, whose 720 um give about 17,500 pin positions on every second track of M3 and M5. The 1,316
 ingress pins need about 54 um of it.
 
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outlines below are fixed at RTL freeze and are the die-area goal of both levels. They come from the
+routed layouts of the frozen RTL, measured by ``make measure`` (run record "SLVT share and measured
+floorplan, first runs").
+
+The lane's routed cells, taps and macros fill 13,907 um2. At 54% utilization that gives 25,754 um2, or
+196.6 x 131.0 um at 3:2. The lane's core of 197.3 x 131.5 um (53.6%, aspect ratio 1.50) therefore stays,
+and with its margins the lane is 199.4 x 133.7 um.
+
+The top's width follows from the lanes: four lanes, three channels of 10 um and 4.3 um of margin give
+832.0 um. At 54% utilization the top's own routed cells and macros (19,114 um2) would need a south band of
+only 43 um. The band is set by wiring instead. Every east-west wire of the top runs below the lanes, and a
+band of 72 um left 10,511 gcells over capacity at global route (run record "Top: clock tree and
+routing", run top-6), while 120 um routed. The top is therefore 832.0 x 258.1 um (0.215 mm2).
+
+=============== ======================= ======================= ===================================
+Level           Planned                 Fixed at RTL freeze     Set by
+=============== ======================= ======================= ===================================
+``rsp_lane``    about 170 x 113 um      199.4 x 133.7 um        area at 54% utilization and 3:2
+                                        (core 197.3 x 131.5 um)
+``rsp_top``     about 720 x 190 um      832.0 x 258.1 um        the lanes' width and the top's
+                                                                east-west wiring
+=============== ======================= ======================= ===================================
+
 Timing budgets
 --------------
 
