@@ -279,6 +279,11 @@ module rsp_tb;
     int unsigned     bursts_taken = 0;
     int unsigned     beats_taken = 0;
 
+    // bytes of each write beat, per queue pair, while the hold rule is checked
+    bit              record_groups = 1'b0;
+    longint unsigned group_start [int][$];
+    int              group_size [int][$];
+
     // read port state
     read_t           read_queue [$];
     bit              read_fail [longint unsigned];
@@ -533,6 +538,12 @@ module rsp_tb;
     function void check_write_beat(int port, inout write_address_t burst, input write_beat_t beat);
       longint unsigned line;
       longint          written_at;
+      int              beat_qpn;
+      longint unsigned beat_start;
+      int              beat_bytes;
+      beat_qpn = -1;
+      beat_start = 0;
+      beat_bytes = 0;
       line = burst.address + 32 * burst.done;
       written_at = burst.presented > beat.presented ? burst.presented : beat.presented;
       if (beat.last != (burst.done == burst.beats - 1))
@@ -555,6 +566,11 @@ module rsp_tb;
         item = expected[address].pop_front();
         pending_bytes--;
         host_memory[address] = value;
+        if (beat_qpn < 0) begin
+          beat_qpn = item.qpn;
+          beat_start = address;
+        end
+        beat_bytes++;
         if (value != item.data)
           fail($sformatf("byte 0x%0h of fragment %0d (qpn 0x%0h): wrote 0x%02h, expected 0x%02h", address, item.fragment,
                          item.qpn, value, item.data));
@@ -574,6 +590,10 @@ module rsp_tb;
         if (fragments[item.fragment].first_write < 0)
           fragments[item.fragment].first_write = written_at;
         fragments[item.fragment].last_write = written_at;
+      end
+      if (record_groups && beat_qpn >= 0) begin
+        group_start[beat_qpn].push_back(beat_start);
+        group_size[beat_qpn].push_back(beat_bytes);
       end
     endfunction
 
@@ -2073,7 +2093,7 @@ module rsp_tb;
 
       // Slots are taken lowest first, so the last four installs hold slot 63 of each lane, whose number
       // has every bit set, for held lines merged back to back.
-      single_bytes(qpns[252:255], 2);
+      single_bytes(qpns[252:255], 3);
 
       // Pile 1, 2, 4 and 8 fragments up in every slot behind stalled writes, then take every directory
       // entry over with a queue pair of another tag. Each of those misses waits until the slot is idle,
@@ -2206,7 +2226,7 @@ module rsp_tb;
       drain("held-line merge");
 
       // back-to-back single bytes on every lane, held and merged in pairs
-      single_bytes(qpns[0:3], 2);
+      single_bytes(qpns[0:3], 3);
 
       // host changes a byte between two messages on one line
       q = 24'h08_0100;
@@ -2239,38 +2259,74 @@ module rsp_tb;
         int beats_before;
         int lines;
         int count;
+        longint unsigned want_start [int][$];
+        int want_size [int][$];
         beats_before = beats_taken;
         lines = 0;
-        // Runs of 97 and then 98 bytes start each pass at another entry of the lanes' fragment tables.
-        count = 97 + pass;
+        // Past the first line end, the bytes held for the next are those at even addresses, so one
+        // message byte skipped before each later pass moves the held bytes to fragment table entries of
+        // the other parity. The skip sets ERROR.ORDER, which the model follows.
+        count = 98;
         foreach (targets[i]) begin
+          longint unsigned first;
           longint unsigned held_line;
           bit held;
+          if (pass > 0)
+            next_offset[targets[i]] += 1;
+          first = model.lists[targets[i]][0].address + next_offset[targets[i]];
           held = 1'b0;
           for (int k = 0; k < count; k++) begin
             longint unsigned line;
-            line = (model.lists[targets[i]][0].address + next_offset[targets[i]] + k) >> 5;
+            line = (first + k) >> 5;
             if (held && held_line == line) begin
-              lines++;
+              want_start[targets[i]].push_back(first + k - 1);
+              want_size[targets[i]].push_back(2);
               held = 1'b0;
             end else begin
-              if (held)
-                lines++;
+              if (held) begin
+                want_start[targets[i]].push_back(first + k - 1);
+                want_size[targets[i]].push_back(1);
+              end
               held = k < count - 1;
               held_line = line;
-              if (k == count - 1)
-                lines++;
+              if (k == count - 1) begin
+                want_start[targets[i]].push_back(first + k);
+                want_size[targets[i]].push_back(1);
+              end
             end
           end
+          lines += want_start[targets[i]].size();
           for (int k = 0; k < count; k++)
             void'(send_own(targets[i], 1, 1'b0, 1));
         end
+        group_start.delete();
+        group_size.delete();
+        record_groups = 1'b1;
         drain("single bytes back to back");
+        record_groups = 1'b0;
         $display("[%0d] %0d write beats for back-to-back single bytes, %0d by the hold rule", cycle,
                  beats_taken - beats_before, lines);
         if (beats_taken - beats_before != lines)
           fail($sformatf("back-to-back single bytes took %0d write beats, the hold rule gives %0d",
                          beats_taken - beats_before, lines));
+
+        // compare each beat's bytes with the hold rule
+        foreach (targets[i]) begin
+          int q;
+          q = targets[i];
+          for (int g = 0; g < want_start[q].size(); g++) begin
+            if (g >= group_start[q].size()) begin
+              fail($sformatf("qpn 0x%0h: %0d write beats for single bytes, the hold rule gives %0d", q,
+                             group_start[q].size(), want_start[q].size()));
+              break;
+            end
+            if (group_start[q][g] != want_start[q][g] || group_size[q][g] != want_size[q][g]) begin
+              fail($sformatf("qpn 0x%0h: write beat %0d of single bytes holds %0d bytes at 0x%0h, the hold rule gives %0d at 0x%0h",
+                             q, g, group_size[q][g], group_start[q][g], want_size[q][g], want_start[q][g]));
+              break;
+            end
+          end
+        end
       end
     endtask
 
