@@ -54,16 +54,16 @@ exits 1. Hold is met in both modes at both corners.
 
 Worst paths across the lane boundary, in ``func`` (ps):
 
-========= ====== ===== ====== ====== =====================================================================
-Direction Check  Corner Flat  Views  Flat path
-========= ====== ===== ====== ====== =====================================================================
-inbound   setup  slow  -56.2  -55.6  ``u_xbar.select_stream[0]`` to ``u_lane0/u_inbound.pin_data[21]``
-inbound   hold   slow  79.3   97.0   ``scan_in[16]`` to ``u_lane2/u_inbound.pin_data[54]/SI``
-inbound   hold   fast  21.7   22.1   ``scan_in[5]`` to ``u_lane0/u_refill.refill_window[9]/SI``
-outbound  setup  slow  -157.9 -158.8 ``u_lane0/u_writer.w_valid`` to ``u_clock_ctrl.lane_enable[0]``
-outbound  hold   slow  26.3   26.1   ``u_lane0/u_writer.w_data[165]`` to ``u_write_arb0`` data entry
-outbound  hold   fast  18.1   18.3   ``u_lane1/u_refill.refill_qpn[12]`` to ``u_refill.issue_qpn[12]``
-========= ====== ===== ====== ====== =====================================================================
+========= ====== ====== ====== ====== =====================================================================
+Direction Check  Corner Flat   Views  Flat path
+========= ====== ====== ====== ====== =====================================================================
+inbound   setup  slow   -56.2  -55.6  ``u_xbar.select_stream[0]`` to ``u_lane0/u_inbound.pin_data[21]``
+inbound   hold   slow   79.3   97.0   ``scan_in[16]`` to ``u_lane2/u_inbound.pin_data[54]/SI``
+inbound   hold   fast   21.7   22.1   ``scan_in[5]`` to ``u_lane0/u_refill.refill_window[9]/SI``
+outbound  setup  slow   -157.9 -158.8 ``u_lane0/u_writer.w_valid`` to ``u_clock_ctrl.lane_enable[0]``
+outbound  hold   slow   26.3   26.1   ``u_lane0/u_writer.w_data[165]`` to ``u_write_arb0`` data entry
+outbound  hold   fast   18.1   18.3   ``u_lane1/u_refill.refill_qpn[12]`` to ``u_refill.issue_qpn[12]``
+========= ====== ====== ====== ====== =====================================================================
 
 Diagnosis
 ---------

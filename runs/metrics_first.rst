@@ -95,8 +95,8 @@ Input                                                Outcome
 ``make slvt`` before the top's final netlist existed ``slvt: no netlist build/top/final.v``, exit 2
 the lane's netlist given as the top's                ``slvt: the top netlist holds 0 lanes, not 4``,
                                                      exit 1
-the top's placed DEF (no clock tree), wires          ``top clock tree (slow): none: 0 tree cells, a
-estimated from the placement                         clock net with 4981 register loads``, exit 1
+the top's placed DEF (no clock tree), wires          ``top clock tree (slow): none``, 0 tree cells and a
+estimated from the placement                         clock net with 4,981 register loads, exit 1
 the lane's DEF given as the top's                    the timer stops on the lane's SRAMs, which the
                                                      top's LEF lacks (ODB-0421), exit 1
 ==================================================== ==================================================
