@@ -49,8 +49,9 @@ shift fast   flat   479.0      0          2.7       0
 shift fast   views  476.2      0          3.3       0
 ===== ====== ====== ========== ========== ========= =========
 
-All figures are in ps. Flat timing fails on setup in ``func`` at the slow corner, so ``make flat-timing``
-exits 1. Hold is met in both modes at both corners.
+All figures are in ps. Flat timing fails on setup in ``func`` at the slow corner, so the first run of
+``make flat-timing`` exits 1. Hold is met in both modes at both corners. The rerun below, on the top's later
+final layout, passes.
 
 Worst paths across the lane boundary, in ``func`` (ps):
 
@@ -82,8 +83,8 @@ The enable flip-flop is clocked at the root, as the plan places it, so it captur
 registers behind the tree launch. The plan feeds it from a balanced register one cycle earlier with no logic
 in between, so that the lost insertion delay falls on a wire. Here about 320 ps of logic lies between the
 lane's write-valid register and the enable flip-flop, so the path misses by 158 ps. The views show the same
-miss, so the top's own sign-off will see it too. This is a design finding for the root-gate enable logic; the
-script only reports it.
+miss, so the top's own sign-off would see it too. This is a design finding for the root-gate enable logic;
+the script only reports it.
 
 The views agree with the flat design on setup across the boundary to within 1 ps. On hold, the inbound scan
 path at the slow corner is 17.7 ps better on the views than flat, and the whole design's worst hold at the
@@ -94,6 +95,30 @@ on the same files timed this one path both ways: the mean arrival is 635.9 ps on
 the input's external delay starts from 588.1 and 569.7 ps, and its hold slack is 27.0 and 8.6 ps. Port paths
 therefore shift by about 18 ps between the two timings, and the flat port slacks are not the figures that
 sign-off judges.
+
+Rerun on the top's final layout of 13:53
+----------------------------------------
+
+The top's flow was run again after the first run, and its final files were rewritten at 13:53 UTC (top
+``final.v`` bbbe026fcc0d, ``final_slow.spef`` f43fe3fb92d2); the lane's files and views were unchanged.
+``make flat-timing`` on those files passes.
+
+===== ====== ================= ================= ================= =================
+Mode  Corner Setup WNS, flat   Setup WNS, views  Hold WNS, flat    Hold WNS, views
+===== ====== ================= ================= ================= =================
+func  slow   -193.4 to 0.3     -193.4 to 0.3     8.6 to 17.5       26.1 to 29.3
+func  fast   166.6 to 189.2    163.7 to 186.7    2.7 to 8.5        3.3 to 8.5
+shift slow   180.7 to 203.6    158.9 to 183.3    8.6 to 17.5       26.1 to 29.3
+shift fast   479.0 to 485.3    476.2 to 482.8    2.7 to 8.5        3.3 to 8.5
+===== ====== ================= ================= ================= =================
+
+Each cell gives the first run, then the rerun, in ps. Setup TNS is 0 in every session of the rerun. The
+worst setup path still ends at a root gate's enable flip-flop, now from the crossbar's credit counter
+(``u_xbar.credit[13]`` to ``u_clock_ctrl.lane_enable[3]``, +0.3 ps), so the logic ahead of the enable
+flip-flops remains the design's tightest point. Across the boundary, the worst inbound setup path is +4.7 ps
+flat and +5.2 ps on the views, the worst outbound one +13.4 and +12.5 ps, and the worst hold path at the
+fast corner +27.7 and +31.3 ps (inbound scan). The flat whole-design hold at the slow corner (17.5 ps, the
+input ``axr_rvalid``) again sits below the views' figure by the port-delay shift described above.
 
 Bad input
 ---------

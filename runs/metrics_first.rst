@@ -86,6 +86,34 @@ The top die fails the plan's outline by 16% in width and 36% in height. The plac
 south band below the lanes is now about 120 um high against the plan's 75 um. The outlines are not frozen
 yet, so this stays a listed miss.
 
+Rerun on the top's final layout of 13:53
+----------------------------------------
+
+The top's flow was run again after these runs, and its final files were rewritten at 13:53 UTC (top
+``final.v`` bbbe026fcc0d, ``final.def`` ed13c2e2730a, ``final_slow.spef`` f43fe3fb92d2); the lane's files
+were unchanged. Both scripts were run again on them.
+
+============================================= ===================== =====================
+Figure                                        13:09 layout          13:53 layout
+============================================= ===================== =====================
+top SLVT share (own cells)                    10.1% of 125,044      7.4% of 123,050
+overall SLVT share                            6.4%                  5.5%
+top die                                       832.0 x 258.1 um      832.0 x 258.1 um
+top core utilization                          19.9%                 19.8%
+channels between lanes                        10.10, 9.95, 9.95 um  10.10, 9.95, 9.95 um
+top ``clk`` insertion delay, slow (ps)        37.6 to 709.5, mean   268.2 to 682.7, mean
+                                              635.9                 613.8
+top ``clk`` skew, setup and hold, slow (ps)   689.5 and -637.9      421.6 and -383.8
+top ``clk`` insertion delay, fast (ps)        21.2 to 413.4, mean   168.2 to 405.1, mean
+                                              372.2                 368.5
+top ``clk`` skew, setup and hold, fast (ps)   415.9 and -377.3      252.9 and -219.6
+``clk`` at the lanes' clock pins, slow (ps)   336.4 to 418.5        327.6 to 389.5
+============================================= ===================== =====================
+
+In the later layout the root gates' enable flip-flops take their clock about 230 ps later (268.2 ps at the
+earliest), which halves the skew that the timer reports. ``make slvt`` passes and ``make measure`` still
+fails on the top die alone.
+
 Bad inputs
 ----------
 
