@@ -15,7 +15,6 @@ BARE_NETS_MAX = 1000
 STARTED = time.time()
 
 
-
 # an input with its date and content hash, so a figure names the file it came from
 def describe(path):
     if not os.path.isfile(path):
@@ -26,6 +25,7 @@ def describe(path):
             digest.update(block)
     stamp = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(path)))
     return "%s (%s UTC, sha256 %s)" % (path, stamp, digest.hexdigest()[:12])
+
 
 def say(text):
     print("flat [%5.0f s]: %s" % (time.time() - STARTED, text), flush=True)

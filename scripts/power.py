@@ -27,7 +27,6 @@ PHYSICAL = re.compile(r"(FILLER|FILLCELL|TAPCELL|DECAP)\w*_ASAP7")
 STARTED = time.time()
 
 
-
 # an input with its date and content hash, so a figure names the file it came from
 def describe(path):
     if not os.path.isfile(path):
@@ -38,6 +37,7 @@ def describe(path):
             digest.update(block)
     stamp = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(path)))
     return "%s (%s UTC, sha256 %s)" % (path, stamp, digest.hexdigest()[:12])
+
 
 def say(text):
     print("power [%5.0f s]: %s" % (time.time() - STARTED, text), flush=True)
@@ -160,7 +160,7 @@ def sram_activity(vcd, begin_ps, end_ps):
             for path, name in entries:
                 if path in sram_scopes:
                     watched.setdefault(code, []).append((path, name))
-                    counts[(path, name)] = {"rises": 0, "high_ps": 0, "high_at_start": False}
+                    counts[(path, name)] = {"rises": 0, "high_ps": 0}
         if not watched:
             fail("no SRAM enable found in %s" % vcd)
         time_ps = 0
@@ -189,12 +189,14 @@ def sram_activity(vcd, begin_ps, end_ps):
                     counts[key]["high_ps"] += time_ps - since.get(key, begin_ps)
                     since.pop(key, None)
 
-    # close the window
+    # close the window, counting an enable held high since before it
     for code, keys in watched.items():
         for key in keys:
             if key in since:
                 counts[key]["high_ps"] += end_ps - since[key]
-    return counts, sram_scopes
+            elif values.get(code) == "1" and counts[key]["rises"] == 0 and counts[key]["high_ps"] == 0:
+                counts[key]["high_ps"] += end_ps - begin_ps
+    return counts
 
 
 def main():
@@ -261,7 +263,7 @@ def main():
 
         # SRAM enables in the window
         say("%s: counting SRAM enables in the window" % load)
-        counts, scopes = sram_activity(vcd, begin_ps, end_ps)
+        counts = sram_activity(vcd, begin_ps, end_ps)
 
         # power in the layout tool's timer
         say("%s: power analysis" % load)
@@ -275,14 +277,14 @@ def main():
             bare = sum(int(count) for count in re.findall(r"(\d+) nets have no parasitics", handle.read()))
         if args.top_spef != "none" and bare > BARE_NETS_MAX:
             fail("%s: %d nets without parasitics" % (load, bare))
-        results[load] = summarize(folder, counts, scopes, start, end)
+        results[load] = summarize(folder, counts, start, end)
         os.remove(vcd)
 
     return judge(results, args)
 
 
 # power of one window by level and kind
-def summarize(folder, counts, scopes, start, end):
+def summarize(folder, counts, start, end):
     try:
         with open(os.path.join(folder, "instances.json")) as handle:
             instances = json.load(handle)

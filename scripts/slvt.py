@@ -14,8 +14,6 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule",
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLCELL|DECAP)")
 
 
-
-
 # an input with its date and content hash, so a figure names the file it came from
 def describe(path):
     if not os.path.isfile(path):
