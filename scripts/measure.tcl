@@ -119,10 +119,10 @@ if {$spef eq "estimate"} {
 }
 
 # skew and insertion delay at the registers
-set clocks_seen {}
 foreach check {setup hold} {
   with_output_to_variable text {report_clock_skew -$check -digits 1}
   puts $text
+  set clocks_seen {}
   foreach {line clock} [regexp -all -inline -line {^Clock (\S+)$} $text] {
     lappend clocks_seen $clock
   }
@@ -130,7 +130,6 @@ foreach check {setup hold} {
   foreach clock $clocks_seen {line value} $values {
     puts "MEASURE skew $check $clock $value"
   }
-  set clocks_seen {}
 }
 report_clock_latency -digits 1
 foreach clock [all_clocks] {
