@@ -359,6 +359,18 @@ def judge(results, args):
         elif result["share"] < ANNOTATION_MIN:
             failures.append("%s: activity on %.1f%% of pins, under %.0f%%" % (load, 100 * result["share"], 100 * ANNOTATION_MIN))
 
+    # SRAM enables at idle
+    if "idle" in results:
+        print()
+        enabled = {key: value for key, value in results["idle"]["sram_enabled"].items() if value["rises"] or value["high_ps"]}
+        edges = sum(value["rises"] for value in results["idle"]["sram_clocks"].values())
+        print("idle SRAM enables: %d of %d enable pins rise or stay high in the window (%d rises); SRAM clock edges %d" % (
+            len(enabled), len(results["idle"]["sram_enabled"]), sum(value["rises"] for value in enabled.values()), edges))
+        for (path, name), value in sorted(enabled.items())[:10]:
+            print("  enabled at idle: %s.%s, %d rises, high %d ps" % (path, name, value["rises"], value["high_ps"]))
+        if enabled:
+            failures.append("%d SRAM enables active at idle" % len(enabled))
+
     # idle against full load
     if "idle" in results and "workload" in results:
         ratio = total("idle", ("cells",)) / total("workload", ("cells",))
@@ -371,15 +383,6 @@ def judge(results, args):
             100 * total("idle", ("cells",)) / total("workload"), 1e3 * total("workload")))
         if not verdict:
             failures.append("idle power %.1f%% of full load" % (100 * ratio))
-        enabled = {key: value for key, value in results["idle"]["sram_enabled"].items() if value["rises"] or value["high_ps"]}
-        edges = sum(value["rises"] for value in results["idle"]["sram_clocks"].values())
-        print("idle SRAM enables: %d of %d enable pins rise or stay high in the window (%d rises); SRAM clock edges %d" % (
-            len(enabled), len(results["idle"]["sram_enabled"]), sum(value["rises"] for value in enabled.values()), edges))
-        for (path, name), value in sorted(enabled.items())[:10]:
-            print("  enabled at idle: %s.%s, %d rises, high %d ps" % (path, name, value["rises"], value["high_ps"]))
-        if enabled:
-            failures.append("%d SRAM enables active at idle" % len(enabled))
-
         # registers outside the root gates, the ingress among them
         print()
         print("registers by outermost clock gate, with idle and full-load power")
