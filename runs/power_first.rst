@@ -108,6 +108,29 @@ The 11,933 registers outside the root gates draw 62.7 uW at idle, 4.6% of the id
 13.3 mW at full load. Their leaf gates stay shut at idle, so the ingress registers draw only leakage there.
 The 46 registers on the free-running clocks draw most of that 62.7 uW.
 
+Rerun on the top's final layout of 13:53
+----------------------------------------
+
+The top's flow was run again after the first run, and its final files were rewritten at 13:53 UTC (top
+``final.v`` bbbe026fcc0d, ``final_slow.spef`` f43fe3fb92d2), with the lane's files unchanged. The bench had
+moved on to commit d7a1c68 (``tb/rsp_tb.sv`` dde75608c78b). ``make power`` on those files passes again, and
+the idle run was repeated once more after the enable count was made to see an enable held high through the
+whole window: it found none.
+
+====================================== ============== ==============
+Figure                                 13:09 layout   13:53 layout
+====================================== ============== ==============
+full load, standard cells              177.594 mW     177.255 mW
+full load, SRAMs                       80.039 mW      80.039 mW
+full load, total                       257.634 mW     257.294 mW
+one lane busy, total                   77.486 mW      77.467 mW
+one lane busy against full load        30.1%          30.1%
+idle, standard cells                   1.374 mW       1.329 mW
+idle cells against full load's cells   0.8%           0.7%
+idle SRAM enables and clock edges      none           none
+registers outside root gates, idle     62.7 uW        63.0 uW
+====================================== ============== ==============
+
 Estimates and limits
 --------------------
 
