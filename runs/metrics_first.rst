@@ -111,8 +111,13 @@ top ``clk`` skew, setup and hold, fast (ps)   415.9 and -377.3      252.9 and -2
 ============================================= ===================== =====================
 
 In the later layout the root gates' enable flip-flops take their clock about 230 ps later (268.2 ps at the
-earliest), which halves the skew that the timer reports. ``make slvt`` passes and ``make measure`` still
-fails on the top die alone.
+earliest), which halves the skew that the timer reports. ``make slvt`` passes, and ``make measure`` failed
+on the top die alone.
+
+The plan has since fixed both outlines at RTL freeze from these layouts (its section Outlines at RTL freeze:
+lane core 197.3 x 131.5 um, top 832.0 x 258.1 um), so the script now holds each outline to the fixed one
+within 0.1 um in place of the first estimate of 720 x 190 um. On the 13:53 layout ``make measure`` then
+passes, with the lane's core and the top's die both on their fixed outlines.
 
 Bad inputs
 ----------

@@ -9,13 +9,14 @@ import subprocess
 import sys
 import time
 
-# the plan's floorplan targets
+# the plan's floorplan targets, with the outlines fixed at RTL freeze
 LANE_UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.03
 LANE_ASPECT = 1.5
 ASPECT_TOLERANCE = 0.05
-TOP_DIE_UM = (720.0, 190.0)
-DIE_TOLERANCE = 0.05
+LANE_CORE_UM = (197.3, 131.5)
+TOP_DIE_UM = (832.0, 258.1)
+OUTLINE_TOLERANCE_UM = 0.1
 CHANNEL_MAX_UM = 12.0
 LANE_COUNT = 4
 TREE_LEAF_FANOUT_MAX = 200
@@ -119,7 +120,8 @@ def main():
     width, height = [float(value) for value in lane["core_um"][0]]
     cells, macros, blocks = [float(value) for value in lane["area_um2"][0]]
     utilization = (cells + macros) / (width * height)
-    row("lane", "core", "%.1f x %.1f um" % (width, height), "about 170 x 113 um", "note")
+    row("lane", "core", "%.1f x %.1f um" % (width, height), "%.1f x %.1f um, fixed at RTL freeze" % LANE_CORE_UM,
+        "pass" if abs(width - LANE_CORE_UM[0]) <= OUTLINE_TOLERANCE_UM and abs(height - LANE_CORE_UM[1]) <= OUTLINE_TOLERANCE_UM else "FAIL")
     row("lane", "utilization", "%.1f%%" % (100 * utilization), "%.0f%% +- %.0f points" % (100 * LANE_UTILIZATION, 100 * UTILIZATION_TOLERANCE),
         "pass" if abs(utilization - LANE_UTILIZATION) <= UTILIZATION_TOLERANCE else "FAIL")
     aspect = width / height
@@ -135,8 +137,8 @@ def main():
     die_width, die_height = [float(value) for value in top["die_um"][0]]
     core_width, core_height = [float(value) for value in top["core_um"][0]]
     cells, macros, blocks = [float(value) for value in top["area_um2"][0]]
-    row("top", "die", "%.1f x %.1f um" % (die_width, die_height), "about %.0f x %.0f um +- %.0f%%" % (*TOP_DIE_UM, 100 * DIE_TOLERANCE),
-        "pass" if abs(die_width / TOP_DIE_UM[0] - 1) <= DIE_TOLERANCE and abs(die_height / TOP_DIE_UM[1] - 1) <= DIE_TOLERANCE else "FAIL")
+    row("top", "die", "%.1f x %.1f um" % (die_width, die_height), "%.1f x %.1f um, fixed at RTL freeze" % TOP_DIE_UM,
+        "pass" if abs(die_width - TOP_DIE_UM[0]) <= OUTLINE_TOLERANCE_UM and abs(die_height - TOP_DIE_UM[1]) <= OUTLINE_TOLERANCE_UM else "FAIL")
     row("top", "utilization of the core", "%.1f%% (%.0f x %.0f um)" % (100 * (cells + macros) / (core_width * core_height),
                                                                      core_width, core_height), "none in the plan", "note")
     lanes = sorted((float(words[1]), float(words[2]), float(words[3]), float(words[4]), words[0]) for words in top.get("lane", []))
