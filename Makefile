@@ -380,8 +380,16 @@ signoff-lane: $(LANE)/final.gds views-lane
 	$(PIN) signoff run signoff/rsp_lane.toml -j $(THREADS) --out $(BUILD)/signoff-lane
 signoff-top: $(TOP)/final.gds
 	$(PIN) signoff run signoff/rsp_top.toml -j $(THREADS) --out $(BUILD)/signoff-top
+# The project's own scripts run on the final netlists after both levels, and every one runs even when an
+# earlier one fails, so that one run lists every miss.
+SIGNOFF_SCRIPTS := scan-sim-lane scan-sim-top reset-sim reset-sim-netlist power flat-timing slvt measure
 signoff:
-	$(MAKE) signoff-lane
-	$(MAKE) signoff-top
+	@status=0; \
+	for target in signoff-lane signoff-top $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff: make $$target"; \
+	  $(MAKE) --no-print-directory $$target SCAN_LANE_NETLIST=$(LANE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v \
+	    || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	echo "signoff: exit $$status"; exit $$status
 
 FORCE:
