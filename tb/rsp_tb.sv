@@ -1960,13 +1960,19 @@ module rsp_tb;
 
     // A list of eight segments of about 512 MiB that reaches past message offset 2**32. The segment
     // addresses lie just below a run of ones in bits 32 and up, so that carries out of the low word
-    // ripple far up the address adders.
+    // ripple far up the address adders. For even indices the first window ends just below 2**31, so
+    // the second window's base has ones in bits 14 to 30, and the lengths vary by less than 256 bytes,
+    // so that an end offset past that base keeps its low bits above the base's and a long run of its
+    // high bits is a borrow.
     function void huge_list(int qpn, int index);
       sgl_entry_t entries [$];
       for (int j = 0; j < 8; j++) begin
         sgl_entry_t entry;
         entry.address = 64'h0F00_0000_0000_0000 * (index + 1) - 64'h1_0000_0000 * (2 * j + 1) + 64'(random32());
-        entry.length = 32'h2000_0000 + random_range(0, 32'hFFFF);
+        if (index % 2 == 0)
+          entry.length = j < 4 ? 32'h1FFF_F000 + random_range(0, 255) : 32'h2000_1000 + random_range(0, 255);
+        else
+          entry.length = 32'h2000_0000 + random_range(0, 32'hFFFF);
         entries.push_back(entry);
       end
       write_list(qpn, entries);
