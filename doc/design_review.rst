@@ -61,7 +61,9 @@ Findings of the first reading
        ``ing_valid``, and lane requests into gated regions are held until acknowledged.
      - ``+test=latency`` on the RTL and the final netlist (signoff gatesim check), the bench assertion
        that every accepted beat reaches the model, ``+test=idle`` with the idle power script
-     - RTL passes ``+test=latency`` (20 cycles) and ``+test=idle``; netlist run and idle power script not yet run
+     - passes: ``+test=latency`` (20 cycles) on the RTL and, in the sign-off gatesim check, on the
+       synthesized and final netlists; ``make power`` gives idle standard-cell power 0.7% of full load,
+       no SRAM enabled, with 11,933 registers outside the root gates drawing 63 uW (``runs/power_first.rst``)
    * - DR-05
      - A core reset cut an AXI burst after 6 of 16 W beats with B and R responses owed, and a fragment in
        the first cycle after the reset hit a stale directory entry whose valid bit lived in SRAM.
@@ -69,7 +71,8 @@ Findings of the first reading
      - ``rst_n`` is also the AXI ports' interface reset, shared with the host fabric. The directory valid
        bits are flip-flops, and after a core reset each stream drops beats until the next first beat.
      - ``+test=core_reset``, four-state reset simulation with the SRAM models starting at X
-     - RTL passes ``+test=core_reset``; four-state reset simulation not yet written
+     - passes: ``+test=core_reset``, and ``make reset-sim`` and ``make reset-sim-netlist`` with every SRAM
+       starting at X (``runs/reset_x_first.rst``)
    * - DR-06
      - With ``apb_psel`` low through ``presetn`` the APB bank's gate never opened, so the bank was not
        reset and the next access after a reset in mid-access returned stale data.
@@ -78,7 +81,8 @@ Findings of the first reading
        opens while a request is outstanding, the synchronizers run on ungated clocks and the crossing is
        four-phase.
      - four-state simulation with ``apb_psel`` at 0 through ``presetn``, ``+test=apb_reset``
-     - RTL passes ``+test=apb_reset``; four-state simulation not yet written
+     - passes: ``+test=apb_reset``, and the four-state runs on the RTL and the routed netlists, after the
+       APB reset was also synchronized into ``clk`` for the crossing's core side (commit ``71461f2``)
    * - DR-07
      - With window lengths [96, 0, 512], a 64-byte fragment at offset 64 sent bytes to the zero-length
        entry, and a 128-byte fragment over 40-byte segments needed four entries where two were read.
@@ -133,7 +137,9 @@ Findings of the first reading
        at RTL freeze from measured area.
      - cell count at first synthesis (signoff size check), the floorplan check on the placed lane
        (``scripts/check_floorplan.py``, run by ``make check-lane``)
-     - open: the lane has about 13,600 registers and its core is 202.5 x 135 um; floorplan check passes on the lane
+     - closed with larger outlines: 12,961 lane registers; the outlines fixed at RTL freeze are 199.4 x
+       133.7 um a lane and 832.0 x 258.1 um for the top (`Valaam-RSP plan`_, section Outlines at RTL
+       freeze); the top's own logic stays over the sign-off size limit
    * - DR-14
      - Each rail's bumps reach the die once per 5,000 um2 through thin M9, so the top drops several percent
        on a plain mesh while a strapped lane drops about 0.2%, and a split of 0.8% lane and 1.6% top
@@ -156,7 +162,8 @@ Findings of the first reading
      - minor
      - The clock, ``scan_en``, ``test_mode`` and the scan ports are not registered at the lane boundary.
      - scan shift simulation through every lane chain
-     - open: chains stitched and checked by the floorplan check; scan shift simulation not yet written
+     - passes: ``make scan-sim-lane`` and ``make scan-sim-top`` shift through all four lane chains and all
+       21 top chains on the routed netlists (``runs/scan_shift_first.rst``)
 
 Findings of the second reading
 ------------------------------
