@@ -138,3 +138,37 @@ reason = "AXI fields that the specification fixes: every beat is 32 bytes, INCR,
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "axw0_bid", "axw1_bid"]
 reason = "registers are word-aligned, so address bits 1:0 are ignored, and write responses are counted per port in order, so their ID is not read"
+
+# clock-domain crossings (the plan's clocks, gating and reset; the interface specification, Registers)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.acknowledge", "u_apb_regs.request"]
+reason = "the APB access crosses by a four-phase request and acknowledge, each level through a two-flop synchronizer on an ungated clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_core_sync.first_stage"]
+reason = "the core reset pin is asynchronous and is synchronized into clk by two flip-flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_sync.u_apb_core_sync.first_stage", "u_reset_sync.u_apb_sync.first_stage"]
+reason = "the APB reset pin is asynchronous and is synchronized into pclk, and into clk for the core side of the APB crossing, by two flip-flops each"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.u_core_sync.second_stage"]
+reason = "the synchronized core reset reaches the APB side through a two-flop synchronizer, so that APB accesses during a core reset end with an error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_data", "u_apb_regs.request_address", "u_apb_regs.request_write"]
+reason = "the APB side holds the access's address, write flag and data from before it raises the request until the acknowledge falls, and the core side loads its registers only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.read_data"]
+to = ["u_apb_regs.apb_prdata"]
+reason = "the core side holds the read data from before it raises the acknowledge until the request falls, and the APB side takes it only on the synchronized acknowledge"
