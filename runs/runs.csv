@@ -24,3 +24,5 @@ lane-7,rsp_lane,"lane-6 with M5 straps over the SRAMs 1.08 um apart and tree tru
 top-10,rsp_top,"lane-7's views, clock and reset pins on tracks: routed, ECO, GDS",+2.4,0,+10.2 (FF),0 over the tracks,"0 router markers, 0 antenna",214764,"132,122 with lanes and taps",runs/top_routing.rst
 top-11,rsp_top,"root gates held at the clock pin: routed, ECO, GDS",-193.4,-4013.6,+9.1 (FF),0 over the tracks (427 gcell edges over the held-back capacity),"0 router markers, 0 antenna",214764,"133,847 with lanes and taps",runs/top_routing.rst
 top-12,rsp_top,"enable flops beside their moved gates: routed, ECO, final (own folder)",+0.3,0,+8.5 (FF),0 over the tracks,"0 router markers, 0 antenna",214764,"131,853 with lanes and taps",runs/top_routing.rst
+flat-1,rsp_top with four rsp_lane,"flat timing of the final netlists of 13:09 (top-11 layout) and lane-7, both modes, SS and FF",-193.4,-2915.2,"+2.7 (FF), +8.6 (SS)",,,,"358,708 cells in all",runs/flat_timing_first.rst
+flat-2,rsp_top with four rsp_lane,"flat timing of the final netlists of 13:53 (top-12) and lane-7, both modes, SS and FF",+0.3,0,"+8.5 (FF), +17.5 (SS)",,,,,runs/flat_timing_first.rst
