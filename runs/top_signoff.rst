@@ -1,0 +1,60 @@
+Top: sign-off
+=============
+
+The top of run top-12 (``runs/top_routing.rst``), on the lane of run lane-7, was signed off in two runs
+beside each other: ``signoff run signoff/rsp_top.toml --record --only function,logic,timing,layout,project,lvs``
+(run top-signoff-1, four cores) and ``--only drc`` (run top-signoff-drc, four cores), because the deck's
+437 windows of the 832 x 258 um die take longer than the rest. The lane's whole run (lane-signoff-2 in
+``runs/lane_signoff.rst``) ended ``SIGNOFF FAIL``, which the top's levels check reads.
+
+Before them, a timing preview of run top-10 (``--only slack,electrical,clocks``, 62 minutes) found the enable
+flop's clock-pin slew that run top-12 cures, and setup at -2.9 ps on ``axw1_awready``.
+
+Results
+-------
+
+=========== ======= ==============================================================================================
+Check       Verdict Item or figure
+=========== ======= ==============================================================================================
+size        FAIL    ``cells: 74921 cells (at most 48000), buffers and ties aside; 32000 planned``
+structure   FAIL    ``constant_output: 47 constant outputs`` (``axr_arburst``, ``axr_arlen`` and more) and
+                    ``unread_input: 10 unread inputs`` (``apb_paddr[1:0]``, ``axw0_bid`` and more)
+mutants     FAIL    ``pending/all: nothing fails under the pending row rsp_top:mutants:all: remove the row``
+equiv       PASS
+rtl         PASS
+coverage    PASS    2 of 1,052 points left out in ``rsp_apb_regs``, by the configuration's reason
+bench       PASS
+gatesim     PASS
+placement   PASS
+grid        PASS
+power       PASS    each lane counts with the 51.54 mW of its own run
+lvs         PASS    SRAMs as black boxes, each lane from its own GDS
+macros      PASS
+crossings   FAIL    ``unlisted/func: 1612 crossings with no [[crossing]] entry``: ``presetn`` and ``rst_n``
+                    into their synchronizers, and the APB request and acknowledge handshake
+ir          FAIL    ``drop/VDD: 5.9267 % (at most 2), 41.5 mV at u_lane1 (311.391, 189.087)`` and
+                    ``drop/VSS: 6.4027 % (at most 2), 44.8 mV at u_lane3 (730.143, 188.703)``, at 249 mW
+=========== ======= ==============================================================================================
+
+The timing reports of the same run (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``) hold one setup miss,
+at the slow corner in functional mode, where the flow's extraction read +0.3 ps::
+
+   Startpoint: u_reset_sync.u_core_sync.second_stage$_DFF_P_
+   Endpoint: u_clock_ctrl.lane_enable[3]$_SDFF_PP1_
+   -0.0129   slack (VIOLATED)
+
+The worst hold slack is +7.1 ps at the fast corner and +28.1 ps at the slow corner. The enable flop of
+lane 3's gate now stands beside that gate at x = 656 um, so the core reset's synchronizer at the middle of
+the die reaches it over about 250 um of wire.
+
+Causes
+------
+
+* The drop is the top's grid, not the lanes' own (each lane drops at most 0.44% alone): the M8 and M9 straps
+  are 1.6 um wide at a 50 um pitch and are fed at the top's M9 pins, and the lanes' 206 mW reach them through
+  0.544 um M7 straps. The plan sizes these straps from an IR run on the placed top, which had not been done.
+* The size miss is the top's own logic, 4.7 times the plan's.
+* The structure items are ports that the specification leaves constant or unread; they go under
+  ``[[allow]]`` with the reason, or out of the interface.
+* The crossings are those that the plan describes; they need their ``[[crossing]]`` entries.
+* The mutants item is a row of the open items under which nothing fails any more.
