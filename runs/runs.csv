@@ -28,3 +28,4 @@ flat-1,rsp_top with four rsp_lane,"flat timing of the final netlists of 13:09 (t
 flat-2,rsp_top with four rsp_lane,"flat timing of the final netlists of 13:53 (top-12) and lane-7, both modes, SS and FF",+0.3,0,"+8.5 (FF), +17.5 (SS)",,,,,runs/flat_timing_first.rst
 lane-signoff-2,rsp_lane,"full sign-off of lane-7: 25 pass; fail structure (test_mode unread), ir (VSS 0.44%)",+46.0,,+11.0,,"drc pass (56 of 280 windows), lvs pass",25938,"50,376 synthesized",runs/lane_signoff.rst
 top-signoff-1,rsp_top,"sign-off of top-12 but drc: fail size, structure, mutants, crossings, ir (VDD 5.93%, VSS 6.40%); setup -12.9 ps in the timing reports",-12.9,-12.9,+7.1 (FF),,lvs pass,214764,"74,921 own cells",runs/top_signoff.rst
+top-signoff-drc,rsp_top,"drc of top-12: pass on 437 of 2184 windows (253,093 markers in 15 stock rules not judged)",,,,,0 judged markers,214764,,runs/top_signoff.rst
