@@ -36,7 +36,15 @@ drc         PASS    run top-signoff-drc, 143 minutes: ``the deck ran on 437 of t
                     ``253093 markers lie in 15 rules that stock blocks break too, and are not judged``
 ir          FAIL    ``drop/VDD: 5.9267 % (at most 2), 41.5 mV at u_lane1 (311.391, 189.087)`` and
                     ``drop/VSS: 6.4027 % (at most 2), 44.8 mV at u_lane3 (730.143, 188.703)``, at 249 mW
+electrical  PASS    13 of 13 items: no clock pin over its slew limit now
+parasitics  PASS
+corners     PASS
+slack       FAIL    ``setup/func/SS: -0.012881 ns (at least 0), u_reset_sync.u_core_sync.second_stage$_DFF_P_/QN to
+                    u_clock_ctrl.lane_enable[3]$_SDFF_PP1_/D; 1 of 43919 endpoints miss``
 =========== ======= ==============================================================================================
+
+The checks clocks, routing, sdc, constrained, exceptions, levels and record had not reported when this
+record was written, 2 hours 35 minutes into the run.
 
 The timing reports of the same run (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``) hold one setup miss,
 at the slow corner in functional mode, where the flow's extraction read +0.3 ps::
