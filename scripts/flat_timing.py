@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 # Flat timing of the top with its lanes, against the top on the lane's views
 import argparse
-import hashlib
 import os
 import re
 import shlex
@@ -9,22 +8,12 @@ import subprocess
 import sys
 import time
 
+from inputs import describe, corner_file
+
 MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
 BARE_NETS_MAX = 1000
 STARTED = time.time()
-
-
-# an input with its date and content hash, so a figure names the file it came from
-def describe(path):
-    if not os.path.isfile(path):
-        return "%s (missing)" % path
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    stamp = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(path)))
-    return "%s (%s UTC, sha256 %s)" % (path, stamp, digest.hexdigest()[:12])
 
 
 def say(text):
@@ -34,10 +23,6 @@ def say(text):
 def fail(text):
     say("FAIL " + text)
     sys.exit(1)
-
-
-def corner_file(pattern, corner):
-    return pattern % corner if "%s" in pattern else pattern
 
 
 # one timer session: a view, a mode and a corner

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 # Measured floorplan and clock figures against the plan
 import argparse
-import hashlib
 import os
 import re
 import shlex
 import subprocess
 import sys
 import time
+
+from inputs import describe, corner_file
 
 # the plan's floorplan targets, with the outlines fixed at RTL freeze
 LANE_UTILIZATION = 0.54
@@ -24,18 +25,6 @@ BARE_NETS_MAX = 1000
 STARTED = time.time()
 
 
-# an input with its date and content hash, so a figure names the file it came from
-def describe(path):
-    if not os.path.isfile(path):
-        return "%s (missing)" % path
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    stamp = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(path)))
-    return "%s (%s UTC, sha256 %s)" % (path, stamp, digest.hexdigest()[:12])
-
-
 def say(text):
     print("measure [%5.0f s]: %s" % (time.time() - STARTED, text), flush=True)
 
@@ -43,10 +32,6 @@ def say(text):
 def fail(text):
     say("FAIL " + text)
     sys.exit(1)
-
-
-def corner_file(pattern, corner):
-    return pattern % corner if "%s" in pattern else pattern
 
 
 # one timer session on a level's layout

@@ -11,6 +11,8 @@ import subprocess
 import sys
 import time
 
+from inputs import describe
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LOADS = ["workload", "one_lane", "idle"]
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
@@ -25,18 +27,6 @@ SRAM_ENABLES = {"ce_in", "ren_in", "wen_in"}
 SRAM_CLOCKS = {"clk", "rclk", "wclk"}
 PHYSICAL = re.compile(r"(FILLER|FILLCELL|TAPCELL|DECAP)\w*_ASAP7")
 STARTED = time.time()
-
-
-# an input with its date and content hash, so a figure names the file it came from
-def describe(path):
-    if not os.path.isfile(path):
-        return "%s (missing)" % path
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    stamp = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(path)))
-    return "%s (%s UTC, sha256 %s)" % (path, stamp, digest.hexdigest()[:12])
 
 
 def say(text):

@@ -1,29 +1,17 @@
 #!/usr/bin/env python3
 # SLVT share of each level
 import argparse
-import hashlib
 import os
 import re
 import sys
-import time
+
+from inputs import describe
 
 LIMIT_PCT = 35.0
 LANES = 4
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLCELL|DECAP)")
-
-
-# an input with its date and content hash, so a figure names the file it came from
-def describe(path):
-    if not os.path.isfile(path):
-        return "%s (missing)" % path
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    stamp = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(path)))
-    return "%s (%s UTC, sha256 %s)" % (path, stamp, digest.hexdigest()[:12])
 
 
 # count the cells of a netlist by threshold voltage
