@@ -26,9 +26,9 @@ Figures
 ================ ======================== ======================== ==========================
 Level            Before                   After                    Run (after)
 ================ ======================== ======================== ==========================
-top, lines       98.5% (1,803 of 1,830)   99.8% (1,811 of 1,814)   ``build/bench/top-cov6``
+top, lines       98.5% (1,803 of 1,830)   99.8% (1,811 of 1,814)   ``build/bench/top-cov7``
 top, branches    97.6% (743 of 761)       99.6% (749 of 752)
-lane, lines      99.6% (832 of 835)       100% (835 of 835)        ``build/bench/lane-cov6``
+lane, lines      99.6% (832 of 835)       100% (835 of 835)        ``build/bench/lane-cov7``
 lane, branches   98.6% (343 of 348)       99.7% (347 of 348)
 ================ ======================== ======================== ==========================
 
@@ -78,4 +78,5 @@ Point                               Level       Why
                                                 reaches it; this is reasoning, not a proof.
 =================================== =========== ========================================================
 
-These reasons come from reading the RTL. The check gave no toggle item at either level.
+These reasons come from reading the RTL. The check gave no toggle item at either level. The runs after
+used the bench of commit ``8563a66``, and gave the same figures as on ``ae01e62``.
