@@ -29,3 +29,4 @@ flat-2,rsp_top with four rsp_lane,"flat timing of the final netlists of 13:53 (t
 lane-signoff-2,rsp_lane,"full sign-off of lane-7: 25 pass; fail structure (test_mode unread), ir (VSS 0.44%)",+46.0,,+11.0,,"drc pass (56 of 280 windows), lvs pass",25938,"50,376 synthesized",runs/lane_signoff.rst
 top-signoff-1,rsp_top,"sign-off of top-12 but drc: fail size, structure, mutants, crossings, ir (VDD 5.93%, VSS 6.40%); setup -12.9 ps in the timing reports",-12.9,-12.9,+7.1 (FF),,lvs pass,214764,"74,921 own cells",runs/top_signoff.rst
 top-signoff-drc,rsp_top,"drc of top-12: pass on 437 of 2184 windows (253,093 markers in 15 stock rules not judged)",,,,,0 judged markers,214764,,runs/top_signoff.rst
+ci-2,rsp_lane and rsp_top,"make ci-function and make ci-flow in folders of their own at the freeze (bench 8563a66): lock, design, bench, coverage and mutants of both levels, lane placement with its checks, equivalence, early sign-off of both levels",,,,,,,,"all pass; top function checks 2,004 s"
