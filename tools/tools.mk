@@ -27,7 +27,9 @@ define run_synthesis
 endef
 
 # layout stage: level, script, database out and in, netlist, corner
+# Each layout script reads the tool's own commands from the hook file.
 LAYOUT_TOOL ?= laypnr
+export FLOW_HOOKS := tools/layout_hooks.tcl
 define run_layout
 	@echo "layout: $(1) $(notdir $(2)) into $(3)"; mkdir -p $(dir $(3)) && \
 	FLOW_BUILD='$(BUILD)' FLOW_LEVEL='$(1)' FLOW_IN='$(4)' FLOW_OUT='$(3)' FLOW_NETLIST='$(5)' FLOW_CORNER='$(6)' \
