@@ -23,7 +23,7 @@ LANE_RTL = rtl/rsp_pkg.sv $(WRAPPERS) $(sort $(wildcard rtl/rsp_lane*.sv))
 TOP_RTL = rtl/rsp_pkg.sv $(filter-out rtl/rsp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LANE_MACRO_LIBS := $(addprefix $(LIB_DIR)/,fakeram7_64x256.lib fakeram_256x64.lib fakeregfile_64x64.lib)
 TOP_MACRO_LIBS := $(addprefix $(LIB_DIR)/,fakeram7_256x34.lib fakeram7_64x256.lib)
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl
 
 # lane core as "width height" in um; empty sizes it from the netlist
 LANE_CORE ?=

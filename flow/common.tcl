@@ -2,6 +2,9 @@
 
 source flow/settings.tcl
 
+# layout tool hooks
+source $::env(FLOW_HOOKS)
+
 # read the kit
 proc read_kit {} {
   global tech_lef cell_lefs macro_lefs

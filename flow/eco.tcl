@@ -5,12 +5,12 @@ source flow/corners.tcl
 read_kit
 open_corners
 read_constraints_on_tree
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 set reports [file dirname $::env(FLOW_OUT)]/reports
 file mkdir $reports
 
 # time the routed design as it stands
-extract_parasitics -for_timing
+extract_for_timing
 report_corners before_eco
 report_checks -path_delay max -scene slow -group_path_count 20 -digits 1 > $reports/eco_before_setup.rpt
 report_checks -path_delay min -scene fast -group_path_count 20 -digits 1 > $reports/eco_before_hold.rpt
@@ -19,7 +19,7 @@ report_checks -path_delay min -scene fast -group_path_count 20 -digits 1 > $repo
 # The fillers come out first, so that new cells find room, and go back at the end.
 remove_fillers
 unset_dont_use $hold_cells
-repair_routed_timing -rounds $eco_rounds -setup_margin 0 -hold_margin $eco_hold_margin
+repair_on_routes $eco_rounds $eco_setup_margin $eco_hold_margin
 set_dont_use $dont_use_cells
 
 # fill again and check the route
@@ -32,7 +32,7 @@ set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 puts "route: $antennas antenna violations after the ECO"
 
 # report both corners after the ECO
-extract_parasitics -for_timing
+extract_for_timing
 report_corners eco
 report_checks -path_delay max -scene slow -group_path_count 20 -digits 1 > $reports/eco_setup.rpt
 report_checks -path_delay min -scene fast -group_path_count 20 -digits 1 > $reports/eco_hold.rpt

@@ -5,7 +5,7 @@ source flow/corners.tcl
 read_kit
 open_corners
 read_constraints_on_tree
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 set out [file dirname $::env(FLOW_OUT)]
 set reports $out/reports
 file mkdir $reports
@@ -20,14 +20,14 @@ extract_parasitics
 foreach corner {slow fast} {
   write_spef $out/final_$corner.spef
 }
-extract_parasitics -for_timing
+extract_for_timing
 
 # figures of the final layout
 report_corners final
 set markers [router_markers $reports/final_drc.rpt]
 puts "final: router markers $markers"
 puts "final: antenna violations [check_antennas -report_file $reports/final_antenna.rpt]"
-puts "final: wiring faults [check_wiring]"
+puts "final: wiring faults [count_wiring_faults]"
 set cells 0
 set fillers 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -25,11 +25,11 @@ puts "route: $antennas antenna violations after detailed route"
 filler_placement $filler_cells
 global_connect
 check_placement
-set wiring [check_wiring]
+set wiring [count_wiring_faults]
 puts "route: $wiring wiring faults"
 
 # time the routed wires at both corners
-extract_parasitics -for_timing
+extract_for_timing
 report_corners routed
 report_checks -path_delay max -scene slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/route_setup.rpt
 report_checks -path_delay min -scene fast -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/route_hold.rpt

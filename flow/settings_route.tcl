@@ -29,5 +29,7 @@ set route_end_iteration 64
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO on the routed design
+# The setup margin covers the 13 ps by which the top's sign-off read its reset path worse than the flow.
 set eco_rounds 3
+set eco_setup_margin 15
 set eco_hold_margin 5

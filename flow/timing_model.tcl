@@ -24,8 +24,8 @@ set_propagated_clock [all_clocks]
 
 # time the routed wires
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+use_extraction_rules $platform_dir/rcx_patterns.rules
+extract_for_timing
 puts [format "timing model: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 write_timing_model -library_name rsp_lane_[string tolower $corner] -cell_name rsp_lane $::env(FLOW_OUT)
 puts "timing model: wrote $::env(FLOW_OUT)"
