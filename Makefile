@@ -11,7 +11,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: ci-function all ci synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top \
 	cts-lane route-lane eco-lane final-lane cts-top route-top eco-top final-top signoff-lane signoff-top images-routed \
-	check-lane check-top check-lane-bad equiv-lane early-lane early-top ci-flow images model signoff FORCE
+	check-lane check-top check-lane-bad check-bumps check-bumps-bad bump-sources ir-top equiv-lane early-lane early-top ci-flow images model signoff FORCE
 
 BUILD := build
 LANE := $(BUILD)/lane
@@ -378,8 +378,26 @@ model:
 # full sign-off of every level: the lane whole, then the top, which reads the lane's run
 signoff-lane: $(LANE)/final.gds views-lane
 	$(PIN) signoff run signoff/rsp_lane.toml -j $(THREADS) --out $(BUILD)/signoff-lane
-signoff-top: $(TOP)/final.gds
+signoff-top: $(TOP)/final.gds check-bumps
 	$(PIN) signoff run signoff/rsp_top.toml -j $(THREADS) --out $(BUILD)/signoff-top
+
+# grid sizing run of the top: static drop with the bumps as feed points, each lane at its sign-off power
+IR_LANE_WATTS ?= 0.0515
+ir-top: export IR_POINTS := $(TOP)/ir/points.toml
+ir-top: export IR_LANE_WATTS := $(IR_LANE_WATTS)
+ir-top: $(TOP)/final.gds
+	mkdir -p $(TOP)/ir && python3 scripts/bump_sources.py --def $(TOP)/final.def --out $(TOP)/ir/points.toml
+	$(call run_layout,top,flow/ir_grid.tcl,$(TOP)/ir/grid.odb,$(TOP)/13_final.odb)
+	grep '^ir grid:\|Worstcase IR drop\|Percentage drop\|^Net ' $(TOP)/ir/grid.log
+
+# bump feed points of the top's IR drop run, on the M9 straps of the final layout
+bump-sources: $(TOP)/final.gds
+	python3 scripts/bump_sources.py --def $(TOP)/final.def --out signoff/rsp_top.bumps.toml
+check-bumps: $(TOP)/final.gds
+	python3 scripts/bump_sources.py --def $(TOP)/final.def --check signoff/rsp_top.bumps.toml
+check-bumps-bad: $(TOP)/final.gds
+	sed '0,/\["M9", \([0-9.]*\),/s//["M9", 0.5,/' signoff/rsp_top.bumps.toml > $(TOP)/bumps_bad.toml
+	! python3 scripts/bump_sources.py --def $(TOP)/final.def --check $(TOP)/bumps_bad.toml
 # The project's own scripts run on the final netlists after both levels, and every one runs even when an
 # earlier one fails, so that one run lists every miss.
 SIGNOFF_SCRIPTS := scan-sim-lane scan-sim-top reset-sim reset-sim-netlist power flat-timing slvt measure

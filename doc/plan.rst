@@ -538,6 +538,29 @@ The M8 and M9 straps are sized from an IR run on the first placed top, with each
 footprint on the straps. For the drop analysis each single-port SRAM counts 4 mW and each 64x64 register
 file 3 mW at full access, which gives 19 mW per lane and 12 mW for the top's macros.
 
+The first routed top had M8 and M9 straps of 1.6 um every 50 um and M7 straps every 10.8 um. It dropped
+5.9% on VDD and 6.4% on VSS in sign-off, with every M9 strap as a feed, almost all of it at the lanes. The
+analysis draws a block's current at the middle of each of its pin shapes, so each lane's 74 mA came up
+the M7 straps at its centre line and ran along M8 to the nearest M9 strap, 10 to 25 um away. The grid as
+built is sized for that, with the bumps as feed points.
+
+======= ============================== ===================================================================
+Level   Layers                         Straps
+======= ============================== ===================================================================
+lane    M5 and M6                      0.12 and 0.288 um, each net every 2.7 um, 49 M6 pins of each net
+lane    M5 over the SRAMs              0.12 um, each net every 0.54 um, onto the SRAMs' M4 straps
+top     M7 over the lanes              0.544 um, each net every 2.16 um, onto the lanes' M6 pins
+top     M7 elsewhere                   0.544 um, each net every 10.8 um, onto the top's M6 straps
+top     M8 and M9                      2.0 um (the widest the rules allow), each net every 6.25 um
+======= ============================== ===================================================================
+
+The M8 and M9 straps stand eight pairs to a bump pitch, placed so that each 16 um pad covers three
+straps of its own net. The bumps are taken as an array from (25, 25) um at a 50 um pitch, with VDD where
+column and row add up to an even number. ``make bump-sources`` writes the feed points of the sign-off
+configuration from the final layout, four points on each strap under a pad, and ``make check-bumps``
+holds them to it. ``make ir-top`` is the grid sizing run (``flow/ir_grid.tcl``): the same bumps, cells
+at the timer's default activity and each lane at its sign-off power of 51.5 mW.
+
 Power states
 ~~~~~~~~~~~~
 

@@ -1,5 +1,5 @@
 # Valaam-RSP top level
-include = "signoff/rsp_top.limits.toml"
+include = ["signoff/rsp_top.limits.toml", "signoff/rsp_top.bumps.toml"]
 design = "design.json"
 
 # time-outs of the top's checks, three times the default for its 75,000 own cells and four lanes
