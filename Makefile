@@ -376,10 +376,12 @@ model:
 	if [ -f model/Makefile ]; then $(MAKE) -C model; else echo "model: no model/Makefile"; exit 1; fi
 
 # full sign-off of every level: the lane whole, then the top, which reads the lane's run
+# SIGNOFF_RECORD=--record writes the runs' figures into runs/signoff.csv, after a change that moves them.
+SIGNOFF_RECORD ?=
 signoff-lane: $(LANE)/final.gds views-lane
-	$(PIN) signoff run signoff/rsp_lane.toml -j $(THREADS) --out $(BUILD)/signoff-lane
+	$(PIN) signoff run signoff/rsp_lane.toml -j $(THREADS) --out $(BUILD)/signoff-lane $(SIGNOFF_RECORD)
 signoff-top: $(TOP)/final.gds check-bumps
-	$(PIN) signoff run signoff/rsp_top.toml -j $(THREADS) --out $(BUILD)/signoff-top
+	$(PIN) signoff run signoff/rsp_top.toml -j $(THREADS) --out $(BUILD)/signoff-top $(SIGNOFF_RECORD)
 
 # grid sizing run of the top: static drop with the bumps as feed points, each lane at its sign-off power
 IR_LANE_WATTS ?= 0.0515
