@@ -2,8 +2,9 @@ Lane: full sign-off
 ===================
 
 ``signoff run signoff/rsp_lane.toml`` ran every check of the lane in both modes, on four cores, first on the
-lane of ``runs/lane_routed.rst`` (run lane-signoff-1) and then on the lane with denser SRAM straps and the
-buffered clock trunks (run lane-signoff-2).
+lane of ``runs/lane_routed.rst`` (run lane-signoff-1), then on the lane with denser SRAM straps and the
+buffered clock trunks (run lane-signoff-2), and last on the lane with straps every 2.7 um (run
+lane-signoff-3, lane-8b of ``runs/grid_sizing.rst``).
 
 First run
 ---------
@@ -65,3 +66,36 @@ The denser straps over the SRAMs took the drop at the cursor file from 1.1% to 0
 peaks at the buffer that clocks the cursor file (``BUFx16f``), in the short rows under the SRAM band, 0.04
 points over the lane's share. The next step there is a smaller buffer for the SRAM clocks or M5 straps in
 the rows under the band. The ``test_mode`` port stays unread.
+
+Third run
+---------
+
+Run lane-signoff-3 (``make signoff-lane SIGNOFF_RECORD=--record``) took 56 minutes on the lane of run
+lane-8b, built by the scripts of commit ``18b7246`` from the RTL of commit ``71461f2``, with the
+``[[allow]]`` entry for ``test_mode`` in place. It ended ``SIGNOFF PASS``::
+
+   PASS  slack        36 of 36 items passed, 792 s
+   PASS  ir           2 of 2 items passed, 2213 s
+   PASS  drc          3 of 3 items passed, 3122 s
+   PASS  mutants      2 of 2 items passed, 3367 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rsp_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+======================= =====================
+Figure                  lane-signoff-3
+======================= =====================
+Setup slack             +49.6 ps
+Hold slack              +7.5 ps
+Drop, VDD               0.19%
+Drop, VSS               0.31%
+Power (TT, workload)    51.63 mW
+DRC (judged rules)      0
+Cells, synthesized      50,376
+Cell area               9,076 um2
+Wire length             393,225 um
+======================= =====================
+
+The worst drop now lies at the SRAM clock buffers under the cursor file on VSS (2.17 mV) and at the cursor
+file itself on VDD (1.34 mV). Hold slack is 3.5 ps lower than in run lane-signoff-2, on a lane whose flow
+read +7.0 ps at the fast corner. The run wrote the lane's rows of ``runs/signoff.csv`` again.
+
