@@ -10,7 +10,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: ci-function all ci synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top \
-	cts-lane route-lane eco-lane final-lane cts-top route-top eco-top final-top signoff-lane signoff-top images-routed \
+	cts-lane route-lane eco-lane final-lane cts-top route-top eco-top final-top views-top signoff-lane signoff-top images-routed \
 	check-lane check-top check-lane-bad check-bumps check-bumps-bad bump-sources ir-top equiv-lane early-lane early-top ci-flow images model signoff FORCE
 
 BUILD := build
@@ -290,6 +290,11 @@ $(TOP)/13_final.odb: $(TOP)/13_final.hash
 $(TOP)/final.gds: $(TOP)/13_final.odb $(LANE)/final.gds flow/merge_gds.py
 	$(call merge_gds,$(TOP)/final.def,$@,$(TOP_LEFS),rsp_lane=$(LANE)/final.gds)
 final-top: $(TOP)/final.gds
+
+# top abstract for the chip
+$(TOP)/views/rsp_top.lef: $(TOP)/13_final.odb flow/abstract.tcl
+	$(call run_layout,top,flow/abstract.tcl,$@,$<)
+views-top: $(TOP)/views/rsp_top.lef
 
 check-top: $(TOP)/8_export.odb flow/checks.tcl scripts/check_floorplan.py
 	$(call run_layout,top,flow/checks.tcl,$(TOP)/checks.odb,$<)

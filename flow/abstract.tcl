@@ -1,4 +1,4 @@
-# Abstract of the routed lane for the top
+# Abstract of a routed level: the lane for the top, and the top for the chip
 
 source flow/common.tcl
 read_kit
