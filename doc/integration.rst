@@ -1,12 +1,12 @@
 Valaam-RSP integration notes
 ============================
 
-This is the first version of these notes. It is written from the plan, before the RTL and the layout
-exist, so every size and position below is planned and not yet measured.
+These notes began from the plan. The die size, the supply and bumps, and the power states are now those
+of the routed design; the pin positions are still given as planned.
 
 Valaam-RSP is the receive scatter-placement engine of one NIC port. You instantiate ``rsp_top`` once per
 port. It takes payload fragments from the transport engine on four ingress streams, reads scatter lists
-and writes payload into host memory over AXI4, and is managed over APB. The block is about 720 x 190 um
+and writes payload into host memory over AXI4, and is managed over APB. The block is 832.0 x 258.1 um
 in ASAP7, with the four lanes in a row across its north side. It routes signals on M1 to M7 and leaves M8
 and M9 to its power mesh. The ports and registers are specified in `Valaam-RSP interfaces`_, and the
 design in `Valaam-RSP plan`_.
@@ -97,12 +97,23 @@ Power
 Supply
 ~~~~~~
 
-Supply comes from the package's area array of bumps at a 50 um pitch, alternating VDD and VSS. Each rail
-then has one bump per 5,000 um2, about 27 bumps per rail over the planned die. The block's grid is an M8
-and M9 mesh under the bumps, and its straps are sized from an IR analysis with each bump entered as its
-pad footprint. You therefore need to give the bump positions over the die before the top's grid is fixed.
-The static drop allowed in the block is 2.4% at full load (3% at 1.25 times full load), of which the
-lanes take 0.4% and the top 2.0%.
+Supply comes from the package's area array of bumps at a 50 um pitch, alternating VDD and VSS, so each
+rail has one bump per 5,000 um2. The block's grid was sized for this array, taken with its first bump at
+(25, 25) um from the die's lower left corner and VDD where column and row add up to an even number:
+
+============== ==========================================================================================
+Item           Value
+============== ==========================================================================================
+bumps          17 columns at x = 25 + 50 i um, 5 rows at y = 25 + 50 j um, 16 um pads
+supply pins    M9 straps of 2.0 um, VDD and VSS alternating every 3.125 um, over the whole die
+mesh           M8 straps of the same size and pitch, across; every pad covers three straps of its rail
+lanes          M7 straps every 2.16 um of each net onto the lanes' M6 pins
+============== ==========================================================================================
+
+Place the block so that the bumps of the package fall at these positions, or tell us yours: the straps
+then move with the array, by the setting ``bump_first`` in ``flow/pdn_top.tcl``, and the sign-off run is repeated with
+the new feed points. The static drop allowed in the block is 2.4% at full load (3% at 1.25 times full
+load), of which the lanes take 0.4% and the top 2.0%.
 
 Power states
 ~~~~~~~~~~~~
@@ -122,8 +133,18 @@ idle             no traffic and a quiet APB bus                                 
 To reach idle, stop the ingress streams (``ing_valid`` low), let the writes and refills in flight
 complete, and keep ``apb_psel`` low. The clock gates then close by themselves. An APB access opens the
 register bank's gate for its duration, so a polling loop on ``STATUS`` keeps the block out of idle. Read
-``STATUS.IDLE`` once, then leave the bus quiet. The power figures for the three states will be handed off
-with the views.
+``STATUS.IDLE`` once, then leave the bus quiet.
+
+On the final netlists, at the typical corner with extracted wires and without glitches (``make power``,
+``runs/own_scripts_second.rst``):
+
+================ ================ ===================================================================
+State            Power            Share
+================ ================ ===================================================================
+full load        257.7 mW         80.0 mW of it in the SRAMs, by their typical-only views
+one lane busy    77.4 mW          30.1% of full load
+idle             4.35 mW          standard cells 1.39 mW, 0.8% of full load's; no SRAM enabled
+================ ================ ===================================================================
 
 Pins
 ----
