@@ -148,7 +148,9 @@ Findings of the first reading
      - The split is 0.4% lane and 2.0% top at full load. The M8 and M9 straps are sized from an IR run on
        the first placed top, with each bump entered as its pad footprint.
      - signoff ir check at both levels
-     - open: IR drop not yet run
+     - closed: the lane drops 0.19% on VDD and 0.31% on VSS (lane-signoff-3), the top 1.02% and 1.01%
+       with each bump as four feed points a strap (top-ir-2), after the grids were sized again
+       (``runs/grid_sizing.rst``)
    * - DR-15
      - The write side lacked a register where a lane net ends in the top, so a count of 19 cycles was
        really 20, with none in reserve.

@@ -30,3 +30,12 @@ lane-signoff-2,rsp_lane,"full sign-off of lane-7: 25 pass; fail structure (test_
 top-signoff-1,rsp_top,"sign-off of top-12 but drc: fail size, structure, mutants, crossings, ir (VDD 5.93%, VSS 6.40%); setup -12.9 ps in the timing reports",-12.9,-12.9,+7.1 (FF),,lvs pass,214764,"74,921 own cells",runs/top_signoff.rst
 top-signoff-drc,rsp_top,"drc of top-12: pass on 437 of 2184 windows (253,093 markers in 15 stock rules not judged)",,,,,0 judged markers,214764,,runs/top_signoff.rst
 ci-2,rsp_lane and rsp_top,"make ci-function and make ci-flow in folders of their own at the freeze (bench 8563a66): lock, design, bench, coverage and mutants of both levels, lane placement with its checks, equivalence, early sign-off of both levels",,,,,,,,"all pass; top function checks 2,004 s"
+lane-8a,rsp_lane,"lane-7's placement with M5 straps every 2.7 um and SRAM straps every 0.54 um: routed, ECO, GDS (own folder)",+26.3,0,"+8.3 (FF), +21.1 (SS)",,"0 router markers, 0 antenna",25938,,runs/grid_sizing.rst
+lane-8b,rsp_lane,"lane-8a with M6 straps every 2.7 um too (49 pins a net): routed, ECO, GDS, views; taken",+17.4,0,"+7.0 (FF), +19.9 (SS)",,"0 router markers, 0 antenna",25938,"60,346 with taps (50,376 synthesized)",runs/grid_sizing.rst
+top-13,rsp_top,"lane-8b's views, M8 and M9 straps of 2 um eight pairs a bump pitch, M7 every 2.16 um over the lanes, ECO setup margin 15 ps: routed, ECO, GDS",+1.7,0,+11.6 (FF),"1,060 congested gcells at global route","0 router markers, 0 antenna",214764,"130,408 with lanes and taps",runs/grid_sizing.rst
+ir-grid-1,rsp_top,"grid sizing run of top-13 (make ir-top): bumps as feed points, cells at the timer's default activity, lanes at 51.5 mW",,,,,,,,"VDD 0.97%, VSS 0.93%, runs/grid_sizing.rst"
+lane-signoff-3,rsp_lane,"whole sign-off of lane-8b with --record: SIGNOFF PASS, 27 checks",+49.6,,+7.5,,"drc pass, lvs pass",25938,"50,376 synthesized",runs/lane_signoff.rst
+flat-3,rsp_top with four rsp_lane,"flat timing of the final netlists of top-13 and lane-8b, both modes, SS and FF",+15.1,0,"-2.0 (FF), +18.8 (SS)",,,,,runs/own_scripts_second.rst
+top-ir-2,rsp_top,"sign-off ir check alone on top-13 with the bump feed points",,,,,,214764,,"VDD 1.02%, VSS 1.01%: pass, runs/top_signoff.rst"
+top-signoff-2,rsp_top,"whole sign-off of top-13 with --record: size open (74,921 cells); 20 checks pass so far, drc included; grid, routing, macros, clocks, sdc, constrained, exceptions, levels, record and ir not yet reported",+13.6,,"+3.0 (FF), +30.3 (SS)",,"drc pass (437 of 2184 windows), lvs pass",214764,"74,921 own cells",runs/top_signoff.rst
+ci-3,rsp_lane and rsp_top,"make ci-flow and make ci-function in a fresh clone before landing (commits eec2e1f and 7cec224)",,,,,,,,"all pass"

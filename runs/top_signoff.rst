@@ -68,3 +68,52 @@ Causes
   ``[[allow]]`` with the reason, or out of the interface.
 * The crossings are those that the plan describes; they need their ``[[crossing]]`` entries.
 * The mutants item is a row of the open items under which nothing fails any more.
+
+Second run
+----------
+
+Run top-signoff-2 (``make signoff-top SIGNOFF_RECORD=--record``, four cores) is the whole run, drc
+included, of the top of run top-13: the grid of ``runs/grid_sizing.rst`` with the bumps as feed points,
+the ECO's 15 ps setup margin, the lane of run lane-8b, and the scripts of commit ``c8bb4bf``. The lane's
+whole run lane-signoff-3 had ended ``SIGNOFF PASS`` before the top's power check read it. The ir check was
+also run alone (``--only ir``, run top-ir-2) while the whole run's job queue was held by the deck's
+windows, on the same files.
+
+=========== ======= ==============================================================================================
+Check       Verdict Item or figure
+=========== ======= ==============================================================================================
+size        OPEN    ``cells: 74921 cells (at most 48000), buffers and ties aside; 32000 planned``, under its
+                    pending row
+structure   PASS    47 constant outputs and 10 unread inputs, each listed under ``[[allow]]``
+design      PASS
+equiv       PASS
+rtl         PASS
+bench       PASS
+coverage    PASS
+gatesim     PASS
+crossings   PASS    8 of 8 items
+lvs         PASS    SRAMs as black boxes, each lane from its own GDS
+placement   PASS
+electrical  PASS
+parasitics  PASS
+slack       PASS    36 of 36 items: setup +13.6 ps (func, SS), hold +3.0 ps (FF) and +30.3 ps (SS)
+corners     PASS
+mutants     PASS
+power       PASS    249 mW in the drop analysis, each lane at the 51.63 mW of its own run
+drc         PASS    ``the deck ran on 437 of the die's 2184 windows``; ``720603 markers lie in 15 rules that
+                    stock blocks break too, and are not judged``
+ir          PASS    run top-ir-2: VDD 1.02% (7.16 mV at u_lane0), VSS 1.01% (7.05 mV at the directory's bank 1
+                    SRAM), ``VDD at the 516 points of power.sources; VSS at the 496 points of power.sources``
+=========== ======= ==============================================================================================
+
+The checks grid, routing, macros, clocks, sdc, constrained, exceptions, levels and record, and the whole
+run's own ir, had not reported when this record was written, 3 hours 12 minutes into the run, while its
+timing audit of functional mode at the slow corner was still running. The verdict of the whole run is
+therefore not yet known.
+
+The setup miss of the first run is gone: the ECO's margin took the flow's worst slack from -8.5 ps after
+routing to +1.7 ps, and sign-off reads +13.6 ps. The hold slack of +3.0 ps at the fast corner lies on the
+AXI read data inputs, whose paths carry the hold buffers that the port budgets call for. The drop fell from
+5.9% to 1.0% with real feed points in place of whole straps: each lane's current now reaches an M8 strap
+within 3.1 um of its centre line and an M9 strap under a bump within 25 um.
+
