@@ -28,5 +28,11 @@ if {[info exists ::env(FLOW_WIRES)] && $::env(FLOW_WIRES)} {
 gui::set_display_controls "Pins/*" visible true
 set die [[ord::get_db_block] getDieArea]
 set resolution [expr {max([$die dx], [$die dy]) / 1400.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-save_image -resolution $resolution $::env(FLOW_OUT)
+# leave out the top's M8 and M9 mesh and its supply pins, which cover everything below them
+# The display controls above act in the viewer only; a picture made without it takes these options.
+set options {}
+foreach control {Layers/M8 Layers/M9 Nets/Power Nets/Ground} {
+  lappend options -display_option [list $control false]
+}
+save_image -resolution $resolution {*}$options $::env(FLOW_OUT)
 puts "image: wrote $::env(FLOW_OUT)"
