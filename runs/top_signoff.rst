@@ -107,9 +107,10 @@ ir          PASS    run top-ir-2: VDD 1.02% (7.16 mV at u_lane0), VSS 1.01% (7.0
 =========== ======= ==============================================================================================
 
 The checks grid, routing, macros, clocks, sdc, constrained, exceptions, levels and record, and the whole
-run's own ir, had not reported when this record was written, 3 hours 12 minutes into the run, while its
-timing audit of functional mode at the slow corner was still running. The verdict of the whole run is
-therefore not yet known.
+run's own ir, had not reported when this record was written, 4 hours into the run. Its timing audit of
+functional mode at the slow corner took 92 minutes, and that of shift mode at the slow corner was still
+running. The verdict of the whole run is therefore not yet known, and ``runs/signoff.csv`` holds no row
+of the top from it.
 
 The setup miss of the first run is gone: the ECO's margin took the flow's worst slack from -8.5 ps after
 routing to +1.7 ps, and sign-off reads +13.6 ps. The hold slack of +3.0 ps at the fast corner lies on the
