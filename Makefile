@@ -277,7 +277,7 @@ route-top: $(TOP)/11_route.odb
 
 # top ECO on the routed design
 $(TOP)/12_eco.hash: $(TOP)/11_route.odb FORCE
-	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/eco.tcl constraints/rsp_top.sdc)
+	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/eco.tcl flow/eco_top.tcl constraints/rsp_top.sdc)
 $(TOP)/12_eco.odb: $(TOP)/12_eco.hash
 	$(call stage,top,flow/eco.tcl,$@,$(TOP)/11_route.odb)
 eco-top: $(TOP)/12_eco.odb

@@ -5,6 +5,10 @@ source flow/corners.tcl
 read_kit
 open_corners
 read_constraints_on_tree
+# the level's own ECO constraints, if it has any
+if {[file exists flow/eco_$level.tcl]} {
+  source flow/eco_$level.tcl
+}
 use_extraction_rules $platform_dir/rcx_patterns.rules
 set reports [file dirname $::env(FLOW_OUT)]/reports
 file mkdir $reports
