@@ -291,10 +291,12 @@ $(TOP)/final.gds: $(TOP)/13_final.odb $(LANE)/final.gds flow/merge_gds.py
 	$(call merge_gds,$(TOP)/final.def,$@,$(TOP_LEFS),rsp_lane=$(LANE)/final.gds)
 final-top: $(TOP)/final.gds
 
-# top abstract for the chip
+# top abstract and timing views for the chip, timing one corner a session
 $(TOP)/views/rsp_top.lef: $(TOP)/13_final.odb flow/abstract.tcl
 	$(call run_layout,top,flow/abstract.tcl,$@,$<)
-views-top: $(TOP)/views/rsp_top.lef
+$(TOP)/views/rsp_top_%.lib: $(TOP)/13_final.odb flow/timing_model.tcl constraints/rsp_top.sdc $(LANE)/views/rsp_lane_%.lib
+	$(call run_layout,top,flow/timing_model.tcl,$@,$<,,$(if $(filter slow,$*),SS,$(if $(filter fast,$*),FF,TT)))
+views-top: $(TOP)/views/rsp_top.lef $(TOP)/views/rsp_top_slow.lib $(TOP)/views/rsp_top_fast.lib $(TOP)/views/rsp_top_typical.lib
 
 check-top: $(TOP)/8_export.odb flow/checks.tcl scripts/check_floorplan.py
 	$(call run_layout,top,flow/checks.tcl,$(TOP)/checks.odb,$<)

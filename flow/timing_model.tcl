@@ -1,4 +1,4 @@
-# Timing view of the routed lane at one corner
+# Timing view of a routed level at one corner
 
 source flow/common.tcl
 read_kit
@@ -13,6 +13,9 @@ foreach vt {RVT LVT SLVT} {
     lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
   }
 }
+# The top reads its lanes by the view of the same corner.
+set lane_view [dict get {SS slow TT typical FF fast} $corner]
+set macro_libs [lmap lib $macro_libs {string map [list rsp_lane_slow.lib rsp_lane_$lane_view.lib] $lib}]
 foreach lib [concat $libs $macro_libs] {
   read_liberty $lib
 }
@@ -27,5 +30,5 @@ source $platform_dir/setRC.tcl
 use_extraction_rules $platform_dir/rcx_patterns.rules
 extract_for_timing
 puts [format "timing model: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
-write_timing_model -library_name rsp_lane_[string tolower $corner] -cell_name rsp_lane $::env(FLOW_OUT)
+write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $::env(FLOW_OUT)
 puts "timing model: wrote $::env(FLOW_OUT)"
