@@ -39,3 +39,8 @@ flat-3,rsp_top with four rsp_lane,"flat timing of the final netlists of top-13 a
 top-ir-2,rsp_top,"sign-off ir check alone on top-13 with the bump feed points",,,,,,214764,,"VDD 1.02%, VSS 1.01%: pass, runs/top_signoff.rst"
 top-signoff-2,rsp_top,"whole sign-off of top-13 with --record: size open (74,921 cells); 20 checks pass so far, drc included; grid, routing, macros, clocks, sdc, constrained, exceptions, levels, record and ir not yet reported",+13.6,,"+3.0 (FF), +30.3 (SS)",,"drc pass (437 of 2184 windows), lvs pass",214764,"74,921 own cells",runs/top_signoff.rst
 ci-3,rsp_lane and rsp_top,"make ci-flow and make ci-function in a fresh clone before landing (commits eec2e1f and 7cec224)",,,,,,,,"all pass"
+top-14,rsp_top,"top-13 with the ECO's own hold margin of 12 ps on the input ports (flow/eco_top.tcl): ECO, GDS; the lane's ECO reran to the same database",+0.4,0,+10.1 (FF),,"0 router markers, 0 antenna",214764,"131,040 with lanes and taps",runs/own_scripts_third.rst
+top-slack-1,rsp_top,"sign-off slack check alone on top-14, functional mode only (stopped in shift mode)",+12.1,,"+9.9 (FF), +27.7 (SS)",,,214764,,runs/own_scripts_third.rst
+flat-4,rsp_top with four rsp_lane,"flat timing of the final netlists of top-14 and lane-8b, both modes, SS and FF",+17.6,0,"+3.8 (FF), +25.2 (SS)",,,,,runs/own_scripts_third.rst
+top-signoff-3,rsp_top,"whole sign-off of top-13 again with --record, eight cores: killed for want of memory 70 minutes in, beside top-signoff-4; no verdict",,,,,,214764,,runs/top_signoff.rst
+top-signoff-4,rsp_top,"whole sign-off of top-14 with --record, seven cores: size open (74,921 cells); 18 checks pass, drc included; grid, routing, macros, clocks, sdc, constrained, exceptions, levels, ir and record not reported five hours in",+12.1,,"+9.9 (FF), +27.7 (SS)",,"drc pass (437 of 2184 windows), lvs pass",214764,"74,921 own cells",runs/top_signoff.rst
