@@ -1,8 +1,8 @@
 Valaam-RSP integration notes
 ============================
 
-These notes began from the plan. The die size, the supply and bumps, and the power states are now those
-of the routed design; the pin positions are still given as planned.
+These notes began from the plan. The die size, the supply and bumps, the power states, the scan chains,
+the pin positions and the hand-off views are now those of the routed design.
 
 Valaam-RSP is the receive scatter-placement engine of one NIC port. You instantiate ``rsp_top`` once per
 port. It takes payload fragments from the transport engine on four ingress streams, reads scatter lists
@@ -57,13 +57,17 @@ shift   1            1              both at 10 ns (100 MHz)
 Scan is full, muxed-D, with synchronous resets. The block has 21 chains on ``scan_in`` and ``scan_out``.
 Chains 0 to 3 hold the top's ``clk`` logic, chain 4 its ``pclk`` logic, and chain 5 + 4 l + c is chain
 c of lane l. No chain mixes the two clocks. ``test_mode`` opens every clock gate, and ``scan_en`` forces
-every SRAM enable low. The chain lengths will be given with the netlist.
+every SRAM enable low. On the final netlists, chains 0 to 3 hold 5,193 to 5,195 flops, chain 4 holds 89,
+and each lane's chains hold 3,241, 3,241, 3,241 and 3,238; chains of a lane end inverted, except the
+fourth. ``make scan-sim-top`` shifts a pattern through all 21.
 
 Port timing
 -----------
 
 The block is closed against the following external delays at the slow corner, with 27 ps of setup and
-8 ps of hold uncertainty. Your side of each interface must meet the same figures.
+8 ps of hold uncertainty. Your side of each interface must meet the same figures. Each delay counts from
+the mean clock arrival at the block's registers, and inputs may change from that instant on (a minimum
+input delay of 0). The layout keeps 12 ps of hold margin beyond that on every input.
 
 ============================== ===================== ============================================
 Ports                          External delay        Neighbour
@@ -136,72 +140,77 @@ register bank's gate for its duration, so a polling loop on ``STATUS`` keeps the
 ``STATUS.IDLE`` once, then leave the bus quiet.
 
 On the final netlists, at the typical corner with extracted wires and without glitches (``make power``,
-``runs/own_scripts_second.rst``):
+``runs/own_scripts_third.rst``):
 
 ================ ================ ===================================================================
 State            Power            Share
 ================ ================ ===================================================================
 full load        257.7 mW         80.0 mW of it in the SRAMs, by their typical-only views
-one lane busy    77.4 mW          30.1% of full load
+one lane busy    77.5 mW          30.1% of full load
 idle             4.35 mW          standard cells 1.39 mW, 0.8% of full load's; no SRAM enabled
 ================ ================ ===================================================================
 
 Pins
 ----
 
-All signal pins of the top are planned on its south edge, because the lanes fill the north side.
+All 2,557 signal pins of the top stand on its south edge, on M3 and M5, because the lanes fill the north
+side. Positions are x from the die's west edge, from the routed top's DEF:
 
-============================= ============================================================================
-Interface                     Position on the south edge
-============================= ============================================================================
-ingress streams (``ing_``)    middle, about 54 um for 1,316 pins
-``clk``                       middle, beside the clock control
-AXI write port 0 (``axw0_``)  under lanes 0 and 1 (west half)
-AXI write port 1 (``axw1_``)  under lanes 2 and 3 (east half)
-AXI read port (``axr_``)      beside the staging SRAM, placed with the top floorplan
-APB, ``pclk``, ``presetn``    west end
-``rst_n``, scan ports         placed with the top floorplan
-============================= ============================================================================
+============================= ============ ============================================================
+Interface                     Pins         x (um)
+============================= ============ ============================================================
+APB, ``pclk``, ``presetn``    83           4.2 to 30.1
+AXI write port 0 (``axw0_``)  382          181.7 to 231.7, under the channel between lanes 0 and 1
+AXI read port (``axr_``)      348          295.5 to 345.4, beside the staging SRAM
+ingress streams (``ing_``)    1,316        378.5 to 469.8, in the middle
+``clk``, ``rst_n``            2            416.0 and 417.0 (M5)
+AXI write port 1 (``axw1_``)  382          600.4 to 650.4, under the channel between lanes 2 and 3
+scan ports, ``test_mode``     44           55.1 to 771.3, spread along the edge
+============================= ============ ============================================================
 
-The exact positions and layers will be in the LEF view.
+The LEF view (``make views-top``) gives every pin's shape and layer.
 
 Hand-off views
 --------------
 
-The Makefile will build the hand-off views of both levels into the folder ``build/handoff/``. They are
-generated and never committed, and none of them exists yet. The lane's views have the same names with
-``rsp_lane`` in place of ``rsp_top``.
+``make final-top views-top`` builds both levels and writes these files. They are generated and never
+committed. The lane's files have the same names under ``build/lane/`` with ``rsp_lane`` in place of
+``rsp_top`` (``make views-lane``).
 
-================================ ======================================================
-View                             Planned path
-================================ ======================================================
-layout                           ``build/handoff/rsp_top.gds``
-abstract                         ``build/handoff/rsp_top.lef``
-timing, slow corner              ``build/handoff/rsp_top_slow.lib``
-timing, fast corner              ``build/handoff/rsp_top_fast.lib``
-timing, typical corner           ``build/handoff/rsp_top_typical.lib``
-netlist                          ``build/handoff/rsp_top.v``
-parasitics, maximum RC           ``build/handoff/rsp_top_max.spef``
-parasitics, minimum RC           ``build/handoff/rsp_top_min.spef``
-constraints, functional mode     ``build/handoff/rsp_top_func.sdc``
-constraints, scan shift          ``build/handoff/rsp_top_shift.sdc``
-power figures, top only          ``build/handoff/rsp_top_power.rst``
-================================ ======================================================
+================================ ====================================================================
+View                             File
+================================ ====================================================================
+layout, with the lanes merged    ``build/top/final.gds``
+abstract                         ``build/top/views/rsp_top.lef``
+timing, slow corner              ``build/top/views/rsp_top_slow.lib``
+timing, fast corner              ``build/top/views/rsp_top_fast.lib``
+timing, typical corner           ``build/top/views/rsp_top_typical.lib``
+netlist                          ``build/top/final.v`` (the lanes as instances of ``rsp_lane``)
+parasitics                       ``build/top/final_slow.spef``; the kit has one set of extraction
+                                 rules, so ``final_fast.spef`` is the same
+constraints, both modes          ``constraints/rsp_top.sdc``, with ``SIGNOFF_MODE`` set to ``func`` or
+                                 ``shift``
+================================ ====================================================================
 
-The SRAMs' Liberty from the platform has a single typical view, so timing and power figures that rest on
-it are estimates.
+Each timing view is written in a session that loads only its own corner, the lanes' view of the same
+corner included, and from the constraints without their driving cells. The timer leaves path exceptions
+with ``-through`` or ``-to`` out of a view, so the reset inputs' and the clock crossings' maximum delays
+are not in it. The SRAMs' Liberty from the platform has a single typical view, so timing and power
+figures that rest on it are estimates.
 
-Not yet verified
-----------------
+State of the checks
+-------------------
 
-Nothing in these notes has been verified yet. In particular, the following are open.
+The README's targets table gives each figure with the run that made it; in short:
 
-* The function, the latency of 20 cycles and the throughput, which the testbench will measure.
-* Timing at both corners, the port budgets and the lane port budgets, which are still being derived.
-* The static IR drop, the power ratios of the three states and the SLVT share.
-* DRC, LVS and the scan chains.
-* The outlines (about 720 x 190 um for the top and 170 x 113 um for a lane), which are fixed at RTL freeze
-  from measured area, and the pin positions.
+* The function, the latency of 20 cycles and the rates are measured by the testbench on the RTL and on
+  the netlists; the latency sits at its limit.
+* The lane's whole sign-off run passes. The top's whole sign-off run and its open items are in the
+  README; the top has more cells than the sign-off limit allows.
+* Flat timing of the top with its four lanes passes in both modes at the slow and the fast corner.
+* The static IR drop was computed with the bumps of the array described above as feed points; another
+  bump origin needs the run again.
+* The power figures are at the typical corner, without glitches: estimates.
 
 .. _Valaam-RSP interfaces: interface.rst
 .. _Valaam-RSP plan: plan.rst
