@@ -118,3 +118,61 @@ AXI read data inputs, whose paths carry the hold buffers that the port budgets c
 5.9% to 1.0% with real feed points in place of whole straps: each lane's current now reaches an M8 strap
 within 3.1 um of its centre line and an M9 strap under a bump within 25 um.
 
+
+Third run
+---------
+
+Run top-signoff-3 was the whole run of top-13 again (``make signoff-top SIGNOFF_RECORD=--record``, eight
+cores), started beside the fourth run below. It passed lock, design, structure, bench, equiv, coverage, rtl,
+gatesim, crossings, mutants, lvs, grid and placement, with size open, and was then killed by the kernel for
+want of memory, 70 minutes in: its sign-off process held 14.5 GB, and the fourth run's as much. Two whole
+runs of the top do not fit in 47 GB together; one does. It left no verdict and no record.
+
+Fourth run
+----------
+
+Run top-signoff-4 (``make signoff-top CPUS=8-14 THREADS=7 SIGNOFF_RECORD=--record``) is the whole run of
+top-14, the top of top-13 with the ECO's input hold margin (``runs/own_scripts_third.rst``), on the lane of
+run lane-8b and its record lane-signoff-3.
+
+=========== ======= ==============================================================================================
+Check       Verdict Item or figure
+=========== ======= ==============================================================================================
+size        OPEN    ``cells: 74921 cells (at most 48000), buffers and ties aside; 32000 planned``, under its
+                    pending row
+design      PASS
+structure   PASS    47 constant outputs and 10 unread inputs, each listed under ``[[allow]]``
+bench       PASS
+equiv       PASS    compared with ``scan_en`` = 0
+coverage    PASS    9 of 1,052 points left out by the configuration's reasons
+rtl         PASS
+placement   PASS
+gatesim     PASS
+mutants     PASS    survivors 4, 9, 22, 25 (all) and 93, 103 (control) named in the log
+lvs         PASS    SRAMs as black boxes, each lane from its own GDS
+electrical  PASS
+parasitics  PASS
+slack       PASS    36 of 36 items: setup +12.1 ps (func, SS, ``axr_rdata[58]``), hold +9.9 ps (FF, both modes)
+                    and +27.7 ps (SS)
+corners     PASS
+crossings   PASS
+power       PASS    each lane at the 51.63 mW of its own run
+drc         PASS    ``the deck ran on 437 of the die's 2184 windows``; ``720691 markers lie in 15 rules that
+                    stock blocks break too, and are not judged``
+=========== ======= ==============================================================================================
+
+The checks grid, routing, macros, clocks, sdc, constrained, exceptions, levels, ir and record had not reported when this record was written, five hours into the
+run. After the deck's windows ended, the run's steps on the top's database ran one at a time, each
+waiting for the one before: the timing audit of functional mode at the slow corner from 02:04 to 03:38
+UTC, ir's analysis of VDD from 03:38 to 03:48, and the timing audit of shift mode from 03:48, still running
+at 04:45. ir's VDD log reads a worst drop of 7.16 mV, 1.02%, at 249 mW, as run top-ir-2 read on top-13;
+VSS had not been analysed. The verdict of the whole run is therefore not known, and ``runs/signoff.csv``
+holds no row of the top.
+
+The database that sign-off reads for the top is 723 MB; 2.6 million of its instances are filler cells in
+the top's empty rows. Each step that opens it holds about 4 GB (the audits) to 8 GB (ir), and the
+sign-off process itself held 18 GB.
+
+Against the second run on top-13, the ECO's input margin moved hold at the fast corner from +3.0 ps to
++9.9 ps and setup at the slow corner from +13.6 ps to +12.1 ps. Every check that reported in both runs
+passes in both, with size open.
