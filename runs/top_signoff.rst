@@ -165,7 +165,7 @@ The checks grid, routing, macros, clocks, sdc, constrained, exceptions, levels, 
 run. After the deck's windows ended, the run's steps on the top's database ran one at a time, each
 waiting for the one before: the timing audit of functional mode at the slow corner from 02:04 to 03:38
 UTC, ir's analysis of VDD from 03:38 to 03:48, and the timing audit of shift mode from 03:48, still running
-at 04:45. ir's VDD log reads a worst drop of 7.16 mV, 1.02%, at 249 mW, as run top-ir-2 read on top-13;
+at 04:55. ir's VDD log reads a worst drop of 7.16 mV, 1.02%, at 249 mW, as run top-ir-2 read on top-13;
 VSS had not been analysed. The verdict of the whole run is therefore not known, and ``runs/signoff.csv``
 holds no row of the top.
 
