@@ -14,3 +14,8 @@ set_input_delay {*}$core_reference -min -$eco_input_hold_margin $core_inputs
 set_input_delay {*}$management_reference -min -$eco_input_hold_margin $management_inputs
 puts [format "eco: input hold margin of %d ps on %d core and %d management inputs" $eco_input_hold_margin \
   [llength $core_inputs] [llength $management_inputs]]
+
+# fill of the top's rows: the kit's decoupling cells first, then its fillers
+# The top's rows are mostly empty; with fillers alone they took 2.6 million cells, most of its database.
+set filler_cells [concat {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx1_ASAP7_75t_R} $filler_cells]
