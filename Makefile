@@ -9,6 +9,8 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
+# stamps made by pattern rules are kept, so that the next run compares against them
+.PRECIOUS: %.hash
 .PHONY: ci-function all ci synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top \
 	cts-lane route-lane eco-lane final-lane cts-top route-top eco-top final-top views-top signoff-lane signoff-top images-routed \
 	check-lane check-top check-lane-bad check-bumps check-bumps-bad bump-sources ir-top equiv-lane early-lane early-top ci-flow images model signoff FORCE
@@ -120,22 +122,30 @@ $(LANE)/13_final.hash: $(LANE)/12_eco.odb FORCE
 	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/final.tcl constraints/rsp_lane.sdc)
 $(LANE)/13_final.odb: $(LANE)/13_final.hash
 	$(call stage,lane,flow/final.tcl,$@,$(LANE)/12_eco.odb)
-$(LANE)/final.gds: $(LANE)/13_final.odb flow/merge_gds.py
+$(LANE)/final.gds.hash: $(LANE)/13_final.odb FORCE
+	$(call stamp,$@,$< flow/merge_gds.py,$(LANE_LEFS) $(KIT_GDS))
+$(LANE)/final.gds: $(LANE)/final.gds.hash
 	$(call merge_gds,$(LANE)/final.def,$@,$(LANE_LEFS),)
 final-lane: $(LANE)/final.gds
 
 # lane views for the top from the routed lane: abstract, and timing one corner a session
-$(LANE)/views/rsp_lane.lef: $(LANE)/13_final.odb flow/abstract.tcl
-	$(call run_layout,lane,flow/abstract.tcl,$@,$<)
-$(LANE)/views/rsp_lane_%.lib: $(LANE)/13_final.odb flow/timing_model.tcl constraints/rsp_lane.sdc
-	$(call run_layout,lane,flow/timing_model.tcl,$@,$<,,$(if $(filter slow,$*),SS,$(if $(filter fast,$*),FF,TT)))
+$(LANE)/views/rsp_lane.lef.hash: $(LANE)/13_final.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/abstract.tcl,)
+$(LANE)/views/rsp_lane.lef: $(LANE)/views/rsp_lane.lef.hash
+	$(call run_layout,lane,flow/abstract.tcl,$@,$(LANE)/13_final.odb)
+$(LANE)/views/rsp_lane_%.lib.hash: $(LANE)/13_final.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/timing_model.tcl constraints/rsp_lane.sdc,$*)
+$(LANE)/views/rsp_lane_%.lib: $(LANE)/views/rsp_lane_%.lib.hash
+	$(call run_layout,lane,flow/timing_model.tcl,$@,$(LANE)/13_final.odb,,$(if $(filter slow,$*),SS,$(if $(filter fast,$*),FF,TT)))
 views-lane: $(LANE)/views/rsp_lane.lef $(LANE)/views/rsp_lane_slow.lib $(LANE)/views/rsp_lane_fast.lib \
 	$(LANE)/views/rsp_lane_typical.lib
 
 
 # lane checks: flow rules, then floorplan and scan targets
-$(LANE)/checks.txt: $(LANE)/8_export.odb flow/checks.tcl scripts/check_floorplan.py
-	$(call run_layout,lane,flow/checks.tcl,$(LANE)/checks.odb,$<)
+$(LANE)/checks.hash: $(LANE)/8_export.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/checks.tcl scripts/check_floorplan.py,)
+$(LANE)/checks.txt: $(LANE)/checks.hash
+	$(call run_layout,lane,flow/checks.tcl,$(LANE)/checks.odb,$(LANE)/8_export.odb)
 	python3 scripts/check_floorplan.py --level lane --def $(LANE)/placed.def | tee $@
 check-lane: $(LANE)/checks.txt
 
@@ -287,15 +297,21 @@ $(TOP)/13_final.hash: $(TOP)/12_eco.odb FORCE
 	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/final.tcl constraints/rsp_top.sdc)
 $(TOP)/13_final.odb: $(TOP)/13_final.hash
 	$(call stage,top,flow/final.tcl,$@,$(TOP)/12_eco.odb)
-$(TOP)/final.gds: $(TOP)/13_final.odb $(LANE)/final.gds flow/merge_gds.py
+$(TOP)/final.gds.hash: $(TOP)/13_final.odb $(LANE)/final.gds $(LANE)/views/rsp_lane.lef FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) flow/merge_gds.py,$(TOP_LEFS) $(KIT_GDS))
+$(TOP)/final.gds: $(TOP)/final.gds.hash
 	$(call merge_gds,$(TOP)/final.def,$@,$(TOP_LEFS),rsp_lane=$(LANE)/final.gds)
 final-top: $(TOP)/final.gds
 
 # top abstract and timing views for the chip, timing one corner a session
-$(TOP)/views/rsp_top.lef: $(TOP)/13_final.odb flow/abstract.tcl
-	$(call run_layout,top,flow/abstract.tcl,$@,$<)
-$(TOP)/views/rsp_top_%.lib: $(TOP)/13_final.odb flow/timing_model.tcl constraints/rsp_top.sdc $(LANE)/views/rsp_lane_%.lib
-	$(call run_layout,top,flow/timing_model.tcl,$@,$<,,$(if $(filter slow,$*),SS,$(if $(filter fast,$*),FF,TT)))
+$(TOP)/views/rsp_top.lef.hash: $(TOP)/13_final.odb FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/abstract.tcl,)
+$(TOP)/views/rsp_top.lef: $(TOP)/views/rsp_top.lef.hash
+	$(call run_layout,top,flow/abstract.tcl,$@,$(TOP)/13_final.odb)
+$(TOP)/views/rsp_top_%.lib.hash: $(TOP)/13_final.odb $(LANE)/views/rsp_lane_%.lib FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) $(FLOW_COMMON) flow/timing_model.tcl constraints/rsp_top.sdc,$*)
+$(TOP)/views/rsp_top_%.lib: $(TOP)/views/rsp_top_%.lib.hash
+	$(call run_layout,top,flow/timing_model.tcl,$@,$(TOP)/13_final.odb,,$(if $(filter slow,$*),SS,$(if $(filter fast,$*),FF,TT)))
 views-top: $(TOP)/views/rsp_top.lef $(TOP)/views/rsp_top_slow.lib $(TOP)/views/rsp_top_fast.lib $(TOP)/views/rsp_top_typical.lib
 
 check-top: $(TOP)/8_export.odb flow/checks.tcl scripts/check_floorplan.py
