@@ -44,3 +44,7 @@ top-slack-1,rsp_top,"sign-off slack check alone on top-14, functional mode only 
 flat-4,rsp_top with four rsp_lane,"flat timing of the final netlists of top-14 and lane-8b, both modes, SS and FF",+17.6,0,"+3.8 (FF), +25.2 (SS)",,,,,runs/own_scripts_third.rst
 top-signoff-3,rsp_top,"whole sign-off of top-13 again with --record, eight cores: killed for want of memory 70 minutes in, beside top-signoff-4; no verdict",,,,,,214764,,runs/top_signoff.rst
 top-signoff-4,rsp_top,"whole sign-off of top-14 with --record, seven cores: size open (74,921 cells); 18 checks pass, drc included; grid, routing, macros, clocks, sdc, constrained, exceptions, levels, ir and record not reported five hours in",+12.1,,"+9.9 (FF), +27.7 (SS)",,"drc pass (437 of 2184 windows), lvs pass",214764,"74,921 own cells",runs/top_signoff.rst
+top-15,rsp_top,"top-14 with the top's empty rows filled with the kit's decoupling cells before the fillers (flow/eco_top.tcl): ECO, final files, GDS; fill cells 2,628,907 -> 616,075, final database 875 -> 405 MB",+0.4,0,+10.1 (FF),,"0 router markers, 0 antenna",214764,"131,040 with lanes and taps",runs/own_scripts_fourth.rst
+flat-5,rsp_top with four rsp_lane,"flat timing of the final netlists of top-15 and lane-8b, both modes, SS and FF",+17.5,0,"+3.7 (FF), +25.2 (SS)",,,,,runs/own_scripts_fourth.rst
+top-signoff-5,rsp_top,"whole sign-off of top-15 with --record, 13 cores, 2 h 28 min: SIGNOFF OPEN, 28 checks pass, size open (74,921 cells)",+12.1,,"+9.9 (FF), +27.7 (SS)",,"drc pass (437 of 2184 windows), lvs pass",214764,"74,921 own cells",runs/top_signoff.rst
+ci-4,rsp_lane and rsp_top,"make ci in a fresh clone of commit 34dadb8 (content stamps for the GDS, views and floorplan check), beside top-signoff-5",,,,,,,,"2 passed, 0 failed, 30 min"

@@ -176,3 +176,67 @@ sign-off process itself held 18 GB.
 Against the second run on top-13, the ECO's input margin moved hold at the fast corner from +3.0 ps to
 +9.9 ps and setup at the slow corner from +13.6 ps to +12.1 ps. Every check that reported in both runs
 passes in both, with size open.
+
+Run top-signoff-4 did not end: it stopped with the machine's other runs after its drc check, the last line
+of its log, so it left no verdict and no record.
+
+Fifth run
+---------
+
+Run top-signoff-5 (``make signoff-top CPUS=0-12 THREADS=13 SIGNOFF_RECORD=--record``, sign-off command
+1.6d, 05:32 to 08:00 UTC) is the whole run of top-15: top-14 with the top's empty rows filled with the
+kit's decoupling cells (``runs/own_scripts_fourth.rst``), on the lane of run lane-8b and its record
+lane-signoff-3. The database that it reads is 277 MB where top-14's was 723 MB, and its steps on the top's
+database ran side by side: the two timing audits together (about 105 minutes each, the longest steps),
+beside ir, lvs and the deck's windows. The whole run took 2 hours 28 minutes where top-signoff-4 had not
+ended after five hours. The own scripts of ``runs/own_scripts_fourth.rst`` ran beside it on two other cores,
+and a CI run in a fresh clone on eight for 30 minutes of it.
+
+The last line of the log:
+
+    SIGNOFF OPEN rsp_top (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========== ======= ==============================================================================================
+Check       Verdict Item or figure
+=========== ======= ==============================================================================================
+size        OPEN    ``cells: 74921 cells (at most 48000), buffers and ties aside; 32000 planned``, under its
+                    pending row
+design      PASS
+structure   PASS    47 constant outputs and 10 unread inputs, each listed under ``[[allow]]``
+bench       PASS
+placement   PASS
+crossings   PASS
+equiv       PASS    compared with ``scan_en`` = 0
+coverage    PASS    9 of 1,052 points left out by the configuration's reasons
+rtl         PASS
+gatesim     PASS
+grid        PASS
+electrical  PASS
+parasitics  PASS
+mutants     PASS    survivors 4, 9, 22, 25 (all) and 93, 103 (control) named in the log, as before
+slack       PASS    36 of 36 items: setup +12.1 ps (func, SS, ``axr_rdata[58]`` to ``u_refill.return_data[58]``),
+                    hold +9.9 ps (FF), +17.7 ps (TT), +27.7 ps (SS), on the same scan path in both modes;
+                    setup in shift mode +157.1 ps (``rst_n`` to its synchronizer)
+corners     PASS
+power       PASS    249.19 mW, each lane at the 51.63 mW of its own run
+lvs         PASS    SRAMs as black boxes, each lane from its own GDS
+macros      PASS
+ir          PASS    ``VDD at the 516 points of power.sources``: worst 7.16 mV, 1.02%; VSS 7.05 mV, 1.01%
+                    (limit 2.0%)
+drc         PASS    ``the deck ran on 437 of the die's 2184 windows``; ``720691 markers lie in 15 rules that
+                    stock blocks break too, and are not judged``
+routing     PASS    ``nets with a non-default rule were held to the LEF's spacing, not to that rule's``
+exceptions  PASS
+clocks      PASS
+constrained PASS    ``presetn`` and ``rst_n`` timed by ``set_max_delay`` alone
+sdc         PASS
+levels      PASS    the lane's whole run lane-signoff-3
+goals       PASS
+record      N/A     ``24 figures were written to runs/signoff.csv, not compared``
+=========== ======= ==============================================================================================
+
+Against top-signoff-4 on top-14, every check that reported in both runs has the same verdict, the slack
+items are the same, and the deck's unjudged markers are the same 720,691. The checks grid, routing, macros, clocks, sdc,
+constrained, exceptions, levels and ir report here for the first time on the routed top with its bumps,
+and pass. The size check stays open under its pending row; the top is therefore not signed off
+(``SIGNOFF OPEN``), and every other check passes. ``runs/signoff.csv`` now holds the top's 24 figures.
