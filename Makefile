@@ -9,8 +9,6 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-# stamps made by pattern rules are kept, so that the next run compares against them
-.PRECIOUS: %.hash
 .PHONY: ci-function all ci synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top \
 	cts-lane route-lane eco-lane final-lane cts-top route-top eco-top final-top views-top signoff-lane signoff-top images-routed \
 	check-lane check-top check-lane-bad check-bumps check-bumps-bad bump-sources ir-top equiv-lane early-lane early-top ci-flow images model signoff FORCE
@@ -18,6 +16,8 @@ SHELL := /bin/bash
 BUILD := build
 LANE := $(BUILD)/lane
 TOP := $(BUILD)/top
+# the views' stamps come from pattern rules: keep them, so that the next run compares against them
+.SECONDARY: $(foreach corner,slow typical fast,$(LANE)/views/rsp_lane_$(corner).lib.hash $(TOP)/views/rsp_top_$(corner).lib.hash)
 
 # sources
 WRAPPERS := rtl/rsp_sram_sp.sv rtl/rsp_rf_1r1w.sv rtl/rsp_clock_gate.sv rtl/rsp_sync.sv
