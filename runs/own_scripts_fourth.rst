@@ -42,7 +42,9 @@ typical view, and ``make final-top`` before it the lane's slow and fast views, a
 not changed: those rules followed the scripts' file dates, which a fresh checkout had made newer. The three
 lane views were written again by hand from the same database into a scratch folder and are the same bytes
 (sha256 ``b24e60fac070`` slow, ``1eeced8a5c81`` typical, ``7ef6c133f126`` fast). The GDS, views and
-floorplan-check rules now carry content stamps like the layout stages.
+floorplan-check rules now carry content stamps like the layout stages. With them, make rebuilt the GDS and
+views of both levels once, to the same bytes as before, and a second call after touching the scripts
+rebuilt nothing.
 
 Own scripts
 -----------
