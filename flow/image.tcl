@@ -27,7 +27,9 @@ if {[info exists ::env(FLOW_WIRES)] && $::env(FLOW_WIRES)} {
 }
 gui::set_display_controls "Pins/*" visible true
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {max([$die dx], [$die dy]) / 1400.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+# 1400 pixels across by default; the top needs more, or its cells fall below a pixel and are not drawn
+set width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 1400}]
+set resolution [expr {max([$die dx], [$die dy]) / double($width) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 # leave out the top's M8 and M9 mesh and its supply pins, which cover everything below them
 # The display controls above act in the viewer only; a picture made without it takes these options.
 set options {}

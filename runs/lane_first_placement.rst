@@ -34,4 +34,5 @@ The lane is about 15% wider and taller than the plan's 170 x 113 um, because it 
 against the plan's 7,500. The floorplan check passes on every run (utilization 0.52, every pin on the south
 edge on M3 or M5, each SRAM's pin edge facing 6 um of channel, four chains of about 3,060 flops, SLVT 5%).
 
-The picture ``doc/images/rsp_lane_placed.png`` was made by ``make images`` from the third run's placed DEF.
+The picture ``doc/images/rsp_lane_placed.png`` was first made by ``make images`` from the third run's placed DEF;
+it now shows the placement of run lane-8b, the lane that is signed off.
