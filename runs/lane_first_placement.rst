@@ -28,7 +28,7 @@ The worst endpoints of the third run are the lane's write data outputs, which sp
    slack (MET)                                                     31.7
 
 The register-to-register paths end in the segment's prefix sums (``u_segment.r9_second_sum``, +42 ps) and
-the cursor (``u_cursor.cursor``, +51 ps). The lane meets the milestone's target of -45 ps.
+the cursor (``u_cursor.cursor``, +51 ps). The lane meets the placement target of -45 ps.
 
 The lane is about 15% wider and taller than the plan's 170 x 113 um, because it has about 12,300 registers
 against the plan's 7,500. The floorplan check passes on every run (utilization 0.52, every pin on the south
