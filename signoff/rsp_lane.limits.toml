@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 26,000 cells of one lane
-cells = 52000
+# planned cells of one lane: 50,000, from its first synthesis at a window depth of 4 (50,453 cells); the
+# first estimate of 26,000 did not count the lane's 256-bit stage, buffer and credit registers
+cells = 50000
 
 # static drop at full-load activity: 2.4% in all (3% at 1.25 times full load), 0.4% of it in the lane
 [limits]
@@ -33,3 +34,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline fixed at RTL freeze: 199.4 x 133.7 um, the 3:2 rectangle that 54% utilization gives
+[[goal]]
+figure = "die_area_um2"
+min = 26600
+max = 26700

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 16,000 cells of the top's own logic
-cells = 32000
+# planned cells of the top's own logic: 75,000, from its first synthesis (75,204 cells); the first estimate
+# of 16,000 did not count the stage registers of four 256-bit streams, the crossbar and the write buffers
+cells = 75000
 
 # static drop at full-load activity: 2.4% in all (3% at 1.25 times full load), 2.0% of it in the top
 [limits]
@@ -81,3 +82,10 @@ min = 100
 [[goal]]
 figure = "bench_packet_rate_pct"
 min = 50
+
+# outline fixed at RTL freeze: 832.0 x 258.1 um, four lanes and three channels across, the south band set
+# by the top's wiring
+[[goal]]
+figure = "die_area_um2"
+min = 214500
+max = 215000
