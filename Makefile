@@ -269,14 +269,14 @@ place-top: $(TOP)/8_export.odb
 
 # top clock tree and repair at both corners, on the lane's slow and fast views
 $(TOP)/9_cts.hash: $(TOP)/8_export.odb $(LANE)/views/rsp_lane_fast.lib FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^) $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/cts.tcl flow/cts_top.tcl constraints/rsp_top.sdc)
+	$(call stamp,$@,$(filter-out FORCE,$^) $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/cts.tcl flow/cts_top.tcl flow/hold_margin_top.tcl constraints/rsp_top.sdc)
 $(TOP)/9_cts.odb: $(TOP)/9_cts.hash
 	$(call stage,top,flow/cts.tcl,$@,$(TOP)/8_export.odb)
 cts-top: $(TOP)/9_cts.odb
 
 # top global route, detailed route and fill
 $(TOP)/10_grt.hash: $(TOP)/9_cts.odb FORCE
-	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/global_route.tcl constraints/rsp_top.sdc)
+	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/global_route.tcl flow/hold_margin_top.tcl constraints/rsp_top.sdc)
 $(TOP)/10_grt.odb: $(TOP)/10_grt.hash
 	$(call stage,top,flow/global_route.tcl,$@,$(TOP)/9_cts.odb)
 $(TOP)/11_route.hash: $(TOP)/10_grt.odb FORCE
@@ -287,7 +287,7 @@ route-top: $(TOP)/11_route.odb
 
 # top ECO on the routed design
 $(TOP)/12_eco.hash: $(TOP)/11_route.odb FORCE
-	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/eco.tcl flow/eco_top.tcl constraints/rsp_top.sdc)
+	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/eco.tcl flow/eco_top.tcl flow/hold_margin_top.tcl constraints/rsp_top.sdc)
 $(TOP)/12_eco.odb: $(TOP)/12_eco.hash
 	$(call stage,top,flow/eco.tcl,$@,$(TOP)/11_route.odb)
 eco-top: $(TOP)/12_eco.odb

@@ -1,5 +1,8 @@
 # Top clock structure ahead of the tree: root gates beside the clock pin
 
+# the top's hold margin, for the repair after the tree
+source flow/hold_margin_top.tcl
+
 # the clock pin and its net
 set clock_pin [$block findBTerm clk]
 set clock_net [$clock_pin getNet]
@@ -38,12 +41,10 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "clock tree: [expr {[llength $root_gates] / 2}] root gates with their enable flops"
 
-# take the enable flops off the tree, to be clocked beside their gates after it
-foreach {gate flop} $root_gates {
-  set clock_iterm [$flop findITerm CLK]
-  $clock_iterm disconnect
-  lappend root_clocked $clock_iterm $gate
-}
+# The enable flops stay on the register tree. Clocked beside their gates, ahead of the tree, they lost the
+# tree's insertion delay on the logic that feeds them from the lanes' status outputs (91 ps short at global
+# route with the gates 240 ps into the tree); on the tree they launch with the other registers, and the
+# gate's own latch holds the enable steady while the clock is high.
 
 # stand them in a row just north of the clock pin, each gate beside its inverter and flop
 set step [expr {int(2.2 * $dbu)}]

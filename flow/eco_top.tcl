@@ -6,6 +6,7 @@
 # earlier, so that hold repair leaves the margin on every input path; sign-off reads the constraints as
 # written.
 set eco_input_hold_margin 12
+source flow/hold_margin_top.tcl
 set core_reference [at_mean_arrival clk]
 set management_reference [at_mean_arrival pclk]
 set core_inputs [get_ports {ing_* axr_* axw*} -filter "direction == input"]
