@@ -11,7 +11,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: ci-function all ci synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top \
 	cts-lane route-lane eco-lane final-lane cts-top route-top eco-top final-top views-top signoff-lane signoff-top images-routed \
-	check-lane check-top check-lane-bad check-bumps check-bumps-bad bump-sources ir-top equiv-lane early-lane early-top ci-flow images model signoff FORCE
+	check-lane check-top check-lane-bad check-bumps check-bumps-bad bump-sources clock-classes ir-top equiv-lane early-lane early-top ci-flow images model signoff FORCE
 
 BUILD := build
 LANE := $(BUILD)/lane
@@ -209,6 +209,14 @@ flat-timing:
 	$(PIN) python3 scripts/flat_timing.py --top-netlist $(FINAL_TOP_NETLIST) --lane-netlist $(FINAL_LANE_NETLIST) \
 	  --top-spef $(FINAL_TOP_SPEF) --lane-spef $(FINAL_LANE_SPEF) --lane-view $(FINAL_LANE_VIEW) --clocks $(FINAL_CLOCKS) \
 	  --timer '$(TIMER)' --out $(METRICS)/flat_timing
+# clock arrival by branch and the top's hold buffers by class of path, on a top database (the final one unless
+# CLASSES_DB names another); it reads placement estimates, and takes the hold buffers out for the slack before repair
+CLASSES_DB ?= $(TOP)/13_final.odb
+clock-classes:
+	@mkdir -p $(METRICS) && FLOW_BUILD='$(BUILD)' FLOW_LEVEL=top FLOW_IN=$(CLASSES_DB) FLOW_OUT=$(METRICS)/clock_classes.odb \
+	  CLASSES_OUT=$(METRICS)/clock_classes.txt $(PIN) $(TIMER) scripts/clock_classes.tcl > $(METRICS)/clock_classes.log 2>&1 \
+	  || { tail -20 $(METRICS)/clock_classes.log; exit 1; }
+	@sed -n '1,/^worst hold path/p' $(METRICS)/clock_classes.txt
 slvt:
 	python3 scripts/slvt.py --top-netlist $(FINAL_TOP_NETLIST) --lane-netlist $(FINAL_LANE_NETLIST)
 measure:
