@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/tools.mk
+include tools/units.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -232,6 +233,36 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 	$(call run_synthesis,$@,rsp_top,$(TOP_RTL),constraints/rsp_top.sdc,$(TOP_MACRO_LIBS),rsp_lane)
 	@grep -h "FLOW-040" $(TOP)/synth.log
 synth-top: $(TOP)/synth.v
+
+# registers and cells by unit: each level built again with its units kept, beside the flat netlists
+# UNIT_SIZES_FLAT names the folder that holds lane/synth.v and top/synth.v, and UNIT_SIZES_RUNS the runs
+# that made them, which the plan's table names.
+UNITS := $(BUILD)/units
+UNIT_SIZES_FLAT ?= $(BUILD)
+UNIT_SIZES_RUNS ?=
+.PHONY: units-lane units-top unit-sizes unit-sizes-bad
+$(UNITS)/lane/synth.v: $(LANE_RTL) constraints/rsp_lane.sdc tools/synth_units.tcl tools/units.mk
+	$(call run_unit_synthesis,$@,rsp_lane,$(LANE_RTL),constraints/rsp_lane.sdc,$(LANE_MACRO_LIBS),)
+$(UNITS)/top/synth.v: $(TOP_RTL) constraints/rsp_top.sdc tools/synth_units.tcl tools/units.mk
+	$(call run_unit_synthesis,$@,rsp_top,$(TOP_RTL),constraints/rsp_top.sdc,$(TOP_MACRO_LIBS),rsp_lane)
+units-lane: $(UNITS)/lane/synth.v
+units-top: $(UNITS)/top/synth.v
+UNIT_SIZES_INPUTS = --lane-flat $(UNIT_SIZES_FLAT)/lane/synth.v --lane-units $(UNITS)/lane/synth.v \
+	--top-flat $(UNIT_SIZES_FLAT)/top/synth.v --top-units $(UNITS)/top/synth.v
+unit-sizes: $(UNIT_SIZES_FLAT)/lane/synth.v $(UNIT_SIZES_FLAT)/top/synth.v $(UNITS)/lane/synth.v $(UNITS)/top/synth.v
+	@test -n "$(UNIT_SIZES_RUNS)" || { echo "unit-sizes: name the runs behind the netlists in UNIT_SIZES_RUNS"; exit 1; }
+	python3 scripts/unit_sizes.py $(UNIT_SIZES_INPUTS) --runs '$(UNIT_SIZES_RUNS)' --doc doc/plan.rst
+
+# the unit count must fail on a lane netlist cut off in the middle of a cell, and on a missing one
+unit-sizes-bad:
+	@mkdir -p $(UNITS)
+	@for case in tests/cases/unit_sizes/cut/synth.v $(UNITS)/missing/synth.v; do \
+	  python3 scripts/unit_sizes.py $(UNIT_SIZES_INPUTS) --lane-flat $$case > $(UNITS)/bad.log 2>&1; status=$$?; \
+	  cat $(UNITS)/bad.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "FAIL: .*$$case" $(UNITS)/bad.log; then \
+	    echo "unit-sizes-bad: $$case was not refused"; exit 1; \
+	  fi; \
+	done; echo "unit-sizes-bad: both bad inputs were refused, as they must be"
 
 # top floorplan and grid, on the lane's abstract and slow view
 $(TOP)/2_floorplan.hash: $(TOP)/synth.v $(LANE)/views/rsp_lane_slow.lib $(LANE)/views/rsp_lane.lef FORCE
