@@ -49,3 +49,6 @@ flat-5,rsp_top with four rsp_lane,"flat timing of the final netlists of top-15 a
 top-signoff-5,rsp_top,"whole sign-off of top-15 with --record, 13 cores, 2 h 28 min: SIGNOFF OPEN, 28 checks pass, size open (74,921 cells)",+12.1,,"+9.9 (FF), +27.7 (SS)",,"drc pass (437 of 2184 windows), lvs pass",214764,"74,921 own cells",runs/top_signoff.rst
 ci-4,rsp_lane and rsp_top,"make ci in a fresh clone of commit 34dadb8 (content stamps for the GDS, views and floorplan check), beside top-signoff-5",,,,,,,,"2 passed, 0 failed, 30 min"
 ci-5,rsp_lane and rsp_top,"make ci in a fresh clone of commit 4bda0fd before landing (the landed tree but for the pictures and their drawing rules)",,,,,,,,"2 passed, 0 failed, 29 min"
+units-1,rsp_lane and rsp_top,"synthesis of the RTL of commit 71461f2 with every unit kept in place (make units-lane units-top), for the plan's cells by unit",,,,,,,"51,929 lane and 76,015 top, 1,548 and 966 more than the flat netlists of lane-8b and top-15; registers equal unit by unit",doc/plan.rst
+lane-size-1,rsp_lane,"sign-off size check alone against the corrected plan of 50,000 cells, on the lane's synthesized netlist (rebuilt equal byte for byte to that of lane-8b)",,,,,,,"50,323 without buffers and ties, at most 75,000: pass",doc/plan.rst
+top-size-1,rsp_top,"sign-off size check alone against the corrected plan of 75,000 cells, on the top's synthesized netlist (rebuilt equal byte for byte to that of top-15)",,,,,,,"74,921 without buffers and ties, at most 112,500: pass",doc/plan.rst
