@@ -14,16 +14,20 @@ over an AXI4 read port, arbitrates the lanes onto the write ports and holds the 
 caches 64 queue slots and does the placement. The ports and registers that you see are specified in
 `Valaam-RSP interfaces`_, which this plan does not repeat.
 
-======== ============================ ===== =========
-Level    Own cells (estimate)         SRAMs Instances
-======== ============================ ===== =========
-rsp_top  16,000                       3     1
-rsp_lane 26,000                       5     4
-Total    120,000                      23
-======== ============================ ===== =========
+======== ============= ============== ===== =========
+Level    Planned cells First estimate SRAMs Instances
+======== ============= ============== ===== =========
+rsp_top  75,000        16,000         3     1
+rsp_lane 50,000        26,000         5     4
+Total    275,000       120,000        23
+======== ============= ============== ===== =========
 
-The cell counts are estimates. The stage list below suggests that the top may reach 20,000 to 24,000
-cells, and the first synthesis gives the figure that the outlines are fixed from.
+A level's cells are its own, so the top's leave out the lanes. The planned cells come from the first
+synthesis at a window depth of 4, which gave 50,453 cells for the lane (run lane-5) and 75,204 for the top
+(run top-5). The first estimates were far too low, because they did not count the 256-bit stage, skid,
+credit and write-buffer registers. The specification's limits hold the planned cells, and the sign-off size
+check allows 1.5 times as many, 75,000 cells a lane and 112,500 for the top. `Cells by unit`_ derives the
+figures unit by unit from the current synthesis.
 
 Units
 -----
@@ -46,9 +50,13 @@ Top unit               Function
 ====================== ================================================================================
 Lane unit              Function
 ====================== ================================================================================
+``rsp_lane_inbound``   inbound pin registers, the beat buffer behind the inbound credits and the fragment
+                       table
 ``rsp_lane_cursor``    cursor register file (64x64, 1R1W) and the one-cycle cursor update
 ``rsp_lane_segment``   lengths SRAM, prefix sums and the segment compare
 ``rsp_lane_address``   the two address SRAMs (even and odd entries)
+``rsp_lane_lines``     cuts the beats into destination lines at piece ends, and decides which lines are
+                       written and which are held
 ``rsp_lane_align``     byte rotation over 256 bits and byte enables
 ``rsp_lane_residue``   residue SRAM, residue-valid flip-flops and the merge forwarding
 ``rsp_lane_writer``    AXI bursts of at most 16 beats and the write buffer
@@ -57,6 +65,72 @@ Lane unit              Function
 
 SRAMs, clock gates and synchronizers are instantiated only through the wrappers ``rsp_sram_sp``,
 ``rsp_rf_1r1w``, ``rsp_clock_gate`` and ``rsp_sync``. Shared sizes are in the package ``rsp_pkg``.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The table below gives the registers and cells of each unit. Cells are standard cells, registers, clock
+gates and ties included. The SRAMs stand in a column of their own, so a level's cells and SRAMs, with the
+four lane instances in the top, add up to the count that synthesis prints (50,381 for the lane and 75,049
+for the top).
+
+The flow synthesizes each level flat, so most logic cells of its netlist carry no unit's name. The split by
+unit therefore comes from a second synthesis of the same RTL with the same cells and constraints, which
+keeps every module with the ports of its text (run units-1, ``make units-lane units-top``). Its registers
+match those of the flat netlists unit by unit. No logic is shared across a unit's border in that run, so it
+has 1,548 more cells than the flat lane (3.1%) and 966 more than the flat top (1.3%). The totals come from
+the flat netlists. Each unit's count is checked against the report of each module's cells that synthesis
+writes in the same run.
+
+``scripts/unit_sizes.py`` writes the table (``make unit-sizes``) from run units-1 and from the synthesized
+netlists of runs lane-8b and top-15, the layouts that were signed off in runs lane-signoff-3 and
+top-signoff-5. All three are built from the RTL of commit ``71461f2``. The script fails on a missing input
+and on a line that it cannot parse, and ``make unit-sizes-bad`` shows it failing on a lane netlist that is
+cut off in the middle of a cell (``tests/cases/unit_sizes/cut``).
+
+.. begin unit sizes, written by scripts/unit_sizes.py (make unit-sizes) from runs lane-8b, top-15 and units-1
+
+================================ ========= ======= ============== =====
+Unit                             Registers Cells   Cells each     SRAMs
+================================ ========= ======= ============== =====
+**rsp_lane**
+``rsp_lane_inbound``                 5,183  20,353
+``rsp_lane_cursor``                    135   1,192                1
+``rsp_lane_segment``                 1,807   8,777                1
+``rsp_lane_refill``                    488   1,391
+``rsp_lane_address``                   539   2,870                2
+``rsp_lane_lines``                     917   4,292
+``rsp_lane_align``                   1,128   3,606
+``rsp_lane_residue``                   893   2,789                1
+``rsp_lane_writer``                  1,869   6,629
+``rsp_lane`` outside its units           2      25
+``rsp_lane``, unit run              12,961  51,924                5
+``rsp_lane``, flat netlist          12,961  50,376                5
+``rsp_lane``, unit run less flat         0  +1,548
+**rsp_top**
+``rsp_ingress`` x4                   5,956  15,321 3,819 to 3,850
+``rsp_directory``                      570   3,290                2
+``rsp_slot_alloc``                   4,981  29,530
+``rsp_xbar``                         1,384   5,850
+``rsp_refill``                       1,056   4,661                1
+``rsp_write_arb`` x2                 6,492  15,636 7,806 to 7,830
+``rsp_apb_regs``                       400   1,561
+``rsp_clock_ctrl``                      16      63
+``rsp_reset_sync``                      10      22
+``rsp_top`` outside its units            0      74
+``rsp_top``, unit run               20,865  76,008                3
+``rsp_top``, flat netlist           20,865  75,042                3
+``rsp_top``, unit run less flat          0    +966
+top and 4 lanes, flat netlists      72,709 276,546                23
+================================ ========= ======= ============== =====
+
+.. end unit sizes
+
+The flat lane has 50,376 cells against its plan of 50,000, and the flat top 75,042 against 75,000. The top
+and its four lanes come to 276,546 cells against the 275,000 planned. The inbound buffer is the largest unit
+of the lane, and the slot allocator the largest of the top. The sign-off size check leaves out buffers and
+ties as well, and passes at both levels with 50,323 cells in the lane and 74,921 in the top, against the
+75,000 and 112,500 that it allows (runs lane-size-1 and top-size-1).
 
 Data formats
 ------------
@@ -74,11 +148,11 @@ last of message     1    the queue pair's window is dropped after it
 
 A scatter entry is 16 bytes in host memory, a 64-bit segment address, a 32-bit segment length and 32
 reserved bits. A window is ``WINDOW_DEPTH`` consecutive entries (8 planned, 4 to 8 accepted). The lane
-synthesized to 56,491 cells at 8 entries and 50,453 at 4 (runs lane-4 and lane-5), both far above the
-planned 26,000, so the depth is set to 4, the nearer one. A window is then 64 bytes, one AXI4 read burst of 2 beats and 2 rows of
-the staging SRAM, and the lengths SRAM uses the low 128 bits of each row. The staging SRAM still holds 16
-windows in flight, one for each read ID. The RTL works at depths of 4 and 8, and not yet at depths that are
-not powers of two.
+synthesized to 56,491 cells at 8 entries and 50,453 at 4 (runs lane-4 and lane-5), both far above the first
+estimate of 26,000, so the depth is set to 4, the nearer one, and the lane's planned 50,000 cells are taken
+at that depth. A window is then 64 bytes, one AXI4 read burst of 2 beats and 2 rows of the staging SRAM,
+and the lengths SRAM uses the low 128 bits of each row. The staging SRAM still holds 16 windows in flight,
+one for each read ID. The RTL works at depths of 4 and 8, and not yet at depths that are not powers of two.
 
 A lane keeps each slot's window in its memories as follows.
 
@@ -346,39 +420,40 @@ Macro                        Area (um2)              Count Total (um2)
 Total                                                5     4,750.8
 ============================ ======================= ===== ===========
 
-The cell area is an estimate from the platform's cell sizes.
+The cell area is taken from the lane's synthesized netlist (run lane-8b), whose 50,376 cells match the
+planned 50,000, at the platform's cell sizes.
 
 ====================== ========================================================== ==========
 Cells                  Basis                                                      Area (um2)
 ====================== ========================================================== ==========
-scan flip-flops        about 7,500 at 0.36 um2 (``SDFHx1``, 1.35 x 0.27 um)       2,700
+scan flip-flops        12,961 at 0.36 um2 (``SDFHx1``, 1.35 x 0.27 um)            4,670
+logic                  37,415 cells, 3,682 um2 as synthesized (0.098 um2 a cell)  3,680
 hold buffers           5 on each of the 818 SRAM inputs, 4,090 at 0.058 um2       240
 taps                   one each 25 um of row, about 3,700 at 0.029 um2            110
-logic                  about 14,400 cells at about 0.17 um2                       2,450
-Total                                                                             5,500
+Total                                                                             8,700
 ====================== ========================================================== ==========
 
-The 818 SRAM inputs are the address, enable and data inputs of the five macros (264 on each 64x256 SRAM,
-74 on each 256x64 SRAM and 142 on the register file, clocks left out). The logic figure is what remains of
-the estimate, and its 0.17 um2 a cell lies between a two-input NAND (0.058 um2) and a full adder
-(0.204 um2).
+The synthesized flip-flops are swapped for scan flip-flops after the floorplan, so they are counted at the
+scan flip-flop's size. The 818 SRAM inputs are the address, enable and data inputs of the five macros (264
+on each 64x256 SRAM, 74 on each 256x64 SRAM and 142 on the register file, clocks left out).
 
 The outline then follows.
 
-* Area: (4,751 + 5,500) / 0.54 = 18,983 um2, about 19,000 um2.
-* Width at 3:2: sqrt(1.5 x 19,000) = 168.8 um, rounded up to 170 um.
-* Height: 19,000 / 168.8 = 112.5 um, rounded up to 113 um.
+* Area: (4,751 + 8,700) / 0.54 = 24,909 um2, about 24,900 um2.
+* Width at 3:2: sqrt(1.5 x 24,900) = 193.3 um, rounded up to 194 um.
+* Height: 24,900 / 193.3 = 128.8 um, rounded up to 129 um.
 
-The lane is therefore about 170 x 113 um (19,210 um2, 53.4% utilization). The outline is fixed at RTL
-freeze from the measured area of the scan netlist, plus the growth from the clock tree, hold fixing and
-repair.
+The lane is therefore about 194 x 129 um. The first estimate of 26,000 cells (about 7,500 flip-flops and
+14,400 logic cells, 5,500 um2) gave about 170 x 113 um, and the pin and die figures below were first worked
+out on that outline. The outline fixed at RTL freeze, a core of 197.3 x 131.5 um, is measured on the routed
+lane, which adds the clock tree, hold fixing and repair (`Outlines at RTL freeze`_).
 
 The five macros form a band along the north edge, 108.3 um of width in all (2 x 33.25 + 2 x 16.72 +
-8.36). That leaves 61.7 um across the band for channels and halos. Each macro's pin edge faces a channel
-of at least 6 um that opens south to the logic. The residue SRAM sits nearest the merge logic, and the
-lengths SRAM, the cursor register file and the address SRAMs sit on the header side. Below the band, rows
-run the full width for about 66 um. The standard cells then fill 38% of the area outside the macros
-(5,500 of 14,459 um2).
+8.36). On the fixed core that leaves 89.0 um across the band for channels and halos. Each macro's pin edge
+faces a channel of at least 6 um that opens south to the logic. The residue SRAM sits nearest the merge
+logic, and the lengths SRAM, the cursor register file and the address SRAMs sit on the header side. Below
+the band, rows run the full width for about 85 um. The standard cells then fill 41% of the area outside the
+macros (8,700 of 21,194 um2).
 
 Lane pins
 ~~~~~~~~~
@@ -425,12 +500,13 @@ The die is therefore about 720 x 190 um, and its outline is fixed at RTL freeze 
 area.
 
 The south band is sized for the crossbar's wiring rather than for area. Its 54,000 um2 hold 2,306 um2 of
-macros and about 5,000 um2 of cells (up to 24,000 cells at the lane's 0.21 um2 a cell). The crossbar sits
-in the middle of the band, next to the directory SRAMs, and the ingress pins are in the middle of the
-south edge, so a vertical cut crosses at most two lanes' inbound buses. A cut beside the crossbar carries
-at most those two buses (2 x 336 signals) and the refill buses of all four lanes (4 x 150), 1,272 signals
-in all. The horizontal layers M4 and M6 give 1,562 + 1,171 = 2,733 tracks across 75 um, so the cut uses
-at most 47% of them.
+macros and about 11,800 um2 of cells, from the top's synthesized netlist (run top-15), whose 75,042 cells
+match the planned 75,000: 20,865 scan flip-flops at 0.36 um2 and 54,177 logic cells of 4,273 um2. The
+crossbar sits in the middle of the band, next to the directory SRAMs, and the ingress pins are in the
+middle of the south edge, so a vertical cut crosses at most two lanes' inbound buses. A cut beside the
+crossbar carries at most those two buses (2 x 336 signals) and the refill buses of all four lanes (4 x
+150), 1,272 signals in all. The horizontal layers M4 and M6 give 1,562 + 1,171 = 2,733 tracks across 75
+um, so the cut uses at most 47% of them.
 
 Write port 0's pins lie under lanes 0 and 1, and port 1's under lanes 2 and 3. The staging SRAM sits by
 the AXI read pins. The APB pins and ``rsp_apb_regs`` sit at the west end. All 2,557 top pins are on the
@@ -455,7 +531,7 @@ band of 72 um left 10,511 gcells over capacity at global route (run record "Top:
 routing", run top-6), while 120 um routed. The top is therefore 832.0 x 258.1 um (0.215 mm2).
 
 =============== ======================= ======================= ===================================
-Level           Planned                 Fixed at RTL freeze     Set by
+Level           First estimate          Fixed at RTL freeze     Set by
 =============== ======================= ======================= ===================================
 ``rsp_lane``    about 170 x 113 um      199.4 x 133.7 um        area at 54% utilization and 3:2
                                         (core 197.3 x 131.5 um)
