@@ -205,8 +205,10 @@ The README's targets table gives each figure with the run that made it; in short
 
 * The function, the latency of 20 cycles and the rates are measured by the testbench on the RTL and on
   the netlists; the latency sits at its limit.
-* The lane's whole sign-off run passes. The top's whole sign-off run passes every check but one: the top
-  has more cells than the sign-off limit allows, so it is not signed off (see the README).
+* The lane's whole sign-off run passes. The top's whole sign-off run passed every check but its cell
+  count, which was judged against the first estimate of 16,000 cells. Against the corrected plan of 75,000
+  cells the size check alone passes, but the whole run has not been repeated, so the top is not signed off
+  (see the README).
 * The top's empty rows hold the kit's decoupling cells, and fillers where those do not fit. The
   decoupling cells have no timing or power view, so no timing, power or IR figure counts them.
 * Flat timing of the top with its four lanes passes in both modes at the slow and the fast corner.
