@@ -241,9 +241,9 @@ UNITS := $(BUILD)/units
 UNIT_SIZES_FLAT ?= $(BUILD)
 UNIT_SIZES_RUNS ?=
 .PHONY: units-lane units-top unit-sizes unit-sizes-bad
-$(UNITS)/lane/synth.v: $(LANE_RTL) constraints/rsp_lane.sdc tools/synth_units.tcl tools/units.mk
+$(UNITS)/lane/synth.v: $(LANE_RTL) constraints/rsp_lane.sdc tools/synth.tcl tools/synth_units.tcl tools/units.mk
 	$(call run_unit_synthesis,$@,rsp_lane,$(LANE_RTL),constraints/rsp_lane.sdc,$(LANE_MACRO_LIBS),)
-$(UNITS)/top/synth.v: $(TOP_RTL) constraints/rsp_top.sdc tools/synth_units.tcl tools/units.mk
+$(UNITS)/top/synth.v: $(TOP_RTL) constraints/rsp_top.sdc tools/synth.tcl tools/synth_units.tcl tools/units.mk
 	$(call run_unit_synthesis,$@,rsp_top,$(TOP_RTL),constraints/rsp_top.sdc,$(TOP_MACRO_LIBS),rsp_lane)
 units-lane: $(UNITS)/lane/synth.v
 units-top: $(UNITS)/top/synth.v
