@@ -75,8 +75,8 @@ four lane instances in the top, add up to the count that synthesis prints (50,38
 for the top).
 
 The flow synthesizes each level flat, so most logic cells of its netlist carry no unit's name. The split by
-unit therefore comes from a second synthesis of the same RTL with the same cells and constraints, which
-keeps every module with the ports of its text (run units-1, ``make units-lane units-top``). Its registers
+unit therefore comes from a second synthesis of the same RTL by the same script, which also keeps every
+module with the ports of its text (run units-1, ``make units-lane units-top``). Its registers
 match those of the flat netlists unit by unit. No logic is shared across a unit's border in that run, so it
 has 1,548 more cells than the flat lane (3.1%) and 966 more than the flat top (1.3%). The totals come from
 the flat netlists. Each unit's count is checked against the report of each module's cells that synthesis
