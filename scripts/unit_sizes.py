@@ -131,6 +131,8 @@ def netlist_cells(path):
             raise BadInput("%s:%d: cannot parse a statement that begins with %r" % (path, line, word))
     if modules != 1:
         raise BadInput("%s: %d modules, where a flat netlist has one" % (path, modules))
+    if words[-1][0] != "endmodule":
+        raise BadInput("%s: the netlist ends without endmodule" % path)
     if not cells:
         raise BadInput("%s: no cell" % path)
     return cells
