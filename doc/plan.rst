@@ -76,15 +76,15 @@ for the top).
 
 The flow synthesizes each level flat, so most logic cells of its netlist carry no unit's name. The split by
 unit therefore comes from a second synthesis of the same RTL by the same script, which also keeps every
-module with the ports of its text (run units-1, ``make units-lane units-top``). Its registers
-match those of the flat netlists unit by unit. No logic is shared across a unit's border in that run, so it
-has 1,548 more cells than the flat lane (3.1%) and 966 more than the flat top (1.3%). The totals come from
-the flat netlists. Each unit's count is checked against the report of each module's cells that synthesis
-writes in the same run.
+module with the ports of its text (run units-1, ``make units-lane units-top``). Its registers match those
+of the flat netlists unit by unit. No logic is shared across a unit's border in that run, so it has 1,548
+more cells than the flat lane (3.1%) and 966 more than the flat top (1.3%). The totals come from the flat
+netlists. Each unit's count is checked against the report of each module's cells that synthesis writes in
+the same run.
 
 ``scripts/unit_sizes.py`` writes the table (``make unit-sizes``) from run units-1 and from the synthesized
-netlists of runs lane-8b and top-15, the layouts that were signed off in runs lane-signoff-3 and
-top-signoff-5. All three are built from the RTL of commit ``71461f2``. The script fails on a missing input
+netlists of runs lane-8b and top-15, the layouts that the whole sign-off runs lane-signoff-3 and
+top-signoff-5 judged. All three are built from the RTL of commit ``71461f2``. The script fails on a missing input
 and on a line that it cannot parse, and ``make unit-sizes-bad`` shows it failing on a lane netlist that is
 cut off in the middle of a cell (``tests/cases/unit_sizes/cut``).
 
