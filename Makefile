@@ -340,14 +340,13 @@ images: $(LANE)/8_export.odb
 	if [ -f $(TOP)/placed.def ]; then QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_LEVEL=top FLOW_IN=$(TOP)/placed.def \
 	  FLOW_IMAGE_WIDTH=3400 FLOW_OUT=doc/images/rsp_top_placed.png openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(TOP)/image.log 2>&1; fi
 
-# pictures of the routed levels, with their signal wires
+# picture of the routed top, with its signal wires
 define routed_image
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_WIRES=1 FLOW_IMAGE_WIDTH=$(4) \
 	  openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(dir $(2))image_routed.log 2>&1
 endef
-images-routed: $(LANE)/13_final.odb $(TOP)/13_final.odb
-	$(call routed_image,lane,$(LANE)/final.def,doc/images/rsp_lane_routed.png,1400)
+images-routed: $(TOP)/13_final.odb
 	$(call routed_image,top,$(TOP)/final.def,doc/images/rsp_top_routed.png,3400)
 
 # continuous integration: the lane through placement and its checks, then on two sets of four cores the lane's
