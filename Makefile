@@ -332,22 +332,29 @@ define merge_gds
 	@tail -1 $(basename $(2))_merge.log
 endef
 
-# pictures of the placed levels
-images: $(LANE)/8_export.odb
-	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_LEVEL=lane FLOW_IN=$(LANE)/placed.def FLOW_OUT=doc/images/rsp_lane_placed.png \
-	  openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(LANE)/image.log 2>&1
-	if [ -f $(TOP)/placed.def ]; then QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_LEVEL=top FLOW_IN=$(TOP)/placed.def \
-	  FLOW_IMAGE_WIDTH=3400 FLOW_OUT=doc/images/rsp_top_placed.png openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(TOP)/image.log 2>&1; fi
-
-# picture of the routed top, with its signal wires
-define routed_image
-	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_WIRES=1 FLOW_IMAGE_WIDTH=$(4) \
-	  openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(dir $(2))image_routed.log 2>&1
+# pictures, each drawn wide enough that every cell covers a pixel, then scaled down with averaging to a
+# palette PNG
+# The DEFs are taken as they stand and have no rule, so that a picture never starts a layout run.
+IMAGES := $(BUILD)/images
+IMAGE_COLOURS ?= 64
+define picture
+	@mkdir -p $(IMAGES) doc/images; rm -f $(IMAGES)/$(notdir $(3))
+	@echo "picture: $(2) into $(3)"
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_LEVEL=$(1) FLOW_IN=$(2) FLOW_OUT=$(IMAGES)/$(notdir $(3)) \
+	  FLOW_IMAGE_WIDTH=$(4) $(PIN) openroad -exit -no_init -threads $(THREADS) flow/image.tcl \
+	  > $(IMAGES)/$(basename $(notdir $(3))).log 2>&1 || { tail -20 $(IMAGES)/$(basename $(notdir $(3))).log; exit 1; }
+	$(PIN) klayout -b -rd in_file=$(IMAGES)/$(notdir $(3)) -rd out_file=$(3) -rd width=$(5) -rd colours=$(IMAGE_COLOURS) \
+	  -r flow/image_reduce.py
 endef
-images-routed: $(TOP)/13_final.odb
-	$(call routed_image,top,$(TOP)/final.def,doc/images/rsp_top_routed.png,3400)
+
+# placed lane and top, for the records of their first placements
+images: $(LANE)/placed.def $(TOP)/placed.def
+	$(call picture,lane,$(LANE)/placed.def,doc/images/rsp_lane_placed.png,2800,1000)
+	$(call picture,top,$(TOP)/placed.def,doc/images/rsp_top_placed.png,3400,1600)
+
+# routed top, the README's picture
+images-routed: $(TOP)/final.def
+	$(call picture,top,$(TOP)/final.def,doc/images/rsp_top_routed.png,3400,1200)
 
 # continuous integration: the lane through placement and its checks, then on two sets of four cores the lane's
 # equivalence and early sign-off beside the top's synthesis and early sign-off
