@@ -471,13 +471,34 @@ check-bumps-bad: $(TOP)/final.gds
 # The project's own scripts run on the final netlists after both levels, and every one runs even when an
 # earlier one fails, so that one run lists every miss.
 SIGNOFF_SCRIPTS := scan-sim-lane scan-sim-top reset-sim reset-sim-netlist power flat-timing slvt measure
+# Cores: the lane's sign-off runs beside the top's layout, then the top's sign-off takes every core.
+SIGNOFF_LANE_CPUS ?= 0-5
+SIGNOFF_LANE_THREADS ?= 6
+LAYOUT_TOP_CPUS ?= 6-13
+LAYOUT_TOP_THREADS ?= 8
+SIGNOFF_TOP_CPUS ?= 0-14
+SIGNOFF_TOP_THREADS ?= 15
+SIGNOFF_SCRIPT_CPUS ?= 0-7
+SIGNOFF_SCRIPT_THREADS ?= 8
 signoff:
-	@status=0; \
-	for target in signoff-lane signoff-top $(SIGNOFF_SCRIPTS); do \
+	@status=0; start=$$(date +%s); \
+	echo "signoff: make final-lane views-lane"; \
+	$(MAKE) --no-print-directory final-lane views-lane CPUS=$(LAYOUT_TOP_CPUS) THREADS=$(LAYOUT_TOP_THREADS) || exit 1; \
+	echo "signoff: make signoff-lane beside make final-top"; \
+	{ $(MAKE) --no-print-directory signoff-lane CPUS=$(SIGNOFF_LANE_CPUS) THREADS=$(SIGNOFF_LANE_THREADS) \
+	    > $(BUILD)/signoff-lane.log 2>&1; echo $$? > $(BUILD)/signoff-lane.code; } & lane=$$!; \
+	$(MAKE) --no-print-directory final-top $(TOP)/final.gds CPUS=$(LAYOUT_TOP_CPUS) THREADS=$(LAYOUT_TOP_THREADS) \
+	  || { echo "signoff: final-top failed"; status=1; }; \
+	wait $$lane; tail -3 $(BUILD)/signoff-lane.log; \
+	test "$$(cat $(BUILD)/signoff-lane.code)" -eq 0 || { echo "signoff: signoff-lane failed"; status=1; }; \
+	echo "signoff: make signoff-top"; \
+	$(MAKE) --no-print-directory signoff-top CPUS=$(SIGNOFF_TOP_CPUS) THREADS=$(SIGNOFF_TOP_THREADS) \
+	  || { echo "signoff: signoff-top failed"; status=1; }; \
+	for target in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) --no-print-directory $$target SCAN_LANE_NETLIST=$(LANE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v \
-	    || { echo "signoff: $$target failed"; status=1; }; \
+	    CPUS=$(SIGNOFF_SCRIPT_CPUS) THREADS=$(SIGNOFF_SCRIPT_THREADS) || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
-	echo "signoff: exit $$status"; exit $$status
+	echo "signoff: exit $$status after $$(( ($$(date +%s) - start) / 60 )) minutes"; exit $$status
 
 FORCE:
