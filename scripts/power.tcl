@@ -118,4 +118,106 @@ while {[llength $pending]} {
   }
 }
 close $file
+
+# root gates, the clock network ahead of them and the top's hold buffers
+# Each section ends with a count line, so that a reader can tell a cut file from an empty section.
+set file [open $out/structure.txt w]
+
+# write the clk port's net, whose power the timer leaves out since no cell drives it
+set clock_net [get_nets clk]
+set library [lindex [get_libs *] 0]
+set voltage [sta::OperatingConditions_voltage [sta::LibertyLibrary_default_operating_conditions $library]]
+set capacitance [sta::Net_capacitance $clock_net [sta::cmd_corner] max]
+set period [sta::time_ui_sta [get_property [get_clocks clk] period]]
+puts $file "port clk $capacitance $voltage $period"
+
+# walk back from a net through buffers and inverters, giving the cells passed and the driver
+proc walk_back {net} {
+  set passed {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set ports [$net getBTerms]
+      if {[llength $ports] == 1} {
+        return [list $passed "port:[[lindex $ports 0] getName]"]
+      }
+      return [list $passed none]
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return [list $passed [$driver getName]]
+    }
+    lappend passed $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# find the root gates: clock gates whose enable comes from a register of the clock control
+set roots 0
+set trunk {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^ICG} $master]} {
+    continue
+  }
+  set register [lindex [walk_back [[$inst findITerm ENA] getNet]] 1]
+  if {![string match u_clock_ctrl.* $register]} {
+    continue
+  }
+  if {![regexp {^(SDF|DFF)} [[[$block findInst $register] getMaster] getName]]} {
+    continue
+  }
+  lassign [walk_back [[$inst findITerm CLK] getNet]] passed source
+  puts $file "root [$inst getName] $master $register $source"
+  incr roots
+  foreach buffer $passed {
+    dict set trunk [$buffer getName] [[$buffer getMaster] getName]
+  }
+}
+puts $file "end root $roots"
+
+# list the buffers and inverters between the clk port and the root gates
+dict for {name master} $trunk {
+  puts $file "trunk $name $master"
+}
+puts $file "end trunk [dict size $trunk]"
+
+# list every buffer and inverter of clk ahead of any gate
+set ungated {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      continue
+    }
+    if {![dict exists $ungated [$inst getName]]} {
+      dict set ungated [$inst getName] $master
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+dict for {name master} $ungated {
+  puts $file "ungated $name $master"
+}
+puts $file "end ungated [dict size $ungated]"
+
+# list the top's hold buffers: cells named hold and the delay cells
+set holds {}
+foreach cell [concat [get_cells -quiet hold*] [get_cells -quiet -filter "ref_name =~ HB*xp67*" *]] {
+  dict set holds [get_full_name $cell] [get_property $cell ref_name]
+}
+dict for {name master} $holds {
+  puts $file "hold $name $master"
+}
+puts $file "end hold [dict size $holds]"
+close $file
+puts "power: $roots root gates, [dict size $trunk] cells ahead of them, [dict size $holds] hold buffers in the top"
 puts "power: done"
