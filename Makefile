@@ -200,11 +200,16 @@ FINAL_TOP_SPEF ?= $(TOP)/final_%s.spef
 FINAL_LANE_SPEF ?= $(LANE)/final_%s.spef
 FINAL_LANE_VIEW ?= $(LANE)/views/rsp_lane_%s.lib
 FINAL_CLOCKS ?= propagated
-.PHONY: power flat-timing slvt measure placed-parasitics
-power:
-	$(PIN) python3 scripts/power.py --top-netlist $(FINAL_TOP_NETLIST) --lane-netlist $(FINAL_LANE_NETLIST) \
+.PHONY: power power-bad flat-timing slvt measure placed-parasitics
+POWER_INPUTS = --top-netlist $(FINAL_TOP_NETLIST) --lane-netlist $(FINAL_LANE_NETLIST) \
 	  --top-spef $(subst %s,slow,$(FINAL_TOP_SPEF)) --lane-spef $(subst %s,slow,$(FINAL_LANE_SPEF)) --clocks $(FINAL_CLOCKS) \
-	  --timer '$(TIMER)' --threads $(THREADS) --out $(METRICS)/power
+	  --timer '$(TIMER)'
+power:
+	$(PIN) python3 scripts/power.py $(POWER_INPUTS) --threads $(THREADS) --out $(METRICS)/power
+
+# the power script must fail on bad timer reports, each put in place of one report of the last power run
+power-bad:
+	$(PIN) scripts/power_bad.sh $(METRICS)/power_bad $(METRICS)/power $(POWER_INPUTS)
 flat-timing:
 	$(PIN) python3 scripts/flat_timing.py --top-netlist $(FINAL_TOP_NETLIST) --lane-netlist $(FINAL_LANE_NETLIST) \
 	  --top-spef $(FINAL_TOP_SPEF) --lane-spef $(FINAL_LANE_SPEF) --lane-view $(FINAL_LANE_VIEW) --clocks $(FINAL_CLOCKS) \
