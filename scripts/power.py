@@ -477,11 +477,14 @@ def judge(results, args):
     # what a figure rests on: the typical corner always, the SRAM views, and cells of a level without Liberty
     decaps = {"top": args.top_decaps, "lane": args.lane_decaps}
 
-    def estimate(sram=False, levels=("top", "lane")):
-        marks = ["T"] + (["S"] if sram else [])
+    def marks(sram=False, levels=("top", "lane")):
+        letters = ["T"] + (["S"] if sram else [])
         if any(decaps["top" if level == "top" else "lane"] for level in levels):
-            marks.append("D")
-        return "[estimate %s]" % " ".join(marks)
+            letters.append("D")
+        return " ".join(letters)
+
+    def estimate(sram=False, levels=("top", "lane")):
+        return "[estimate %s]" % marks(sram, levels)
 
     # the netlists the figures come from
     report()
@@ -494,25 +497,28 @@ def judge(results, args):
     for load, result in results.items():
         window = "%g-%g" % result["window"]
         for level in ["top"] + LANES:
-            report("%-10s %-18s %12s %12.3f %12.3f   %s" % (load, window, level, 1e3 * total(load, ("cells",), [level]),
-                                                          1e3 * total(load, ("sram",), [level]), estimate(True, [level])))
-        report("%-10s %-18s %12s %12.3f %12.3f   total %.3f mW %s" % (load, window, "all", 1e3 * total(load, ("cells",)),
-                                                                     1e3 * total(load, ("sram",)), 1e3 * total(load), estimate(True)))
+            report("%-10s %-18s %12s %12.3f %12.3f" % (load, window, level, 1e3 * total(load, ("cells",), [level]),
+                                                     1e3 * total(load, ("sram",), [level])))
+        report("%-10s %-18s %12s %12.3f %12.3f   total %.3f mW" % (load, window, "all", 1e3 * total(load, ("cells",)),
+                                                                  1e3 * total(load, ("sram",)), 1e3 * total(load)))
         groups = result["design"]
-        report("%-10s groups (mW): %s %s" % (load, ", ".join("%s %.3f" % (name, 1e3 * groups[name])
-                                                              for name in ("Sequential", "Combinational", "Clock", "Macro")), estimate(True)))
+        report("%-10s groups (mW): %s" % (load, ", ".join("%s %.3f" % (name, 1e3 * groups[name])
+                                                           for name in ("Sequential", "Combinational", "Clock", "Macro"))))
         report("%-10s activity: %s" % (load, result["annotation"].replace("\n", "; ")[:200]))
         if result["share"] is None:
             failures.append("%s: activity annotation not parsed" % load)
         elif result["share"] < ANNOTATION_MIN:
             failures.append("%s: activity on %.1f%% of pins, under %.0f%%" % (load, 100 * result["share"], 100 * ANNOTATION_MIN))
+    report("estimates: top cells %s, lane cells %s, SRAMs and the Macro group %s, totals %s, Combinational %s," % (
+        marks(levels=("top",)), marks(levels=("lane",)), marks(True, ()), marks(True), marks()))
+    report("Sequential and Clock %s" % marks(levels=()))
 
     # standard cells, SRAMs and clock network of each state, against full load
     report()
     report("power by state; the clock network is the timer's clock group (the buffers, inverters and gates of every clock")
     report("tree, with the wires that they drive), and its share is of the state's total")
-    report("%-10s %11s %11s %11s %11s %8s %10s %10s  %s" % ("state", "cells (mW)", "SRAMs (mW)", "total (mW)", "clock (mW)",
-                                                          "share", "cells/full", "total/full", "estimate"))
+    report("%-10s %11s %11s %11s %11s %8s %10s %10s" % ("state", "cells (mW)", "SRAMs (mW)", "total (mW)", "clock (mW)",
+                                                      "share", "cells/full", "total/full"))
     states = {}
     for load, result in results.items():
         cells = total(load, ("cells",))
@@ -524,9 +530,11 @@ def judge(results, args):
             state["total_vs_full"] = (cells + srams) / total("workload")
         states[load] = state
         ratios = ["%.1f%%" % (100 * state[key]) if key in state else "no full" for key in ("cells_vs_full", "total_vs_full")]
-        report("%-10s %11.3f %11.3f %11.3f %11.3f %7.1f%% %10s %10s  %s" % (
+        report("%-10s %11.3f %11.3f %11.3f %11.3f %7.1f%% %10s %10s" % (
             STATE_NAMES.get(load, load), 1e3 * cells, 1e3 * srams, 1e3 * (cells + srams), 1e3 * clock,
-            100 * state["clock_share"], ratios[0], ratios[1], estimate(True)))
+            100 * state["clock_share"], ratios[0], ratios[1]))
+    report("estimates: cells and cells/full %s, SRAMs %s, clock %s, total, share and total/full %s" % (
+        marks(), marks(True, ()), marks(levels=()), marks(True)))
 
     # SRAM enables at idle
     if "idle" in results:
@@ -589,8 +597,8 @@ def judge(results, args):
     report("and %.0f MHz), the %d buffers and inverters from clk to the gates' clock pins, and the %d gates whole;"
            % (1e-6 / port["period_s"], len(trunk), len(roots)))
     report("shares are of the state's power with the port's net added; the rest of the ungated clk tree has %d cells" % rest)
-    report("%-10s %9s %12s %12s %12s %9s %9s %11s  %s" % ("state", "port (uW)", "buffers (uW)", "gates (uW)", "ahead (uW)",
-                                                         "of cells", "of total", "rest (uW)", "estimate"))
+    report("%-10s %9s %12s %12s %12s %9s %9s %11s" % ("state", "port (uW)", "buffers (uW)", "gates (uW)", "ahead (uW)",
+                                                     "of cells", "of total", "rest (uW)"))
     for load, result in results.items():
         ahead = result["ahead"]
         whole = ahead["port"] + ahead["trunk"] + ahead["roots"]
@@ -598,10 +606,11 @@ def judge(results, args):
                                  "rest_w": ahead["rest"], "total_w": whole,
                                  "of_cells": whole / (states[load]["cells_w"] + ahead["port"]),
                                  "of_total": whole / (states[load]["total_w"] + ahead["port"])}
-        report("%-10s %9.1f %12.1f %12.1f %12.1f %8.1f%% %8.1f%% %11.1f  %s" % (
+        report("%-10s %9.1f %12.1f %12.1f %12.1f %8.1f%% %8.1f%% %11.1f" % (
             STATE_NAMES.get(load, load), 1e6 * ahead["port"], 1e6 * ahead["trunk"], 1e6 * ahead["roots"], 1e6 * whole,
-            100 * states[load]["ahead"]["of_cells"], 100 * states[load]["ahead"]["of_total"], 1e6 * ahead["rest"],
-            estimate(True)))
+            100 * states[load]["ahead"]["of_cells"], 100 * states[load]["ahead"]["of_total"], 1e6 * ahead["rest"]))
+    report("estimates: port, buffers, gates, ahead and rest %s, of cells %s, of total %s" % (
+        marks(levels=()), marks(), marks(True)))
 
     # the top's hold buffers at full load
     hold_summary = None
