@@ -312,13 +312,19 @@ def summarize(folder, counts, start, end, args):
     port, structure = read_structure(os.path.join(folder, "structure.txt"))
     registers = {}
     srams = set()
-    with open(os.path.join(folder, "registers.txt")) as handle:
-        for line in handle:
-            words = line.split()
-            if words[0] == "register":
-                registers[words[1]] = words[2]
-            elif words[0] == "sram":
-                srams.add(words[1])
+    try:
+        with open(os.path.join(folder, "registers.txt")) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail("unreadable register report: %s" % error)
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or {"register": 3, "sram": 3, "other": 4}.get(words[0]) != len(words):
+            fail("%s line %d not parsed: %r" % (os.path.join(folder, "registers.txt"), number, line[:120]))
+        if words[0] == "register":
+            registers[words[1]] = words[2]
+        elif words[0] == "sram":
+            srams.add(words[1])
     if not instances or not registers or len(srams) != 23:
         fail("%s: %d instances, %d registers and %d SRAMs read" % (folder, len(instances), len(registers), len(srams)))
 

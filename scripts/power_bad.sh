@@ -73,6 +73,9 @@ expect_failure bad_port_line structure.txt $cases/structure_bad_port.txt "line 1
 # a cell ahead of the root gates is not in the power report
 expect_failure unknown_cell structure.txt $cases/structure_unknown_cell.txt "not in the power report"
 
+# a register line has lost its clock gate
+expect_failure cut_register_line registers.txt $cases/registers_cut_line.txt "registers.txt line 4 not parsed"
+
 # the structure report is missing
 expect_failure no_structure structure.txt "" "unreadable structure report"
 
