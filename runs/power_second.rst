@@ -52,7 +52,7 @@ top ``final_slow.spef``             2026-12-21 05:30      8ff19e38fa16
 lane ``final_slow.spef``            2026-12-20 17:37      c014401af661
 =================================== ===================== ==============
 
-The run was ``make power CPUS=12-14 THREADS=3``, with two of the three cores shared with other work. The
+The run was ``make power CPUS=12-14 THREADS=3``, with two of the three cores busy with other work. The
 gate-level bench was copied from the last run's build folder, and the script's stamp found it up to date,
 since the netlists without their physical cells, the bench and the cell models are the same. The three states
 took 10.5 minutes. The figures that the script gave before are the same, to the last digit printed, as in the
