@@ -316,7 +316,11 @@ foreach pin [all_registers -data_pins] {
   }
   incr ends
   if {$slack < 0} {
-    dict incr by_pin [get_property $pin lib_pin_name]
+    set name [get_property $pin lib_pin_name]
+    if {$name ni {D SI SE}} {
+      set name "SRAM pin"
+    }
+    dict incr by_pin $name
   }
   for {set i 0} {$i < [llength $bounds]} {incr i} {
     if {$slack < [lindex $bounds $i]} {
