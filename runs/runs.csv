@@ -52,3 +52,10 @@ ci-5,rsp_lane and rsp_top,"make ci in a fresh clone of commit 4bda0fd before lan
 units-1,rsp_lane and rsp_top,"synthesis of the RTL of commit 71461f2 with every unit kept in place (make units-lane units-top), for the plan's cells by unit",,,,,,,"51,929 lane and 76,015 top, 1,548 and 966 more than the flat netlists of lane-8b and top-15; registers equal unit by unit",doc/plan.rst
 lane-size-1,rsp_lane,"sign-off size check alone against the corrected plan of 50,000 cells, on the lane's synthesized netlist (rebuilt equal byte for byte to that of lane-8b)",,,,,,,"50,323 without buffers and ties, at most 75,000: pass",doc/plan.rst
 top-size-1,rsp_top,"sign-off size check alone against the corrected plan of 75,000 cells, on the top's synthesized netlist (rebuilt equal byte for byte to that of top-15)",,,,,,,"74,921 without buffers and ties, at most 112,500: pass",doc/plan.rst
+ht-1,rsp_top,"trial from the placement of top-15: tree buffers every 150 um in place of 50; clock tree",,,"14,691 hold buffers after the tree",,,,,runs/top_hold_buffers.rst
+ht-2,rsp_top,"trial: the lanes' clock pins off the tree; clock tree",,,"13,410 hold buffers, registers at 349 to 362 ps",,,,,runs/top_hold_buffers.rst
+ht-3,rsp_top,"trial: scan chains stitched branch by branch, tree buffers every 150 um, hold margin 2 ps; global route",-75.4,-20000.5,"+2.1 (FF), 13,491 hold buffers",,,,,runs/top_hold_buffers.rst
+ht-4,rsp_top,"trial: ht-3 with the root gates' enable flops on the register tree; global route",-47.0,-2365.0,"+2.5 (FF), 13,439 hold buffers",,,,,runs/top_hold_buffers.rst
+ht-5,rsp_top,"trial: branch stitch, tree buffers every 50 um, hold margin 2 ps; global route",-43.6,-374.4,"+3.1 (FF), 9,151 hold buffers",,,,,runs/top_hold_buffers.rst
+ht-6,rsp_top,"trial: ht-5 with the root gates' enable flops on the register tree; global route",+12.3,0,"+3.3 (FF), 10,318 hold buffers",,,,,runs/top_hold_buffers.rst
+top-16,rsp_top,"branch-ordered scan stitch, root gates' enable flops on the register tree, hold margin 2 ps (commit 7374a84): routed, ECO, final files, GDS",+14.0,0,"+4.1 (FF), 11,167 hold buffers",,"0 router markers, 0 antenna",214764,"118,769 with lanes and taps; 109,966 own",runs/top_hold_buffers.rst
