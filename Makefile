@@ -11,13 +11,14 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: ci-function all ci synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top \
 	cts-lane route-lane eco-lane final-lane cts-top route-top eco-top final-top views-top signoff-lane signoff-top images-routed \
-	check-lane check-top check-lane-bad check-bumps check-bumps-bad bump-sources ir-top equiv-lane early-lane early-top ci-flow images model signoff FORCE
+	handoff-sdc-bad check-lane check-top check-lane-bad check-bumps check-bumps-bad bump-sources ir-top equiv-lane early-lane early-top ci-flow images model signoff FORCE
 
 BUILD := build
 LANE := $(BUILD)/lane
 TOP := $(BUILD)/top
 # the views' stamps come from pattern rules: keep them, so that the next run compares against them
-.SECONDARY: $(foreach corner,slow typical fast,$(LANE)/views/rsp_lane_$(corner).lib.hash $(TOP)/views/rsp_top_$(corner).lib.hash)
+.SECONDARY: $(foreach corner,slow typical fast,$(LANE)/views/rsp_lane_$(corner).lib.hash $(TOP)/views/rsp_top_$(corner).lib.hash) \
+	$(foreach level,lane top,$(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/$(level)/views/rsp_$(level)_$(mode)_$(corner).sdc.hash)))
 
 # sources
 WRAPPERS := rtl/rsp_sram_sp.sv rtl/rsp_rf_1r1w.sv rtl/rsp_clock_gate.sv rtl/rsp_sync.sv
@@ -313,6 +314,49 @@ $(TOP)/views/rsp_top_%.lib.hash: $(TOP)/13_final.odb $(LANE)/views/rsp_lane_%.li
 $(TOP)/views/rsp_top_%.lib: $(TOP)/views/rsp_top_%.lib.hash
 	$(call run_layout,top,flow/timing_model.tcl,$@,$(TOP)/13_final.odb,,$(if $(filter slow,$*),SS,$(if $(filter fast,$*),FF,TT)))
 views-top: $(TOP)/views/rsp_top.lef $(TOP)/views/rsp_top_slow.lib $(TOP)/views/rsp_top_fast.lib $(TOP)/views/rsp_top_typical.lib
+
+# hand-off constraints of each mode and corner, with the port budgets resolved to numbers, each read back in a
+# fresh session; the stem is MODE_CORNER
+sdc_mode = $(word 1,$(subst _, ,$(1)))
+sdc_corner = $(word 2,$(subst _, ,$(1)))
+READBACK_TIMER := sta -threads $(THREADS) -no_init -no_splash -exit
+define handoff_sdc
+	$(call run_layout,$(1),flow/handoff_sdc.tcl,$(2),$(BUILD)/$(1)/13_final.odb,,$(if $(filter slow,$(3)),SS,FF))
+	@tail -1 $(basename $(2)).log
+	$(PIN) python3 scripts/check_handoff_sdc.py --level $(1) --sdc $(2) --corner $(3) --netlist $(BUILD)/$(1)/final.v \
+	  --lane-view $(LANE)/views/rsp_lane_$(3).lib --timer '$(READBACK_TIMER)' --log $(basename $(2))_readback.log
+endef
+$(LANE)/views/rsp_lane_%.sdc.hash: $(LANE)/13_final.odb FORCE
+	$(call stamp,$@,$< $(LANE)/final_$(call sdc_corner,$*).spef $(LANE)/final.v $(FLOW_COMMON) $(LAYOUT_CORNERS) \
+	  flow/handoff_sdc.tcl scripts/handoff_sdc_read.tcl scripts/check_handoff_sdc.py constraints/rsp_lane.sdc \
+	  $(SIGNOFF_SDC_DIR)/sdc.tcl,$*)
+$(LANE)/views/rsp_lane_%.sdc: export SIGNOFF_MODE = $(call sdc_mode,$*)
+$(LANE)/views/rsp_lane_%.sdc: $(LANE)/views/rsp_lane_%.sdc.hash
+	$(call handoff_sdc,lane,$@,$(call sdc_corner,$*))
+$(TOP)/views/rsp_top_%.sdc.hash: $(TOP)/13_final.odb $(LANE)/views/rsp_lane_slow.lib $(LANE)/views/rsp_lane_fast.lib FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) $(TOP)/final_$(call sdc_corner,$*).spef $(TOP)/final.v $(FLOW_COMMON) \
+	  $(LAYOUT_CORNERS) flow/handoff_sdc.tcl scripts/handoff_sdc_read.tcl scripts/check_handoff_sdc.py \
+	  constraints/rsp_top.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl,$*)
+$(TOP)/views/rsp_top_%.sdc: export SIGNOFF_MODE = $(call sdc_mode,$*)
+$(TOP)/views/rsp_top_%.sdc: $(TOP)/views/rsp_top_%.sdc.hash
+	$(call handoff_sdc,top,$@,$(call sdc_corner,$*))
+
+# the SDC check must fail on each bad case, each added to the lane's functional SDC at the slow corner
+HANDOFF_BAD_CASES := $(sort $(wildcard tests/cases/handoff_sdc/*.sdc))
+handoff-sdc-bad: $(LANE)/views/rsp_lane_func_slow.sdc
+	@mkdir -p $(BUILD)/handoff-bad; test -n "$(HANDOFF_BAD_CASES)" || { echo "handoff-sdc-bad: no cases"; exit 1; }; \
+	for case in $(HANDOFF_BAD_CASES); do \
+	  name=$$(basename $$case .sdc); bad=$(BUILD)/handoff-bad/$$name.sdc; \
+	  expect=$$(sed -n 's/^# fails: //p' $$case); test -n "$$expect" || { echo "handoff-sdc-bad: $$case states no failure"; exit 1; }; \
+	  cat $< $$case > $$bad; \
+	  if $(PIN) python3 scripts/check_handoff_sdc.py --level lane --sdc $$bad --corner slow --netlist $(LANE)/final.v \
+	      --lane-view $(LANE)/views/rsp_lane_slow.lib --timer '$(READBACK_TIMER)' --log $(BUILD)/handoff-bad/$$name.log \
+	      > $(BUILD)/handoff-bad/$$name.out 2>&1; then \
+	    cat $(BUILD)/handoff-bad/$$name.out; echo "handoff-sdc-bad: $$name passed, but must fail"; exit 1; fi; \
+	  grep -q -- "$$expect" $(BUILD)/handoff-bad/$$name.out || { cat $(BUILD)/handoff-bad/$$name.out; \
+	    echo "handoff-sdc-bad: $$name failed, but not with '$$expect'"; exit 1; }; \
+	  echo "handoff-sdc-bad: $$name fails with '$$expect', as it must"; \
+	done
 
 check-top: $(TOP)/8_export.odb flow/checks.tcl scripts/check_floorplan.py
 	$(call run_layout,top,flow/checks.tcl,$(TOP)/checks.odb,$<)
