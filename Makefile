@@ -11,7 +11,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: ci-function all ci synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top \
 	cts-lane route-lane eco-lane final-lane cts-top route-top eco-top final-top views-top signoff-lane signoff-top images-routed \
-	handoff-sdc-bad check-lane check-top check-lane-bad check-bumps check-bumps-bad bump-sources ir-top equiv-lane early-lane early-top ci-flow images model signoff FORCE
+	handoff handoff-sdc-bad check-lane check-top check-lane-bad check-bumps check-bumps-bad bump-sources ir-top equiv-lane early-lane early-top ci-flow images model signoff FORCE
 
 BUILD := build
 LANE := $(BUILD)/lane
@@ -340,6 +340,18 @@ $(TOP)/views/rsp_top_%.sdc.hash: $(TOP)/13_final.odb $(LANE)/views/rsp_lane_slow
 $(TOP)/views/rsp_top_%.sdc: export SIGNOFF_MODE = $(call sdc_mode,$*)
 $(TOP)/views/rsp_top_%.sdc: $(TOP)/views/rsp_top_%.sdc.hash
 	$(call handoff_sdc,top,$@,$(call sdc_corner,$*))
+
+# hand-off files of both levels for chip integration, copied into one folder with a manifest: LEVEL:VIEW:CORNER:MODE:FILE
+HANDOFF_RUN ?= unnamed
+HANDOFF := $(BUILD)/handoff
+handoff_files = $(1):gds:-:-:$(BUILD)/$(1)/final.gds $(1):lef:-:-:$(BUILD)/$(1)/views/rsp_$(1).lef \
+	$(foreach corner,slow typical fast,$(1):liberty:$(corner):-:$(BUILD)/$(1)/views/rsp_$(1)_$(corner).lib) \
+	$(1):netlist:-:-:$(BUILD)/$(1)/final.v $(foreach corner,slow fast,$(1):spef:$(corner):-:$(BUILD)/$(1)/final_$(corner).spef) \
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(1):sdc:$(corner):$(mode):$(BUILD)/$(1)/views/rsp_$(1)_$(mode)_$(corner).sdc))
+HANDOFF_FILES := $(call handoff_files,lane) $(call handoff_files,top)
+HANDOFF_SDC := $(foreach entry,$(filter %.sdc,$(HANDOFF_FILES)),$(lastword $(subst :, ,$(entry))))
+handoff: final-lane final-top views-lane views-top $(HANDOFF_SDC)
+	$(PIN) python3 scripts/handoff.py --out $(HANDOFF) --run '$(HANDOFF_RUN)' $(HANDOFF_FILES)
 
 # the SDC check must fail on each bad case, each added to the lane's functional SDC at the slow corner
 HANDOFF_BAD_CASES := $(sort $(wildcard tests/cases/handoff_sdc/*.sdc))
