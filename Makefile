@@ -18,7 +18,7 @@ LANE := $(BUILD)/lane
 TOP := $(BUILD)/top
 # the views' stamps come from pattern rules: keep them, so that the next run compares against them
 .SECONDARY: $(foreach corner,slow typical fast,$(LANE)/views/rsp_lane_$(corner).lib.hash $(TOP)/views/rsp_top_$(corner).lib.hash) \
-	$(foreach level,lane top,$(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/$(level)/views/rsp_$(level)_$(mode)_$(corner).sdc.hash)))
+	$(foreach level,lane top,$(foreach stem,func_slow func_fast shift_slow shift_fast,$(BUILD)/$(level)/views/rsp_$(level)_$(stem).sdc.hash))
 
 # sources
 WRAPPERS := rtl/rsp_sram_sp.sv rtl/rsp_rf_1r1w.sv rtl/rsp_clock_gate.sv rtl/rsp_sync.sv
@@ -321,10 +321,11 @@ sdc_mode = $(word 1,$(subst _, ,$(1)))
 sdc_corner = $(word 2,$(subst _, ,$(1)))
 READBACK_TIMER := sta -threads $(THREADS) -no_init -no_splash -exit
 define handoff_sdc
-	$(call run_layout,$(1),flow/handoff_sdc.tcl,$(2),$(BUILD)/$(1)/13_final.odb,,$(if $(filter slow,$(3)),SS,FF))
+	$(call run_layout,$(1),flow/handoff_sdc.tcl,$(2),$(BUILD)/$(1)/13_final.odb,,$(if $(filter slow,$(4)),SS,FF))
 	@tail -1 $(basename $(2)).log
-	$(PIN) python3 scripts/check_handoff_sdc.py --level $(1) --sdc $(2) --corner $(3) --netlist $(BUILD)/$(1)/final.v \
-	  --lane-view $(LANE)/views/rsp_lane_$(3).lib --timer '$(READBACK_TIMER)' --log $(basename $(2))_readback.log
+	$(PIN) python3 scripts/check_handoff_sdc.py --level $(1) --sdc $(2) --mode $(3) --corner $(4) \
+	  --constraints constraints/rsp_$(1).sdc --netlist $(BUILD)/$(1)/final.v --lane-view $(LANE)/views/rsp_lane_$(4).lib \
+	  --timer '$(READBACK_TIMER)' --log $(basename $(2))_readback.log
 endef
 $(LANE)/views/rsp_lane_%.sdc.hash: $(LANE)/13_final.odb FORCE
 	$(call stamp,$@,$< $(LANE)/final_$(call sdc_corner,$*).spef $(LANE)/final.v $(FLOW_COMMON) $(LAYOUT_CORNERS) \
@@ -332,14 +333,14 @@ $(LANE)/views/rsp_lane_%.sdc.hash: $(LANE)/13_final.odb FORCE
 	  $(SIGNOFF_SDC_DIR)/sdc.tcl,$*)
 $(LANE)/views/rsp_lane_%.sdc: export SIGNOFF_MODE = $(call sdc_mode,$*)
 $(LANE)/views/rsp_lane_%.sdc: $(LANE)/views/rsp_lane_%.sdc.hash
-	$(call handoff_sdc,lane,$@,$(call sdc_corner,$*))
+	$(call handoff_sdc,lane,$@,$(call sdc_mode,$*),$(call sdc_corner,$*))
 $(TOP)/views/rsp_top_%.sdc.hash: $(TOP)/13_final.odb $(LANE)/views/rsp_lane_slow.lib $(LANE)/views/rsp_lane_fast.lib FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^) $(TOP)/final_$(call sdc_corner,$*).spef $(TOP)/final.v $(FLOW_COMMON) \
 	  $(LAYOUT_CORNERS) flow/handoff_sdc.tcl scripts/handoff_sdc_read.tcl scripts/check_handoff_sdc.py \
 	  constraints/rsp_top.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl,$*)
 $(TOP)/views/rsp_top_%.sdc: export SIGNOFF_MODE = $(call sdc_mode,$*)
 $(TOP)/views/rsp_top_%.sdc: $(TOP)/views/rsp_top_%.sdc.hash
-	$(call handoff_sdc,top,$@,$(call sdc_corner,$*))
+	$(call handoff_sdc,top,$@,$(call sdc_mode,$*),$(call sdc_corner,$*))
 
 # hand-off files of both levels for chip integration, copied into one folder with a manifest: LEVEL:VIEW:CORNER:MODE:FILE
 HANDOFF_RUN ?= unnamed
@@ -361,7 +362,8 @@ handoff-sdc-bad: $(LANE)/views/rsp_lane_func_slow.sdc
 	  name=$$(basename $$case .sdc); bad=$(BUILD)/handoff-bad/$$name.sdc; \
 	  expect=$$(sed -n 's/^# fails: //p' $$case); test -n "$$expect" || { echo "handoff-sdc-bad: $$case states no failure"; exit 1; }; \
 	  cat $< $$case > $$bad; \
-	  if $(PIN) python3 scripts/check_handoff_sdc.py --level lane --sdc $$bad --corner slow --netlist $(LANE)/final.v \
+	  if $(PIN) python3 scripts/check_handoff_sdc.py --level lane --sdc $$bad --mode func --corner slow \
+	      --constraints constraints/rsp_lane.sdc --netlist $(LANE)/final.v \
 	      --lane-view $(LANE)/views/rsp_lane_slow.lib --timer '$(READBACK_TIMER)' --log $(BUILD)/handoff-bad/$$name.log \
 	      > $(BUILD)/handoff-bad/$$name.out 2>&1; then \
 	    cat $(BUILD)/handoff-bad/$$name.out; echo "handoff-sdc-bad: $$name passed, but must fail"; exit 1; fi; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Check of a hand-off SDC: it stands alone, and a fresh timer session reads it cleanly
+# Check of a hand-off SDC
 import argparse
 import os
 import re
@@ -22,6 +22,7 @@ DELAY = re.compile(r"^set_(input|output)_delay (\S+) .*-clock \[get_clocks \{[^{
 
 # cells without a timing view, which the netlist holds for the layout only
 PHYSICAL_ONLY = re.compile(r"module (FILLER\w*|DECAP\w*|TAPCELL\w*) not found")
+UNCONSTRAINED = re.compile(r"^Warning: There (?:are|is) \d+ unconstrained endpoints?\.$")
 
 
 def say(text):
@@ -33,10 +34,57 @@ def fail(text):
     sys.exit(1)
 
 
+# warnings and errors after the libraries, whose own remarks are the kit's
+def remarks(log):
+    after = log[log.index("readback: libraries read"):]
+    return [line for line in after.splitlines() if re.match(r"(Warning|Error)\b", line)]
+
+
+# endpoints that check_setup lists as unconstrained
+def unconstrained(log):
+    names = set()
+    listing = False
+    for line in log.splitlines():
+        if UNCONSTRAINED.match(line):
+            listing = True
+        elif listing and line.startswith("  "):
+            names.add(line.strip())
+        else:
+            listing = False
+    counted = sum(int(count) for count in re.findall(r"^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$",
+                                                     log, re.M))
+    if counted != len(names):
+        fail("check_setup counts %d unconstrained endpoints but lists %d" % (counted, len(names)))
+    return names
+
+
+# one timer session: read the Liberty views, link the netlist, read an SDC and check it
+def session(args, sdc, log_path):
+    environment = dict(os.environ, READBACK_LEVEL=args.level, READBACK_CORNER=args.corner, READBACK_SDC=sdc,
+                       READBACK_NETLIST=args.netlist, READBACK_LANE_VIEW=args.lane_view, SIGNOFF_MODE=args.mode)
+    say("reading %s with %s (log %s)" % (sdc, args.netlist, log_path))
+    with open(log_path, "w") as handle:
+        try:
+            result = subprocess.run(shlex.split(args.timer) + ["scripts/handoff_sdc_read.tcl"], stdout=handle,
+                                    stderr=subprocess.STDOUT, env=environment, timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            fail("time-out after %d s: see %s" % (args.timeout, log_path))
+    with open(log_path) as handle:
+        log = handle.read()
+    if result.returncode != 0:
+        print(log[-2000:])
+        fail("timer exit %d: see %s" % (result.returncode, log_path))
+    if not re.search(r"^readback: done$", log, re.M):
+        fail("the read-back did not finish: see %s" % log_path)
+    return log, unconstrained(log)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--level", choices=["lane", "top"], required=True)
+    parser.add_argument("--mode", choices=["func", "shift"], required=True)
+    parser.add_argument("--constraints", required=True, help="the SDC that the hand-off file was written from")
     parser.add_argument("--corner", choices=["slow", "fast"], required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lane-view", required=True, help="the lane's Liberty view of the corner, for the top")
@@ -45,7 +93,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
-    inputs = [args.sdc, args.netlist] + ([args.lane_view] if args.level == "top" else [])
+    inputs = [args.sdc, args.constraints, args.netlist] + ([args.lane_view] if args.level == "top" else [])
     missing = [path for path in inputs if not os.path.isfile(path)]
     if missing:
         fail("missing input %s" % ", ".join(missing))
@@ -75,37 +123,37 @@ def main():
     say("%s stands alone: %d input and %d output delays, each a number with its clock" %
         (args.sdc, inputs_count, outputs_count))
 
-    # a fresh timer session with the Liberty views and the netlist
-    environment = dict(os.environ, READBACK_LEVEL=args.level, READBACK_CORNER=args.corner, READBACK_SDC=args.sdc,
-                       READBACK_NETLIST=args.netlist, READBACK_LANE_VIEW=args.lane_view)
-    say("reading it back with %s (log %s)" % (args.netlist, args.log))
-    with open(args.log, "w") as handle:
-        try:
-            result = subprocess.run(shlex.split(args.timer) + ["scripts/handoff_sdc_read.tcl"], stdout=handle,
-                                    stderr=subprocess.STDOUT, env=environment, timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            fail("time-out after %d s: see %s" % (args.timeout, args.log))
-    with open(args.log) as handle:
-        log = handle.read()
-    if result.returncode != 0:
-        print(log[-2000:])
-        fail("timer exit %d: see %s" % (result.returncode, args.log))
-    if not re.search(r"^readback: done$", log, re.M):
-        fail("the read-back did not finish: see %s" % args.log)
+    # read the hand-off file, then the constraints it came from, each in a fresh timer session
+    # After the libraries, only black boxes for cells without a timing view and unconstrained endpoints may
+    # be reported.
+    results = {}
+    reference_log = re.sub(r"(\.log)?$", "_reference.log", args.log, count=1)
+    for label, sdc, log_path in (("hand-off", args.sdc, args.log), ("source", args.constraints, reference_log)):
+        log, endpoints = session(args, sdc, log_path)
+        unexpected = [line for line in remarks(log) if not (PHYSICAL_ONLY.search(line) or UNCONSTRAINED.match(line))]
+        if unexpected:
+            for line in unexpected[:10]:
+                print("  " + line)
+            fail("%d warnings or errors while reading the netlist and the %s SDC: see %s" %
+                 (len(unexpected), label, log_path))
+        clocks = re.search(r"^readback: constraints read, (\d+) clocks$", log, re.M)
+        if not clocks or int(clocks.group(1)) == 0:
+            fail("no clock read from the %s SDC: see %s" % (label, log_path))
+        results[label] = (log, endpoints)
+    handoff = results["hand-off"]
+    reference = results["source"]
 
-    # after the libraries: no warning or error, but cells that have no timing view
-    after = log[log.index("readback: libraries read"):]
-    remarks = [line for line in after.splitlines() if re.match(r"(Warning|Error)\b", line)]
-    unexpected = [line for line in remarks if not PHYSICAL_ONLY.search(line)]
-    if unexpected:
-        for line in unexpected[:10]:
-            print("  " + line)
-        fail("%d warnings or errors while reading the netlist and the SDC: see %s" % (len(unexpected), args.log))
-    clocks = re.search(r"^readback: constraints read, (\d+) clocks$", log, re.M)
-    if not clocks or int(clocks.group(1)) == 0:
-        fail("no clock read from %s" % args.sdc)
-    say("pass: %s clocks, no warning from the SDC or from check_setup; %d kinds of cell without a timing view "
-        "left as black boxes" % (clocks.group(1), len(remarks)))
+    # every endpoint that the source constraints time, the hand-off file times too
+    # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift mode the
+    # registers behind the top's gates stay unclocked under both files.
+    left_out = sorted(handoff[1] - reference[1])
+    if left_out:
+        fail("%d endpoints unconstrained by the hand-off SDC but not by %s, such as %s" %
+             (len(left_out), args.constraints, ", ".join(left_out[:5])))
+    say("pass: no warning from the SDC or from check_setup; %d unconstrained endpoints, against %d under %s; "
+        "%d kinds of cell without a timing view left as black boxes" %
+        (len(handoff[1]), len(reference[1]), args.constraints,
+         len([line for line in remarks(handoff[0]) if PHYSICAL_ONLY.search(line)])))
     return 0
 
 
