@@ -170,33 +170,159 @@ scan ports, ``test_mode``     44           55.1 to 771.3, spread along the edge
 
 The LEF view (``make views-top``) gives every pin's shape and layer.
 
-Hand-off views
+Hand-off files
 --------------
 
-``make final-top views-top`` builds both levels and writes these files. They are generated and never
-committed. The lane's files have the same names under ``build/lane/`` with ``rsp_lane`` in place of
-``rsp_top`` (``make views-lane``).
+``make handoff`` builds both levels to their final files, writes the hand-off constraints and copies the
+whole set into ``build/handoff/``, one folder for each level, with a manifest. The files are generated and
+never committed. Name the run that makes them with ``HANDOFF_RUN`` (for example ``make handoff
+HANDOFF_RUN=top-16``); without it the manifest says ``unnamed``.
 
-================================ ====================================================================
-View                             File
-================================ ====================================================================
-layout, with the lanes merged    ``build/top/final.gds``
-abstract                         ``build/top/views/rsp_top.lef``
-timing, slow corner              ``build/top/views/rsp_top_slow.lib``
-timing, fast corner              ``build/top/views/rsp_top_fast.lib``
-timing, typical corner           ``build/top/views/rsp_top_typical.lib``
-netlist                          ``build/top/final.v`` (the lanes as instances of ``rsp_lane``)
-parasitics                       ``build/top/final_slow.spef``; the kit has one set of extraction
-                                 rules, so ``final_fast.spef`` is the same
-constraints, both modes          ``constraints/rsp_top.sdc``, with ``SIGNOFF_MODE`` set to ``func`` or
-                                 ``shift``
-================================ ====================================================================
+=============== ================================================= ==========================================
+View            File in ``build/handoff/rsp_top/``                Written by
+=============== ================================================= ==========================================
+layout          ``rsp_top.gds``, with the lanes' own GDS merged   ``make final-top``
+abstract        ``rsp_top.lef``                                   ``make views-top``
+timing          ``rsp_top_slow.lib``, ``rsp_top_typical.lib``,    ``make views-top``, one corner a session
+                ``rsp_top_fast.lib``
+netlist         ``rsp_top.v``, the lanes as instances of          the final stage (``flow/final.tcl``)
+                ``rsp_lane``
+parasitics      ``rsp_top_slow.spef``, ``rsp_top_fast.spef``      the final stage
+constraints     ``rsp_top_func_slow.sdc``, ``rsp_top_func_fast``  ``flow/handoff_sdc.tcl``, one mode and
+                ``.sdc``, ``rsp_top_shift_slow.sdc``,             corner a session
+                ``rsp_top_shift_fast.sdc``
+=============== ================================================= ==========================================
+
+The lane's files have the same names under ``build/handoff/rsp_lane/``. The kit has one set of extraction
+rules, so the slow and fast SPEF hold the same wires.
 
 Each timing view is written in a session that loads only its own corner, the lanes' view of the same
 corner included, and from the constraints without their driving cells. The timer leaves path exceptions
 with ``-through`` or ``-to`` out of a view, so the reset inputs' and the clock crossings' maximum delays
 are not in it. The SRAMs' Liberty from the platform has a single typical view, so timing and power
 figures that rest on it are estimates.
+
+Manifest
+~~~~~~~~
+
+``build/handoff/MANIFEST.tsv`` holds a header row and one row for each file, separated by tabs:
+
+=========== ==================================================================================
+Column      Content
+=========== ==================================================================================
+``file``    path under ``build/handoff/``
+``level``   ``lane`` or ``top``
+``view``    ``gds``, ``lef``, ``liberty``, ``netlist``, ``spef`` or ``sdc``
+``corner``  ``slow``, ``typical`` or ``fast``, or ``-`` for a view of every corner
+``mode``    ``func`` or ``shift`` for the constraints, ``-`` for the others
+``bytes``   size of the file
+``sha256``  hash of the file
+``commit``  ``git rev-parse HEAD`` of the work tree that ran ``make handoff``
+``dirty``   ``yes`` when ``git status`` lists any change that is not committed, new files included
+``run``     the value of ``HANDOFF_RUN``
+``source``  the file under ``build/`` that was copied
+=========== ==================================================================================
+
+Before copying, make rebuilds every file whose inputs have changed in content, so with ``dirty`` at ``no``
+the files follow from the sources of that commit. The target fails when any file is missing or empty, and
+then leaves the previous folder as it was.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints in ``constraints/`` count every port budget from the mean clock arrival at the level's
+registers through a helper of the sign-off installation (``at_mean_arrival``). Once the clock tree is
+built, the helper names a register near the mean as the delay's ``-reference_pin``, a pin inside the block
+that your tools neither have nor can resolve on the abstract. The hand-off SDC needs neither. It is written
+in a session of the router that reads the final database with its SPEF of one corner and the constraints
+of one mode, with the clocks propagated through the built tree, and it holds the constraints as the timer
+holds them: the same clocks, uncertainties, derates, case analysis, drivers, loads and exceptions. Only the
+port delays change. Each counts from the clock edge at the port and is the budget plus the mean arrival at
+that corner for an input, or the budget minus it for an output. The lane's input budget of 500 ps is thus
+750.0668 ps in ``rsp_lane_func_slow.sdc``. The reasons for the exceptions stand in ``constraints/``, since
+the written file carries no comment beside them.
+
+The mean arrival depends on the corner, so each mode has a file for the slow and one for the fast corner.
+Time each corner with its own file. There is no file for the typical corner, which has no SPEF of its own.
+The means of run handoff-1 are the same in both modes, and the header of each file repeats them:
+
+======= ========== ========== ==========
+Level   Clock      Slow (ps)  Fast (ps)
+======= ========== ========== ==========
+lane    ``clk``    250.0668   151.1680
+top     ``clk``    639.2791   377.7886
+top     ``pclk``   321.5036   181.9335
+======= ========== ========== ==========
+
+Sign-off reads the same budgets more strictly. It counts an input's maximum delay from the reference
+register's late arrival and its minimum delay from the early one, and an output's from that register with
+the common part of the two clock paths credited. Its slack on a port path is therefore smaller than under
+the hand-off SDC on inputs, and may differ either way on outputs. The worst port paths in ``func`` mode, in
+the router with the final SPEF, under ``constraints/`` and then under the hand-off SDC (ps):
+
+============= ================ ================ ================ ================
+Level, corner Input setup      Input hold       Output setup     Output hold
+============= ================ ================ ================ ================
+lane, slow    92.8 / 112.2     21.6 / 41.0      25.8 / 27.7      66.9 / 75.5
+lane, fast    250.4 / 261.7    6.9 / 18.2       112.2 / 117.2    36.8 / 37.8
+top, slow     7.2 / 54.7       49.4 / 97.0      67.8 / 101.7     67.9 / 101.8
+top, fast     196.7 / 222.9    12.4 / 38.6      248.2 / 266.5    31.9 / 41.4
+============= ================ ================ ================ ================
+
+On every input the hand-off SDC gains half the spread between the reference register's early and late
+arrival: 19.4 ps on the lane and 47.5 ps on the top at the slow corner. These figures rest on the flow's
+parasitics. Sign-off extracts its own and reads the top's setup at +12.1 ps.
+
+In ``shift`` mode OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so a
+session of your own in OpenSTA leaves the registers behind the top's clock gates unclocked (38,005
+endpoints), under the hand-off SDC and ``constraints/rsp_top.sdc`` alike. Sign-off times them.
+
+Checks of the hand-off files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each view is checked where it is built, by the level's whole sign-off run or by the project's own scripts.
+The top's sign-off configuration reads the lane as a hardened block from the lane's GDS, LEF and three
+Liberty views under ``build/lane/``, the same files that ``make handoff`` copies.
+
+================================= ========================================================================
+View                              Check
+================================= ========================================================================
+lane GDS                          the lane's run: drc (the GDS is the database's, and the kit's deck finds
+                                  nothing in it) and lvs. The top's GDS merge takes it in place of the
+                                  lane's abstract, so the top's drc and lvs check it again inside the top.
+top GDS                           the top's run: drc and lvs on the merged GDS
+lane LEF                          the top's run: macros (the top's layout was made with this LEF, and its
+                                  signal pins and directions match the lane's Liberty views and RTL),
+                                  routing, and lvs, which finds a pin that the LEF and the lane's GDS
+                                  place apart
+lane Liberty, slow and fast       the top's run times the top against them (slack, clocks, electrical),
+                                  and macros checks their pins. Their timing against the lane's layout is
+                                  not judged by sign-off; ``make flat-timing`` prints the top's slack on
+                                  them beside flat timing, but passes or fails on flat timing only.
+lane Liberty, typical             macros checks its pins; no check reads its timing
+top LEF, top Liberty (3 corners)  none
+netlists                          none directly. Sign-off writes its own netlist from the DEF of the same
+                                  final stage and checks that (equiv, rtl, structure, gatesim). These
+                                  files are read by the project's scripts on the final netlists (scan
+                                  shift, reset, flat timing, power, SLVT share), which do not compare
+                                  them with the DEF.
+SPEF                              none of their values. Sign-off extracts its own parasitics. Flat timing,
+                                  power and the floorplan measurement read these files, and flat timing
+                                  fails where more than 1,000 nets have none.
+hand-off SDC                      ``make handoff`` checks each file as it is written
+                                  (``scripts/check_handoff_sdc.py``): no ``source``, no call of the helper,
+                                  no ``-reference_pin``, every port delay a number with its clock; a fresh
+                                  OpenSTA session with the level's final netlist and the Liberty views of
+                                  the corner (the lane's view at the top) reads it without a warning, and
+                                  ``check_setup`` finds no endpoint unconstrained that it finds constrained
+                                  under ``constraints/`` in the same kind of session. ``make
+                                  handoff-sdc-bad`` shows the check failing on the five cases in
+                                  ``tests/cases/handoff_sdc/``.
+================================= ========================================================================
+
+Nothing checks the top's LEF, the top's three Liberty views, the timing in the lane's typical view, the
+values in the SPEF, the netlists against the layout, or the hand-off SDC's slack against sign-off's (the
+comparison above was made once, by hand).
 
 State of the checks
 -------------------
