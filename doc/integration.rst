@@ -231,8 +231,8 @@ Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
 The constraints in ``constraints/`` count every port budget from the mean clock arrival at the level's
-registers through a helper of the sign-off installation (``at_mean_arrival``). Once the clock tree is
-built, the helper names a register near the mean as the delay's ``-reference_pin``, a pin inside the block
+registers through a procedure of the sign-off installation (``at_mean_arrival``). Once the clock tree is
+built, the procedure names a register near the mean as the delay's ``-reference_pin``, a pin inside the block
 that your tools neither have nor can resolve on the abstract. The hand-off SDC needs neither. It is written
 in a session of the router that reads the final database with its SPEF of one corner and the constraints
 of one mode, with the clocks propagated through the built tree, and it holds the constraints as the timer
@@ -310,13 +310,13 @@ SPEF                              none of their values. Sign-off extracts its ow
                                   power and the floorplan measurement read these files, and flat timing
                                   fails where more than 1,000 nets have none.
 hand-off SDC                      ``make handoff`` checks each file as it is written
-                                  (``scripts/check_handoff_sdc.py``): no ``source``, no call of the helper,
-                                  no ``-reference_pin``, every port delay a number with its clock; a fresh
-                                  OpenSTA session with the level's final netlist and the Liberty views of
-                                  the corner (the lane's view at the top) reads it without a warning, and
-                                  ``check_setup`` finds no endpoint unconstrained that it finds constrained
-                                  under ``constraints/`` in the same kind of session. ``make
-                                  handoff-sdc-bad`` shows the check failing on the five cases in
+                                  (``scripts/check_handoff_sdc.py``): no ``source``, no call of that
+                                  procedure, no ``-reference_pin``, every port delay a number with its
+                                  clock; a fresh OpenSTA session with the level's final netlist and the
+                                  Liberty views of the corner (the lane's view at the top) reads it without
+                                  a warning, and ``check_setup`` finds no endpoint unconstrained that it
+                                  finds constrained under ``constraints/`` in the same kind of session.
+                                  ``make handoff-sdc-bad`` shows the check failing on the five cases in
                                   ``tests/cases/handoff_sdc/``.
 ================================= ========================================================================
 

@@ -68,7 +68,7 @@ constraints do not. All eight files then passed::
 
 The lane's files leave no endpoint unconstrained. ``make handoff-sdc-bad`` (3 min) fails each of the five
 cases in ``tests/cases/handoff_sdc/`` with its stated reason, among them the case that sources the sign-off
-helper, which a session on this machine would otherwise read without a warning.
+procedures, which a session on this machine would otherwise read without a warning.
 
 Port slack under both files
 ---------------------------

@@ -10,10 +10,10 @@ import time
 
 STARTED = time.time()
 
-# words that tie an SDC to the sign-off helper or to the session that wrote it
+# words that tie an SDC to the sign-off installation or to the session that wrote it
 FORBIDDEN = [
     (re.compile(r"^\s*source\b", re.M), "sources a file"),
-    (re.compile(r"at_mean_arrival|mean_clock_arrival"), "calls the mean-arrival helper"),
+    (re.compile(r"at_mean_arrival|mean_clock_arrival"), "calls the mean-arrival procedure"),
     (re.compile(r"-reference_pin\b"), "has a -reference_pin"),
     (re.compile(r"/opt/signoff"), "names the sign-off installation"),
     (re.compile(r"clock_tree_built|SIGNOFF_MODE|\$::env|\$env\("), "reads a variable of the writing session"),
@@ -98,7 +98,7 @@ def main():
     if missing:
         fail("missing input %s" % ", ".join(missing))
 
-    # the file alone: no helper, no reference pin, every port delay a number with its clock
+    # the file alone: no sign-off procedure, no reference pin, every port delay a number with its clock
     with open(args.sdc) as handle:
         text = handle.read()
     faults = []
