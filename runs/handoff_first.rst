@@ -35,6 +35,9 @@ File                              Bytes       sha256 (first) Note
 that input in its report, so the checks of that run apply to these bytes. The lane's netlist and the top's
 netlist are those on which the own scripts of ``runs/own_scripts_fourth.rst`` ran.
 
+A second call, ``make handoff HANDOFF_RUN=handoff-2`` at commit ``da4f242`` (11 min 24 s), wrote the eight
+SDC files again after a change to their check, and all 24 files came out as the same bytes.
+
 Hand-off SDC
 ------------
 
