@@ -22,6 +22,10 @@ report_checks -path_delay min -scene fast -group_path_count 20 -digits 1 > $repo
 # repair on extracted wires, routing each round again
 # The fillers come out first, so that new cells find room, and go back at the end.
 remove_fillers
+# the level's own edits ahead of the repair, if it has any
+if {[info procs before_eco_repair] ne ""} {
+  before_eco_repair
+}
 unset_dont_use $hold_cells
 repair_on_routes $eco_rounds $eco_setup_margin $eco_hold_margin
 set_dont_use $dont_use_cells

@@ -20,3 +20,60 @@ puts [format "eco: input hold margin of %d ps on %d core and %d management input
 # The top's rows are mostly empty; with fillers alone they took 2.6 million cells, most of its database.
 set filler_cells [concat {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
   DECAPx1_ASAP7_75t_R} $filler_cells]
+
+# a buffer between every signal port and the logic, as sign-off's electrical check asks
+# The repair on the global routes may rebuild the logic behind an input's buffer and take the buffer with it:
+# in top-16 the input axw0_wready met logic directly. Ahead of the ECO's repair, an input whose net meets
+# anything but a buffer, and an output driven by anything but a buffer or a tie cell (a constant output does
+# not switch), gets a buffer at the port; the repair's routing rounds then route it.
+set port_buffer_cell BUFx4_ASAP7_75t_R
+proc is_port_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+proc before_eco_repair {} {
+  global port_buffer_cell
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set mended {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    set box [$bterm getBBox]
+    set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+      [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu + 1.0}]]
+    if {[$bterm getIoType] eq "INPUT" && [llength $loads]} {
+      set bare 0
+      foreach iterm $loads {
+        if {![is_port_buffer [$iterm getInst]]} {
+          set bare 1
+        }
+      }
+      if {$bare} {
+        insert_buffer -buffer_cell $port_buffer_cell \
+          -load_pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+          -location $location -buffer_name port_input -net_name port_input
+        lappend mended [$bterm getName]
+      }
+    } elseif {[$bterm getIoType] eq "OUTPUT" && $driver ne "" && ![is_port_buffer $driver] && \
+      ![string match TIE* [[$driver getMaster] getName]]} {
+      insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -location $location \
+        -buffer_name port_output -net_name port_output
+      lappend mended [$bterm getName]
+    }
+  }
+  puts "eco: [llength $mended] ports given a buffer again: $mended"
+  if {[llength $mended]} {
+    detailed_placement
+  }
+}
