@@ -60,3 +60,5 @@ ht-5,rsp_top,"trial: branch stitch, tree buffers every 50 um, hold margin 2 ps; 
 ht-6,rsp_top,"trial: ht-5 with the root gates' enable flops on the register tree; global route",+12.3,0,"+3.3 (FF), 10,318 hold buffers",,,,,runs/top_hold_buffers.rst
 top-16,rsp_top,"branch-ordered scan stitch, root gates' enable flops on the register tree, hold margin 2 ps (commit 7374a84): routed, ECO, final files, GDS",+14.0,0,"+4.1 (FF), 11,167 hold buffers",,"0 router markers, 0 antenna",214764,"118,769 with lanes and taps; 109,966 own",runs/top_hold_buffers.rst
 handoff-1,rsp_lane and rsp_top,"make handoff on the final files of lane-8b and top-15: 24 files, 1,043.9 MB, with MANIFEST.tsv; the eight hand-off SDC files read back in OpenSTA",,,,,,,,runs/handoff_first.rst
+top-16-check,rsp_top,"sign-off --only slack,electrical,clocks on top-16",,,,,,,"slack pass; electrical fail: axw0_wready meets logic with no buffer",runs/top_hold_buffers.rst
+top-17,rsp_top,"top-16 with a buffer put back at every bare signal port ahead of the ECO's repair (commit aa840c7): ECO, final files, GDS",+14.0,0,"+4.1 (FF), 11,180 hold buffers",,"0 router markers, 0 antenna",214764,"118,783 with lanes and taps; 109,980 own",runs/top_hold_buffers.rst

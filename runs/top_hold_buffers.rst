@@ -4,7 +4,8 @@ Top: hold buffers by class of path, and the repair at their causes
 The routed top of run top-15 held 26,460 hold buffers (instances named ``hold*``; 25,260 of them the kit's
 ``HB*xp67`` delay cells), against about 1,400 in a lane with the same margins. The top's own cells grew from
 74,921 synthesized to 122,237 in the final netlist. This record counts those buffers by class of path, names
-the causes, and gives the figures of run top-16, which repaired them at the causes.
+the causes, and gives the figures of runs top-16, which repaired them at the causes, and top-17, the same
+layout with one port buffer put back in the ECO (below).
 
 Method
 ------
@@ -124,8 +125,8 @@ the lane's clock-to-output and 470 ps of wire and logic) missed setup by 91 ps a
 register tree the flops launch with the other registers, and the gate's latch holds the enable steady while
 the clock is high; sign-off's gating checks judge it.
 
-Top-16: the fix
----------------
+Top-16 and top-17: the fix
+--------------------------
 
 Commit 7374a84:
 
@@ -138,18 +139,25 @@ Commit 7374a84:
   flat timing needs, stays.
 - The tree keeps its buffers every 50 um: at 150 um the trunks' wire skewed the fast corner once routed.
 
-.. list-table:: Hold buffers of top-16 by kind of path
+Sign-off's electrical check on top-16 (run top-16-check, ``--only slack,electrical,clocks``) found the
+input ``axw0_wready`` meeting logic with no buffer: the repair on the global routes had rebuilt the logic
+behind its buffer (a hold buffer put in front of it after the tree) and taken both. Commit aa840c7 puts a
+buffer back, ahead of the ECO's repair, at every input that meets anything but a buffer and every output
+driven by anything but a buffer or a tie cell (``before_eco_repair`` in ``flow/eco_top.tcl``). Top-17 is
+top-16 with that ECO: one port mended, the same slacks, and 13 more hold buffers from the ECO's repair.
+
+.. list-table:: Hold buffers of top-17 by kind of path
    :header-rows: 1
 
    * - Kind of path
      - Top-15
-     - Top-16
+     - Top-17
    * - register to register, two gated branches
      - 10,607
      - 2,433
    * - input port to register
      - 7,383
-     - 6,972
+     - 6,985
    * - register to register, one branch
      - 6,642
      - 971
@@ -167,37 +175,37 @@ Commit 7374a84:
      - 68
    * - all
      - 26,460
-     - 11,167
+     - 11,180
 
-Worst hold slack before repair of the largest classes of top-16: input ports into the ingress streams -68.6
+Worst hold slack before repair of the largest classes of top-17: input ports into the ingress streams -68.6
 to -71.1 ps and into the refill unit -79.6 ps; ingress stream to crossbar -1.7 to -3.1 ps (+0.5 for one
 stream); within one ingress stream's gates -1.2 to +11.7 ps; refill registers to the staging SRAM -15.4 ps.
 
-By stage, top-16 inserted 5,702 hold buffers after the tree, 4,616 on the global routes and 831 in the ECO.
-With the hold buffers taken out, 3,080 register data pins have a negative hold slack (2,908 data inputs, 2
-scan inputs, the rest SRAM pins), and 4,438 lie below 12 ps.
+By stage, top-17 inserted 5,702 hold buffers after the tree, 4,616 on the global routes and 844 in the ECO.
+With the hold buffers taken out, 3,071 register data pins have a negative hold slack (2,899 data inputs, 2
+scan inputs and 170 SRAM pins), and 4,438 lie below 12 ps.
 
 Classes that keep their buffers:
 
-- Input ports, 6,972 buffers (62%): about 2,200 inputs each need 60 to 80 ps, which is 5% of the clock
+- Input ports, 6,985 buffers (62%): about 2,200 inputs each need 60 to 80 ps, which is 5% of the clock
   insertion twice over, as cause 3 says. The kit's delay cells give 10 to 30 ps each at the fast corner, so
   two to four stand on each input. Only a shorter insertion delay would cut them, and the lanes set it.
 - Ingress to crossbar, about 2,400 buffers: 1,300 links with no logic from the four streams' last stages
   into the crossbar's held beats, on different gated branches, at -3 ps before repair.
 - SRAM pins, 468 buffers: the SRAM model asks up to 50 ps of hold at its inputs.
 
-.. list-table:: Top-15 against top-16
+.. list-table:: Top-15 against top-17
    :header-rows: 1
 
    * - Figure
      - Top-15
-     - Top-16
+     - Top-17
    * - hold buffers (``hold*``)
      - 26,460
-     - 11,167
+     - 11,180
    * - top's own cells in the final netlist (without lanes, SRAMs, taps, fill and decoupling cells)
      - 122,237
-     - 109,966
+     - 109,980
    * - register clock arrival, slow corner, late (ps)
      - 658 to 703
      - 650 to 688
@@ -215,7 +223,7 @@ Classes that keep their buffers:
      - +4.1
    * - flat timing (own script), setup / hold (ps)
      - +17.5 / +3.7
-     - +8.9 / +4.1
+     - +8.9 / +4.1 (on top-16, ``make flat-timing``)
    * - routed: router markers, antenna faults
      - 0, 0
      - 0, 0
