@@ -149,11 +149,17 @@ $(LANE)/checks.txt: $(LANE)/checks.hash
 	python3 scripts/check_floorplan.py --level lane --def $(LANE)/placed.def | tee $@
 check-lane: $(LANE)/checks.txt
 
-# the floorplan check must fail on a perturbed input
+# the floorplan check must fail on each bad case, with the message that the case expects
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan/lane_*.toml)
 check-lane-bad: $(LANE)/8_export.odb
-	! python3 scripts/check_floorplan.py --level lane --def $(LANE)/placed.def --perturb pin_side
-	! python3 scripts/check_floorplan.py --level lane --def $(LANE)/placed.def --perturb macro_orientation
-	@echo "check-lane-bad: the floorplan check failed on both perturbed inputs, as it must"
+	@test -n "$(FLOORPLAN_CASES)" || { echo "check-lane-bad: no cases in tests/cases/floorplan"; exit 1; }
+	@status=0; for file in $(FLOORPLAN_CASES); do \
+	  scripts/expect_failure.sh "check-lane-bad: $$file" $(LANE)/bad/$$(basename $$file .toml).log \
+	    "$$(sed -n 's/^# expect: //p' $$file)" \
+	    python3 scripts/check_floorplan.py --level lane --def $(LANE)/placed.def --case $$file || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-lane-bad: the floorplan check failed on every case, as it must"; \
+	else echo "check-lane-bad: FAIL"; fi; exit $$status
 
 # lane equivalence of the placed netlist
 equiv-lane: $(LANE)/8_export.odb

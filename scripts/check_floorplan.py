@@ -5,6 +5,7 @@ import glob
 import os
 import re
 import sys
+import tomllib
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
@@ -116,13 +117,26 @@ def setting(name):
     return match.group(1)
 
 
+# read a bad case of tests/cases/floorplan
+def read_case(path, level):
+    with open(path, "rb") as handle:
+        case = tomllib.load(handle)
+    unknown = set(case) - {"level", "pin", "macro", "core_height_scale", "signal_layers"}
+    if unknown:
+        raise SystemExit("check: case %s has unknown keys %s" % (path, " ".join(sorted(unknown))))
+    if case.get("level") != level:
+        raise SystemExit("check: case %s is for level %s, not %s" % (path, case.get("level"), level))
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--perturb", choices=["pin_side", "macro_orientation", "utilization", "routing_layer"])
+    parser.add_argument("--case", help="a bad case, applied to the design before the checks")
     args = parser.parse_args()
     target = TARGETS[args.level]
+    case = read_case(args.case, args.level) if args.case else {}
     failures = []
 
     def check(condition, text):
@@ -142,25 +156,38 @@ def main():
     pins = design["pins"]
     macros = {name: value for name, value in components.items() if value[0].startswith(("fake", "rsp_lane"))}
 
-    # apply the requested fault
-    if args.perturb == "pin_side":
-        name = sorted(name for name, pin in pins.items() if not pin["special"])[0]
-        pins[name]["at"] = (pins[name]["at"][0], y1)
-        print("check: perturbed: pin %s moved to the north edge" % name)
-    if args.perturb == "macro_orientation":
-        name = sorted(macros)[0]
+    # apply the bad case
+    if args.case:
+        print("check: case %s" % args.case)
+    edges = {"north": lambda at: (at[0], y1), "south": lambda at: (at[0], y0),
+             "east": lambda at: (x1, at[1]), "west": lambda at: (x0, at[1])}
+    for move in case.get("pin", []):
+        name = move["name"]
+        if name not in pins or pins[name]["special"] or pins[name]["at"] is None:
+            raise SystemExit("check: case names pin %s, which is not a placed signal pin" % name)
+        moved = edges[move["edge"]](pins[name]["at"])
+        if moved == pins[name]["at"]:
+            raise SystemExit("check: case moves pin %s to the %s edge, where it already is" % (name, move["edge"]))
+        pins[name]["at"] = moved
+        print("check: case: pin %s moved to the %s edge" % (name, move["edge"]))
+    for turn in case.get("macro", []):
+        name = turn["name"]
+        if name not in macros:
+            raise SystemExit("check: case names macro %s, which the design does not have" % name)
         master, x, y, orient = macros[name]
-        macros[name] = (master, x, y, "FN" if orient == "N" else "N")
-        print("check: perturbed: macro %s flipped" % name)
-    if args.perturb == "utilization":
-        print("check: perturbed: core height halved")
+        if orient == turn["orientation"]:
+            raise SystemExit("check: case gives macro %s its own orientation %s" % (name, orient))
+        macros[name] = (master, x, y, turn["orientation"])
+        print("check: case: macro %s turned from %s to %s" % (name, orient, turn["orientation"]))
+    if "core_height_scale" in case:
+        print("check: case: core height times %s" % case["core_height_scale"])
 
     # utilization of cells, taps and macros over the core
     print("check: utilization")
     margin = int(float(setting("%s_core_margin" % args.level)) * units)
     core_x0, core_y0, core_x1, core_y1 = x0 + margin, y0 + margin, x1 - margin, y1 - margin
-    if args.perturb == "utilization":
-        core_y1 = core_y0 + (core_y1 - core_y0) // 2
+    if "core_height_scale" in case:
+        core_y1 = core_y0 + int((core_y1 - core_y0) * case["core_height_scale"])
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0) / units / units
     used = 0.0
     for master, x, y, orient in components.values():
@@ -226,9 +253,9 @@ def main():
     # routing layers from the settings and the grid
     print("check: routing layers")
     signal_layers = setting("signal_layers(%s)" % args.level)
-    if args.perturb == "routing_layer":
-        signal_layers = "M2-M8"
-        print("check: perturbed: signal layers %s" % signal_layers)
+    if "signal_layers" in case:
+        signal_layers = case["signal_layers"]
+        print("check: case: signal layers %s" % signal_layers)
     top = signal_layers.split("-")[1]
     check(LAYER_ORDER.index(top) <= LAYER_ORDER.index(target["top_layer"]), "signal layers %s end at or below %s" % (signal_layers, target["top_layer"]))
     if args.level == "lane":
