@@ -426,9 +426,12 @@ bump-sources: $(TOP)/final.gds
 	python3 scripts/bump_sources.py --def $(TOP)/final.def --out signoff/rsp_top.bumps.toml
 check-bumps: $(TOP)/final.gds
 	python3 scripts/bump_sources.py --def $(TOP)/final.def --check signoff/rsp_top.bumps.toml
+BUMP_CASE := tests/cases/bumps/point_off_strap.sed
 check-bumps-bad: $(TOP)/final.gds
-	sed '0,/\["M9", \([0-9.]*\),/s//["M9", 0.5,/' signoff/rsp_top.bumps.toml > $(TOP)/bumps_bad.toml
-	! python3 scripts/bump_sources.py --def $(TOP)/final.def --check $(TOP)/bumps_bad.toml
+	sed -f $(BUMP_CASE) signoff/rsp_top.bumps.toml > $(TOP)/bumps_bad.toml
+	@! cmp -s signoff/rsp_top.bumps.toml $(TOP)/bumps_bad.toml || { echo "check-bumps-bad: $(BUMP_CASE) changed nothing"; exit 1; }
+	@scripts/expect_failure.sh "check-bumps-bad: $(BUMP_CASE)" $(TOP)/bumps_bad.log "$$(sed -n 's/^# expect: //p' $(BUMP_CASE))" \
+	  python3 scripts/bump_sources.py --def $(TOP)/final.def --check $(TOP)/bumps_bad.toml
 # The project's own scripts run on the final netlists after both levels, and every one runs even when an
 # earlier one fails, so that one run lists every miss.
 SIGNOFF_SCRIPTS := scan-sim-lane scan-sim-top reset-sim reset-sim-netlist power flat-timing slvt measure
