@@ -11,30 +11,11 @@ top=${3:-build/top/placed.v}
 mkdir -p "$work" || exit 1
 status=0
 
-# run one case: name, expected text in the output, then the command
+# run one check that must fail: name, expected text in the output, then the command
 expect_failure() {
   local name=$1 expected=$2
   shift 2
-  echo "scan shift bad: $name"
-  "$@" > "$work/$name.log" 2>&1
-  local code=$?
-  if [ $code -ne 0 ] && grep -q -- "$expected" "$work/$name.log"; then
-    echo "scan shift bad: $name failed as it must: $(grep -m 1 -- "$expected" "$work/$name.log")"
-  else
-    echo "scan shift bad: $name did not fail as expected (exit $code), see $work/$name.log"
-    status=1
-  fi
-}
-
-# make a changed copy of a netlist, and check that the change took
-change_netlist() {
-  local source=$1 target=$2 change=$3
-  perl -0777 -pe "$change" "$source" > "$target"
-  if cmp -s "$source" "$target"; then
-    echo "scan shift bad: the change to $target did not apply"
-    status=1
-    return 1
-  fi
+  scripts/expect_failure.sh "scan shift bad: $name" "$work/$name.log" "$expected" "$@" || status=1
 }
 
 # a netlist that is not there
@@ -51,23 +32,31 @@ ln -sf "$(command -v python3)" "$work/path/python3"
 expect_failure no_simulator "simulator exit" env PATH="$work/path:/usr/bin:/bin" SCAN_OUT="$work/no_simulator" \
   scripts/scan_shift.sh lane "$lane"
 
-# one flop's scan enable held low: the trace passes, the shift must not
-if change_netlist "$lane" "$work/lane_enable_low.v" 's/(SDFH\w+\s+\S+\s+\((?:(?!\);).)*?\.SE\()[^)]*\)/${1}1'"'"'b0)/s'; then
-  expect_failure enable_low "SCAN chain [0-9]* FAIL" env SCAN_OUT="$work/enable_low" \
-    scripts/scan_shift.sh lane "$work/lane_enable_low.v"
-fi
-
-# one flop's scan input cut from its chain
-if change_netlist "$lane" "$work/lane_link_broken.v" 's/(SDFH\w+\s+\S+\s+\((?:(?!\);).)*?\.SI\()[^)]*\)/${1}1'"'"'b0)/s'; then
-  expect_failure link_broken "chain broken" env SCAN_OUT="$work/link_broken" \
-    scripts/scan_shift.sh lane "$work/lane_link_broken.v"
-fi
-
-# two of a lane's chains crossed at the top
-if change_netlist "$top" "$work/top_crossed.v" 's/(rsp_lane u_lane0 .*?\.scan_in\(\{)([^,]+),(\s*)([^,]+),/$1$4,$3$2,/s'; then
-  expect_failure lanes_crossed "not on scan_out" env SCAN_OUT="$work/lanes_crossed" \
-    scripts/scan_shift.sh top "$work/top_crossed.v" "$lane"
-fi
+# the netlist cases: each edits a copy of the lane or top netlist, and the edit must take
+cases=(tests/cases/scan_shift/*.pl)
+[ -f "${cases[0]}" ] || { echo "scan shift bad: no cases in tests/cases/scan_shift"; exit 1; }
+for file in "${cases[@]}"; do
+  name=$(basename "$file" .pl)
+  sed -n 's/^# breaks: /scan shift bad: '"$name"' breaks /p' "$file"
+  level=$(sed -n 's/^# netlist: //p' "$file")
+  case "$level" in
+    lane) source=$lane; blocks=() ;;
+    top) source=$top; blocks=("$lane") ;;
+    *) echo "scan shift bad: $file names no netlist (lane or top)"; status=1; continue ;;
+  esac
+  if ! perl -0777 -p "$file" "$source" > "$work/$name.v"; then
+    echo "scan shift bad: $file could not be applied to $source"
+    status=1
+    continue
+  fi
+  if cmp -s "$source" "$work/$name.v"; then
+    echo "scan shift bad: $file did not change $source"
+    status=1
+    continue
+  fi
+  expect_failure "$name" "$(sed -n 's/^# expect: //p' "$file")" env SCAN_OUT="$work/$name" \
+    scripts/scan_shift.sh "$level" "$work/$name.v" "${blocks[@]}"
+done
 
 if [ $status -eq 0 ]; then
   echo "scan shift bad: PASS, every bad input failed"
