@@ -9,32 +9,11 @@ work=${1:?usage: scripts/reset_sim_bad.sh WORK_FOLDER}
 mkdir -p "$work" || exit 1
 status=0
 
-# run one case: name, expected text in the output, then the command
+# run one check that must fail: name, expected text in the output, then the command
 expect_failure() {
   local name=$1 expected=$2
   shift 2
-  echo "reset sim bad: $name"
-  "$@" > "$work/$name.log" 2>&1
-  local code=$?
-  if [ $code -ne 0 ] && grep -q -- "$expected" "$work/$name.log"; then
-    echo "reset sim bad: $name failed as it must: $(grep -m 1 -- "$expected" "$work/$name.log")"
-  else
-    echo "reset sim bad: $name did not fail as expected (exit $code), see $work/$name.log"
-    status=1
-  fi
-}
-
-# copy the RTL with one line of one file changed, and check that the change took
-change_rtl() {
-  local name=$1 file=$2 change=$3
-  rm -rf "$work/rtl_$name"
-  cp -r rtl "$work/rtl_$name" || return 1
-  sed -i -e "$change" "$work/rtl_$name/$file"
-  if cmp -s "rtl/$file" "$work/rtl_$name/$file"; then
-    echo "reset sim bad: the change to $file did not apply"
-    status=1
-    return 1
-  fi
+  scripts/expect_failure.sh "reset sim bad: $name" "$work/$name.log" "$expected" "$@" || status=1
 }
 
 # a design folder that is not there
@@ -53,28 +32,32 @@ expect_failure no_simulator "no verdict" env PATH="$work/path:/usr/bin:/bin" RES
 expect_failure time_limit "passed its limit" env RESET_OUT="$work/time_limit" RESET_TIMEOUT=0.05 \
   scripts/reset_sim.sh both
 
-# the APB read data register without its reset
-if change_rtl read_data rsp_apb_regs.sv "0,/^      apb_prdata <= '0;$/{/^      apb_prdata <= '0;$/d}"; then
-  expect_failure read_data "apb_prdata unknown" env RTL_DIR="$work/rtl_read_data" RESET_OUT="$work/read_data" \
-    scripts/reset_sim.sh both
-fi
-
-# the directory's valid bits kept through the core reset, so the unknown SRAM contents can hit
-if change_rtl directory rsp_directory.sv "s/^      entry_valid <= '0;$/      entry_valid <= entry_valid;/"; then
-  expect_failure directory "window reads since the last core reset, one for each" env RTL_DIR="$work/rtl_directory" \
-    RESET_OUT="$work/directory" scripts/reset_sim.sh both
-fi
-
-# The ready register without its reset is not caught: the APB state starts unknown, and the case statement
-# of the RTL takes its default branch, which clears the ready. This case reports and never fails.
-if change_rtl ready rsp_apb_regs.sv "0,/^      apb_pready <= 1'b0;$/{/^      apb_pready <= 1'b0;$/d}"; then
-  echo "reset sim bad: ready (a known miss)"
-  if env RTL_DIR="$work/rtl_ready" RESET_OUT="$work/ready" scripts/reset_sim.sh both > "$work/ready.log" 2>&1; then
-    echo "reset sim bad: ready passed, a known miss of the RTL simulation"
-  else
-    echo "reset sim bad: ready failed: $(grep -m 1 "FAIL" "$work/ready.log")"
+# the RTL cases: each patches a copy of the RTL, and the patch must apply
+cases=(tests/cases/reset_sim/*.patch)
+[ -f "${cases[0]}" ] || { echo "reset sim bad: no cases in tests/cases/reset_sim"; exit 1; }
+for file in "${cases[@]}"; do
+  name=$(basename "$file" .patch)
+  sed -n 's/^# breaks: /reset sim bad: '"$name"' breaks /p' "$file"
+  rm -rf "$work/$name" && mkdir -p "$work/$name" && cp -r rtl "$work/$name/rtl" || { status=1; continue; }
+  if ! patch -s -p1 -d "$work/$name" < "$file" > "$work/$name.patch.log" 2>&1; then
+    echo "reset sim bad: $file does not apply to rtl/, see $work/$name.patch.log"
+    status=1
+    continue
   fi
-fi
+
+  # A known miss is run and reported, and never judged.
+  if grep -q "^# known miss: " "$file"; then
+    echo "reset sim bad: $name (a known miss)"
+    if env RTL_DIR="$work/$name/rtl" RESET_OUT="$work/$name/sim" scripts/reset_sim.sh both > "$work/$name.log" 2>&1; then
+      echo "reset sim bad: $name passed, a known miss of the RTL simulation"
+    else
+      echo "reset sim bad: $name failed: $(grep -m 1 "FAIL" "$work/$name.log")"
+    fi
+    continue
+  fi
+  expect_failure "$name" "$(sed -n 's/^# expect: //p' "$file")" env RTL_DIR="$work/$name/rtl" \
+    RESET_OUT="$work/$name/sim" scripts/reset_sim.sh both
+done
 
 if [ $status -eq 0 ]; then
   echo "reset sim bad: PASS, every bad input failed"
