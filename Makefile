@@ -11,7 +11,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: ci-function all ci synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top \
 	cts-lane route-lane eco-lane final-lane cts-top route-top eco-top final-top views-top signoff-lane signoff-top images-routed \
-	check-lane check-top check-lane-bad check-bumps check-bumps-bad bump-sources ir-top equiv-lane early-lane early-top ci-flow images model signoff FORCE
+	check-lane check-top check-lane-bad check-bumps check-bumps-bad bump-sources ir-top equiv-lane early-lane early-top ci-flow images model signoff FORCE \
+	ci-flow-lane ci-flow-top ci-function-lane ci-function-top ci-mutants-top function-lane function-top mutants-top
 
 BUILD := build
 LANE := $(BUILD)/lane
@@ -30,9 +31,6 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl
 # lane core as "width height" in um; empty sizes it from the netlist
 LANE_CORE ?=
 export LANE_CORE
-
-# second set of cores for runs beside the first
-CPUS_SECOND ?= 4-7
 
 all: place-lane
 
@@ -356,49 +354,77 @@ images-routed: $(LANE)/13_final.odb $(TOP)/13_final.odb
 	$(call routed_image,lane,$(LANE)/final.def,doc/images/rsp_lane_routed.png,1400)
 	$(call routed_image,top,$(TOP)/final.def,doc/images/rsp_top_routed.png,3400)
 
-# continuous integration: the lane through placement and its checks, then on two sets of four cores the lane's
-# equivalence and early sign-off beside the top's synthesis and early sign-off
+# continuous integration
+# Every part of CI runs in the background on a set of cores of its own, and the closing line counts every
+# part; a part that did not run counts as failed. The sets are laid out for 15 cores and wrap around the
+# cores that the run is given. The top's mutant check, the longest part, takes every core: its first ten
+# minutes build the mutated model on one core, beside the other parts, and its runs come after most of them.
+ci_cores = $(shell python3 -c 'import os, sys; cores = sorted(os.sched_getaffinity(0)); first, count = map(int, sys.argv[1:]); print(",".join(str(cores[(first + index) % len(cores)]) for index in range(min(count, len(cores)))))' $(1) $(2))
+ci_threads = $(words $(subst $(comma), ,$(1)))
+CI_LANE_FLOW_CORES = $(call ci_cores,0,4)
+CI_TOP_FLOW_CORES = $(call ci_cores,4,4)
+CI_LANE_FUNCTION_CORES = $(call ci_cores,8,4)
+CI_TOP_FUNCTION_CORES = $(call ci_cores,12,3)
+CI_TOP_MUTANT_CORES = $(call ci_cores,0,$(CI_MOST_CORES))
+CI_MOST_CORES := 15
+
+# one part: name, then the make target with its variables; the exit code goes to build/ci/NAME.code
+define ci_part
+	@echo "ci: $(1) started"; $(MAKE) --no-print-directory $(2) > $(BUILD)/ci/$(1).log 2>&1; code=$$?; \
+	echo $$code > $(BUILD)/ci/$(1).code; echo "ci: $(1) exit $$code"; exit $$code
+endef
+
+# groups of parts: the lane through placement, then its checks, each run even when another fails
+ci-flow-lane:
+	$(call ci_part,place-lane,place-lane CPUS=$(CI_LANE_FLOW_CORES) THREADS=$(call ci_threads,$(CI_LANE_FLOW_CORES)))
+	-$(call ci_part,check-lane,check-lane CPUS=$(CI_LANE_FLOW_CORES) THREADS=$(call ci_threads,$(CI_LANE_FLOW_CORES)))
+	-$(call ci_part,check-lane-bad,check-lane-bad CPUS=$(CI_LANE_FLOW_CORES) THREADS=$(call ci_threads,$(CI_LANE_FLOW_CORES)))
+	-$(call ci_part,equiv-lane,equiv-lane CPUS=$(CI_LANE_FLOW_CORES) THREADS=$(call ci_threads,$(CI_LANE_FLOW_CORES)))
+	-$(call ci_part,early-lane,early-lane CPUS=$(CI_LANE_FLOW_CORES) THREADS=$(call ci_threads,$(CI_LANE_FLOW_CORES)))
+ci-flow-top:
+	$(call ci_part,early-top,early-top CPUS=$(CI_TOP_FLOW_CORES) THREADS=$(call ci_threads,$(CI_TOP_FLOW_CORES)))
+ci-function-lane:
+	$(call ci_part,function-lane,function-lane CPUS=$(CI_LANE_FUNCTION_CORES) THREADS=$(call ci_threads,$(CI_LANE_FUNCTION_CORES)))
+ci-function-top:
+	$(call ci_part,function-top,function-top CPUS=$(CI_TOP_FUNCTION_CORES) THREADS=$(call ci_threads,$(CI_TOP_FUNCTION_CORES)))
+ci-mutants-top:
+	$(call ci_part,mutants-top,mutants-top CPUS=$(CI_TOP_MUTANT_CORES) THREADS=$(call ci_threads,$(CI_TOP_MUTANT_CORES)))
+
+# function checks in sign-off runs of their own: lock, design description, the testbench in every run, its
+# coverage and its mutants; the top's mutants apart from the rest
+function-lane:
+	$(PIN) signoff run signoff/rsp_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/function-rsp_lane
+function-top:
+	$(PIN) signoff run signoff/rsp_top.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/ci/function-rsp_top
+mutants-top:
+	$(PIN) signoff run signoff/rsp_top.toml --only mutants -j $(THREADS) --out $(BUILD)/ci/mutants-rsp_top
+
+# groups side by side, then each part's result and the closing line
+define ci_run
+	@mkdir -p $(BUILD)/ci; rm -f $(addprefix $(BUILD)/ci/,$(addsuffix .code,$(2))); date +%s > $(BUILD)/ci/start
+	@echo "ci: cores $(call ci_cores,0,$(CI_MOST_CORES)), parts $(strip $(2))"
+	-@$(MAKE) --no-print-directory -k -j $(words $(1)) $(1)
+	@passed=0; failed=0; \
+	for part in $(2); do \
+	  log=$(BUILD)/ci/$$part.log; code=$$(cat $(BUILD)/ci/$$part.code 2> /dev/null); \
+	  if grep -q "^SIGNOFF " $$log 2> /dev/null; then grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^ +(fail|error|open) |^SIGNOFF" $$log; \
+	  else tail -3 $$log 2> /dev/null; fi; \
+	  if [ "$$code" = 0 ]; then passed=$$((passed + 1)); echo "ci: $$part passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$part failed, exit $${code:-none (it did not run)}"; fi; \
+	done; \
+	elapsed=$$(( $$(date +%s) - $$(cat $(BUILD)/ci/start) )); echo "ci: wall time $$((elapsed / 60)) min $$((elapsed % 60)) s"; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+CI_FLOW_GROUPS := ci-flow-lane ci-flow-top
+CI_FLOW_PARTS := place-lane check-lane check-lane-bad equiv-lane early-lane early-top
+CI_FUNCTION_GROUPS := ci-function-lane ci-function-top ci-mutants-top
+CI_FUNCTION_PARTS := function-lane function-top mutants-top
 ci-flow:
-	$(MAKE) place-lane
-	$(MAKE) check-lane
-	$(MAKE) check-lane-bad
-	{ $(MAKE) equiv-lane CPUS=$(CPUS) && $(MAKE) early-lane CPUS=$(CPUS); } > $(BUILD)/ci-lane.log 2>&1 & lane=$$!; \
-	{ $(MAKE) early-top CPUS=$(CPUS_SECOND); } > $(BUILD)/ci-top.log 2>&1 & top=$$!; \
-	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; \
-	tail -4 $(BUILD)/ci-lane.log; tail -4 $(BUILD)/ci-top.log; \
-	echo "ci-flow: lane equivalence and early sign-off exit $$lane_status, top early sign-off exit $$top_status"; \
-	test $$lane_status -eq 0 -a $$top_status -eq 0
-
-# function checks of both levels side by side: lock, design description, the testbench in every run, its
-# coverage and its mutants
-FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-FUNCTION_CORES ?= 3
+	$(call ci_run,$(CI_FLOW_GROUPS),$(CI_FLOW_PARTS))
 ci-function:
-	@mkdir -p $(BUILD)/ci
-	@for level in rsp_lane rsp_top; do \
-	  echo "ci-function: signoff --only $(FUNCTION_CHECKS) on $$level"; \
-	  { signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) --out $(BUILD)/ci/function-$$level \
-	      > $(BUILD)/ci/function-$$level.log 2>&1; echo $$? > $(BUILD)/ci/function-$$level.code; } & \
-	done; wait; status=0; \
-	for level in rsp_lane rsp_top; do \
-	  grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^ +(fail|error|open) |SIGNOFF" $(BUILD)/ci/function-$$level.log; \
-	  code=$$(cat $(BUILD)/ci/function-$$level.code); echo "ci-function: $$level exit $$code"; \
-	  test "$$code" -eq 0 || status=1; \
-	done; exit $$status
-
-# continuous integration entry: the flow and the function checks side by side, then one closing line
+	$(call ci_run,$(CI_FUNCTION_GROUPS),$(CI_FUNCTION_PARTS))
 ci:
-	@mkdir -p $(BUILD)/ci
-	@{ $(MAKE) ci-flow; } > $(BUILD)/ci/flow.log 2>&1 & flow=$$!; \
-	$(MAKE) --no-print-directory ci-function; function_status=$$?; \
-	wait $$flow; flow_status=$$?; \
-	tail -25 $(BUILD)/ci/flow.log; \
-	passed=0; failed=0; \
-	if [ $$flow_status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	if [ $$function_status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	echo "ci: flow exit $$flow_status, function checks exit $$function_status"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call ci_run,$(CI_FLOW_GROUPS) $(CI_FUNCTION_GROUPS),$(CI_FLOW_PARTS) $(CI_FUNCTION_PARTS))
 
 # protocol models
 model:
