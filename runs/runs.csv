@@ -49,3 +49,4 @@ flat-5,rsp_top with four rsp_lane,"flat timing of the final netlists of top-15 a
 top-signoff-5,rsp_top,"whole sign-off of top-15 with --record, 13 cores, 2 h 28 min: SIGNOFF OPEN, 28 checks pass, size open (74,921 cells)",+12.1,,"+9.9 (FF), +27.7 (SS)",,"drc pass (437 of 2184 windows), lvs pass",214764,"74,921 own cells",runs/top_signoff.rst
 ci-4,rsp_lane and rsp_top,"make ci in a fresh clone of commit 34dadb8 (content stamps for the GDS, views and floorplan check), beside top-signoff-5",,,,,,,,"2 passed, 0 failed, 30 min"
 ci-5,rsp_lane and rsp_top,"make ci in a fresh clone of commit 4bda0fd before landing (the landed tree but for the pictures and their drawing rules)",,,,,,,,"2 passed, 0 failed, 29 min"
+ci-6,rsp_lane and rsp_top,".ci/run in a fresh clone of commit 2af39dc (nine CI parts side by side on pinned cores, runs/ci_flow.rst), on 7 cores (8-14) beside other runs",,,,,,,,"9 passed, 0 failed, 26 min"
