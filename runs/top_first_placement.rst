@@ -40,5 +40,5 @@ run. The top's synthesized netlist holds 89,366 cells with buffers and ties. The
 1.5 times the planned 32,000 cells, buffers and ties aside, and that count was not taken here.
 
 The picture ``doc/images/rsp_top_placed.png`` was first made by ``make images`` from run 3's placed DEF; it now
-shows the placement of run top-13, which runs top-14 and top-15 keep. It is drawn at 3,400 pixels across, so
+shows the placement of run top-16, which run top-17 keeps. It is drawn at 3,400 pixels across, so
 that the top's cells are drawn, and then scaled down to 1,600 pixels, where the cells show as grey shading.
