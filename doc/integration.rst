@@ -25,6 +25,24 @@ Clock      Mode ``func``  Mode ``shift`` Notes
 The two clocks need no phase relation, and every crossing between them is synchronized inside the block.
 The clock gates are inside the block, so you supply free-running clocks.
 
+Insertion delay from the clock pins to the registers' clock pins, on the final layout of run top-17 with its
+extracted wires, late at the slow corner and early at the fast corner (``make clock-classes`` with the final
+SPEF files, ``runs/top_hold_buffers.rst``). A lane's registers sit behind its clock pin by the lane's own
+tree, which its timing views give (262 ps late at the slow corner, 134 ps early at the fast corner).
+
+=============================================== ======================= =======================
+Clock sinks                                     Slow corner, late (ps)  Fast corner, early (ps)
+=============================================== ======================= =======================
+``clk``: the top's registers, 20,776            650 to 688              340 to 359
+``clk``: the lanes' clock pins                  379 to 389              201 to 203
+``clk``: the lanes' registers (pin and lane)    641 to 651              335 to 336
+``pclk``: the APB registers, 80                 289 to 290              149 to 150
+=============================================== ======================= =======================
+
+The spread of the top's register clocks, 38 ps at the slow corner and 19 ps at the fast corner, is across
+all its gated branches; sign-off's clocks check holds the registers on port paths within 30 ps of their
+mean at every corner.
+
 Resets
 ------
 
@@ -57,9 +75,10 @@ shift   1            1              both at 10 ns (100 MHz)
 Scan is full, muxed-D, with synchronous resets. The block has 21 chains on ``scan_in`` and ``scan_out``.
 Chains 0 to 3 hold the top's ``clk`` logic, chain 4 its ``pclk`` logic, and chain 5 + 4 l + c is chain
 c of lane l. No chain mixes the two clocks. ``test_mode`` opens every clock gate, and ``scan_en`` forces
-every SRAM enable low. On the final netlists, chains 0 to 3 hold 5,193 to 5,195 flops, chain 4 holds 89,
-and each lane's chains hold 3,241, 3,241, 3,241 and 3,238; chains of a lane end inverted, except the
-fourth. ``make scan-sim-top`` shifts a pattern through all 21.
+every SRAM enable low. On the final netlists, chains 0 to 3 hold 5,194 flops each, chain 4 holds 89, and
+each lane's chains hold 3,241, 3,241, 3,241 and 3,238; chains of a lane end inverted, except the fourth.
+The top's core chains run branch by branch of its gated clock, so that a chain passes from one gate's
+registers to another's only where a branch ends. ``make scan-sim-top`` shifts a pattern through all 21.
 
 Port timing
 -----------

@@ -227,3 +227,15 @@ Classes that keep their buffers:
    * - routed: router markers, antenna faults
      - 0, 0
      - 0, 0
+   * - full-load power, all (``make power``, typical corner: estimates)
+     - 257.7 mW
+     - 260.2 mW
+   * - the top's hold buffers at full load (same run)
+     - 1.790 mW, 3.8% of the top's 47.3 mW of standard-cell power
+     - 0.888 mW, 1.8% of the top's 50.1 mW
+   * - clock ahead of the root gates at idle (same run)
+     - 0.46 mW
+     - 0.54 mW (three more buffers, and the gates' enable flops now on the tree)
+
+The power figures of top-15 are those of ``runs/power_second.rst``; those of top-17 come from ``make power``
+on its final netlists (the same bytes as release 1.0's, ``runs/release_1_0.rst``).
