@@ -235,7 +235,7 @@ Classes that keep their buffers:
      - 0.888 mW, 1.8% of the top's 50.1 mW
    * - clock ahead of the root gates at idle (same run)
      - 0.46 mW
-     - 0.54 mW (three more buffers, and the gates' enable flops now on the tree)
+     - 0.54 mW, 53 buffers from clk to the gates against 50
 
 The power figures of top-15 are those of ``runs/power_second.rst``; those of top-17 come from ``make power``
 on its final netlists (the same bytes as release 1.0's, ``runs/release_1_0.rst``).
