@@ -139,7 +139,8 @@ Findings of the first reading
        (``scripts/check_floorplan.py``, run by ``make check-lane``)
      - closed with larger outlines: 12,961 lane registers; the outlines fixed at RTL freeze are 199.4 x
        133.7 um a lane and 832.0 x 258.1 um for the top (`Valaam-RSP plan`_, section Outlines at RTL
-       freeze); the top's own logic stays over the sign-off size limit
+       freeze); the plan now counts 50,000 cells a lane and 75,000 for the top's own logic, as their first
+       synthesis gave, and the size check passes at both levels (release-1)
    * - DR-14
      - Each rail's bumps reach the die once per 5,000 um2 through thin M9, so the top drops several percent
        on a plain mesh while a strapped lane drops about 0.2%, and a split of 0.8% lane and 1.6% top

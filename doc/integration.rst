@@ -158,16 +158,27 @@ complete, and keep ``apb_psel`` low. The clock gates then close by themselves. A
 register bank's gate for its duration, so a polling loop on ``STATUS`` keeps the block out of idle. Read
 ``STATUS.IDLE`` once, then leave the bus quiet.
 
-On the final netlists, at the typical corner with extracted wires and without glitches (``make power``,
-``runs/own_scripts_third.rst``):
+On the final netlists of release 1.0 (runs top-17 and lane-8b), at the typical corner with extracted wires
+and without glitches (``make power``, ``runs/release_1_0.rst``). Every figure is an estimate: the cells are
+timed at the typical corner only, the SRAMs by their typical-only views, and the top's 225,176 decoupling
+cells have no Liberty view, so their leakage is not counted.
 
-================ ================ ===================================================================
-State            Power            Share
-================ ================ ===================================================================
-full load        257.7 mW         80.0 mW of it in the SRAMs, by their typical-only views
-one lane busy    77.5 mW          30.1% of full load
-idle             4.35 mW          standard cells 1.39 mW, 0.8% of full load's; no SRAM enabled
-================ ================ ===================================================================
+================ =========== =========== =========== ============== =========== ===========
+State            Cells (mW)  SRAMs (mW)  Total (mW)  Clock network  Cells of    Total of
+                                                     (mW, share)    full load   full load
+================ =========== =========== =========== ============== =========== ===========
+full load        180.2       80.0        260.2       41.9, 16.1%    100%        100%
+one lane busy    56.5        22.3        78.8        14.6, 18.6%    31.4%       30.3%
+idle             1.85        2.97        4.81        1.32, 27.5%    1.0%        1.8%
+================ =========== =========== =========== ============== =========== ===========
+
+The clock network is the timer's clock group: the buffers, inverters and gates of every clock tree with the
+wires that they drive. At idle no SRAM enable rises (0 of 27 pins) and the standard cells draw 1.0% of their
+full-load power (limit 15%); with one lane busy the block draws 30.3% of full load (limit 45%). Ahead of the
+eight root clock gates, the ``clk`` port's net, the 53 buffers that reach the gates and the gates draw
+0.54 mW at idle, 29% of the idle standard-cell power: the price of the gates standing toward their lanes
+(see Known limitations). The top's 11,353 hold buffers draw 0.89 mW at full load, 1.8% of the top's own
+standard-cell power.
 
 Pins
 ----
@@ -342,6 +353,29 @@ hand-off SDC                      ``make handoff`` checks each file as it is wri
 Nothing checks the top's LEF, the top's three Liberty views, the timing in the lane's typical view, the
 values in the SPEF, the netlists against the layout, or the hand-off SDC's slack against sign-off's (the
 comparison above was made once, by hand).
+
+Known limitations
+-----------------
+
+- Window depth: the RTL is built and verified at ``WINDOW_DEPTH`` = 4, and runs at 4 and 8 only, not at 5
+  to 7. A message that crosses more segments than the window holds waits for a refill.
+- Latency: a fragment's first beat reaches its first write beat in 20 cycles without contention, at the
+  limit of the specification, with none in reserve (the lane takes 13 cycles where the plan gave 12).
+- Root clock gates: their enables come through logic from the lanes' status, so the gates stand where the
+  clock tree puts them, toward their lanes, and not beside the ``clk`` entry as the plan lays out. The
+  clock ahead of them draws 0.54 mW at idle (Power states); idle stays at 1.0% of full load.
+- Inputs: every input's earliest arrival counts from the mean clock arrival taken early, against a capturing
+  register taken late, so each input carries two to four of the kit's delay cells for hold (about 7,000 in
+  all). Shorter clock insertion would cut them, and the lanes set its length.
+- Decoupling cells: the top's empty rows hold the kit's decoupling cells, which have no timing or power
+  view, so no timing, power or IR figure counts them.
+- Supply: the IR figures rest on the bump array with its first bump at (25, 25) um; another origin moves
+  the M8 and M9 straps and needs the sign-off run again.
+- Power: every power figure is at the typical corner, without glitches, and on the SRAMs' typical-only
+  views: estimates.
+- Hand-off views: the top's own LEF and Liberty views are written but checked by nothing (Checks of the
+  hand-off files).
+- Open items of sign-off: none is listed in ``signoff/pending`` for release 1.0 (``runs/release_1_0.rst``).
 
 State of the checks
 -------------------
