@@ -88,3 +88,12 @@ fallen to about 1 GB beside the other runs. Its six Verilator builds and the top
 running at once, and stopping it took the machine's use from 46.9 to 19.6 GB, so this run holds about
 27 GB in its first minutes. ci-6 was started when the other runs held less than 15 GB, and at its lowest
 point 2.8 GB stayed free.
+
+Pre-landing run
+---------------
+
+ci-7 ran ``.ci/run`` in a fresh clone of commit ``ebe439d`` (release 1.0 with its records, all but the
+README and the release record) with an empty ``HOME``, pinned to cores 8 to 14, from 12:37 UTC on
+2026-12-21, beside the top's whole sign-off run of release-1 on all 15 cores. It passed all nine parts in
+22 min 25 s (``9 passed, 0 failed``), the top's mutant check last. The machine held at most 38 GB in its
+first minutes, the sign-off run included.
