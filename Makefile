@@ -12,7 +12,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: ci-function all ci synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top \
 	cts-lane route-lane eco-lane final-lane cts-top route-top eco-top final-top views-top signoff-lane signoff-top images-routed \
-	handoff handoff-sdc-bad check-lane check-top check-lane-bad check-bumps check-bumps-bad bump-sources clock-classes ir-top equiv-lane early-lane early-top ci-flow images model signoff FORCE \
+	handoff handoff-sdc-bad check-views check-views-bad check-lane check-top check-lane-bad check-bumps check-bumps-bad bump-sources clock-classes ir-top equiv-lane early-lane early-top ci-flow images model signoff FORCE \
 	ci-flow-lane ci-flow-top ci-function-lane ci-function-top ci-mutants-top function-lane function-top mutants-top
 
 BUILD := build
@@ -399,10 +399,29 @@ handoff_files = $(1):gds:-:-:$(BUILD)/$(1)/final.gds $(1):lef:-:-:$(BUILD)/$(1)/
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(1):sdc:$(corner):$(mode):$(BUILD)/$(1)/views/rsp_$(1)_$(mode)_$(corner).sdc))
 HANDOFF_FILES := $(call handoff_files,lane) $(call handoff_files,top)
 HANDOFF_SDC := $(foreach entry,$(filter %.sdc,$(HANDOFF_FILES)),$(lastword $(subst :, ,$(entry))))
-handoff: final-lane final-top views-lane views-top $(HANDOFF_SDC)
+handoff: final-lane final-top views-lane views-top $(HANDOFF_SDC) check-views
 	$(PIN) python3 scripts/handoff.py --out $(HANDOFF) --run '$(HANDOFF_RUN)' $(HANDOFF_FILES)
 
 # the SDC check must fail on each bad case, each added to the lane's functional SDC at the slow corner
+# views check: each level's LEF and three Liberty views against its final netlist and DEF, and the corners'
+# delays in order; the ports that the sign-off configuration lists as constant or unread have no arc, and
+# the top's resets, timed by a maximum delay alone, no hold arc
+VIEWS_ARGS_lane := --allow signoff/rsp_lane.toml
+VIEWS_ARGS_top := --allow signoff/rsp_top.toml --max-only presetn --max-only rst_n
+check_views = $(PIN) python3 scripts/check_views.py --level rsp_$(1) --netlist $(BUILD)/$(1)/final.v \
+	--def $(BUILD)/$(1)/final.def --lef $(BUILD)/$(1)/views/rsp_$(1).lef \
+	$(foreach corner,slow typical fast,--lib $(corner)=$(BUILD)/$(1)/views/rsp_$(1)_$(corner).lib) $(VIEWS_ARGS_$(1))
+check-views: views-lane views-top
+	$(call check_views,lane) | tee $(LANE)/views/check.log
+	$(call check_views,top) | tee $(TOP)/views/check.log
+VIEWS_BAD_CASES := $(sort $(wildcard tests/cases/views/*.toml))
+check-views-bad: views-lane
+	@test -n "$(VIEWS_BAD_CASES)" || { echo "check-views-bad: no cases"; exit 1; }; \
+	for case in $(VIEWS_BAD_CASES); do \
+	  scripts/expect_failure.sh "check-views-bad: $$case" $(LANE)/views/bad/$$(basename $$case .toml).log \
+	    "$$(sed -n 's/^# expect: //p' $$case)" $(call check_views,lane) --case $$case || exit 1; \
+	done
+
 HANDOFF_BAD_CASES := $(sort $(wildcard tests/cases/handoff_sdc/*.sdc))
 handoff-sdc-bad: $(LANE)/views/rsp_lane_func_slow.sdc
 	@mkdir -p $(BUILD)/handoff-bad; test -n "$(HANDOFF_BAD_CASES)" || { echo "handoff-sdc-bad: no cases"; exit 1; }; \

@@ -329,8 +329,22 @@ lane Liberty, slow and fast       the top's run times the top against them (slac
                                   and macros checks their pins. Their timing against the lane's layout is
                                   not judged by sign-off; ``make flat-timing`` prints the top's slack on
                                   them beside flat timing, but passes or fails on flat timing only.
-lane Liberty, typical             macros checks its pins; no check reads its timing
-top LEF, top Liberty (3 corners)  none
+lane Liberty, typical             macros checks its pins; no check reads its timing beyond the views
+                                  check below
+LEF and Liberty of both levels    ``make check-views``, which ``make handoff`` runs
+                                  (``scripts/check_views.py``): every port bit of the final netlist stands
+                                  in the LEF and in the three Liberty views with its direction, and no
+                                  view has another pin; the LEF's size equals the final DEF's die and every
+                                  signal pin has a shape on the edge; every input has a setup and a hold
+                                  arc to a clock pin, every output a clock-to-output arc and each clock pin
+                                  its insertion delay, except the ports that the sign-off configuration
+                                  lists as constant or unread (no arc) and the top's resets, timed by a
+                                  maximum delay alone (no hold arc); and each delay table of all three
+                                  views is least at the fast corner and greatest at the slow one, which a
+                                  view written with several corners loaded breaks. ``make
+                                  check-views-bad`` shows it failing on the five cases in
+                                  ``tests/cases/views/``. It checks the views' form and corner order, not
+                                  their values: no check times the top's own views against its layout.
 netlists                          none directly. Sign-off writes its own netlist from the DEF of the same
                                   final stage and checks that (equiv, rtl, structure, gatesim). These
                                   files are read by the project's scripts on the final netlists (scan
@@ -373,8 +387,8 @@ Known limitations
   the M8 and M9 straps and needs the sign-off run again.
 - Power: every power figure is at the typical corner, without glitches, and on the SRAMs' typical-only
   views: estimates.
-- Hand-off views: the top's own LEF and Liberty views are written but checked by nothing (Checks of the
-  hand-off files).
+- Hand-off views: the top's own LEF and Liberty views are checked for their pins, outline, arcs and
+  corner order, but no check times them against the top's layout (Checks of the hand-off files).
 - Open items of sign-off: none is listed in ``signoff/pending`` for release 1.0 (``runs/release_1_0.rst``).
 
 State of the checks
