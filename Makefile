@@ -12,7 +12,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: ci-function all ci synth-lane floorplan-lane place-lane views-lane synth-top floorplan-top place-top \
 	cts-lane route-lane eco-lane final-lane cts-top route-top eco-top final-top views-top signoff-lane signoff-top images-routed \
-	handoff handoff-sdc-bad check-views check-views-bad check-lane check-top check-lane-bad check-bumps check-bumps-bad bump-sources clock-classes ir-top equiv-lane early-lane early-top ci-flow images model signoff FORCE \
+	handoff handoff-sdc-bad port-slack check-views check-views-bad check-lane check-top check-lane-bad check-bumps check-bumps-bad bump-sources clock-classes ir-top equiv-lane early-lane early-top ci-flow images model signoff FORCE \
 	ci-flow-lane ci-flow-top ci-function-lane ci-function-top ci-mutants-top function-lane function-top mutants-top
 
 BUILD := build
@@ -414,6 +414,17 @@ check_views = $(PIN) python3 scripts/check_views.py --level rsp_$(1) --netlist $
 check-views: views-lane views-top
 	$(call check_views,lane) | tee $(LANE)/views/check.log
 	$(call check_views,top) | tee $(TOP)/views/check.log
+# worst port paths of each level in func mode at both corners, under constraints/ and under the hand-off SDC
+port-slack: $(foreach level,lane top,$(foreach corner,slow fast,$(BUILD)/$(level)/views/rsp_$(level)_func_$(corner).sdc))
+	@mkdir -p $(METRICS)/port_slack; rm -f $(METRICS)/port_slack.txt; \
+	for level in lane top; do for corner in slow fast; do for sdc in constraints $(BUILD)/$$level/views/rsp_$${level}_func_$$corner.sdc; do \
+	  log=$(METRICS)/port_slack/$$level-$$corner-$$(basename $$sdc .sdc).log; \
+	  FLOW_BUILD='$(BUILD)' FLOW_LEVEL=$$level FLOW_IN=$(BUILD)/$$level/13_final.odb FLOW_CORNER=$$(test $$corner = slow && echo SS || echo FF) \
+	    SIGNOFF_MODE=func PORT_SDC=$$sdc $(PIN) $(TIMER) scripts/port_slack.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  test $$(grep -c '^port slack:' $$log) -eq 4 || { echo "port-slack: $$log lacks a figure"; exit 1; }; \
+	  grep '^port slack:' $$log | tee -a $(METRICS)/port_slack.txt; \
+	done; done; done
+
 VIEWS_BAD_CASES := $(sort $(wildcard tests/cases/views/*.toml))
 check-views-bad: views-lane
 	@test -n "$(VIEWS_BAD_CASES)" || { echo "check-views-bad: no cases"; exit 1; }; \
