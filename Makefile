@@ -377,14 +377,14 @@ define handoff_sdc
 endef
 $(LANE)/views/rsp_lane_%.sdc.hash: $(LANE)/13_final.odb FORCE
 	$(call stamp,$@,$< $(LANE)/final_$(call sdc_corner,$*).spef $(LANE)/final.v $(FLOW_COMMON) $(LAYOUT_CORNERS) \
-	  flow/handoff_sdc.tcl scripts/handoff_sdc_read.tcl scripts/check_handoff_sdc.py constraints/rsp_lane.sdc \
+	  flow/handoff_sdc.tcl flow/routed_corner.tcl scripts/handoff_sdc_read.tcl scripts/check_handoff_sdc.py constraints/rsp_lane.sdc \
 	  $(SIGNOFF_SDC_DIR)/sdc.tcl,$*)
 $(LANE)/views/rsp_lane_%.sdc: export SIGNOFF_MODE = $(call sdc_mode,$*)
 $(LANE)/views/rsp_lane_%.sdc: $(LANE)/views/rsp_lane_%.sdc.hash
 	$(call handoff_sdc,lane,$@,$(call sdc_mode,$*),$(call sdc_corner,$*))
 $(TOP)/views/rsp_top_%.sdc.hash: $(TOP)/13_final.odb $(LANE)/views/rsp_lane_slow.lib $(LANE)/views/rsp_lane_fast.lib FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^) $(TOP)/final_$(call sdc_corner,$*).spef $(TOP)/final.v $(FLOW_COMMON) \
-	  $(LAYOUT_CORNERS) flow/handoff_sdc.tcl scripts/handoff_sdc_read.tcl scripts/check_handoff_sdc.py \
+	  $(LAYOUT_CORNERS) flow/handoff_sdc.tcl flow/routed_corner.tcl scripts/handoff_sdc_read.tcl scripts/check_handoff_sdc.py \
 	  constraints/rsp_top.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl,$*)
 $(TOP)/views/rsp_top_%.sdc: export SIGNOFF_MODE = $(call sdc_mode,$*)
 $(TOP)/views/rsp_top_%.sdc: $(TOP)/views/rsp_top_%.sdc.hash
@@ -415,7 +415,7 @@ check-views: views-lane views-top
 	$(call check_views,lane) | tee $(LANE)/views/check.log
 	$(call check_views,top) | tee $(TOP)/views/check.log
 # worst port paths of each level in func mode at both corners, under constraints/ and under the hand-off SDC
-port-slack: $(foreach level,lane top,$(foreach corner,slow fast,$(BUILD)/$(level)/views/rsp_$(level)_func_$(corner).sdc))
+port-slack: flow/routed_corner.tcl $(foreach level,lane top,$(foreach corner,slow fast,$(BUILD)/$(level)/views/rsp_$(level)_func_$(corner).sdc))
 	@mkdir -p $(METRICS)/port_slack; rm -f $(METRICS)/port_slack.txt; \
 	for level in lane top; do for corner in slow fast; do for sdc in constraints $(BUILD)/$$level/views/rsp_$${level}_func_$$corner.sdc; do \
 	  log=$(METRICS)/port_slack/$$level-$$corner-$$(basename $$sdc .sdc).log; \

@@ -11,16 +11,8 @@ source flow/common.tcl
 source flow/corners.tcl
 read_kit
 
-set corner $::env(FLOW_CORNER)
-set corner_name [dict get {SS slow FF fast} $corner]
-foreach lib [corner_libs $corner] {
-  read_liberty $lib
-}
-foreach lib $macro_libs {
-  read_liberty [string map [list rsp_lane_slow.lib rsp_lane_$corner_name.lib] $lib]
-}
-read_db $::env(FLOW_IN)
-read_spef [file dirname $::env(FLOW_IN)]/final_$corner_name.spef
+source flow/routed_corner.tcl
+read_routed_corner
 
 set sdc $::env(PORT_SDC)
 if {$sdc eq "constraints"} {
