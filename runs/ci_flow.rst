@@ -97,3 +97,9 @@ README and the release record) with an empty ``HOME``, pinned to cores 8 to 14, 
 2026-12-21, beside the top's whole sign-off run of release-1 on all 15 cores. It passed all nine parts in
 22 min 25 s (``9 passed, 0 failed``), the top's mutant check last. The machine held at most 38 GB in its
 first minutes, the sign-off run included.
+
+ci-8 ran ``.ci/run`` in a fresh clone of commit ``a83924c`` (release 1.0 with the views check and the
+port-slack report) with an empty ``HOME``, pinned to cores 2 to 14, from 15:15 UTC on 2026-12-21, on
+another machine than ci-7, beside the top's whole sign-off run of release-2 (then in its two timing audits,
+which hold one core each). It passed all nine parts in 15 min 50 s (``9 passed, 0 failed``), the top's
+mutant check last. The machine kept at least 21 GB free during its first ten minutes.

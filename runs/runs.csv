@@ -64,3 +64,4 @@ top-16-check,rsp_top,"sign-off --only slack,electrical,clocks on top-16",,,,,,,"
 top-17,rsp_top,"top-16 with a buffer put back at every bare signal port ahead of the ECO's repair (commit aa840c7): ECO, final files, GDS",+14.0,0,"+4.1 (FF), 11,180 hold buffers",,"0 router markers, 0 antenna",214764,"118,783 with lanes and taps; 109,980 own",runs/top_hold_buffers.rst
 ci-6,rsp_lane and rsp_top,".ci/run in a fresh clone of commit 2af39dc (nine CI parts side by side on pinned cores, runs/ci_flow.rst), on 7 cores (8-14) beside other runs",,,,,,,,"9 passed, 0 failed, 26 min"
 ci-7,rsp_lane and rsp_top,"make ci (.ci/run) in a fresh clone of commit ebe439d on cores 8 to 14, beside the top sign-off of release-1",,,,,,,,"9 passed, 0 failed, 22 min 25 s"
+ci-8,rsp_lane and rsp_top,"make ci (.ci/run) in a fresh clone of commit a83924c on cores 2 to 14, beside the top sign-off of release-2",,,,,,,,"9 passed, 0 failed, 15 min 50 s"
