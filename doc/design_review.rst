@@ -140,7 +140,7 @@ Findings of the first reading
      - closed with larger outlines: 12,961 lane registers; the outlines fixed at RTL freeze are 199.4 x
        133.7 um a lane and 832.0 x 258.1 um for the top (`Valaam-RSP plan`_, section Outlines at RTL
        freeze); the plan now counts 50,000 cells a lane and 75,000 for the top's own logic, as their first
-       synthesis gave, and the size check passes at both levels (release-1)
+       synthesis gave, and the size check passes at both levels (release-2)
    * - DR-14
      - Each rail's bumps reach the die once per 5,000 um2 through thin M9, so the top drops several percent
        on a plain mesh while a strapped lane drops about 0.2%, and a split of 0.8% lane and 1.6% top
@@ -149,9 +149,9 @@ Findings of the first reading
      - The split is 0.4% lane and 2.0% top at full load. The M8 and M9 straps are sized from an IR run on
        the first placed top, with each bump entered as its pad footprint.
      - signoff ir check at both levels
-     - closed: the lane drops 0.19% on VDD and 0.31% on VSS (lane-signoff-3), the top 1.02% and 1.01%
-       with each bump as four feed points a strap (top-ir-2), after the grids were sized again
-       (``runs/grid_sizing.rst``)
+     - closed: the lane drops 0.19% on VDD and 0.31% on VSS (lane-signoff-3, again in release-2), the top
+       1.02% and 1.01% with each bump as four feed points a strap (top-ir-2, again in release-2), after the
+       grids were sized again (``runs/grid_sizing.rst``)
    * - DR-15
      - The write side lacked a register where a lane net ends in the top, so a count of 19 cycles was
        really 20, with none in reserve.

@@ -136,7 +136,9 @@ lanes          M7 straps every 2.16 um of each net onto the lanes' M6 pins
 Place the block so that the bumps of the package fall at these positions, or tell us yours: the straps
 then move with the array, by the setting ``bump_first`` in ``flow/pdn_top.tcl``, and the sign-off run is repeated with
 the new feed points. The static drop allowed in the block is 2.4% at full load (3% at 1.25 times full
-load), of which the lanes take 0.4% and the top 2.0%.
+load), of which the lanes take 0.4% and the top 2.0%. Release 1.0 reads 1.02% on VDD and 1.01% on VSS
+at the top with these bumps as feed points (7.16 and 7.10 mV, each lane at its own run's power), and
+0.31% in the lane over its M6 pins (run release-2, sign-off's static analysis).
 
 Power states
 ~~~~~~~~~~~~
@@ -206,7 +208,7 @@ Hand-off files
 ``make handoff`` builds both levels to their final files, writes the hand-off constraints and copies the
 whole set into ``build/handoff/``, one folder for each level, with a manifest. The files are generated and
 never committed. Name the run that makes them with ``HANDOFF_RUN`` (for example ``make handoff
-HANDOFF_RUN=top-16``); without it the manifest says ``unnamed``.
+HANDOFF_RUN=release-2``); without it the manifest says ``unnamed``.
 
 =============== ================================================= ==========================================
 View            File in ``build/handoff/rsp_top/``                Written by
@@ -274,34 +276,37 @@ the written file carries no comment beside them.
 
 The mean arrival depends on the corner, so each mode has a file for the slow and one for the fast corner.
 Time each corner with its own file. There is no file for the typical corner, which has no SPEF of its own.
-The means of run handoff-1 are the same in both modes, and the header of each file repeats them:
+The means of release 1.0 (run release-2, on the final layouts of lane-8b and top-17) are the same in both
+modes, and the header of each file repeats them:
 
 ======= ========== ========== ==========
 Level   Clock      Slow (ps)  Fast (ps)
 ======= ========== ========== ==========
 lane    ``clk``    250.0668   151.1680
-top     ``clk``    639.2791   377.7886
-top     ``pclk``   321.5036   181.9335
+top     ``clk``    624.9674   374.5895
+top     ``pclk``   268.5866   161.3903
 ======= ========== ========== ==========
 
 Sign-off reads the same budgets more strictly. It counts an input's maximum delay from the reference
 register's late arrival and its minimum delay from the early one, and an output's from that register with
 the common part of the two clock paths credited. Its slack on a port path is therefore smaller than under
-the hand-off SDC on inputs, and may differ either way on outputs. The worst port paths in ``func`` mode, in
-the router with the final SPEF, under ``constraints/`` and then under the hand-off SDC (ps):
+the hand-off SDC on inputs, and may differ either way on outputs. The worst port paths in ``func`` mode,
+under ``constraints/`` and then under the hand-off SDC of the same corner, each read with the final SPEF
+(``make port-slack``, a report that fails only where a class of port path has no constrained path; release
+1.0's files, in ps):
 
 ============= ================ ================ ================ ================
 Level, corner Input setup      Input hold       Output setup     Output hold
 ============= ================ ================ ================ ================
 lane, slow    92.8 / 112.2     21.6 / 41.0      25.8 / 27.7      66.9 / 75.5
 lane, fast    250.4 / 261.7    6.9 / 18.2       112.2 / 117.2    36.8 / 37.8
-top, slow     7.2 / 54.7       49.4 / 97.0      67.8 / 101.7     67.9 / 101.8
-top, fast     196.7 / 222.9    12.4 / 38.6      248.2 / 266.5    31.9 / 41.4
+top, slow     17.2 / 64.0      38.9 / 85.7      30.2 / 63.1      47.4 / 80.3
+top, fast     201.6 / 227.2    18.4 / 44.0      246.9 / 252.0    31.4 / 43.4
 ============= ================ ================ ================ ================
 
 On every input the hand-off SDC gains half the spread between the reference register's early and late
-arrival: 19.4 ps on the lane and 47.5 ps on the top at the slow corner. These figures rest on the flow's
-parasitics. Sign-off extracts its own and reads the top's setup at +12.1 ps.
+arrival: 19.4 ps on the lane and 46.8 ps on the top at the slow corner. These figures rest on the flow's
+parasitics. Sign-off extracts its own and reads the top's setup at +22.5 ps in release-2.
 
 In ``shift`` mode OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so a
 session of your own in OpenSTA leaves the registers behind the top's clock gates unclocked (38,005
@@ -381,6 +386,9 @@ Known limitations
 - Inputs: every input's earliest arrival counts from the mean clock arrival taken early, against a capturing
   register taken late, so each input carries two to four of the kit's delay cells for hold (about 7,000 in
   all). Shorter clock insertion would cut them, and the lanes set its length.
+- Hold at the fast corner: the top's thinnest hold margin is +1.5 ps in sign-off, on one path from a
+  refill register into the refill staging SRAM's data pin (``u_refill.u_staging``), whose view asks for
+  50 ps of hold. An integration flow whose extraction reads this path shorter may see it fail.
 - Decoupling cells: the top's empty rows hold the kit's decoupling cells, which have no timing or power
   view, so no timing, power or IR figure counts them.
 - Supply: the IR figures rest on the bump array with its first bump at (25, 25) um; another origin moves
@@ -389,7 +397,8 @@ Known limitations
   views: estimates.
 - Hand-off views: the top's own LEF and Liberty views are checked for their pins, outline, arcs and
   corner order, but no check times them against the top's layout (Checks of the hand-off files).
-- Open items of sign-off: none is listed in ``signoff/pending`` for release 1.0 (``runs/release_1_0.rst``).
+- Open items of sign-off: none is listed in ``signoff/pending`` for release 1.0; both levels end
+  ``SIGNOFF PASS`` in run release-2 (``runs/release_1_0.rst``).
 
 State of the checks
 -------------------
@@ -398,13 +407,15 @@ The README's targets table gives each figure with the run that made it; in short
 
 * The function, the latency of 20 cycles and the rates are measured by the testbench on the RTL and on
   the netlists; the latency sits at its limit.
-* The lane's whole sign-off run passes. The top's whole sign-off run passed every check but its cell
-  count, which was judged against the first estimate of 16,000 cells. Against the corrected plan of 75,000
-  cells the size check alone passes, but the whole run has not been repeated, so the top is not signed off
-  (see the README).
+* Release 1.0 (commit ``95347cd``, run release-2, a clean ``make signoff``) signs off both levels: the
+  lane's whole sign-off run ends ``SIGNOFF PASS`` with 27 checks and the top's with 28, on the
+  specification's corrected cell plan and the outlines fixed at freeze, and the project's own scripts
+  pass on the same final netlists (``runs/release_1_0.rst``). The top's hold slack at the fast corner,
+  +1.5 ps on a path into an SRAM data pin, is its thinnest margin.
 * The top's empty rows hold the kit's decoupling cells, and fillers where those do not fit. The
   decoupling cells have no timing or power view, so no timing, power or IR figure counts them.
-* Flat timing of the top with its four lanes passes in both modes at the slow and the fast corner.
+* Flat timing of the top with its four lanes passes in both modes at the slow and the fast corner
+  (release-2: setup +16.1 ps, hold +4.1 ps).
 * The static IR drop was computed with the bumps of the array described above as feed points; another
   bump origin needs the run again.
 * The power figures are at the typical corner, without glitches: estimates.

@@ -99,3 +99,17 @@ The worst drop now lies at the SRAM clock buffers under the cursor file on VSS (
 file itself on VDD (1.34 mV). Hold slack is 3.5 ps lower than in run lane-signoff-2, on a lane whose flow
 read +7.0 ps at the fast corner. The run wrote the lane's rows of ``runs/signoff.csv`` again.
 
+
+Fourth run
+----------
+
+Run lane-signoff-4 is the lane's whole run inside release-2, the clean ``make signoff`` of release 1.0
+(commit ``95347cd``), on cores 0 to 5 beside the top's flow, from 13:19 to about 13:53 UTC (1,996 s by its
+own clock). The clean clone rebuilt the lane of run lane-8b byte for byte, and the run ended as
+lane-signoff-3 did:
+
+    SIGNOFF PASS rsp_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures (setup +49.6 ps, hold +7.5 ps at the fast corner, drop 0.31%, 51.63 mW), so its
+record left the lane's rows of ``runs/signoff.csv`` unchanged. Its verdicts stand in
+``runs/release_1_0.rst``.

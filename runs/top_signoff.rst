@@ -240,3 +240,17 @@ items are the same, and the deck's unjudged markers are the same 720,691. The ch
 constrained, exceptions, levels and ir report here for the first time on the routed top with its bumps,
 and pass. The size check stays open under its pending row; the top is therefore not signed off
 (``SIGNOFF OPEN``), and every other check passes. ``runs/signoff.csv`` now holds the top's 24 figures.
+
+Sixth run
+---------
+
+Run top-signoff-6 is the top's whole run inside release-2, the clean ``make signoff`` of release 1.0
+(commit ``95347cd``), on the top of run top-17 (the repair at the causes of ``runs/top_hold_buffers.rst``,
+rebuilt byte for byte by the clean clone) and the lane of the same run's lane-signoff-4, with every core,
+from about 13:53 to 16:00 UTC. It ended
+
+    SIGNOFF PASS rsp_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+on the corrected cell plan (74,921 cells against at most 112,500): setup +22.5 ps at the slow corner, hold
++1.5 ps at the fast corner on a path into an SRAM data pin, drop 1.02%, 250.83 mW. Its table of verdicts
+stands in ``runs/release_1_0.rst``, and its record wrote the top's rows of ``runs/signoff.csv``.
