@@ -157,7 +157,28 @@ Verdict: ``SIGNOFF PASS rsp_top: 28 passed; not applicable: lock, frozen, antenn
 
 The hold slack at the fast corner, +1.5 ps, sits on a path into an SRAM data pin, whose view asks for 50 ps
 of hold at every corner. The flow's timer and flat timing read the same path at +4.1 ps; sign-off's own
-extraction and its reconvergence credit read 2.6 ps less. It is the thinnest margin of the release.
+extraction and its reconvergence credit read 2.6 ps less. It is the thinnest margin of the release. From ``timing/func/FF/hold.rpt`` of the run (ns; the
+clock tree's lines left out):
+
+::
+
+   Startpoint: u_refill.return_data[155]$_DFFE_PP_
+   Endpoint: u_refill.u_staging.g_64x256.u_macro
+                       0.0140    0.0005    0.3507 ^ u_refill.return_data[155]$_DFFE_PP_/CLK (SDFHx3_ASAP7_75t_R)
+        2    1.5713    0.0165    0.0449    0.3956 ^ u_refill.return_data[155]$_DFFE_PP_/QN (SDFHx3_ASAP7_75t_R)
+        1    5.5722    0.0165    0.0187    0.4275 v hold22645/Y (BUFx2_ASAP7_75t_L)
+                       0.0125    0.0008    0.4283 v u_refill.u_staging.g_64x256.u_macro/wd_in[155] (fakeram7_64x256)
+                                           0.4283   data arrival time
+        1   25.2649    0.0349    0.0295    0.4090 ^ u_refill.u_staging_gate.u_icg/GCLK (ICGx5_ASAP7_75t_L)
+                       0.0265    0.0024    0.4115 ^ u_refill.u_staging.g_64x256.u_macro/clk (fakeram7_64x256)
+                                 0.0080    0.4195   clock uncertainty
+                                -0.0426    0.3768   clock reconvergence pessimism
+                                 0.0500    0.4268   library hold time
+                                          -0.4283   data arrival time
+                                           0.0015   slack (MET)
+
+The capturing SRAM's clock passes one clock gate more (its own, ``u_staging_gate``) than the launching
+register's, so it arrives 61 ps later, and the 50 ps hold time of the SRAM's view takes most of that.
 Against top-signoff-5 (top-15), setup at the slow corner rose from +12.1 to +22.5 ps and hold at the fast
 corner fell from +9.9 to +1.5 ps, as the repair at the causes of ``runs/top_hold_buffers.rst`` took out
 15,280 hold buffers and its margin from 12 to 2 ps. The record wrote the top's figures into
