@@ -3,10 +3,10 @@
 import argparse
 import os
 import re
-import shlex
-import subprocess
 import sys
 import time
+
+from timer_session import run_session
 
 STARTED = time.time()
 
@@ -63,17 +63,7 @@ def session(args, sdc, log_path):
     environment = dict(os.environ, READBACK_LEVEL=args.level, READBACK_CORNER=args.corner, READBACK_SDC=sdc,
                        READBACK_NETLIST=args.netlist, READBACK_LANE_VIEW=args.lane_view, SIGNOFF_MODE=args.mode)
     say("reading %s with %s (log %s)" % (sdc, args.netlist, log_path))
-    with open(log_path, "w") as handle:
-        try:
-            result = subprocess.run(shlex.split(args.timer) + ["scripts/handoff_sdc_read.tcl"], stdout=handle,
-                                    stderr=subprocess.STDOUT, env=environment, timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            fail("time-out after %d s: see %s" % (args.timeout, log_path))
-    with open(log_path) as handle:
-        log = handle.read()
-    if result.returncode != 0:
-        print(log[-2000:])
-        fail("timer exit %d: see %s" % (result.returncode, log_path))
+    log = run_session(args.timer, "scripts/handoff_sdc_read.tcl", environment, log_path, args.timeout, fail)
     if not re.search(r"^readback: done$", log, re.M):
         fail("the read-back did not finish: see %s" % log_path)
     return log, unconstrained(log)

@@ -3,12 +3,11 @@
 import argparse
 import os
 import re
-import shlex
-import subprocess
 import sys
 import time
 
 from inputs import describe, corner_file
+from timer_session import run_session
 
 MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
@@ -33,17 +32,7 @@ def session(args, view, mode, corner):
                        FLAT_LANE_NETLIST=args.lane_netlist, FLAT_LANE_SPEF=corner_file(args.lane_spef, corner),
                        FLAT_LANE_LIB=args.lane_view % corner, FLAT_CLOCKS=args.clocks, FLAT_OUT=args.out)
     say("%s timing, %s mode, %s corner (log %s)" % (view, mode, corner, log))
-    with open(log, "w") as handle:
-        try:
-            result = subprocess.run(shlex.split(args.timer) + ["scripts/flat_timing.tcl"], stdout=handle,
-                                    stderr=subprocess.STDOUT, env=environment, timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            fail("time-out after %d s: see %s" % (args.timeout, log))
-    with open(log) as handle:
-        text = handle.read()
-    if result.returncode != 0:
-        print(text[-2000:])
-        fail("timer exit %d: see %s" % (result.returncode, log))
+    text = run_session(args.timer, "scripts/flat_timing.tcl", environment, log, args.timeout, fail)
 
     # the summary line and the boundary paths
     summary = re.search(r"^FLAT view=\S+ mode=\S+ corner=\S+ setup_wns=(\S+) setup_tns=(\S+) hold_wns=(\S+) hold_tns=(\S+)$",

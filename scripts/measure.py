@@ -3,12 +3,11 @@
 import argparse
 import os
 import re
-import shlex
-import subprocess
 import sys
 import time
 
 from inputs import describe, corner_file
+from timer_session import run_session
 
 # the plan's floorplan targets, with the outlines fixed at RTL freeze
 LANE_UTILIZATION = 0.54
@@ -39,17 +38,7 @@ def session(args, level, def_file, spef, corner):
     log = os.path.join(args.out, "%s_%s.log" % (level, corner))
     environment = dict(os.environ, MEASURE_LEVEL=level, MEASURE_DEF=def_file, MEASURE_SPEF=spef, MEASURE_CORNER=corner)
     say("%s at the %s corner from %s (log %s)" % (level, corner, def_file, log))
-    with open(log, "w") as handle:
-        try:
-            result = subprocess.run(shlex.split(args.timer) + ["scripts/measure.tcl"], stdout=handle,
-                                    stderr=subprocess.STDOUT, env=environment, timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            fail("time-out after %d s: see %s" % (args.timeout, log))
-    with open(log) as handle:
-        text = handle.read()
-    if result.returncode != 0 or "measure: done" not in text:
-        print(text[-2000:])
-        fail("timer exit %d: see %s" % (result.returncode, log))
+    text = run_session(args.timer, "scripts/measure.tcl", environment, log, args.timeout, fail, done="measure: done")
     bare = sum(int(count) for count in re.findall(r"(\d+) nets have no parasitics", text))
     if spef != "estimate" and bare > BARE_NETS_MAX:
         fail("%d nets without parasitics in %s" % (bare, log))
