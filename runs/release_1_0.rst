@@ -329,3 +329,15 @@ specification's corrected limits, and the project's own checks. One clean ``make
 and on the top (28 checks), with every own script passing. ``make handoff`` gives integration the GDS,
 LEF, Liberty views at three corners, netlist, SPEF and stand-alone SDC of each level with a manifest;
 ``doc/integration.rst`` is the guide to them. The open points above are the known limitations.
+
+After the release
+-----------------
+
+The commits after ``95347cd`` change no design, constraint or layout stage. They add the views check
+(``faf27c5``) and the port-slack report (``43922fe``), read a routed level at one corner through one
+procedure in the hand-off SDC stage and the port-slack report (``a83924c``), and run the timer sessions of
+the hand-off SDC check, flat timing and the floorplan measurement through one helper. On the release's
+files in the work tree, the eight hand-off SDC files came out the same bytes after each change and passed
+their read-back, ``make handoff-sdc-bad`` failed all five cases, and flat timing (setup +16.1 ps, hold
++4.1 ps) and the measurement passed with the figures above. ci-8 ran ``.ci/run`` on ``a83924c``
+(``runs/ci_flow.rst``).
