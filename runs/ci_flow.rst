@@ -103,3 +103,7 @@ port-slack report) with an empty ``HOME``, pinned to cores 2 to 14, from 15:15 U
 another machine than ci-7, beside the top's whole sign-off run of release-2 (then in its two timing audits,
 which hold one core each). It passed all nine parts in 15 min 50 s (``9 passed, 0 failed``), the top's
 mutant check last. The machine kept at least 21 GB free during its first ten minutes.
+
+ci-9 ran ``.ci/run`` in a fresh clone of commit ``4ec0f50`` (the release's records, the views check, the
+port-slack report and the shared helpers) with an empty ``HOME`` on all 15 cores of an otherwise idle
+machine, from 16:36 UTC on 2026-12-21. It passed all nine parts in 14 min 56 s (``9 passed, 0 failed``).

@@ -69,3 +69,4 @@ release-2,rsp_lane and rsp_top,"make signoff SIGNOFF_RECORD=--record in a clean 
 lane-signoff-4,rsp_lane,"whole sign-off of lane-8b inside release-2, cores 0-5, 34 min: SIGNOFF PASS, 27 checks",+49.6,,"+7.5 (FF), +22.5 (SS)",,"drc pass (56 of 280 windows), lvs pass",25938,"50,323 without buffers and ties (50,376 synthesized)",runs/release_1_0.rst
 top-signoff-6,rsp_top,"whole sign-off of top-17 inside release-2, 15 cores, 2 h 6 min: SIGNOFF PASS, 28 checks",+22.5,,"+1.5 (FF), +10.6 (TT), +19.8 (SS)",,"drc pass (437 of 2184 windows), lvs pass",96097,"74,921 without buffers and ties (75,042 synthesized); 109,980 own cells placed",runs/release_1_0.rst
 handoff-release-2,rsp_lane and rsp_top,"make handoff HANDOFF_RUN=release-2 in the clean clone of 95347cd: 24 files, 1,050.9 MB, dirty no; eight hand-off SDC files read back and passing",,,,,,,,runs/release_1_0.rst
+ci-9,rsp_lane and rsp_top,"make ci (.ci/run) in a fresh clone of commit 4ec0f50 on cores 0 to 14, machine otherwise idle",,,,,,,,"9 passed, 0 failed, 14 min 56 s"
