@@ -207,8 +207,9 @@ Hand-off files
 
 ``make handoff`` builds both levels to their final files, writes the hand-off constraints and copies the
 whole set into ``build/handoff/``, one folder for each level, with a manifest. The files are generated and
-never committed. Name the run that makes them with ``HANDOFF_RUN`` (for example ``make handoff
-HANDOFF_RUN=release-2``); without it the manifest says ``unnamed``.
+never committed. Name the run that makes them with ``HANDOFF_RUN`` and the release with ``HANDOFF_RELEASE``
+(for example ``make handoff HANDOFF_RUN=release-2 HANDOFF_RELEASE=1.0``); without them the manifest says
+``unnamed`` and ``-``.
 
 =============== ================================================= ==========================================
 View            File in ``build/handoff/rsp_top/``                Written by
@@ -249,6 +250,7 @@ Column      Content
 ``mode``    ``func`` or ``shift`` for the constraints, ``-`` for the others
 ``bytes``   size of the file
 ``sha256``  hash of the file
+``release`` the value of ``HANDOFF_RELEASE`` (for example ``1.1``), or ``-`` for files of no release
 ``commit``  ``git rev-parse HEAD`` of the work tree that ran ``make handoff``
 ``dirty``   ``yes`` when ``git status`` lists any change that is not committed, new files included
 ``run``     the value of ``HANDOFF_RUN``

@@ -11,7 +11,7 @@ import time
 STARTED = time.time()
 DESIGNS = {"lane": "rsp_lane", "top": "rsp_top"}
 VIEWS = ["gds", "lef", "liberty", "netlist", "spef", "sdc"]
-COLUMNS = ["file", "level", "view", "corner", "mode", "bytes", "sha256", "commit", "dirty", "run", "source"]
+COLUMNS = ["file", "level", "view", "corner", "mode", "bytes", "sha256", "release", "commit", "dirty", "run", "source"]
 
 
 def say(text):
@@ -50,10 +50,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", required=True, help="name of the run that made the files")
+    parser.add_argument("--release", default="-", help="release that the files belong to, or - for none")
     parser.add_argument("files", nargs="+", help="LEVEL:VIEW:CORNER:MODE:PATH, with - for no corner or mode")
     args = parser.parse_args()
     if not args.run.strip() or any(character in args.run for character in "\t\n"):
         fail("the run name must be one line of text without tabs")
+    if not args.release.strip() or any(character in args.release for character in "\t\n "):
+        fail("the release name must be one word")
 
     # parse the list and find every file
     entries = []
@@ -74,8 +77,9 @@ def main():
     commit = git("rev-parse", "HEAD").strip()
     changes = git("status", "--porcelain").splitlines()
     dirty = "yes" if changes else "no"
-    say("commit %s, %s, run %s" % (commit, "%d changes not committed" % len(changes) if changes else "clean",
-                                   args.run))
+    say("release %s, commit %s, %s, run %s" % (args.release, commit,
+                                               "%d changes not committed" % len(changes) if changes else "clean",
+                                               args.run))
 
     # copy into a new folder, which replaces the old one only when complete
     staging = args.out.rstrip("/") + ".new"
@@ -88,8 +92,8 @@ def main():
         size = os.path.getsize(target)
         if size != os.path.getsize(path):
             fail("%s changed while it was copied" % path)
-        rows.append([name, level, view, corner or "-", mode or "-", str(size), sha256(target), commit, dirty,
-                     args.run, path])
+        rows.append([name, level, view, corner or "-", mode or "-", str(size), sha256(target), args.release, commit,
+                     dirty, args.run, path])
         say("%-36s %12d bytes from %s" % (name, size, path))
 
     # manifest, one row a file
