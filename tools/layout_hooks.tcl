@@ -21,3 +21,8 @@ proc count_wiring_faults {} {
 proc repair_on_routes {rounds setup_margin hold_margin} {
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin
 }
+
+# routing layers that given nets keep to, for the routers and the repairs
+proc keep_net_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
