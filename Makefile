@@ -46,7 +46,7 @@ endef
 # one layout stage of a level: $(1) level, $(2) script, $(3) output database, $(4) input database
 define stage
 	$(call run_layout,$(1),$(2),$(3),$(4),$(5))
-	@grep -h "^slack\|^scan\|^floorplan:\|^clock tree:\|^route:\|^final:" $(basename $(3)).log || true
+	@grep -h "^slack\|^scan\|^floorplan:\|^trunk\|^clock tree:\|^route:\|^final:" $(basename $(3)).log || true
 endef
 
 # lane synthesis
@@ -316,16 +316,20 @@ $(TOP)/8_export.odb: $(TOP)/8_export.hash
 	$(call stage,top,flow/export.tcl,$@,$(TOP)/7_place.odb)
 place-top: $(TOP)/8_export.odb
 
-# top clock tree and repair at both corners, on the lane's slow and fast views
-$(TOP)/9_cts.hash: $(TOP)/8_export.odb $(LANE)/views/rsp_lane_fast.lib FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^) $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/cts.tcl flow/cts_top.tcl flow/hold_margin_top.tcl constraints/rsp_top.sdc)
+# top clock trunk, then the tree below its taps and repair at both corners, on the lane's slow and fast views
+$(TOP)/9_trunk.hash: $(TOP)/8_export.odb $(LANE)/views/rsp_lane_fast.lib FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/trunk.tcl flow/trunk_report.tcl constraints/rsp_top.sdc)
+$(TOP)/9_trunk.odb: $(TOP)/9_trunk.hash
+	$(call stage,top,flow/trunk.tcl,$@,$(TOP)/8_export.odb)
+$(TOP)/9_cts.hash: $(TOP)/9_trunk.odb $(LANE)/views/rsp_lane_fast.lib FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^) $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/cts.tcl flow/cts_top.tcl flow/trunk_report.tcl flow/hold_margin_top.tcl constraints/rsp_top.sdc)
 $(TOP)/9_cts.odb: $(TOP)/9_cts.hash
-	$(call stage,top,flow/cts.tcl,$@,$(TOP)/8_export.odb)
+	$(call stage,top,flow/cts.tcl,$@,$(TOP)/9_trunk.odb)
 cts-top: $(TOP)/9_cts.odb
 
 # top global route, detailed route and fill
 $(TOP)/10_grt.hash: $(TOP)/9_cts.odb FORCE
-	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/global_route.tcl flow/hold_margin_top.tcl constraints/rsp_top.sdc)
+	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/global_route.tcl flow/trunk_report.tcl flow/hold_margin_top.tcl constraints/rsp_top.sdc)
 $(TOP)/10_grt.odb: $(TOP)/10_grt.hash
 	$(call stage,top,flow/global_route.tcl,$@,$(TOP)/9_cts.odb)
 $(TOP)/11_route.hash: $(TOP)/10_grt.odb FORCE
@@ -392,6 +396,7 @@ $(TOP)/views/rsp_top_%.sdc: $(TOP)/views/rsp_top_%.sdc.hash
 
 # hand-off files of both levels for chip integration, copied into one folder with a manifest: LEVEL:VIEW:CORNER:MODE:FILE
 HANDOFF_RUN ?= unnamed
+HANDOFF_RELEASE ?= -
 HANDOFF := $(BUILD)/handoff
 handoff_files = $(1):gds:-:-:$(BUILD)/$(1)/final.gds $(1):lef:-:-:$(BUILD)/$(1)/views/rsp_$(1).lef \
 	$(foreach corner,slow typical fast,$(1):liberty:$(corner):-:$(BUILD)/$(1)/views/rsp_$(1)_$(corner).lib) \
@@ -400,7 +405,7 @@ handoff_files = $(1):gds:-:-:$(BUILD)/$(1)/final.gds $(1):lef:-:-:$(BUILD)/$(1)/
 HANDOFF_FILES := $(call handoff_files,lane) $(call handoff_files,top)
 HANDOFF_SDC := $(foreach entry,$(filter %.sdc,$(HANDOFF_FILES)),$(lastword $(subst :, ,$(entry))))
 handoff: final-lane final-top views-lane views-top $(HANDOFF_SDC) check-views
-	$(PIN) python3 scripts/handoff.py --out $(HANDOFF) --run '$(HANDOFF_RUN)' $(HANDOFF_FILES)
+	$(PIN) python3 scripts/handoff.py --out $(HANDOFF) --run '$(HANDOFF_RUN)' --release '$(HANDOFF_RELEASE)' $(HANDOFF_FILES)
 
 # the SDC check must fail on each bad case, each added to the lane's functional SDC at the slow corner
 # views check: each level's LEF and three Liberty views against its final netlist and DEF, and the corners'
@@ -488,9 +493,11 @@ images: $(LANE)/placed.def $(TOP)/placed.def
 	$(call picture,lane,$(LANE)/placed.def,doc/images/rsp_lane_placed.png,2800,1000)
 	$(call picture,top,$(TOP)/placed.def,doc/images/rsp_top_placed.png,3400,1600)
 
-# routed top, the README's picture
+# routed top, the README's picture, and the top's clock trunk over it
 images-routed: $(TOP)/final.def
 	$(call picture,top,$(TOP)/final.def,doc/images/rsp_top_routed.png,3400,1200)
+	$(PIN) klayout -zz -rd def_file=$(TOP)/final.def -rd lef_files="$(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x34.lef fakeram7_64x256.lef) \
+	  $(LANE)/views/rsp_lane.lef" -rd out_file=doc/images/rsp_top_trunk.png -rd width=1600 -rd nets=clock_trunk -r flow/trunk_picture.py
 
 # continuous integration
 # Every part of CI runs in the background on a set of cores of its own, and the closing line counts every

@@ -226,4 +226,131 @@ A second reading of the plan, after the fixes above, found five further cases.
      - ``+test=latency``
      - passes: ``+test=latency``
 
+Findings of the clock distribution reading
+------------------------------------------
+
+A reading of the clock trunk in `Valaam-RSP plan`_, section Clock distribution, worked through the platform's
+Liberty tables, wire figures and layer rules, found six further cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 20 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why there is none
+     - Test or run
+     - Status
+   * - DR-22
+     - The trunk's rule of twice the width and twice the spacing gives wires 0.064 um wide at 0.064 um on M6
+       and M7. The platform's technology LEF allows only widths of 0.032, 0.16, 0.288, 0.416 and 0.544 um on
+       those layers, and asks 0.072 um of spacing beside any wire wider than 0.033 um. The rule can't be
+       drawn, so the router either leaves width errors that a stock block doesn't have or routes the trunk
+       without the rule, and the level delays, which rest on 5.9 ohm and 0.20 fF per um, describe no wire
+       that can be built.
+     - serious
+     - Use the narrowest legal wide wire, 0.16 um at 0.144 um spacing (twice the table's 0.072 um), about 2.4
+       ohm per um, and work the levels and the latency again with its resistance and capacitance. It takes
+       seven 0.064 um tracks, which fit between the top's M6 strap pairs (4.7 um free in every 5.4 um) and
+       its M7 strap pairs (9.2 um free in every 10.8 um).
+     - the trunk stage's report of each trunk net's rule and width, the router's markers on the trunk nets
+       at detailed route, sign-off's drc and routing checks
+     - fixed: the rule is 0.16 um wide at 0.144 um on M6 and M7 (section Clock distribution); run top-21
+       routed the trunk under it with no router marker
+   * - DR-23
+     - The top's root gates stay in ``rsp_clock_ctrl`` beside the ``clk`` entry at about (416, 6) um, east of
+       the cut at 372.9 um, so they all hang from tap 2 at (477.6, 112) um, 61.6 + 106 = 167.6 um back along
+       its net. Write arbiter 0's AXI registers by write port 0's pins, about (206.6, 2) um, lie a further
+       209.4 + 4 = 213 um from their gate, 381 um from tap 2 in all, against 10 + 277 = 287 um from tap 2
+       to lane 2's farthest register. At the flow's 50 um buffer spacing the extra 94 um is two tree
+       levels, about 75 ps at SS (37.4 ps a level in release 1.0's lane). Either write port 0's registers
+       stand 75 ps from the mean of the top's port registers, past the 45.5 ps that sign-off's clocks
+       check allows, or the tree builder delays all of tap 2 by 75 ps, the crossbar included. The crossbar's
+       held beat into lane 0's inbound register, +16.1 ps of setup in release 1.0's flat timing, then fails
+       by about 59 ps. The tap net also needs at least three buffers on its way back to the entry, so more
+       than 11 buffers run at idle.
+     - serious
+     - Stand each of the top's root gates among the registers that it clocks, with its enable flop beside
+       it, and hang it from the tap of that quarter (write arbiter 0 from tap 1, write arbiter 1 from tap 2
+       or 3). The Clock gating section then no longer places them beside the ``clk`` entry.
+     - the trunk stage's report at the tree and at global route (arrivals of each tap's gates and registers
+       at SS and FF), sign-off's clocks and slack checks, ``make flat-timing``
+     - fixed another way: each of the top's gates stands among its registers, and the top's whole tree hangs
+       from the trunk's root, so no branch reaches back across a cut; run top-21, the top's registers 454 to
+       502 ps at SS (``runs/top_clock_trunk.rst``)
+   * - DR-24
+     - Taps 1 and 2 share only level 0 (49 ps at SS, 36 ps at FF). With the registers at about 400 ps and
+       250 ps, a pair of registers under these two taps has 351 ps at SS and 214 ps at FF of clock path on
+       each side that the other doesn't share. Hold takes 5% early on the launch side and 5% late on the
+       capture side, so it asks 0.05 x 2 x 214 = 21.4 ps at FF, against 0.05 x 2 x 123 = 12.3 ps for a pair
+       under one tap. The extra 9.1 ps at FF and 12.9 ps at SS is about twice the 5% of 90 to 150 ps that the
+       plan counts, which takes one side only. The cut at 372.9 um lies 43 um west of the entry, inside the
+       ingress pins (361 to 471 um) and the middle block, so ingress registers west of it (tap 1) feed the
+       crossbar's held beats (tap 2) with no logic between. Those 1,300 links stood at -1.7 to -3.1 ps
+       before repair in release 1.0 and now lose about 9 ps more.
+     - moderate
+     - Give each gated branch the tap of the quarter that holds most of its registers, with the ingress
+       streams, the directory read and the crossbar on one tap. State the hold derate as 5% of both
+       unshared clock paths.
+     - ``make clock-classes`` on the placed and routed top (hold before repair by class of path),
+       sign-off's slack check at FF
+     - fixed another way: no quarter cuts, and every register of the top hangs on one tree; the
+       ingress-to-crossbar links keep 1,557 hold buffers (``runs/top_hold_buffers.rst``)
+   * - DR-25
+     - In ``shift`` mode every gate is open and a chain joins registers with no logic between. The top's
+       chains are stitched branch by branch with no regard to the taps, so some links cross the centre and
+       ask the 21.4 ps of DR-24 at FF, while a link without logic keeps 3 to 5 ps. Worse, the Clock gating
+       section still clocks each root gate's enable flop from the root ahead of the tree, which at a tap is
+       127 ps at FF. A shift link from that flop to the next register at about 250 ps is launched at 0.95 x
+       127 = 121 ps and captured at 1.05 x 250 = 263 ps, so with the 45 ps clock to output of SDFHx3 and
+       the 8 ps uncertainty it misses hold by about 105 ps before the flop's own hold time, four to ten of
+       the kit's delay cells a link.
+     - moderate
+     - Order the top's chains tap by tap, with a lock-up latch where a chain passes from one tap to
+       another. Keep the enable flops on the register tree, as release 1.0 does, and say so in the Clock
+       gating section.
+     - sign-off's slack check in ``shift`` mode at FF, ``make scan-sim-top`` on the routed netlist
+     - fixed: the enable flops stay on the register tree, as section Clock distribution says; shift-mode hold
+       is judged by the release's sign-off run
+   * - DR-26
+     - The plan takes the lane's tree from 262 ps in 7 levels to about 190 ps in 5 by scaling with the
+       count of levels, but each level then drives twice the wire. By the SS tables a BUFx12 level into 50
+       um of M5 clock wire and five BUFx12 inputs takes 35.9 + 7.0 = 42.9 ps, and into 100 um 40.1 + 20.3 =
+       60.4 ps (wire delay as 0.38 RC of the line and 0.69 R times the load). A 5-level tree to a register 277
+       um away then takes about 265 ps against 268 ps for 7 levels at 50 um, so the lane's tree stays near
+       262 ps. The trunk's own levels are short too, because their inputs are slow. Level 1's drivers see
+       about 40 ps of slew at the end of level 0 and level 2's about 64 ps at the end of 209.4 um, and BUFx24
+       then takes 46.3 ps into 46.4 fF and 45.3 ps into 23.2 fF at SS. Levels 1 and 2 come to 70 and 51 ps,
+       not 59 and 38, and the taps to 203 ps at SS and 143 ps at FF. The registers are then clocked about 203
+       + 30 + 262 = 495 ps after ``clk`` at SS, 5 ps inside the 500 ps target rather than 100.
+     - moderate
+     - Work the levels with the slew at each driver's input. Shorten level 1, for example with a BUFx24
+       halfway along each 209.4 um run, which keeps the tree symmetric. Leave the lane's buffer spacing at
+       50 um and take the lane's latency from its measured tree, not from a count of levels.
+     - the trunk stage's report at the tree and at global route (taps and the mean of the top's registers
+       at SS), sign-off's clocks check (clock latency at SS)
+     - fixed: the levels were worked again with the slew at each input, and the lane keeps its tree; run
+       top-21 measured the lanes' pins at 213 to 220 ps and the port registers at 475.1 ps at SS. Trial lt-1
+       took the lane's tree to 233 ps with buffers 100 um apart, but the top's own tree then set the latency
+   * - DR-27
+     - Under one tap the lane's registers sit behind the lane's gate and the lane's own tree, and the top's
+       behind a branch built at 50 um spacing. The tree builder balances them at one corner, on the single
+       insertion delay per pin that the lane's slow view gives. By the same tables the lane's tree at 100 um
+       spacing has 59 ps of wire in 265 ps at SS, and the top's branch 25 ps in 227 ps. Wire delay is the
+       same at both corners while the BUFx12 levels are about 1.73 times faster at FF. Balanced at SS, the
+       top's registers come at 166 ps at FF and the lane's at 187 ps, so the lane is 21 ps late, against 3
+       ps for a lane tree at 50 um spacing. The plan's 190 / 100 ps assumes the opposite trend. Paths from
+       top registers into the lane with little logic, such as the refill entries and the per-lane reset,
+       lose 21 ps of hold at FF, and only flat timing sees it, since each level's clocks check judges its
+       own registers.
+     - moderate
+     - Keep the lane's tree at the same 50 um spacing as the top's branches. Have the trunk stage's report
+       compare each lane's registers (pin arrival plus the fast view's insertion) with the top's registers
+       under its tap at FF, and fail when they differ by more than 10 ps.
+     - the trunk stage's report at the tree and at global route at FF, ``make flat-timing`` (hold at the
+       fast corner)
+     - fixed: the lane's buffers stay 50 um apart; run top-21, lanes' registers 254 to 258 ps and the top's
+       237 to 264 ps at FF
+
 .. _Valaam-RSP plan: plan.rst

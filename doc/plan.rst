@@ -360,6 +360,68 @@ longer than the reset pipeline behind the gate. ``test_mode`` drives the test en
 reset and handshake synchronizers run on ungated clocks. The SRAMs of the platform draw clock energy on
 every edge, enabled or not, so every SRAM clock is behind a gate that is shut at idle.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The lanes' clock pins are reached through a trunk that a script of the flow builds before the tree, and
+the top's own tree hangs from the trunk's root. The trunk is an H-tree with the same driver, the same wire
+length and the same layer at each level, so the four lanes stay balanced at every corner without delay
+cells. It runs along a row 10 um below the lanes' south edge (y = 112 um), centred on x = 372.8 um, the
+middle of the lanes' clock pins, which lie 209.4 um apart at x = 58.7, 268.2, 477.6 and 686.9 um.
+
+===== ========================= ============================================ ============ ======= ===========
+Level Driver                    Wire                                         Length (um)  Layer   Delay (ps)
+                                                                                                  SS / FF
+===== ========================= ============================================ ============ ======= ===========
+0     one BUFx24 (LVT) at the   up from the pin, then west to the centre,    112 + 43     M7, M6  45 / 30
+      ``clk`` pin               and the root of the top's tree
+1     two BUFx24 at the centre  west and east to x = 163.4 and 582.3 um      209.4 each   M6      50 / 33
+2     four BUFx24               west and east to the four taps               104.7 each   M6      40 / 25
+3     each lane's root gate     the lane's clock pin, 10 um north            10           M2-M5   30 / 17
+      (ICGx5, LVT) at its tap
+===== ========================= ============================================ ============ ======= ===========
+
+The trunk's nets are drawn 0.16 um wide at 0.144 um spacing on M6 and M7, the narrowest wide wire that the
+layers' width table allows and twice the spacing that such a wire needs, and are kept to those layers. That
+is about 2.4 ohm per um against 11.9 for a wire of the layers' own width, so a level's delay is mostly its
+driver's. The delays above come from the Liberty tables at the slow and fast corners, with the slew that
+each driver receives, and the wire as 0.38 RC of the line and 0.69 R times the load at 0.25 fF per um. A
+tap is then reached about 170 ps after ``clk`` at SS and 110 ps after it at FF. The wire is a larger share
+of a level at FF than at SS, but every tap sees the same levels, so the four taps do not move apart.
+
+The top's tree is built by the tree builder from the clock pin's net through the trunk, whose cells and
+nets it keeps as they are. Its root buffer joins the trunk's level-0 net, and it balances every branch of
+the top, the gated branches included, against the lanes behind the trunk, whose insertion delay it takes
+from the lanes' timing views. Each of the top's root gates stands at the mean place of the registers that
+it clocks, with its enable cells beside it, so that its branch starts among its registers. The root gates'
+enable flops stay on the register tree, as they are since the first full pass (section Clock gating gives
+the plan's first layout).
+
+The top's deepest branches, an ingress stream's registers behind two clock gates, take about 430 ps at SS
+from the root's net, and they set how late the top's registers are. The lanes' registers follow the trunk,
+a lane's gate and the lane's own tree (262 ps at SS and 134 ps at FF in 7 levels), so both levels are
+clocked about 480 ps after ``clk`` at SS, against 627 ps in release 1.0, and about 255 ps at FF. A hold
+check between two registers takes 5% early on the launching side and 5% late on the capturing side, so it
+asks 10% of the clock path below the point where they part.
+
+The lane keeps its tree. Spacing its buffers 100 um apart in place of 50 took it to 233 ps at SS, but the
+top's tree stays at its own depth, so the lanes would then be clocked about 25 ps before the top's
+registers.
+
+The root gates of the lanes stand at the taps, beside their lanes, and not beside the ``clk`` entry. With
+the enables fed through logic from the lanes' status, a gate beside the entry would need a trunk of its
+own for each lane, four trunks of unequal length that no longer share wire and are balanced only by
+padding. The trunk ahead of the lanes' gates has 7 buffers and about 1,000 um of wire.
+
+An SRAM behind a clock gate of its own gets the gate at its pins, fed from the tree one level above the
+leaf buffer nearest the pins, so that the gate's delay takes the place of the leaf buffer's and the SRAM
+is clocked with the registers that write it. In release 1.0 the staging SRAM's gate hung from a leaf
+buffer's input and was clocked 61 ps after the registers that drive its data pins, which left 1.5 ps of its
+50 ps hold time at FF.
+
+In ``shift`` mode ``test_mode`` holds every gate open, and the trunk and the trees are the same. The APB
+clock ``pclk`` has a tree of its own and no trunk.
+
 Resets
 ~~~~~~
 

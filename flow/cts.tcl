@@ -11,8 +11,7 @@ file mkdir $reports
 # estimate clock wires on M5, whose resistance is about a third of the platform's clock figure
 set_wire_rc -clock -layer M5
 
-# level's own clock structure ahead of the tree, and the flops to clock at the root after it
-set root_clocked {}
+# level's own clock structure ahead of the tree
 source flow/cts_$level.tcl
 
 # take the SRAM clock pins off the clock nets
@@ -50,7 +49,8 @@ foreach {iterm net} $sram_clocks {
 puts "clock tree: [expr {[llength $sram_clocks] / 2}] SRAM clock pins and [dict size $sram_gates] SRAM clock gates taken off the tree"
 
 # build the tree, skew bounded
-# Long trunks are buffered every 50 um, so that their delay is mostly in cells and follows the corner as the
+# Long runs are buffered every 50 um in the lane and 100 um in the top, whose long runs are on its trunk, so that
+# their delay is mostly in cells and follows the corner as the
 # short branches do; a trunk of bare wire is relatively slower at the fast corner and skews hold there.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -90,6 +90,14 @@ proc leaf_drivers {root} {
   }
   return $found
 }
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 set sram_pins {}
 foreach {iterm net} $sram_clocks {
   dict lappend sram_pins [[$iterm getInst] getName] $iterm $net
@@ -124,8 +132,14 @@ dict for {name pins} $sram_pins {
   }
   set feed [[$nearest findITerm A] getNet]
 
-  # a gated SRAM: its gate moves to the pins, in the strongest gate cell, fed like a leaf buffer
+  # a gated SRAM: its gate moves to the pins, in the strongest gate cell, fed one level above a leaf buffer
+  # The gate is slower than a leaf buffer, and fed beside one it clocked the staging SRAM 61 ps after the
+  # registers that write it, which left 1.5 ps of the SRAM's hold time at FF.
   if {$gate ne ""} {
+    set upper [driver_of $feed]
+    if {$upper ne "" && [string match BUF* [[$upper getMaster] getName]]} {
+      set feed [[$upper findITerm A] getNet]
+    }
     foreach {iterm net} $pins {
       $iterm connect $net
     }
@@ -149,31 +163,9 @@ dict for {name pins} $sram_pins {
 }
 detailed_placement
 
-# clock each root gate's enable flop from the gate's own clock net, and stand it beside the gate again
-# The tree builder moves a root gate toward its sinks, so the flop and the inverter between them follow it.
-foreach {iterm gate} $root_clocked {
-  set flop [$iterm getInst]
-  $iterm connect [[$gate findITerm CLK] getNet]
-  set followers [list $flop]
-  foreach enable_iterm [[[$gate findITerm ENA] getNet] getITerms] {
-    set driver [$enable_iterm getInst]
-    if {[$enable_iterm isOutputSignal] && [regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
-      lappend followers $driver
-    }
-  }
-  lassign [$gate getLocation] gate_x gate_y
-  foreach cell $followers {
-    $cell setLocation $gate_x $gate_y
-    $cell setPlacementStatus PLACED
-  }
-}
-detailed_placement
-foreach {iterm gate} $root_clocked {
-  lassign [$gate getLocation] gate_x gate_y
-  lassign [[$iterm getInst] getLocation] flop_x flop_y
-  puts [format "clock tree: %s clocked on %s, %.1f um from its gate at (%.1f, %.1f)" [[$iterm getInst] getName] \
-    [[[$gate findITerm CLK] getNet] getName] [expr {double(abs($gate_x - $flop_x) + abs($gate_y - $flop_y)) / $dbu}] \
-    [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]
+# the level's own changes to the finished tree
+if {[llength [info procs after_tree]]} {
+  after_tree
 }
 
 # time the tree with the constraints read again
@@ -182,12 +174,14 @@ estimate_parasitics -placement
 report_corners tree
 report_clock_skew > $reports/cts_skew.rpt
 
-# repair setup, then hold at both corners
+# repair setup, then hold at both corners, unless the level repairs hold first on the global routes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use_cells
+if {![info exists repair_hold_after_tree] || $repair_hold_after_tree} {
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $dont_use_cells
+}
 detailed_placement
 check_placement
 
@@ -195,6 +189,9 @@ check_placement
 estimate_parasitics -placement
 report_corners cts
 report_clock_skew > $reports/cts_skew.rpt
+if {[llength [info procs report_level_clock]]} {
+  report_level_clock
+}
 report_checks -path_delay max -scene slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_setup.rpt
 report_checks -path_delay min -scene fast -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_hold.rpt
 report_design_area

@@ -21,6 +21,10 @@ foreach {layer share} $route_layer_adjustments {
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_corners global_route
+if {$level eq "top"} {
+  source flow/trunk_report.tcl
+  report_trunk global_route
+}
 
 # repair setup, then hold, on the global routes
 global_route -start_incremental

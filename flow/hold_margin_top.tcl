@@ -1,4 +1,4 @@
-# Hold margin of the top's repairs: after the tree, on the global routes and in the ECO
+# Hold margin of the top's repairs: on the global routes and in the ECO
 #
 # The constraints already hold the specification's hold uncertainty of 8 ps. The flow's timer and sign-off
 # both credit the clock path that launch and capture share, and their hold slacks agreed within 0.2 ps on the
@@ -8,3 +8,8 @@
 # (runs/top_hold_buffers.rst).
 set hold_margin 2
 set eco_hold_margin 2
+
+# The top repairs hold first on the global routes. Repaired after the tree as well, on placement estimates, it
+# took 5,523 hold buffers there and 5,052 more on the global routes, whose wires moved the same ends again;
+# each stage added cells in front of the last stage's rather than one cell of the size that the end needs.
+set repair_hold_after_tree 0

@@ -6,13 +6,23 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set clock_cluster_size 24
 set clock_cluster_diameter 20
-set clock_buffer_distance 50
+set clock_buffer_distance [dict get {lane 50 top 100} $level]
 
 # clock gate of an SRAM behind a gate of its own: the strongest gate cell, since it drives the SRAM's pin alone
 set sram_gate_cell ICGx5_ASAP7_75t_L
 
-# root clock gates of the top: the distance from the clock pin at which they stand
-set root_gate_offset 6.0
+# top clock trunk: its cell, the row below the lanes, each lane's gate beside its tap, its wire on the upper layers
+# The width is the narrowest wide wire of the layers' width table, and the spacing twice what that wire needs.
+# The wire figures are M6's per micron at that width, for the trunk's own timing before routing.
+set trunk_cell BUFx24_ASAP7_75t_L
+set trunk_row_offset 10.0
+set trunk_gate_offset 3.0
+set trunk_gate_cell ICGx5_ASAP7_75t_L
+set trunk_layers M6:M7
+set trunk_width 0.16
+set trunk_spacing 0.144
+set trunk_wire_resistance 0.00237
+set trunk_wire_capacitance 0.25
 
 # repair after the tree
 # Hold buffers may use the platform's delay cells, which the dont-use list otherwise bars.

@@ -239,3 +239,57 @@ Classes that keep their buffers:
 
 The power figures of top-15 are those of ``runs/power_second.rst``; those of top-17 come from ``make power``
 on its final netlists (the same bytes as release 1.0's, ``runs/release_1_0.rst``).
+
+Release 1.1: the trunk and one repair on the global routes
+------------------------------------------------------------
+
+With the clock trunk of ``runs/top_clock_trunk.rst`` the registers of both levels are clocked about 475
+ps after ``clk`` at SS in place of 650 to 688 ps, and the top's own tree hangs from the trunk's root, so
+its gated branches are balanced by one tree. That alone took the buffers only from 11,180 to 12,017 (run
+top-20), because the repair still ran at three stages on three sets of parasitics, and the ECO still kept
+its input margin of 12 ps for flat timing. Run top-21 repairs hold first on the global routes and drops the
+ECO's input margin (flat timing then passes with +7.2 ps of hold): 7,364 buffers, 277 beside the setup
+repair after the tree, 5,809 on the global routes and 1,278 in the ECO. Two further trials are in
+``runs/top_clock_trunk.rst``: barring the smallest delay cell (11,940) and a buffer of their own for the
+ingress streams' and crossbar's gates (12,580). Neither was taken.
+
+.. list-table:: Hold buffers by kind of path, release 1.0 against release 1.1 (``make clock-classes``)
+   :header-rows: 1
+
+   * - Kind of path
+     - Top-17
+     - Top-21
+   * - input port to register (with the ingress skid registers that share the input's path)
+     - 6,985
+     - 5,469
+   * - register to register, two gated branches
+     - 2,433
+     - 1,563
+   * - register to register, one branch
+     - 971
+     - 252
+   * - register to SRAM pin
+     - 468
+     - 0
+   * - lane pin to or from register
+     - 142
+     - 22
+   * - mixed starts, or more than four levels of logic
+     - 113
+     - 58
+   * - register to output port
+     - 68
+     - 0
+   * - all
+     - 11,180
+     - 7,364
+
+Worst hold slack before repair of the largest classes of top-21: input ports into the ingress streams
+-45.3 to -54.9 ps and into the refill unit -37.3 ps; ingress stream to crossbar -5.9 to -7.8 ps. The
+inputs ask 10% of the insertion, about 48 ps at 475 ps, against 68 ps at 675 ps before. The ingress links
+into the crossbar part at the root of the top's tree, since the tree builder hangs the streams' gates and
+the crossbar's gate under different buffers, and those 1,300 links keep 1,563 buffers.
+
+The target of at most 7,000 hold buffers is missed by 364 after three attempts (top-21, top-22, top-23),
+and the count stays on the open list with its cause: the input budgets of the specification and the depth
+of the top's own tree.

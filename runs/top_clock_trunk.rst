@@ -1,0 +1,143 @@
+Top: the clock trunk, and the hold buffers that it saves
+=======================================================
+
+In release 1.0 the top's registers were clocked 650 to 688 ps after ``clk`` at SS (sign-off's clocks
+check: 627 ps at the port registers), because the tree builder reached the lanes' clock pins through 23
+levels of buffers set every 50 um (379 to 389 ps) and the lanes' own trees add 262 ps. This record covers
+the trunk of `Valaam-RSP plan`_, section Clock distribution, from its first run to the layout that the
+release takes, and the hold repair that followed.
+
+Every run started from the placed top of release 1.0 (``build/top/8_export.odb``, the same bytes) and the
+routed lane of run lane-8b, in the work tree. Arrivals are late at SS and early at FF. Those marked
+"routed" come from ``flow/trunk_report.tcl`` on the final database with the final SPEF files, and the
+port registers are the 3,777 registers next to the ``ing_``, ``axr_`` and ``axw`` ports, whose mean
+arrival is what sign-off's clocks check gives as the latency. Figures at the tree rest on placement
+estimates, which price the trunk's wide wires as wires of the layers' own width and so read the lanes
+about 70 ps late.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Structure
+     - Result
+   * - tk-1
+     - H-tree to four taps; each tap's net carries its lane's gate and the top's loads of its quarter; the
+       tree builder builds the four tap nets and every gate's net in one call
+     - at the tree: lanes' registers 595 ps, the top's 619 to 1,005 ps, setup -195 ps after repair. The
+       builder counts the tree behind a gate only when that tree already stands, so every gated branch
+       came 150 to 300 ps late
+   * - tk-2
+     - tk-1, with the gates' nets built first, deepest first, then the taps
+     - at the tree: the top's registers 623 to 722 ps; the builder put 60 to 100 ps of buffers ahead of
+       the lanes' gates to match them, lanes' registers 596 to 638 ps
+   * - tk-3
+     - tk-2 with the top's tree buffers 100 um apart
+     - at the tree: the top's registers 626 to 754 ps
+   * - top-18
+     - the lanes' gates on a buffer of their own at each tap, off the tree builder's nets; the top's
+       loads on four quarter taps
+     - routed: taps 205 to 211 ps, lanes' registers 502 to 506 ps, the top's 420 to 585 ps (mean 513),
+       port registers 545.5 ps; 14,182 hold buffers, since each tap was balanced on its own
+   * - tk-4
+     - one head for all of the top's loads, the gates' nets built first
+     - at the tree: the top's registers 520 to 616 ps, 96 ps apart
+   * - top-19
+     - one head on the root's net; the tree builder builds the whole of the top's tree from the pin,
+       through the trunk, whose cells and nets are held
+     - routed: lanes' registers 473 to 475 ps, the top's 496 to 544 ps (mean 518), port registers 516.7
+       ps; 12,370 hold buffers. The builder had put a root buffer of its own ahead of the trunk (25 ps);
+       holding the pin's net stopped that
+   * - top-20
+     - top-19, with the builder's root buffer joined to the trunk's root net in place of the head, which
+       it doubled (41 ps at SS)
+     - routed: lanes' registers 488 to 494 ps, the top's 456 to 507 ps (mean 480), port registers 479.7
+       ps; 12,017 hold buffers
+   * - tk-5
+     - top-20 with the top's tree buffers 50 um apart
+     - at the tree: the top's registers 583 to 606 ps, 45 ps after the lanes; setup -310 ps at the end
+       of the flow. Not taken
+   * - lt-1
+     - the lane's tree with buffers 100 um apart (lane only)
+     - the lane's insertion 233 ps at SS and 113 ps at FF, against 262 and 134; with it the top's tree
+       stayed at its own depth, 25 ps after the lanes. Not taken: the lane keeps its tree and its
+       release 1.0 sign-off
+
+The top's deepest branches, an ingress stream's registers behind two clock gates, take about 430 ps at SS
+below the root's net, and they set the latency of both levels. The lanes are no longer the limit.
+
+Hold repair
+-----------
+
+With the trunk of top-20 the hold buffers did not fall (12,017), although the insertion did. The top's
+classes of path (``make clock-classes`` on the final database) showed two causes:
+
+1. Hold was repaired at three stages: 5,523 buffers after the tree on placement estimates, 5,052 on the
+   global routes and 1,444 in the ECO. Each stage found the same ends moved by its own parasitics and put
+   cells in front of the last stage's, mostly the smallest delay cell.
+2. The ECO took every input's earliest arrival 12 ps earlier, a margin kept for flat timing while the lanes'
+   registers were clocked before the top's and pulled the mean arrival of the flat run forward (release
+   1.0). With the trunk the lanes are no earlier than the top's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold buffers
+   * - top-21
+     - hold repaired first on the global routes (``repair_hold_after_tree 0``), the ECO's input margin
+       dropped
+     - 7,364 (277 beside the setup repair after the tree, 5,809 on the global routes, 1,278 in the ECO)
+   * - top-22
+     - top-21 with the smallest delay cell barred from the top's repairs
+     - 11,940: the repair took BUFx2 (3,002) and HB2xp67 (5,583) in its place. Not taken
+   * - top-23
+     - top-21 with a buffer of its own on the root's tree for the four ingress streams' gates and the
+       crossbar's gate, whose 1,300 links with no logic between took 1,557 buffers
+     - 12,580: the builder balanced that buffer as a sink and the top came 28 ps after the lanes, so the
+       inputs asked more. Not taken
+
+Top-21 is the layout of release 1.1. Flat timing on it (``make flat-timing``) passes with setup +16.3 ps
+and hold +7.2 ps, so the ECO's input margin is not needed.
+
+.. list-table:: Release 1.0 against top-21 (routed, flow's extraction)
+   :header-rows: 1
+
+   * - Figure
+     - top-17 (release 1.0)
+     - top-21
+   * - lanes' clock pins, SS / FF (ps)
+     - 379 to 389 / about 201
+     - 213 to 220 / 120 to 124
+   * - lanes' registers, SS / FF (ps)
+     - 641 to 651 / 335 to 336
+     - 475 to 482 / 254 to 258
+   * - the top's registers, SS / FF (ps)
+     - 650 to 688 / 340 to 359
+     - 454 to 502 / 237 to 264
+   * - port registers, mean at SS (ps)
+     - 627 (sign-off)
+     - 475.1
+   * - hold buffers
+     - 11,180
+     - 7,364
+   * - flow's final setup at SS / hold at FF (ps)
+     - +14.0 / +4.1
+     - +17.5 / +7.2
+   * - staging SRAM's data pins, hold at FF (ps)
+     - +1.5 (sign-off)
+     - +17.9
+   * - cells of the top's final database, flow's count without fill
+     - 118,783
+     - 115,832
+
+The hold buffers of top-21 by class are in ``runs/top_hold_buffers.rst``. The remaining 7,364 stand mostly
+on inputs (about 5,500): an input's earliest arrival counts from the mean clock arrival taken early, against
+its register taken late, which at 475 ps asks about 48 ps on every input, and the kit's delay cells give 12
+to 41 ps each at FF. The target of at most 7,000 is missed by 364 after these three attempts and stays open.
+
+.. _Valaam-RSP plan: ../doc/plan.rst
