@@ -3,28 +3,9 @@
 source flow/hold_margin_top.tcl
 
 # setup margin of the ECO's repair, above the flow's 15 ps
-# The worst setup paths of the top start at inputs, whose budgets count from the mean clock arrival, and
-# OpenSTA read the worst of them 6 ps worse than the flow's timer with the same wires (run top-21).
+# The top's worst setup paths start at inputs, and sign-off read the worst of them 2.2 ps worse than the flow
+# (+15.3 ps against +17.5 on run top-21), short of the 20 ps of setup margin that the top is to keep.
 set eco_setup_margin 25
-
-# hold margin of the ECO on the input ports
-# Sign-off counts an input's minimum delay from the early clock arrival of a reference register, not from the
-# mean arrival that the constraints give the flow: at FF on run top-21 that register stood 11.2 ps before the
-# mean, and sign-off failed scan_in[6] into lane 0 by 5.1 ps where the flow read the path as met. For the ECO
-# alone, each input's earliest arrival is taken this much earlier, so that its repair leaves the margin on
-# every input path; sign-off reads the constraints as written.
-set eco_input_hold_margin 12
-set core_reference [at_mean_arrival clk]
-set management_reference [at_mean_arrival pclk]
-# The scan inputs count from the clock of their chain; scan_in[4] feeds the pclk chain.
-set management_scan [get_ports {scan_in[4]}]
-set core_scan [lmap port [get_ports scan_in*] {expr {[get_name $port] eq [get_name $management_scan] ? [continue] : $port}}]
-set core_inputs [concat [get_ports {ing_* axr_* axw*} -filter "direction == input"] $core_scan]
-set management_inputs [concat [get_ports apb_* -filter "direction == input"] $management_scan]
-set_input_delay {*}$core_reference -min -$eco_input_hold_margin $core_inputs
-set_input_delay {*}$management_reference -min -$eco_input_hold_margin $management_inputs
-puts [format "eco: input hold margin of %d ps on %d core and %d management inputs" $eco_input_hold_margin \
-  [llength $core_inputs] [llength $management_inputs]]
 
 # fill of the top's rows: the kit's decoupling cells first, then its fillers
 # The top's rows are mostly empty; with fillers alone they took 2.6 million cells, most of its database.
