@@ -25,23 +25,31 @@ Clock      Mode ``func``  Mode ``shift`` Notes
 The two clocks need no phase relation, and every crossing between them is synchronized inside the block.
 The clock gates are inside the block, so you supply free-running clocks.
 
-Insertion delay from the clock pins to the registers' clock pins, on the final layout of run top-17 with its
+Insertion delay from the clock pins to the registers' clock pins, on the final layout of run top-21 with its
 extracted wires, late at the slow corner and early at the fast corner (``make clock-classes`` with the final
-SPEF files, ``runs/top_hold_buffers.rst``). A lane's registers sit behind its clock pin by the lane's own
-tree, which its timing views give (262 ps late at the slow corner, 134 ps early at the fast corner).
+SPEF files, ``runs/top_clock_trunk.rst``). ``clk`` reaches the lanes' clock pins through a trunk of wide
+wires on M6 and M7 (picture in ``doc/images/rsp_top_trunk.png``), and a lane's registers sit behind its clock
+pin by the lane's own tree, which its timing views give (262 ps late at the slow corner, 134 ps early at
+the fast corner).
 
 =============================================== ======================= =======================
 Clock sinks                                     Slow corner, late (ps)  Fast corner, early (ps)
 =============================================== ======================= =======================
-``clk``: the top's registers, 20,776            650 to 688              340 to 359
-``clk``: the lanes' clock pins                  379 to 389              201 to 203
-``clk``: the lanes' registers (pin and lane)    641 to 651              335 to 336
-``pclk``: the APB registers, 80                 289 to 290              149 to 150
+``clk``: the top's registers, 20,776            454 to 502              237 to 264
+``clk``: the lanes' clock pins                  213 to 220              120 to 124
+``clk``: the lanes' registers (pin and lane)    475 to 482              254 to 258
+``pclk``: the APB registers, 80                 252 to 254              128 to 129
 =============================================== ======================= =======================
 
-The spread of the top's register clocks, 38 ps at the slow corner and 19 ps at the fast corner, is across
-all its gated branches; sign-off's clocks check holds the registers on port paths within 30 ps of their
-mean at every corner.
+The top's register clocks spread over 48 ps at the slow corner and 27 ps at the fast corner, across all
+its gated branches; sign-off's clocks check holds the registers on port paths within 45.5 ps of their mean
+at every corner.
+
+The trunk's nets are drawn 0.16 um wide on M6 and M7 under the non-default rule ``clock_trunk`` of the
+DEF. An extraction that takes them at the layers' own width, as the sign-off command's does, gives them
+about four times their resistance and clocks the lanes 59 ps late at the fast corner against the top's
+registers; it then reads hold on the scan inputs that enter lane 0 through one buffer at -6.6 ps, where
+the drawn wires meet it by 46 ps. Extract the trunk at its drawn width.
 
 Resets
 ------
@@ -160,27 +168,28 @@ complete, and keep ``apb_psel`` low. The clock gates then close by themselves. A
 register bank's gate for its duration, so a polling loop on ``STATUS`` keeps the block out of idle. Read
 ``STATUS.IDLE`` once, then leave the bus quiet.
 
-On the final netlists of release 1.0 (runs top-17 and lane-8b), at the typical corner with extracted wires
-and without glitches (``make power``, ``runs/release_1_0.rst``). Every figure is an estimate: the cells are
-timed at the typical corner only, the SRAMs by their typical-only views, and the top's 225,176 decoupling
-cells have no Liberty view, so their leakage is not counted.
+On the final netlists of run top-25 and of release 1.0's lane (run lane-8b), at the typical corner with
+extracted wires and without glitches (``make power``, ``runs/top_clock_trunk.rst``; release 1.0's figures are
+in ``runs/release_1_0.rst``). Every figure is an estimate: the cells are timed at the typical corner only,
+the SRAMs by their typical-only views, and the top's 232,533 decoupling cells have no Liberty view, so their
+leakage is not counted.
 
 ================ =========== =========== =========== ============== =========== ===========
 State            Cells (mW)  SRAMs (mW)  Total (mW)  Clock network  Cells of    Total of
                                                      (mW, share)    full load   full load
 ================ =========== =========== =========== ============== =========== ===========
-full load        180.2       80.0        260.2       41.9, 16.1%    100%        100%
-one lane busy    56.5        22.3        78.8        14.6, 18.6%    31.4%       30.3%
-idle             1.85        2.97        4.81        1.32, 27.5%    1.0%        1.8%
+full load        178.8       80.0        258.8       41.2, 15.9%    100%        100%
+one lane busy    55.5        22.3        77.8        14.1, 18.1%    31.1%       30.1%
+idle             1.23        2.97        4.19        0.78, 18.6%    0.7%        1.6%
 ================ =========== =========== =========== ============== =========== ===========
 
 The clock network is the timer's clock group: the buffers, inverters and gates of every clock tree with the
-wires that they drive. At idle no SRAM enable rises (0 of 27 pins) and the standard cells draw 1.0% of their
-full-load power (limit 15%); with one lane busy the block draws 30.3% of full load (limit 45%). Ahead of the
-eight root clock gates, the ``clk`` port's net, the 53 buffers that reach the gates and the gates draw
-0.54 mW at idle, 29% of the idle standard-cell power: the price of the gates standing toward their lanes
-(see Known limitations). The top's 11,353 hold buffers draw 0.89 mW at full load, 1.8% of the top's own
-standard-cell power.
+wires that they drive. At idle no SRAM enable rises and the standard cells draw 0.7% of their full-load
+power (limit 15%); with one lane busy the block draws 30.1% of full load (limit 45%). Ahead of the eight
+root clock gates, the ``clk`` port's net, the 18 buffers that reach the gates (7 of the trunk, 11 of the
+top's tree) and the gates draw 0.41 mW at idle, 33% of the idle standard-cell power (see Known
+limitations). The top's 7,368 hold buffers draw 0.61 mW at full load, 1.3% of the top's own standard-cell
+power.
 
 Pins
 ----
@@ -382,15 +391,14 @@ Known limitations
   to 7. A message that crosses more segments than the window holds waits for a refill.
 - Latency: a fragment's first beat reaches its first write beat in 20 cycles without contention, at the
   limit of the specification, with none in reserve (the lane takes 13 cycles where the plan gave 12).
-- Root clock gates: their enables come through logic from the lanes' status, so the gates stand where the
-  clock tree puts them, toward their lanes, and not beside the ``clk`` entry as the plan lays out. The
-  clock ahead of them draws 0.54 mW at idle (Power states); idle stays at 1.0% of full load.
+- Root clock gates: their enables come through logic from the lanes' status, so the lanes' gates stand at
+  the trunk's taps beside their lanes and the top's among their registers, not beside the ``clk`` entry as
+  the plan first laid out. The clock ahead of them draws 0.41 mW at idle (Power states).
 - Inputs: every input's earliest arrival counts from the mean clock arrival taken early, against a capturing
-  register taken late, so each input carries two to four of the kit's delay cells for hold (about 7,000 in
-  all). Shorter clock insertion would cut them, and the lanes set its length.
-- Hold at the fast corner: the top's thinnest hold margin is +1.5 ps in sign-off, on one path from a
-  refill register into the refill staging SRAM's data pin (``u_refill.u_staging``), whose view asks for
-  50 ps of hold. An integration flow whose extraction reads this path shorter may see it fail.
+  register taken late, so most inputs carry one to three of the kit's delay cells for hold (about 5,500 of
+  the top's 7,368).
+- Trunk extraction: an extraction that ignores the trunk's drawn width fails hold on the scan inputs into
+  lane 0 at the fast corner (section Clocks).
 - Decoupling cells: the top's empty rows hold the kit's decoupling cells, which have no timing or power
   view, so no timing, power or IR figure counts them.
 - Supply: the IR figures rest on the bump array with its first bump at (25, 25) um; another origin moves
@@ -399,8 +407,9 @@ Known limitations
   views: estimates.
 - Hand-off views: the top's own LEF and Liberty views are checked for their pins, outline, arcs and
   corner order, but no check times them against the top's layout (Checks of the hand-off files).
-- Open items of sign-off: none is listed in ``signoff/pending`` for release 1.0; both levels end
-  ``SIGNOFF PASS`` in run release-2 (``runs/release_1_0.rst``).
+- Open items of sign-off: none for release 1.0, whose levels both end ``SIGNOFF PASS`` in run release-2
+  (``runs/release_1_0.rst``). For the layout now in the tree, ``signoff/pending`` lists the top's two hold
+  items at FF that the sign-off extraction of the trunk fails (``tool:``), and the count of hold buffers.
 
 State of the checks
 -------------------

@@ -404,6 +404,12 @@ clocked about 480 ps after ``clk`` at SS, against 627 ps in release 1.0, and abo
 check between two registers takes 5% early on the launching side and 5% late on the capturing side, so it
 asks 10% of the clock path below the point where they part.
 
+On the routed top (run top-25) the trunk reached the lanes' gates 173 to 179 ps after ``clk`` at SS and 100
+to 104 ps after it at FF, within 10 ps of the table, with level 1 the slowest (61 ps at SS), since its far end
+sees a slew of 79 ps. The lanes' clock pins
+were clocked at 213 to 220 ps at SS and 120 to 124 ps at FF, their registers at 475 to 482 ps and 254 to 258
+ps, and the top's registers at 454 to 502 ps and 237 to 264 ps (``runs/top_clock_trunk.rst``).
+
 The lane keeps its tree. Spacing its buffers 100 um apart in place of 50 took it to 233 ps at SS, but the
 top's tree stays at its own depth, so the lanes would then be clocked about 25 ps before the top's
 registers.

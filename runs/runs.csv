@@ -70,3 +70,17 @@ lane-signoff-4,rsp_lane,"whole sign-off of lane-8b inside release-2, cores 0-5, 
 top-signoff-6,rsp_top,"whole sign-off of top-17 inside release-2, 15 cores, 2 h 6 min: SIGNOFF PASS, 28 checks",+22.5,,"+1.5 (FF), +10.6 (TT), +19.8 (SS)",,"drc pass (437 of 2184 windows), lvs pass",96097,"74,921 without buffers and ties (75,042 synthesized); 109,980 own cells placed",runs/release_1_0.rst
 handoff-release-2,rsp_lane and rsp_top,"make handoff HANDOFF_RUN=release-2 in the clean clone of 95347cd: 24 files, 1,050.9 MB, dirty no; eight hand-off SDC files read back and passing",,,,,,,,runs/release_1_0.rst
 ci-9,rsp_lane and rsp_top,"make ci (.ci/run) in a fresh clone of commit 4ec0f50 on cores 0 to 14, machine otherwise idle",,,,,,,,"9 passed, 0 failed, 14 min 56 s"
+top-18,rsp_top,"trunk to four taps, lanes' gates on their own buffers, the top's loads on four quarter taps: routed to GDS, port registers 545.5 ps mean at SS",+16.0,0,"+6.2 (FF, flow); 14,182 hold buffers",0,0 router markers,96097,"119,945 flow's count",runs/top_clock_trunk.rst
+top-19,rsp_top,"one head for the top's tree on the trunk's root net, the tree builder from the pin through the held trunk: routed, port registers 516.7 ps",+15.6,0,"+7.8 (FF, flow); 12,370 hold buffers",0,0 router markers,96097,"119,048 flow's count",runs/top_clock_trunk.rst
+top-20,rsp_top,"top-19 with the tree's root buffer joined to the trunk in place of the head: routed, port registers 479.7 ps",+15.7,0,"+6.5 (FF, flow); 12,017 hold buffers",0,0 router markers,96097,"122,511 flow's count",runs/top_clock_trunk.rst
+top-21,rsp_top,"top-20 with hold repaired first on the global routes and no ECO input margin: routed, port registers 475.1 ps; taken for release 1.1",+17.5,0,"+7.2 (FF, flow); 7,364 hold buffers",0,0 router markers,96097,"115,832 flow's count",runs/top_clock_trunk.rst
+top-22,rsp_top,"top-21 with HB1xp67 barred from the top's repairs: routed; not taken",+16.6,0,"+7.2 (FF, flow); 11,940 hold buffers",0,0 router markers,96097,"120,416 flow's count",runs/top_clock_trunk.rst
+top-23,rsp_top,"top-21 with one buffer for the ingress streams' and crossbar's gates: routed, port registers 502.3 ps; not taken",+17.0,0,"+8.2 (FF, flow); 12,580 hold buffers",0,0 router markers,96097,"118,442 flow's count",runs/top_clock_trunk.rst
+lt-1,rsp_lane,"lane tree buffers 100 um apart, routed to views: insertion 233 ps (SS) and 113 ps (FF); not taken",+24.1,0,"+4.4 (FF, flow)",,0 router markers,25938,"59,171 flow's count",runs/top_clock_trunk.rst
+lane-signoff-5,rsp_lane,"whole sign-off of lane-8b inside release-3 (clean clone of 1f81d4f), cores 0-5: SIGNOFF PASS, 27 checks",+49.6,,"+7.5 (FF), +22.5 (SS)",,"drc pass, lvs pass",25938,"50,323 without buffers and ties (50,376 synthesized)",runs/top_clock_trunk.rst
+top-signoff-7,rsp_top,"whole sign-off of top-21 inside release-3: slack FAIL (hold -5.1 ps at FF, scan_in[6] into u_lane0); stopped at 23:08 UTC with 19 checks passed and routing, drc, clocks, sdc, constrained, exceptions, levels and goals unreported",+15.3,,"-5.1 (FF)",,"lvs pass, drc not reported",96097,"115,832 flow's count",runs/top_clock_trunk.rst
+handoff-release-3,rsp_lane and rsp_top,"make handoff HANDOFF_RUN=release-3 HANDOFF_RELEASE=1.1 in the clean clone of 1f81d4f: 24 files, 1,047.6 MB, dirty no; every view and hand-off SDC check passing (top-21, not released)",,,,,,,,runs/top_clock_trunk.rst
+ci-10,rsp_lane and rsp_top,"make ci (.ci/run) in a fresh clone of commit 1f81d4f on cores 0 to 14, beside release-3",,,,,,,,"9 passed, 0 failed, 12 min 42 s"
+top-24,rsp_top,"top-21 with the ECO's input hold margin of 12 ps back and a setup margin of 25 ps: routed; not taken",+27.3,0,"+7.2 (FF, flow); 9,086 hold buffers",0,0 router markers,96097,"117,554 flow's count",runs/top_clock_trunk.rst
+top-signoff-8,rsp_top,"whole sign-off of top-24 in the work tree, stopped at 23:38 UTC after its slack check failed: hold -6.6 ps at FF on scan_in[6] into u_lane0",,,"-6.6 (FF)",,,96097,,runs/top_clock_trunk.rst
+top-25,rsp_top,"top-21 with a setup margin of 25 ps in the ECO: routed to GDS; the layout taken",+26.2,0,"+7.2 (FF, flow); 7,368 hold buffers",0,0 router markers,96097,"115,836 flow's count",runs/top_clock_trunk.rst

@@ -101,15 +101,47 @@ classes of path (``make clock-classes`` on the final database) showed two causes
      - 12,580: the builder balanced that buffer as a sink and the top came 28 ps after the lanes, so the
        inputs asked more. Not taken
 
-Top-21 is the layout of release 1.1. Flat timing on it (``make flat-timing``) passes with setup +16.3 ps
-and hold +7.2 ps, so the ECO's input margin is not needed.
+Flat timing on top-21 (``make flat-timing``) passes with setup +16.3 ps and hold +7.2 ps, so flat timing
+no longer needs the ECO's input margin.
 
-.. list-table:: Release 1.0 against top-21 (routed, flow's extraction)
+The first clean run, and what sign-off reads on the trunk
+----------------------------------------------------------
+
+Run release-3 cloned commit ``1f81d4f`` (top-21) and ran ``make signoff SIGNOFF_RECORD=--record`` from 22:11
+UTC. It rebuilt both levels byte for byte (lane ``fd7943cbfbb8``, top ``e5d01d474d14``), the lane's whole
+sign-off run ended ``SIGNOFF PASS rsp_lane: 27 passed`` with release 1.0's figures, and ``make handoff
+HANDOFF_RUN=release-3 HANDOFF_RELEASE=1.1`` wrote 24 files (1,047.6 MB) with every view and SDC check
+passing. The top's run failed its slack check at 22:55 UTC, and the run was stopped at 23:08 with size,
+design, structure, bench, placement, crossings, equiv, coverage, rtl, gatesim, grid, parasitics,
+electrical, corners, macros, power, mutants, lvs and ir passed (IR drop 1.02%) and routing, drc, clocks,
+sdc, constrained, exceptions, levels and goals not yet reported::
+
+    FAIL  slack        34 of 36 items passed, 555 s
+            fail hold/func/FF: -0.005077 ns (at least 0), scan_in[6] to u_lane0/scan_in[1]; 1 of 43913 endpoints miss
+            fail hold/shift/FF: -0.005077 ns (at least 0), scan_in[6] to u_lane0/scan_in[1]; 1 of 43910 endpoints miss
+
+Its setup at SS was +15.3 ps, on ``axr_rvalid`` into ``u_refill.return_data[160]``, where the flow read
++17.5 ps. The failing path is a scan input that enters a lane through one buffer. Sign-off clocks
+``u_lane0/clk`` at 197.9 ps at FF, where the flow clocks it at 138.9 ps, and the difference lies on the
+trunk's nets alone: sign-off's parasitics give ``clock_trunk_west_net`` 2,791 ohm and 34.5 fF, against 757
+ohm and 56.5 fF in the flow's SPEF, which is what 209 um of the layers' own 0.032 um width and of the
+trunk's 0.16 um width give. The GDS holds the trunk at 0.16 um on M6 and M7, and sign-off's database keeps
+the net's rule, so its extraction takes the drawn wires at the layers' own width. The lanes, behind three
+such nets, are then clocked 59 ps late against the top's registers, behind one.
+
+Run top-24 put the ECO's input margin of 12 ps back, on the scan inputs too. Its whole sign-off run
+(stopped at 23:38 after its slack check) failed the same path by 6.6 ps, since the flow reads it at +46.4
+ps and repairs nothing there, and the margin cost 1,718 hold buffers (9,086). Run top-25 drops the margin
+again and keeps the setup margin of 25 ps in the ECO that the setup of +15.3 ps asked for: 7,368 hold
+buffers, setup +26.2 ps and hold +7.2 ps in the flow. The two hold items stand pending as a fault of the
+sign-off extraction (``signoff/pending``), with the flow's timer and ``make flat-timing`` in their place.
+
+.. list-table:: Release 1.0 against top-25 (routed, flow's extraction)
    :header-rows: 1
 
    * - Figure
      - top-17 (release 1.0)
-     - top-21
+     - top-25
    * - lanes' clock pins, SS / FF (ps)
      - 379 to 389 / about 201
      - 213 to 220 / 120 to 124
@@ -124,20 +156,22 @@ and hold +7.2 ps, so the ECO's input margin is not needed.
      - 475.1
    * - hold buffers
      - 11,180
-     - 7,364
+     - 7,368
    * - flow's final setup at SS / hold at FF (ps)
      - +14.0 / +4.1
-     - +17.5 / +7.2
+     - +26.2 / +7.2
    * - staging SRAM's data pins, hold at FF (ps)
      - +1.5 (sign-off)
      - +17.9
    * - cells of the top's final database, flow's count without fill
      - 118,783
-     - 115,832
+     - 115,836
 
-The hold buffers of top-21 by class are in ``runs/top_hold_buffers.rst``. The remaining 7,364 stand mostly
-on inputs (about 5,500): an input's earliest arrival counts from the mean clock arrival taken early, against
-its register taken late, which at 475 ps asks about 48 ps on every input, and the kit's delay cells give 12
-to 41 ps each at FF. The target of at most 7,000 is missed by 364 after these three attempts and stays open.
+Top-25 has the tree of top-21; only its ECO differs, so its clock figures are the same.
+The hold buffers of top-21 by class are in ``runs/top_hold_buffers.rst``; top-25 has 4 more, from its ECO.
+They stand mostly on inputs (about 5,500): an input's earliest arrival counts from the mean clock arrival
+taken early, against its register taken late, which at 475 ps asks about 48 ps on every input, and the kit's
+delay cells give 12 to 41 ps each at FF. The target of at most 7,000 is missed by 368 after three attempts
+and stays open.
 
 .. _Valaam-RSP plan: ../doc/plan.rst

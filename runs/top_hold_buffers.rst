@@ -290,6 +290,10 @@ inputs ask 10% of the insertion, about 48 ps at 475 ps, against 68 ps at 675 ps 
 into the crossbar part at the root of the top's tree, since the tree builder hangs the streams' gates and
 the crossbar's gate under different buffers, and those 1,300 links keep 1,563 buffers.
 
-The target of at most 7,000 hold buffers is missed by 364 after three attempts (top-21, top-22, top-23),
-and the count stays on the open list with its cause: the input budgets of the specification and the depth
-of the top's own tree.
+Run top-25, the layout now taken, is top-21 with a setup margin of 25 ps in the ECO: 7,368 hold buffers,
+4 more than top-21. Run top-24 had put the ECO's input margin of 12 ps back and took 9,086; sign-off read
+the same as without it (``runs/top_clock_trunk.rst``).
+
+The target of at most 7,000 hold buffers is missed by 368 after three attempts (top-21, top-22, top-23),
+and the count stays on the open list (``signoff/pending``) with its cause: the input budgets of the
+specification and the depth of the top's own tree.
