@@ -107,3 +107,11 @@ mutant check last. The machine kept at least 21 GB free during its first ten min
 ci-9 ran ``.ci/run`` in a fresh clone of commit ``4ec0f50`` (the release's records, the views check, the
 port-slack report and the shared helpers) with an empty ``HOME`` on all 15 cores of an otherwise idle
 machine, from 16:36 UTC on 2026-12-21. It passed all nine parts in 14 min 56 s (``9 passed, 0 failed``).
+
+ci-10 ran ``.ci/run`` in a fresh clone of commit ``1f81d4f`` (the clock trunk) with an empty ``HOME`` on
+all 15 cores from 22:11 UTC on 2026-12-21, beside the clean run release-3 of the same commit, which was then
+building both levels. It passed all nine parts in 12 min 42 s (``9 passed, 0 failed``).
+
+ci-11 ran ``.ci/run`` in a fresh clone of commit ``3e905a1`` (the records of top-25 and its pending rows)
+with an empty ``HOME`` on all 15 cores from 00:04 UTC on 2026-12-22, beside the top's whole sign-off run of
+top-25 on 12 threads. It passed all nine parts in 16 min 44 s (``9 passed, 0 failed``).
