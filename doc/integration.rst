@@ -423,6 +423,10 @@ The README's targets table gives each figure with the run that made it; in short
   specification's corrected cell plan and the outlines fixed at freeze, and the project's own scripts
   pass on the same final netlists (``runs/release_1_0.rst``). The top's hold slack at the fast corner,
   +1.5 ps on a path into an SRAM data pin, is its thinnest margin.
+* The layout now in the tree (commit ``9571059``, run top-25), with the clock trunk, is not yet a release:
+  the top's whole sign-off run ends ``SIGNOFF OPEN`` with the two hold items of ``signoff/pending`` that
+  the sign-off extraction of the trunk fails, 28 checks passing, setup +25.3 ps and the port registers'
+  mean clock arrival 443 ps at SS (``runs/top_clock_trunk.rst``).
 * The top's empty rows hold the kit's decoupling cells, and fillers where those do not fit. The
   decoupling cells have no timing or power view, so no timing, power or IR figure counts them.
 * Flat timing of the top with its four lanes passes in both modes at the slow and the fast corner

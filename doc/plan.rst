@@ -408,7 +408,8 @@ On the routed top (run top-25) the trunk reached the lanes' gates 173 to 179 ps 
 to 104 ps after it at FF, within 10 ps of the table, with level 1 the slowest (61 ps at SS), since its far end
 sees a slew of 79 ps. The lanes' clock pins
 were clocked at 213 to 220 ps at SS and 120 to 124 ps at FF, their registers at 475 to 482 ps and 254 to 258
-ps, and the top's registers at 454 to 502 ps and 237 to 264 ps (``runs/top_clock_trunk.rst``).
+ps, and the top's registers at 454 to 502 ps and 237 to 264 ps (``runs/top_clock_trunk.rst``). Sign-off's
+clocks check gives the port registers' mean arrival as 443 ps at SS, against 627 ps in release 1.0.
 
 The lane keeps its tree. Spacing its buffers 100 um apart in place of 50 took it to 233 ps at SS, but the
 top's tree stays at its own depth, so the lanes would then be clocked about 25 ps before the top's

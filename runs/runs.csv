@@ -85,3 +85,4 @@ top-24,rsp_top,"top-21 with the ECO's input hold margin of 12 ps back and a setu
 top-signoff-8,rsp_top,"whole sign-off of top-24 in the work tree, stopped at 23:38 UTC after its slack check failed: hold -6.6 ps at FF on scan_in[6] into u_lane0",,,"-6.6 (FF)",,,96097,,runs/top_clock_trunk.rst
 top-25,rsp_top,"top-21 with a setup margin of 25 ps in the ECO: routed to GDS; the layout taken",+26.2,0,"+7.2 (FF, flow); 7,368 hold buffers",0,0 router markers,96097,"115,836 flow's count",runs/top_clock_trunk.rst
 ci-11,rsp_lane and rsp_top,"make ci (.ci/run) in a fresh clone of commit 3e905a1 on cores 0 to 14, beside the top's sign-off of top-25",,,,,,,,"9 passed, 0 failed, 16 min 44 s"
+top-signoff-9,rsp_top,"whole sign-off of top-25 in the work tree (commit 9571059), 12 threads, 52 min: SIGNOFF OPEN, 28 passed, slack open on the two pending hold items (tool: the trunk's extraction); latency 443 ps at SS",+25.3,,"-6.6 (FF, pending), +6.9 (FF) beside them",,"drc pass, lvs pass",96097,"74,921 without buffers and ties; 107,033 own cells placed",runs/top_clock_trunk.rst

@@ -1,11 +1,11 @@
 Top: the clock trunk, and the hold buffers that it saves
-=======================================================
+========================================================
 
 In release 1.0 the top's registers were clocked 650 to 688 ps after ``clk`` at SS (sign-off's clocks
 check: 627 ps at the port registers), because the tree builder reached the lanes' clock pins through 23
 levels of buffers set every 50 um (379 to 389 ps) and the lanes' own trees add 262 ps. This record covers
-the trunk of `Valaam-RSP plan`_, section Clock distribution, from its first run to the layout that the
-release takes, and the hold repair that followed.
+the trunk of `Valaam-RSP plan`_, section Clock distribution, from its first run to the layout that release
+1.1 is to take, and the hold repair that followed.
 
 Every run started from the placed top of release 1.0 (``build/top/8_export.odb``, the same bytes) and the
 routed lane of run lane-8b, in the work tree. Arrivals are late at SS and early at FF. Those marked
@@ -136,6 +136,19 @@ again and keeps the setup margin of 25 ps in the ECO that the setup of +15.3 ps 
 buffers, setup +26.2 ps and hold +7.2 ps in the flow. The two hold items stand pending as a fault of the
 sign-off extraction (``signoff/pending``), with the flow's timer and ``make flat-timing`` in their place.
 
+The whole sign-off run of top-25 in the work tree (top-signoff-9, commit ``9571059``, 12 threads, 23:38 to
+00:30 UTC) ends::
+
+    SIGNOFF OPEN rsp_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+    OPEN  slack        34 of 36 items passed, 691 s
+            fail hold/func/FF: -0.00661 ns (at least 0), scan_in[6] to u_lane0/scan_in[1]; 2 of 43913 endpoints miss
+    PASS  clocks       port_skew/func/SS/clk 0.027323 ns (at most 0.04545), mean 0.443
+
+Its setup at SS is +25.3 ps, on the same input path as before, and its hold at FF, beside the two scan
+inputs into lane 0, +6.9 ps (``u_slot_alloc.busy_zero[3]`` to ``busy_count[1006]``). The port registers'
+mean clock arrival is 443 ps at SS and 272 ps at FF (627 and 377 ps in release 1.0), the IR drop 1.02% and
+1.00%, and drc, lvs and routing pass.
+
 .. list-table:: Release 1.0 against top-25 (routed, flow's extraction)
    :header-rows: 1
 
@@ -153,7 +166,7 @@ sign-off extraction (``signoff/pending``), with the flow's timer and ``make flat
      - 454 to 502 / 237 to 264
    * - port registers, mean at SS (ps)
      - 627 (sign-off)
-     - 475.1
+     - 443 (sign-off), 475.1 by the flow's count
    * - hold buffers
      - 11,180
      - 7,368
