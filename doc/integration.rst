@@ -287,15 +287,16 @@ the written file carries no comment beside them.
 
 The mean arrival depends on the corner, so each mode has a file for the slow and one for the fast corner.
 Time each corner with its own file. There is no file for the typical corner, which has no SPEF of its own.
-The means of release 1.0 (run release-2, on the final layouts of lane-8b and top-17) are the same in both
-modes, and the header of each file repeats them:
+The means of the layouts now in the tree (lane-8b, as in release 1.0, and top-25) are the same in both
+modes, and the header of each file repeats them (release 1.0's top: 624.9674 ps slow and 374.5895 ps fast
+for ``clk``):
 
 ======= ========== ========== ==========
 Level   Clock      Slow (ps)  Fast (ps)
 ======= ========== ========== ==========
 lane    ``clk``    250.0668   151.1680
-top     ``clk``    624.9674   374.5895
-top     ``pclk``   268.5866   161.3903
+top     ``clk``    440.3365   264.6338
+top     ``pclk``   234.9858   138.3127
 ======= ========== ========== ==========
 
 Sign-off reads the same budgets more strictly. It counts an input's maximum delay from the reference
@@ -303,21 +304,22 @@ register's late arrival and its minimum delay from the early one, and an output'
 the common part of the two clock paths credited. Its slack on a port path is therefore smaller than under
 the hand-off SDC on inputs, and may differ either way on outputs. The worst port paths in ``func`` mode,
 under ``constraints/`` and then under the hand-off SDC of the same corner, each read with the final SPEF
-(``make port-slack``, a report that fails only where a class of port path has no constrained path; release
-1.0's files, in ps):
+(``make port-slack``, a report that fails only where a class of port path has no constrained path; the
+files of lane-8b and top-25, in ps):
 
 ============= ================ ================ ================ ================
 Level, corner Input setup      Input hold       Output setup     Output hold
 ============= ================ ================ ================ ================
 lane, slow    92.8 / 112.2     21.6 / 41.0      25.8 / 27.7      66.9 / 75.5
 lane, fast    250.4 / 261.7    6.9 / 18.2       112.2 / 117.2    36.8 / 37.8
-top, slow     17.2 / 64.0      38.9 / 85.7      30.2 / 63.1      47.4 / 80.3
-top, fast     201.6 / 227.2    18.4 / 44.0      246.9 / 252.0    31.4 / 43.4
+top, slow     23.5 / 55.9      45.3 / 77.8      93.5 / 97.2      98.5 / 119.7
+top, fast     213.4 / 232.8    21.2 / 40.6      257.9 / 270.8    42.4 / 55.3
 ============= ================ ================ ================ ================
 
 On every input the hand-off SDC gains half the spread between the reference register's early and late
-arrival: 19.4 ps on the lane and 46.8 ps on the top at the slow corner. These figures rest on the flow's
-parasitics. Sign-off extracts its own and reads the top's setup at +22.5 ps in release-2.
+arrival: 19.4 ps on the lane and 32.4 ps on the top at the slow corner. These figures rest on the flow's
+parasitics. Sign-off extracts its own and reads the top's setup at +25.3 ps on top-25 (+22.5 ps in
+release-2).
 
 In ``shift`` mode OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so a
 session of your own in OpenSTA leaves the registers behind the top's clock gates unclocked (38,005
