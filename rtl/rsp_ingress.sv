@@ -337,10 +337,11 @@ module rsp_ingress (
   assign stage3_result_slot = lookup2_skip ? lookup2_slot : result_slot;
 
   // find a miss still waiting ahead of this result
+  // The distance from the head is taken modulo the queue's four entries, as its pointers wrap.
   always_comb begin
     older_unresolved = 1'b0;
     for (int index = 0; index < 4; index++) begin
-      if (3'(2'(index) - result_head) < result_count && !results[index].resolved) begin
+      if ({1'b0, 2'(2'(index) - result_head)} < result_count && !results[index].resolved) begin
         older_unresolved = 1'b1;
       end
     end
