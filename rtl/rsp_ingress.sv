@@ -86,6 +86,11 @@ module rsp_ingress (
 
   logic                        ready_q;
   logic                        ready_target;
+  logic                        ready_idle_target;
+  logic [6:0]                  pin_remaining;
+  logic [6:0]                  pin_remaining_next;
+  logic [7:0]                  pin_length_beats;
+  logic                        pin_length_bad;
   logic                        accept;
   beat_t                       pin_beat;
 
@@ -159,11 +164,38 @@ module rsp_ingress (
   logic [LANE_WIDTH-1:0]       pending_lane;
   logic [SLOT_WIDTH-1:0]       pending_slot;
 
-  // open the stream's clock on a pin valid or any beat held
-  assign ready_target = stream_enable & core_reset_n;
+  // Count the beats still owed to the fragment open at the pins, as stage 1 will count them, so that
+  // with ENABLE at 0 only first beats are refused and a fragment whose first beat was taken is taken whole.
+  assign pin_length_beats = 8'((14'(pin_length) + 14'd31) >> 5);
+  assign pin_length_bad = (pin_length == 13'd0) | (pin_length > 13'd4096);
+
+  always_comb begin
+    pin_remaining_next = pin_remaining;
+    if (accept) begin
+      if (pin_remaining != 7'd0) begin
+        pin_remaining_next = pin_remaining - 7'd1;
+      end else if (pin_first && !pin_length_bad) begin
+        pin_remaining_next = 7'(pin_length_beats - 8'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!core_reset_n) begin
+      pin_remaining <= 7'd0;
+    end else begin
+      pin_remaining <= pin_remaining_next;
+    end
+  end
+
+  assign ready_target = core_reset_n & (stream_enable | (pin_remaining_next != 7'd0));
+
+  // open the stream's clock on a pin valid or any beat held; without a beat taken, ready follows
+  // the registered count alone
+  assign ready_idle_target = core_reset_n & (stream_enable | (pin_remaining != 7'd0));
   assign gate_enable = pin_valid | skid_valid | stage1_valid | stage2_valid | stage3_valid
                      | lookup2_valid | pending_valid | busy_valid | found_valid | (result_count != 3'd0)
-                     | (ready_q ^ ready_target) | core_open | entry_clear | issue_cleared;
+                     | (ready_q ^ ready_idle_target) | core_open | entry_clear | issue_cleared;
 
   rsp_clock_gate u_gate (
     .clk         (clk),
