@@ -70,6 +70,7 @@ module rsp_slot_alloc (
 
   state_t                             state;
   logic                               target_invalidate;
+  logic                               invalidate_start;
   logic [1:0]                         target_stream;
   logic [QPN_WIDTH-1:0]               target_qpn;
   logic [1:0]                         stream_pointer;
@@ -269,7 +270,10 @@ module rsp_slot_alloc (
     victim_choice_q <= victim_choice;
   end
 
-  // pick the invalidate first, then the streams round-robin
+  // pick the invalidate first, then the streams round-robin; an invalidate waits while an earlier
+  // one drains, and a miss chosen meanwhile runs as a miss
+  assign invalidate_start = invalidate_request & ~drain_valid;
+
   always_comb begin
     choose_valid = 1'b0;
     choose_stream = '0;
@@ -355,7 +359,7 @@ module rsp_slot_alloc (
           if (drain_release) begin
             reserved[drain_slot] <= 1'b0;
             drain_valid <= 1'b0;
-          end else if (invalidate_request && !drain_valid) begin
+          end else if (invalidate_start) begin
             state <= READ;
           end else if (choose_valid) begin
             stream_pointer <= choose_stream;
@@ -429,10 +433,10 @@ module rsp_slot_alloc (
   // hold the target and the read entry
   always_ff @(posedge gated_clk) begin
     if (state == IDLE) begin
-      target_invalidate <= invalidate_request;
+      target_invalidate <= invalidate_start;
       target_stream <= choose_stream;
-      target_qpn <= invalidate_request ? invalidate_qpn
-                                       : miss_qpn[choose_stream*QPN_WIDTH +: QPN_WIDTH];
+      target_qpn <= invalidate_start ? invalidate_qpn
+                                     : miss_qpn[choose_stream*QPN_WIDTH +: QPN_WIDTH];
     end
     if (state == COMPARE) begin
       entry_match_q <= read_entry_valid & (read_tag == target_qpn[23:9]);
