@@ -76,6 +76,7 @@ module rsp_apb_regs (
   logic                          core_clk;
   logic                          core_gate_enable;
   logic                          request_seen;
+  logic                          invalidate_orphan;
   logic                          armed;
   logic                          acknowledge;
   logic                          access_start;
@@ -226,11 +227,14 @@ module rsp_apb_regs (
 
   // The APB side's request holds no defined value until the APB reset has acted, so the core side stays
   // disarmed while that reset is seen in clk, and the two resets may end in either order.
+  // An INVALIDATE whose request falls before the allocator takes it (an APB reset cut its access) still
+  // runs to its end, and its taking then answers no request; the next access waits for it.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       armed <= 1'b0;
       acknowledge <= 1'b0;
       invalidate_request <= 1'b0;
+      invalidate_orphan <= 1'b0;
     end else begin
       if (!apb_reset_core_n) begin
         armed <= 1'b0;
@@ -240,14 +244,17 @@ module rsp_apb_regs (
       if (!request_seen) begin
         acknowledge <= 1'b0;
       end else if (invalidate_request && invalidate_taken) begin
+        acknowledge <= ~invalidate_orphan;
+      end else if (access_start && !(request_write && request_address == ADDRESS_INVALIDATE)) begin
         acknowledge <= 1'b1;
+      end
+      if (invalidate_request && invalidate_taken) begin
         invalidate_request <= 1'b0;
-      end else if (access_start) begin
-        if (request_write && request_address == ADDRESS_INVALIDATE) begin
-          invalidate_request <= 1'b1;
-        end else begin
-          acknowledge <= 1'b1;
-        end
+        invalidate_orphan <= 1'b0;
+      end else if (access_start && request_write && request_address == ADDRESS_INVALIDATE) begin
+        invalidate_request <= 1'b1;
+      end else if (invalidate_request && !request_seen) begin
+        invalidate_orphan <= 1'b1;
       end
     end
   end
