@@ -129,10 +129,11 @@ module rsp_lane_residue
     end
   end
 
-  // merge held and new bytes
+  // merge held and new bytes; where both have a byte, the new fragment's is later in message order
   always_comb begin
     for (int position = 0; position < STROBE_WIDTH; position++) begin
-      merged[8*position +: 8] = aligned_held_mask[position] ? forwarded[8*position +: 8] : aligned_data[8*position +: 8];
+      merged[8*position +: 8] = (aligned_held_mask[position] & ~aligned_own_mask[position])
+                              ? forwarded[8*position +: 8] : aligned_data[8*position +: 8];
     end
   end
 
