@@ -72,8 +72,8 @@ set_input_delay {*}$outside -min 0 [get_ports {refill_ack entry_*}]
 # write requests
 set_output_delay {*}$outside -max 659 [get_ports {aw_* w_*} -filter "direction == output"]
 set_output_delay {*}$outside -min 0 [get_ports {aw_* w_*} -filter "direction == output"]
-set_input_delay {*}$outside -max 500 [get_ports {aw_credit w_credit}]
-set_input_delay {*}$outside -min 0 [get_ports {aw_credit w_credit}]
+set_input_delay {*}$outside -max 500 [get_ports {aw_credit w_credit w_left}]
+set_input_delay {*}$outside -min 0 [get_ports {aw_credit w_credit w_left}]
 
 # slot status
 set_output_delay {*}$outside -max 659 [get_ports {done_* lane_idle error_*}]

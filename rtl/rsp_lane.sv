@@ -44,6 +44,7 @@ module rsp_lane
   output logic [STROBE_WIDTH-1:0]         w_strobe,
   output logic                            w_last,
   input  logic                            w_credit,
+  input  logic                            w_left,
 
   // status
   output logic                            done_valid,
@@ -582,6 +583,7 @@ module rsp_lane
     .w_strobe            (w_strobe),
     .w_last              (w_last),
     .w_credit            (w_credit),
+    .w_left              (w_left),
     .done_valid          (done_valid),
     .done_slot           (done_slot),
     .idle                (writer_idle)

@@ -33,6 +33,7 @@ module rsp_lane_writer
   output logic [STROBE_WIDTH-1:0]       w_strobe,
   output logic                          w_last,
   input  logic                          w_credit,
+  input  logic                          w_left,
 
   // completions
   output logic                          done_valid,
@@ -43,7 +44,10 @@ module rsp_lane_writer
 
   localparam int BURST_DEPTH = 4;
   localparam int LINE_DEPTH = 4;
-  localparam int DONE_DEPTH = 4;
+  localparam int DONE_DEPTH = 8;
+  // Bursts begun by the lane and not yet left the write port stay within the write credits and the
+  // write port's registers, well inside half the range of the mark.
+  localparam int MARK_WIDTH = 5;
   localparam int AW_CREDIT_WIDTH = $clog2(WRITE_ADDRESS_CREDITS + 1);
   localparam int W_CREDIT_WIDTH = $clog2(WRITE_DATA_CREDITS + 1);
 
@@ -96,20 +100,34 @@ module rsp_lane_writer
 
   // completion queue
   logic [SLOT_WIDTH-1:0]         done_store [DONE_DEPTH];
-  logic [1:0]                    done_write_pointer;
-  logic [1:0]                    done_read_pointer;
-  logic [2:0]                    done_count;
+  logic [MARK_WIDTH-1:0]         done_mark [DONE_DEPTH];
+  logic [2:0]                    done_write_pointer;
+  logic [2:0]                    done_read_pointer;
+  logic [3:0]                    done_count;
   logic [1:0]                    done_push;
   logic                          done_pop;
+  logic                          done_released;
+  logic [MARK_WIDTH-1:0]         done_ahead;
+
+  // bursts begun by the lane and bursts whose address and last beat have left the write port
+  logic                          w_left_pin;
+  logic                          beat_out;
+  logic                          burst_begin;
+  logic                          in_burst;
+  logic [MARK_WIDTH-1:0]         bursts_begun;
+  logic [MARK_WIDTH-1:0]         bursts_begun_next;
+  logic [MARK_WIDTH-1:0]         bursts_left;
 
   // register the credit pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_credit_pin <= 1'b0;
       w_credit_pin <= 1'b0;
+      w_left_pin <= 1'b0;
     end else begin
       aw_credit_pin <= aw_credit;
       w_credit_pin <= w_credit;
+      w_left_pin <= w_left;
     end
   end
 
@@ -173,7 +191,7 @@ module rsp_lane_writer
   // A data beat leaves only once its burst address has left, at the latest in the same cycle.
   assign line_send = line_head_valid & line_head_write & (w_credits != '0)
                    & ((bursts_open != '0) | burst_send);
-  assign line_leave = (line_send | (line_head_valid & ~line_head_write)) & (done_count <= 3'(DONE_DEPTH - 2));
+  assign line_leave = (line_send | (line_head_valid & ~line_head_write)) & (done_count <= 4'(DONE_DEPTH - 2));
   assign line_dequeue = line_leave & line_queued;
   assign line_enqueue = line_incoming & ~(line_leave & ~line_queued);
   assign line_count_next = line_count + 3'(line_enqueue) - 3'(line_dequeue);
@@ -226,16 +244,40 @@ module rsp_lane_writer
     end
   end
 
-  // report completions in write order
+  // Count the bursts begun, at their first beat, and the bursts that have left the write port.
+  assign beat_out = line_send & line_leave;
+  assign burst_begin = beat_out & ~in_burst;
+  assign bursts_begun_next = bursts_begun + MARK_WIDTH'(burst_begin);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_burst <= 1'b0;
+      bursts_begun <= '0;
+      bursts_left <= '0;
+    end else begin
+      if (beat_out) begin
+        in_burst <= ~line_head_last;
+      end
+      bursts_begun <= bursts_begun_next;
+      bursts_left <= bursts_left + MARK_WIDTH'(w_left_pin);
+    end
+  end
+
+  // Report completions in write order, each once every burst begun up to its line has left the
+  // write port, so that a slot turns idle only when its writes are out of the engine.
   assign done_push = line_leave ? line_head_done : 2'd0;
-  assign done_pop = done_count != '0;
+  assign done_ahead = done_mark[done_read_pointer] - bursts_left;
+  assign done_released = (done_ahead == '0) | done_ahead[MARK_WIDTH-1];
+  assign done_pop = (done_count != '0) & done_released;
 
   always_ff @(posedge clk) begin
     if (done_push != 2'd0) begin
       done_store[done_write_pointer] <= line_head_slot;
+      done_mark[done_write_pointer] <= bursts_begun_next;
     end
     if (done_push == 2'd2) begin
-      done_store[done_write_pointer + 2'd1] <= line_head_slot;
+      done_store[done_write_pointer + 3'd1] <= line_head_slot;
+      done_mark[done_write_pointer + 3'd1] <= bursts_begun_next;
     end
   end
 
@@ -246,9 +288,9 @@ module rsp_lane_writer
       done_count <= '0;
       done_valid <= 1'b0;
     end else begin
-      done_write_pointer <= done_write_pointer + done_push;
-      done_read_pointer <= done_read_pointer + 2'(done_pop);
-      done_count <= done_count + 3'(done_push) - 3'(done_pop);
+      done_write_pointer <= done_write_pointer + 3'(done_push);
+      done_read_pointer <= done_read_pointer + 3'(done_pop);
+      done_count <= done_count + 4'(done_push) - 4'(done_pop);
       done_valid <= done_pop;
     end
   end
@@ -263,6 +305,7 @@ module rsp_lane_writer
   assign line_room = (3'(lines_in_flight) + line_count) < 3'(LINE_DEPTH);
   assign burst_room = (3'(bursts_in_flight) + burst_count) < 3'(BURST_DEPTH);
   assign idle = (burst_count == '0) & (line_count == '0) & (done_count == '0) & (bursts_open == '0)
+              & (bursts_begun == bursts_left)
               & (aw_credits == AW_CREDIT_WIDTH'(WRITE_ADDRESS_CREDITS))
               & (w_credits == W_CREDIT_WIDTH'(WRITE_DATA_CREDITS));
 

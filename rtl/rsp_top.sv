@@ -208,6 +208,7 @@ module rsp_top (
   logic [LANES*STROBE_WIDTH-1:0]            w_strobe;
   logic [LANES-1:0]                         w_last;
   logic [LANES-1:0]                         w_credit;
+  logic [LANES-1:0]                         w_left;
   logic [LANES-1:0]                         lane_write_busy;
   logic [1:0]                               write_idle;
   logic [LANES-1:0]                         done_valid;
@@ -525,6 +526,7 @@ module rsp_top (
     .w_strobe        (w_strobe[0 +: 2*STROBE_WIDTH]),
     .w_last          (w_last[1:0]),
     .w_credit        (w_credit[1:0]),
+    .w_left          (w_left[1:0]),
     .port            (1'b0),
     .awvalid         (axw0_awvalid),
     .awready         (axw0_awready),
@@ -561,6 +563,7 @@ module rsp_top (
     .w_strobe        (w_strobe[2*STROBE_WIDTH +: 2*STROBE_WIDTH]),
     .w_last          (w_last[3:2]),
     .w_credit        (w_credit[3:2]),
+    .w_left          (w_left[3:2]),
     .port            (1'b1),
     .awvalid         (axw1_awvalid),
     .awready         (axw1_awready),
@@ -622,6 +625,7 @@ module rsp_top (
     .w_strobe      (w_strobe[0*STROBE_WIDTH +: STROBE_WIDTH]),
     .w_last        (w_last[0]),
     .w_credit      (w_credit[0]),
+    .w_left        (w_left[0]),
     .done_valid    (done_valid[0]),
     .done_slot     (done_slot[0*SLOT_WIDTH +: SLOT_WIDTH]),
     .lane_idle     (lane_idle[0]),
@@ -667,6 +671,7 @@ module rsp_top (
     .w_strobe      (w_strobe[1*STROBE_WIDTH +: STROBE_WIDTH]),
     .w_last        (w_last[1]),
     .w_credit      (w_credit[1]),
+    .w_left        (w_left[1]),
     .done_valid    (done_valid[1]),
     .done_slot     (done_slot[1*SLOT_WIDTH +: SLOT_WIDTH]),
     .lane_idle     (lane_idle[1]),
@@ -712,6 +717,7 @@ module rsp_top (
     .w_strobe      (w_strobe[2*STROBE_WIDTH +: STROBE_WIDTH]),
     .w_last        (w_last[2]),
     .w_credit      (w_credit[2]),
+    .w_left        (w_left[2]),
     .done_valid    (done_valid[2]),
     .done_slot     (done_slot[2*SLOT_WIDTH +: SLOT_WIDTH]),
     .lane_idle     (lane_idle[2]),
@@ -757,6 +763,7 @@ module rsp_top (
     .w_strobe      (w_strobe[3*STROBE_WIDTH +: STROBE_WIDTH]),
     .w_last        (w_last[3]),
     .w_credit      (w_credit[3]),
+    .w_left        (w_left[3]),
     .done_valid    (done_valid[3]),
     .done_slot     (done_slot[3*SLOT_WIDTH +: SLOT_WIDTH]),
     .lane_idle     (lane_idle[3]),

@@ -14,6 +14,7 @@ module rsp_write_arb (
   input  logic [2*rsp_pkg::STROBE_WIDTH-1:0]         w_strobe,
   input  logic [1:0]                                 w_last,
   output logic [1:0]                                 w_credit,
+  output logic [1:0]                                 w_left,
   input  logic                                       port,
 
   // AXI4 write master
@@ -119,6 +120,10 @@ module rsp_write_arb (
   logic                             address_done;
   logic                             response_done;
   logic                             response_error;
+  logic                             w_out_lane;
+  logic [1:0]                       aw_left_q;
+  logic [1:0]                       w_last_left_q;
+  logic [1:0][5:0]                  left_balance;
 
   // collect the lane pins
   always_comb begin
@@ -357,9 +362,31 @@ module rsp_write_arb (
   assign awlen = 8'(burst_length);
 
   always_ff @(posedge data_clk) begin
+    w_out_lane <= w_lane;
     wdata <= w_head[w_lane].data;
     wstrb <= w_head[w_lane].strobe;
     wlast <= w_head[w_lane].last;
+  end
+
+  // Tell each lane when one of its bursts has left the port, address and last beat both, from
+  // registered handshakes. The balance counts addresses less last beats that have left, per lane;
+  // the data of a burst leave only behind its address's grant, so the data lead by one burst at most.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      aw_left_q <= '0;
+      w_last_left_q <= '0;
+      left_balance <= '0;
+      w_left <= '0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        aw_left_q[lane] <= awvalid & awready & (burst_lane == 1'(lane));
+        w_last_left_q[lane] <= wvalid & wready & wlast & (w_out_lane == 1'(lane));
+        w_left[lane] <= (aw_left_q[lane] & w_last_left_q[lane])
+                      | (aw_left_q[lane] & left_balance[lane][5])
+                      | (w_last_left_q[lane] & ~left_balance[lane][5] & (left_balance[lane] != '0));
+        left_balance[lane] <= left_balance[lane] + 6'(aw_left_q[lane]) - 6'(w_last_left_q[lane]);
+      end
+    end
   end
 
   assign awsize = AXI_SIZE_32_BYTES;
