@@ -209,6 +209,9 @@ module rsp_top (
   logic [LANES-1:0]                         w_last;
   logic [LANES-1:0]                         w_credit;
   logic [LANES-1:0]                         w_left;
+  logic                                     arvalid_q;
+  logic [1:0]                               awvalid_q;
+  logic [1:0]                               wvalid_q;
   logic [LANES-1:0]                         lane_write_busy;
   logic [1:0]                               write_idle;
   logic [LANES-1:0]                         done_valid;
@@ -256,6 +259,15 @@ module rsp_top (
                        | ~(&lane_idle[2*port +: 2]);
     end
   end
+
+  // AXI4 asks for the request valids low while the interface reset is low, and rst_n may fall at any
+  // point of a cycle, ahead of the synchronized reset; so each valid register leaves through a gate of
+  // the pin itself.
+  assign axr_arvalid = arvalid_q & rst_n;
+  assign axw0_awvalid = awvalid_q[0] & rst_n;
+  assign axw0_wvalid = wvalid_q[0] & rst_n;
+  assign axw1_awvalid = awvalid_q[1] & rst_n;
+  assign axw1_wvalid = wvalid_q[1] & rst_n;
 
   // gate the clocks
   rsp_clock_ctrl u_clock_ctrl (
@@ -493,7 +505,7 @@ module rsp_top (
     .entry_address    (entry_address),
     .entry_length     (entry_length),
     .entry_last       (entry_last),
-    .axr_arvalid      (axr_arvalid),
+    .axr_arvalid      (arvalid_q),
     .axr_arready      (axr_arready),
     .axr_arid         (axr_arid),
     .axr_araddr       (axr_araddr),
@@ -528,14 +540,14 @@ module rsp_top (
     .w_credit        (w_credit[1:0]),
     .w_left          (w_left[1:0]),
     .port            (1'b0),
-    .awvalid         (axw0_awvalid),
+    .awvalid         (awvalid_q[0]),
     .awready         (axw0_awready),
     .awid            (axw0_awid),
     .awaddr          (axw0_awaddr),
     .awlen           (axw0_awlen),
     .awsize          (axw0_awsize),
     .awburst         (axw0_awburst),
-    .wvalid          (axw0_wvalid),
+    .wvalid          (wvalid_q[0]),
     .wready          (axw0_wready),
     .wdata           (axw0_wdata),
     .wstrb           (axw0_wstrb),
@@ -565,14 +577,14 @@ module rsp_top (
     .w_credit        (w_credit[3:2]),
     .w_left          (w_left[3:2]),
     .port            (1'b1),
-    .awvalid         (axw1_awvalid),
+    .awvalid         (awvalid_q[1]),
     .awready         (axw1_awready),
     .awid            (axw1_awid),
     .awaddr          (axw1_awaddr),
     .awlen           (axw1_awlen),
     .awsize          (axw1_awsize),
     .awburst         (axw1_awburst),
-    .wvalid          (axw1_wvalid),
+    .wvalid          (wvalid_q[1]),
     .wready          (axw1_wready),
     .wdata           (axw1_wdata),
     .wstrb           (axw1_wstrb),
