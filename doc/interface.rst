@@ -37,7 +37,9 @@ message offset 0 of its queue pair's list, so each message is placed from entry 
 The engine reads the list in windows of ``WINDOW_DEPTH`` consecutive entries: window ``w`` is entries
 ``w * WINDOW_DEPTH`` onwards, read as one AXI4 burst at ``LIST + w * WINDOW_DEPTH * 16``. A list may hold at
 most ``2 ** (SGL_SHIFT - 4)`` entries. If a message byte lies beyond the last entry of the list, or a whole
-window has zero lengths, the rest of that fragment is discarded and ``ERROR.LIST`` is set.
+window has zero lengths, the rest of that fragment is discarded and ``ERROR.LIST`` is set. After that, and
+after a failed window read, each byte of the message's later fragments is written at its place by the
+rule, or not at all.
 
 Each payload byte is written exactly once. A host memory byte that no fragment covers is never written,
 so byte enables are set only for bytes of the fragments (and of held bytes of the same queue pair that
@@ -49,15 +51,16 @@ Fragment order
 All fragments of one queue pair must arrive on the same ingress stream, in increasing message offset, and
 the fragments of one message must be contiguous (each starts where the previous one ended). A fragment
 whose offset differs from the end of the previous fragment of its queue pair (or from 0 after a
-last-fragment-of-message) is still placed by its own offset, and sets ``ERROR.ORDER``.
+last-fragment-of-message) is still placed by its own offset, and sets ``ERROR.ORDER``. If that offset lies
+before the slot's window, the lane reads windows from 0 again, each counted in ``REFILLS``.
 
 After a fragment with the last-fragment-of-message flag, the lane drops the queue pair's window, so the
 next message reads window 0 again. A queue pair installed in the middle of a message (after an eviction or
 an invalidate) has no window either: its lane reads windows from 0 onwards, counting each in ``REFILLS``,
-until one covers the fragment's offset, and does not check ``ERROR.ORDER`` on that first fragment. The host may therefore rewrite a queue pair's list once it has seen the
-write responses of the previous message's last fragment (``STATUS.IDLE`` or its own completion tracking);
-a list rewritten while a message of that queue pair is in flight gives undefined placement for that
-message.
+until one covers the fragment's offset, and does not check ``ERROR.ORDER`` on that first fragment. The
+host may therefore rewrite a queue pair's list once it has seen the write responses of the previous
+message's last fragment (``STATUS.IDLE`` or its own completion tracking). A list rewritten while a
+message of that queue pair is in flight gives undefined placement for that message.
 
 Writes
 ~~~~~~
@@ -68,8 +71,9 @@ line: ``awsize`` = 5, ``awburst`` = INCR, and ``awaddr`` is aligned to 32 bytes.
 written in that line. No burst crosses a 4 KiB page or a segment boundary.
 
 Writes of one queue pair leave in message order on one write port, AW and W in the same order. Writes of
-different queue pairs may leave in any order. A queue pair is served by one lane while it is installed;
-lanes 0 and 1 write through ``axw0_`` and lanes 2 and 3 through ``axw1_``.
+different queue pairs may leave in any order. A queue pair is served by one lane while it is installed.
+Lanes 0 and 1 write through ``axw0_`` and lanes 2 and 3 through ``axw1_``. When a queue pair moves to
+another lane or write port, its writes leave after all of its earlier writes have left.
 
 Held partial lines
 ~~~~~~~~~~~~~~~~~~
@@ -87,29 +91,29 @@ and go out with it, with byte enables for exactly the held bytes and the new byt
 first byte does not fall in the held line (it starts a new segment elsewhere), the held line is written on
 its own, ahead of that fragment's writes. A line therefore waits for at most one following fragment, and
 bytes that were written once are never enabled again. Residue never holds bytes that memory lacks for
-longer than that, so a slot can be evicted whenever it is not busy.
+longer than that, so a slot can be reused whenever it is not busy.
 
 Latency
 ~~~~~~~
 
-From the clock edge that transfers a fragment's first ingress beat to the edge at which its first
-``awvalid`` and ``wvalid`` are high at a write port takes at most 20 cycles, when the queue pair is installed
-and its window holds the fragment's first byte, no other traffic competes, and the AXI write port is ready.
-This holds from any idle state, including with every clock gate closed. A fragment whose last line is held
-for the next one reaches memory with that fragment. The first fragment of each message, and a fragment that
-steps into a window not yet read, wait for that window's read from host memory and are not covered.
+From the clock edge that transfers a fragment's first ingress beat to the first edge by which both its first
+``awvalid`` and its first ``wvalid`` have been high at a write port takes at most 20 cycles, when the queue
+pair is installed and its window holds the fragment's first byte, no other traffic competes, and the AXI
+write port is ready. This holds from any idle state, including with every clock gate closed. A fragment
+whose last line is held for the next one reaches memory with that fragment. The first fragment of each
+message, and a fragment that steps into a window not yet read, wait for that window's read from host memory
+and are not covered.
 
 Throughput
 ~~~~~~~~~~
 
-A lane accepts one 256-bit beat per cycle and a new fragment every second cycle, when each fragment lies
-in one segment and one page. Each further piece costs the header path two cycles. A fragment takes as many
-cycles as it writes lines, at least two, rounded up to an even number, so a multi-beat fragment whose
-destination is not line-aligned costs one cycle more than its beats. The directory performs
-one lookup per cycle in each of its two banks (bank ``qpn[0]``), so four streams of distinct queue pairs
-are served at full rate when each cycle offers one even and one odd queue pair. Queue pairs that all fall
-in one bank are looked up at one per cycle in total, which gives each of four streams a fragment every
-fourth cycle. A stream that repeats the queue pair of its previous fragment needs no lookup.
+A lane accepts one 256-bit beat per cycle and a new fragment every second cycle, when each fragment lies in
+one segment and one page. Each further piece costs the header path two cycles. A fragment takes as many
+cycles as it writes lines, at least two, rounded up to an even number. The directory performs one lookup per
+cycle in each of its two banks (bank ``qpn[0]``), so four streams of distinct queue pairs are served at full
+rate when each cycle offers one even and one odd queue pair. Queue pairs that all fall in one bank are
+looked up at one per cycle in total, which gives each of four streams a fragment every fourth cycle. A
+stream that repeats the queue pair of its previous fragment needs no lookup.
 
 Top level ports
 ---------------
@@ -133,10 +137,12 @@ Port              Dir    Width Meaning
 ================= ====== ===== ==============================================================
 
 A fragment has ``ceil(L / 32)`` beats, the first one marked by ``ing_first``. Bytes of the last beat beyond
-the fragment are ignored. A beat with ``ing_first`` low arriving when no fragment is open is dropped. A
-beat with ``ing_first`` high while a fragment is open is taken as a payload beat of the open fragment and
-sets ``ERROR.INGRESS``. A fragment with ``L`` = 0 or ``L`` > 4,096 is dropped whole and sets
-``ERROR.INGRESS``. ``ing_ready`` may fall at any edge and is low while the core is in reset.
+the fragment are ignored. A beat with ``ing_first`` low arriving when no fragment is open is dropped and
+sets no error. A beat with ``ing_first`` high while a fragment is open is taken as a payload beat of the
+open fragment and sets ``ERROR.INGRESS``. A fragment with ``L`` = 0 or ``L`` > 4,096 is dropped and sets
+``ERROR.INGRESS``. Every later beat is dropped too, up to the next beat with ``ing_first`` high, which
+starts a new fragment. ``ing_ready`` may fall at any edge. Its behaviour in a core reset is given in
+Resets.
 
 AXI4 read port
 ~~~~~~~~~~~~~~
@@ -230,6 +236,9 @@ Port           Dir Width Meaning
 ``scan_out``   out 21    as ``scan_in``
 ============== === ===== =============================================================
 
+The periods in the table are the rated periods of functional mode, with no phase relation between the two
+clocks, and other periods are not rated. In scan shift both clocks run at 10 ns.
+
 Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, with the
 clocks running. At power-up you can assert both resets together and release them in either order. In
 functional mode ``scan_en`` and ``test_mode`` are 0.
@@ -244,33 +253,45 @@ writes. Counters wrap.
 ======= =============== ====== ======================================================= ===========
 Address Name            Access Fields                                                  Reset
 ======= =============== ====== ======================================================= ===========
-0x000   ``CTRL``        RW     bit 0 ``ENABLE``: streams are accepted only when 1      0x00000001
-0x004   ``SGL_BASE_LO`` RW     bits 31:0 of ``SGL_BASE``                               0x00000000
+0x000   ``CTRL``        RW     bit 0 ``ENABLE``: new fragments accepted only when 1    0x00000001
+0x004   ``SGL_BASE_LO`` RW     bits 31:0 of ``SGL_BASE``, which must be a multiple of  0x00000000
+                               64 bytes (``WINDOW_DEPTH`` x 16)
 0x008   ``SGL_BASE_HI`` RW     bits 63:32 of ``SGL_BASE``                              0x00000000
-0x00C   ``SGL_SHIFT``   RW     bits 5:0, 7 to 18; other values are taken as 18         0x0000000C
-0x010   ``INVALIDATE``  WO     bits 23:0 queue pair; reads 0                           
-0x014   ``STATUS``      RO     bit 0 ``IDLE``: no fragment, refill or write in flight  
+0x00C   ``SGL_SHIFT``   RW     bits 5:0, 7 to 18; other values are taken as 18 and     0x0000000C
+                               read back as written
+0x010   ``INVALIDATE``  WO     bits 23:0 queue pair; reads 0
+0x014   ``STATUS``      RO     bit 0 ``IDLE``: no fragment, refill or write in flight
 0x018   ``ERROR``       W1C    bit 0 ``READ``, 1 ``WRITE``, 2 ``INGRESS``, 3 ``LIST``,  0x00000000
                                4 ``ORDER``
-0x020   ``FRAGMENTS``   RO     fragments accepted                                      0
-0x024   ``WRITES``      RO     write bursts issued                                     0
+0x020   ``FRAGMENTS``   RO     fragments accepted, counted when the directory lookup   0
+                               of the first beat is made; a fragment dropped for its
+                               length is not counted
+0x024   ``WRITES``      RO     write bursts, counted at the AW handshake               0
 0x028   ``REFILLS``     RO     windows read                                            0
 0x02C   ``MISSES``      RO     directory misses                                        0
-0x030   ``EVICTIONS``   RO     installed queue pairs evicted                           0
+0x030   ``EVICTIONS``   RO     installed queue pairs evicted; an ``INVALIDATE`` is not 0
+                               counted
 ======= =============== ====== ======================================================= ===========
 
-Any other address completes with ``apb_pslverr`` and no effect. With ``ENABLE`` at 0, ``ing_ready`` stays
-low; fragments already accepted complete.
+Any other address completes with ``apb_pslverr`` and no effect. A write to ``SGL_BASE`` or ``SGL_SHIFT``
+while a message is in flight gives undefined placement for that message.
+
+With ``ENABLE`` at 0, no new fragment is accepted: a first beat waits with ``ing_ready`` low, and a fragment
+whose first beat was taken is taken whole and completes.
+
+``STATUS.IDLE`` is sampled once, when the core side takes the access. A fragment is in flight from the edge
+that takes its first beat, so a first beat that is offered and refused does not count. An event in the
+cycle in which a write to ``ERROR`` clears its bit leaves the bit set.
 
 A write to ``INVALIDATE`` removes the queue pair from the directory if it is installed. If its slot is
 idle, the entry is cleared at once and the slot freed. If fragments of it are already past the directory,
-the entry is marked draining: it gives no more hits, and every lookup that maps to it waits, as in rule 1
-of Directory and slots, until those fragments are done. The entry is then cleared and the slot freed, and
-the waiting lookups read the directory again. The next fragment of the invalidated queue pair therefore
-misses only after its older fragments are done, so its writes stay in order. An invalidate and a hardware
-install of the same directory entry are applied in the order in which the directory bank takes them. An
-install that is taken first is removed by the invalidate. An invalidate taken first finds nothing, and the
-install stands.
+the entry is marked draining: it gives no more hits, and every lookup that maps to it waits until those
+fragments are done. The entry is then cleared and the slot freed. The next fragment of the invalidated
+queue pair therefore misses only after its older fragments are done, so its writes stay in order. The
+access waits, with ``apb_pready`` low, while an entry that an earlier ``INVALIDATE`` marked draining still
+drains. An invalidate and a hardware install of the same directory entry are applied in the order in
+which the directory bank takes them. An install that is taken first is removed by the invalidate. An
+invalidate taken first finds nothing, and the install stands.
 
 Directory and slots
 -------------------
@@ -280,24 +301,29 @@ place traffic on chosen lanes.
 
 The directory holds 512 entries, banked on ``qpn[0]`` and direct mapped on ``qpn[8:1]``, each with the tag
 ``qpn[23:9]``, the lane and the slot. A fragment whose queue pair is installed (a hit) goes to that lane and
-slot. A slot is busy from the hit until its lane reports the fragment done. On a miss:
+slot. A slot is busy from the hit until the fragment is done, which is when its last write has left the
+write port or the fragment has been discarded. Misses of different streams are installed one at a time,
+the streams taken round-robin (from stream 1 after a core reset). On a miss:
 
-1. If the entry holds another queue pair whose slot is busy, the miss and every later lookup that maps to
-   this entry wait until that slot is no longer busy. Lookups of other entries go on.
+1. If the entry holds another queue pair whose slot is busy, that queue pair is evicted when the miss is
+   decided, and its slot is reserved. The miss is installed there once the slot is no longer busy. Until
+   then every later lookup that maps to this entry waits, and an ``INVALIDATE`` of the evicted queue pair
+   finds nothing. Lookups of other entries go on.
 2. If the entry holds another queue pair whose slot is idle, that queue pair is evicted and its slot is
    reused.
 3. Otherwise a free slot is taken, in the next lane after the lane of the previous install, round-robin,
    that has one. After a core reset the first install goes to lane 0. A lane's free slots are taken lowest
    number first.
-4. With no free slot anywhere, an idle installed slot is evicted, chosen round-robin over all lanes and
-   slots. With every slot busy, the miss waits until one is done.
+4. With no free slot anywhere, an idle installed slot is evicted, chosen round-robin in the order lane 0
+   slot 0 to lane 3 slot 63, from the slot after the previous victim of this rule (from lane 0 slot 0
+   after a core reset). With every slot busy, the miss waits until one is done.
 
-A lookup that waits under rule 1 or rule 4 reads the directory again once the slot that it waits for
-is no longer busy, and a hit on an entry for which a miss is waiting also waits, so fragments of one entry
-keep their order. A lookup that has read an entry sees every write to that entry made before it compares.
-A miss never waits for a later fragment. Each install counts in ``MISSES``, each eviction in
-``EVICTIONS``. The directory row's remaining 11 bits are written as zero. A slot's window number is kept
-in its lane, because the lane is where windows advance, so a window step costs the directory nothing.
+A miss that waits under rule 4 reads the directory again once a slot is done, and a hit on an entry for
+which a miss is waiting also waits, so fragments of one entry keep their order. A lookup that has read an
+entry sees every write to that entry made before it compares. A miss never waits for a later fragment.
+Each install counts in ``MISSES``, each eviction in ``EVICTIONS`` when it is decided. The directory row's
+remaining 11 bits are written as zero. A slot's window number is kept in its lane, because the lane is
+where windows advance, so a window step costs the directory nothing.
 
 Resets
 ------
@@ -307,19 +333,22 @@ Event                   Outcome
 ======================= ================================================================================
 ``rst_n`` low alone     Everything in ``clk`` resets: registers return to their reset values, the
                         directory is empty, all slots free, in-flight fragments are lost, counters clear.
-                        ``ing_ready`` is low during the reset and for up to 8 cycles after it. Both AXI
-                        ports return to idle with no request outstanding, because ``rst_n`` is also their
-                        interface reset on the host fabric side. After the reset each stream drops beats
-                        until its next ``ing_first`` beat. APB accesses during the core reset complete with
-                        ``apb_pslverr`` and have no effect. The APB side sees the core reset through a
-                        synchronizer, so this also holds for an access that starts up to 3 ``pclk`` cycles
-                        after ``rst_n`` rises. Traffic on ``pclk`` is unaffected.
-``presetn`` low alone   The APB slave returns to idle. An access in flight is abandoned: a write may or may
-                        not have taken effect. Registers and traffic are unaffected. The next access waits
-                        until the previous request's acknowledge has fallen, then completes normally.
-                        While ``presetn`` is low, as seen through its own synchronizer in ``clk``, the core
-                        side of the APB crossing takes no new request, because the APB side's request has
-                        no defined value until its reset has acted.
+                        ``ing_ready`` falls within 3 cycles after ``rst_n`` falls, and beats taken before
+                        it falls are lost. It stays low for the rest of the reset and up to 8 cycles after
+                        it. Both AXI ports return to idle with no request outstanding, because ``rst_n`` is
+                        also their interface reset on the host fabric side. After the reset each stream
+                        drops beats until its next ``ing_first`` beat. APB accesses during the core reset
+                        complete with ``apb_pslverr`` and have no effect. The APB side sees the core reset
+                        through a synchronizer, so an access that starts up to 3 ``pclk`` cycles after
+                        ``rst_n`` rises may also complete with ``apb_pslverr`` and no effect. Traffic on
+                        ``pclk`` is unaffected.
+``presetn`` low alone   The APB slave returns to idle. An access in flight is abandoned: a write, an
+                        ``INVALIDATE`` included, may or may not take effect. Traffic goes on, and registers
+                        are otherwise unaffected. The next access waits until the core side has finished
+                        the previous request, then completes normally. While ``presetn`` is low, as seen
+                        through its own synchronizer in ``clk``, the core side of the APB crossing takes no
+                        new request, because the APB side's request has no defined value until its reset
+                        has acted.
 ======================= ================================================================================
 
 Lane partition ports
