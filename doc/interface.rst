@@ -336,7 +336,9 @@ Event                   Outcome
                         ``ing_ready`` falls within 3 cycles after ``rst_n`` falls, and beats taken before
                         it falls are lost. It stays low for the rest of the reset and up to 8 cycles after
                         it. Both AXI ports return to idle with no request outstanding, because ``rst_n`` is
-                        also their interface reset on the host fabric side. After the reset each stream
+                        also their interface reset on the host fabric side: ``axr_arvalid``,
+                        ``axw*_awvalid`` and ``axw*_wvalid`` are low while ``rst_n`` is low, from the
+                        moment it falls. After the reset each stream
                         drops beats until its next ``ing_first`` beat. APB accesses during the core reset
                         complete with ``apb_pslverr`` and have no effect. The APB side sees the core reset
                         through a synchronizer, so an access that starts up to 3 ``pclk`` cycles after
@@ -417,6 +419,8 @@ Port                  Dir Width Meaning
 ``w_strobe``          out 32
 ``w_last``            out 1
 ``w_credit``          in  1
+``w_left``            in  1     one of the lane's bursts has left the write port, its address
+                                and last beat both
 ===================== === ===== ============================================================
 
 Status (lane to top)
@@ -425,9 +429,11 @@ Status (lane to top)
 =================== === ===== ==========================================================================
 Port                Dir Width Meaning
 =================== === ===== ==========================================================================
-``done_valid``      out 1     a fragment has left the lane (its last write, or discarded)
+``done_valid``      out 1     a fragment is done: every burst up to its last write has left the
+                                write port (``w_left``), or it was discarded
 ``done_slot``       out 6
-``lane_idle``       out 1     no fragment, beat, window request or write in the lane
+``lane_idle``       out 1     no fragment, beat, window request or write in the lane, and none
+                                of its bursts waits in the write port
 ``error_list``      out 1     pulse: ``ERROR.LIST`` event
 ``error_order``     out 1     pulse: ``ERROR.ORDER`` event
 =================== === ===== ==========================================================================
