@@ -47,8 +47,8 @@ Findings of the first reading
      - A fragment of queue pair a waiting in the crossbar behind a 4,096-byte fragment found its slot
        evicted and refilled for queue pair b, and was placed through b's scatter list.
      - serious
-     - A slot is busy from its registered directory hit until the lane reports the fragment done, and
-       only a slot that is not busy is evicted.
+     - A slot is busy from its registered directory hit until the fragment is done (its writes have left
+       the write port, or it was discarded), and only a slot that is not busy is evicted.
      - ``model/ownership.m`` (a fragment waiting in the crossbar), ``+test=evict`` (more than 256 active
        queue pairs)
      - passes: model and ``+test=evict``
@@ -205,8 +205,9 @@ A second reading of the plan, after the fixes above, found five further cases.
        back-to-back fragments of A on stream 0 kept A's slot busy, stalling the bank's other lookups as
        well.
      - serious
-     - The miss and every later lookup of that entry, A's included, wait until the busy slot is done.
-       Lookups of other entries go on.
+     - The miss evicts A when it is decided and reserves A's slot; it is installed there once the slot
+       is no longer busy, and every later lookup of that entry, A's included, waits until then. Lookups of
+       other entries go on.
      - ``model/ownership.m``, ``+test=evict``
      - passes: model and ``+test=evict``
    * - DR-20

@@ -41,7 +41,8 @@ Top unit               Function
 ``rsp_slot_alloc``     free and busy slot vectors per lane in flip-flops, installs and evictions
 ``rsp_refill``         AXI4 read master and the 64x256 staging SRAM, delivers windows to the lanes
 ``rsp_xbar``           4x4 crossbar of fragment beats, round-robin per lane, whole fragments
-``rsp_write_arb`` x2   two lanes onto one AXI4 write port, whole bursts, counts write responses
+``rsp_write_arb`` x2   two lanes onto one AXI4 write port, whole bursts, counts write responses, tells each
+                       lane when its bursts have left the port
 ``rsp_apb_regs``       APB slave on ``pclk`` and the register bank behind a four-phase crossing
 ``rsp_clock_ctrl``     root clock gates, their enable flip-flops and idle detection
 ``rsp_reset_sync``     reset synchronizers of both domains and the per-lane reset registers
@@ -59,7 +60,8 @@ Lane unit              Function
                        written and which are held
 ``rsp_lane_align``     byte rotation over 256 bits and byte enables
 ``rsp_lane_residue``   residue SRAM, residue-valid flip-flops and the merge forwarding
-``rsp_lane_writer``    AXI bursts of at most 16 beats and the write buffer
+``rsp_lane_writer``    AXI bursts of at most 16 beats and the write buffer; reports a fragment done once its
+                       bursts have left the write port
 ``rsp_lane_refill``    writes refill entries into the address SRAMs and builds the lengths row
 ====================== ================================================================================
 
@@ -180,7 +182,7 @@ window          11   window number held by the slot
 
 The bank is ``qpn[0]`` and the row is ``qpn[8:1]``.
 
-The lane boundary carries six kinds of message. The lane registers every message at its pins, inputs and
+The lane boundary carries seven kinds of message. The lane registers every message at its pins, inputs and
 outputs alike, and each buffer covers the round trip of a message and its returning credit, so the
 two-cycle cadence holds across the boundary. The port names are in `Valaam-RSP interfaces`_, section Lane partition ports.
 
@@ -194,6 +196,7 @@ refill entry     top to lane slot, index, address, length, last of window       
 write address    lane to top address, beats                                        68   4 credits
 write data       lane to top data, strobe, last                                    289  8 credits
 status           lane to top done slot, lane idle, error pulses                    9    none
+write left       top to lane a burst's address and last beat have left the port    0    none
 ================ =========== ===================================================== ==== ====================
 
 The widths leave out each message's valid bit.
@@ -273,8 +276,8 @@ Latency
 ~~~~~~~
 
 The specification's limit is 20 cycles from a fragment's first ingress beat to its first AW and W beat,
-with no contention. The count is taken from the edge that transfers the ingress beat to the edge at which
-``awvalid`` and ``wvalid`` are high at the write port.
+with no contention. The count is taken from the edge that transfers the ingress beat to the first edge by which
+both ``awvalid`` and ``wvalid`` have been high at the write port.
 
 =============================================== ======
 Case                                            Cycles
@@ -440,11 +443,14 @@ given in `Valaam-RSP interfaces`_, section Resets, and the plan keeps to the fol
 Reset               Plan
 =================== =======================================================================================
 ``rst_n`` alone     resets the core, the lanes and both AXI ports, which take ``rst_n`` as their interface
-                    reset together with the host fabric. ``ing_ready`` is low, and after the reset each
-                    stream drops beats until the next first beat. The directory valid bits are flip-flops
+                    reset together with the host fabric; each AXI request valid leaves through a gate of
+                    the ``rst_n`` pin, so it is low from the moment the pin falls. ``ing_ready`` falls
+                    within 3 cycles, through the reset synchronizer, and after the reset each stream drops
+                    beats until the next first beat. The directory valid bits are flip-flops
                     and are cleared. APB accesses to core registers complete with ``apb_pslverr``.
 ``presetn`` alone   resets the APB slave and leaves traffic running. The crossing is four-phase, so the next
-                    request waits until the previous acknowledge has fallen. A third synchronizer carries
+                    request waits until the core side has finished the previous one; an ``INVALIDATE`` cut
+                    by the reset still runs and answers no request. A third synchronizer carries
                     ``presetn`` into ``clk`` and keeps the core side of the crossing from taking a request
                     until the APB side has been reset, so the resets may end in either order.
 =================== =======================================================================================
