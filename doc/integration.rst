@@ -59,8 +59,9 @@ Reset        Notes
 ============ ===================================================================================
 ``rst_n``    active low, may be asserted asynchronously and is synchronized into ``clk``. It is
              also the interface reset of the AXI read port and both AXI write ports, so the host
-             fabric must reset its side of those ports with the same signal. Hold it low for at
-             least 16 ``clk`` cycles with the clock running.
+             fabric must reset its side of those ports with the same signal; the request valids of
+             those ports pass through a gate of the pin and are low while it is low. Hold it low for
+             at least 16 ``clk`` cycles with the clock running.
 ``presetn``  active low, synchronized into ``pclk``, and into ``clk`` for the core side of the APB
              crossing. Hold it low for at least 4 ``pclk`` cycles with the clock running.
 ============ ===================================================================================
@@ -68,7 +69,8 @@ Reset        Notes
 You can apply each reset alone. At power-up, assert both and release them in either order. A core reset loses the fragments in flight and empties the directory,
 and the streams then drop beats until their next first beat. An APB reset leaves traffic running. The
 full outcome of each is given in `Valaam-RSP interfaces`_, section Resets. No port accepts a transfer
-while the logic behind it is in reset.
+while the logic behind it is in reset, as the synchronized reset holds it: ``ing_ready`` falls within 3
+``clk`` cycles after ``rst_n`` falls, and beats taken before then are lost with the reset.
 
 Scan and modes
 --------------
