@@ -86,7 +86,13 @@ module rsp_lane_inbound
   logic [3:0]              beat_count_q;
   logic [3:0]              beat_count_arrived;
   logic [3:0]              credit_granted;
-  logic [3:0]              live_count;
+  logic [4:0]              table_claim;
+  logic [4:0]              claim_base;
+  logic                    fragment_continues;
+  logic                    beat_owed;
+  logic                    beat_owed_now;
+  logic                    table_room;
+  logic                    table_room_retired;
   logic                    credit_give;
 
   // fragment table
@@ -204,20 +210,51 @@ module rsp_lane_inbound
     end
   end
 
-  // count the fragments in the table
-  always_comb begin
-    live_count = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      live_count = live_count + 4'(table_live[entry]);
+  // note a beat owed by the fragment being received
+  // The crossbar passes a fragment's beats to its lane with no other beat between them, and the
+  // ingress marks only a fragment's opening beat as first, so the beat after a first beat of more
+  // than 32 bytes never takes a table entry. Any later beats count as if they could open one.
+  assign fragment_continues = pin_length > 13'd32;
+  assign beat_owed_now = (pin_valid && pin_first) ? fragment_continues : beat_owed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_owed <= 1'b0;
+    end else if (pin_valid) begin
+      beat_owed <= pin_first & fragment_continues;
+    end
+  end
+
+  // count live table entries plus credits granted
+  // The retire comes late, so it selects among counts prepared from the registers.
+  assign claim_base = table_claim - 5'(pin_valid & ~pin_first);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_claim <= 5'(DEPTH);
+    end else begin
+      case ({credit_give, fragment_retire})
+        2'b10: table_claim <= claim_base + 5'd1;
+        2'b01: table_claim <= claim_base - 5'd1;
+        default: table_claim <= claim_base;
+      endcase
     end
   end
 
   // The store holds more beats than the sender has credits, so a credit goes back as soon as the
-  // store and the fragment table have room for every beat that the sender may still send. Beats
-  // then wait here while the next fragment's header passes the lookup stages. The count of
-  // credits granted includes the beat in the pin register, and the late pop is left out.
+  // store has room for every beat that the sender may still send. Beats then wait here while the
+  // next fragment's header passes the lookup stages. The count of credits granted includes the beat
+  // in the pin register, and the late pop is left out.
+  // The table needs an entry for every granted beat that may open a fragment, which is every one
+  // but an owed beat. Live entries plus those beats never exceed DEPTH, so the table never
+  // overflows: a credit goes back only if its beat still fits, an arriving beat moves from granted
+  // to live or settles the owed beat, and a retire frees its entry at this edge, before any beat
+  // sent for a credit given now can arrive.
+  assign table_room = table_claim < 5'(DEPTH) + 5'(beat_owed_now);
+  assign table_room_retired = table_claim == 5'(DEPTH) + 5'(beat_owed_now);
   assign credit_give = (5'(credit_granted) + 5'(beat_count_q) < 5'(BEAT_DEPTH))
-                     & (5'(credit_granted) + 5'(live_count) < 5'(DEPTH));
+                     & (credit_granted < 4'(DEPTH))
+                     & (table_room | (fragment_retire & table_room_retired));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
