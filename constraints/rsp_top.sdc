@@ -90,6 +90,10 @@ set_input_delay {*}$management -min 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
 # The core reset's synchronizer takes any arrival, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
+# The AXI request valids leave through a gate of the rst_n pin, so that they fall with it. The bound is the
+# one period and the valid port's 455 ps budget, so that, with the pin taken to arrive at the mean clock
+# arrival like every port, each valid is low at its port within one period of the clk edge at the root.
+set_max_delay -ignore_clock_latency 1364 -from [get_ports rst_n] -to [get_ports {axr_arvalid axw0_awvalid axw0_wvalid axw1_awvalid axw1_wvalid}]
 # The APB reset is asynchronous at the pin and enters through a reset synchronizer, so its wire is bounded to one APB cycle.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 # The APB reset's synchronizer takes any arrival, so it has no hold check.
