@@ -260,6 +260,10 @@ module rsp_tb;
     byte unsigned    final_image [longint unsigned];
     expected_byte_t  expected [longint unsigned][$];
     int              pending_bytes = 0;
+    int              pending_keys [int][longint unsigned];
+    longint unsigned edge_key [int];
+    int              edge_port [int];
+    int              superseded_bytes = 0;
     longint unsigned last_sequence [int];
     int              last_port [int];
 
@@ -301,6 +305,8 @@ module rsp_tb;
     int              response_latency_min = 2;
     int              response_latency_spread = 0;
     bit              read_interleave = 1'b0;
+    bit              write_hold [PORTS] = '{1'b0, 1'b0};
+    bit              read_hold = 1'b0;
 
     // measurement state
     bit              measuring = 1'b0;
@@ -528,6 +534,7 @@ module rsp_tb;
         expected[placements[i].address].push_back(item);
         final_image[placements[i].address] = item.data;
         pending_bytes++;
+        add_pending_key(item.qpn, item.order_key);
         fragment.bytes_expected++;
       end
     endfunction
@@ -535,12 +542,76 @@ module rsp_tb;
     // ---------------------------------------------------------------
     // write checking
 
+    // count a byte of a queue pair that is still owed
+    function void add_pending_key(int qpn, longint unsigned key);
+      if (pending_keys.exists(qpn) && pending_keys[qpn].exists(key))
+        pending_keys[qpn][key]++;
+      else
+        pending_keys[qpn][key] = 1;
+    endfunction
+
+    function void take_pending_key(int qpn, longint unsigned key);
+      if (!pending_keys.exists(qpn) || !pending_keys[qpn].exists(key))
+        return;
+      pending_keys[qpn][key]--;
+      if (pending_keys[qpn][key] <= 0)
+        pending_keys[qpn].delete(key);
+    endfunction
+
+    // Segments of one list may overlap in host memory, and a later byte of the same message then wins
+    // at an address. Where a held line is merged with the next fragment's first line, the earlier bytes
+    // at such an address are never written, so the written value may skip them.
+    function void drop_superseded(longint unsigned address, byte unsigned value);
+      expected_byte_t front;
+      int             match;
+      front = expected[address][0];
+      if (value == front.data)
+        return;
+      match = -1;
+      for (int k = 1; k < expected[address].size(); k++) begin
+        if (expected[address][k].qpn != front.qpn || (expected[address][k].order_key >> 32) != (front.order_key >> 32))
+          break;
+        if (expected[address][k].data == value) begin
+          match = k;
+          break;
+        end
+      end
+      for (int k = 0; k < match; k++) begin
+        expected_byte_t item;
+        item = expected[address].pop_front();
+        pending_bytes--;
+        take_pending_key(item.qpn, item.order_key);
+        fragments[item.fragment].bytes_written++;
+        superseded_bytes++;
+      end
+    endfunction
+
+    // Writes of one queue pair leave in message order on every port and lane together: no byte may
+    // leave while an earlier byte of its queue pair is still owed.
+    function void check_queue_pair_order();
+      foreach (edge_key[q]) begin
+        longint unsigned oldest;
+        if (!pending_keys.exists(q))
+          continue;
+        if (pending_keys[q].num() == 0)
+          continue;
+        void'(pending_keys[q].first(oldest));
+        if (oldest < edge_key[q])
+          fail($sformatf("qpn 0x%0h: message %0d byte %0d left on port %0d while message %0d byte %0d is still owed", q,
+                         edge_key[q] >> 32, edge_key[q] & 64'hFFFF_FFFF, edge_port[q], oldest >> 32,
+                         oldest & 64'hFFFF_FFFF));
+      end
+      edge_key.delete();
+      edge_port.delete();
+    endfunction
+
     function void check_write_beat(int port, inout write_address_t burst, input write_beat_t beat);
       longint unsigned line;
       longint          written_at;
       int              beat_qpn;
       longint unsigned beat_start;
       int              beat_bytes;
+      int              newest;
       beat_qpn = -1;
       beat_start = 0;
       beat_bytes = 0;
@@ -549,6 +620,14 @@ module rsp_tb;
       if (beat.last != (burst.done == burst.beats - 1))
         fail($sformatf("port %0d burst at 0x%0h: wlast %0d on beat %0d of %0d", port, burst.address, beat.last,
                        burst.done + 1, burst.beats));
+      // Bytes held from an earlier fragment ride in the first line of the next one, and may lie in
+      // another segment, so the segment check takes only the newest fragment's bytes of that line.
+      newest = -1;
+      for (int b = 0; b < 32; b++) begin
+        if (beat.strobe[b] && expected.exists(line + b) && expected[line + b].size() > 0 &&
+            expected[line + b][0].fragment > newest)
+          newest = expected[line + b][0].fragment;
+      end
       for (int b = 0; b < 32; b++) begin
         longint unsigned address;
         expected_byte_t  item;
@@ -563,8 +642,14 @@ module rsp_tb;
           host_memory[address] = value;
           continue;
         end
+        drop_superseded(address, value);
         item = expected[address].pop_front();
         pending_bytes--;
+        take_pending_key(item.qpn, item.order_key);
+        if (!edge_key.exists(item.qpn) || item.order_key > edge_key[item.qpn]) begin
+          edge_key[item.qpn] = item.order_key;
+          edge_port[item.qpn] = port;
+        end
         host_memory[address] = value;
         if (beat_qpn < 0) begin
           beat_qpn = item.qpn;
@@ -574,7 +659,9 @@ module rsp_tb;
         if (value != item.data)
           fail($sformatf("byte 0x%0h of fragment %0d (qpn 0x%0h): wrote 0x%02h, expected 0x%02h", address, item.fragment,
                          item.qpn, value, item.data));
-        if (!burst.segment_known) begin
+        if (burst.done == 0 && item.fragment < newest) begin
+          // held byte of the previous fragment
+        end else if (!burst.segment_known) begin
           burst.segment_known = 1'b1;
           burst.segment = item.segment;
         end else if (burst.segment != item.segment) begin
@@ -799,6 +886,8 @@ module rsp_tb;
         end
       end
 
+      check_queue_pair_order();
+
       // read requests
       if (bus.axr_arvalid === 1'b1) begin
         if (ar_was_waiting && bus.axr_araddr !== ar_held_address)
@@ -925,8 +1014,8 @@ module rsp_tb;
 
       // write port readiness and responses
       for (int p = 0; p < PORTS; p++) begin
-        bus.aw_ready[p] = !chance(aw_stall_pct);
-        bus.w_ready[p] = !chance(w_stall_pct);
+        bus.aw_ready[p] = !chance(aw_stall_pct) && !write_hold[p];
+        bus.w_ready[p] = !chance(w_stall_pct) && !write_hold[p];
         bus.b_valid[p] = 1'b0;
         if (response_queue[p].size() > 0 && response_queue[p][0].due <= tick) begin
           bus.b_valid[p] = 1'b1;
@@ -936,7 +1025,7 @@ module rsp_tb;
       end
 
       // read data, whole bursts or interleaved by beat
-      bus.axr_arready = !chance(ar_stall_pct);
+      bus.axr_arready = !chance(ar_stall_pct) && !read_hold;
       bus.axr_rvalid = 1'b0;
       if (current_read < 0) begin
         int eligible [$];
@@ -1094,6 +1183,8 @@ module rsp_tb;
         end
       end
       expected.delete();
+      pending_keys.delete();
+      edge_key.delete();
       last_sequence.delete();
       last_port.delete();
       next_offset.delete();
