@@ -43,6 +43,7 @@ module rsp_tb;
     longint          last_write = -1;
     int              bytes_expected = 0;
     int              bytes_written = 0;
+    int              lane = -1;
   endclass
 
   // one ingress beat waiting to be offered
@@ -105,6 +106,9 @@ module rsp_tb;
   logic [51:0]   pin_length = '0;
   logic [3:0]    pin_last_frag = '0;
 
+  // core reset as the design sees it
+  logic          pin_rst_n = 1'b0;
+
   // APB pins as the design sees them
   logic          pin_presetn = 1'b0;
   logic          pin_psel = 1'b0;
@@ -115,7 +119,7 @@ module rsp_tb;
 
   rsp_top dut (
     .clk            (bus.clk),
-    .rst_n          (bus.rst_n),
+    .rst_n          (pin_rst_n),
     .pclk           (bus.pclk),
     .presetn        (pin_presetn),
     .scan_en        (1'b0),
@@ -232,6 +236,14 @@ module rsp_tb;
     pin_pwdata = bus.apb_pwdata;
   end
 
+  // Copy rst_n at a delay after each rising clk edge that the class chooses, a quarter period unless a
+  // case moves the fall inside a cycle. The AXI valids must fall with rst_n within the cycle, and with
+  // rst_n taken straight from the interface that also carries them Verilator did not converge.
+  always @(posedge bus.clk) begin
+    #(bus.reset_delay);
+    pin_rst_n = bus.rst_n;
+  end
+
   // bench state and sequences
   class rsp_bench;
 
@@ -243,6 +255,7 @@ module rsp_tb;
     longint          cycle = 0;
     longint          watchdog_cycles = 400000;
     int              failures = 0;
+    int              case_failures = 0;
     string           first_failure = "";
     bit              finished = 1'b0;
 
@@ -264,6 +277,8 @@ module rsp_tb;
     longint unsigned edge_key [int];
     int              edge_port [int];
     int              superseded_bytes = 0;
+    int              next_install_lane = 0;
+    int              spare_count = 0;
     longint unsigned last_sequence [int];
     int              last_port [int];
 
@@ -323,12 +338,13 @@ module rsp_tb;
     bit              trace = 1'b0;
     realtime         edge_time = 0;
 
-    // report a failed check
-    function void fail(string message);
+    // Report a failed check. A stop (no progress, no answer) is always shown, even past the limit.
+    function void fail(string message, bit always_show = 1'b0);
       failures++;
+      case_failures++;
       if (first_failure == "")
         first_failure = message;
-      if (failures <= MAX_FAILURES_SHOWN)
+      if (failures <= MAX_FAILURES_SHOWN || case_failures <= 2 || always_show)
         $display("CHECK FAIL at cycle %0d: %s", cycle, message);
     endfunction
 
@@ -656,9 +672,22 @@ module rsp_tb;
           beat_start = address;
         end
         beat_bytes++;
-        if (value != item.data)
-          fail($sformatf("byte 0x%0h of fragment %0d (qpn 0x%0h): wrote 0x%02h, expected 0x%02h", address, item.fragment,
-                         item.qpn, value, item.data));
+        if (value != item.data) begin
+          int later;
+          later = -1;
+          foreach (expected[address][k]) begin
+            if (later < 0 && expected[address][k].qpn == item.qpn && expected[address][k].data == value)
+              later = k;
+          end
+          if (later >= 0)
+            fail($sformatf("qpn 0x%0h: byte 0x%0h took message %0d byte %0d on port %0d while message %0d byte %0d is still owed there",
+                           item.qpn, address, expected[address][later].order_key >> 32,
+                           expected[address][later].order_key & 64'hFFFF_FFFF, port, item.order_key >> 32,
+                           item.order_key & 64'hFFFF_FFFF));
+          else
+            fail($sformatf("byte 0x%0h of fragment %0d (qpn 0x%0h): wrote 0x%02h, expected 0x%02h", address, item.fragment,
+                           item.qpn, value, item.data));
+        end
         if (burst.done == 0 && item.fragment < newest) begin
           // held byte of the previous fragment
         end else if (!burst.segment_known) begin
@@ -673,6 +702,7 @@ module rsp_tb;
         last_port[item.qpn] = port;
         last_sequence[item.qpn] = item.order_key;
         lane_of_qpn[item.qpn] = burst.id;
+        fragments[item.fragment].lane = burst.id;
         fragments[item.fragment].bytes_written++;
         if (fragments[item.fragment].first_write < 0)
           fragments[item.fragment].first_write = written_at;
@@ -1080,7 +1110,7 @@ module rsp_tb;
           break;
         waits++;
         if (waits > 400) begin
-          fail($sformatf("APB access to 0x%03h never completed", address));
+          fail($sformatf("APB access to 0x%03h never completed", address), 1'b1);
           finish_run();
         end
       end
@@ -1283,7 +1313,7 @@ module rsp_tb;
           for (int s = 0; s < STREAMS; s++)
             queued += stream_queue[s].size();
           fail($sformatf("%s: no progress after %0d cycles (%0d beats not taken, %0d bytes not written)", label, limit,
-                         queued, pending_bytes));
+                         queued, pending_bytes), 1'b1);
           report_missing(label);
           report_registers();
           finish_run();
@@ -1664,7 +1694,11 @@ module rsp_tb;
       $display("FIGURE repeat_rate_pct %0d", worst);
       if (worst < 100)
         fail($sformatf("repeated queue pairs ran at %0d%% of one fragment per two cycles", worst));
-      check_registers(32, 0);
+
+      // two-beat fragments of one queue pair
+      two_beat_rates(worst);
+      $display("FIGURE two_beat_rate_pct %0d", worst);
+      check_registers(36, 0);
     endtask
 
     // core reset alone in mid-traffic
@@ -1769,6 +1803,9 @@ module rsp_tb;
       // read back to back, while the read's acknowledge is still seen.
       for (int trial = 0; trial < 2; trial++)
         apb_write_at_core_reset(trial == 1);
+
+      // core resets that start inside a cycle with AXI requests waiting
+      axi_valids_in_reset();
     endtask
 
     // an APB write whose setup phase starts as rst_n falls, alone or back to back after a read
@@ -1923,6 +1960,10 @@ module rsp_tb;
       apb_check(REG_CTRL, 1, "CTRL after the APB reset");
       drain("traffic across the APB reset");
       check_registers(8, 0);
+
+      // APB reset over an INVALIDATE that waits
+      apb_reset_over_invalidate();
+      check_registers(-1, 0);
     endtask
 
     // window refills
@@ -2275,6 +2316,13 @@ module rsp_tb;
       if (misses - value != 256)
         fail($sformatf("MISSES %0d and EVICTIONS %0d leave %0d queue pairs installed, 256 slots are full", misses,
                        value, misses - value));
+
+      // a queue pair that moves while its older writes wait on the write port, then a miss that waits
+      // behind its entry's busy holder
+      move_after_invalidate();
+      move_by_rule_4();
+      miss_behind_busy_entry();
+      check_registers(-1, -1);
     endtask
 
     // held lines, residue and host changes
@@ -2345,7 +2393,10 @@ module rsp_tb;
       drain("second message on the line");
       if (host_read(line + 5) != 8'hA5)
         fail("a byte that the host changed between two messages was written again");
-      check_registers(9, 0);
+
+      // held line merged over overlapping segments
+      overlapping_segments();
+      check_registers(11, 0);
     endtask
 
     // Send single bytes back to back to each queue pair on its own stream, and count the write beats
@@ -2601,6 +2652,11 @@ module rsp_tb;
       for (int n = 0; n < 40; n++)
         void'(send(n % 4, qpns[n % 8], random_range(1, 300), 1'b0, random_range(1, 3)));
       drain("after the errors");
+
+      // INVALIDATE while another entry drains, and ENABLE at 0 inside a fragment
+      invalidate_while_draining();
+      check_registers(-1, 0, 1'b0);
+      enable_off_in_fragment();
       check_registers(-1, 0, 1'b0);
     endtask
 
@@ -2660,6 +2716,590 @@ module rsp_tb;
     endtask
 
     // ---------------------------------------------------------------
+    // directed cases
+
+    // name a directed case in the log, so that its first failures are shown
+    function void begin_case(string name);
+      case_failures = 0;
+      $display("[%0d] case %s", cycle, name);
+    endfunction
+
+    // start again from both resets, so that installs go round-robin from lane 0
+    task restart();
+      for (int p = 0; p < PORTS; p++)
+        write_hold[p] = 1'b0;
+      read_hold = 1'b0;
+      clear_core_state();
+      bring_up(1'b1);
+      next_install_lane = 0;
+    endtask
+
+    // install a queue pair with a one-byte message and note where the round robin points next
+    task install_one(int qpn, int stream);
+      void'(send(stream, qpn, 1, 1'b1, 1));
+      drain("install");
+      next_install_lane = (lane_of_qpn[qpn] + 1) % 4;
+    endtask
+
+    // Install spare queue pairs until the next install goes to a given lane. A lane of -1 means that
+    // the round robin is not known, so at least one spare goes first.
+    task aim_install(int lane, int stream);
+      while (next_install_lane != lane) begin
+        int q;
+        q = 24'h0E_0060 + spare_count;
+        spare_count++;
+        single_segment_list(q, region(q) + 32 * random_range(0, 15), 1 << 12);
+        install_one(q, stream);
+      end
+    endtask
+
+    // wait for a condition on the ports, or fail
+    task wait_for_valid(string what, int limit);
+      int waited;
+      waited = 0;
+      forever begin
+        @(posedge bus.clk);
+        waited++;
+        if (what == "aw" && (bus.aw_valid[0] === 1'b1 || bus.aw_valid[1] === 1'b1))
+          break;
+        if (what == "ar" && bus.axr_arvalid === 1'b1)
+          break;
+        if (waited > limit) begin
+          fail($sformatf("bench error: no %s request within %0d cycles", what, limit));
+          finish_run();
+        end
+      end
+    endtask
+
+    // drain, and on a time-out report and forget what is still owed so that the run goes on
+    task settle(string label, int limit);
+      int idle;
+      int waited;
+      idle = 0;
+      waited = 0;
+      while (idle < 8) begin
+        @(posedge bus.clk);
+        waited++;
+        idle = engine_quiet() ? idle + 1 : 0;
+        if (waited > limit) begin
+          fail($sformatf("%s: %0d bytes not written after %0d cycles", label, pending_bytes, limit), 1'b1);
+          report_missing(label);
+          foreach (expected[a]) begin
+            if (expected[a].size() > 0) begin
+              if (host_memory.exists(a))
+                final_image[a] = host_memory[a];
+              else
+                final_image.delete(a);
+            end
+          end
+          expected.delete();
+          pending_keys.delete();
+          pending_bytes = 0;
+          break;
+        end
+      end
+    endtask
+
+    // Two-beat fragments, each queue pair contiguous from a line-aligned destination in one 4 MiB
+    // segment with its window loaded, rated against the cycles that the specification gives each
+    // fragment: its lines, at least two, rounded up to an even number.
+    task two_beat_rates(output int worst);
+      int lengths [4] = '{64, 33, 40, 48};
+      int counts [4] = '{120, 40, 40, 40};
+      begin_case("two_beat_rate");
+      worst = 1000;
+      foreach (lengths[k]) begin
+        int q;
+        longint allowed;
+        longint span;
+        int rate;
+        q = 24'h02_0100 + k;
+        single_segment_list(q, region(q), 4 << 20);
+        void'(send(0, q, 64, 1'b0, 1));
+        drain("two-beat queue pair installed");
+        start_measure();
+        allowed = 0;
+        for (int n = 0; n < counts[k]; n++) begin
+          int lines;
+          int cycles;
+          int start;
+          start = (64 + n * lengths[k]) % 32;
+          lines = (start + lengths[k] + 31) / 32;
+          cycles = lines < 2 ? 2 : lines;
+          cycles = (cycles + 1) / 2 * 2;
+          if (n < counts[k] - 1)
+            allowed += cycles;
+          void'(send(0, q, lengths[k], 1'b0, 1));
+        end
+        drain("two-beat fragments");
+        measuring = 1'b0;
+        span = first_beat_edges[0][first_beat_edges[0].size() - 1] - first_beat_edges[0][0];
+        rate = int'(100 * allowed / span);
+        $display("two-beat rate: %0d fragments of %0d bytes in lane %0d, first beats %0d cycles apart in all, %0d%% of the specification's %0d",
+                 counts[k], lengths[k], lane_of_qpn[q], span, rate, allowed);
+        if (rate < 100)
+          fail($sformatf("two-beat rate: %0d-byte fragments took %0d cycles where the specification gives %0d (%0d%%)",
+                         lengths[k], span, allowed, rate));
+        worst = rate < worst ? rate : worst;
+      end
+    endtask
+
+    // A core reset that starts inside a cycle, with a burst waiting on a write port and a window read
+    // waiting on the read port. Every AXI valid must be low at each clk edge from the first one at
+    // which rst_n is low until the reset ends.
+    task axi_valids_in_reset();
+      real fractions [6] = '{0.07, 0.23, 0.41, 0.58, 0.76, 0.93};
+      realtime period;
+      realtime start;
+      begin_case("axi_valids_in_reset");
+      @(posedge bus.clk);
+      start = $realtime;
+      @(posedge bus.clk);
+      period = $realtime - start;
+      foreach (fractions[t]) begin
+        int qa;
+        int qb;
+        bit want_write;
+        bit want_read;
+        realtime offset;
+        realtime fall;
+        string high_at;
+        string waiting;
+        qa = 24'h04_0200 + 2 * t;
+        qb = qa + 1;
+        want_write = t % 3 != 1;
+        want_read = t % 3 != 0;
+        waiting = want_write ? (want_read ? "a burst and a read waiting" : "a burst waiting") : "a read waiting";
+        single_segment_list(qa, region(qa) + 32 * random_range(0, 7), 1 << 16);
+        single_segment_list(qb, region(qb) + 5, 1 << 16);
+        wait_cycles(10);
+        if (want_write) begin
+          write_hold[0] = 1'b1;
+          write_hold[1] = 1'b1;
+          void'(send(0, qa, 100, 1'b0, 1));
+          wait_for_valid("aw", 400);
+        end
+        if (want_read) begin
+          read_hold = 1'b1;
+          void'(send(1, qb, 40, 1'b0, 1));
+          wait_for_valid("ar", 400);
+        end
+        wait_streams();
+        wait_cycles(3);
+
+        // rst_n falls a fraction of a cycle after an edge
+        offset = period * fractions[t] + 0.001 * random_range(0, 20);
+        @(posedge bus.clk);
+        #0.01ns;
+        bus.reset_delay = offset;
+        bus.rst_n = 1'b0;
+        @(posedge bus.clk);
+        start = $realtime;
+        #(offset);
+        bus.reset_delay = drive_delay;
+        fall = $realtime;
+        core_reset_edge = cycle + 1;
+        clear_core_state();
+
+        // sample 5 ps ahead of each edge, and at each falling edge after the first edge
+        high_at = "";
+        for (int k = 1; k <= 20; k++) begin
+          #(start + k * period - 0.005 - $realtime);
+          high_at = {high_at, valids_high($sformatf("edge %0d", k))};
+          #(period / 2.0);
+          high_at = {high_at, valids_high($sformatf("falling edge %0d", k))};
+        end
+        if (high_at != "")
+          fail($sformatf("AXI valid in reset: rst_n fell %0.3f ns after an edge with %s, then%s", fall - start, waiting,
+                         high_at.substr(0, high_at.len() > 200 ? 199 : high_at.len() - 1)));
+        else
+          $display("[%0d] rst_n fell %0.3f ns after an edge: every AXI valid low from the first edge on", cycle, fall - start);
+
+        // end the reset
+        @(posedge bus.clk);
+        #(drive_delay / 2);
+        bus.rst_n = 1'b1;
+        core_reset_edge = -1;
+        write_hold[0] = 1'b0;
+        write_hold[1] = 1'b0;
+        read_hold = 1'b0;
+        wait_cycles(12);
+      end
+
+      // traffic after the last reset
+      single_segment_list(24'h04_0300, region(24'h04_0300) + 11, 1 << 16);
+      void'(send(2, 24'h04_0300, 150, 1'b0, 1));
+      drain("after resets inside a cycle");
+      check_registers(1, 0);
+    endtask
+
+    function string valids_high(string at);
+      string names;
+      names = "";
+      if (bus.aw_valid[0] !== 1'b0)
+        names = {names, " axw0_awvalid"};
+      if (bus.w_valid[0] !== 1'b0)
+        names = {names, " axw0_wvalid"};
+      if (bus.aw_valid[1] !== 1'b0)
+        names = {names, " axw1_awvalid"};
+      if (bus.w_valid[1] !== 1'b0)
+        names = {names, " axw1_wvalid"};
+      if (bus.axr_arvalid !== 1'b0)
+        names = {names, " axr_arvalid"};
+      if (names == "")
+        return "";
+      return {names, " at ", at, ";"};
+    endfunction
+
+    // Overlapping segments {A, 16} and {A + 8, 100}: the first fragment ends inside a line, which
+    // is held for the next fragment right behind it. Message bytes 16 to 23 land where bytes 8 to 15
+    // did, later in message order, so they are what A + 8 to A + 15 must end with.
+    task overlapping_segments();
+      begin_case("overlapping_segments");
+      for (int k = 0; k < 2; k++) begin
+        int q;
+        longint unsigned base;
+        sgl_entry_t entries [$];
+        sgl_entry_t entry;
+        fragment_c first;
+        fragment_c second;
+        int wrong;
+        q = 24'h08_0280 + k;
+        base = region(q) + 32'h3000 + 4 * k;
+        entries.delete();
+        entry.address = base;
+        entry.length = 16;
+        entries.push_back(entry);
+        entry.address = base + 8;
+        entry.length = 100;
+        entries.push_back(entry);
+        write_list(q, entries);
+        stream_of_qpn[q] = 0;
+        first = make_fragment(0, q, 0, 16, 1'b0);
+        second = make_fragment(0, q, 16, 50, 1'b1);
+        for (int i = 0; i < 8; i++)
+          second.payload[i] = first.payload[8 + i] ^ 8'h5A;
+        push_fragment(first, 1);
+        push_fragment(second, 1);
+        next_offset[q] = 0;
+        settle("overlapping segments", 2000);
+        wrong = 0;
+        for (int i = 0; i < 8; i++) begin
+          if (host_read(base + 8 + i) != second.payload[i])
+            wrong++;
+        end
+        if (wrong > 0)
+          fail($sformatf("overlapping segments: %0d of the bytes at 0x%0h to 0x%0h do not hold message bytes 16 to 23",
+                         wrong, base + 8, base + 15));
+        else
+          $display("[%0d] overlapping segments at line offset %0d: message bytes 16 to 23 end at A + 8 to A + 15", cycle,
+                   base % 32);
+      end
+    endtask
+
+    // A queue pair moved to lane 2 or lane 1 by INVALIDATE while its older writes wait on axw0
+    task move_after_invalidate();
+      int counts [3] = '{1, 3, 3};
+      int targets [3] = '{2, 2, 1};
+      restart();
+      begin_case("move_after_invalidate");
+      foreach (counts[t]) begin
+        int failures_before;
+        int a;
+        fragment_c moved;
+        failures_before = failures;
+        a = 24'h07_6000 + t;
+        single_segment_list(a, region(a) + 32 * random_range(0, 15), 1 << 16);
+        aim_install(0, t);
+        install_one(a, t);
+        if (lane_of_qpn[a] != 0)
+          fail($sformatf("bench error: qpn 0x%0h installed in lane %0d, not lane 0", a, lane_of_qpn[a]));
+        aim_install(targets[t], t);
+
+        // message n waits on axw0 after it has left lane 0
+        write_hold[0] = 1'b1;
+        for (int n = 0; n < counts[t]; n++)
+          void'(send(t, a, 32, n == counts[t] - 1, 1));
+        wait_streams();
+        wait_cycles(random_range(100, 200));
+        apb_write(REG_INVALIDATE, a);
+
+        // message n+1 over the same bytes, installed in the lane that the round robin points at
+        moved = send(t, a, 96, 1'b1, 1);
+        wait_cycles(300);
+        write_hold[0] = 1'b0;
+        drain("message after a move by INVALIDATE");
+        $display("[%0d] qpn 0x%0h: %0d fragments held on axw0, next message aimed at lane %0d after INVALIDATE, %0d failed checks",
+                 cycle, a, counts[t], targets[t], failures - failures_before);
+        next_install_lane = -1;
+      end
+    endtask
+
+    // Every slot installed, so a new queue pair evicts by rule 4 at the round-robin pointer. Installs
+    // from stream 0 walk the pointer over lane 0's slots, so 63 of them bring it to slot 63, which holds
+    // A. A's message n waits on axw0, a new queue pair takes A's slot, and A's message n+1 is installed
+    // by rule 4 in lane 1, which writes through axw0 too.
+    task move_by_rule_4();
+      int qpns [$];
+      int streams [$];
+      int a;
+      int c;
+      int failures_before;
+      fragment_c moved;
+      restart();
+      begin_case("move_by_rule_4");
+      failures_before = failures;
+      for (int i = 0; i < 256; i++) begin
+        qpns.push_back(24'h07_8000 + i);
+        streams.push_back(i % 4);
+        single_segment_list(qpns[i], region(qpns[i]) + 32 * random_range(0, 7), 1 << 16);
+      end
+      install(qpns, streams, 16);
+      for (int n = 0; n < 63; n++) begin
+        int q;
+        q = 24'h07_9300 + n;
+        single_segment_list(q, region(q) + 32 * random_range(0, 7), 1 << 12);
+        void'(send(0, q, 1, 1'b0, 1));
+        drain("rule 4 pointer walked over lane 0");
+      end
+      a = qpns[252];
+      c = 24'h07_91C0;
+      single_segment_list(c, region(c) + 32 * random_range(0, 7), 1 << 16);
+      // The install wrote message byte 0, so the first fragment of three one-line ones fills the rest of
+      // that line and the message ends two lines later.
+      write_hold[0] = 1'b1;
+      void'(send(0, a, 31, 1'b0, 1));
+      void'(send(0, a, 32, 1'b0, 1));
+      void'(send(0, a, 32, 1'b1, 1));
+      wait_streams();
+      wait_cycles(100);
+      void'(send(2, c, 20, 1'b0, 1));
+      wait_streams();
+      wait_cycles(100);
+      moved = send(0, a, 96, 1'b1, 1);
+      wait_cycles(300);
+      write_hold[0] = 1'b0;
+      drain("message after a move by rule 4");
+      $display("[%0d] qpn 0x%0h: next message written by lane %0d, new queue pair in lane %0d, %0d failed checks", cycle,
+               a, moved.lane, lane_of_qpn[c], failures - failures_before);
+    endtask
+
+    // A miss that waits behind its entry's busy holder. A steps into windows 1 and 2 while reads take
+    // 35 cycles, and B, on A's directory entry, misses between two fragments of A. Each pair goes
+    // after 0 to 3 fragments of other queue pairs on the same stream.
+    task miss_behind_busy_entry();
+      int x;
+      int y;
+      begin_case("miss_behind_busy_entry");
+      read_latency_min = 35;
+      x = 24'h07_8000 + 4;
+      y = 24'h07_8000 + 8;
+      for (int r = 0; r < 4; r++) begin
+        longint unsigned lengths [$];
+        longint unsigned sum4;
+        longint unsigned sum8;
+        longint unsigned total;
+        int a;
+        int b;
+        a = 24'h07_4100 + 2 * r;
+        b = a ^ 24'h00_0200;
+        do begin
+          lengths.delete();
+          sum4 = 0;
+          sum8 = 0;
+          total = 0;
+          for (int j = 0; j < 12; j++) begin
+            lengths.push_back(random_range(29, 118));
+            total += lengths[j];
+            if (j < 4)
+              sum4 += lengths[j];
+            if (j < 8)
+              sum8 += lengths[j];
+          end
+        end while (!(sum4 >= 163 && sum4 < 163 + 496 && sum8 < 163 + 496 && total >= 764));
+        spread_list(a, lengths, 1'b1);
+        single_segment_list(b, region(b) + 32 * random_range(0, 7), 1 << 16);
+        void'(send(0, a, 163, 1'b0, 1));
+        drain("A installed");
+        for (int n = 0; n < r; n++)
+          void'(send(0, n % 2 ? y : x, 1, 1'b0, 1));
+        void'(send(0, a, 496, 1'b0, 1));
+        void'(send(0, a, 12, 1'b0, 1));
+        void'(send(0, b, 24, 1'b0, 1));
+        void'(send(0, a, 93, 1'b1, 1));
+        drain($sformatf("A, A, B, A on one directory entry (pair %0d)", r), 4000);
+      end
+      read_latency_min = 6;
+    endtask
+
+    // INVALIDATE of A while A's fragment walks four windows, then INVALIDATE of B, whose access
+    // waits while A's entry drains. The next messages of A and B come 60 cycles into that access.
+    task invalidate_while_draining();
+      longint unsigned lengths [$];
+      int candidates [4];
+      int a;
+      int b;
+      bit second_done;
+      int failures_before;
+      fragment_c moved;
+      begin_case("invalidate_while_draining");
+      failures_before = failures;
+      for (int j = 0; j < 16; j++)
+        lengths.push_back(40);
+      for (int i = 0; i < 4; i++) begin
+        candidates[i] = 24'h09_0480 + i;
+        spread_list(candidates[i], lengths, 1'b1);
+        install_one(candidates[i], i);
+      end
+      a = -1;
+      b = -1;
+      foreach (candidates[i]) begin
+        if (lane_of_qpn[candidates[i]] == 1)
+          a = candidates[i];
+        if (lane_of_qpn[candidates[i]] == 0)
+          b = candidates[i];
+      end
+      if (a < 0 || b < 0) begin
+        fail("bench error: four installs in a row did not reach lanes 0 and 1");
+        return;
+      end
+      aim_install(3, 2);
+
+      read_latency_min = 250;
+      void'(send_own(a, 600, 1'b1, 1));
+      void'(send_own(b, 600, 1'b1, 1));
+      wait_streams();
+      wait_cycles(100);
+      apb_write(REG_INVALIDATE, a);
+      second_done = 1'b0;
+      fork
+        begin
+          apb_write(REG_INVALIDATE, b);
+          second_done = 1'b1;
+        end
+      join_none
+      wait_cycles(60);
+      moved = send_own(a, 40, 1'b1, 1);
+      void'(send_own(b, 40, 1'b1, 1));
+      while (!second_done)
+        @(posedge bus.clk);
+      drain("two INVALIDATEs while an entry drains", 6000);
+      read_latency_min = 6;
+      $display("[%0d] INVALIDATE of B answered after the drain of A; next message of A written by lane %0d, %0d failed checks",
+               cycle, moved.lane, failures - failures_before);
+    endtask
+
+    // ENABLE written 0 while a fragment is open, then two INVALIDATEs and ENABLE written 1. The open
+    // fragment must complete, so every access is answered.
+    task enable_off_in_fragment();
+      begin_case("enable_off_in_fragment");
+      for (int t = 0; t < 2; t++) begin
+        int a;
+        int b;
+        int held;
+        fragment_c fragment;
+        a = 24'h09_06C0 + 2 * t;
+        b = a + 1;
+        single_segment_list(a, region(a) + 32 * random_range(0, 7) + 3, 1 << 16);
+        single_segment_list(b, region(b) + 9, 1 << 16);
+        install_one(a, 0);
+        install_one(b, 1);
+
+        // ten beats, the source pausing after three
+        fragment = send(0, a, 300, 1'b0, 1);
+        held = stream_queue[0].size() - 7;
+        stream_queue[0][held].not_before = 64'h7FFF_FFFF_FFFF;
+        while (stream_queue[0].size() > 7)
+          @(posedge bus.clk);
+        apb_write(REG_CTRL, 0);
+        apb_write(REG_INVALIDATE, a);
+        stream_queue[0][0].not_before = 0;
+        apb_write(REG_INVALIDATE, t == 0 ? b : a);
+        apb_write(REG_CTRL, 1);
+        drain("fragment open across ENABLE at 0");
+        $display("[%0d] ENABLE at 0 inside a fragment, then INVALIDATE of A and of %s: every access answered", cycle,
+                 t == 0 ? string'("B") : string'("A again"));
+      end
+    endtask
+
+    // An APB reset during an INVALIDATE that waits while another entry drains, and then no access, a
+    // read or a write. The next access must complete normally and traffic must go on.
+    task apb_reset_over_invalidate();
+      begin_case("apb_reset_over_invalidate");
+      for (int t = 0; t < 3; t++) begin
+        int a;
+        int b;
+        int c;
+        int port;
+        int copied [3];
+        string variant;
+        variant = t == 0 ? string'("a read") : t == 1 ? string'("a write") : string'("no access");
+        a = 24'h05_0100 + 4 * t;
+        b = a + 1;
+        c = a + 2;
+        copied = '{a, b, c};
+        single_segment_list(a, region(a) + 32 * random_range(0, 7), 1 << 16);
+        single_segment_list(b, region(b) + 13, 1 << 16);
+        single_segment_list(c, region(c) + 21, 1 << 16);
+        void'(send(0, a, 1, 1'b0, 1));
+        void'(send(1, b, 1, 1'b0, 1));
+        drain("install before an APB reset");
+        port = lane_of_qpn[a] / 2;
+
+        // four fragments of A wait behind the write port
+        write_hold[port] = 1'b1;
+        for (int n = 0; n < 4; n++)
+          void'(send(0, a, 512, 1'b0, 1));
+        wait_cycles(150);
+        apb_write(REG_INVALIDATE, a);
+
+        // INVALIDATE of B waits, and an APB reset cuts it
+        @(posedge bus.pclk);
+        #1ns;
+        bus.apb_psel = 1'b1;
+        bus.apb_penable = 1'b0;
+        bus.apb_pwrite = 1'b1;
+        bus.apb_paddr = REG_INVALIDATE;
+        bus.apb_pwdata = b;
+        @(posedge bus.pclk);
+        #1ns;
+        bus.apb_penable = 1'b1;
+        wait_cycles(random_range(100, 600));
+        @(posedge bus.pclk);
+        #1ns;
+        bus.presetn = 1'b0;
+        bus.apb_psel = 1'b0;
+        bus.apb_penable = 1'b0;
+        repeat (4) @(posedge bus.pclk);
+        #1ns;
+        bus.presetn = 1'b1;
+        wait_cycles(random_range(50, 500));
+        write_hold[port] = 1'b0;
+
+        // the next access
+        if (t == 0) begin
+          apb_check(REG_SGL_SHIFT, 12, "SGL_SHIFT in the first access after an APB reset over a waiting INVALIDATE");
+        end else if (t == 1) begin
+          // Fragments of A that wait for the drain miss afterwards and read their lists while the
+          // base is moved, so the lists stand at both bases.
+          foreach (copied[i]) begin
+            for (int j = 0; j < 16 * WINDOW_ENTRIES; j++)
+              host_memory[model.list_address(copied[i]) + 32'h4000 + j] = host_read(model.list_address(copied[i]) + j);
+          end
+          apb_write(REG_SGL_BASE_LO, LIST_BASE[31:0] + 32'h4000);
+          apb_check(REG_SGL_BASE_LO, LIST_BASE[31:0] + 32'h4000,
+                    "SGL_BASE_LO written in the first access after an APB reset over a waiting INVALIDATE");
+          apb_write(REG_SGL_BASE_LO, LIST_BASE[31:0]);
+        end
+        void'(send(2, c, 100, 1'b0, 1));
+        void'(send(0, a, 40, 1'b0, 1));
+        void'(send(1, b, 40, 1'b0, 1));
+        drain($sformatf("traffic after an APB reset over a waiting INVALIDATE (then %s)", variant), 4000);
+        $display("[%0d] APB reset over a waiting INVALIDATE, then %s: traffic goes on", cycle, variant);
+      end
+    endtask
+
+    // ---------------------------------------------------------------
     // top
 
     // main cycle loop
@@ -2673,7 +3313,7 @@ module rsp_tb;
         cycle++;
         edge_time = $realtime;
         if (cycle > watchdog_cycles && !finished) begin
-          fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
+          fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles), 1'b1);
           finish_run();
         end
         #(drive_delay);
@@ -2688,6 +3328,7 @@ module rsp_tb;
       if ($value$plusargs("period_ns=%s", period_text))
         half_period = period_text.atoreal() / 2.0;
       drive_delay = half_period / 2.0;
+      bus.reset_delay = drive_delay;
       void'($value$plusargs("test=%s", test_name));
       trace = $test$plusargs("trace");
       void'($value$plusargs("seed=%d", seed));

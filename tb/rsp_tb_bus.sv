@@ -6,6 +6,7 @@ interface rsp_tb_bus;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  realtime reset_delay = 0.227;
 
   // ingress
   logic [3:0]    ing_valid = '0;
