@@ -2771,6 +2771,19 @@ module rsp_tb;
       end
     endtask
 
+    // wait until the engine is quiet, or for a number of cycles
+    task wait_quiet(int limit);
+      int idle;
+      int waited;
+      idle = 0;
+      waited = 0;
+      while (idle < 8 && waited < limit) begin
+        @(posedge bus.clk);
+        waited++;
+        idle = engine_quiet() ? idle + 1 : 0;
+      end
+    endtask
+
     // drain, and on a time-out report and forget what is still owed so that the run goes on
     task settle(string label, int limit);
       int idle;
@@ -3035,10 +3048,10 @@ module rsp_tb;
       end
     endtask
 
-    // Every slot installed, so a new queue pair evicts by rule 4 at the round-robin pointer. Installs
-    // from stream 0 walk the pointer over lane 0's slots, so 63 of them bring it to slot 63, which holds
-    // A. A's message n waits on axw0, a new queue pair takes A's slot, and A's message n+1 is installed
-    // by rule 4 in lane 1, which writes through axw0 too.
+    // Every slot installed, so a new queue pair evicts by rule 4, whose victims run from lane 0 slot 0
+    // to lane 3 slot 63 after a reset. 63 installs bring the pointer to lane 0's slot 63, which holds A.
+    // A's message n waits on axw0, a new queue pair takes A's slot, and A's message n+1 is installed by
+    // rule 4 in lane 1, which writes through axw0 too.
     task move_by_rule_4();
       int qpns [$];
       int streams [$];
@@ -3280,8 +3293,10 @@ module rsp_tb;
         if (t == 0) begin
           apb_check(REG_SGL_SHIFT, 12, "SGL_SHIFT in the first access after an APB reset over a waiting INVALIDATE");
         end else if (t == 1) begin
-          // Fragments of A that wait for the drain miss afterwards and read their lists while the
-          // base is moved, so the lists stand at both bases.
+          // Move the list base only once A's fragments are placed, because a base written while a
+          // message is in flight gives undefined placement. Where traffic has stopped, the lists stand
+          // at both bases, so that the write's own check still runs.
+          wait_quiet(3000);
           foreach (copied[i]) begin
             for (int j = 0; j < 16 * WINDOW_ENTRIES; j++)
               host_memory[model.list_address(copied[i]) + 32'h4000 + j] = host_read(model.list_address(copied[i]) + j);
