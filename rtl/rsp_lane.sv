@@ -56,6 +56,7 @@ module rsp_lane
 
   // read and write slots of the single-port SRAMs
   logic                            phase;
+  logic                            lane_quiet;
 
   // inbound
   logic                            header_valid;
@@ -218,12 +219,14 @@ module rsp_lane
   // Scan chains are stitched after placement.
   assign scan_out = '0;
 
-  // alternate read and write slots
+  // Alternate read and write slots. The header path takes a new fragment only in phase 0, and the lane's
+  // clock may stop at either phase, so while the lane holds nothing the phase rests at 0: a fragment that
+  // reaches an idle lane then always meets the header path's next slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 1'b0;
     end else begin
-      phase <= ~phase;
+      phase <= ~phase & ~lane_quiet;
     end
   end
 
@@ -590,12 +593,14 @@ module rsp_lane
   );
 
   // report idle from registered state
+  assign lane_quiet = inbound_idle & segment_idle & pieces_idle & refill_idle & lines_idle
+                    & ~stage14_valid & ~stage15_valid & residue_idle & writer_idle;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_idle <= 1'b0;
     end else begin
-      lane_idle <= inbound_idle & segment_idle & pieces_idle & refill_idle & lines_idle
-                 & ~stage14_valid & ~stage15_valid & residue_idle & writer_idle;
+      lane_idle <= lane_quiet;
     end
   end
 
