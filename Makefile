@@ -30,8 +30,9 @@ LANE_MACRO_LIBS := $(addprefix $(LIB_DIR)/,fakeram7_64x256.lib fakeram_256x64.li
 TOP_MACRO_LIBS := $(addprefix $(LIB_DIR)/,fakeram7_256x34.lib fakeram7_64x256.lib)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl
 
-# lane core as "width height" in um; empty sizes it from the netlist
-LANE_CORE ?=
+# lane core as "width height" in um: the outline fixed at RTL freeze (the plan, section Floorplan), 3,653
+# sites by 487 rows; empty sizes it from the netlist
+LANE_CORE ?= 197.262 131.49
 export LANE_CORE
 
 all: place-lane

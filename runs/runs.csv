@@ -86,3 +86,16 @@ top-signoff-8,rsp_top,"whole sign-off of top-24 in the work tree, stopped at 23:
 top-25,rsp_top,"top-21 with a setup margin of 25 ps in the ECO: routed to GDS; the layout taken",+26.2,0,"+7.2 (FF, flow); 7,368 hold buffers",0,0 router markers,96097,"115,836 flow's count",runs/top_clock_trunk.rst
 ci-11,rsp_lane and rsp_top,"make ci (.ci/run) in a fresh clone of commit 3e905a1 on cores 0 to 14, beside the top's sign-off of top-25",,,,,,,,"9 passed, 0 failed, 16 min 44 s"
 top-signoff-9,rsp_top,"whole sign-off of top-25 in the work tree (commit 9571059), 12 threads, 52 min: SIGNOFF OPEN, 28 passed, slack open on the two pending hold items (tool: the trunk's extraction); latency 443 ps at SS",+25.3,,"-6.6 (FF, pending), +6.9 (FF) beside them",,"drc pass, lvs pass",96097,"74,921 without buffers and ties; 107,033 own cells placed",runs/top_clock_trunk.rst
+lane-9,rsp_lane,"RTL repairs 1 to 6 and 8 (trial, work tree): routed to GDS and views; not taken",+30.6,0,"+10.7 (FF, flow)",,0 router markers,25938,"59,927 with taps",runs/rtl_repairs.rst
+top-26,rsp_top,"RTL repairs 1 to 6 and 8 on lane-9's views (trial): routed; setup -284.4 ps at SS from rst_n through the valids' gates to the AXI valid ports under the pin's general bound; not taken",-284.4,-1394.2,"+5.8 (FF, flow); 12,843 hold buffers",,0 router markers,96097,,runs/rtl_repairs.rst
+top-27,rsp_top,"top-26 with the rst_n-to-valids bound of one period and the port's budget: routed; not taken",+28.8,0,"+7.4 (FF, flow); 15,022 hold buffers",,0 router markers,96097,"121,890 flow's count",runs/rtl_repairs.rst
+top-28,rsp_top,"top-27 with the ingress of 4e3c392 (probe of the hold buffers): routed; not taken",+27.0,0,"+7.0 (FF, flow); 14,112 hold buffers",,0 router markers,96097,,runs/rtl_repairs.rst
+lane-10,rsp_lane,"all eight RTL repairs: routed to GDS and views; not taken (the bench's latency run read 21 cycles)",+16.0,0,"+12.1 (FF, flow)",,0 router markers,25938,"60,095 with taps",runs/rtl_repairs.rst
+top-29,rsp_top,"all eight RTL repairs on lane-10's views: routed to GDS; not taken",+28.3,0,"+3.2 (FF, flow); 11,921 hold buffers",,0 router markers,96097,"121,852 flow's count",runs/rtl_repairs.rst
+lane-11,rsp_lane,"all eight RTL repairs and the lane's slot phase at rest while idle (commit b236911): routed to GDS and views; not taken: the floorplan sized the core from the grown netlist (198.1 x 132.0 um against the frozen 197.3 x 131.5 um), and the lane sign-off (lane-signoff-6) failed its die-area goal",+22.5,0,"+11.5 (FF, flow), +27.6 (SS)",,"0 router markers, 0 antenna",25938,"60,381 with taps",runs/rtl_repairs.rst
+top-30,rsp_top,"all eight RTL repairs on lane-11's views: routed to GDS; not taken (lane-11's outline)",+26.6,0,"+7.3 (FF, flow); 13,551 hold buffers",,"0 router markers, 0 antenna",96097,"120,131 flow's count",runs/rtl_repairs.rst
+bench-rtl-repairs,rsp_top (RTL),"scripts/run_bench.sh both on the repaired RTL (commit 08bb95f): all twelve runs pass in Verilator (25.0 s together) and in the four-state simulator; latency 20 cycles, two-beat rate 100%",,,,,,,,runs/rtl_repairs.rst
+lane-signoff-6,rsp_lane,"whole sign-off of lane-11 in the work tree, 8 threads: SIGNOFF FAIL, 27 passed, goals failed (die area 26,869 um2 against at most 26,700)",+35.7,,+7.3 (FF),,"drc pass, lvs pass",26151,"51,126 synthesized",runs/rtl_repairs.rst
+lane-12,rsp_lane,"lane-11 with the core pinned to the outline fixed at RTL freeze, 197.26 x 131.49 um (LANE_CORE): routed to GDS and views; taken",+28.5,0,"+12.1 (FF, flow), +29.6 (SS)",,"0 router markers, 0 antenna",25938,"60,678 with taps",runs/rtl_repairs.rst
+top-31,rsp_top,"all eight RTL repairs on lane-12's views: routed to GDS; taken",+32.7,0,"+7.3 (FF, flow); 12,498 hold buffers",,"0 router markers, 0 antenna",96097,"123,129 flow's count",runs/rtl_repairs.rst
+flat-6,rsp_top with four rsp_lane,"flat timing of the final netlists of top-31 and lane-12, both modes, SS and FF: FAIL on hold at input ports into the ingress streams",+13.8,0,"-24.8 (SS), -15.8 (FF)",,,,,runs/rtl_repairs.rst
