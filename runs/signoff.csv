@@ -10,18 +10,19 @@ rsp_lane,bench_load_start_ns,1220
 rsp_lane,bench_one_bank_rate_pct,100
 rsp_lane,bench_packet_rate_pct,50
 rsp_lane,bench_repeat_rate_pct,100
-rsp_lane,cell_area_um2,9075.99
+rsp_lane,bench_two_beat_rate_pct,100
+rsp_lane,cell_area_um2,9134.75
 rsp_lane,core_area_um2,25938
 rsp_lane,die_area_um2,26652.8
 rsp_lane,excepted_endpoints,0
 rsp_lane,exceptions,4
-rsp_lane,hold_slack_ns,0.007488
+rsp_lane,hold_slack_ns,0.011322
 rsp_lane,period_ns,0.909
-rsp_lane,power_mw,51.626
-rsp_lane,setup_slack_ns,0.049565
-rsp_lane,synth_cells,50376
-rsp_lane,timed_endpoints,53924
-rsp_lane,wire_length_um,393225
+rsp_lane,power_mw,51.9503
+rsp_lane,setup_slack_ns,0.048859
+rsp_lane,synth_cells,51126
+rsp_lane,timed_endpoints,54264
+rsp_lane,wire_length_um,390166
 rsp_top,bench_beat_rate_pct,100
 rsp_top,bench_cycles,1998
 rsp_top,bench_fragment_rate_pct,100
