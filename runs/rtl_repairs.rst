@@ -211,8 +211,8 @@ the die-area goal.
 
 Top-signoff-10, the whole sign-off of top-31 (12 threads, from 02:30 UTC), had passed lock, size,
 design, structure, bench, placement, crossings, equiv, coverage, rtl, gatesim, grid, electrical,
-parasitics, slack, corners, power, mutants and ir, and failed none, when this record was written at
-03:35 UTC; drc, lvs, routing, clocks, sdc, constrained, exceptions and goals had not reported. From its
+parasitics, slack, corners, power, mutants, ir and macros, and failed none, when this record was written at
+03:25 UTC; drc, lvs, routing, clocks, sdc, constrained, exceptions and goals had not reported. From its
 timing reports: setup +8.0 ps at SS (``u_lane3`` into ``u_refill.issue_window[6]``), hold +2.4 ps at FF
 (``ing_data[737]`` into ``g_stream[2].u_ingress.stage1[225]``) and +21.1 ps at SS; IR drop 1.03% (VDD) and
 1.01% (VSS). The two hold items that stood pending for the trunk's extraction pass here and are off the

@@ -101,4 +101,4 @@ top-31,rsp_top,"all eight RTL repairs on lane-12's views: routed to GDS; taken",
 flat-6,rsp_top with four rsp_lane,"flat timing of the final netlists of top-31 and lane-12, both modes, SS and FF: FAIL on hold at input ports into the ingress streams",+13.8,0,"-24.8 (SS), -15.8 (FF)",,,,,runs/rtl_repairs.rst
 lane-signoff-7,rsp_lane,"whole sign-off of lane-12 in the work tree (commit 6f1819e), 8 threads, 36 min, --record: SIGNOFF PASS, 28 checks; mutants 28 of 30 and 16 of 20, one new survivor (table_room_retired stuck at 1)",+48.9,,"+11.3 (FF), +28.9 (SS)",,"drc pass, lvs pass",25938,"51,126 synthesized",runs/rtl_repairs.rst
 scripts-31,rsp_lane and rsp_top,"own scripts on the final netlists of lane-12 and top-31: measure pass (lane 199.4 x 133.7 um, top 832.0 x 258.1 um), slvt pass (8.2%), scan-sim-lane and scan-sim-top pass (4 and 21 chains), reset-sim-netlist pass (5 tests), power pass (full 261.2 mW, clock 41.96 full and 0.85 idle, idle 0.8%, one lane 28.3%, 12,720 hold buffers 0.96 mW), flat-timing FAIL (flat-6); reset-sim on the RTL of b236911 pass",,,,,,,,runs/rtl_repairs.rst
-top-signoff-10,rsp_top,"whole sign-off of top-31 in the work tree (commit 6f1819e), 12 threads, from 02:30 UTC: 20 checks passed and none failed by 03:35 UTC, drc, lvs, routing, clocks, sdc, constrained, exceptions and goals not yet reported when the records were committed; not signed off",+8.0,,"+2.4 (FF), +21.1 (SS)",,not reported,96097,,runs/rtl_repairs.rst
+top-signoff-10,rsp_top,"whole sign-off of top-31 in the work tree (commit 6f1819e), 12 threads, from 02:30 UTC: 20 checks passed and none failed by 03:25 UTC, drc, lvs, routing, clocks, sdc, constrained, exceptions and goals not yet reported when the records were committed; not signed off",+8.0,,"+2.4 (FF), +21.1 (SS)",,not reported,96097,,runs/rtl_repairs.rst
