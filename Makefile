@@ -330,7 +330,7 @@ cts-top: $(TOP)/9_cts.odb
 
 # top global route, detailed route and fill
 $(TOP)/10_grt.hash: $(TOP)/9_cts.odb FORCE
-	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/global_route.tcl flow/trunk_report.tcl flow/hold_margin_top.tcl constraints/rsp_top.sdc)
+	$(call stamp,$@,$< $(FLOW_COMMON) $(LAYOUT_CORNERS) flow/global_route.tcl flow/global_route_top.tcl flow/trunk_report.tcl flow/hold_margin_top.tcl constraints/rsp_top.sdc)
 $(TOP)/10_grt.odb: $(TOP)/10_grt.hash
 	$(call stage,top,flow/global_route.tcl,$@,$(TOP)/9_cts.odb)
 $(TOP)/11_route.hash: $(TOP)/10_grt.odb FORCE

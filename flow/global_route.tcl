@@ -5,9 +5,9 @@ source flow/corners.tcl
 read_kit
 open_corners
 read_constraints_on_tree
-# the level's own hold margin, if it has one
-if {[file exists flow/hold_margin_$level.tcl]} {
-  source flow/hold_margin_$level.tcl
+# the level's own set-up of the stage, if it has one
+if {[file exists flow/global_route_$level.tcl]} {
+  source flow/global_route_$level.tcl
 }
 set reports [file dirname $::env(FLOW_OUT)]/reports
 file mkdir $reports
