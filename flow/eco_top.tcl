@@ -2,6 +2,23 @@
 
 source flow/hold_margin_top.tcl
 
+# the lanes' branches of the trunk as sign-off's extraction reads them, on the late side
+# Sign-off's extraction gives the trunk's 0.16 um wires about the resistance of the layers' default width
+# (2,800 ohm on the west net, against 752 ohm from the router's extraction; the GDS holds the wide wires). On
+# run top-33 it clocked lane 0's pin at 347.7 ps at SS and 242.0 ps at FF, against 291.5 and 181.9 ps in the
+# flow, and the top's registers 16 to 26 ps later too, through the trunk's centre net; relative to the top
+# the lanes stood about 40 ps later in sign-off than in the flow, and four scan inputs into lanes 0 and 2 missed
+# hold by up to 17.9 ps there. The ECO times the wires of the six branch nets, which clock only the lanes, 3.0
+# times on the late side: hold into the lanes and setup out of them are then judged as sign-off reads the lanes,
+# with about 8 ps in hand, and setup into the lanes and hold out of them as the router's extraction does, so
+# that the repair holds under both readings. Timing by the router's extraction alone (final report, flat
+# timing) is unchanged.
+set branch_nets [get_nets {clock_trunk_west_net clock_trunk_east_net clock_trunk_node*_net}]
+if {[llength $branch_nets] != 6} {
+  error "eco: [llength $branch_nets] trunk branch nets found, 6 expected"
+}
+set_timing_derate -late -net_delay 3.0 $branch_nets
+
 # setup margin of the ECO's repair, above the flow's 15 ps
 # The top's worst setup paths start at inputs, and sign-off read the worst of them 2.2 ps worse than the flow
 # (+15.3 ps against +17.5 on run top-21), short of the 20 ps of setup margin that the top is to keep.
