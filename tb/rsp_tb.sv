@@ -10,6 +10,7 @@ module rsp_tb;
   localparam int PORTS = 2;
   localparam int WINDOW_BEATS = WINDOW_ENTRIES * 16 / LINE_BYTES;
   localparam int MAX_FAILURES_SHOWN = 20;
+  localparam int IDLE_READS = 10;
   localparam longint unsigned LIST_BASE = 64'h0000_0010_0000_0000;
   localparam longint unsigned DESTINATION_BASE = 64'h0000_8000_0000_0000;
 
@@ -3202,10 +3203,75 @@ module rsp_tb;
                cycle, moved.lane, failures - failures_before);
     endtask
 
+    // ENABLE written 0 after 3 of a fragment's 10 beats, with the source paused, and STATUS read until
+    // IDLE is 1. The open fragment must be taken whole, placed and counted by then, while first beats
+    // offered behind it and on another stream wait for ENABLE at 1.
+    task enable_off_until_idle();
+      int        a;
+      int        b;
+      int        held;
+      int        reads;
+      int        beats_left;
+      bit [31:0] status;
+      bit [31:0] counted_before;
+      fragment_c open_fragment;
+      fragment_c behind;
+      fragment_c other;
+      a = 24'h09_06D0;
+      b = a + 1;
+      single_segment_list(a, region(a) + 32 * random_range(0, 7) + 5, 1 << 16);
+      single_segment_list(b, region(b) + 17, 1 << 16);
+      install_one(a, 0);
+      install_one(b, 1);
+      apb_read(REG_FRAGMENTS, counted_before);
+
+      // ten beats, the source pausing after three, and a fragment behind them
+      open_fragment = send(0, a, 300, 1'b0, 1);
+      held = stream_queue[0].size() - 7;
+      stream_queue[0][held].not_before = 64'h7FFF_FFFF_FFFF;
+      behind = send(0, a, 40, 1'b1, 1);
+      while (stream_queue[0].size() > 9)
+        @(posedge bus.clk);
+      apb_write(REG_CTRL, 0);
+      other = send(1, b, 64, 1'b1, 1);
+      stream_queue[0][0].not_before = 0;
+
+      // poll STATUS.IDLE a bounded number of times
+      reads = 0;
+      status = 0;
+      while (reads < IDLE_READS && !status[0]) begin
+        apb_read(REG_STATUS, status);
+        reads++;
+      end
+      beats_left = 0;
+      foreach (stream_queue[0][k]) begin
+        if (stream_queue[0][k].fragment == open_fragment.id)
+          beats_left++;
+      end
+      if (!status[0])
+        fail($sformatf("STATUS.IDLE still 0 after %0d reads with ENABLE at 0, %0d of the open fragment's 10 beats taken",
+                       reads, 10 - beats_left));
+      else if (open_fragment.bytes_written != open_fragment.bytes_expected)
+        fail($sformatf("STATUS.IDLE read 1 with ENABLE at 0 while %0d of the open fragment's %0d bytes were written",
+                       open_fragment.bytes_written, open_fragment.bytes_expected));
+      if (behind.accept_edge >= 0 || other.accept_edge >= 0)
+        fail($sformatf("a first beat was taken on stream %0d with ENABLE at 0", behind.accept_edge >= 0 ? 0 : 1));
+      apb_check(REG_FRAGMENTS, counted_before + 1, "FRAGMENTS with ENABLE at 0, once STATUS.IDLE reads 1");
+      $display("[%0d] ENABLE at 0 inside a fragment: STATUS.IDLE %0d after %0d reads, %0d of %0d bytes written", cycle,
+               status[0], reads, open_fragment.bytes_written, open_fragment.bytes_expected);
+
+      // traffic goes on
+      apb_write(REG_CTRL, 1);
+      void'(send(0, a, 200, 1'b0, 1));
+      void'(send(1, b, 90, 1'b0, 2));
+      drain("traffic after ENABLE at 0 and STATUS.IDLE", 4000);
+    endtask
+
     // ENABLE written 0 while a fragment is open, then two INVALIDATEs and ENABLE written 1. The open
     // fragment must complete, so every access is answered.
     task enable_off_in_fragment();
       begin_case("enable_off_in_fragment");
+      enable_off_until_idle();
       for (int t = 0; t < 2; t++) begin
         int a;
         int b;
