@@ -3445,4 +3445,132 @@ module rsp_tb;
     bench.main();
   end
 
+  // outputs driven on the rising edge of clk
+  typedef struct packed {
+    logic [3:0]        ing_ready;
+    logic              ar_valid;
+    logic [80:0]       ar;
+    logic              r_ready;
+    logic [1:0]        aw_valid;
+    logic [1:0][80:0]  aw;
+    logic [1:0]        w_valid;
+    logic [1:0][288:0] w;
+    logic [1:0]        b_ready;
+  } core_outputs_t;
+
+  // outputs driven on the rising edge of pclk
+  typedef struct packed {
+    logic [31:0] prdata;
+    logic        pready;
+    logic        pslverr;
+  } apb_outputs_t;
+
+  // outputs as they stand
+  core_outputs_t core_now;
+  apb_outputs_t  apb_now;
+
+  assign core_now = {bus.ing_ready,
+                     bus.axr_arvalid,
+                     bus.axr_arid, bus.axr_araddr, bus.axr_arlen, bus.axr_arsize, bus.axr_arburst,
+                     bus.axr_rready,
+                     bus.aw_valid[1], bus.aw_valid[0],
+                     bus.aw_id[1], bus.aw_address[1], bus.aw_length[1], bus.aw_size[1], bus.aw_burst[1],
+                     bus.aw_id[0], bus.aw_address[0], bus.aw_length[0], bus.aw_size[0], bus.aw_burst[0],
+                     bus.w_valid[1], bus.w_valid[0],
+                     bus.w_data[1], bus.w_strobe[1], bus.w_last[1],
+                     bus.w_data[0], bus.w_strobe[0], bus.w_last[0],
+                     bus.b_ready[1], bus.b_ready[0]};
+  assign apb_now = {bus.apb_prdata, bus.apb_pready, bus.apb_pslverr};
+
+  // name the outputs that differ between two samples
+  function automatic string core_changes(core_outputs_t was, core_outputs_t now);
+    string names;
+    names = "";
+    if (now.ing_ready !== was.ing_ready)
+      names = {names, " ing_ready"};
+    if (now.ar_valid !== was.ar_valid)
+      names = {names, " axr_arvalid"};
+    if (now.ar !== was.ar)
+      names = {names, " axr_ar*"};
+    if (now.r_ready !== was.r_ready)
+      names = {names, " axr_rready"};
+    for (int p = 0; p < PORTS; p++) begin
+      if (now.aw_valid[p] !== was.aw_valid[p])
+        names = {names, $sformatf(" axw%0d_awvalid", p)};
+      if (now.aw[p] !== was.aw[p])
+        names = {names, $sformatf(" axw%0d_aw*", p)};
+      if (now.w_valid[p] !== was.w_valid[p])
+        names = {names, $sformatf(" axw%0d_wvalid", p)};
+      if (now.w[p] !== was.w[p])
+        names = {names, $sformatf(" axw%0d_w*", p)};
+      if (now.b_ready[p] !== was.b_ready[p])
+        names = {names, $sformatf(" axw%0d_bready", p)};
+    end
+    return names;
+  endfunction
+
+  function automatic string apb_changes(apb_outputs_t was, apb_outputs_t now);
+    string names;
+    names = "";
+    if (now.prdata !== was.prdata)
+      names = {names, " apb_prdata"};
+    if (now.pready !== was.pready)
+      names = {names, " apb_pready"};
+    if (now.pslverr !== was.pslverr)
+      names = {names, " apb_pslverr"};
+    return names;
+  endfunction
+
+  // Every output is driven on the rising edge of its clock, so it may change only in the time step of
+  // that edge. The AXI request valids alone may fall between edges, while rst_n is low. The check wakes
+  // on a change of the outputs and adds no time step of its own.
+  localparam int EDGE_FAILURES_SHOWN = 4;
+  int            edge_failures = 0;
+  realtime       clk_rise_time = -1.0;
+  realtime       pclk_rise_time = -1.0;
+  core_outputs_t core_seen;
+  apb_outputs_t  apb_seen;
+
+  function automatic void edge_failure(string clock_name, realtime since, string names);
+    edge_failures++;
+    if (bench == null || edge_failures > EDGE_FAILURES_SHOWN)
+      return;
+    bench.fail($sformatf("%s changed %0.3f ns after a rising edge of %s, not at the edge%s",
+                         names.substr(1, names.len() - 1), since, clock_name,
+                         edge_failures == EDGE_FAILURES_SHOWN ? string'(" (later changes not shown)") : string'("")));
+  endfunction
+
+  always @(posedge bus.clk)
+    clk_rise_time = $realtime;
+
+  always @(posedge bus.pclk)
+    pclk_rise_time = $realtime;
+
+  always @(core_now) begin
+    core_outputs_t allowed;
+    string         names;
+    if (clk_rise_time >= 0.0 && $realtime != clk_rise_time) begin
+      allowed = core_seen;
+      if (pin_rst_n !== 1'b1) begin
+        allowed.ar_valid = core_seen.ar_valid & core_now.ar_valid;
+        allowed.aw_valid = core_seen.aw_valid & core_now.aw_valid;
+        allowed.w_valid = core_seen.w_valid & core_now.w_valid;
+      end
+      names = core_changes(allowed, core_now);
+      if (names != "")
+        edge_failure("clk", $realtime - clk_rise_time, names);
+    end
+    core_seen = core_now;
+  end
+
+  always @(apb_now) begin
+    string names;
+    if (pclk_rise_time >= 0.0 && $realtime != pclk_rise_time) begin
+      names = apb_changes(apb_seen, apb_now);
+      if (names != "")
+        edge_failure("pclk", $realtime - pclk_rise_time, names);
+    end
+    apb_seen = apb_now;
+  end
+
 endmodule
