@@ -2639,13 +2639,16 @@ module rsp_tb;
       if (misses_after != misses_before + 1)
         fail($sformatf("INVALIDATE: MISSES went from %0d to %0d", misses_before, misses_after));
 
-      // streams stop with ENABLE at 0
+      // streams stop with ENABLE at 0, each idle as it falls
       apb_write(REG_CTRL, 0);
       taken = fragments.size();
-      fragment = send(0, qpns[4], 10, 1'b0, 1);
+      for (int s = 0; s < STREAMS; s++)
+        void'(send(s, qpns[4 + s], 10, 1'b0, 1));
       wait_cycles(200);
-      if (fragment.accept_edge >= 0)
-        fail("a fragment was taken with ENABLE at 0");
+      for (int id = taken; id < fragments.size(); id++) begin
+        if (fragments[id].accept_edge >= 0)
+          fail($sformatf("a fragment was taken on stream %0d with ENABLE at 0", fragments[id].stream));
+      end
       apb_write(REG_CTRL, 1);
       drain("after ENABLE");
 
