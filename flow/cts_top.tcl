@@ -81,18 +81,7 @@ proc join_head {} {
 set lane_delay_cell BUFx4_ASAP7_75t_L
 set lane_delay_limit 12
 proc top_register_mean {} {
-  set values {}
-  foreach pin [get_pins -hierarchical */CLK -filter "is_register_clock == 1"] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match ICG* [get_property $cell ref_name]] || [lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} {
-      continue
-    }
-    set max [get_property $pin arrival_max_rise]
-    if {$max eq "" || $max > 1e6} {
-      continue
-    }
-    lappend values $max
-  }
+  set values [lindex [top_register_arrivals] 0]
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 proc balance_lanes {} {

@@ -11,6 +11,25 @@ proc lane_view_insertion {corner type} {
   return $first
 }
 
+# late and early arrivals of the top's own registers of clk, by their clock pins, as two lists
+proc top_register_arrivals {} {
+  set max_values {}
+  set min_values {}
+  foreach pin [get_pins -hierarchical */CLK -filter "is_register_clock == 1"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]] || [lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} {
+      continue
+    }
+    set max [get_property $pin arrival_max_rise]
+    if {$max eq "" || $max > 1e6} {
+      continue
+    }
+    lappend max_values $max
+    lappend min_values [get_property $pin arrival_min_rise]
+  }
+  return [list $max_values $min_values]
+}
+
 # print the head of the top's tree, the lanes' pins and registers, and once the tree stands the top's registers,
 # late at SS and early at FF
 proc report_trunk {tag {registers 1}} {
@@ -36,21 +55,7 @@ proc report_trunk {tag {registers 1}} {
     return $lines
   }
 
-  # the top's own registers of clk, by their clock pins
-  set max_values {}
-  set min_values {}
-  foreach pin [get_pins -hierarchical */CLK -filter "is_register_clock == 1"] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match ICG* [get_property $cell ref_name]] || [lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} {
-      continue
-    }
-    set max [get_property $pin arrival_max_rise]
-    if {$max eq "" || $max > 1e6} {
-      continue
-    }
-    lappend max_values $max
-    lappend min_values [get_property $pin arrival_min_rise]
-  }
+  lassign [top_register_arrivals] max_values min_values
   set max_values [lsort -real $max_values]
 
   # the registers at the ports of clk, whose mean arrival sign-off's clocks check gives as the latency
