@@ -25,31 +25,33 @@ Clock      Mode ``func``  Mode ``shift`` Notes
 The two clocks need no phase relation, and every crossing between them is synchronized inside the block.
 The clock gates are inside the block, so you supply free-running clocks.
 
-Insertion delay from the clock pins to the registers' clock pins, on the final layout of run top-21 with its
+Insertion delay from the clock pins to the registers' clock pins, on the final layout of run top-35 with its
 extracted wires, late at the slow corner and early at the fast corner (``make clock-classes`` with the final
-SPEF files, ``runs/top_clock_trunk.rst``). ``clk`` reaches the lanes' clock pins through a trunk of wide
-wires on M6 and M7 (picture in ``doc/images/rsp_top_trunk.png``), and a lane's registers sit behind its clock
-pin by the lane's own tree, which its timing views give (262 ps late at the slow corner, 134 ps early at
-the fast corner).
+SPEF files, ``runs/top_clock_balance.rst``). ``clk`` reaches the lanes' clock pins through a trunk of wide
+wires on M6 and M7 (picture in ``doc/images/rsp_top_trunk.png``) and three clock buffers behind each lane's
+root gate, and a lane's registers sit behind its clock pin by the lane's own tree, which its timing views
+give (231 ps late at the slow corner, 116 ps early at the fast corner).
 
 =============================================== ======================= =======================
 Clock sinks                                     Slow corner, late (ps)  Fast corner, early (ps)
 =============================================== ======================= =======================
-``clk``: the top's registers, 20,776            454 to 502              237 to 264
-``clk``: the lanes' clock pins                  213 to 220              120 to 124
-``clk``: the lanes' registers (pin and lane)    475 to 482              254 to 258
-``pclk``: the APB registers, 80                 252 to 254              128 to 129
+``clk``: the top's registers behind its gates,  502 to 538              258 to 278
+20,806
+``clk``: the lanes' clock pins                  291 to 293              161 to 162
+``clk``: the lanes' registers (pin and lane)    522 to 523              277 to 278
+``pclk``: the APB registers, 80                 239 to 240              123
 =============================================== ======================= =======================
 
-The top's register clocks spread over 48 ps at the slow corner and 27 ps at the fast corner, across all
-its gated branches; sign-off's clocks check holds the registers on port paths within 45.5 ps of their mean
-at every corner.
+The top's register clocks spread over 36 ps at the slow corner and 20 ps at the fast corner, across all
+its gated branches, and the lanes' registers stand within them; sign-off's clocks check holds the registers
+on port paths within 45.5 ps of their mean at every corner.
 
 The trunk's nets are drawn 0.16 um wide on M6 and M7 under the non-default rule ``clock_trunk`` of the
 DEF. An extraction that takes them at the layers' own width, as the sign-off command's does, gives them
-about four times their resistance and clocks the lanes 59 ps late at the fast corner against the top's
-registers; it then reads hold on the scan inputs that enter lane 0 through one buffer at -6.6 ps, where
-the drawn wires meet it by 46 ps. Extract the trunk at its drawn width.
+about four times their resistance (2,800 against 752 ohm on the west net) and clocks the lanes about 40 ps
+later against the top's registers than the drawn wires do (run top-33). The layout meets setup and hold
+under both readings: its last repair times the lanes' branches of the trunk as that extraction reads them
+on the late side, and flat timing with the drawn wires passes. Extract the trunk at its drawn width.
 
 Resets
 ------

@@ -394,29 +394,29 @@ of a level at FF than at SS, but every tap sees the same levels, so the four tap
 
 The top's tree is built by the tree builder from the clock pin's net through the trunk, whose cells and
 nets it keeps as they are. Its root buffer joins the trunk's level-0 net, and it balances every branch of
-the top, the gated branches included, against the lanes behind the trunk, whose insertion delay it takes
-from the lanes' timing views. Each of the top's root gates stands at the mean place of the registers that
-it clocks, with its enable cells beside it, so that its branch starts among its registers. The root gates'
-enable flops stay on the register tree, as they are since the first full pass (section Clock gating gives
-the plan's first layout).
+the top, the gated branches included. Each of the top's root gates stands at the mean place of the
+registers that it clocks, with its enable cells beside it, so that its branch starts among its registers.
+The root gates' enable flops stay on the register tree, as they are since the first full pass (section
+Clock gating gives the plan's first layout). The tree stage times the trunk under a rule made for its
+estimates, 0.08 um wide on M6 and M7, which reads the routed and extracted trunk within 3 ps; the trunk is
+routed under its own rule.
 
-The top's deepest branches, an ingress stream's registers behind two clock gates, take about 430 ps at SS
-from the root's net, and they set how late the top's registers are. The lanes' registers follow the trunk,
-a lane's gate and the lane's own tree (262 ps at SS and 134 ps at FF in 7 levels), so both levels are
-clocked about 480 ps after ``clk`` at SS, against 627 ps in release 1.0, and about 255 ps at FF. A hold
+The builder cannot slow the lanes' branches, which the trunk holds, and builds the top's tree no shorter
+than its spread needs: the top's deepest branches, an ingress stream's registers behind two clock gates,
+take about 430 ps at SS from the root's net. After the tree, each lane's clock pin therefore gets clock
+buffers behind its root gate, one at a time, until the lane's registers (its pin's arrival and the
+insertion delay of the lane's slow view, 231 ps) stand within half a buffer of the mean of the top's
+registers at SS: three BUFx4, about 26 ps each at SS, on each lane. The chain is made of the tree's own
+cell, so it follows the corners as the top's tree does, and all four lanes get the same. Both levels are
+then clocked about 520 ps after ``clk`` at SS, against 627 ps in release 1.0, and about 270 ps at FF. A hold
 check between two registers takes 5% early on the launching side and 5% late on the capturing side, so it
 asks 10% of the clock path below the point where they part.
 
-On the routed top (run top-25) the trunk reached the lanes' gates 173 to 179 ps after ``clk`` at SS and 100
-to 104 ps after it at FF, within 10 ps of the table, with level 1 the slowest (61 ps at SS), since its far end
-sees a slew of 79 ps. The lanes' clock pins
-were clocked at 213 to 220 ps at SS and 120 to 124 ps at FF, their registers at 475 to 482 ps and 254 to 258
-ps, and the top's registers at 454 to 502 ps and 237 to 264 ps (``runs/top_clock_trunk.rst``). Sign-off's
-clocks check gives the port registers' mean arrival as 443 ps at SS, against 627 ps in release 1.0.
-
-The lane keeps its tree. Spacing its buffers 100 um apart in place of 50 took it to 233 ps at SS, but the
-top's tree stays at its own depth, so the lanes would then be clocked about 25 ps before the top's
-registers.
+On the routed top (run top-35) the lanes' clock pins were clocked at 291 to 293 ps at SS and 161 to 162 ps
+at FF, their registers at 522 to 523 ps and 277 to 278 ps, and the top's registers at 502 to 538 ps and
+258 to 278 ps (``make clock-classes`` with the final SPEF files, ``runs/top_clock_balance.rst``). Without
+the chains (run top-32) the lanes' registers stood 78 ps before the top's mean at SS, and flat timing, which
+counts the port budgets from a mean that takes in the lanes' registers, failed hold at the ingress inputs.
 
 The root gates of the lanes stand at the taps, beside their lanes, and not beside the ``clk`` entry. With
 the enables fed through logic from the lanes' status, a gate beside the entry would need a trunk of its
