@@ -313,8 +313,9 @@ Liberty tables, wire figures and layer rules, found six further cases.
        gating section.
      - sign-off's slack check in ``shift`` mode at FF, ``make scan-sim-top`` on the routed netlist
      - fixed: the enable flops stay on the register tree, as section Clock distribution says; the top's
-       sign-off run of top-25 meets hold in shift mode at FF on every path but the two scan inputs into lane
-       0 that its extraction of the trunk fails (``signoff/pending``)
+       sign-off run of top-35 (top-signoff-11) meets hold in shift mode at FF on every path, the scan inputs
+       into the lanes included, since the top's ECO times the trunk's lane branches as sign-off's
+       extraction reads them (``runs/top_clock_balance.rst``)
    * - DR-26
      - The plan takes the lane's tree from 262 ps in 7 levels to about 190 ps in 5 by scaling with the
        count of levels, but each level then drives twice the wire. By the SS tables a BUFx12 level into 50

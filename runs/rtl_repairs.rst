@@ -127,10 +127,13 @@ interface.
 A check added to every run: no byte of a queue pair leaves on any port or lane while an earlier byte of
 that queue pair is still owed; before, the order was compared on one port only.
 
-Not covered: the ``STATUS.IDLE`` polling variant of item 4; on ``4e3c392`` a stall ends the run, so only
-the first of the two ``ENABLE`` trials shows its failure there. With the lane's table limit raised by one
-(a scratch copy), the bench still passed on 2 of 3 seeds of a four-stream stress case that fills the table;
-the overflow was caught only by a scratch check, so the bench is weak there.
+The ``STATUS.IDLE`` polling variant of item 4 opens the ``ENABLE`` case (commit ``fffdcf8``): ``ENABLE``
+is written 0 after 3 of a fragment's 10 beats and ``STATUS`` is read until ``IDLE`` is 1, at most 10 times.
+On the RTL of ``4e3c392`` (seed 1) it fails with "STATUS.IDLE still 0 after 10 reads with ENABLE at 0, 3 of
+the open fragment's 10 beats taken"; on the repaired RTL ``IDLE`` reads 1 at the second read with the
+fragment written whole. On ``4e3c392`` an earlier case of the same run fails first. With the lane's table
+limit raised by one (a scratch copy), the bench still passed on 2 of 3 seeds of a four-stream stress case
+that fills the table; the overflow was caught only by a scratch check, so the bench is weak there.
 
 The lane's sign-off (lane-signoff-7) left one new survivor, mutant 104, ``u_inbound.table_room_retired``
 stuck at 1. It changes a credit only in a state where the live table entries and the granted credits exceed
@@ -143,10 +146,17 @@ bench past its 40 s; the survivor stays, for a lane-level property.
 
 The top's sign-off (top-signoff-10) met both mutant bars and left seven survivors. Five are those of
 release 1.0's draw, answered or argued in the record of the second mutant runs (``runs/mutants_second.rst``).
-Two are new. Survivor 98, ``stream_enable | (pin_remaining != 0)`` stuck at 1 in ``ready_idle_target``
-(item 4), only keeps the stream's clock gate open while ``ready_q`` is low; ``ready_q`` then loads the same
-low value, so no port sees it. Survivor 21, the clock pin of write port 1's root gate inverted, was not
-analysed in this session. Neither has an answering case.
+Two were new, and the bench now catches both (top-function-1, ``runs/top_clock_balance.rst``):
+
+- Survivor 21, the clock pin of write port 1's root gate inverted, clocks that port's registers on the
+  falling edge. Every run now checks that each output changes only in the time step of a rising edge of its
+  clock (commit ``50f6124``); a scratch copy of the RTL with the mutant fails all twelve runs with
+  "axw1_bready changed 0.455 ns after a rising edge of clk, not at the edge".
+- Survivor 98, ``stream_enable | (pin_remaining != 0)`` stuck at 1 in ``ready_idle_target`` (item 4), keeps
+  an idle stream's clock gate shut when ``ENABLE`` falls, so its ``ing_ready`` stays high and a first beat
+  is taken with ``ENABLE`` at 0. The ``ENABLE`` case offered a first beat on stream 0 only; it now offers
+  one on every stream (commit ``afd15ab``), and a scratch copy with the mutant on stream 3 fails with "a
+  fragment was taken on stream 3 with ENABLE at 0".
 
 Latency after the repairs
 -------------------------

@@ -102,3 +102,13 @@ flat-6,rsp_top with four rsp_lane,"flat timing of the final netlists of top-31 a
 lane-signoff-7,rsp_lane,"whole sign-off of lane-12 in the work tree (commit 6f1819e), 8 threads, 36 min, --record: SIGNOFF PASS, 28 checks; mutants 28 of 30 and 16 of 20, one new survivor (table_room_retired stuck at 1)",+48.9,,"+11.3 (FF), +28.9 (SS)",,"drc pass, lvs pass",25938,"51,126 synthesized",runs/rtl_repairs.rst
 scripts-31,rsp_lane and rsp_top,"own scripts on the final netlists of lane-12 and top-31: measure pass (lane 199.4 x 133.7 um, top 832.0 x 258.1 um), slvt pass (8.2%), scan-sim-lane and scan-sim-top pass (4 and 21 chains), reset-sim-netlist pass (5 tests), power pass (full 261.2 mW, clock 41.96 full and 0.85 idle, idle 0.8%, one lane 28.3%, 12,720 hold buffers 0.96 mW), flat-timing FAIL (flat-6); reset-sim on the RTL of b236911 pass",,,,,,,,runs/rtl_repairs.rst
 top-signoff-10,rsp_top,"whole sign-off of top-31 in the work tree (commit 6f1819e), 12 threads, from 02:30 UTC: 20 checks passed and none failed by 03:25 UTC, drc, lvs, routing, clocks, sdc, constrained, exceptions and goals not yet reported when the records were committed; not signed off",+8.0,,"+2.4 (FF), +21.1 (SS)",,not reported,96097,,runs/rtl_repairs.rst
+top-32,rsp_top,"top-31's trunk stage with the trunk priced under a session rule at 0.08 um at the tree and global-route estimates from the extraction rules: lanes' registers 446.1 ps and the top's 524.3 ps at SS at the tree, 12,968 hold buffers on the global routes; stopped in detailed route, not taken",,,,,,96097,,runs/top_clock_balance.rst
+top-33,rsp_top,"top-32 with three clock buffers behind each lane's root gate (commit 2ab4787): lanes 524.1 ps and top 524.3 ps at the tree; routed to GDS; sign-off --only slack,electrical: electrical pass, slack FAIL on hold at FF, four scan inputs into lanes 0 and 2 (-17.9 ps), setup +25.5 ps; not taken",+26.1,0,"+8.9 (FF, flow); 11,865 hold buffers on the global routes",,"0 router markers, 0 antenna",96097,,runs/top_clock_balance.rst
+top-34,rsp_top,"top-33 with the ECO timing all seven trunk nets as sign-off reads them (2.5 late, 2.26 early): routed to GDS; not taken (setup +2.7 ps by the router's extraction on the crossbar into lane 0)",+2.7,0,"+8.9 (FF, flow)",,"0 router markers, 0 antenna",96097,,runs/top_clock_balance.rst
+top-35,rsp_top,"top-33 with the ECO timing the six branch nets of the trunk 3.0 late (commit 37cb3a1): routed to GDS; taken",+30.9,0,"+8.9 (FF, flow), +25.7 (SS); 12,178 hold buffers",,"0 router markers, 0 antenna",96097,"117,480 flow's count",runs/top_clock_balance.rst
+flat-7,rsp_top with four rsp_lane,"flat timing of the final netlists of top-35 and lane-12, both modes, SS and FF: pass",+30.4,0,"+8.9 (FF), +25.7 (SS)",,,,,runs/top_clock_balance.rst
+scripts-32,rsp_lane and rsp_top,"own scripts on the final netlists of lane-12 and top-35: flat-timing pass (flat-7), measure pass (lane 199.4 x 133.7 um, top 832.0 x 258.1 um), slvt pass (6.0%, top 6.2%), scan-sim-lane and scan-sim-top pass (4 and 21 chains), reset-sim and reset-sim-netlist pass (5 tests each), power pass (full 260.2 mW, clock 42.02 full and 0.86 idle, idle 0.8%, one lane 28.3% of cells, 12,414 hold cells 0.97 mW)",,,,,,,,runs/top_clock_balance.rst
+handoff-35,rsp_lane and rsp_top,"make handoff in the work tree on lane-12 and top-35 (commit afd15ab with uncommitted records): 24 files, 1,040.2 MB, the views check and the hand-off SDC read-backs passing; the manifest flags the tree as holding changes",,,,,,,,runs/top_clock_balance.rst
+top-signoff-11,rsp_top,"whole sign-off of top-35 in the work tree (commit 37cb3a1), 10 threads, 1 h 52 min, --record: SIGNOFF PASS, 29 checks; port registers 500.8 ps at SS; mutants 26 of 30 and 17 of 20 with the bench before afd15ab",+31.6,,"+7.9 (FF), +25.3 (SS)",,"drc pass, lvs pass",96097,"75,402 synthesized",runs/top_clock_balance.rst
+lane-function-1,rsp_lane,"signoff --only lock,design,bench,coverage,mutants,gatesim on lane-12 with the bench of afd15ab: all pass; coverage 100% and 99.7%; mutants 28 of 30 and 16 of 20",,,,,,,,runs/top_clock_balance.rst
+top-function-1,rsp_top,"signoff --only lock,design,bench,coverage,mutants,gatesim on top-35 with the bench of afd15ab: all pass; coverage 99.8% and 99.6%; mutants 27 of 30 and 18 of 20, survivors 21 and 98 caught; bench runs 44 s beside other runs",,,,,,,,runs/top_clock_balance.rst

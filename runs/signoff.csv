@@ -34,16 +34,17 @@ rsp_top,bench_load_start_ns,1220
 rsp_top,bench_one_bank_rate_pct,100
 rsp_top,bench_packet_rate_pct,50
 rsp_top,bench_repeat_rate_pct,100
-rsp_top,cell_area_um2,15472.4
+rsp_top,bench_two_beat_rate_pct,100
+rsp_top,cell_area_um2,15470.4
 rsp_top,core_area_um2,96097.4
 rsp_top,die_area_um2,214764
-rsp_top,excepted_endpoints,692
-rsp_top,exceptions,12
-rsp_top,hold_slack_ns,-0.00661
-rsp_top,max_delays_ns,12.727
+rsp_top,excepted_endpoints,722
+rsp_top,exceptions,13
+rsp_top,hold_slack_ns,0.007861
+rsp_top,max_delays_ns,14.091
 rsp_top,period_ns,0.909
-rsp_top,power_mw,249.718
-rsp_top,setup_slack_ns,0.025344
-rsp_top,synth_cells,75042
-rsp_top,timed_endpoints,89517
-rsp_top,wire_length_um,1.4174e+06
+rsp_top,power_mw,251.018
+rsp_top,setup_slack_ns,0.031603
+rsp_top,synth_cells,75402
+rsp_top,timed_endpoints,89793
+rsp_top,wire_length_um,1.41744e+06
