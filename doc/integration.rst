@@ -172,28 +172,27 @@ complete, and keep ``apb_psel`` low. The clock gates then close by themselves. A
 register bank's gate for its duration, so a polling loop on ``STATUS`` keeps the block out of idle. Read
 ``STATUS.IDLE`` once, then leave the bus quiet.
 
-On the final netlists of run top-25 and of release 1.0's lane (run lane-8b), at the typical corner with
-extracted wires and without glitches (``make power``, ``runs/top_clock_trunk.rst``; release 1.0's figures are
-in ``runs/release_1_0.rst``). Every figure is an estimate: the cells are timed at the typical corner only,
-the SRAMs by their typical-only views, and the top's 232,533 decoupling cells have no Liberty view, so their
+On the final netlists of runs top-35 and lane-12, at the typical corner with extracted wires and without
+glitches (``make power``, scripts-32, ``runs/top_clock_balance.rst``; release 1.0's figures are in
+``runs/release_1_0.rst``). Every figure is an estimate: the cells are timed at the typical corner only, the
+SRAMs by their typical-only views, and the top's 232,359 decoupling cells have no Liberty view, so their
 leakage is not counted.
 
 ================ =========== =========== =========== ============== =========== ===========
 State            Cells (mW)  SRAMs (mW)  Total (mW)  Clock network  Cells of    Total of
                                                      (mW, share)    full load   full load
 ================ =========== =========== =========== ============== =========== ===========
-full load        178.8       80.0        258.8       41.2, 15.9%    100%        100%
-one lane busy    55.5        22.3        77.8        14.1, 18.1%    31.1%       30.1%
-idle             1.23        2.97        4.19        0.78, 18.6%    0.7%        1.6%
+full load        180.1       80.0        260.2       42.0, 16.2%    100%        100%
+one lane busy    51.0        22.3        73.3        12.7, 17.4%    28.3%       28.2%
+idle             1.37        2.97        4.34        0.86, 19.8%    0.8%        1.7%
 ================ =========== =========== =========== ============== =========== ===========
 
 The clock network is the timer's clock group: the buffers, inverters and gates of every clock tree with the
-wires that they drive. At idle no SRAM enable rises and the standard cells draw 0.7% of their full-load
-power (limit 15%); with one lane busy the block draws 30.1% of full load (limit 45%). Ahead of the eight
-root clock gates, the ``clk`` port's net, the 18 buffers that reach the gates (7 of the trunk, 11 of the
-top's tree) and the gates draw 0.41 mW at idle, 33% of the idle standard-cell power (see Known
-limitations). The top's 7,368 hold buffers draw 0.61 mW at full load, 1.3% of the top's own standard-cell
-power.
+wires that they drive. At idle no SRAM enable rises and the standard cells draw 0.8% of their full-load
+power (limit 15%); with one lane busy the block draws 28.2% of full load (limit 45%). Ahead of the eight
+root clock gates, the ``clk`` port's net, the 28 buffers that reach the gates and the gates draw 0.44 mW at
+idle, 32% of the idle standard-cell power (see Known limitations). The top's 12,414 hold-delay cells draw
+0.97 mW at full load, 2.0% of the top's own standard-cell power.
 
 Pins
 ----
@@ -286,21 +285,20 @@ of one mode, with the clocks propagated through the built tree, and it holds the
 holds them: the same clocks, uncertainties, derates, case analysis, drivers, loads and exceptions. Only the
 port delays change. Each counts from the clock edge at the port and is the budget plus the mean arrival at
 that corner for an input, or the budget minus it for an output. The lane's input budget of 500 ps is thus
-750.0668 ps in ``rsp_lane_func_slow.sdc``. The reasons for the exceptions stand in ``constraints/``, since
+719.2027 ps in ``rsp_lane_func_slow.sdc``. The reasons for the exceptions stand in ``constraints/``, since
 the written file carries no comment beside them.
 
 The mean arrival depends on the corner, so each mode has a file for the slow and one for the fast corner.
 Time each corner with its own file. There is no file for the typical corner, which has no SPEF of its own.
-The means of the layouts now in the tree (lane-8b, as in release 1.0, and top-25) are the same in both
-modes, and the header of each file repeats them (release 1.0's top: 624.9674 ps slow and 374.5895 ps fast
-for ``clk``):
+The means of the layouts now in the tree (lane-12 and top-35) are the same in both modes, and the header
+of each file repeats them (release 1.0's top: 624.9674 ps slow and 374.5895 ps fast for ``clk``):
 
 ======= ========== ========== ==========
 Level   Clock      Slow (ps)  Fast (ps)
 ======= ========== ========== ==========
-lane    ``clk``    250.0668   151.1680
-top     ``clk``    440.3365   264.6338
-top     ``pclk``   234.9858   138.3127
+lane    ``clk``    219.2027   133.2886
+top     ``clk``    486.5384   288.8790
+top     ``pclk``   222.3718   133.2333
 ======= ========== ========== ==========
 
 Sign-off reads the same budgets more strictly. It counts an input's maximum delay from the reference
@@ -309,21 +307,21 @@ the common part of the two clock paths credited. Its slack on a port path is the
 the hand-off SDC on inputs, and may differ either way on outputs. The worst port paths in ``func`` mode,
 under ``constraints/`` and then under the hand-off SDC of the same corner, each read with the final SPEF
 (``make port-slack``, a report that fails only where a class of port path has no constrained path; the
-files of lane-8b and top-25, in ps):
+files of lane-12 and top-35, in ps):
 
 ============= ================ ================ ================ ================
 Level, corner Input setup      Input hold       Output setup     Output hold
 ============= ================ ================ ================ ================
-lane, slow    92.8 / 112.2     21.6 / 41.0      25.8 / 27.7      66.9 / 75.5
-lane, fast    250.4 / 261.7    6.9 / 18.2       112.2 / 117.2    36.8 / 37.8
-top, slow     23.5 / 55.9      45.3 / 77.8      93.5 / 97.2      98.5 / 119.7
-top, fast     213.4 / 232.8    21.2 / 40.6      257.9 / 270.8    42.4 / 55.3
+lane, slow    89.1 / 106.7     37.3 / 54.9      26.3 / 29.0      65.2 / 72.1
+lane, fast    250.3 / 260.6    9.9 / 20.2       108.3 / 106.5    31.5 / 35.7
+top, slow     31.4 / 66.8      42.1 / 77.6      60.8 / 105.0     69.3 / 92.6
+top, fast     208.7 / 229.2    17.7 / 38.2      263.4 / 271.8    31.4 / 44.7
 ============= ================ ================ ================ ================
 
 On every input the hand-off SDC gains half the spread between the reference register's early and late
-arrival: 19.4 ps on the lane and 32.4 ps on the top at the slow corner. These figures rest on the flow's
-parasitics. Sign-off extracts its own and reads the top's setup at +25.3 ps on top-25 (+22.5 ps in
-release-2).
+arrival: 17.6 ps on the lane and 35.4 ps on the top at the slow corner. These figures rest on the flow's
+parasitics. Sign-off extracts its own and reads the top's setup at +31.6 ps on top-35 (top-signoff-11;
++22.5 ps in release-2).
 
 In ``shift`` mode OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so a
 session of your own in OpenSTA leaves the registers behind the top's clock gates unclocked (38,005
@@ -399,12 +397,13 @@ Known limitations
   limit of the specification, with none in reserve (the lane takes 13 cycles where the plan gave 12).
 - Root clock gates: their enables come through logic from the lanes' status, so the lanes' gates stand at
   the trunk's taps beside their lanes and the top's among their registers, not beside the ``clk`` entry as
-  the plan first laid out. The clock ahead of them draws 0.41 mW at idle (Power states).
+  the plan first laid out. The clock ahead of them draws 0.44 mW at idle (Power states).
 - Inputs: every input's earliest arrival counts from the mean clock arrival taken early, against a capturing
-  register taken late, so most inputs carry one to three of the kit's delay cells for hold (about 5,500 of
-  the top's 7,368).
-- Trunk extraction: an extraction that ignores the trunk's drawn width fails hold on the scan inputs into
-  lane 0 at the fast corner (section Clocks).
+  register taken late, so most inputs carry one to four of the kit's delay cells for hold (about 8,400 of
+  the top's 12,178 stand on paths from inputs, by ``make clock-classes``).
+- Trunk extraction: an extraction that ignores the trunk's drawn width clocks the lanes about 40 ps later
+  against the top's registers; the layout meets setup and hold under that reading as under the drawn one
+  (section Clocks).
 - Decoupling cells: the top's empty rows hold the kit's decoupling cells, which have no timing or power
   view, so no timing, power or IR figure counts them.
 - Supply: the IR figures rest on the bump array with its first bump at (25, 25) um; another origin moves
@@ -429,14 +428,14 @@ The README's targets table gives each figure with the run that made it; in short
   specification's corrected cell plan and the outlines fixed at freeze, and the project's own scripts
   pass on the same final netlists (``runs/release_1_0.rst``). The top's hold slack at the fast corner,
   +1.5 ps on a path into an SRAM data pin, is its thinnest margin.
-* The layout now in the tree (commit ``9571059``, run top-25), with the clock trunk, is not yet a release:
-  the top's whole sign-off run ends ``SIGNOFF OPEN`` with the two hold items of ``signoff/pending`` that
-  the sign-off extraction of the trunk fails, 28 checks passing, setup +25.3 ps and the port registers'
-  mean clock arrival 443 ps at SS (``runs/top_clock_trunk.rst``).
+* The layouts now in the tree (lane-12 and top-35), with the clock trunk and the RTL repairs, are not yet
+  a release: each level's whole sign-off run ends ``SIGNOFF PASS`` (lane-signoff-7 with 28 checks,
+  top-signoff-11 with 29, setup +31.6 ps and hold +7.9 ps at the top, the port registers' mean clock
+  arrival 501 ps at SS), but no clean ``make signoff`` run has built them (``runs/top_clock_balance.rst``).
 * The top's empty rows hold the kit's decoupling cells, and fillers where those do not fit. The
   decoupling cells have no timing or power view, so no timing, power or IR figure counts them.
 * Flat timing of the top with its four lanes passes in both modes at the slow and the fast corner
-  (release-2: setup +16.1 ps, hold +4.1 ps).
+  (flat-7 on top-35: setup +30.4 ps, hold +8.9 ps; release-2: +16.1 ps and +4.1 ps).
 * The static IR drop was computed with the bumps of the array described above as feed points; another
   bump origin needs the run again.
 * The power figures are at the typical corner, without glitches: estimates.

@@ -112,3 +112,4 @@ handoff-35,rsp_lane and rsp_top,"make handoff in the work tree on lane-12 and to
 top-signoff-11,rsp_top,"whole sign-off of top-35 in the work tree (commit 37cb3a1), 10 threads, 1 h 52 min, --record: SIGNOFF PASS, 29 checks; port registers 500.8 ps at SS; mutants 26 of 30 and 17 of 20 with the bench before afd15ab",+31.6,,"+7.9 (FF), +25.3 (SS)",,"drc pass, lvs pass",96097,"75,402 synthesized",runs/top_clock_balance.rst
 lane-function-1,rsp_lane,"signoff --only lock,design,bench,coverage,mutants,gatesim on lane-12 with the bench of afd15ab: all pass; coverage 100% and 99.7%; mutants 28 of 30 and 16 of 20",,,,,,,,runs/top_clock_balance.rst
 top-function-1,rsp_top,"signoff --only lock,design,bench,coverage,mutants,gatesim on top-35 with the bench of afd15ab: all pass; coverage 99.8% and 99.6%; mutants 27 of 30 and 18 of 20, survivors 21 and 98 caught; bench runs 44 s beside other runs",,,,,,,,runs/top_clock_balance.rst
+port-slack-35,rsp_lane and rsp_top,"make port-slack on lane-12 and top-35, func mode, constraints and hand-off SDC: every class constrained; top input setup +31.4 / +66.8 ps at SS, input hold +17.7 / +38.2 ps at FF",,,,,,,,doc/integration.rst
