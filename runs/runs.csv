@@ -113,3 +113,4 @@ top-signoff-11,rsp_top,"whole sign-off of top-35 in the work tree (commit 37cb3a
 lane-function-1,rsp_lane,"signoff --only lock,design,bench,coverage,mutants,gatesim on lane-12 with the bench of afd15ab: all pass; coverage 100% and 99.7%; mutants 28 of 30 and 16 of 20",,,,,,,,runs/top_clock_balance.rst
 top-function-1,rsp_top,"signoff --only lock,design,bench,coverage,mutants,gatesim on top-35 with the bench of afd15ab: all pass; coverage 99.8% and 99.6%; mutants 27 of 30 and 18 of 20, survivors 21 and 98 caught; bench runs 44 s beside other runs",,,,,,,,runs/top_clock_balance.rst
 port-slack-35,rsp_lane and rsp_top,"make port-slack on lane-12 and top-35, func mode, constraints and hand-off SDC: every class constrained; top input setup +31.4 / +66.8 ps at SS, input hold +17.7 / +38.2 ps at FF",,,,,,,,doc/integration.rst
+ci-12,rsp_lane and rsp_top,"make ci (.ci/run) in a fresh clone of commit 71b1244 on cores 0 to 14, beside make port-slack for a minute; the bench's runs took 40 s (lane) and 49 s (top) in the function parts, which the bench check notes and passes",,,,,,,,"9 passed, 0 failed, 23 min 12 s"
