@@ -10,7 +10,7 @@ extraction), at SS for setup and FF for hold, unless sign-off is named.
 Cause
 -----
 
-The top's port budgets count from the mean clock arrival of the level's registers (the constraints' helper
+The top's port budgets count from the mean clock arrival of the level's registers (the constraints' procedure
 ``at_mean_arrival``). In the top's own views that mean leaves the lanes out; in flat timing it takes in the
 lanes' registers, about four times as many as the top's. On top-31, routed and extracted, the lanes'
 registers stood at 442 to 446 ps at SS and the top's at a mean of 521.5 ps, so the flat mean fell toward the
